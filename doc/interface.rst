@@ -1,0 +1,589 @@
+Interface
+=========
+
+Sablefish-SWF connects the four link layers of a Serial RapidIO switch. Each link layer hands received packets to the fabric on its ``rxN_`` port and takes packets for transmission from its ``txN_`` port. A host reaches the registers and the route tables over APB. Every port of ``swf_top`` is sampled or launched on the rising edge of ``clk``, except the APB ports, which use ``pclk``.
+
+This chapter gives what is seen at the ports and registers of ``swf_top``, and the ports between ``swf_top`` and its four ``swf_port`` partitions. Cycle counts are in ``clk`` cycles.
+
+Packets
+-------
+
+A packet is carried as 1 to 18 words of 128 bits. Bytes are numbered from the most significant end, so byte 0 of a word is ``data[127:120]``. The link layer removes the CRC on receive and appends it on transmit. The fabric rewrites the ackID of every packet on transmit and the hop count of a forwarded maintenance request.
+
+The first word of every packet starts with the physical and transport header.
+
+.. list-table:: Header fields of the first word
+   :header-rows: 1
+
+   * - bits
+     - field
+     - use in the fabric
+   * - 127:123
+     - ackID
+     - ignored on receive, assigned by the egress on transmit
+   * - 122:120
+     - reserved
+     - carried unchanged
+   * - 119:118
+     - prio
+     - priority 0 (lowest) to 3
+   * - 117:116
+     - tt
+     - must be 0 (8-bit device IDs); other values are dropped as unroutable
+   * - 115:112
+     - ftype
+     - 8 marks a maintenance packet
+   * - 111:104
+     - destID
+     - route table index
+   * - 103:96
+     - srcID
+     - carried unchanged
+
+A maintenance packet (ftype 8) continues in the same word.
+
+.. list-table:: Maintenance fields of the first word
+   :header-rows: 1
+
+   * - bits
+     - request field
+     - response field
+   * - 95:92
+     - ttype (0 read, 1 write)
+     - ttype (2 read response, 3 write response)
+   * - 91:88
+     - rdsize or wrsize, which must be 8 (four bytes)
+     - status (0 done, 7 error)
+   * - 87:80
+     - srcTID
+     - targetTID (the request's srcTID)
+   * - 79:72
+     - hop_count
+     - hop_count, set to 255
+   * - 71:51
+     - config_offset (double-word address)
+     - 0
+   * - 50
+     - wdptr (0 selects bytes 0 to 3 of the double word, 1 selects bytes 4 to 7)
+     - 0
+   * - 49:0
+     - 0
+     - 0
+
+The register byte address of a maintenance access is ``{config_offset, wdptr, 2'b00}``. The payload double word of a write request and of a read response is in bits 127:64 of the second word, and the selected 32-bit register value is in bits 127:96 when wdptr is 0 and in bits 95:64 when wdptr is 1. A read response carries the value in both halves. The packet lengths are as follows.
+
+.. list-table:: Maintenance packet lengths
+   :header-rows: 1
+
+   * - packet
+     - words
+     - ``mod`` of the last word
+   * - read request
+     - 1
+     - 12
+   * - write request
+     - 2
+     - 8
+   * - read response, done
+     - 2
+     - 8
+   * - write response, and every error response
+     - 1
+     - 8
+
+Link receive port
+-----------------
+
+.. list-table:: ``rxN_`` ports (N is 0 to 3)
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``rxN_data``
+     - in
+     - 128
+     - packet word
+   * - ``rxN_valid``
+     - in
+     - 1
+     - a word is offered
+   * - ``rxN_ready``
+     - out
+     - 1
+     - the fabric takes the word
+   * - ``rxN_sop``
+     - in
+     - 1
+     - first word of a packet
+   * - ``rxN_eop``
+     - in
+     - 1
+     - last word of a packet
+   * - ``rxN_mod``
+     - in
+     - 4
+     - valid bytes in the last word, 0 meaning 16; read with ``rxN_eop``
+   * - ``rxN_abort``
+     - in
+     - 1
+     - discard the packet (CRC or link error); read with ``rxN_eop``
+   * - ``rxN_retry``
+     - out
+     - 1
+     - one-cycle pulse that refuses a packet
+
+A word is transferred at a rising edge where both ``rxN_valid`` and ``rxN_ready`` are high. ``rxN_ready`` does not depend on ``rxN_valid``. The link layer keeps a word, and its sideband, stable while it is offered and not taken. A one-word packet has ``sop`` and ``eop`` together. A word with ``sop`` low outside a packet is discarded. A ``sop`` inside a packet ends the open packet as aborted and starts a new one. A packet of more than 18 words is discarded when its 19th word arrives, and counted as dropped.
+
+The fabric decides at the header whether to take a packet. A packet of priority p is taken only while the ingress buffer's free slots exceed the reserve for the priorities above p (``INGRESS_RESERVE``). A refused packet gets exactly one ``rxN_retry`` pulse, between 1 and 6 cycles after its header was transferred, and its remaining words are taken and discarded. Retry pulses come in the order of the packets' headers. A packet without a retry pulse by the end of that window has been taken, and the link layer may acknowledge it. A packet with ``rxN_abort`` on its last word is discarded without a retry pulse, unless it has already started through the fabric by cut-through, in which case it leaves its egress with ``txN_abort``. A packet that the route table marks unroutable is discarded and counted as dropped, also without a retry pulse.
+
+``rxN_ready`` is low while the logic behind the port is in reset, for the 256 cycles of the route table sweep after every core reset, and in every cycle in which the ingress array is read for the crossbar. It is otherwise high while the input skid register has room.
+
+Link transmit port
+------------------
+
+.. list-table:: ``txN_`` ports
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``txN_data``
+     - out
+     - 128
+     - packet word, with the assigned ackID in bits 127:123 of the first word
+   * - ``txN_valid``
+     - out
+     - 1
+     - a word is offered
+   * - ``txN_ready``
+     - in
+     - 1
+     - the link layer takes the word
+   * - ``txN_sop``
+     - out
+     - 1
+     - first word
+   * - ``txN_eop``
+     - out
+     - 1
+     - last word
+   * - ``txN_mod``
+     - out
+     - 4
+     - valid bytes in the last word, 0 meaning 16
+   * - ``txN_abort``
+     - out
+     - 1
+     - with ``txN_eop``, the link layer must discard the packet
+   * - ``txN_ack``
+     - in
+     - 1
+     - one-cycle pulse, the link partner accepted the packet ``txN_ack_id``
+   * - ``txN_ack_id``
+     - in
+     - 5
+     - ackID of the accepted packet
+   * - ``txN_retry``
+     - in
+     - 1
+     - one-cycle pulse, the link partner asks for replay from ``txN_retry_id``
+   * - ``txN_retry_id``
+     - in
+     - 5
+     - ackID of the first packet to send again
+
+A word is transferred at a rising edge where ``txN_valid`` and ``txN_ready`` are both high. ``txN_valid`` does not depend on ``txN_ready``, and the word is held stable until taken. Words of one packet may have gaps between them. Packets of one priority from one ingress to one egress leave in the order in which their headers arrived, and a packet of higher priority may pass one of lower priority.
+
+The egress assigns ackIDs from 0 to 31 and back to 0 in transmission order, starting from 0 after a core reset. A packet keeps its slot from its first transmission until it is acknowledged. The outstanding packets form a window from the oldest unacknowledged ackID up to the last ackID assigned, of at most min(``SLOTS``, 31) packets. Transmission stops while the window is full.
+
+* ``txN_ack`` with an ackID inside the window frees every outstanding packet from the oldest up to and including that ackID, in ackID order.
+* ``txN_retry`` with an ackID inside the window leaves the packets before that ackID outstanding, returns that packet and every later one to their priority queues in their original order, and sets the next ackID to the retried one. Sending resumes with the highest-priority waiting packet, which need not be the retried one.
+* ``txN_retry`` while nothing is outstanding sets the next ackID to ``txN_retry_id``. This lets the link layer resynchronise after a core reset alone.
+* ``txN_ack`` with an ackID outside the window, and ``txN_retry`` with an ackID outside the window while packets are outstanding, change nothing and are counted as ignored.
+* ``txN_ack`` and ``txN_retry`` in the same cycle are taken as the ack followed by the retry.
+* A retry that arrives while a packet is being sent takes effect when that packet's last word has been transferred. That packet counts as sent and is returned to its queue if the retry covers it.
+
+A packet that passed through the fabric by cut-through and ended with ``rxN_abort`` leaves with ``txN_abort`` on its last word. It is freed without an ackID, so the next packet reuses the ackID written into its header.
+
+APB port
+--------
+
+.. list-table:: APB ports, on ``pclk``
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+   * - ``apb_paddr``
+     - in
+     - 16
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+   * - ``apb_pwdata``
+     - in
+     - 32
+   * - ``apb_prdata``
+     - out
+     - 32
+   * - ``apb_pready``
+     - out
+     - 1
+   * - ``apb_pslverr``
+     - out
+     - 1
+
+The slave follows AMBA APB3 with wait states. Addresses are byte addresses of 32-bit registers, and bits 1:0 are ignored. An access is carried into the core domain by a four-phase handshake and takes about ten ``pclk`` cycles. ``apb_pslverr`` is high, and read data 0, for an address that maps no register and while the core is in reset. A write to a read-only register is ignored without an error.
+
+Clocks, resets and test
+-----------------------
+
+.. list-table:: Clock, reset and test ports
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 115 MHz
+   * - ``pclk``
+     - in
+     - 1
+     - APB clock, 40 MHz, asynchronous to ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, active low, asserted asynchronously
+   * - ``presetn``
+     - in
+     - 1
+     - APB reset, active low, asserted asynchronously
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     - opens clock gates and bypasses reset synchronizers
+   * - ``scan_in``
+     - in
+     - 40
+     - chain inputs; bits 8p+7 to 8p belong to partition p, bits 39:32 to the top
+   * - ``scan_out``
+     - out
+     - 40
+     - chain outputs, numbered as ``scan_in``
+
+``scan_en`` and ``test_mode`` are 0 in functional operation.
+
+Reset of the core alone
+~~~~~~~~~~~~~~~~~~~~~~~
+
+While ``rst_n`` is low, and for a fixed number of cycles after it rises (two synchronizer stages and the reset pipeline, 6 cycles in all), the core is in reset. Every ``rxN_ready`` is low, every ``txN_valid`` and ``rxN_retry`` is low, and every packet held in the fabric is lost. Counters, reserves, ackIDs and registers return to their reset values. The route tables are not reset by the SRAMs themselves. A sweep then writes every entry as unroutable, during which ``rxN_ready`` stays low, so a packet offered in the first cycle after ``rst_n`` rises is taken after the sweep and dropped unless software has routed its destination by then. The APB side keeps running. An APB access completes with ``apb_pslverr`` and read data 0 while the core is in reset. An APB access open when the core enters reset also completes that way.
+
+Reset of the APB side alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``presetn`` resets the APB slave and its half of the bridge. The core keeps running and no packet is lost. An access open when ``presetn`` falls is abandoned. Its write is carried out exactly once or not at all, and never after ``presetn`` rises. After ``presetn`` rises, the first access waits with ``apb_pready`` low until the core half of the bridge has finished any abandoned access.
+
+Registers
+---------
+
+Every register is 32 bits wide and lies in the core domain. APB and maintenance requests reach the same registers at the same addresses.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - contents
+   * - 0x0000
+     - ``DEV_IDENTITY``
+     - RO
+     - 0x5346_0000
+     - device identity (bits 31:16) and vendor identity (bits 15:0)
+   * - 0x0004
+     - ``DEV_INFO``
+     - RO
+     - 0x0000_0001
+     - device revision
+   * - 0x0010
+     - ``PE_FEATURES``
+     - RO
+     - 0x1000_0000
+     - bit 28 marks a switch
+   * - 0x0014
+     - ``SWITCH_PORT_INFO``
+     - RO
+     - 0x0000_0400
+     - bits 15:8 give the number of ports
+   * - 0x0060
+     - ``BASE_DEVICE_ID``
+     - RW
+     - 0x0000_0000
+     - bits 23:16 hold the fabric's device ID, used as srcID of maintenance responses; other bits read 0
+   * - 0x006C
+     - ``COMPONENT_TAG``
+     - RW
+     - 0x0000_0000
+     - free for software
+   * - 0x0100
+     - ``CONTROL``
+     - RW
+     - 0x0000_0000
+     - bit 0 written as 1 clears every packet counter; the bit reads 0
+   * - 0x0104
+     - ``STATUS``
+     - RO
+     - 0x0000_0000
+     - bit N is 1 once the route table of port N has been swept after reset
+   * - 0x0108
+     - ``INGRESS_RESERVE``
+     - RW
+     - 0x0006_0402
+     - bits 4:0 slots kept for priority 3, bits 12:8 for priorities 2 and 3, bits 20:16 for priorities 1 to 3
+   * - 0x010C
+     - ``EGRESS_RESERVE``
+     - RW
+     - 0x0006_0402
+     - the same, for the free slots of each egress as counted by the output arbiters
+   * - 0x0800 + 0x20 N + 4 k
+     - ``COUNT_N_k``
+     - RO
+     - 0
+     - packet counter k of port N, see below
+   * - 0x0880 + 4 k
+     - ``MAINT_COUNT_k``
+     - RO
+     - 0
+     - maintenance counter k, see below
+   * - 0x1000 + 0x400 N + 4 D
+     - ``ROUTE_N_D``
+     - RW
+     - 0x0000_000F after the sweep
+     - route table entry of port N for destID D, bits 15:0; bits 31:16 read 0
+
+Every other address maps no register. A maintenance access to an unmapped address, or with a size other than four bytes, gets an error response.
+
+The reserves read as R3 (bits 4:0), R2 (bits 12:8) and R1 (bits 20:16), with R4 taken as 0. A packet of priority p has room while the free slots exceed R(p+1). Software keeps R1 at least R2 and R2 at least R3, and keeps R1 below ``SLOTS``. The rule is applied as written whatever the values.
+
+A route table entry names the egress port in bits 3:0. Values 0 to 3 select ports 0 to 3, and every other value marks the destID unroutable. Bits 15:4 are stored and read back but have no effect. A maintenance request with hop count 0 goes to the maintenance responder whatever the route table says.
+
+.. list-table:: Packet counters of each port, 32 bits, wrapping
+   :header-rows: 1
+
+   * - k
+     - name
+     - counts
+   * - 0
+     - received
+     - headers transferred on ``rxN_``
+   * - 1
+     - retried
+     - ``rxN_retry`` pulses
+   * - 2
+     - dropped
+     - packets discarded as unroutable, with tt other than 0, or longer than 18 words
+   * - 3
+     - forwarded
+     - packets whose last word left the ingress buffer for the crossbar
+   * - 4
+     - transmitted
+     - packets whose last word was transferred on ``txN_`` for the first time
+   * - 5
+     - replayed
+     - packets transferred on ``txN_`` again after a retry, once for each resend
+   * - 6
+     - aborted
+     - packets that ended with ``rxN_abort``, or were ended by an early ``sop``
+   * - 7
+     - ignored
+     - ``txN_ack`` or ``txN_retry`` pulses outside the window
+
+.. list-table:: Maintenance counters
+   :header-rows: 1
+
+   * - k
+     - name
+     - counts
+   * - 0
+     - requests
+     - maintenance requests taken by the responder
+   * - 1
+     - responses
+     - responses sent
+   * - 2
+     - errors
+     - responses sent with status error
+
+Outcomes of requests that meet
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - APB write and maintenance write to one register in one cycle
+     - The APB write is carried out first and the maintenance write in the next cycle, so the maintenance value stays.
+   * - APB or maintenance access to a route table, and a header lookup in one cycle
+     - The table access takes the SRAM and the lookup follows one cycle later. A packet whose header is transferred after the APB write's ``apb_pready`` is routed by the new entry.
+   * - ``txN_ack`` and ``txN_retry`` in one cycle
+     - The ack is applied first, then the retry against what is still outstanding.
+   * - Grants from several destinations to one source in one cycle
+     - The source takes the grant of highest priority, round-robin among equals. The others lapse and their destinations stay free for the next cycle.
+   * - Requests from several sources to one destination in one cycle
+     - The destination grants the request of highest priority that has room, round-robin among equal priorities.
+   * - Write to ``CONTROL`` bit 0 and a counted event in one cycle
+     - The clear wins, and the event is lost.
+   * - Core reset during an APB access
+     - The access completes with ``apb_pslverr`` and read data 0.
+   * - APB reset during an APB access
+     - The access is abandoned, carried out exactly once or not at all.
+
+Maintenance responder
+---------------------
+
+A maintenance request with hop count 0 arriving at any port is passed to the responder. A request with a higher hop count is routed by its destID with the hop count decremented by one. Responses and other maintenance ttypes are routed by their destID.
+
+The responder carries out a read or write of one 32-bit register and sends the response to the port on which the request arrived, at priority min(p + 1, 3) for a request of priority p. The response's destID is the request's srcID and its srcID is ``BASE_DEVICE_ID``. A request with a size other than 8, or to an unmapped address, gets an error response. A write request's data word is required; a write request of one word gets an error response.
+
+Partition ports
+---------------
+
+``swf_port`` has the following ports besides ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[7:0]`` and ``scan_out[7:0]``, and the ``rx_`` and ``tx_`` ports, which are those of the top without the port number. Every output is driven by a flip-flop and every input is captured in a flip-flop, at both ends. Destination numbers are 0 to 3 for the ports and 4 for the maintenance responder. The delays below count edges of ``clk``.
+
+.. list-table:: Partition ports
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``xbo_valid``
+     - out
+     - 1
+     - word to the crossbar
+   * - ``xbo_dest``
+     - out
+     - 3
+     - destination of the word
+   * - ``xbo_sop``, ``xbo_eop``, ``xbo_abort``
+     - out
+     - 1 each
+     - as on ``rx_``
+   * - ``xbo_mod``
+     - out
+     - 4
+     - as on ``rx_``
+   * - ``xbo_data``
+     - out
+     - 128
+     - packet word
+   * - ``xbo_req_valid``
+     - out
+     - 5
+     - request for destination d in bit d
+   * - ``xbo_req_slot``
+     - out
+     - 25
+     - slot of the request for d in bits 5d+4:5d
+   * - ``xbo_req_prio``
+     - out
+     - 10
+     - priority in bits 2d+1:2d
+   * - ``xbo_req_words``
+     - out
+     - 25
+     - word count 1 to 18 in bits 5d+4:5d, valid when the cut bit is 0
+   * - ``xbo_req_cut``
+     - out
+     - 5
+     - bit d is 1 while the packet's last word has not arrived
+   * - ``xbo_credit``
+     - out
+     - 1
+     - one-cycle pulse for every egress slot freed
+   * - ``xbo_idle``
+     - out
+     - 1
+     - the egress holds no packet and its transmit FIFO is empty
+   * - ``xbi_valid``
+     - in
+     - 1
+     - word from the crossbar into the egress
+   * - ``xbi_src``
+     - in
+     - 3
+     - source of the word
+   * - ``xbi_sop``, ``xbi_eop``, ``xbi_abort``, ``xbi_mod``, ``xbi_data``
+     - in
+     - as ``xbo_``
+     - the word
+   * - ``xbi_grant_valid``
+     - in
+     - 1
+     - grant to this ingress
+   * - ``xbi_grant_dest``
+     - in
+     - 3
+     - destination granted
+   * - ``xbi_grant_slot``
+     - in
+     - 5
+     - slot granted
+   * - ``xbi_room``
+     - in
+     - 20
+     - bit 4d+p is 1 while destination d has room for priority p
+   * - ``cfg_rt_req``
+     - in
+     - 1
+     - route table access, held until ``cfg_rt_ack``
+   * - ``cfg_rt_write``
+     - in
+     - 1
+     - write when 1, read when 0
+   * - ``cfg_rt_addr``
+     - in
+     - 8
+     - destID
+   * - ``cfg_rt_wdata``
+     - in
+     - 16
+     - entry to write
+   * - ``cfg_rt_ack``
+     - out
+     - 1
+     - one-cycle pulse, the access is done
+   * - ``cfg_rt_rdata``
+     - out
+     - 16
+     - entry read, valid with ``cfg_rt_ack``
+   * - ``cfg_reserve``
+     - in
+     - 15
+     - R3, R2 and R1 of ``INGRESS_RESERVE`` in bits 4:0, 9:5 and 14:10
+   * - ``cfg_swept``
+     - out
+     - 1
+     - the route table sweep has finished
+   * - ``evt_pulse``
+     - out
+     - 8
+     - one-cycle event pulses, bit k for packet counter k
+
+An ingress presents at most one request for each destination, for its oldest packet of the highest priority to that destination for which the destination has room (``xbi_room``). A request names the slot, and it stays until that slot is granted, or until a packet of higher priority for the same destination takes its place. A packet is requested as soon as its route is known. While its last word has not yet arrived, its request has the cut bit set, and the top grants it only when the destination is idle. When the last word arrives, the request shows the word count and the cut bit falls.
+
+A grant for slot s and destination d reaches the ingress's input register at edge G + 1, where G is the edge that loads the top's grant register. The ingress then reads the packet one word per cycle, and word k of a packet whose word count was known at the grant is in the ``xbo_`` output register after edge G + 4 + k. A cut-through packet follows the same schedule as long as its words have been written, and otherwise leaves gaps. The request for the granted slot is gone from the ``xbo_req_`` registers after edge G + 2. The ingress frees the slot when the last word has been read.
+
+The crossbar delivers the words of one packet to an egress in order, and leaves at least L idle cycles after a packet of L words before the next packet to the same egress and from the same source. The egress returns an ``xbo_credit`` pulse for every slot that it frees, whether by an ack or by the end of an aborted packet.

@@ -1,0 +1,18 @@
+package swf_pkg;
+
+  // ingress and egress slots of 18 words, 20 to 28 allowed
+  localparam int SLOTS = 28;
+  localparam int SLOT_WORDS = 18;
+  localparam int SLOT_BITS = 5;
+  localparam int WORD_BITS = 5;
+
+  // crossbar numbering
+  localparam int PORTS = 4;
+  localparam int DESTS = 5;
+  localparam int MAINT = 4;
+
+  localparam int PRIOS = 4;
+  localparam int EVENTS = 8;
+  localparam int CHAINS = 8;
+
+endpackage
