@@ -1,0 +1,445 @@
+Specification
+=============
+
+Sablefish-SWF is the switch fabric of a four-port Serial RapidIO packet switch for base stations. It sits between the link layers of four x2 ports at 3.125 Gbaud, each of which carries 5 Gb/s of packet data in each direction, and switches packets among them through a 5x5 crossbar whose fifth source and destination is a maintenance responder. The SerDes, PCS and link layers are outside the fabric. A host reaches the registers and route tables over APB. The fabric runs on one core clock of 115 MHz in IHP SG13G2 and moves 128-bit words.
+
+One word per cycle at 115 MHz is 14.72 Gb/s, so the line rate of a port is 0.34 words per cycle. Every datapath is still built to move one word per cycle. A packet of L words occupies its source and its destination for 2L cycles (L words followed by L idle cycles of pacing), and each single-port buffer array shares its cycles between reads and writes (see Sizing). A path of one word per cycle therefore delivers 0.5 words per cycle against the 0.34 needed, where a path of half a word per cycle would deliver 0.25.
+
+The ports and registers, and every outcome seen at them, are specified in the chapter Interface. This chapter gives the structure, the budgets and the physical plan that the RTL, the testbench and the flow are built to.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - contents
+     - instances
+   * - port partition
+     - ``swf_port``
+     - framer, route lookup (one 256x16 SRAM), ingress buffer (two 512x64 SRAMs), egress buffer (two 512x64 SRAMs)
+     - ``u_port0`` to ``u_port3``
+   * - top
+     - ``swf_top``
+     - crossbar, five output arbiters, maintenance responder, packet counters, APB slave and bridge, register block, reset synchronizers, the four partitions
+     - one
+
+``swf_port`` is hardened once and placed four times. It takes no parameter override and holds no port number, so the four instances are identical and differ only in how the top wires them. The sizes common to both levels are in ``rtl/swf_pkg.sv`` (``SLOTS``, ``SLOT_WORDS``, ``DESTS``, ``PORTS``, ``PRIOS``, ``EVENTS``, ``CHAINS``). Destinations and sources are numbered 0 to 3 for the ports and 4 for the maintenance responder.
+
+Every signal between a partition and the top is registered in the partition and again in the top, so each boundary path is one wire between two registers. The link ports of the top are wired straight to the partitions' ``rx_`` and ``tx_`` pins. ``rx_`` inputs are registered in the framer input register and ``tx_`` outputs come from the egress output register, both inside the partition.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 8.695 ns (115 MHz)
+     - all logic except the APB slave
+   * - ``pclk``
+     - 25 ns (40 MHz), asynchronous to ``clk``
+     - APB slave and its half of the bridge
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - reset
+     - path
+   * - ``rst_n``
+     - two-stage synchronizer (asynchronous assertion, synchronous release), then a three-stage reset pipeline to the rst_n pins of the four partitions and to the top's core logic, which all leave reset on the same edge
+   * - ``presetn``
+     - its own two-stage synchronizer in the ``pclk`` domain
+
+Each reset is also synchronized into the other domain for the bridge. The synchronizers are built in ``swf_reset_sync`` from ``swf_sync``. What a reset of one domain alone does at the ports is given in Interface.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - clocks
+     - timed
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 8.695 ns, ``pclk`` 25 ns
+     - every functional path, including capture
+   * - ``shift``
+     - 1
+     - 1
+     - both 40 ns (25 MHz)
+     - scan chains and ports
+
+``test_mode`` opens every clock gate through its test enable and replaces each synchronized reset with ``rst_n`` or ``presetn`` directly, through a plain multiplexer in ``swf_reset_sync``, so the tester controls every asynchronous reset from the pins. The clock gates' test enable is ``test_mode`` or ``scan_en``.
+
+The long-life corner is derived from the installed kit by the project's set-up script, which only tightens it.
+
+.. list-table:: Long-life corner
+   :header-rows: 1
+
+   * - item
+     - value
+   * - setup corner
+     - slow_1p08V_125C
+   * - late derate, cells and macros
+     - 1.11 (5% OCV and 6% aging)
+   * - early derate, cells and macros
+     - 0.95
+   * - net derate, late and early
+     - 1.05 and 0.95
+   * - maximum transition
+     - 1.0 ns on data nets, 0.45 ns on clock nets
+   * - clock trunks (every clock net that drives a clock buffer or clock gate)
+     - Metal4 and Metal5 only, 0.40 um width and 0.42 um spacing
+   * - hold corners
+     - slow_1p08V_125C and fast_1p32V_m40C, with 5% OCV
+   * - clock uncertainty
+     - 0.25 ns setup, 0.05 ns hold, in every mode
+
+Packets and ordering
+--------------------
+
+A packet is at most 276 bytes, which is 17.25 words of 16 bytes, so it is carried as 1 to 18 words. The link layer checks the CRC on receive and appends it on transmit, which lets the fabric rewrite the ackID and the hop count. The framer counts the words of each packet and the count travels with the packet through the buffers and the crossbar, as in "A SRIO Switch Inside Network Design", Section 4.
+
+The fabric keeps the following rules.
+
+* Packets of one priority from one ingress to one egress leave in the order in which their headers arrived. A packet of higher priority may pass one of lower priority.
+* Priority is never raised in flight. The maintenance responder answers at the request's priority plus one, and priority 3 stays 3.
+* A packet of priority p takes a slot, in an ingress buffer or in an egress buffer, only while the free slots exceed the reserve R(p+1) kept for the priorities above p (R4 is 0). A low-priority packet therefore never takes the last slot from a higher priority.
+* Each egress's room for every priority is broadcast to every ingress in every cycle, so an ingress requests only what the destination will take ("An Arbitration Method for SCI/RT Protocol Arbitrated Transmission", in Chinese, Section 2.1).
+* Arbitration happens in one place, the output arbiters at the top, highest priority first and round-robin among equal priorities ("A SRIO Switch Inside Network Design", Section 2). Keeping the decision in one place avoids the priority inversion of arbitration at the receiver (the SCI/RT paper above, Section 2.2).
+* An egress transmits highest priority first and in arrival order within a priority. It assigns ackIDs in transmission order and frees slots in ackID order. On a retry the packets from the retried ackID onward return to their priority queues in their original order.
+
+Data flow
+---------
+
+In a partition, a word from the link layer is registered at the ``rx_`` pins in the framer input register, behind which a two-word skid register absorbs the cycles in which ``rx_ready`` is low. The framer parses the header of the first word and looks the destID up in the route SRAM, except for a maintenance request with hop count 0, which goes to destination 4 without a lookup. The words are written into a free slot of the ingress array, and the slot's descriptor in flip-flops holds its priority, destination, word count and age. The ingress presents one request for each destination, for its oldest packet of the highest priority that the destination has room for.
+
+At the top, each output arbiter turns the registered requests and its credit count into a registered grant in one cycle, and each source accepts at most one of the grants offered to it. The granted ingress reads the slot one word per cycle and sends the words, tagged with their destination, into the crossbar. The crossbar registers every word at its input and at its output, and each destination selects the source whose word is tagged for it.
+
+In the destination partition, the egress writes each arriving word into its own array. When the egress was idle, the word also goes into the ``tx_`` output register at the next edge. Otherwise the ``tx_`` port is fed from an 8-word transmit FIFO, which is refilled from the array in the cycles without a crossbar write. The egress keeps each packet until the link partner acknowledges it, then frees the slot and returns a credit to the top on ``xbo_credit``. The top adds the credit to the destination's count, which it took at the grant, and the room derived from the count goes back to all ingresses on ``xbi_room``.
+
+The maintenance responder is source and destination 4. It takes requests from the crossbar, reads or writes one register of the register block, and sends the response back to the port on which the request arrived. The register block drives the route table accesses and the ingress reserves of each partition on ``cfg_``, and the partitions' ``evt_pulse`` bits feed the packet counters.
+
+Cut-through pipeline
+--------------------
+
+A packet is requested as soon as its route is known. Until its last word has been written, its request carries the cut bit and no word count, and the top grants it only to an idle destination (the egress reports idle, no grant to it is in flight and no packet is being delivered to it). The grant then holds its source and destination until the top sees the last word at its crossbar input register.
+
+With no contention and an idle destination, the header, transferred at edge 0 into the framer input register, moves as follows.
+
+.. list-table:: Cut-through latency
+   :header-rows: 1
+
+   * - edge
+     - register loaded
+     - level
+   * - 0
+     - framer input register (header)
+     - partition
+   * - 1
+     - route SRAM samples the destID, ingress SRAM writes word 0
+     - partition
+   * - 2
+     - route result
+     - partition
+   * - 3
+     - request in the ``xbo_req_`` output register
+     - partition
+   * - 4
+     - request in the top input register
+     - top
+   * - 5
+     - grant register (the top's output register to the partition)
+     - top
+   * - 6
+     - grant in the ``xbi_grant_`` input register
+     - partition
+   * - 7
+     - ingress SRAM samples the read of word 0
+     - partition
+   * - 8
+     - read data in the capture flip-flops at the SRAM pins
+     - partition
+   * - 9
+     - ``xbo_`` output register
+     - partition
+   * - 10
+     - crossbar input register
+     - top
+   * - 11
+     - crossbar output register (the top's output register to the partition)
+     - top
+   * - 12
+     - ``xbi_`` input register of the egress
+     - partition
+   * - 13
+     - egress SRAM write and ``tx_`` output register
+     - partition
+
+The first word is offered on ``tx_`` 13 cycles after the header was transferred, against the limit of 20. For a grant loaded at edge G, word k of a packet whose word count is known reaches the crossbar input register at edge G + 5 + k, and the arbiters schedule the next packet of a source or destination from this. A word loaded into the ``xbi_`` input register at edge E reaches the ``tx_`` output register at edge E + 1 when the egress is idle.
+
+The 7 spare cycles may pay for a header lookup that slips one cycle behind a route table access, for a write delayed by a read in the ingress array, and for one extra register on a long route. Any other use of them needs a note in this section.
+
+Timing budget
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+     - basis
+   * - register to register in ``clk``
+     - 8.445 ns
+     - 8.695 ns period less 0.25 ns uncertainty
+   * - 512x64 SRAM clock to ``A_DOUT``
+     - 6.42 to 6.56 ns at slow, 7.1 to 7.3 ns derated
+     - kit slow model, sharp clock edge, over the model's load range
+   * - 256x16 SRAM clock to ``A_DOUT``
+     - 5.0 ns at slow, 5.55 ns derated
+     - kit slow model
+   * - partition to top, top to partition
+     - one wire between two registers
+     - boundary registered on both sides
+   * - link ports
+     - 3.5 ns input delay, 3.9 ns output delay
+     - against the mean clock arrival at the port registers
+   * - APB ports
+     - 12 ns input delay, 12 ns output delay
+     - 25 ns ``pclk`` period
+   * - logic between registers
+     - about 10 to 12 levels (estimate)
+     - a 4-input multiplexer or an adder step takes about 1 ns at slow
+
+The 512x64 SRAM leaves about 1.1 ns of the 8.445 ns for the wire to the next register and its setup time. Every ``A_DOUT`` bit is therefore captured by a flip-flop placed at the SRAM pin with no logic before it, and the SRAM and its capture flip-flops share the clock tree down to their last common buffer. The clock-to-output time grows by about 0.08 ns at a clock transition of 0.35 ns, so the SRAM clock pins are kept well inside the 0.45 ns clock transition limit. The 256x16 SRAM leaves about 2.9 ns, and its output is registered as the route result.
+
+The SRAM inputs need hold time. The kit's slow model asks up to about 1.05 ns on ``A_DIN`` and 0.85 ns on ``A_ADDR`` at its sharpest edges, and the fast model (characterized at -55 C) about 0.41 ns and 0.34 ns. Hold repair at slow is expected to add delay on the write data and address paths of all four arrays. These figures are taken from the kit's Liberty tables and are estimates until the placed design is timed.
+
+Sizing
+------
+
+Each buffer array is two 512x64 SRAMs side by side, addressed together as one single-port array of 512 words of 128 bits. It holds ``SLOTS`` slots of 18 words, and the slot base address is the slot number times 18. ``SLOTS`` may be 20 to 28, chosen after trial synthesis, and is planned at 28, which uses 504 of the 512 rows. The egress buffer has as many slots as the ingress buffer, and the egress ackID window is at most min(``SLOTS``, 31), which is 28.
+
+A read for the crossbar takes the ingress array's one port ahead of a write, so a granted packet streams one word per cycle once its words are in. After a packet of L words, its source and its destination stay unused for L cycles at the crossbar input register. Reads therefore take at most half of an ingress array's cycles and writes get the rest, which is 0.5 words per cycle each way against the 0.34 of line rate. The framer covers the read cycles with ``rx_ready`` low and its two-word skid register. The destination gap limits crossbar writes into an egress array in the same way, and the transmit FIFO refills in the cycles between.
+
+The transmit FIFO holds 8 words. An 18-word packet writes the egress array for 18 cycles in a row, and a link that takes 3 words in 8 cycles (5.5 Gb/s, the fastest sink of the workload run) drains at most 6.75 words in that time, so the FIFO keeps the link supplied.
+
+Buffering in packets follows ``SLOTS`` and line rate must not. Line rate for short packets holds while an egress slot returns, from grant to credit, within (``SLOTS`` - R1) / 0.23 cycles, where 0.23 packets per cycle is line rate at the short run's mean of 1.5 words. With the reset reserve R1 of 6 this is about 97 cycles at 28 slots and about 62 cycles at 20 slots (estimate). The link partner's acknowledgement delay is the main part of that loop, and the testbench's link model must acknowledge within it.
+
+Floorplan
+---------
+
+The figures in this section are estimates. The partition outline is computed again from the first synthesized, scan-inserted netlist at 53% utilization, and the top follows from it as described below.
+
+Partition
+~~~~~~~~~
+
+.. list-table:: ``swf_port`` area (estimate)
+   :header-rows: 1
+
+   * - item
+     - area
+     - basis
+   * - standard cells
+     - 335,000 um2
+     - about 3,600 scan flip-flops at 64 um2 (230,400 um2) and 10,400 other cells at 10 um2 (104,000 um2)
+   * - macros
+     - 628,537 um2
+     - four 512x64 SRAMs of 784.48 x 191.34 um and one 256x16 SRAM of 236.8 x 118.78 um
+   * - outline
+     - 1,650 x 1,100 um
+     - (335,000 + 628,537) / 1,815,000 is 53.1%
+
+The width of 1,650 um is set by the two 512x64 SRAMs of a row (1,568.96 um side by side) and the height by the utilization. The partition is described in its own orientation, with the link edge west and the crossbar edge east.
+
+.. list-table:: ``swf_port`` placement
+   :header-rows: 1
+
+   * - object
+     - place
+   * - ingress SRAMs
+     - side by side along the south edge, pins facing north
+   * - egress SRAMs
+     - side by side along the north edge, pins facing south
+   * - route SRAM
+     - in the band between the rows, near the framer at the west
+   * - standard cells
+     - in the band between the rows, about 677 um high inside the halos (estimate)
+   * - ``rx_`` pins
+     - west edge, southern part of the band
+   * - ``tx_`` pins
+     - west edge, northern part of the band
+   * - ``xbo_``, ``xbi_``, ``cfg_``, ``evt_``, ``rst_n``, scan and test pins
+     - east edge, southern part of the band
+   * - ``clk`` pin
+     - east edge, at the south end of the band
+   * - macro halos
+     - at least 20 um
+
+The SRAMs block Metal1 to Metal4 and bring all their pins out on one long edge. With the rows along the outer edges and the pins facing inward, every SRAM pin faces the band that holds its logic and its capture flip-flops, and the band stays free for routing. A row leaves only 81 um of the 1,650 um width free, which cannot carry pin routes, so every partition pin sits within the band. The crossbar pins and the clock pin are at the southern part of the east edge because the top's mirrors bring that corner of all four partitions to the die center, where the crossbar and the clock trunk are.
+
+Top
+~~~
+
+.. list-table:: Partition instances
+   :header-rows: 1
+
+   * - instance
+     - orientation
+     - position
+   * - ``u_port0``
+     - R0
+     - north-west
+   * - ``u_port1``
+     - MX
+     - south-west
+   * - ``u_port2``
+     - MY
+     - north-east
+   * - ``u_port3``
+     - R180
+     - south-east
+
+The mirrors put every crossbar edge on the spine and every clock pin beside the die's horizontal centerline. The spine between the west and east partitions holds the crossbar and the arbiters at its center, with the APB slave, bridge, reset synchronizers, register block, counters and maintenance responder below them and in the south strip. The channel between the two partitions of a side is 30 um, a plain channel within the 40 um limit. The spine holds logic and is not a plain channel.
+
+The spine is at least 400 um wide. About 550 to 680 crossbar wires and about 250 control wires cross the die's centerline in the north-south direction, on the vertical layers Metal2 and Metal4 (0.48 um pitch). A 300 um spine has 1,250 such tracks, or about 860 after the power straps, the clock trunk and the pin access are taken off, and the 800 to 930 wires would fill 93% to 108% of them. At 400 um the same derating gives about 1,150 tracks, filled to 70% to 81% (estimates).
+
+.. list-table:: Die (estimate)
+   :header-rows: 1
+
+   * - dimension
+     - derivation
+     - value
+   * - width
+     - two partitions, 400 um spine, 30 um west and east margins: 2 x 1,650 + 400 + 2 x 30
+     - 3,760 um
+   * - height
+     - two partitions, 30 um channel, 60 um north and south strips: 2 x 1,100 + 30 + 2 x 60
+     - 2,350 um
+   * - aspect
+     - 3,760 / 2,350
+     - 1.6:1
+
+When the partition outline is recomputed, the die height follows from the partitions and the die width from the 1.6:1 aspect, and the spine takes what remains. Where the spine would come out narrower than 400 um, the north and south strips grow, which widens the die, and the strips hold top logic.
+
+.. list-table:: Die edges
+   :header-rows: 1
+
+   * - edge
+     - ports
+   * - west
+     - ``rx0_`` and ``tx0_`` beside ``u_port0``, ``rx1_`` and ``tx1_`` beside ``u_port1``
+   * - east
+     - ``rx2_`` and ``tx2_`` beside ``u_port2``, ``rx3_`` and ``tx3_`` beside ``u_port3``
+   * - south
+     - ``apb_``, ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+   * - north
+     - none
+
+The link pins of the die are placed level with the pin bands of the partition beside them.
+
+::
+
+   +----------------------+----------+----------------------+
+   | egress row (pins S)  |          |  egress row (pins S) |
+   | tx0    u_port0 R0    | arbiters |  u_port2 MY    tx2   |
+   | rx0                  | crossbar |                rx2   |
+   | ingress row (pins N) |   clk    |  ingress row (pins N)|
+   +----------------------+  center  +----------------------+
+   | ingress row (pins S) |          |  ingress row (pins S)|
+   | rx1                  | registers|                rx3   |
+   | tx1    u_port1 MX    | counters |  u_port3 R180  tx3   |
+   | egress row (pins N)  |          |  egress row (pins N) |
+   +----------------------+----------+----------------------+
+   | south strip: APB slave, bridge, registers, counters    |
+   +--------------------------------------------------------+
+      south edge: apb_, clk, pclk, rst_n, presetn, scan
+
+Clock tree
+----------
+
+``clk`` enters at the middle of the south edge. Its trunk runs north through the spine on Metal4 to the die center and branches on Metal5 to the four partition clock pins, which lie close together beside the centerline, and to the spine's own tree. The trunks follow the long-life rule of 0.40 um width and 0.42 um spacing.
+
+.. list-table:: Clock targets
+   :header-rows: 1
+
+   * - item
+     - value
+   * - insertion delay, port to every flip-flop and SRAM clock pin
+     - at most 5.1 ns
+   * - skew across the core registers of all four partitions and the top
+     - at most 0.7 ns
+   * - budget, port to partition clock pins
+     - 1.5 ns (estimate)
+   * - budget, inside a partition
+     - 3.0 ns (estimate)
+   * - mean register arrival
+     - about 4.5 ns (estimate)
+
+Both targets are measured flat, across the hierarchy, by the project's own timing script. The top's own registers are balanced to the partitions' mean register arrival, with each partition clock pin's internal latency given to the top's clock tree as a sink offset. A top tree built only to its own registers would clock the top about 3 ns ahead of the partitions, and every boundary path would then fail hold (about -2.2 ns at slow) as well as the skew limit. The link layers balance their trees to this insertion delay.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layer
+     - use
+   * - partition
+     - Metal1
+     - standard cell rails
+   * - partition
+     - Metal5
+     - straps across the logic and across the SRAMs, connected to the SRAMs' Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins
+   * - partition
+     - TopMetal1
+     - straps, which are the partition's supply pins
+   * - top
+     - TopMetal2
+     - straps across the die, connected to the partitions' TopMetal1 pins and to the top's own grid, with the supply pins at the west and east edges
+
+Partitions route signals on Metal1 to Metal5 and the top up to TopMetal2. Static IR drop is limited to 1.5% at each level, because the drops of the two levels add and the total must stay within 3% per rail.
+
+Test
+----
+
+Every flip-flop is a scan flip-flop. A chain stays within one clock domain and one level and holds at most about 500 flip-flops. A partition has 8 chains (about 450 flip-flops each, estimate) on ``scan_in[7:0]`` and ``scan_out[7:0]``, which the top brings to its own ``scan_in`` and ``scan_out`` bits 8p+7 to 8p for partition p. The top is planned with 8 chains of its own on bits 39 to 32, seven in the ``clk`` domain and one in the ``pclk`` domain. The RTL declares the scan ports and ties the outputs to 0, and the flow stitches the chains.
+
+Clock gates are ``sg13g2_slgcp_1`` cells, instantiated only inside ``swf_clock_gate``, with the test enable driven by ``test_mode`` or ``scan_en``. SRAMs, clock gates and synchronizers are instantiated only inside their wrapper modules. The SRAMs' ``A_DLY`` is tied to 1, ``A_BM`` to all ones, and their BIST inputs to their inactive values.
+
+Verification
+------------
+
+The testbench checks the rules of this specification and of Interface at the ports of ``swf_top``. Three runs measure the throughput and latency targets, and no other run prints these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - traffic
+     - printed figure
+     - limit
+   * - ``test=workload``
+     - back-to-back packets of random length (1 to 18 words), random priority and uniform destination on every ingress, every egress link taking at most 3 words in 8 cycles and acknowledging every packet
+     - ``FIGURE min_port_gbps``, the lowest egress port's packet data in Gb/s at 115 MHz
+     - at least 5.0
+   * - ``test=short``
+     - as the workload run, with one- and two-word packets
+     - ``FIGURE short_port_gbps``
+     - at least 5.0
+   * - ``test=cut_through``
+     - one packet at a time from every ingress to every egress on an idle fabric
+     - ``FIGURE cut_through_cycles``, the worst number of cycles from header accepted to first word valid
+     - at most 20
+
+The egress ackID and replay rules of Interface are model-checked in Murphi before the egress RTL is written (``model/egress_messages.m``, run by ``make model`` outside CI).
