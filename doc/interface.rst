@@ -286,7 +286,7 @@ Clocks, resets and test
 Reset of the core alone
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-While ``rst_n`` is low, and for a fixed number of cycles after it rises (two synchronizer stages and the reset pipeline, 6 cycles in all), the core is in reset. Every ``rxN_ready`` is low, every ``txN_valid`` and ``rxN_retry`` is low, and every packet held in the fabric is lost. Counters, reserves, ackIDs and registers return to their reset values. The route tables are not reset by the SRAMs themselves. A sweep then writes every entry as unroutable, during which ``rxN_ready`` stays low, so a packet offered in the first cycle after ``rst_n`` rises is taken after the sweep and dropped unless software has routed its destination by then. The APB side keeps running. An APB access completes with ``apb_pslverr`` and read data 0 while the core is in reset. An APB access open when the core enters reset also completes that way.
+While ``rst_n`` is low the core is in reset, and it leaves reset at the fifth rising edge of ``clk`` after ``rst_n`` rises (two synchronizer stages and three pipeline stages). The sixth edge is the first at which core state changes. Every ``rxN_ready`` is low, every ``txN_valid`` and ``rxN_retry`` is low, and every packet held in the fabric is lost. Counters, reserves, ackIDs and registers return to their reset values. The route tables are not reset by the SRAMs themselves. A sweep then writes every entry as unroutable, during which ``rxN_ready`` stays low, so a packet offered in the first cycle after ``rst_n`` rises is taken after the sweep and dropped unless software has routed its destination by then. The APB side keeps running. An APB access completes with ``apb_pslverr`` and read data 0 while the core is in reset. An APB access open when the core enters reset also completes that way.
 
 Reset of the APB side alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -434,7 +434,7 @@ Outcomes of requests that meet
    * - requests
      - outcome
    * - APB write and maintenance write to one register in one cycle
-     - The APB write is carried out first and the maintenance write in the next cycle, so the maintenance value stays.
+     - The APB write is carried out first and the maintenance write after it, so the maintenance value stays.
    * - APB or maintenance access to a route table, and a header lookup in one cycle
      - The table access takes the SRAM and the lookup follows one cycle later. A packet whose header is transferred after the APB write's ``apb_pready`` is routed by the new entry.
    * - ``txN_ack`` and ``txN_retry`` in one cycle
@@ -548,7 +548,7 @@ Partition ports
    * - ``cfg_rt_req``
      - in
      - 1
-     - route table access, held until ``cfg_rt_ack``
+     - route table access; one access is served for each rising edge, and the request is held until ``cfg_rt_ack`` and then dropped for at least one cycle
    * - ``cfg_rt_write``
      - in
      - 1

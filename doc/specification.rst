@@ -56,7 +56,7 @@ Clocks, resets and modes
    * - ``presetn``
      - its own two-stage synchronizer in the ``pclk`` domain
 
-Each reset is also synchronized into the other domain for the bridge. The synchronizers are built in ``swf_reset_sync`` from ``swf_sync``. What a reset of one domain alone does at the ports is given in Interface.
+The core reset is also synchronized into the ``pclk`` domain, where it makes the APB slave answer with an error while the core is in reset. The APB reset reaches the core only through the bridge, because it clears the request flag at once and the core sees the request fall through the flag's own synchronizer. A second, asynchronously asserted copy of ``presetn`` in the core would have fed the bridge's state machine directly. The synchronizers are built in ``swf_reset_sync`` from ``swf_sync``. What a reset of one domain alone does at the ports is given in Interface.
 
 .. list-table:: Modes
    :header-rows: 1

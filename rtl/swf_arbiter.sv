@@ -1,0 +1,428 @@
+module swf_arbiter
+  import swf_pkg::*;
+(
+  input  logic                                        clk,
+  input  logic                                        rst_n,
+
+  input  logic [PORTS-1:0][DESTS-1:0]                 port_req_valid,
+  input  logic [PORTS-1:0][DESTS-1:0][SLOT_BITS-1:0]  port_req_slot,
+  input  logic [PORTS-1:0][DESTS-1:0][1:0]            port_req_prio,
+  input  logic [PORTS-1:0][DESTS-1:0][WORD_BITS-1:0]  port_req_words,
+  input  logic [PORTS-1:0][DESTS-1:0]                 port_req_cut,
+  input  logic [PORTS-1:0]                            port_credit,
+  input  logic [PORTS-1:0]                            port_idle,
+
+  input  logic [DESTS-1:0]                            maint_req_valid,
+  input  logic [1:0]                                  maint_req_prio,
+  input  logic [WORD_BITS-1:0]                        maint_req_words,
+  input  logic                                        maint_credit,
+  input  logic                                        maint_idle,
+
+  input  logic [DESTS-1:0]                            word_valid,
+  input  logic [DESTS-1:0]                            word_sop,
+  input  logic [DESTS-1:0]                            word_eop,
+
+  input  logic [2:0][4:0]                             egress_reserve,
+
+  output logic [DESTS-1:0]                            grant_valid,
+  output logic [DESTS-1:0][2:0]                       grant_dest,
+  output logic [DESTS-1:0][SLOT_BITS-1:0]             grant_slot,
+  output logic [PORTS-1:0][DESTS*PRIOS-1:0]           room_out
+);
+
+  localparam int QUIET = 11;
+  localparam int SKIP = 4;
+
+  logic [DESTS-1:0][DESTS-1:0]                 req_valid;
+  logic [DESTS-1:0][DESTS-1:0][SLOT_BITS-1:0]  req_slot;
+  logic [DESTS-1:0][DESTS-1:0][1:0]            req_prio;
+  logic [DESTS-1:0][DESTS-1:0][WORD_BITS-1:0]  req_words;
+  logic [DESTS-1:0][DESTS-1:0]                 req_cut;
+  logic [PORTS-1:0][DESTS-1:0]                 port_valid_q;
+  logic [PORTS-1:0][DESTS-1:0][SLOT_BITS-1:0]  port_slot_q;
+  logic [PORTS-1:0][DESTS-1:0][1:0]            port_prio_q;
+  logic [PORTS-1:0][DESTS-1:0][WORD_BITS-1:0]  port_words_q;
+  logic [PORTS-1:0][DESTS-1:0]                 port_cut_q;
+  logic [PORTS-1:0]                            credit_in;
+  logic [PORTS-1:0]                            port_idle_q;
+  logic [DESTS-1:0]                            idle_in;
+
+  logic [DESTS-1:0][DESTS-1:0]                 accept_q;
+  logic [DESTS-1:0]                            grant_cut;
+  logic [DESTS-1:0][WORD_BITS-1:0]             grant_words;
+  logic [DESTS-1:0][DESTS-1:0]                 stale_q;
+  logic [DESTS-1:0][DESTS-1:0]                 mask_q;
+  logic [DESTS-1:0][DESTS-1:0][DESTS-1:0]      dest_order_q;
+  logic [DESTS-1:0][DESTS-1:0][DESTS-1:0]      src_order_q;
+  logic [DESTS-1:0][DESTS-1:0]                 holder_q;
+  logic [DESTS-1:0][3:0]                       quiet_count;
+  logic [DESTS-1:0]                            quiet_q;
+  logic [DESTS-1:0][2:0]                       skip_count;
+  logic [DESTS-1:0][WORD_BITS-1:0]             word_count;
+
+  logic [DESTS-1:0][PRIOS-1:0]                 room;
+  logic [DESTS-1:0][PRIOS-1:0]                 room_next;
+  logic [DESTS-1:0]                            src_free;
+  logic [DESTS-1:0]                            src_hold;
+  logic [DESTS-1:0]                            dest_free;
+
+  logic [DESTS-1:0]                            src_taken;
+  logic [DESTS-1:0]                            dest_taken;
+  logic [DESTS-1:0]                            cut_ok;
+  logic [DESTS-1:0][DESTS-1:0]                 eligible;
+  logic [DESTS-1:0][DESTS-1:0][DESTS-1:0]      dest_before;
+  logic [DESTS-1:0][DESTS-1:0][DESTS-1:0]      src_before;
+  logic [DESTS-1:0][DESTS-1:0]                 offer;
+  logic [DESTS-1:0][DESTS-1:0]                 accept;
+  logic [DESTS-1:0]                            next_dest_taken;
+  logic [DESTS-1:0]                            next_grant_valid;
+  logic [DESTS-1:0][2:0]                       next_grant_dest;
+  logic [DESTS-1:0][SLOT_BITS-1:0]             next_grant_slot;
+  logic [DESTS-1:0][WORD_BITS-1:0]             next_grant_words;
+  logic [DESTS-1:0]                            next_grant_cut;
+
+  logic [DESTS-1:0]                            dest_cut;
+  logic [DESTS-1:0][WORD_BITS-1:0]             dest_words;
+  logic [DESTS-1:0]                            src_release;
+  logic [DESTS-1:0][WORD_BITS-1:0]             src_length;
+  logic [DESTS-1:0]                            dest_release;
+  logic [DESTS-1:0][WORD_BITS-1:0]             dest_length;
+
+  function automatic logic higher(input logic [1:0] a, input logic [1:0] b);
+    higher = (a[1] && !b[1]) || (a[1] == b[1] && a[0] && !b[0]);
+  endfunction
+
+  // request input registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_valid_q <= '0;
+      port_slot_q <= '0;
+      port_prio_q <= '0;
+      port_words_q <= '0;
+      port_cut_q <= '0;
+      credit_in <= '0;
+      port_idle_q <= '0;
+    end else begin
+      port_valid_q <= port_req_valid;
+      port_slot_q <= port_req_slot;
+      port_prio_q <= port_req_prio;
+      port_words_q <= port_req_words;
+      port_cut_q <= port_req_cut;
+      credit_in <= port_credit;
+      port_idle_q <= port_idle;
+    end
+  end
+
+  // the responder's request comes from its own flip-flops
+  always_comb begin
+    req_valid = {maint_req_valid & {1'b0, {PORTS{1'b1}}}, port_valid_q};
+    req_slot = {{DESTS*SLOT_BITS{1'b0}}, port_slot_q};
+    req_prio = {{DESTS{maint_req_prio}}, port_prio_q};
+    req_words = {{DESTS{maint_req_words}}, port_words_q};
+    req_cut = {{DESTS{1'b0}}, port_cut_q};
+    idle_in = {maint_idle, port_idle_q};
+  end
+
+  // round-robin orders, bit [i][j] set when i comes before j
+  always_comb begin
+    for (int x = 0; x < DESTS; x++) begin
+      for (int i = 0; i < DESTS; i++) begin
+        for (int j = 0; j < DESTS; j++) begin
+          if (i < j) begin
+            dest_before[x][i][j] = dest_order_q[x][i][j];
+            src_before[x][i][j] = src_order_q[x][i][j];
+          end else if (i > j) begin
+            dest_before[x][i][j] = !dest_order_q[x][j][i];
+            src_before[x][i][j] = !src_order_q[x][j][i];
+          end else begin
+            dest_before[x][i][j] = 1'b0;
+            src_before[x][i][j] = 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // eligibility
+  assign src_taken = grant_valid;
+
+  always_comb begin
+    for (int d = 0; d < DESTS; d++) begin
+      cut_ok[d] = idle_in[d] && quiet_q[d];
+    end
+    for (int s = 0; s < DESTS; s++) begin
+      for (int d = 0; d < DESTS; d++) begin
+        eligible[s][d] = req_valid[s][d]
+                      && room[d][req_prio[s][d]]
+                      && (!req_cut[s][d] || cut_ok[d])
+                      && src_free[s]
+                      && dest_free[d]
+                      && !mask_q[s][d]
+                      && !src_taken[s]
+                      && !dest_taken[d];
+      end
+    end
+  end
+
+  // each destination offers itself to one source
+  always_comb begin
+    for (int d = 0; d < DESTS; d++) begin
+      for (int s = 0; s < DESTS; s++) begin
+        offer[d][s] = eligible[s][d];
+        for (int t = 0; t < DESTS; t++) begin
+          if (t != s) begin
+            offer[d][s] = offer[d][s] && (!eligible[t][d]
+                                          || higher(req_prio[s][d], req_prio[t][d])
+                                          || (req_prio[s][d] == req_prio[t][d] && dest_before[d][s][t]));
+          end
+        end
+      end
+    end
+  end
+
+  // each source accepts one offer
+  always_comb begin
+    for (int s = 0; s < DESTS; s++) begin
+      for (int d = 0; d < DESTS; d++) begin
+        accept[s][d] = offer[d][s];
+        for (int e = 0; e < DESTS; e++) begin
+          if (e != d) begin
+            accept[s][d] = accept[s][d] && (!offer[e][s]
+                                            || higher(req_prio[s][d], req_prio[s][e])
+                                            || (req_prio[s][d] == req_prio[s][e] && src_before[s][d][e]));
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    next_dest_taken = '0;
+    for (int s = 0; s < DESTS; s++) begin
+      next_dest_taken = next_dest_taken | accept[s];
+    end
+    for (int s = 0; s < DESTS; s++) begin
+      next_grant_valid[s] = |accept[s];
+      next_grant_dest[s] = '0;
+      next_grant_slot[s] = '0;
+      next_grant_words[s] = '0;
+      next_grant_cut[s] = 1'b0;
+      for (int d = 0; d < DESTS; d++) begin
+        next_grant_dest[s] = next_grant_dest[s] | ({3{accept[s][d]}} & 3'(d));
+        next_grant_slot[s] = next_grant_slot[s] | ({SLOT_BITS{accept[s][d]}} & req_slot[s][d]);
+        next_grant_words[s] = next_grant_words[s] | ({WORD_BITS{accept[s][d]}} & req_words[s][d]);
+        next_grant_cut[s] = next_grant_cut[s] | (accept[s][d] && req_cut[s][d]);
+      end
+    end
+  end
+
+  // grant register, also the xbi_grant_ output register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accept_q <= '0;
+      dest_taken <= '0;
+      grant_valid <= '0;
+      grant_dest <= '0;
+      grant_slot <= '0;
+      grant_words <= '0;
+      grant_cut <= '0;
+    end else begin
+      accept_q <= accept;
+      dest_taken <= next_dest_taken;
+      grant_valid <= next_grant_valid;
+      grant_dest <= next_grant_dest;
+      grant_slot <= next_grant_slot;
+      grant_words <= next_grant_words;
+      grant_cut <= next_grant_cut;
+    end
+  end
+
+  // stale requests are masked for two more cycles after the grant register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stale_q <= '0;
+      mask_q <= '0;
+    end else begin
+      stale_q <= accept_q;
+      mask_q <= accept_q | stale_q;
+    end
+  end
+
+  // round-robin update, one cycle after the grant
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dest_order_q <= '1;
+      src_order_q <= '1;
+    end else begin
+      for (int x = 0; x < DESTS; x++) begin
+        for (int i = 0; i < DESTS; i++) begin
+          for (int j = i + 1; j < DESTS; j++) begin
+            if (dest_taken[x]) begin
+              dest_order_q[x][i][j] <= 1'b0;
+              for (int w = 0; w < DESTS; w++) begin
+                if (accept_q[w][x] && !(i <= w && j > w)) begin
+                  dest_order_q[x][i][j] <= 1'b1;
+                end
+              end
+            end
+            if (src_taken[x]) begin
+              src_order_q[x][i][j] <= 1'b0;
+              for (int w = 0; w < DESTS; w++) begin
+                if (accept_q[x][w] && !(i <= w && j > w)) begin
+                  src_order_q[x][i][j] <= 1'b1;
+                end
+              end
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // grant seen from the destination side
+  always_comb begin
+    for (int d = 0; d < DESTS; d++) begin
+      dest_cut[d] = 1'b0;
+      dest_words[d] = '0;
+      for (int s = 0; s < DESTS; s++) begin
+        dest_cut[d] = dest_cut[d] | (accept_q[s][d] && grant_cut[s]);
+        dest_words[d] = dest_words[d] | ({WORD_BITS{accept_q[s][d]}} & grant_words[s]);
+      end
+    end
+  end
+
+  // end of a cut-through packet at the crossbar input register
+  always_comb begin
+    for (int s = 0; s < DESTS; s++) begin
+      src_release[s] = src_hold[s] && skip_count[s] == '0 && word_valid[s] && word_eop[s];
+      src_length[s] = 5'd1;
+      if (!word_sop[s]) begin
+        src_length[s] = word_count[s] + 1'b1;
+        if (word_count[s] == '1) begin
+          src_length[s] = '1;
+        end
+      end
+    end
+    for (int d = 0; d < DESTS; d++) begin
+      dest_release[d] = |(holder_q[d] & src_release);
+      dest_length[d] = '0;
+      for (int s = 0; s < DESTS; s++) begin
+        dest_length[d] = dest_length[d] | ({WORD_BITS{holder_q[d][s]}} & src_length[s]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skip_count <= '0;
+      word_count <= '0;
+      holder_q <= '0;
+    end else begin
+      for (int s = 0; s < DESTS; s++) begin
+        if (src_taken[s] && grant_cut[s]) begin
+          skip_count[s] <= 3'(SKIP);
+        end else if (skip_count[s] != '0) begin
+          skip_count[s] <= skip_count[s] - 1'b1;
+        end
+        if (word_valid[s]) begin
+          word_count[s] <= word_eop[s] ? 5'd0 : src_length[s];
+        end
+      end
+      for (int d = 0; d < DESTS; d++) begin
+        if (dest_taken[d]) begin
+          for (int s = 0; s < DESTS; s++) begin
+            holder_q[d][s] <= accept_q[s][d] && grant_cut[s];
+          end
+        end else if (dest_release[d]) begin
+          holder_q[d] <= '0;
+        end
+      end
+    end
+  end
+
+  // quiet timer for the cut-through idle test
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quiet_count <= '0;
+      quiet_q <= '1;
+    end else begin
+      for (int d = 0; d < DESTS; d++) begin
+        if (dest_taken[d]) begin
+          quiet_count[d] <= 4'(QUIET);
+          quiet_q[d] <= 1'b0;
+        end else if (quiet_count[d] != '0) begin
+          quiet_count[d] <= quiet_count[d] - 1'b1;
+          quiet_q[d] <= quiet_count[d] == 4'd1;
+        end
+      end
+    end
+  end
+
+  // pacing and holds
+  for (genvar s = 0; s < DESTS; s++) begin : g_src
+    swf_arbiter_pace u_pace (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .grant         (src_taken[s]),
+      .grant_cut     (grant_cut[s]),
+      .grant_words   (grant_words[s]),
+      .release_hold  (src_release[s]),
+      .release_words (src_length[s]),
+      .hold          (src_hold[s]),
+      .free          (src_free[s])
+    );
+  end
+
+  for (genvar d = 0; d < DESTS; d++) begin : g_dest
+    swf_arbiter_pace u_pace (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .grant         (dest_taken[d]),
+      .grant_cut     (dest_cut[d]),
+      .grant_words   (dest_words[d]),
+      .release_hold  (dest_release[d]),
+      .release_words (dest_length[d]),
+      .hold          (),
+      .free          (dest_free[d])
+    );
+
+    swf_arbiter_credit #(
+      .INIT     (d == MAINT ? 1 : SLOTS),
+      .RESERVED (d != MAINT)
+    ) u_credit (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .taken     (dest_taken[d]),
+      .returned  (d == MAINT ? maint_credit : credit_in[d % PORTS]),
+      .reserve   (egress_reserve),
+      .room      (room[d]),
+      .room_next (room_next[d])
+    );
+  end
+
+  // room broadcast, one output register for each partition
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      room_out <= '1;
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        room_out[p] <= room_next;
+      end
+    end
+  end
+
+  // at most one grant for each source and each destination
+  for (genvar a = 0; a < DESTS; a++) begin : g_check
+    for (genvar b = a + 1; b < DESTS; b++) begin : g_pair
+      always_ff @(posedge clk) begin
+        if (rst_n) begin
+          assert ((accept_q[a] & accept_q[b]) == '0);
+          for (int x = 0; x < DESTS; x++) begin
+            assert (!(accept_q[x][a] && accept_q[x][b]));
+          end
+        end
+      end
+    end
+  end
+
+endmodule
