@@ -217,7 +217,7 @@ module swf_framer
 
   always_comb begin
     new_data = in_data;
-    if (forward_request) begin
+    if (header & forward_request) begin
       new_data[79:72] = hop_count - 8'd1;
     end
   end

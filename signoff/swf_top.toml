@@ -1,0 +1,34 @@
+include = "signoff/swf_top.limits.toml"
+design = "design.json"
+patience = 6
+
+[files]
+synth = "build/swf_top/1_synth.v"
+odb = "build/swf_top/6_final.odb"
+gds = "build/swf_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/swf_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/swf_top.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "swf_port"
+lef = "build/swf_port/abstract/swf_port.lef"
+gds = "build/swf_port/6_final.gds"
+lib = { slow = "build/swf_port/abstract/swf_port_slow.lib", typical = "build/swf_port/abstract/swf_port_typ.lib", fast = "build/swf_port/abstract/swf_port_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis"
