@@ -197,14 +197,16 @@ Link transmit port
 
 A word is transferred at a rising edge where ``txN_valid`` and ``txN_ready`` are both high. ``txN_valid`` does not depend on ``txN_ready``, and the word is held stable until taken. Words of one packet may have gaps between them. Packets of one priority from one ingress to one egress leave in the order in which their headers arrived, and a packet of higher priority may pass one of lower priority.
 
-The egress assigns ackIDs from 0 to 31 and back to 0 in transmission order, starting from 0 after a core reset. A packet keeps its slot from its first transmission until it is acknowledged. The outstanding packets form a window from the oldest unacknowledged ackID up to the last ackID assigned, of at most min(``SLOTS``, 31) packets. Transmission stops while the window is full.
+The egress assigns ackIDs from 0 to 31 and back to 0 in transmission order, starting from 0 after a core reset, and writes each into the header before the packet's first word is offered. A packet keeps its slot from its first transmission until it is acknowledged. The window holds the packets whose last word has been transferred and which are not yet acknowledged, from the oldest up to the newest, in ackID order. It never holds more than ``SLOTS`` packets, so with ``SLOTS`` below 32 transmission never waits for it.
 
-* ``txN_ack`` with an ackID inside the window frees every outstanding packet from the oldest up to and including that ackID, in ackID order.
-* ``txN_retry`` with an ackID inside the window leaves the packets before that ackID outstanding, returns that packet and every later one to their priority queues in their original order, and sets the next ackID to the retried one. Sending resumes with the highest-priority waiting packet, which need not be the retried one.
-* ``txN_retry`` while nothing is outstanding sets the next ackID to ``txN_retry_id``. This lets the link layer resynchronise after a core reset alone.
-* ``txN_ack`` with an ackID outside the window, and ``txN_retry`` with an ackID outside the window while packets are outstanding, change nothing and are counted as ignored.
-* ``txN_ack`` and ``txN_retry`` in the same cycle are taken as the ack followed by the retry.
-* A retry that arrives while a packet is being sent takes effect when that packet's last word has been transferred. That packet counts as sent and is returned to its queue if the retry covers it.
+* ``txN_ack`` with an ackID inside the window frees every packet of the window from the oldest up to and including that ackID, in ackID order, with one ``xbo_credit`` pulse for each.
+* ``txN_retry`` with an ackID inside the window leaves the packets before that ackID in the window, returns that packet and every later one to their priority queues in their original order, and sets the next ackID to the retried one. Sending resumes with the highest-priority waiting packet, which need not be the retried one.
+* From a retry inside the window until it takes effect, the window ends before the retried ackID, and a later ack or retry is checked against that shorter window.
+* A retry takes effect once no packet is being sent. A packet is being sent from the cycle its first word is offered until its last word is transferred, and a packet that was being sent when the retry arrived counts as sent and is returned to its queue if the retry covers it.
+* ``txN_retry`` while the window is empty sets the next ackID to ``txN_retry_id``. Packets already fetched but not yet offered are returned to their queues and get new ackIDs. A retry that names the ackID that is already next changes nothing and is not counted.
+* An ack or retry naming a packet that has been fetched but whose last word has not been transferred is outside the window.
+* ``txN_ack`` with an ackID outside the window, and ``txN_retry`` with an ackID outside a window that is not empty, change nothing and are counted as ignored.
+* ``txN_ack`` and ``txN_retry`` in the same cycle are taken as the ack followed by the retry. If both are ignored, two ``ignored`` events are counted in consecutive cycles.
 
 A packet that passed through the fabric by cut-through and ended with ``rxN_abort`` leaves with ``txN_abort`` on its last word. It is freed without an ackID, so the next packet reuses the ackID written into its header.
 
@@ -274,11 +276,11 @@ Clocks, resets and test
      - opens clock gates and bypasses reset synchronizers
    * - ``scan_in``
      - in
-     - 40
-     - chain inputs; bits 8p+7 to 8p belong to partition p, bits 39:32 to the top
+     - 41
+     - chain inputs; bits 8p+7 to 8p belong to partition p, bits 40:32 to the top's own chains (eight on ``clk``, one on ``pclk``)
    * - ``scan_out``
      - out
-     - 40
+     - 41
      - chain outputs, numbered as ``scan_in``
 
 ``scan_en`` and ``test_mode`` are 0 in functional operation.
@@ -286,7 +288,7 @@ Clocks, resets and test
 Reset of the core alone
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-While ``rst_n`` is low the core is in reset, and it leaves reset at the fifth rising edge of ``clk`` after ``rst_n`` rises (two synchronizer stages and three pipeline stages). The sixth edge is the first at which core state changes. Every ``rxN_ready`` is low, every ``txN_valid`` and ``rxN_retry`` is low, and every packet held in the fabric is lost. Counters, reserves, ackIDs and registers return to their reset values. The route tables are not reset by the SRAMs themselves. A sweep then writes every entry as unroutable, during which ``rxN_ready`` stays low, so a packet offered in the first cycle after ``rst_n`` rises is taken after the sweep and dropped unless software has routed its destination by then. The APB side keeps running. An APB access completes with ``apb_pslverr`` and read data 0 while the core is in reset. An APB access open when the core enters reset also completes that way.
+While ``rst_n`` is low the core is in reset, and it leaves reset at the fifth rising edge of ``clk`` after ``rst_n`` rises (two synchronizer stages and three pipeline stages). The sixth edge is the first at which core state changes. Every ``rxN_ready`` is low, every ``txN_valid`` and ``rxN_retry`` is low, and every packet held in the fabric is lost. Counters, reserves, ackIDs and registers return to their reset values. The route tables are not reset by the SRAMs themselves. A sweep then writes every entry as unroutable, during which ``rxN_ready`` stays low, so a packet offered in the first cycle after ``rst_n`` rises is taken after the sweep and dropped unless software has routed its destination by then. The APB side keeps running. An APB access completes with ``apb_pslverr`` and read data 0 while the core is in reset. An APB access open when the core enters reset also completes that way. The link layer keeps its own ackIDs across a core reset of the fabric. It resynchronises by one ``txN_retry`` naming the ackID it expects next, while the window is empty, and from then on it discards every packet from before the reset that it had not yet accepted. Acks and retries for packets sent before the reset that arrive before the resynchronising retry are outside the window and are counted as ignored.
 
 Reset of the APB side alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -398,7 +400,7 @@ A route table entry names the egress port in bits 3:0. Values 0 to 3 select port
      - packets whose last word left the ingress buffer for the crossbar
    * - 4
      - transmitted
-     - packets whose last word was transferred on ``txN_`` for the first time
+     - packets whose last word was transferred on ``txN_`` for the first time, aborted ones included
    * - 5
      - replayed
      - packets transferred on ``txN_`` again after a retry, once for each resend
