@@ -7,8 +7,8 @@ module swf_top
   input  logic         presetn,
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic [39:0]  scan_in,
-  output logic [39:0]  scan_out,
+  input  logic [40:0]  scan_in,
+  output logic [40:0]  scan_out,
 
   input  logic [127:0] rx0_data,
   input  logic         rx0_valid,
@@ -216,7 +216,7 @@ module swf_top
   assign test_enable = test_mode || scan_en;
 
   // the top's own chains are stitched by the flow
-  assign scan_out[39:32] = '0;
+  assign scan_out[40:32] = '0;
 
   // partitions
   swf_port u_port0 (

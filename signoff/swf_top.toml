@@ -15,6 +15,16 @@ sdc = ["constraints/swf_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/swf_top.shift.sdc"]
 
+# scan ports in the functional mode, idle there but timed like the link
+# ports so that nothing is left unconstrained
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.9]
+driver = "sg13g2_buf_2"
+load_ff = 15.0
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 

@@ -1,0 +1,91 @@
+source flow/longlife.tcl
+
+set partition $::env(PARTITION)
+set macros $::env(MACROS)
+set source $::env(ABSTRACT_SOURCE)
+set corner $::env(CORNER)
+set abstract $::env(ABSTRACT_DIR)
+
+# One corner a session. With several loaded, every view gets the slow
+# corner's clock-to-output, which hides hold misses at the top.
+set ::env(SIGNOFF_ROLE) $corner
+foreach file [longlife_liberty $corner $macros] {
+  read_liberty $file
+}
+read_db $source
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# wires of a placed partition count in its arcs
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    if {[$inst isPlaced]} {
+      estimate_parasitics -placement
+    }
+    break
+  }
+}
+
+# Once the partition's clock tree is built, its clocks are propagated, so that
+# the arcs and the clock pin's clock tree path count the same latency.
+set ::clock_tree_built 0
+foreach iterm [[[[ord::get_db_block] findBTerm clk] getNet] getITerms] {
+  if {[regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
+    set ::clock_tree_built 1
+  }
+}
+
+# write_timing_model counts the driving cell of the clock port into every
+# arc, so the partition's constraints are read without set_driving_cell.
+rename set_driving_cell set_driving_cell_skipped
+proc set_driving_cell {args} {}
+read_sdc $::env(SDC)
+rename set_driving_cell {}
+rename set_driving_cell_skipped set_driving_cell
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+set liberty $abstract/${partition}_$corner.lib
+write_timing_model -library_name ${partition}_$corner -cell_name $partition $liberty
+
+# Before the tree is built, the clock pin still gets a clock tree path from
+# the unbuffered clock net, and the top subtracts it from every arc while its
+# own clock is ideal. The arcs are ideal here, so that path is dropped.
+if {!$::clock_tree_built} {
+  set file [open $liberty]
+  set lines [split [read $file] \n]
+  close $file
+  set kept {}
+  set group {}
+  set depth 0
+  foreach line $lines {
+    if {$depth == 0 && [string trim $line] ne "timing() \{"} {
+      lappend kept $line
+      continue
+    }
+    lappend group $line
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if {$depth == 0} {
+      if {![string match "*_clock_tree_path;*" [join $group]]} {
+        lappend kept {*}$group
+      }
+      set group {}
+    }
+  }
+  set file [open $liberty w]
+  puts -nonewline $file [join $kept \n]
+  close $file
+}
+
+# The partition routes signals up to Metal5 and keeps TopMetal1 for its grid.
+# Those layers are blocked over the whole outline, so that the top crosses the
+# partition only on TopMetal2, whatever stage the abstract is taken from.
+if {$corner eq "slow"} {
+  set block [ord::get_db_block]
+  set outline [$block getDieArea]
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]
+  }
+  write_abstract_lef -bloat_occupied_layers $abstract/$partition.lef
+}
