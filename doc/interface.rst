@@ -136,7 +136,7 @@ Link receive port
 
 A word is transferred at a rising edge where both ``rxN_valid`` and ``rxN_ready`` are high. ``rxN_ready`` does not depend on ``rxN_valid``. The link layer keeps a word, and its sideband, stable while it is offered and not taken. A one-word packet has ``sop`` and ``eop`` together. A word with ``sop`` low outside a packet is discarded. A ``sop`` inside a packet ends the open packet as aborted and starts a new one. A packet of more than 18 words is discarded when its 19th word arrives, and counted as dropped.
 
-The fabric decides at the header whether to take a packet. A packet of priority p is taken only while the ingress buffer's free slots exceed the reserve for the priorities above p (``INGRESS_RESERVE``). A refused packet gets exactly one ``rxN_retry`` pulse, between 1 and 6 cycles after its header was transferred, and its remaining words are taken and discarded. Retry pulses come in the order of the packets' headers. A packet without a retry pulse by the end of that window has been taken, and the link layer may acknowledge it. A packet with ``rxN_abort`` on its last word is discarded without a retry pulse, unless it has already started through the fabric by cut-through, in which case it leaves its egress with ``txN_abort``. A packet that the route table marks unroutable is discarded and counted as dropped, also without a retry pulse.
+The fabric decides at the header whether to take a packet. A packet of priority p is taken only while the ingress buffer's free slots exceed the reserve for the priorities above p (``INGRESS_RESERVE``). A refused packet gets exactly one ``rxN_retry`` pulse, between 1 and 6 cycles after its header was transferred, and its remaining words are taken and discarded. Retry pulses come in the order of the packets' headers. A packet without a retry pulse by the end of that window has been taken, and the link layer may acknowledge it. A packet with ``rxN_abort`` on its last word is discarded without a retry pulse, unless it has already started through the fabric by cut-through, in which case it leaves its egress with ``txN_abort``. A packet that the route table marks unroutable is discarded and counted as dropped, also without a retry pulse. The share is decided at the header before the route is known, so a packet that finds no room is refused with a retry pulse whether or not its destID is routable, and is then not counted as dropped. A packet with tt other than 0, and a one-word packet with ``rxN_abort``, are discarded without the share check and never get a retry pulse.
 
 ``rxN_ready`` is low while the logic behind the port is in reset and for the 256 cycles of the route table sweep after every core reset. It may also be low in a cycle in which the ingress array is read for the crossbar or the route table is accessed from the registers. It is otherwise high while the two-word skid register behind the input register has room.
 

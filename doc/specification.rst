@@ -413,7 +413,7 @@ Partitions route signals on Metal1 to Metal5 and the top up to TopMetal2. Static
 Test
 ----
 
-Every flip-flop is a scan flip-flop. A chain stays within one clock domain and one level and holds at most about 500 flip-flops. A partition has 8 chains (about 450 flip-flops each, estimate) on ``scan_in[7:0]`` and ``scan_out[7:0]``, which the top brings to its own ``scan_in`` and ``scan_out`` bits 8p+7 to 8p for partition p. The top is planned with 8 chains of its own on bits 39 to 32, seven in the ``clk`` domain and one in the ``pclk`` domain. The RTL declares the scan ports and ties the outputs to 0, and the flow stitches the chains.
+Every flip-flop is a scan flip-flop. A chain stays within one clock domain and one level and holds at most about 500 flip-flops. A partition has 8 chains (about 450 flip-flops each, estimate) on ``scan_in[7:0]`` and ``scan_out[7:0]``, which the top brings to its own ``scan_in`` and ``scan_out`` bits 8p+7 to 8p for partition p. The top has 9 chains of its own on bits 40 to 32, eight in the ``clk`` domain and one in the ``pclk`` domain. Seven ``clk`` chains were planned first, but the top's 3,784 ``clk`` flip-flops in the trial layout gave 541 a chain, so an eighth was added. The RTL declares the scan ports and ties the outputs to 0, and the flow stitches the chains.
 
 Clock gates are ``sg13g2_slgcp_1`` cells, instantiated only inside ``swf_clock_gate``, with the test enable driven by ``test_mode`` or ``scan_en``. SRAMs, clock gates and synchronizers are instantiated only inside their wrapper modules. The SRAMs' ``A_DLY`` is tied to 1, ``A_BM`` to all ones, and their BIST inputs to their inactive values.
 

@@ -1,7 +1,7 @@
 package swf_pkg;
 
-  // ingress and egress slots of 18 words, 20 to 28 allowed
-  localparam int SLOTS = 28;
+  // ingress and egress slots of 18 words; 22 after trial synthesis, 20 to 28 allowed
+  localparam int SLOTS = 22;
   localparam int SLOT_WORDS = 18;
   localparam int SLOT_BITS = 5;
   localparam int WORD_BITS = 5;
