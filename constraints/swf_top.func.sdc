@@ -34,10 +34,10 @@ set_output_delay {*}$apb -max 12.0 $apb_outputs
 set_output_delay {*}$apb -min 0.0 $apb_outputs
 
 # scan chains, idle in this mode but timed like the link ports, with the
-# chain of pclk (bit 40) against pclk
+# chain of pclk (bit 48) against pclk
 set scan_inputs {}
 set scan_outputs {}
-for {set chain 0} {$chain < 40} {incr chain} {
+for {set chain 0} {$chain < 48} {incr chain} {
   lappend scan_inputs [get_ports "scan_in\[$chain\]"]
   lappend scan_outputs [get_ports "scan_out\[$chain\]"]
 }
@@ -45,10 +45,10 @@ set_input_delay {*}$core -max 3.5 $scan_inputs
 set_input_delay {*}$core -min 0.0 $scan_inputs
 set_output_delay {*}$core -max 3.9 $scan_outputs
 set_output_delay {*}$core -min 0.0 $scan_outputs
-set_input_delay {*}$apb -max 3.5 [get_ports {scan_in[40]}]
-set_input_delay {*}$apb -min 0.0 [get_ports {scan_in[40]}]
-set_output_delay {*}$apb -max 3.9 [get_ports {scan_out[40]}]
-set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[40]}]
+set_input_delay {*}$apb -max 3.5 [get_ports {scan_in[48]}]
+set_input_delay {*}$apb -min 0.0 [get_ports {scan_in[48]}]
+set_output_delay {*}$apb -max 3.9 [get_ports {scan_out[48]}]
+set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[48]}]
 
 # scan_en and test_mode, held above. The flow releases them so that their nets
 # are repaired, and times them from the clock edge, since both switch only

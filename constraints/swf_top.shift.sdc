@@ -25,7 +25,7 @@ set_load 0.015 [all_outputs]
 set core [at_mean_arrival clk]
 set core_inputs [get_ports -filter "direction == input" {rx?_* tx?_*}]
 set core_outputs [get_ports -filter "direction == output" {rx?_* tx?_*}]
-for {set chain 0} {$chain < 40} {incr chain} {
+for {set chain 0} {$chain < 48} {incr chain} {
   lappend core_inputs [get_ports "scan_in\[$chain\]"]
   lappend core_outputs [get_ports "scan_out\[$chain\]"]
 }
@@ -34,10 +34,10 @@ set_input_delay {*}$core -min 0.0 $core_inputs
 set_output_delay {*}$core -max 10.0 $core_outputs
 set_output_delay {*}$core -min 0.0 $core_outputs
 
-# apb and the chain of pclk (bit 40) at the tester's budget
+# apb and the chain of pclk (bit 48) at the tester's budget
 set apb [at_mean_arrival pclk]
-set apb_inputs [get_ports -filter "direction == input" {apb_* scan_in[40]}]
-set apb_outputs [get_ports -filter "direction == output" {apb_* scan_out[40]}]
+set apb_inputs [get_ports -filter "direction == input" {apb_* scan_in[48]}]
+set apb_outputs [get_ports -filter "direction == output" {apb_* scan_out[48]}]
 set_input_delay {*}$apb -max 10.0 $apb_inputs
 set_input_delay {*}$apb -min 0.0 $apb_inputs
 set_output_delay {*}$apb -max 10.0 $apb_outputs

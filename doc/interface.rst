@@ -276,11 +276,11 @@ Clocks, resets and test
      - opens clock gates and bypasses reset synchronizers
    * - ``scan_in``
      - in
-     - 41
-     - chain inputs; bits 8p+7 to 8p belong to partition p, bits 40:32 to the top's own chains (eight on ``clk``, one on ``pclk``)
+     - 49
+     - chain inputs; bits 10p+9 to 10p belong to partition p, bits 48:40 to the top's own chains (eight on ``clk``, then one on ``pclk``)
    * - ``scan_out``
      - out
-     - 41
+     - 49
      - chain outputs, numbered as ``scan_in``
 
 ``scan_en`` and ``test_mode`` are 0 in functional operation.
@@ -462,7 +462,7 @@ The responder carries out a read or write of one 32-bit register and sends the r
 Partition ports
 ---------------
 
-``swf_port`` has the following ports besides ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[7:0]`` and ``scan_out[7:0]``, and the ``rx_`` and ``tx_`` ports, which are those of the top without the port number. Every output is driven by a flip-flop and every input is captured in a flip-flop, at both ends. Destination numbers are 0 to 3 for the ports and 4 for the maintenance responder. The delays below count edges of ``clk``.
+``swf_port`` has the following ports besides ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[9:0]`` and ``scan_out[9:0]``, and the ``rx_`` and ``tx_`` ports, which are those of the top without the port number. Every output is driven by a flip-flop and every input is captured in a flip-flop, at both ends. Destination numbers are 0 to 3 for the ports and 4 for the maintenance responder. The delays below count edges of ``clk``.
 
 .. list-table:: Partition ports
    :header-rows: 1

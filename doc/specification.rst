@@ -413,7 +413,7 @@ Partitions route signals on Metal1 to Metal5 and the top up to TopMetal2. Static
 Test
 ----
 
-Every flip-flop is a scan flip-flop. A chain stays within one clock domain and one level and holds at most about 500 flip-flops. A partition has 8 chains (about 450 flip-flops each, estimate) on ``scan_in[7:0]`` and ``scan_out[7:0]``, which the top brings to its own ``scan_in`` and ``scan_out`` bits 8p+7 to 8p for partition p. The top has 9 chains of its own on bits 40 to 32, eight in the ``clk`` domain and one in the ``pclk`` domain. Seven ``clk`` chains were planned first, but the top's 3,784 ``clk`` flip-flops in the trial layout gave 541 a chain, so an eighth was added. The RTL declares the scan ports and ties the outputs to 0, and the flow stitches the chains.
+Every flip-flop is a scan flip-flop. A chain stays within one clock domain and one level and holds at most 500 flip-flops. A partition has 10 chains on ``scan_in[9:0]`` and ``scan_out[9:0]``, which the top brings to its own ``scan_in`` and ``scan_out`` bits 10p+9 to 10p for partition p. The top has 9 chains of its own on bits 48 to 40, eight in the ``clk`` domain and one in the ``pclk`` domain. The plan had 8 chains in a partition and 8 at the top. The partition's 4,188 flip-flops at 22 slots gave 524 a chain on 8, and the top's 3,784 ``clk`` flip-flops gave 541 a chain on 7, so both were raised. The RTL declares the scan ports and ties the outputs to 0, and the flow stitches the chains.
 
 Clock gates are ``sg13g2_slgcp_1`` cells, instantiated only inside ``swf_clock_gate``, with the test enable driven by ``test_mode`` or ``scan_en``. SRAMs, clock gates and synchronizers are instantiated only inside their wrapper modules. The SRAMs' ``A_DLY`` is tied to 1, ``A_BM`` to all ones, and their BIST inputs to their inactive values.
 

@@ -221,7 +221,7 @@ Resets and test mode
    * - 6
      - first edge at which any core flip-flop leaves its reset value
 
-With ``test_mode`` high, every synchronized reset and the clear of the pipeline stages are replaced by ``rst_n`` or ``presetn`` directly. ``test_mode`` or ``scan_en`` also opens every clock gate through its test enable. ``scan_in`` and ``scan_out`` bits 8p+7 to 8p are partition p's chains, and bits 39:32, the top's own chains, are tied to 0 until scan insertion.
+With ``test_mode`` high, every synchronized reset and the clear of the pipeline stages are replaced by ``rst_n`` or ``presetn`` directly. ``test_mode`` or ``scan_en`` also opens every clock gate through its test enable. ``scan_in`` and ``scan_out`` bits 10p+9 to 10p are partition p's chains, and bits 48:40, the top's own chains, are tied to 0 until scan insertion.
 
 Requirements on the partitions
 ------------------------------

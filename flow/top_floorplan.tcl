@@ -160,7 +160,7 @@ foreach bterm [$block getBTerms] {
   set box [$target getBBox]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   set x [expr {[$box xMin] < $die_width * $dbu / 2 ? 0.0 : $die_width}]
-  place_pin -pin_name $name -layer Metal3 -location [list $x $y] -pin_size {0.7 0.2} \
+  place_pin -pin_name $name -layer Metal3 -location [list $x $y] -pin_size {0.8 0.2} \
     -force_to_die_boundary
 }
 
@@ -179,7 +179,7 @@ proc port_names {pattern} {
 
 proc place_south_pins {names x step} {
   foreach name $names {
-    place_pin -pin_name $name -layer Metal2 -location [list $x 0] -pin_size {0.2 0.7} \
+    place_pin -pin_name $name -layer Metal2 -location [list $x 0] -pin_size {0.2 0.8} \
       -force_to_die_boundary
     set x [expr {$x + $step}]
   }

@@ -13,6 +13,6 @@ package swf_pkg;
 
   localparam int PRIOS = 4;
   localparam int EVENTS = 8;
-  localparam int CHAINS = 8;
+  localparam int CHAINS = 10;
 
 endpackage

@@ -5,8 +5,8 @@ module swf_port
   input  logic                       rst_n,
   input  logic                       scan_en,
   input  logic                       test_mode,
-  input  logic [7:0]                 scan_in,
-  output logic [7:0]                 scan_out,
+  input  logic [9:0]                 scan_in,
+  output logic [9:0]                 scan_out,
 
   input  logic [127:0]               rx_data,
   input  logic                       rx_valid,
@@ -69,7 +69,7 @@ module swf_port
 );
 
   // chains are stitched in the flow
-  assign scan_out = 8'd0;
+  assign scan_out = 10'd0;
 
   // crossbar inputs
   logic                   in_valid;

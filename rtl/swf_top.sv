@@ -7,8 +7,8 @@ module swf_top
   input  logic         presetn,
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic [40:0]  scan_in,
-  output logic [40:0]  scan_out,
+  input  logic [48:0]  scan_in,
+  output logic [48:0]  scan_out,
 
   input  logic [127:0] rx0_data,
   input  logic         rx0_valid,
@@ -216,7 +216,7 @@ module swf_top
   assign test_enable = test_mode || scan_en;
 
   // the top's own chains are stitched by the flow
-  assign scan_out[40:32] = '0;
+  assign scan_out[48:40] = '0;
 
   // partitions
   swf_port u_port0 (
@@ -224,8 +224,8 @@ module swf_top
     .rst_n           (port_rst_n[0]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
-    .scan_in         (scan_in[7:0]),
-    .scan_out        (scan_out[7:0]),
+    .scan_in         (scan_in[9:0]),
+    .scan_out        (scan_out[9:0]),
     .rx_data         (rx0_data),
     .rx_valid        (rx0_valid),
     .rx_ready        (rx0_ready),
@@ -286,8 +286,8 @@ module swf_top
     .rst_n           (port_rst_n[1]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
-    .scan_in         (scan_in[15:8]),
-    .scan_out        (scan_out[15:8]),
+    .scan_in         (scan_in[19:10]),
+    .scan_out        (scan_out[19:10]),
     .rx_data         (rx1_data),
     .rx_valid        (rx1_valid),
     .rx_ready        (rx1_ready),
@@ -348,8 +348,8 @@ module swf_top
     .rst_n           (port_rst_n[2]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
-    .scan_in         (scan_in[23:16]),
-    .scan_out        (scan_out[23:16]),
+    .scan_in         (scan_in[29:20]),
+    .scan_out        (scan_out[29:20]),
     .rx_data         (rx2_data),
     .rx_valid        (rx2_valid),
     .rx_ready        (rx2_ready),
@@ -410,8 +410,8 @@ module swf_top
     .rst_n           (port_rst_n[3]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
-    .scan_in         (scan_in[31:24]),
-    .scan_out        (scan_out[31:24]),
+    .scan_in         (scan_in[39:30]),
+    .scan_out        (scan_out[39:30]),
     .rx_data         (rx3_data),
     .rx_valid        (rx3_valid),
     .rx_ready        (rx3_ready),
