@@ -4,7 +4,7 @@ PLACE_DENSITY ?= 0.60
 export TMPDIR ?= /tmp
 export QT_QPA_PLATFORM ?= offscreen
 
-.PHONY: port-synth port-scan port-floorplan port-pdn port-gpl port-dpl port-cts port-image clean-port FORCE
+.PHONY: port-synth port-scan port-floorplan port-pdn port-gpl port-stitch port-dpl port-cts port-image clean-port FORCE
 
 # swf_port partition
 
@@ -56,7 +56,8 @@ digest_scan = $(PORT_BUILD)/1_synth.v flow/scan.tcl $(PORT_FLOW) $(PORT_SDC)
 digest_floorplan = $(PORT_BUILD)/1_scan.odb flow/floorplan.tcl $(PORT_FLOW) $(PORT_SDC)
 digest_pdn = $(PORT_BUILD)/2_floorplan.odb flow/pdn.tcl $(PORT_FLOW) $(PORT_SDC)
 digest_global_place = $(PORT_BUILD)/3_pdn.odb flow/global_place.tcl $(PORT_FLOW) $(PORT_SDC)
-digest_detail_place = $(PORT_BUILD)/4_gplace.odb flow/detail_place.tcl $(PORT_FLOW) $(PORT_SDC)
+digest_scan_stitch = $(PORT_BUILD)/4_gplace.odb flow/scan_stitch.tcl $(PORT_FLOW)
+digest_detail_place = $(PORT_BUILD)/4_stitch.odb flow/detail_place.tcl $(PORT_FLOW) $(PORT_SDC)
 digest_cts = $(PORT_BUILD)/5_dplace.odb flow/cts.tcl $(PORT_FLOW) $(PORT_SDC)
 digest_image = $(PORT_BUILD)/5_dplace.odb flow/image.tcl flow/image.py
 
@@ -81,6 +82,9 @@ $(PORT_BUILD)/3_pdn.odb: $(PORT_BUILD)/pdn.digest
 $(PORT_BUILD)/4_gplace.odb: $(PORT_BUILD)/global_place.digest
 	$(call run_openroad,global_place)
 
+$(PORT_BUILD)/4_stitch.odb: $(PORT_BUILD)/scan_stitch.digest
+	$(call run_openroad,scan_stitch)
+
 $(PORT_BUILD)/5_dplace.odb: $(PORT_BUILD)/detail_place.digest
 	$(call run_openroad,detail_place)
 
@@ -97,9 +101,89 @@ port-scan: $(PORT_BUILD)/1_scan.odb
 port-floorplan: $(PORT_BUILD)/2_floorplan.odb
 port-pdn: $(PORT_BUILD)/3_pdn.odb
 port-gpl: $(PORT_BUILD)/4_gplace.odb
+port-stitch: $(PORT_BUILD)/4_stitch.odb
 port-dpl: $(PORT_BUILD)/5_dplace.odb
 port-cts: $(PORT_BUILD)/6_cts.odb
 port-image: $(PORT_BUILD)/5_dplace.png
 
 clean-port:
 	rm -rf $(PORT_BUILD)
+
+# checks
+
+.PHONY: check-floorplan check-floorplan-negative scan-shift-port scan-shift-negative model
+
+FLOORPLAN_LEVELS ?= swf_port
+floorplan_databases = $(foreach level,$(FLOORPLAN_LEVELS),build/$(level)/3_pdn.odb build/$(level)/5_dplace.odb)
+
+check-floorplan: $(floorplan_databases)
+	@status=0; for level in $(FLOORPLAN_LEVELS); do \
+		DESIGN=$$level openroad -exit -no_init scripts/check_floorplan.tcl || status=1; \
+	done; exit $$status
+
+# A damaged copy of each level's databases and flow settings must fail with
+# every line listed in tests/cases/floorplan_damage.<level>.expected.
+check-floorplan-negative: $(floorplan_databases)
+	@for level in $(FLOORPLAN_LEVELS); do \
+		damaged=build/$$level/floorplan_negative; \
+		rm -rf $$damaged; \
+		DESIGN=$$level PLACED_DB=build/$$level/5_dplace.odb FLOORPLAN_DB=build/$$level/3_pdn.odb \
+			DAMAGED_DIR=$$damaged openroad -exit -no_init tests/cases/floorplan_damage.tcl \
+			> $$damaged.log 2>&1 || { tail -20 $$damaged.log; exit 1; }; \
+		if DESIGN=$$level PLACED_DB=$$damaged/5_dplace.odb FLOORPLAN_DB=$$damaged/3_pdn.odb \
+			FLOW_DIR=$$damaged/flow openroad -exit -no_init scripts/check_floorplan.tcl \
+			> $$damaged/check.log 2>&1; then \
+			echo "$$level: the check passed a damaged database"; exit 1; \
+		fi; \
+		while read -r expected; do \
+			grep -Eq "$$expected" $$damaged/check.log \
+				|| { echo "$$level: no line matches $$expected"; cat $$damaged/check.log; exit 1; }; \
+		done < tests/cases/floorplan_damage.$$level.expected; \
+		echo "$$level: the check fails on every damage"; \
+	done
+
+SCAN_SHIFT_DIR := build/scan_shift
+
+scan-shift-port: $(PORT_BUILD)/5_dplace.odb
+	PORT_DATABASE=$< SCAN_SHIFT_DIR=$(SCAN_SHIFT_DIR) THREADS=$(THREADS) scripts/scan_shift.sh port
+
+# The copy of the partition netlist loses one register from chain 3, so the
+# run must fail on chain 3 and on no other chain.
+scan-shift-negative: $(PORT_BUILD)/5_dplace.odb
+	@mkdir -p $(SCAN_SHIFT_DIR)
+	@if PORT_DATABASE=$< SCAN_SHIFT_DIR=$(SCAN_SHIFT_DIR)/negative THREADS=$(THREADS) \
+		SCAN_SHIFT_EDIT=tests/cases/scan_skip_register.tcl scripts/scan_shift.sh port \
+		> $(SCAN_SHIFT_DIR)/negative.log 2>&1; then \
+		echo "scan shift negative: the broken chain passed"; exit 1; \
+	fi
+	@test "$$(grep -c '^FAIL chain' $(SCAN_SHIFT_DIR)/negative.log)" -eq 1 \
+		&& grep -q '^FAIL chain 3 ' $(SCAN_SHIFT_DIR)/negative.log \
+		|| { tail -20 $(SCAN_SHIFT_DIR)/negative.log; echo "scan shift negative: not the expected failure"; exit 1; }
+	@echo "scan shift negative: chain 3 fails as expected"
+
+# Murphi models of the egress ackID protocol, outside CI
+model:
+	MODEL_WORK=build/model MODEL_THREADS=$(THREADS) bash model/run.sh
+
+# swf_top
+include flow/top.mk
+
+# Landing checks. The sign-off command's function checks and the layout
+# flow run side by side; the project's own checks follow on their results.
+.PHONY: ci ci-function ci-early ci-checks
+
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+
+ci-function:
+	signoff run signoff/swf_top.toml --only $(SIGNOFF_FUNCTION)
+	signoff run signoff/swf_port.toml --only lock,design
+
+ci-early: $(PORT_BUILD)/5_dplace.odb $(TOP_BUILD)/1_synth.v
+	signoff run signoff/swf_port.toml --early $(PORT_BUILD)/5_dplace.odb
+	signoff run signoff/swf_top.toml --early $(TOP_BUILD)/1_synth.v
+
+ci-checks: check-floorplan check-floorplan-negative scan-shift-port scan-shift-negative
+
+ci:
+	$(MAKE) -j2 ci-function ci-early
+	$(MAKE) ci-checks

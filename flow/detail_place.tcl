@@ -1,6 +1,6 @@
 source flow/stage.tcl
 
-open_checkpoint 4_gplace
+open_checkpoint 4_stitch
 estimate_parasitics -placement
 
 # Every switching port gets its own buffer. buffer_ports skips the inputs held

@@ -106,24 +106,10 @@ foreach row_y [list $y0 $north_y] {
     [expr {round($east_x * $dbu)}] [expr {round(($row_y + $macro_height) * $dbu)}]
 }
 
-# Pins: link ports on the west edge and crossbar, configuration, event, reset
-# and scan ports on the east edge, all within the band. Each group is spread
-# evenly over its stretch of edge, two Metal3 tracks apart at least.
-proc place_edge_pins {names edge low high} {
-  global die_width
-  set count [llength $names]
-  set pitch [expr {max(0.84, floor(($high - $low) / $count / 0.42) * 0.42)}]
-  if {$low + $pitch * $count > $high + 0.01} {
-    error "[llength $names] pins do not fit on the $edge edge between $low and $high"
-  }
-  set x [expr {$edge eq "west" ? 0.0 : $die_width}]
-  set y [expr {ceil($low / 0.42) * 0.42}]
-  foreach name $names {
-    place_pin -pin_name $name -layer Metal3 -location [list $x $y] -pin_size {0.7 0.2} \
-      -force_to_die_boundary
-    set y [expr {$y + $pitch}]
-  }
-}
+# Pins are 0.8 um deep, because 0.7 x 0.2 um is below the 0.144 um2 minimum
+# area of Metal3 and Metal5.
+set pin_depth 0.8
+set track 0.42
 
 proc port_names {pattern} {
   set names {}
@@ -135,20 +121,79 @@ proc port_names {pattern} {
   return [lsort -dictionary $names]
 }
 
-place_edge_pins [port_names rx_*] west [expr {$band_low + 2.0}] [expr {$band_middle - 2.0}]
-place_edge_pins [port_names tx_*] west [expr {$band_middle + 2.0}] [expr {$band_high - 2.0}]
+# Link ports on the west edge within the band, receive below its middle and
+# transmit above it. Each group is spread evenly over its stretch of edge, two
+# Metal3 tracks apart at least.
+proc place_west_pins {names low high} {
+  global pin_depth track
+  set count [llength $names]
+  set pitch [expr {max(2 * $track, floor(($high - $low) / $count / $track) * $track)}]
+  if {$low + $pitch * $count > $high + 0.01} {
+    error "$count pins do not fit on the west edge between $low and $high"
+  }
+  set y [expr {ceil($low / $track) * $track}]
+  foreach name $names {
+    place_pin -pin_name $name -layer Metal3 -location [list 0.0 $y] -pin_size [list $pin_depth 0.2] \
+      -force_to_die_boundary
+    set y [expr {$y + $pitch}]
+  }
+}
 
+place_west_pins [port_names rx_*] [expr {$band_low + 2.0}] [expr {$band_middle - 2.0}]
+place_west_pins [port_names tx_*] [expr {$band_middle + 2.0}] [expr {$band_high - 2.0}]
+
+# East edge, from the south end of the band up: clock, reset and test ports,
+# the crossbar word out of the ingress buffer, whose SRAMs line the south
+# edge, grants, then the requests of each destination beside the room that
+# allows them, configuration and events, the egress credit and idle, and the
+# crossbar word into the egress buffer last.
 set east_names [list clk]
-foreach pattern {xbo_* evt_* cfg_* rst_n scan_en test_mode scan_in* scan_out* xbi_*} {
-  set east_names [concat $east_names [port_names $pattern]]
+foreach pattern {rst_n test_mode scan_en scan_in* scan_out* xbo_valid xbo_dest* xbo_sop xbo_eop
+    xbo_abort xbo_mod* xbo_data* xbi_grant_*} {
+  lappend east_names {*}[port_names $pattern]
 }
-if {[llength $east_names] != [llength [$block getBTerms]] - [llength [port_names rx_*]] - [llength [port_names tx_*]]} {
-  error "ports outside the pin plan"
+set destinations [llength [port_names xbo_req_valid*]]
+for {set destination 0} {$destination < $destinations} {incr destination} {
+  foreach bus {xbo_req_valid xbo_req_slot xbo_req_prio xbo_req_words xbo_req_cut xbi_room} {
+    set width [expr {[llength [port_names $bus*]] / $destinations}]
+    for {set bit [expr {$destination * $width}]} {$bit < ($destination + 1) * $width} {incr bit} {
+      lappend east_names "$bus\[$bit\]"
+    }
+  }
 }
-# The east pins are packed from the south end of the band, so that the
-# mirrored copies in the top bring them all near the die's centerline.
-set east_low [expr {$band_low + 2.0}]
-place_edge_pins $east_names east $east_low [expr {$east_low + 0.84 * [llength $east_names]}]
+foreach pattern {cfg_* evt_* xbo_credit xbo_idle xbi_valid xbi_src* xbi_sop xbi_eop xbi_abort
+    xbi_mod* xbi_data*} {
+  lappend east_names {*}[port_names $pattern]
+}
+set other_names {}
+foreach bterm [$block getBTerms] {
+  if {![string match rx_* [$bterm getName]] && ![string match tx_* [$bterm getName]]} {
+    lappend other_names [$bterm getName]
+  }
+}
+if {[lsort $east_names] ne [lsort $other_names]} {
+  error "the east pin order does not hold every other port exactly once"
+}
+
+# The east pins alternate between Metal3 and Metal5, three tracks apart on
+# each layer and with Metal5 one track above Metal3, so that a Metal5 pin can
+# drop onto a free Metal3 track. The clock pin has Metal5 to itself at the
+# south end, at the 0.4 um width of the trunk rule.
+set east_start [expr {int(ceil(($band_low + 2.0) / $track))}]
+place_pin -pin_name clk -layer Metal5 -location [list $die_width [expr {$east_start * $track}]] \
+  -pin_size [list $pin_depth 0.4] -force_to_die_boundary
+set index 0
+foreach name [lrange $east_names 1 end] {
+  set y [expr {($east_start + 3 + 3 * ($index / 2) + $index % 2) * $track}]
+  set layer [lindex {Metal3 Metal5} [expr {$index % 2}]]
+  place_pin -pin_name $name -layer $layer -location [list $die_width $y] -pin_size [list $pin_depth 0.2] \
+    -force_to_die_boundary
+  incr index
+}
+set east_high $y
+if {$east_high > $band_middle - 2.0} {
+  error "the east pins reach [format %.2f $east_high] um, above the middle of the band"
+}
 
 # one tie cell near each constant input, now that the macros are placed
 foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
@@ -160,6 +205,8 @@ set file [open $reports/floorplan.rpt w]
 puts $file [format "cell area %.0f um2, macro area %.0f um2" $cell_area $macro_area]
 puts $file [format "core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
 puts $file [format "band between the macro rows %.2f to %.2f um" $band_low $band_high]
+puts $file [format "east pins %.2f to %.2f um, southern half of the band ends at %.2f um" \
+  [expr {$east_start * $track}] $east_high $band_middle]
 foreach inst [concat $ingress $egress $route] {
   set box [$inst getBBox]
   puts $file [format "%s %s at %.2f %.2f %s" [$inst getName] [[$inst getMaster] getName] \
