@@ -182,7 +182,18 @@ ci-early: $(PORT_BUILD)/5_dplace.odb $(TOP_BUILD)/1_synth.v
 	signoff run signoff/swf_port.toml --early $(PORT_BUILD)/5_dplace.odb
 	signoff run signoff/swf_top.toml --early $(TOP_BUILD)/1_synth.v
 
-ci-checks: check-floorplan check-floorplan-negative scan-shift-port scan-shift-negative
+ci-checks: check-floorplan check-floorplan-negative scan-shift-port scan-shift-negative xcheck xcheck-negative
+
+# four-state run of the RTL in Icarus: no control output unknown after reset
+.PHONY: xcheck xcheck-negative
+
+xcheck:
+	scripts/xcheck.sh
+
+# The copy of the RTL loses the reset of the route sweep flag, so the run
+# must stop on an unknown control output.
+xcheck-negative:
+	scripts/xcheck.sh --negative
 
 ci:
 	$(MAKE) -j2 ci-function ci-early

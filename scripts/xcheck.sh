@@ -9,7 +9,8 @@ case "${1:-}" in
   *) echo "usage: $0 [--negative]" >&2; exit 2 ;;
 esac
 
-work=${XCHECK_DIR:-build/xcheck}/$mode
+cd "$(dirname "$0")/.."
+work=build/xcheck/$mode
 kit_ref=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 sram=$kit_ref/sg13g2_sram/verilog
 cells=$kit_ref/sg13g2_stdcell/verilog
@@ -21,7 +22,7 @@ die() {
   exit 1
 }
 
-for tool in yosys iverilog vvp jq patch; do
+for tool in yosys iverilog vvp python3 patch; do
   command -v $tool > /dev/null || die "$tool not found"
 done
 version=$(iverilog -V 2>&1)
@@ -37,7 +38,8 @@ mkdir -p $work
 start=$SECONDS
 
 # rtl, or a copy with the test bug
-files=$(jq -r '.files[]' design.json) || die "no file list in design.json"
+files=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') \
+  || die "no file list in design.json"
 [ "$(echo "$files" | head -1)" = rtl/swf_pkg.sv ] || die "design.json does not list rtl/swf_pkg.sv first"
 root=.
 if [ $mode = negative ]; then
@@ -50,16 +52,17 @@ sources=$(echo "$files" | sed "s|^|$root/|")
 
 # Icarus 13 rejects variable indices into multi-dimensional packed arrays,
 # so the RTL is elaborated by the synthesis front end and simulated as a
-# word-level netlist. Its muxes pass X where the RTL's if statements would
-# pick a branch, which makes the check stricter, never weaker.
+# word-level netlist. Its muxes pass X where an if statement of the RTL
+# would take the else branch, so the check is the stricter one there.
 yosys -q -l $work/elaborate.log -p "
   read_liberty -lib $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
   read_liberty -lib $kit_ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
   read_liberty -lib $kit_ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_typ_1p20V_25C.lib
-  read_slang $(echo $sources) --top swf_top
+  read_slang $(echo $sources) --top swf_top --best-effort-hierarchy
   hierarchy -check -top swf_top
   proc
   bwmuxmap
+  opt_clean
   write_verilog -noattr $work/swf_top.v" > /dev/null || die "elaboration failed, see $work/elaborate.log"
 
 # The kit's cell file as a whole stops Icarus on specify paths of other
@@ -81,6 +84,7 @@ elapsed=$((SECONDS - start))
 
 if [ $mode = positive ]; then
   [ $status -eq 0 ] && grep -q "^XCHECK PASS" $work/sim.log && ! grep -q "^XCHECK FAIL" $work/sim.log \
+    && ! grep -q "^ERROR" $work/sim.log \
     || die "simulation exit $status, see $work/sim.log"
   echo "xcheck: pass in $elapsed s"
 else

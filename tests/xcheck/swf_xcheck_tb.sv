@@ -50,8 +50,6 @@ module swf_xcheck_tb;
   wire               apb_pready;
   wire               apb_pslverr;
 
-  wire  [40:0]       scan_out;
-
   // idle words are random but known
   for (genvar n = 0; n < 4; n++) begin : g_rx
     assign rx_data[n] = rx_valid[n] ? rx_word[n] : rx_noise[n];
@@ -70,8 +68,8 @@ module swf_xcheck_tb;
     .presetn      (presetn),
     .scan_en      (1'b0),
     .test_mode    (1'b0),
-    .scan_in      (41'd0),
-    .scan_out     (scan_out),
+    .scan_in      ('0),
+    .scan_out     (),
     .rx0_data     (rx_data[0]),
     .rx0_valid    (rx_valid[0]),
     .rx0_ready    (rx_ready[0]),
