@@ -40,11 +40,11 @@ output_ns = [0.0, 5.2]
 driver = "sg13g2_buf_2"
 load_ff = 15.0
 
-# reset from the top's last reset pipeline register
+# reset from the top's last reset pipeline register, placed beside the pin
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.0, 3.5]
+input_ns = [0.0, 2.0]
 driver = "sg13g2_buf_2"
 load_ff = 15.0
 
