@@ -1,0 +1,62 @@
+Runs
+====
+
+One row for each run that decided something. Setup and hold are at the slow long-life corner (late cell derate 1.11) unless the row says otherwise. Records of the runs are beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - level
+     - stage reached
+     - setup WNS (ns)
+     - setup TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - area (um2)
+   * - 001-port-first-placement
+     - swf_port, 28 slots
+     - first clock tree
+     - -0.066
+     - -0.54
+     - +0.05
+     - 0 (trial global route)
+     - not routed
+     - 1,109,730 at detailed placement
+   * - 002-slots-trial
+     - swf_port
+     - synthesis and bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 965,961 at 22 slots, 988,899 at 28 (synthesis, with macros)
+   * - 003-port-placement
+     - swf_port, 22 slots
+     - detailed placement
+     - -0.35
+     - -8.90
+     - -0.61, ideal clocks
+     - not routed
+     - not routed
+     - 1,090,443 at detailed placement
+   * - 004-top-placement
+     - swf_top
+     - global route
+     - +1.76 (global placement)
+     - 0
+     - +0.10, ideal clocks
+     - 0
+     - not routed
+     - 10,262,500 die
+   * - 004-top-placement, second run
+     - swf_top
+     - detailed placement
+     - +1.15
+     - 0
+     - +0.12, ideal clocks
+     - not routed
+     - not routed
+     - 10,262,500 die

@@ -1,0 +1,49 @@
+# Sablefish-SWF
+
+Sablefish-SWF is the Serial RapidIO switch fabric of a four-port base-station packet switch. It moves 128-bit packet words between the link layers of four x2 ports at 3.125 Gbaud (5 Gb/s of packet data each way) through a 5x5 crossbar whose fifth port is a maintenance responder, with one output arbiter per destination, packet counters and an APB register block. It is built for IHP SG13G2 at 115 MHz, closed at a long-life corner derived from the kit's slow corner. Four identical hardened partitions (`swf_port`, five SRAMs each) sit under one top (`swf_top`).
+
+![placed partition](doc/images/swf_port_placed.png)
+
+The partition after detailed placement (run 003), in its own orientation: ingress SRAMs along the south edge, egress SRAMs along the north edge, the route table SRAM near the link pins on the west edge, crossbar pins on the east edge. The pictures in `doc/images/` are made by `make port-image` and `make top-image`.
+
+## Status
+
+The RTL, the testbench, the egress protocol models and the flow through detailed placement of the partition and global placement of the top are in place. Routing, GDS, partition abstracts for every corner and a whole sign-off run are not done, so **the design is not signed off**.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| lowest egress rate, workload | at least 5.0 Gb/s | 5.232 Gb/s | sign-off bench run, `test=workload` |
+| lowest egress rate, 1- and 2-word packets | at least 5.0 Gb/s | 5.38 Gb/s | sign-off bench run, `test=short` |
+| cut-through latency, idle fabric | at most 20 cycles | 13 cycles | sign-off bench run, `test=cut_through` |
+| partition setup slack after detailed placement, slow long-life corner | at least -0.43 ns (5% of the period) at this stage | -0.35 ns | runs/003-port-placement.rst |
+| top setup slack after detailed placement | at least -0.43 ns at this stage | +1.15 ns | runs/004-top-placement.rst, second run |
+| partition cells at synthesis, 22 slots | about 14,000 planned | 19,385 | runs/002-slots-trial.rst |
+| partition utilization at the start of placement | 53% | 54.19% | `make check-floorplan`, runs/003-port-placement.rst |
+| die aspect ratio | 1.6:1 | 1.6000 (4,052 x 2,533 um) | runs/004-top-placement.rst |
+
+## Use
+
+The required tools are those of the machine image: Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, and the `signoff` command, which is the project's sign-off and is not part of this repository. The IHP SG13G2 kit is read from `$PDK_ROOT`.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: sign-off checks of lock, design, bench and mutants; the partition flow through detailed placement; the top's synthesis; `signoff run --early` on both levels; the floorplan and scan check and its negative case |
+| `make port-dpl` | the partition flow through detailed placement (checkpoints in `build/swf_port/`) |
+| `make top-gpl` | the top flow through global placement with the partition's abstract |
+| `make model` | the Murphi models of the egress ackID protocol (needs Debian's `rumur`; not run in CI) |
+
+`build/` may be a link to a cache folder. Every stage reruns when the content of its inputs changes.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | the top-level testbench and its reference model |
+| `model/` | Murphi models of the egress |
+| `constraints/` | SDC for each level and mode |
+| `flow/` | Yosys and OpenROAD scripts, one a stage, and the long-life set-up script `flow/longlife.tcl` |
+| `scripts/` | the project's own checks: floorplan and scan targets, scan shift simulation |
+| `signoff/` | sign-off configuration and the specification's limits for each level |
+| `doc/` | specification, interface, unit chapters and the design review |
+| `runs/` | the table of runs and a record of each run that decided something |
