@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work began. The rev
 
 The review also recomputed the following and found them consistent: the partition area at 53% utilization (about 963,500 um2 over 1,815,000 um2), the 512x64 SRAM clock-to-output time against the period with capture flip-flops at the pins, the IR drop split as 1.5% for each level, the clock insertion delay of about 4.3 ns against 5.1 ns, the order of packets within a flow, retry on full shares, the response priority and normal ackID assignment.
 
-The last column names the test or run that covers each finding. None of them exists yet, so every row is marked planned until its run is in place and passes. A later change to the architecture is reviewed in the same way and its findings are added to this table.
+The last two columns name the test or run that covers each finding and its state in the latest run. A row stays open until its run is in place and passes. A later change to the architecture is reviewed in the same way and its findings are added to this table.
 
 .. list-table::
    :header-rows: 1
@@ -22,64 +22,64 @@ The last column names the test or run that covers each finding. None of them exi
      - serious
      - Grants are pipelined with known word counts and a fixed delay from grant to data. Every word carries its destination, and an ingress presents one request for each destination.
      - ``test=short``, ``FIGURE short_port_gbps`` at least 5.0
-     - planned
+     - passes: ``test=short`` gave 5.38 Gb/s at 22 slots
    * - R2
      - Double grant. An ingress changed its single request before the grant came back (a priority-0 request for port 2, then a priority-2 packet for port 3) and could be granted by two arbiters, which copied one packet to two ports or hung one. Choosing the one request in the ingress was also a second place of arbitration.
      - serious
      - One request for each destination, held until granted. A grant names its slot, each source accepts at most one grant per cycle at the top, and the top never grants a request again while its copy is stale.
      - Directed bench run with a higher-priority header two cycles after a request, and an assertion that no source feeds two destinations in one cycle
-     - planned
+     - passes: the shares run sends a priority-2 header 2 to 7 cycles after a waiting request, and assertions in every run hold each source to one destination and each destination to one source
    * - R3
      - Stale room. A one-bit room flag per priority, two cycles old and blind to the about 10 cycles from grant to slot allocation, let back-to-back one-word grants take a higher priority's reserve or overflow the egress.
      - serious
      - The top keeps a credit count for each destination, taken at the grant and returned when the egress frees a slot. The room for each priority is derived from the count and broadcast.
      - Shares bench run with back-to-back one-word packets into an egress one slot above its reserve, and assertions on the reserve and on overflow
-     - planned
+     - passes: the shares run sends back-to-back one-word packets at one slot above each reserve and checks every refusal
    * - R4
      - Egress starvation. Crossbar writes have no backpressure, so an 18-word arrival held the single-port egress array for 18 cycles and left a 5 Gb/s link idle, for at most 3.9 Gb/s. A sink that took a word in every cycle hid the fault.
      - serious
      - Sources and destinations are paced with L idle cycles after L words, and an 8-word transmit FIFO is refilled in the free cycles. The workload's sinks take at most 3 words in 8 cycles.
      - ``test=workload``, ``FIGURE min_port_gbps`` at least 5.0
-     - planned
+     - passes: ``test=workload`` gave 5.232 Gb/s at 22 slots; at 20 slots it gave 4.649
    * - R5
      - Latency under back-to-back arrival. With writes ahead of reads, an 18-word packet arriving one word per cycle moved the read of word 0 from edge 7 to edge 19, and the first word left at edge 25, over the limit of 20.
      - serious
      - Reads take the ingress array ahead of writes. The framer holds ``rx_ready`` low in those cycles, behind a two-word skid register.
      - ``test=cut_through`` with ``rx_valid`` high in every cycle and 18-word packets, ``FIGURE cut_through_cycles`` at most 20
-     - planned
+     - passes: 13 cycles
    * - R6
      - Replay order. A retry from ackID 7 resent P (priority 0) as 7 and then R (priority 1) as 8. A partner whose priority-0 share stays full retries 7 on every round, so R and everything behind it never pass, and the link can deadlock.
      - serious
      - On a retry the packets return to their priority queues, and sending resumes at the retried ackID with the highest-priority waiting packet.
      - Murphi model ``model/egress_messages.m`` with two priorities and a partner that retries priority 0 while full (deadlock check), and a replay bench run with that partner
-     - planned
+     - passes: both Murphi models and ``test=replay``
    * - R7
      - Route table at power-up. The 256x16 SRAM has no reset and the kit's model starts as X, so a packet in the first cycle after reset was routed by an unknown entry and X reached every ``tx_`` port.
      - serious
      - A 256-cycle sweep after every core reset writes every entry as unroutable, and ``rx_ready`` stays low until it ends. Undefined port codes are unroutable.
      - Reset bench run with a packet in the first cycle after reset, expecting a drop count and no X on any output, and the four-state Icarus simulation
-     - planned
+     - passes: ``test=core_reset`` and the four-state run (``make xcheck``)
    * - R8
      - Out-of-window acks. After a core reset alone the link layer still held ackIDs 20 to 31 and acknowledged 20 in the first cycle. Freeing from an empty list wrapped the count, and every later packet was refused.
      - serious
      - An ack or retry outside the outstanding window is ignored and counted. A retry with nothing outstanding sets the next ackID.
      - Reset bench run with a core reset alone and a link model that keeps its ackIDs, and unexpected acks and retries in ``model/egress_messages.m``
-     - planned
+     - passes: ``model/egress_messages.m`` and ``test=core_reset``
    * - R9
      - Pins beside the SRAM rows. Two 784.48 um SRAMs leave 81 um of the 1,650 um partition width, so ``rx_``, ``tx_`` and low east-edge pins beside the rows had about 126 tracks for 138 to 149 signals through blocked corridors.
      - serious
      - Every partition pin sits on the west or east edge within the band between the SRAM rows.
      - Partition floorplan and global route with its overflow report, and the pin-side check in CI
-     - planned
+     - passes: every pin in its band in ``make check-floorplan``, and a trial global route of the partition with no overflow
    * - R10
      - Top clocked early. With the spine tree at about 1.5 ns and the partition registers at about 4.5 ns, hold on the crossbar-to-partition paths was about -2.2 ns at slow (about 2,500 delay cells), and the flat skew about 3 ns.
      - serious
      - The top's registers are balanced to the partitions' mean register arrival, with each partition clock pin's internal latency as a sink offset.
      - Flat timing script at slow and fast, reporting skew over all core registers, hold on the ``xbi_`` and ``cfg_`` paths, and the hold-buffer count after repair
-     - planned
+     - open: the flat timing script is not written, and no clock tree exists at the top
    * - R11
      - Spine too narrow. About 550 to 680 crossbar wires and about 250 control wires cross the die centerline north to south, against about 860 derated Metal2 and Metal4 tracks in a 300 um spine.
      - serious
      - The spine is at least 400 um wide. The die's north and south strips grow to keep 1.6:1 and hold top logic.
      - Top floorplan with the crossbar placed, and global route with the overflow at the center cut
-     - planned
+     - passes at a 672 um spine (no overflow, 51% of Metal2 at the centre cut); a trial at the 400 um minimum overflowed four routing cells
