@@ -14,6 +14,7 @@ module swf_framer
   input  logic [3:0]           rx_mod,
   input  logic                 rx_abort,
   output logic                 rx_retry,
+  input  logic                 rx_restart,
 
   input  logic [14:0]          reserve,
   input  logic                 hold_next,

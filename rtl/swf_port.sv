@@ -16,6 +16,7 @@ module swf_port
   input  logic [3:0]                 rx_mod,
   input  logic                       rx_abort,
   output logic                       rx_retry,
+  input  logic                       rx_restart,
 
   output logic [127:0]               tx_data,
   output logic                       tx_valid,
@@ -202,6 +203,7 @@ module swf_port
     .rx_mod            (rx_mod),
     .rx_abort          (rx_abort),
     .rx_retry          (rx_retry),
+    .rx_restart        (rx_restart),
     .reserve           (reserve),
     .hold_next         (hold_next),
     .read_busy_next    (read_busy_next),

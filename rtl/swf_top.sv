@@ -18,6 +18,7 @@ module swf_top
   input  logic [3:0]   rx0_mod,
   input  logic         rx0_abort,
   output logic         rx0_retry,
+  input  logic         rx0_restart,
 
   output logic [127:0] tx0_data,
   output logic         tx0_valid,
@@ -39,6 +40,7 @@ module swf_top
   input  logic [3:0]   rx1_mod,
   input  logic         rx1_abort,
   output logic         rx1_retry,
+  input  logic         rx1_restart,
 
   output logic [127:0] tx1_data,
   output logic         tx1_valid,
@@ -60,6 +62,7 @@ module swf_top
   input  logic [3:0]   rx2_mod,
   input  logic         rx2_abort,
   output logic         rx2_retry,
+  input  logic         rx2_restart,
 
   output logic [127:0] tx2_data,
   output logic         tx2_valid,
@@ -81,6 +84,7 @@ module swf_top
   input  logic [3:0]   rx3_mod,
   input  logic         rx3_abort,
   output logic         rx3_retry,
+  input  logic         rx3_restart,
 
   output logic [127:0] tx3_data,
   output logic         tx3_valid,
@@ -234,6 +238,7 @@ module swf_top
     .rx_mod          (rx0_mod),
     .rx_abort        (rx0_abort),
     .rx_retry        (rx0_retry),
+    .rx_restart      (rx0_restart),
     .tx_data         (tx0_data),
     .tx_valid        (tx0_valid),
     .tx_ready        (tx0_ready),
@@ -296,6 +301,7 @@ module swf_top
     .rx_mod          (rx1_mod),
     .rx_abort        (rx1_abort),
     .rx_retry        (rx1_retry),
+    .rx_restart      (rx1_restart),
     .tx_data         (tx1_data),
     .tx_valid        (tx1_valid),
     .tx_ready        (tx1_ready),
@@ -358,6 +364,7 @@ module swf_top
     .rx_mod          (rx2_mod),
     .rx_abort        (rx2_abort),
     .rx_retry        (rx2_retry),
+    .rx_restart      (rx2_restart),
     .tx_data         (tx2_data),
     .tx_valid        (tx2_valid),
     .tx_ready        (tx2_ready),
@@ -420,6 +427,7 @@ module swf_top
     .rx_mod          (rx3_mod),
     .rx_abort        (rx3_abort),
     .rx_retry        (rx3_retry),
+    .rx_restart      (rx3_restart),
     .tx_data         (tx3_data),
     .tx_valid        (tx3_valid),
     .tx_ready        (tx3_ready),

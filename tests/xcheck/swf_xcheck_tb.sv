@@ -28,6 +28,7 @@ module swf_xcheck_tb;
   logic [3:0]        rx_abort;
   wire  [3:0]        rx_ready;
   wire  [3:0]        rx_retry;
+  logic [3:0]        rx_restart;
 
   wire  [3:0][127:0] tx_data;
   wire  [3:0]        tx_valid;
@@ -78,6 +79,7 @@ module swf_xcheck_tb;
     .rx0_mod      (rx_mod[0]),
     .rx0_abort    (rx_abort[0]),
     .rx0_retry    (rx_retry[0]),
+    .rx0_restart  (rx_restart[0]),
     .tx0_data     (tx_data[0]),
     .tx0_valid    (tx_valid[0]),
     .tx0_ready    (tx_ready[0]),
@@ -97,6 +99,7 @@ module swf_xcheck_tb;
     .rx1_mod      (rx_mod[1]),
     .rx1_abort    (rx_abort[1]),
     .rx1_retry    (rx_retry[1]),
+    .rx1_restart  (rx_restart[1]),
     .tx1_data     (tx_data[1]),
     .tx1_valid    (tx_valid[1]),
     .tx1_ready    (tx_ready[1]),
@@ -116,6 +119,7 @@ module swf_xcheck_tb;
     .rx2_mod      (rx_mod[2]),
     .rx2_abort    (rx_abort[2]),
     .rx2_retry    (rx_retry[2]),
+    .rx2_restart  (rx_restart[2]),
     .tx2_data     (tx_data[2]),
     .tx2_valid    (tx_valid[2]),
     .tx2_ready    (tx_ready[2]),
@@ -135,6 +139,7 @@ module swf_xcheck_tb;
     .rx3_mod      (rx_mod[3]),
     .rx3_abort    (rx_abort[3]),
     .rx3_retry    (rx_retry[3]),
+    .rx3_restart  (rx_restart[3]),
     .tx3_data     (tx_data[3]),
     .tx3_valid    (tx_valid[3]),
     .tx3_ready    (tx_ready[3]),
@@ -285,6 +290,7 @@ module swf_xcheck_tb;
     rx_eop = '0;
     rx_mod = '0;
     rx_abort = '0;
+    rx_restart = '0;
     tx_ready = '1;
     tx_ack = '0;
     tx_ack_id = '0;
