@@ -21,6 +21,9 @@ foreach file $liberty {
 read_slang {*}$::env(RTL_FILES) --top $top
 hierarchy -check -top $top
 
+# assertions serve the testbench only
+chformal -remove
+
 synth -top $top -flatten -noabc -run :fine
 select -assert-none t:\$dlatch t:\$adlatch t:\$dlatchsr t:\$_DLATCH*
 synth -top $top -noabc -run fine:check

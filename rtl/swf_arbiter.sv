@@ -425,4 +425,32 @@ module swf_arbiter
     end
   end
 
+  // every grant brings exactly one first word to the crossbar, and soon; pacing leaves at most three
+  // grants of one source ahead of their first words
+  logic [DESTS-1:0][2:0] sop_owed;
+  logic [DESTS-1:0][5:0] sop_wait;
+
+  for (genvar s = 0; s < DESTS; s++) begin : g_owed
+    logic first_word;
+
+    assign first_word = word_valid[s] && word_sop[s];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        sop_owed[s] <= '0;
+        sop_wait[s] <= '0;
+      end else begin
+        sop_owed[s] <= sop_owed[s] + 3'(src_taken[s]) - 3'(first_word);
+        if (first_word || sop_owed[s] == '0) begin
+          sop_wait[s] <= '0;
+        end else if (sop_wait[s] != '1) begin
+          sop_wait[s] <= sop_wait[s] + 1'b1;
+        end
+        assert (!first_word || src_taken[s] || sop_owed[s] != '0);
+        assert (sop_owed[s] <= 3'd3);
+        assert (sop_wait[s] < 6'd40);
+      end
+    end
+  end
+
 endmodule

@@ -310,6 +310,13 @@ module swf_ingress_queues
   assign discard_b = dying_valid[2] & ~dying_hit[2];
   assign discard_b_slot = dying_slot[2];
 
+  // a grant names the head of one of its destination's queues, or a slot held after an abort
+  always_ff @(posedge clk) begin
+    if (rst_n & grant_valid) begin
+      assert ((pop != '0) | (dying_hit != '0));
+    end
+  end
+
   // requests
   logic [DESTS-1:0]                 request_valid;
   logic [DESTS-1:0][SLOT_BITS-1:0]  request_slot;
