@@ -83,3 +83,9 @@ The last two columns name the test or run that covers each finding and its state
      - The spine is at least 400 um wide. The die's north and south strips grow to keep 1.6:1 and hold top logic.
      - Top floorplan with the crossbar placed, and global route with the overflow at the center cut
      - passes at a 672 um spine (no overflow, 51% of Metal2 at the centre cut); a trial at the 400 um minimum overflowed four routing cells
+   * - R12
+     - Abort after the request left. A two-word packet to a busy egress was requested with the cut bit set and then ended with ``rxN_abort``. The ingress took it out of its queue and freed the slot three cycles later unless a grant came within that window, so the same abort left the egress with ``txN_abort`` or vanished depending on arbitration. The credit loss that a late grant would cause did not occur, because the window covers every grant based on the last request the top saw.
+     - minor
+     - A packet whose request has been in the ``xbo_req_`` registers stays queued until it is granted and is sent with abort on its last word. Only a packet that was never requested is discarded, and then at once.
+     - ``test=abort`` with the abort three edges after the header on an idle fabric and at a busy egress, and the assertions that every grant pops a queue head and brings exactly one first word
+     - open: ``test=abort`` still expects a requested packet that ends as aborted at a busy egress to be discarded

@@ -60,6 +60,7 @@ module swf_ingress_queues
   logic [LIST_BITS-1:0] last_list;
   logic [SLOT_BITS-1:0] last_prev;
   logic [2:0]           last_dest;
+  logic                 last_asked;
 
   // slot state including completions of this cycle
   function automatic logic info_complete(input logic [SLOT_BITS-1:0] slot);
@@ -174,10 +175,13 @@ module swf_ingress_queues
   assign refresh_complete = info_complete(refresh_slot);
   assign refresh_words = info_words(refresh_slot);
 
-  // aborted newest entry leaves its queue
+  // An aborted newest entry leaves its queue only if it was never requested. Once its request has
+  // been in the output register, a grant may be on its way, so the packet stays and is sent with abort.
+  logic asked;
   logic remove;
 
-  assign remove = abort_valid & last_listed & (last_slot == abort_slot) & ~(grant_valid & (grant_slot == abort_slot));
+  assign asked = last_asked | (xbo_req_valid[last_dest] & (xbo_req_slot[last_dest*SLOT_BITS +: SLOT_BITS] == last_slot));
+  assign remove = abort_valid & last_listed & (last_slot == abort_slot) & ~asked;
 
   // queue update
   logic [LISTS-1:0]                single;
@@ -271,49 +275,30 @@ module swf_ingress_queues
       last_list <= '0;
       last_prev <= '0;
       last_dest <= '0;
+      last_asked <= 1'b0;
     end else if (push) begin
       last_listed <= 1'b1;
       last_slot <= result_slot;
       last_list <= push_index;
       last_prev <= link_tail;
       last_dest <= route_dest;
-    end else if (remove | (grant_valid & (grant_slot == last_slot))) begin
-      last_listed <= 1'b0;
-    end
-  end
-
-  // a removed slot waits until no grant based on an older request can arrive
-  logic [2:0]                  dying_valid;
-  logic [2:0][SLOT_BITS-1:0]   dying_slot;
-  logic [2:0]                  dying_hit;
-
-  for (genvar i = 0; i < 3; i++) begin : g_dying
-    assign dying_hit[i] = grant_valid & (grant_slot == dying_slot[i]);
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      dying_valid <= '0;
+      last_asked <= 1'b0;
     end else begin
-      dying_valid[0] <= remove;
-      dying_valid[1] <= dying_valid[0] & ~dying_hit[0];
-      dying_valid[2] <= dying_valid[1] & ~dying_hit[1];
+      if (remove | (grant_valid & (grant_slot == last_slot))) begin
+        last_listed <= 1'b0;
+      end
+      last_asked <= asked;
     end
   end
 
-  always_ff @(posedge clk) begin
-    dying_slot[0] <= abort_slot;
-    dying_slot[1] <= dying_slot[0];
-    dying_slot[2] <= dying_slot[1];
-  end
+  // a removed slot was never requested, so no grant can come for it
+  assign discard_b = remove;
+  assign discard_b_slot = abort_slot;
 
-  assign discard_b = dying_valid[2] & ~dying_hit[2];
-  assign discard_b_slot = dying_slot[2];
-
-  // a grant names the head of one of its destination's queues, or a slot held after an abort
+  // a grant names the head of one of its destination's queues
   always_ff @(posedge clk) begin
     if (rst_n & grant_valid) begin
-      assert ((pop != '0) | (dying_hit != '0));
+      assert (pop != '0);
     end
   end
 
