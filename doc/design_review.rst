@@ -89,3 +89,9 @@ The last two columns name the test or run that covers each finding and its state
      - A packet whose request has been in the ``xbo_req_`` registers stays queued until it is granted and is sent with abort on its last word. Only a packet that was never requested is discarded, and then at once.
      - ``test=abort`` with the abort three edges after the header on an idle fabric and at a busy egress, and the assertions that every grant pops a queue head and brings exactly one first word
      - open: ``test=abort`` still expects a requested packet that ends as aborted at a busy egress to be discarded
+   * - R13
+     - Retry too late for short packets. With no room for priority 0 and room for priority 1, one-word packets A (priority 0) and B (priority 1) were transferred at edges 0 and 1. The retry for A was loaded at edge 1 and seen by the link layer at edge 2 at the earliest, after B had been taken. The link partner's retry resends A and everything after it, so B was forwarded twice.
+     - serious
+     - A refused header stops the port. Every word after it is taken and discarded, without a retry pulse or a count, until the link layer pulses ``rxN_restart`` at the start of the resent stream.
+     - ``test=shares`` with A and B back to back and a link layer that resends after ``rxN_restart``, checking that every packet leaves exactly once
+     - open: the bench's link layer does not yet pulse ``rxN_restart``

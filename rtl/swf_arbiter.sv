@@ -425,8 +425,8 @@ module swf_arbiter
     end
   end
 
-  // every grant brings exactly one first word to the crossbar, and soon; pacing leaves at most three
-  // grants of one source ahead of their first words
+  // every grant brings exactly one first word to the crossbar soon after, and pacing leaves at most
+  // three grants of one source waiting for theirs
   logic [DESTS-1:0][2:0] sop_owed;
   logic [DESTS-1:0][5:0] sop_wait;
 

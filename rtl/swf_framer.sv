@@ -87,6 +87,23 @@ module swf_framer
     in_abort <= rx_abort;
   end
 
+  // after a refused header every word is discarded until rx_restart, because the partner resends from that packet on
+  logic in_restart;
+  logic stopped;
+  logic halted;
+  logic live;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_restart <= 1'b0;
+    end else begin
+      in_restart <= rx_restart;
+    end
+  end
+
+  assign halted = stopped & ~in_restart;
+  assign live = in_valid & ~halted;
+
   // header fields
   logic [1:0] prio;
   logic [1:0] tt;
@@ -140,8 +157,8 @@ module swf_framer
   logic body_write;
   logic body_last;
 
-  assign header = in_valid & in_sop;
-  assign body = in_valid & ~in_sop & open;
+  assign header = live & in_sop;
+  assign body = live & ~in_sop & open;
   assign early_end = header & open;
   assign header_abort = header & in_eop & in_abort;
   assign header_drop = header & ~header_abort & (tt != 2'd0);
@@ -174,7 +191,17 @@ module swf_framer
           index <= index + WORD_BITS'(1);
           address <= address + 9'd1;
         end
+      end else if (halted) begin
+        open <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stopped <= 1'b0;
+    end else begin
+      stopped <= retry | halted;
     end
   end
 

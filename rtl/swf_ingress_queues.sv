@@ -175,8 +175,8 @@ module swf_ingress_queues
   assign refresh_complete = info_complete(refresh_slot);
   assign refresh_words = info_words(refresh_slot);
 
-  // An aborted newest entry leaves its queue only if it was never requested. Once its request has
-  // been in the output register, a grant may be on its way, so the packet stays and is sent with abort.
+  // an aborted newest entry leaves its queue only if it was never requested, because once its request
+  // has been in the output register a grant may be on its way
   logic asked;
   logic remove;
 
