@@ -123,20 +123,15 @@ module swf_framer
   assign local_request = maintenance & (hop_count == 8'd0);
   assign forward_request = maintenance & (hop_count != 8'd0);
 
-  // share rule
-  logic [4:0] threshold;
-  logic       room;
+  // share rule, compared for every priority from registers so that the header only selects
+  logic [PRIOS-1:0] room_for;
+  logic             room;
 
-  always_comb begin
-    case (prio)
-      2'd0: threshold = reserve[14:10];
-      2'd1: threshold = reserve[9:5];
-      2'd2: threshold = reserve[4:0];
-      default: threshold = 5'd0;
-    endcase
-  end
-
-  assign room = free_count > threshold;
+  assign room_for[0] = free_count > reserve[14:10];
+  assign room_for[1] = free_count > reserve[9:5];
+  assign room_for[2] = free_count > reserve[4:0];
+  assign room_for[3] = free_count != 5'd0;
+  assign room = room_for[prio];
 
   // packet state
   logic                 open;

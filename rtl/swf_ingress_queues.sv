@@ -194,12 +194,8 @@ module swf_ingress_queues
   logic [LISTS-1:0][SLOT_BITS-1:0] tail_next;
   logic [LISTS-1:0]                head_complete_next;
   logic [LISTS-1:0][WORD_BITS-1:0] head_words_next;
-  logic                            link;
-  logic [SLOT_BITS-1:0]            link_tail;
 
   always_comb begin
-    link = 1'b0;
-    link_tail = '0;
     for (int l = 0; l < LISTS; l++) begin
       single[l] = head[l] == tail[l];
       emptied[l] = pop[l] & single[l];
@@ -238,13 +234,16 @@ module swf_ingress_queues
       end else begin
         tail_next[l] = tail[l];
       end
-
-      if (push_list[l] & ~to_empty[l]) begin
-        link = 1'b1;
-        link_tail = tail[l];
-      end
     end
   end
+
+  // a list that a grant empties in this cycle still links the new entry behind its old tail, which is
+  // the granted slot and is never read again, to keep the grant out of the link write
+  logic                 link;
+  logic [SLOT_BITS-1:0] link_tail;
+
+  assign link = push & nonempty[push_index];
+  assign link_tail = tail[push_index];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -295,10 +294,12 @@ module swf_ingress_queues
   assign discard_b = remove;
   assign discard_b_slot = abort_slot;
 
-  // a grant names the head of one of its destination's queues
+  // a grant names the head of one of its destination's queues, and no entry joins a queue whose
+  // newest entry leaves in the same cycle
   always_ff @(posedge clk) begin
-    if (rst_n & grant_valid) begin
-      assert (pop != '0);
+    if (rst_n) begin
+      assert (!grant_valid | (pop != '0));
+      assert (!(remove & push & (last_list == push_index)));
     end
   end
 

@@ -60,3 +60,12 @@ One row for each run that decided something. Setup and hold are at the slow long
      - not routed
      - not routed
      - 10,262,500 die
+   * - 006-ingress-queue-link
+     - swf_port, 22 slots
+     - global placement
+     - +0.38
+     - 0
+     - -0.64, ideal clocks
+     - not routed
+     - not routed
+     - 1,082,157 at global placement
