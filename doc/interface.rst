@@ -142,7 +142,7 @@ A word is transferred at a rising edge where both ``rxN_valid`` and ``rxN_ready`
 
 The fabric decides at the header whether to take a packet. A packet of priority p is taken only while the ingress buffer's free slots exceed the reserve for the priorities above p (``INGRESS_RESERVE``). A refused packet gets exactly one ``rxN_retry`` pulse, between 1 and 6 cycles after its header was transferred, and its remaining words are taken and discarded. Retry pulses come in the order of the packets' headers. A packet without a retry pulse by the end of that window has been taken, and the link layer may acknowledge it, unless the packet was discarded by a retry stop.
 
-A refused packet stops the port, because the link partner resends the refused packet and every packet after it. From the refused packet's header on, the fabric takes and discards every word. The packets discarded in this way get no retry pulse and are counted by no packet counter. The stop ends when the link layer pulses ``rxN_restart`` for one cycle. The link layer gives the pulse after it has seen the ``rxN_retry`` pulse and at or before the first word of the resent stream. A word transferred in the cycle of the ``rxN_restart`` pulse belongs to the resent stream and is taken normally, so it may start a new stop. ``rxN_restart`` outside a stop is ignored, and a core reset ends a stop. A packet with ``rxN_abort`` on its last word is discarded without a retry pulse, unless its request has already left the ingress. A packet is requested as soon as its route is known and its destination has room for its priority, so a packet requested with the cut bit before its last word can end as aborted. Such a packet keeps its slot until it is granted, and then leaves its egress with ``txN_abort`` on its last word. A packet that the route table marks unroutable is discarded and counted as dropped, also without a retry pulse. The share is decided at the header before the route is known, so a packet that finds no room is refused with a retry pulse whether or not its destID is routable, and is then not counted as dropped. A packet with tt other than 0, and a one-word packet with ``rxN_abort``, are discarded without the share check and never get a retry pulse.
+A refused packet stops the port, because the link partner resends the refused packet and every packet after it. From the refused packet's header on, the fabric takes and discards every word. The packets discarded in this way get no retry pulse and are counted by no packet counter. The stop ends when the link layer pulses ``rxN_restart`` for one cycle. The link layer gives the pulse after it has seen the ``rxN_retry`` pulse and at or before the first word of the resent stream. A word transferred in the cycle of the ``rxN_restart`` pulse belongs to the resent stream and is taken normally, so it may start a new stop. ``rxN_restart`` outside a stop is ignored, and a core reset ends a stop. A packet with ``rxN_abort`` on its last word is discarded without a retry pulse, unless its request has already left the ingress. The head of a queue is requested as soon as its route is known and its destination has room for its priority, so a packet can be requested with the cut bit set and end as aborted afterwards. Such a packet keeps its slot until it is granted, and then leaves its egress with ``txN_abort`` on its last word. A packet that the route table marks unroutable is discarded and counted as dropped, also without a retry pulse. The share is decided at the header before the route is known, so a packet that finds no room is refused with a retry pulse whether or not its destID is routable, and is then not counted as dropped. A packet with tt other than 0, and a one-word packet with ``rxN_abort``, are discarded without the share check and never get a retry pulse.
 
 ``rxN_ready`` is low while the logic behind the port is in reset and for the 256 cycles of the route table sweep after every core reset. It may also be low in a cycle in which the ingress array is read for the crossbar or the route table is accessed from the registers. It is otherwise high while the two-word skid register behind the input register has room.
 
