@@ -84,11 +84,11 @@ The last two columns name the test or run that covers each finding and its state
      - Top floorplan with the crossbar placed, and global route with the overflow at the center cut
      - passes at a 672 um spine (no overflow, 51% of Metal2 at the centre cut); a trial at the 400 um minimum overflowed four routing cells
    * - R12
-     - Abort after the request left. A two-word packet to a busy egress was requested with the cut bit set and then ended with ``rxN_abort``. The ingress took it out of its queue and freed the slot three cycles later unless a grant came within that window, so the same abort left the egress with ``txN_abort`` or vanished depending on arbitration. The credit loss that a late grant would cause did not occur, because the window covers every grant based on the last request the top saw.
-     - minor
-     - A packet whose request has been in the ``xbo_req_`` registers stays queued until it is granted and is sent with abort on its last word. Only a packet that was never requested is discarded, and then at once.
-     - ``test=abort`` with the abort three edges after the header on an idle fabric and at a busy egress, and the assertions that every grant pops a queue head and brings exactly one first word
-     - open: ``test=abort`` still expects a requested packet that ends as aborted at a busy egress to be discarded
+     - Abort with a request in flight. On an idle fabric a two-word packet ended with ``rxN_abort`` three edges after its header, while its cut-through request was in the top's input register. Had the ingress freed the slot at once, the grant at the next edge would have found it empty, no word would have been sent, and the arbiter would have held that source and destination for good with one credit lost.
+     - serious in the plan
+     - Already handled in the design. An aborted packet that was requested leaves its queue, but its slot is held for three more cycles, which covers every grant based on a request that the top can still see. A grant in that window sends the packet with abort on its last word, and otherwise the slot is freed.
+     - ``test=abort``, with the abort from 1 to 12 cycles after the header and traffic through the same ingress and egress afterwards, and the assertions that every grant pops a queue head or a held slot and brings exactly one first word
+     - passes on the design as built
    * - R13
      - Retry too late for short packets. With no room for priority 0 and room for priority 1, one-word packets A (priority 0) and B (priority 1) were transferred at edges 0 and 1. The retry for A was loaded at edge 1 and seen by the link layer at edge 2 at the earliest, after B had been taken. The link partner's retry resends A and everything after it, so B was forwarded twice.
      - serious

@@ -50,7 +50,7 @@ Each slot has state and a descriptor in flip-flops.
    * - complete
      - at the second edge after the last write of the packet, or its end marker, passes the array port
    * - discard
-     - the packet is unroutable, or ends as aborted before its request has left the ingress
+     - the packet is unroutable, or aborted before any grant
 
 A slot is freed when the read of its last word is issued, or when it is both complete and marked discard (one such slot per cycle). The allocator chooses the next free slot a cycle ahead, and the free count used for the share rule follows the allocator's view exactly. A slot freed by a read therefore counts as free for a header transferred at or after the edge before the one that loads its last word into the ``xbo_`` output register.
 
@@ -73,9 +73,7 @@ Read data is captured in flip-flops at the SRAM pins and then loaded into the ``
 Aborted packets
 ~~~~~~~~~~~~~~~
 
-A packet that ends as aborted keeps its place in its queue if its request has already been in the ``xbo_req_`` registers, because a grant for it may then be on its way. It stays in the queue until it is granted, like any other packet, and is read and sent with ``abort`` on its last word. Its request shows the word count and a cleared cut bit once the end has been written, so the top may grant it to a busy destination. A packet that was ended on its 19th word is handled in the same way and is sent as 18 words.
-
-A packet that ends as aborted before its request ever left the ingress is taken out of its queue in the next cycle and its slot is marked discard at once. It is always the tail of its queue, because later headers join later, and its request is withheld in that cycle so that it never reaches the top. The queues track only the newest entry for this, since no other entry can end as aborted. A packet that ends as aborted before it joins its queue never joins it.
+A packet that ends as aborted before any grant is taken out of its queue in the next cycle. It is always the tail of that queue, because later headers join later. Its request is withheld in that cycle, and the slot is held for three more cycles, because a grant based on the request that the top saw last can still arrive. If one does, the packet is read and sent with ``abort`` on its last word, like a packet that was granted before its end was seen. Otherwise the slot is marked discard and released. A packet that ends as aborted before it joins its queue never joins it.
 
 Cut-through timing
 ------------------

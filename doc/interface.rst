@@ -138,11 +138,11 @@ Link receive port
      - 1
      - one-cycle pulse, the resent stream after a refused packet begins
 
-A word is transferred at a rising edge where both ``rxN_valid`` and ``rxN_ready`` are high. ``rxN_ready`` does not depend on ``rxN_valid``. The link layer keeps a word, and its sideband, stable while it is offered and not taken. A one-word packet has ``sop`` and ``eop`` together. A word with ``sop`` low outside a packet is discarded. A ``sop`` inside a packet ends the open packet as aborted and starts a new one. A packet of more than 18 words is discarded when its 19th word arrives, and counted as dropped. If its request had already left the ingress, its first 18 words leave its egress with ``txN_abort`` on the 18th.
+A word is transferred at a rising edge where both ``rxN_valid`` and ``rxN_ready`` are high. ``rxN_ready`` does not depend on ``rxN_valid``. The link layer keeps a word, and its sideband, stable while it is offered and not taken. A one-word packet has ``sop`` and ``eop`` together. A word with ``sop`` low outside a packet is discarded. A ``sop`` inside a packet ends the open packet as aborted and starts a new one. A packet of more than 18 words is discarded when its 19th word arrives, and counted as dropped.
 
 The fabric decides at the header whether to take a packet. A packet of priority p is taken only while the ingress buffer's free slots exceed the reserve for the priorities above p (``INGRESS_RESERVE``). A refused packet gets exactly one ``rxN_retry`` pulse, between 1 and 6 cycles after its header was transferred, and its remaining words are taken and discarded. Retry pulses come in the order of the packets' headers. A packet without a retry pulse by the end of that window has been taken, and the link layer may acknowledge it, unless the packet was discarded by a retry stop.
 
-A refused packet stops the port, because the link partner resends the refused packet and every packet after it. From the refused packet's header on, the fabric takes and discards every word. The packets discarded in this way get no retry pulse and are counted by no packet counter. The stop ends when the link layer pulses ``rxN_restart`` for one cycle. The link layer gives the pulse after it has seen the ``rxN_retry`` pulse and at or before the first word of the resent stream. A word transferred in the cycle of the ``rxN_restart`` pulse belongs to the resent stream and is taken normally, so it may start a new stop. ``rxN_restart`` outside a stop is ignored, and a core reset ends a stop. A packet with ``rxN_abort`` on its last word is discarded without a retry pulse, unless its request has already left the ingress. The head of a queue is requested as soon as its route is known and its destination has room for its priority, so a packet can be requested with the cut bit set and end as aborted afterwards. Such a packet keeps its slot until it is granted, and then leaves its egress with ``txN_abort`` on its last word. A packet that the route table marks unroutable is discarded and counted as dropped, also without a retry pulse. The share is decided at the header before the route is known, so a packet that finds no room is refused with a retry pulse whether or not its destID is routable, and is then not counted as dropped. A packet with tt other than 0, and a one-word packet with ``rxN_abort``, are discarded without the share check and never get a retry pulse.
+A refused packet stops the port, because the link partner resends the refused packet and every packet after it. From the refused packet's header on, the fabric takes and discards every word. The packets discarded in this way get no retry pulse and are counted by no packet counter. The stop ends when the link layer pulses ``rxN_restart`` for one cycle. The link layer gives the pulse after it has seen the ``rxN_retry`` pulse and at or before the first word of the resent stream. A word transferred in the cycle of the ``rxN_restart`` pulse belongs to the resent stream and is taken normally, so it may start a new stop. ``rxN_restart`` outside a stop is ignored, and a core reset ends a stop. A packet with ``rxN_abort`` on its last word is discarded without a retry pulse, unless it is granted before its slot is freed. A packet is requested as soon as its route is known and its destination has room for its priority, so a cut-through request can reach the top before the packet ends as aborted. The slot of such a packet is therefore held for three cycles after its end, which covers every grant based on a request that the top can still see. A packet granted in that window leaves its egress with ``txN_abort`` on its last word. Otherwise its slot is freed and it never leaves. A packet that the route table marks unroutable is discarded and counted as dropped, also without a retry pulse. The share is decided at the header before the route is known, so a packet that finds no room is refused with a retry pulse whether or not its destID is routable, and is then not counted as dropped. A packet with tt other than 0, and a one-word packet with ``rxN_abort``, are discarded without the share check and never get a retry pulse.
 
 ``rxN_ready`` is low while the logic behind the port is in reset and for the 256 cycles of the route table sweep after every core reset. It may also be low in a cycle in which the ingress array is read for the crossbar or the route table is accessed from the registers. It is otherwise high while the two-word skid register behind the input register has room.
 
@@ -214,7 +214,7 @@ The egress assigns ackIDs from 0 to 31 and back to 0 in transmission order, star
 * ``txN_ack`` with an ackID outside the window, and ``txN_retry`` with an ackID outside a window that is not empty, change nothing and are counted as ignored.
 * ``txN_ack`` and ``txN_retry`` in the same cycle are taken as the ack followed by the retry. If both are ignored, two ``ignored`` events are counted in consecutive cycles.
 
-A packet whose request left the ingress before it ended with ``rxN_abort``, with an early ``sop`` or on its 19th word leaves with ``txN_abort`` on its last word. It is freed without an ackID, so the next packet reuses the ackID written into its header.
+A packet that passed through the fabric by cut-through and ended with ``rxN_abort`` leaves with ``txN_abort`` on its last word. It is freed without an ackID, so the next packet reuses the ackID written into its header.
 
 APB port
 --------
@@ -590,7 +590,7 @@ Partition ports
      - 8
      - one-cycle event pulses, bit k for packet counter k
 
-An ingress presents at most one request for each destination, for its oldest packet of the highest priority to that destination for which the destination has room (``xbi_room``). A request names the slot, and it stays until that slot is granted, or until a packet of higher priority for the same destination takes its place. A packet whose request has been in the ``xbo_req_`` registers is granted in every case, even when it ends as aborted, and is then sent with ``xbo_abort`` on its last word. A packet is requested as soon as its route is known. While its last word has not yet arrived, its request has the cut bit set, and the top grants it only when the destination is idle. When the last word arrives, the request shows the word count and the cut bit falls.
+An ingress presents at most one request for each destination, for its oldest packet of the highest priority to that destination for which the destination has room (``xbi_room``). A request names the slot, and it stays until that slot is granted, or until a packet of higher priority for the same destination takes its place. A packet is requested as soon as its route is known. While its last word has not yet arrived, its request has the cut bit set, and the top grants it only when the destination is idle. When the last word arrives, the request shows the word count and the cut bit falls.
 
 A grant for slot s and destination d reaches the ingress's input register at edge G + 1, where G is the edge that loads the top's grant register. The ingress then reads the packet one word per cycle, and word k of a packet whose word count was known at the grant is in the ``xbo_`` output register after edge G + 4 + k. A cut-through packet follows the same schedule as long as its words have been written, and otherwise leaves gaps. The request for the granted slot is gone from the ``xbo_req_`` registers after edge G + 2. The ingress frees the slot when the last word has been read.
 

@@ -60,7 +60,6 @@ module swf_ingress_queues
   logic [LIST_BITS-1:0] last_list;
   logic [SLOT_BITS-1:0] last_prev;
   logic [2:0]           last_dest;
-  logic                 last_asked;
 
   // slot state including completions of this cycle
   function automatic logic info_complete(input logic [SLOT_BITS-1:0] slot);
@@ -175,13 +174,10 @@ module swf_ingress_queues
   assign refresh_complete = info_complete(refresh_slot);
   assign refresh_words = info_words(refresh_slot);
 
-  // an aborted newest entry leaves its queue only if it was never requested, because once its request
-  // has been in the output register a grant may be on its way
-  logic asked;
+  // aborted newest entry leaves its queue
   logic remove;
 
-  assign asked = last_asked | (xbo_req_valid[last_dest] & (xbo_req_slot[last_dest*SLOT_BITS +: SLOT_BITS] == last_slot));
-  assign remove = abort_valid & last_listed & (last_slot == abort_slot) & ~asked;
+  assign remove = abort_valid & last_listed & (last_slot == abort_slot) & ~(grant_valid & (grant_slot == abort_slot));
 
   // queue update
   logic [LISTS-1:0]                single;
@@ -274,31 +270,50 @@ module swf_ingress_queues
       last_list <= '0;
       last_prev <= '0;
       last_dest <= '0;
-      last_asked <= 1'b0;
     end else if (push) begin
       last_listed <= 1'b1;
       last_slot <= result_slot;
       last_list <= push_index;
       last_prev <= link_tail;
       last_dest <= route_dest;
-      last_asked <= 1'b0;
-    end else begin
-      if (remove | (grant_valid & (grant_slot == last_slot))) begin
-        last_listed <= 1'b0;
-      end
-      last_asked <= asked;
+    end else if (remove | (grant_valid & (grant_slot == last_slot))) begin
+      last_listed <= 1'b0;
     end
   end
 
-  // a removed slot was never requested, so no grant can come for it
-  assign discard_b = remove;
-  assign discard_b_slot = abort_slot;
+  // a removed slot waits until no grant based on an older request can arrive
+  logic [2:0]                  dying_valid;
+  logic [2:0][SLOT_BITS-1:0]   dying_slot;
+  logic [2:0]                  dying_hit;
 
-  // a grant names the head of one of its destination's queues, and no entry joins a queue whose
-  // newest entry leaves in the same cycle
+  for (genvar i = 0; i < 3; i++) begin : g_dying
+    assign dying_hit[i] = grant_valid & (grant_slot == dying_slot[i]);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dying_valid <= '0;
+    end else begin
+      dying_valid[0] <= remove;
+      dying_valid[1] <= dying_valid[0] & ~dying_hit[0];
+      dying_valid[2] <= dying_valid[1] & ~dying_hit[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    dying_slot[0] <= abort_slot;
+    dying_slot[1] <= dying_slot[0];
+    dying_slot[2] <= dying_slot[1];
+  end
+
+  assign discard_b = dying_valid[2] & ~dying_hit[2];
+  assign discard_b_slot = dying_slot[2];
+
+  // a grant names the head of one of its destination's queues or a slot held after an abort, and no
+  // entry joins a queue whose newest entry leaves in the same cycle
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!grant_valid | (pop != '0));
+      assert (!grant_valid | (pop != '0) | (dying_hit != '0));
       assert (!(remove & push & (last_list == push_index)));
     end
   end
