@@ -14,6 +14,8 @@ At a header the framer decides in this order:
 #. A header with tt other than 0 is discarded and counted as dropped.
 #. A header of priority p is accepted while the free slot count exceeds R(p+1) from ``cfg_reserve`` (R4 is 0), and takes the lowest free slot. Otherwise ``rx_retry`` is high in the cycle after the transfer and the rest of the packet is discarded.
 
+A refused header also sets the retry stop, under which the framer treats every parsed word as if it had not been transferred. It allocates nothing, raises no ``rx_retry`` pulse, counts no event and closes the refused packet without a count. ``rx_restart`` is registered beside the input register and ends the stop in the parse cycle of a word transferred in the same cycle as the pulse, so that word is parsed normally. The stop register has an asynchronous reset, so a core reset ends it.
+
 A maintenance request (ftype 8, ttype 0 or 1) with hop count 0 is sent to destination 4 without a route lookup. With a higher hop count the count in bits 79:72 is decremented before the header is written, and the packet is routed by its destID. Every other accepted header is routed by its destID.
 
 A packet ends at its ``eop`` word. It ends as aborted when that word carries ``abort`` or when a ``sop`` arrives while it is open. On its 19th word it is ended after 18 words as aborted, counted as dropped, and its remaining words are discarded. A word with ``sop`` low outside a packet is discarded without a count.
@@ -48,7 +50,7 @@ Each slot has state and a descriptor in flip-flops.
    * - complete
      - at the second edge after the last write of the packet, or its end marker, passes the array port
    * - discard
-     - the packet is unroutable, or aborted before any grant
+     - the packet is unroutable, or ends as aborted before its request has left the ingress
 
 A slot is freed when the read of its last word is issued, or when it is both complete and marked discard (one such slot per cycle). The allocator chooses the next free slot a cycle ahead, and the free count used for the share rule follows the allocator's view exactly. A slot freed by a read therefore counts as free for a header transferred at or after the edge before the one that loads its last word into the ``xbo_`` output register.
 
@@ -71,7 +73,9 @@ Read data is captured in flip-flops at the SRAM pins and then loaded into the ``
 Aborted packets
 ~~~~~~~~~~~~~~~
 
-A packet that ends as aborted before any grant is taken out of its queue in the next cycle. It is always the tail of that queue, because later headers join later. Its request is withheld in that cycle, and the slot is held for three more cycles, because a grant based on the request that the top saw last can still arrive. If one does, the packet is read and sent with ``abort`` on its last word, like a packet that was granted before its end was seen. Otherwise the slot is marked discard and released. A packet that ends as aborted before it joins its queue never joins it.
+A packet that ends as aborted keeps its place in its queue if its request has already been in the ``xbo_req_`` registers, because a grant for it may then be on its way. It stays in the queue until it is granted, like any other packet, and is read and sent with ``abort`` on its last word. Its request shows the word count and a cleared cut bit once the end has been written, so the top may grant it to a busy destination. A packet that was ended on its 19th word is handled in the same way and is sent as 18 words.
+
+A packet that ends as aborted before its request ever left the ingress is taken out of its queue in the next cycle and its slot is marked discard at once. It is always the tail of its queue, because later headers join later, and its request is withheld in that cycle so that it never reaches the top. The queues track only the newest entry for this, since no other entry can end as aborted. A packet that ends as aborted before it joins its queue never joins it.
 
 Cut-through timing
 ------------------
@@ -140,7 +144,7 @@ Every pulse is registered once in ``swf_port`` before ``evt_pulse``.
      - cycle
    * - 0 received
      - framer
-     - parse cycle of every transferred header
+     - parse cycle of every transferred header outside a retry stop
    * - 1 retried
      - framer
      - parse cycle of a refused header
