@@ -9,7 +9,7 @@ The egress buffer (``swf_egress``) is the transmit half of ``swf_port``. It stor
    * - module
      - contents
    * - ``swf_egress``
-     - array, write side, slot descriptors, fetch engine, read stage, capture register, transmit path
+     - array, write side, slot descriptors, requeue register, fetch engine, read stage, capture register, transmit path
    * - ``swf_egress_free``
      - slot bitmap, allocation of the lowest free slot, free stage and credit
    * - ``swf_egress_queue``
@@ -172,7 +172,7 @@ Retry
 
 A retry inside the window becomes pending at once. The window then ends before the retried ackID, and a later ack or retry is checked against that window. A second retry inside it replaces the first, because it names an earlier packet. The retry takes effect in the first cycle in which no packet is being sent, every acknowledged slot has been freed, no earlier walk is running and no further retry waits in the input register. A packet is being sent from the cycle its header enters the output register until its last word is transferred, so a packet that was started before the retry was taken is finished and counts as sent.
 
-When the retry takes effect, the FIFO, the read stage and the capture register are emptied, the fetch engine stops, and the next ackID and the done pointer are set to the retried ackID. A requeue walk then puts the flushed packets back at the front of their lists: first the packet that was being fetched, then the ring from the newest ackID down to the retried one, one packet per cycle. Every list thus has its retried packets in their original order ahead of its waiting packets, and the fetch engine resumes with the highest-priority packet, which need not be the retried one. The walk takes one cycle per packet and one more to end. A packet whose last word had been transferred before is counted as replayed when it is transferred again.
+When the retry takes effect, the FIFO, the read stage and the capture register are emptied, the fetch engine stops, and the next ackID and the done pointer are set to the retried ackID. A requeue walk then puts the flushed packets back at the front of their lists: first the packet that was being fetched, then the ring from the newest ackID down to the retried one, one packet per cycle. Every list thus has its retried packets in their original order ahead of its waiting packets, and the fetch engine resumes with the highest-priority packet, which need not be the retried one. The walk takes one cycle per packet and one more to end. Each slot read by the walk, with its priority, is held for one cycle in the requeue register of ``swf_egress`` before it is pushed, so the 32-entry ring multiplexer is not in the path of the list update. The last push lands in the walk's final cycle, in which the fetch engine is still stopped, so the walk's length and everything seen at the ports are as without the register. A packet whose last word had been transferred before is counted as replayed when it is transferred again.
 
 A retry while the window is empty sets the next ackID to the named one. It goes through the same steps, with the ack and release pointers also set to the new ackID, which is why the effect waits until every acknowledged slot is freed. Fetched packets that have not started are requeued and get new ackIDs. A retry that names the ackID already next changes nothing and is not counted as ignored, because a packet with that ackID may already be on its way to the link partner.
 
@@ -226,7 +226,7 @@ The ackID protocol was model-checked with rumur before the RTL was written, in t
 
 ``egress_messages.m`` models the protocol as messages. The egress transmits a whole packet in one step to a link of three places, and the partner answers on a link of three places. The partner accepts packets in ackID order and retries a packet while the buffer share of its priority (one packet) is full. Its priority-0 share drains only after a priority-1 packet has been accepted, which is the partner of R6 in the design review. It may also retry once without cause and merge an ack into the one waiting before it. One ack or retry outside the window, one aborted packet and one core reset of the fabric alone are offered. After the reset the partner keeps its ackIDs, acks and retries already on the link still arrive, and the partner resynchronises by a retry. Any packet that reaches the partner with an unexpected ackID is an error.
 
-``egress_pipeline.m`` models the RTL cycle by cycle: slot bitmap, descriptors, array contents, priority lists with their links, write side, fetch engine, read stage, capture register, FIFO, output register, ring and pointers, retry state, walk and free stage. Every update reads the state of the previous cycle, and the priority lists are updated by the same expressions as in ``swf_egress_queue``. The crossbar delivers packets of one or two words with gaps inside a packet and without pacing, which allows more than the real crossbar. The partner takes words at random, checks every word, answers each packet with an ack, a merged ack or a retry through a queue of two, and delivers answers at random times, an ack and a retry in one cycle included.
+``egress_pipeline.m`` models the RTL cycle by cycle: slot bitmap, descriptors, array contents, priority lists with their links, write side, fetch engine, read stage, capture register, FIFO, output register, ring and pointers, retry state, walk with its requeue register, and free stage. Every update reads the state of the previous cycle, and the priority lists are updated by the same expressions as in ``swf_egress_queue``. The crossbar delivers packets of one or two words with gaps inside a packet and without pacing, which allows more than the real crossbar. The partner takes words at random, checks every word, answers each packet with an ack, a merged ack or a retry through a queue of two, and delivers answers at random times, an ack and a retry in one cycle included.
 
 .. list-table:: Properties
    :header-rows: 1
@@ -234,7 +234,7 @@ The ackID protocol was model-checked with rumur before the RTL was written, in t
    * - property
      - messages
      - pipeline
-   * - ownership: every slot is in exactly one place (free, a list, fetch, ring, walk, abort hold, free stage) and in the list of its priority
+   * - ownership: every slot is in exactly one place (free, a list, fetch, ring, walk, requeue register, abort hold, free stage) and in the list of its priority
      - yes
      - yes
    * - data: every word on ``tx_`` belongs to the packet of its header, in order, with its last word marked; an ack frees exactly the packet sent with its ackID, and only packets that the partner accepted
@@ -253,7 +253,7 @@ The ackID protocol was model-checked with rumur before the RTL was written, in t
      -
      - yes
 
-The pipeline model is run in three configurations. A trial run with aborts and strays together took 408 s and one with resyncs and strays 240 s, so the offers are checked apart. Each run uses 3 threads, and the whole script takes about 7 minutes with compilation. The figures are from one run of ``model/run.sh``.
+The pipeline model is run in three configurations. A trial run with aborts and strays together took 408 s and one with resyncs and strays 240 s, so the offers are checked apart. Each run uses 3 threads, and the whole script takes about 8.5 minutes with compilation. The figures are from one run of ``make THREADS=3 model``.
 
 .. list-table:: Results of ``model/run.sh``
    :header-rows: 1
@@ -265,19 +265,19 @@ The pipeline model is run in three configurations. A trial run with aborts and s
    * - ``messages``
      - all above
      - 2,625,288
-     - 88 s
+     - 95 s
    * - ``pipeline_abort``
      - one aborted packet, retries, merged acks, ack with retry
-     - 934,968
-     - 109 s
+     - 938,000
+     - 113 s
    * - ``pipeline_resync``
      - retries with nothing outstanding, to any ackID
-     - 680,624
-     - 87 s
+     - 691,872
+     - 83 s
    * - ``pipeline_stray``
      - acks and retries outside the window at any time
-     - 501,408
-     - 85 s
+     - 504,896
+     - 76 s
 
 The sizes are the smallest at which requests collide: 3 slots, 4 ackIDs (so the window of 3 wraps), 2 priorities, packets of 1 or 2 words and a FIFO of 2 words. Both models leave out the following.
 

@@ -123,6 +123,8 @@ type
     walk_rd: boolean;
     walk_ptr: id_t;
     walk_end: id_t;
+    requeue_valid: boolean;
+    requeue_slot: slot_t;
     abort_hold: boolean;
     abort_slot: slot_t;
     free_valid: boolean;
@@ -643,15 +645,21 @@ begin
       undefine e.walk_end;
     end;
   end;
+  e.requeue_valid := walk_push;
+  if walk_push then
+    e.requeue_slot := walk_slot;
+  else
+    undefine e.requeue_slot;
+  end;
   if !e.rd_active & !e.walk_rd then
     undefine e.rd_slot;
     undefine e.rd_word;
   end;
 
-  -- priority lists
+  -- priority lists; the walk's push arrives a cycle after its ring read
   push_back := in_sop & !take;
-  if walk_push then
-    lists(o, start, top, true, walk_slot, o.desc[walk_slot].tag.prio, push_back, alloc, in_tag.prio);
+  if o.requeue_valid then
+    lists(o, start, top, true, o.requeue_slot, o.desc[o.requeue_slot].tag.prio, push_back, alloc, in_tag.prio);
   else
     lists(o, start, top, false, alloc, 0, push_back, alloc, in_tag.prio);
   end;
@@ -859,6 +867,7 @@ begin
   e.retry_pending := false;
   e.walk_active := false;
   e.walk_rd := false;
+  e.requeue_valid := false;
   e.abort_hold := false;
   e.free_valid := false;
 
@@ -926,7 +935,7 @@ function drained(): boolean;
 begin
   return forall s: slot_t do e.free[s] end
          & !e.tx_valid & e.fifo_count = 0 & !e.read.valid & !e.capture.valid
-         & !e.retry_pending & !e.walk_active & !e.abort_hold & !e.free_valid;
+         & !e.retry_pending & !e.walk_active & !e.requeue_valid & !e.abort_hold & !e.free_valid;
 end;
 
 rule "egress drains"
@@ -1015,6 +1024,9 @@ begin
       end;
       j := inc(j);
     end;
+  end;
+  if e.requeue_valid & e.requeue_slot = s then
+    n := n + 1;
   end;
   if e.abort_hold & e.abort_slot = s then
     n := n + 1;

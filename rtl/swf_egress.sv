@@ -89,6 +89,9 @@ module swf_egress
   logic                    effect;
   logic                    walk_push;
   logic [SLOT_BITS-1:0]    walk_slot;
+  logic                    requeue_valid;
+  logic [SLOT_BITS-1:0]    requeue_slot;
+  logic [1:0]              requeue_prio;
   logic                    release_valid;
   logic [SLOT_BITS-1:0]    release_slot;
   logic [SLOT_BITS-1:0]    done_slot;
@@ -223,6 +226,20 @@ module swf_egress
     end
   end
 
+  // the ring read of the walk is registered here to keep the ring mux out of the list update,
+  // which is safe because the last cycle of a walk pushes nothing and the fetch engine waits for it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      requeue_valid <= 1'b0;
+      requeue_slot <= '0;
+      requeue_prio <= '0;
+    end else begin
+      requeue_valid <= walk_push;
+      requeue_slot <= walk_slot;
+      requeue_prio <= slot_prio[walk_slot];
+    end
+  end
+
   // priority lists of waiting slots
   assign queue_push = in_header & ~take;
 
@@ -230,9 +247,9 @@ module swf_egress
     .clk         (clk),
     .rst_n       (rst_n),
     .pop         (queue_pop),
-    .front_valid (walk_push),
-    .front_slot  (walk_slot),
-    .front_prio  (slot_prio[walk_slot]),
+    .front_valid (requeue_valid),
+    .front_slot  (requeue_slot),
+    .front_prio  (requeue_prio),
     .back_valid  (queue_push),
     .back_slot   (alloc_slot),
     .back_prio   (in_data[119:118]),

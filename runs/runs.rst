@@ -60,3 +60,12 @@ One row for each run that decided something. Setup and hold are at the slow long
      - not routed
      - not routed
      - 10,262,500 die
+   * - 006-egress-requeue-register
+     - swf_port, 22 slots
+     - detailed placement
+     - -0.036
+     - -0.14
+     - -0.61, ideal clocks
+     - not routed
+     - not routed
+     - 1,087,703 at detailed placement
