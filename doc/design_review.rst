@@ -5,6 +5,8 @@ The plan was reviewed against the requirements before design work began. The rev
 
 The review also recomputed the following and found them consistent: the partition area at 53% utilization (about 963,500 um2 over 1,815,000 um2), the 512x64 SRAM clock-to-output time against the period with capture flip-flops at the pins, the IR drop split as 1.5% for each level, the clock insertion delay of about 4.3 ns against 5.1 ns, the order of packets within a flow, retry on full shares, the response priority and normal ackID assignment.
 
+A second review worked further cases through the design as built. Where a case did not fail, its row gives the reason instead of a fix.
+
 The last two columns name the test or run that covers each finding and its state in the latest run. A row stays open until its run is in place and passes. A later change to the architecture is reviewed in the same way and its findings are added to this table.
 
 .. list-table::
@@ -83,3 +85,15 @@ The last two columns name the test or run that covers each finding and its state
      - The spine is at least 400 um wide. The die's north and south strips grow to keep 1.6:1 and hold top logic.
      - Top floorplan with the crossbar placed, and global route with the overflow at the center cut
      - passes at a 672 um spine (no overflow, 51% of Metal2 at the centre cut); a trial at the 400 um minimum overflowed four routing cells
+   * - R16
+     - APB reset in mid-access. An APB write is open and its request has reached the core's synchronizer when ``presetn`` falls. If the ``pclk`` flip-flops holding address, write flag and data were reset, the core could still act on the request for two edges and write 0 to address 0, or take address and data while they change.
+     - serious
+     - None needed. The slave's address, write flag and data flip-flops have no reset and load only while no request is open and the synchronized ``ack`` is low and ``idle`` high. ``presetn`` withdraws the request at once, so the core either never sees it or carries it out once with the held address and data.
+     - ``test=apb_reset``, with ``presetn`` falling at 14 points of an access and the register checked after each
+     - passes, no change to the design
+   * - R17
+     - Route-table writes during the sweep. Software writes the route for destID 200 about 40 cycles after a core reset, and the sweep, which writes every entry as unroutable for 256 cycles, overwrites it about 160 cycles later.
+     - serious
+     - None needed. A partition serves no ``cfg_rt_`` access before its sweep has ended, so the register block holds the access, with ``apb_pready`` low or the maintenance response delayed, and carries it out after the sweep.
+     - Bench run with a route write and a route read during the sweep, and a packet to the written destID after it
+     - open: the bench run is not written

@@ -293,7 +293,7 @@ While ``rst_n`` is low the core is in reset, and it leaves reset at the fifth ri
 Reset of the APB side alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``presetn`` resets the APB slave and its half of the bridge. The core keeps running and no packet is lost. An access open when ``presetn`` falls is abandoned. Its write is carried out exactly once or not at all, and never after ``presetn`` rises. After ``presetn`` rises, the first access waits with ``apb_pready`` low until the core half of the bridge has finished any abandoned access.
+``presetn`` resets the APB slave and its half of the bridge. The core keeps running and no packet is lost. An access open when ``presetn`` falls is abandoned. Its write is carried out exactly once, with its own address and data, or not at all. After a short ``presetn`` pulse it can land in the core some cycles after ``presetn`` rises, but the first access after ``presetn`` rises waits with ``apb_pready`` low until the core half of the bridge has finished any abandoned access, so an abandoned write always lands before every later access. The APB master is taken to be reset by ``presetn`` as well, so that it no longer offers the abandoned access when ``presetn`` rises. An access still offered then is a new one and is carried out again.
 
 Registers
 ---------
@@ -380,6 +380,8 @@ The reserves read as R3 (bits 4:0), R2 (bits 12:8) and R1 (bits 20:16), with R4 
 
 A route table entry names the egress port in bits 3:0. Values 0 to 3 select ports 0 to 3, and every other value marks the destID unroutable. Bits 15:4 are stored and read back but have no effect. A maintenance request with hop count 0 goes to the maintenance responder whatever the route table says.
 
+A route table access, from APB or from a maintenance request, is held until the sweep of that port's table has ended (``STATUS`` bit N is 1) and is then carried out. An APB access waits with ``apb_pready`` low, and a maintenance response is delayed. A write made during the sweep is therefore never overwritten by it, and a read returns the swept value or a later one. While an access waits, the register block serves no other access.
+
 .. list-table:: Packet counters of each port, 32 bits, wrapping
    :header-rows: 1
 
@@ -450,7 +452,9 @@ Outcomes of requests that meet
    * - Core reset during an APB access
      - The access completes with ``apb_pslverr`` and read data 0.
    * - APB reset during an APB access
-     - The access is abandoned, carried out exactly once or not at all.
+     - The access is abandoned, carried out exactly once with its own address and data, or not at all.
+   * - Route table access during the sweep after a core reset
+     - The access waits until the sweep of that table has ended and is then carried out.
 
 Maintenance responder
 ---------------------

@@ -156,7 +156,7 @@ Register block
 
 The register block serves one access at a time from two requesters, the ``clk`` half of the APB bridge and the responder. When both are waiting, the APB access is taken first. An APB write and a maintenance write to one register in the same cycle therefore leave the maintenance value. A requester holds its request until the block returns a one-cycle done, with read data and an error flag.
 
-An access is loaded into the block's address and data registers at one edge, decoded and carried out at the next, and completed with done in the cycle after. Route-table entries (``ROUTE_N_D``) are reached through partition N's ``cfg_rt_`` port. The block raises ``cfg_rt_req`` with the write flag, destID and data, holds them until ``cfg_rt_ack`` is in its input register, then lowers the request and completes the access with ``cfg_rt_rdata``. The request is low for at least two cycles between two accesses.
+An access is loaded into the block's address and data registers at one edge, decoded and carried out at the next, and completed with done in the cycle after. Route-table entries (``ROUTE_N_D``) are reached through partition N's ``cfg_rt_`` port. The block raises ``cfg_rt_req`` with the write flag, destID and data, holds them until ``cfg_rt_ack`` is in its input register, then lowers the request and completes the access with ``cfg_rt_rdata``. A partition serves no ``cfg_rt_`` access before its sweep has ended, so an access during the sweep waits in the block, with ``apb_pready`` low or the maintenance response delayed, and is carried out after the sweep. The request is low for at least two cycles between two accesses.
 
 ``INGRESS_RESERVE`` is loaded into one ``cfg_reserve`` output register for each partition, and ``STATUS`` reads the four ``cfg_swept`` input registers. The address map is given in the interface chapter.
 
