@@ -176,7 +176,9 @@ When the retry takes effect, the FIFO, the read stage and the capture register a
 
 A retry while the window is empty sets the next ackID to the named one. It goes through the same steps, with the ack and release pointers also set to the new ackID, which is why the effect waits until every acknowledged slot is freed. Fetched packets that have not started are requeued and get new ackIDs. A retry that names the ackID already next changes nothing and is not counted as ignored, because a packet with that ackID may already be on its way to the link partner.
 
-A retry outside a non-empty window changes nothing and is counted as ignored. An ack and a retry in the same cycle are checked as the ack followed by the retry.
+From reset until the first ack inside the window, the egress is unsynchronised (``synced`` low in ``swf_egress_window``), because a link partner that kept its ackIDs across a core reset of the fabric alone may expect any ackID. In that state every retry is taken as one with nothing outstanding, whatever the window holds. All outstanding packets are requeued, the four pointers move to the named ackID, and the retry is not counted as ignored. The packets are then sent again with the ackIDs that the partner expects. An ack outside the window is still ignored and counted.
+
+A retry outside a non-empty window of a synchronised egress changes nothing and is counted as ignored. An ack and a retry in the same cycle are checked as the ack followed by the retry, so an ack inside the window synchronises the egress before its retry is checked.
 
 Aborted packets
 ---------------
@@ -211,7 +213,8 @@ The egress relies on the crossbar and the link layer for the following.
 
 * The top delivers a header only when a slot is free, by its credit count.
 * Every packet ends with a word with ``in_eop``, and has at most 18 words. Words of one packet arrive in order and packets do not interleave.
-* After a core reset alone, the link layer sends one retry naming the ackID it expects next, before the route table sweep ends (256 cycles, before which no packet can reach an egress). From that retry on it sends no ack or retry for a packet transferred before the reset, and takes no such packet.
+* After a core reset alone, every packet, ack and retry from before the reset passes the link layer before the route table sweep ends (256 cycles, before which no packet can reach an egress). The link layer resynchronises by a retry naming the ackID it expects, on its own at any time or as its answer to the first packet with another ackID.
+* The link layer sends the ack of every packet it has accepted before any later retry, and discards what it has not delivered when it passes a retry to the egress (restart from retry).
 * The link layer sends an ack or retry only for a packet whose last word it has received.
 
 Size
@@ -224,9 +227,9 @@ Pipeline model and message model
 
 The ackID protocol was model-checked with rumur before the RTL was written, in two models in ``model/``. ``model/run.sh`` compiles and runs them (``make model``) and fails on any error, a failed compile or a run past 10 minutes. ``model/run.sh variants`` runs the known-bad settings, each of which must fail.
 
-``egress_messages.m`` models the protocol as messages. The egress transmits a whole packet in one step to a link of three places, and the partner answers on a link of three places. The partner accepts packets in ackID order and retries a packet while the buffer share of its priority (one packet) is full. Its priority-0 share drains only after a priority-1 packet has been accepted, which is the partner of R6 in the design review. It may also retry once without cause and merge an ack into the one waiting before it. One ack or retry outside the window, one aborted packet and one core reset of the fabric alone are offered. After the reset the partner keeps its ackIDs, acks and retries already on the link still arrive, and the partner resynchronises by a retry. Any packet that reaches the partner with an unexpected ackID is an error.
+``egress_messages.m`` models the protocol as messages. The egress transmits a whole packet in one step to a link of three places, and the partner answers on a link of three places. The partner accepts packets in ackID order and retries a packet while the buffer share of its priority (one packet) is full. Its priority-0 share drains only after a priority-1 packet has been accepted, which is the partner of R6 in the design review. It may also retry once without cause and merge an ack into the one waiting before it. One ack or retry outside the window, one aborted packet and one core reset of the fabric alone are offered. After the reset the partner keeps its ackIDs, and what is on either link arrives before the sweep ends. The partner may resynchronise by a retry of its own at any time, or not at all, and answers the first packet with an unexpected ackID after the reset by a retry naming the one it expects. After any retry the partner discards every packet until the egress has taken the retry, which is the link layer's restart from retry. Any other packet that reaches the partner with an unexpected ackID is an error.
 
-``egress_pipeline.m`` models the RTL cycle by cycle: slot bitmap, descriptors, array contents, priority lists with their links, write side, fetch engine, read stage, capture register, FIFO, output register, ring and pointers, retry state, walk with its requeue register, and free stage. Every update reads the state of the previous cycle, and the priority lists are updated by the same expressions as in ``swf_egress_queue``. The crossbar delivers packets of one or two words with gaps inside a packet and without pacing, which allows more than the real crossbar. The partner takes words at random, checks every word, answers each packet with an ack, a merged ack or a retry through a queue of two, and delivers answers at random times, an ack and a retry in one cycle included.
+``egress_pipeline.m`` models the RTL cycle by cycle: slot bitmap, descriptors, array contents, priority lists with their links, write side, fetch engine, read stage, capture register, FIFO, output register, ring and pointers, retry state, walk with its requeue register, and free stage. Every update reads the state of the previous cycle, and the priority lists are updated by the same expressions as in ``swf_egress_queue``. The crossbar delivers packets of one or two words with gaps inside a packet and without pacing, which allows more than the real crossbar. With ``UNSYNCED_START`` the partner starts with any expected ackID and answers the first packet with another one by a retry, as after a core reset alone. The partner takes words at random, checks every word, answers each packet with an ack, a merged ack or a retry through a queue of two, and delivers answers at random times, an ack and a retry in one cycle included.
 
 .. list-table:: Properties
    :header-rows: 1
@@ -253,7 +256,9 @@ The ackID protocol was model-checked with rumur before the RTL was written, in t
      -
      - yes
 
-The pipeline model is run in three configurations. A trial run with aborts and strays together took 408 s and one with resyncs and strays 240 s, so the offers are checked apart. Each run uses 3 threads, and the whole script takes about 8.5 minutes with compilation. The figures are from one run of ``make THREADS=3 model``.
+The pipeline model is run in three configurations. A trial run with aborts and strays together took 408 s and one with resyncs and strays 240 s, so the offers are checked apart. Each run uses 3 threads. The figures are from one run of ``make THREADS=3 model``.
+
+``pipeline_unsynced`` fails, and the fault is open. The partner expects ackID 1 and two packets of one priority wait. The first is sent as 0, the partner answers with a retry naming 1, and the second is sent as 1 before the retry reaches the egress. The partner accepts it, and the retry then returns both packets, so the first is accepted after the second and the second is sent again.
 
 .. list-table:: Results of ``model/run.sh``
    :header-rows: 1
@@ -264,20 +269,24 @@ The pipeline model is run in three configurations. A trial run with aborts and s
      - time
    * - ``messages``
      - all above
-     - 2,625,288
-     - 95 s
+     - 5,110,818
+     - 214 s
    * - ``pipeline_abort``
      - one aborted packet, retries, merged acks, ack with retry
-     - 938,000
-     - 113 s
+     - 1,012,897
+     - 131 s
    * - ``pipeline_resync``
      - retries with nothing outstanding, to any ackID
-     - 691,872
-     - 83 s
+     - 793,687
+     - 104 s
    * - ``pipeline_stray``
-     - acks and retries outside the window at any time
-     - 504,896
-     - 76 s
+     - acks and retries outside the window, while synchronised
+     - 534,293
+     - 85 s
+   * - ``pipeline_unsynced``
+     - a partner that starts with any expected ackID
+     - fails: priority order broken
+     - 0 s
 
 The sizes are the smallest at which requests collide: 3 slots, 4 ackIDs (so the window of 3 wraps), 2 priorities, packets of 1 or 2 words and a FIFO of 2 words. Both models leave out the following.
 
@@ -301,12 +310,12 @@ Each decision below was reached through a counterexample, and each is kept as a 
    * - ``REPLAY_IN_ORDER`` (messages): replay the retried packets in ackID order before the lists
      - liveness "priority 1 gets through"
      - Priority-0 packets A and B are sent with ackIDs k and k+1, then priority-1 packet C as k+2. The link partner accepts A, then retries k+1 and every later priority-0 packet until a priority-1 packet has been accepted. C must be sent next with ackID k+1 and accepted, B then goes as k+2, and both count as replayed.
-   * - ``LATE_RESYNC`` (messages): the route sweep ends before the link layer resynchronises
-     - packet from the fabric before the link resynchronised
-     - Core reset alone in mid-traffic with a link model that keeps its ackIDs. Acks and retries for packets sent before the reset arrive in the first cycles after it, are counted as ignored and free nothing. The link model then sends a retry naming its next ackID within 256 cycles, and the first packet after the reset carries that ackID.
-   * - ``STALE_LINK`` (messages): the link layer keeps taking packets from before the reset after its resync
+   * - ``UNSYNCED_RETRY_IGNORED`` (messages): a retry outside a non-empty window is ignored before the first ack, the rule before the unsynchronised state
+     - ack frees a packet that the partner has not accepted, or deadlock
+     - Core reset alone with a link model that keeps its ackIDs and expects 7. After the sweep a maintenance read with hop count 0 arrives on that port, and its response is sent with ackID 0. The link model answers with a retry naming 7. The response must be sent again with ackID 7, ``evt_ignored`` must stay low, and an ack naming 7 must free its slot. With the old rule the retry was ignored and the response never acknowledged. The model's first counterexample is a variant with a second packet, which is sent as the partner's expected ackID, is accepted, and frees the first by its ack. With that check removed, the run stops in a deadlock with the window full and every retry ignored.
+   * - ``STALE_LINK`` (messages): the link layer keeps delivering what it had sent before a retry
      - packet with an unexpected ackID
-     - The link model of the previous scenario drops every packet from before the reset that it has not accepted when it sends its resync. This is a rule for the link model, not an egress test.
+     - The link model of the previous scenario discards every packet that it has not delivered when it passes a retry. This is a rule for the link model, not an egress test.
    * - ``BLOCK_ON_RETRY_INPUT`` false (pipeline): a header may enter the output register while a retry waits in its input register
      - priority order broken, or header with an unexpected ackID
      - Two one-word packets of one priority wait with ``tx_ready`` low and nothing outstanding, the first in the output register with ackID k, the second next. The link sends a retry naming k+1 and raises ``tx_ready`` in the next cycle. The first packet may be transferred with k, the second must not start before the retry takes effect. Afterwards the first is sent as k+1 and the second as k+2.
@@ -326,6 +335,7 @@ Decisions
 * A retry changes the window at once and the resend waits for the end of the packet being sent. An ack that arrives between a retry and its effect is checked against the shortened window.
 * The output register loads no header while a retry waits in its input register, and a retry with nothing outstanding that names the ackID already next changes nothing. Together they make sure that at most one packet, with an ackID that the partner will discard, can start between a retry and its effect.
 * A retry with nothing outstanding waits until every acknowledged slot is freed, because it renumbers the ring.
+* Until the first ack inside the window after reset, every retry renumbers, because the partner may still count from before a core reset of the fabric alone. The first ack inside the window shows that both sides agree.
 * Acknowledged slots are freed one per cycle, so that ``credit`` needs one pulse per slot. An aborted slot goes first, after one cycle in its hold register.
 * Waiting packets are held in linked lists (140 bits of links for 28 slots) rather than four FIFOs of 28 entries, and a retry is undone by the requeue walk, one packet per cycle, rather than by saved list positions. Retries are rare, and a walk takes at most 30 cycles.
 * The lowest free slot is kept in a register, computed from the bitmap after the current cycle's changes, so the write address of a header comes from a register and a multiplication by 18.

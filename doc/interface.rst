@@ -204,8 +204,9 @@ The egress assigns ackIDs from 0 to 31 and back to 0 in transmission order, star
 * From a retry inside the window until it takes effect, the window ends before the retried ackID, and a later ack or retry is checked against that shorter window.
 * A retry takes effect once no packet is being sent. A packet is being sent from the cycle its first word is offered until its last word is transferred, and a packet that was being sent when the retry arrived counts as sent and is returned to its queue if the retry covers it.
 * ``txN_retry`` while the window is empty sets the next ackID to ``txN_retry_id``. Packets already fetched but not yet offered are returned to their queues and get new ackIDs. A retry that names the ackID that is already next changes nothing and is not counted.
+* From a core reset until the first ``txN_ack`` inside the window, the egress is unsynchronised. In that state every ``txN_retry`` returns all outstanding packets to their queues in their original order and sets the next ackID to ``txN_retry_id``, whatever the window holds, and is not counted as ignored. A retry that names the ackID already next while nothing is outstanding still changes nothing.
 * An ack or retry naming a packet that has been fetched but whose last word has not been transferred is outside the window.
-* ``txN_ack`` with an ackID outside the window, and ``txN_retry`` with an ackID outside a window that is not empty, change nothing and are counted as ignored.
+* ``txN_ack`` with an ackID outside the window, and, once the egress is synchronised, ``txN_retry`` with an ackID outside a window that is not empty, change nothing and are counted as ignored.
 * ``txN_ack`` and ``txN_retry`` in the same cycle are taken as the ack followed by the retry. If both are ignored, two ``ignored`` events are counted in consecutive cycles.
 
 A packet that passed through the fabric by cut-through and ended with ``rxN_abort`` leaves with ``txN_abort`` on its last word. It is freed without an ackID, so the next packet reuses the ackID written into its header.
@@ -288,7 +289,7 @@ Clocks, resets and test
 Reset of the core alone
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-While ``rst_n`` is low the core is in reset, and it leaves reset at the fifth rising edge of ``clk`` after ``rst_n`` rises (two synchronizer stages and three pipeline stages). The sixth edge is the first at which core state changes. Every ``rxN_ready`` is low, every ``txN_valid`` and ``rxN_retry`` is low, and every packet held in the fabric is lost. Counters, reserves, ackIDs and registers return to their reset values. The route tables are not reset by the SRAMs themselves. A sweep then writes every entry as unroutable, during which ``rxN_ready`` stays low, so a packet offered in the first cycle after ``rst_n`` rises is taken after the sweep and dropped unless software has routed its destination by then. The APB side keeps running. An APB access completes with ``apb_pslverr`` and read data 0 while the core is in reset. An APB access open when the core enters reset also completes that way. The link layer keeps its own ackIDs across a core reset of the fabric. It resynchronises by one ``txN_retry`` naming the ackID it expects next, while the window is empty, and from then on it discards every packet from before the reset that it had not yet accepted. Acks and retries for packets sent before the reset that arrive before the resynchronising retry are outside the window and are counted as ignored.
+While ``rst_n`` is low the core is in reset, and it leaves reset at the fifth rising edge of ``clk`` after ``rst_n`` rises (two synchronizer stages and three pipeline stages). The sixth edge is the first at which core state changes. Every ``rxN_ready`` is low, every ``txN_valid`` and ``rxN_retry`` is low, and every packet held in the fabric is lost. Counters, reserves, ackIDs and registers return to their reset values. The route tables are not reset by the SRAMs themselves. A sweep then writes every entry as unroutable, during which ``rxN_ready`` stays low, so a packet offered in the first cycle after ``rst_n`` rises is taken after the sweep and dropped unless software has routed its destination by then. The APB side keeps running. An APB access completes with ``apb_pslverr`` and read data 0 while the core is in reset. An APB access open when the core enters reset also completes that way. The link layer keeps its own ackIDs across a core reset of the fabric, while the egress starts again from ackID 0 and is unsynchronised. The link layer resynchronises by a ``txN_retry`` naming the ackID it expects next, sent on its own or as its answer to the first packet with another ackID, and the egress then sends every outstanding packet again from that ackID. Every packet, ack and retry from before the reset must have passed the link layer by the end of the sweep. Acks among them are outside the window and are counted as ignored, and a retry among them sets the next ackID. Because a retry in the unsynchronised state returns every outstanding packet, the link layer must send the ack of every packet that it accepts before any later retry, and must discard what it has not delivered when it passes a retry to the fabric (restart from retry).
 
 Reset of the APB side alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -15,7 +15,7 @@ const
 
   -- known-bad variants, each of which must fail
   REPLAY_IN_ORDER: false;
-  LATE_RESYNC: false;
+  UNSYNCED_RETRY_IGNORED: false;
   STALE_LINK: false;
 
 type
@@ -72,6 +72,7 @@ var
   ring: array [id_t] of slot_t;
   ack_ptr: id_t;
   next_id: id_t;
+  synced: boolean;
 
   -- ghost state for the checks
   outstanding: array [id_t] of boolean;
@@ -88,6 +89,8 @@ var
   -- link partner
   p_state: partner_state_t;
   p_resync: boolean;
+  p_announce: boolean;
+  p_epoch: epoch_t;
   p_expect: id_t;
   p_share: array [prio_t] of 0..SHARE;
   p_token: boolean;
@@ -206,38 +209,50 @@ begin
       i := (i + 1) % IDS;
     end;
     ack_ptr := (j + 1) % IDS;
+    synced := true;
   else
     assert !outstanding[j] "ack ignored for an outstanding ackID";
   end;
 end;
 
--- retry j: j and later go back to their queues, oldest in front
-procedure egress_retry(j: id_t);
+-- outstanding packets from ackID first on go back to their queues, oldest in front
+procedure requeue(first: id_t);
 var i: id_t;
     t: slot_t;
     last: boolean;
 begin
+  i := (next_id + IDS - 1) % IDS;
+  last := false;
+  while !last do
+    t := ring[i];
+    state[t] := queued;
+    undefine accepted[t];
+    if REPLAY_IN_ORDER then
+      push_front(replay, t);
+    else
+      push_front(queue[content[t].prio], t);
+    end;
+    undefine ring[i];
+    outstanding[i] := false;
+    last := i = first;
+    i := (i + IDS - 1) % IDS;
+  end;
+end;
+
+-- retry j: j and later go back to their queues; until the first ack inside
+-- the window after reset, every outstanding packet goes back and j is next
+procedure egress_retry(j: id_t);
+begin
   if ack_ptr = next_id then
+    next_id := j;
+    ack_ptr := j;
+  elsif !synced & !UNSYNCED_RETRY_IGNORED then
+    requeue(ack_ptr);
     next_id := j;
     ack_ptr := j;
   elsif in_window(j) then
     assert outstanding[j] "retry taken for an ackID that is not outstanding";
-    i := (next_id + IDS - 1) % IDS;
-    last := false;
-    while !last do
-      t := ring[i];
-      state[t] := queued;
-      undefine accepted[t];
-      if REPLAY_IN_ORDER then
-        push_front(replay, t);
-      else
-        push_front(queue[content[t].prio], t);
-      end;
-      undefine ring[i];
-      outstanding[i] := false;
-      last := i = j;
-      i := (i + IDS - 1) % IDS;
-    end;
+    requeue(j);
     next_id := j;
   else
     assert !outstanding[j] "retry ignored for an outstanding ackID";
@@ -312,6 +327,7 @@ begin
   end;
   ack_ptr := 0;
   next_id := 0;
+  synced := false;
   epoch := 0;
   link_len := 0;
   undefine link;
@@ -319,6 +335,8 @@ begin
   undefine ctrl;
   p_state := normal;
   p_resync := false;
+  p_announce := false;
+  p_epoch := 0;
   p_expect := 0;
   p_token := false;
   resets_left := RESETS;
@@ -401,6 +419,12 @@ begin
     end;
     egress_ack(m.id);
   else
+    -- the link layer restarts from the retry, so nothing it sent before reaches the partner
+    if !STALE_LINK then
+      link_len := 0;
+      undefine link;
+    end;
+    p_state := normal;
     egress_retry(m.id);
   end;
 end;
@@ -408,7 +432,7 @@ end;
 -- an ack or retry from nowhere, outside the window
 ruleset j: id_t; k: ctrl_kind_t do
   rule "stray ack or retry"
-    strays_left > 0 & !outstanding[j] & (k = ack | ack_ptr != next_id)
+    strays_left > 0 & !outstanding[j] & (k = ack | (ack_ptr != next_id & synced))
   ==>
   begin
     strays_left := strays_left - 1;
@@ -442,20 +466,22 @@ ruleset spurious: boolean; merge: boolean do
     undefine link[link_len - 1];
     link_len := link_len - 1;
 
-    if m.packet.epoch = epoch & p_resync then
-      error "packet from the fabric before the link resynchronised";
-    end;
-    if m.kind = aborted then
-      if p_state = normal then
+    -- after a retry everything is discarded until the link layer restarts
+    if p_state = stopped then
+    elsif m.kind = aborted then
+      if !p_resync then
         assert m.id = p_expect "aborted packet with an unexpected ackID";
       end;
     elsif m.id != p_expect then
-      if p_state = normal then
+      -- after a core reset the first packet with another ackID is answered by a retry naming the expected one
+      if p_resync then
+        send_retry(p_expect);
+        p_state := stopped;
+      else
         error "packet with an unexpected ackID";
       end;
     else
       p := m.packet.prio;
-      p_state := normal;
       if p_share[p] = SHARE | spurious then
         if spurious then
           spurious_left := spurious_left - 1;
@@ -466,6 +492,14 @@ ruleset spurious: boolean; merge: boolean do
         if m.packet.epoch = epoch then
           assert state[m.slot] = sent & content[m.slot] = m.packet "partner accepts a packet the egress does not hold as sent";
           accepted[m.slot] := true;
+          p_resync := false;
+        end;
+        -- packets lost at a reset leave a gap in the order
+        if m.packet.epoch != p_epoch then
+          for q: prio_t do
+            undefine p_seq[q];
+          end;
+          p_epoch := m.packet.epoch;
         end;
         if !isundefined(p_seq[p]) then
           assert m.packet.seq = p_seq[p] "priority order broken";
@@ -504,7 +538,9 @@ begin
   p_token := false;
 end;
 
--- core reset of the fabric alone; the partner keeps its ackIDs
+-- core reset of the fabric alone; the partner keeps its ackIDs and may or
+-- may not resynchronise before the fabric sends again
+ruleset announce: boolean do
 rule "core reset"
   resets_left > 0
 ==>
@@ -527,29 +563,26 @@ begin
   end;
   ack_ptr := 0;
   next_id := 0;
+  synced := false;
   p_resync := true;
+  p_announce := announce;
+end;
 end;
 
--- the link layer drops what it has not yet taken from before the reset
+-- a resynchronising retry on the partner's own account
 rule "partner resynchronises"
-  p_resync & ctrl_len < CTRL
+  p_announce & p_state = normal & ctrl_len < CTRL
 ==>
 begin
   send_retry(p_expect);
-  p_resync := false;
-  p_state := normal;
-  if !STALE_LINK then
-    link_len := 0;
-    undefine link;
-  end;
-  for p: prio_t do
-    undefine p_seq[p];
-  end;
+  p_announce := false;
+  p_state := stopped;
 end;
 
--- rx_ready stays low for the sweep, so nothing reaches the egress
+-- rx_ready stays low for the sweep, so nothing reaches the egress; every
+-- packet, ack and retry from before the reset has arrived by its end
 rule "route sweep ends"
-  e_state = sweeping & (LATE_RESYNC | (!p_resync & ctrl_len = 0))
+  e_state = sweeping & ctrl_len = 0 & link_len = 0
 ==>
 begin
   e_state := running;

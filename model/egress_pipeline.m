@@ -10,12 +10,15 @@ const
   ABORTS: 1;
   STRAYS: false;
   RESYNCS: false;
+  -- the partner starts with any expected ackID, as after a core reset of the fabric alone
+  UNSYNCED_START: false;
   DRAIN: 40;
 
   -- decisions the model forced; each false setting fails
   BLOCK_ON_RETRY_INPUT: true;
   RESYNC_TO_SAME_IS_NOOP: true;
   RETRY_WAITS_FOR_RELEASE: true;
+  UNSYNCED_RETRY_IGNORED: false;
 
   -- control choices: none, one message, ack with retry, stray ack, stray retry, resync
   CTL_NONE: 0;
@@ -116,6 +119,7 @@ type
     ack_ptr: id_t;
     done_id: id_t;
     next_fetch: id_t;
+    synced: boolean;
     retry_pending: boolean;
     retry_from: id_t;
     retry_to: id_t;
@@ -155,6 +159,7 @@ type
     id: id_t;
     expect: id_t;
     stopped: boolean;
+    resync_due: boolean;
     resp: array [0..RESP-1] of resp_t;
     resp_len: 0..RESP;
     seq: array [prio_t] of seq_t;
@@ -316,7 +321,7 @@ begin
     partner.tag := w.tag;
     partner.idx := 0;
     partner.id := w.id;
-    if !partner.stopped then
+    if !partner.stopped & !partner.resync_due then
       assert w.id = partner.expect "header with an unexpected ackID";
     end;
     partner.discard := w.id != partner.expect;
@@ -331,7 +336,12 @@ begin
     if w.abort then
       -- link layer drops it
     elsif partner.discard then
-      -- stopped after a retry, waiting for the retried ackID
+      -- stopped after a retry, waiting for the retried ackID; after a core
+      -- reset the first packet with another ackID is answered by a retry
+      if !partner.stopped & partner.resync_due then
+        resp_push(retry, partner.expect);
+        partner.stopped := true;
+      end;
     elsif answer != RETRY then
       assert isundefined(partner.acc[partner.id].prio) "ackID accepted twice";
       assert partner.tag.seq = partner.seq[partner.tag.prio] "priority order broken";
@@ -344,6 +354,7 @@ begin
       end;
       partner.expect := inc(partner.expect);
       partner.stopped := false;
+      partner.resync_due := false;
     else
       resp_push(retry, partner.id);
       partner.stopped := true;
@@ -368,6 +379,8 @@ var o: egress_t;
     wend: id_t;
     empty: boolean;
     in_window: boolean;
+    ack_inside: boolean;
+    unsynced: boolean;
     resync: boolean;
     target: id_t;
     effect: boolean;
@@ -423,14 +436,19 @@ begin
   ack1 := ack_after();
   empty := ack1 = wend;
   in_window := o.retry_q.valid & dist(o.retry_q.id, ack1) < dist(wend, ack1);
-  resync := o.retry_q.valid & empty;
+  ack_inside := o.ack_q.valid & dist(o.ack_q.id, o.ack_ptr) < dist(wend, o.ack_ptr);
+  unsynced := !o.synced & !ack_inside & !UNSYNCED_RETRY_IGNORED;
+  resync := o.retry_q.valid & (empty | unsynced);
   if o.retry_pending then
     target := o.retry_to;
   else
     target := o.done_id;
   end;
-  if RESYNC_TO_SAME_IS_NOOP & resync & o.retry_q.id = target then
+  if RESYNC_TO_SAME_IS_NOOP & o.retry_q.valid & empty & o.retry_q.id = target then
     resync := false;
+  end;
+  if ack_inside then
+    e.synced := true;
   end;
   e.ack_ptr := ack1;
   if in_window | resync then
@@ -794,7 +812,7 @@ begin
   -- a retry with an empty window would be a resync
   if ctl < CTL_RESYNC then
     j := ctl - CTL_STRAY_RETRY;
-    return STRAYS & ack1 != wend & dist(j, ack1) > dist(wend, ack1);
+    return STRAYS & e.synced & ack1 != wend & dist(j, ack1) > dist(wend, ack1);
   end;
   return RESYNCS & ack1 = wend & !e.retry_pending & !e.walk_active & partner.resp_len = 0 & !partner.mid;
 end;
@@ -821,6 +839,11 @@ begin
   if ctl >= CTL_RESYNC & ready then
     return false;
   end;
+  if ready & e.tx_valid & partner.resync_due & !partner.stopped then
+    if e.tx.eop & !e.tx.abort & ((e.tx.sop & e.tx.id != partner.expect) | (!e.tx.sop & partner.mid & partner.discard)) then
+      return answer = ACCEPT & partner.resp_len < RESP;
+    end;
+  end;
   decides := false;
   if ready & e.tx_valid then
     if e.tx.eop & !e.tx.abort then
@@ -840,6 +863,7 @@ begin
   return partner.resp_len < RESP;
 end;
 
+ruleset start: id_t do
 startstate
 begin
   undefine e;
@@ -864,6 +888,7 @@ begin
   e.ack_ptr := 0;
   e.done_id := 0;
   e.next_fetch := 0;
+  e.synced := false;
   e.retry_pending := false;
   e.walk_active := false;
   e.walk_rd := false;
@@ -882,11 +907,17 @@ begin
   undefine partner.tag;
   undefine partner.idx;
   undefine partner.id;
-  partner.expect := 0;
+  if UNSYNCED_START then
+    partner.expect := start;
+  else
+    partner.expect := 0;
+  end;
   partner.stopped := false;
+  partner.resync_due := UNSYNCED_START;
   undefine partner.resp;
   partner.resp_len := 0;
   undefine partner.acc;
+end;
 end;
 
 -- every free slot looks the same, so the header takes the first one found

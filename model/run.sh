@@ -63,7 +63,10 @@ check() {
     if [ "$status" -eq 0 ] && grep -q "No error found" "$work/$name.log"; then
       echo "pass $name: $explored (${seconds} s)"
     else
-      echo "FAIL $name: $(grep -m1 -E 'failed|violated|error|undefined|overflow' "$work/$name.log" | sed 's/^[[:space:]]*//')"
+      local reason
+      reason=$(grep -m1 -E 'Assertion failed|violated|deadlock|undefined|overflow' "$work/$name.log")
+      [ -n "$reason" ] || reason=$(grep -m1 -E 'failed|error' "$work/$name.log")
+      echo "FAIL $name: $(echo "$reason" | sed 's/^[[:space:]]*//')"
       echo "     trace in $work/$name.log"
       failed=1
     fi
@@ -81,9 +84,10 @@ check() {
 
 if [ "${1:-}" = variants ]; then
   check messages_replay_in_order egress_messages.m stuck \
-    'liveness property "priority 1 gets through" violated' REPLAY_IN_ORDER=true
-  check messages_late_resync egress_messages.m stuck \
-    'packet from the fabric before the link resynchronised' LATE_RESYNC=true
+    'liveness property "priority 1 gets through" violated' REPLAY_IN_ORDER=true RESETS=0
+  check messages_unsynced_retry_ignored egress_messages.m stuck \
+    'ack frees a packet that the partner has not accepted|deadlock|liveness property "egress drains" violated' \
+    UNSYNCED_RETRY_IGNORED=true
   check messages_stale_link egress_messages.m stuck \
     'packet with an unexpected ackID' STALE_LINK=true
   check pipeline_no_header_block egress_pipeline.m off \
@@ -95,11 +99,15 @@ if [ "${1:-}" = variants ]; then
   check pipeline_no_release_wait egress_pipeline.m off \
     'slot freed for a packet the partner has not accepted|ack frees another packet|every slot is in exactly one place' \
     ABORTS=0 RESYNCS=true RETRY_WAITS_FOR_RELEASE=false
+  check pipeline_unsynced_retry_ignored egress_pipeline.m off \
+    'egress does not drain' \
+    ABORTS=0 UNSYNCED_START=true UNSYNCED_RETRY_IGNORED=true
 else
   check messages egress_messages.m stuck pass
   check pipeline_abort egress_pipeline.m off pass ABORTS=1 STRAYS=false RESYNCS=false
   check pipeline_resync egress_pipeline.m off pass ABORTS=0 STRAYS=false RESYNCS=true
   check pipeline_stray egress_pipeline.m off pass ABORTS=0 STRAYS=true RESYNCS=false
+  check pipeline_unsynced egress_pipeline.m off pass ABORTS=0 STRAYS=false RESYNCS=false UNSYNCED_START=true
 fi
 
 if [ "$failed" -ne 0 ]; then

@@ -46,6 +46,7 @@ module swf_egress_window
   logic [4:0]           walk_id;
   logic [4:0]           walk_left;
   logic [1:0]           ignored_pending;
+  logic                 synced;
 
   logic [4:0]           window_end;
   logic                 ack_inside;
@@ -56,6 +57,7 @@ module swf_egress_window
   logic                 retry_inside_moved;
   logic                 retry_inside;
   logic [4:0]           target;
+  logic                 unsynced;
   logic                 resync;
   logic                 retry_take;
   logic                 renumber;
@@ -89,13 +91,24 @@ module swf_egress_window
   assign retry_inside_moved = 5'(retry_value - ack_plus) < 5'(window_end - ack_plus);
   assign retry_inside = retry_valid & (ack_inside ? retry_inside_moved : retry_inside_kept);
 
+  // until the first ack inside the window after reset, every retry requeues all outstanding packets
+  // and renumbers them from the named ackID, because the partner may still count from before the reset
   // a retry with nothing outstanding that names the ackID already next changes nothing
+  assign unsynced = ~synced & ~ack_inside;
   assign target = retry_pending ? retry_to : done_id;
-  assign resync = retry_valid & empty & (retry_value != target);
+  assign resync = retry_valid & (empty ? (retry_value != target) : unsynced);
   assign retry_take = retry_inside | resync;
 
   assign ignored_ack = ack_valid & ~ack_inside;
-  assign ignored_retry = retry_valid & ~retry_inside & ~empty;
+  assign ignored_retry = retry_valid & ~retry_inside & ~empty & ~unsynced;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      synced <= 1'b0;
+    end else if (ack_inside) begin
+      synced <= 1'b1;
+    end
+  end
 
   // the retry takes effect between packets, once every acked slot is freed
   assign effect = retry_pending & ~tx_mid & (release_id == ack_id) & ~walk_active & ~retry_valid;
