@@ -5,6 +5,8 @@ The plan was reviewed against the requirements before design work began. The rev
 
 The review also recomputed the following and found them consistent: the partition area at 53% utilization (about 963,500 um2 over 1,815,000 um2), the 512x64 SRAM clock-to-output time against the period with capture flip-flops at the pins, the IR drop split as 1.5% for each level, the clock insertion delay of about 4.3 ns against 5.1 ns, the order of packets within a flow, retry on full shares, the response priority and normal ackID assignment.
 
+A second review worked further cases through the design as built. Where a case did not fail, its row gives the reason instead of a fix.
+
 The last two columns name the test or run that covers each finding and its state in the latest run. A row stays open until its run is in place and passes. A later change to the architecture is reviewed in the same way and its findings are added to this table.
 
 .. list-table::
@@ -95,3 +97,27 @@ The last two columns name the test or run that covers each finding and its state
      - A refused header stops the port. Every word after it is taken and discarded, without a retry pulse or a count, until the link layer pulses ``rxN_restart`` at the start of the resent stream.
      - ``test=shares`` with A and B back to back and a link layer that resends after ``rxN_restart``, checking that every packet leaves exactly once
      - open: the bench's link layer does not yet pulse ``rxN_restart``
+   * - R14
+     - Double grant from a stale request. A complete one-word packet granted at edge 5 still shows its request in the top's input register until edge 8, and pacing frees its source and destination for a grant at edge 7, so the same slot could be granted twice.
+     - serious in the plan
+     - Already handled in the design. After a grant the arbiter ignores that source's request to that destination for the next three grant decisions, and the ingress withholds the granted slot's request for two cycles.
+     - ``test=cut_through`` with one-word packets from one and from two sources to one destination at the tightest pacing, checking that each leaves exactly once, and the assertions that every grant pops a queue head and brings exactly one first word
+     - passes on the design as built
+   * - R15
+     - ackID after a core reset alone. The link partner expects ackID 7 and the egress restarts at 0. After the sweep a maintenance read with hop count 0 gets its response sent as ackID 0. The partner's retry naming 7 fell outside the window, which held only 0, and was ignored and counted. A retry with nothing outstanding would have resynchronised, but the window was not empty, so ackID 0 was never acknowledged and the port hung until the next reset.
+     - serious
+     - From reset until the first ack inside the window, every retry returns all outstanding packets to their queues and sets the next ackID to the retried one, without being counted as ignored.
+     - ``model/egress_messages.m`` with a partner that keeps its ackIDs and an egress that sends before the partner resynchronises (the old rule fails as ``UNSYNCED_RETRY_IGNORED``), ``pipeline_unsynced`` in ``model/egress_pipeline.m``, and a core-reset bench run of the case
+     - open: the message model passes, the bench run is not written, and ``test=replay`` retries before any ack after reset and expects the old rule
+   * - R16
+     - APB reset in mid-access. An APB write is open and its request has reached the core's synchronizer when ``presetn`` falls. If the ``pclk`` flip-flops holding address, write flag and data were reset, the core could still act on the request for two edges and write 0 to address 0, or take address and data while they change.
+     - serious
+     - None needed. The slave's address, write flag and data flip-flops have no reset and load only while no request is open and the synchronized ``ack`` is low and ``idle`` high. ``presetn`` withdraws the request at once, so the core either never sees it or carries it out once with the held address and data.
+     - ``test=apb_reset``, with ``presetn`` falling at 14 points of an access and the register checked after each
+     - passes, no change to the design
+   * - R17
+     - Route-table writes during the sweep. Software writes the route for destID 200 about 40 cycles after a core reset, and the sweep, which writes every entry as unroutable for 256 cycles, overwrites it about 160 cycles later.
+     - serious
+     - None needed. A partition serves no ``cfg_rt_`` access before its sweep has ended, so the register block holds the access, with ``apb_pready`` low or the maintenance response delayed, and carries it out after the sweep.
+     - Bench run with a route write and a route read during the sweep, and a packet to the written destID after it
+     - open: the bench run is not written

@@ -210,8 +210,9 @@ The egress assigns ackIDs from 0 to 31 and back to 0 in transmission order, star
 * From a retry inside the window until it takes effect, the window ends before the retried ackID, and a later ack or retry is checked against that shorter window.
 * A retry takes effect once no packet is being sent. A packet is being sent from the cycle its first word is offered until its last word is transferred, and a packet that was being sent when the retry arrived counts as sent and is returned to its queue if the retry covers it.
 * ``txN_retry`` while the window is empty sets the next ackID to ``txN_retry_id``. Packets already fetched but not yet offered are returned to their queues and get new ackIDs. A retry that names the ackID that is already next changes nothing and is not counted.
+* From a core reset until the first ``txN_ack`` inside the window, the egress is unsynchronised. In that state every ``txN_retry`` returns all outstanding packets to their queues in their original order and sets the next ackID to ``txN_retry_id``, whatever the window holds, and is not counted as ignored. A retry that names the ackID already next while nothing is outstanding still changes nothing.
 * An ack or retry naming a packet that has been fetched but whose last word has not been transferred is outside the window.
-* ``txN_ack`` with an ackID outside the window, and ``txN_retry`` with an ackID outside a window that is not empty, change nothing and are counted as ignored.
+* ``txN_ack`` with an ackID outside the window, and, once the egress is synchronised, ``txN_retry`` with an ackID outside a window that is not empty, change nothing and are counted as ignored.
 * ``txN_ack`` and ``txN_retry`` in the same cycle are taken as the ack followed by the retry. If both are ignored, two ``ignored`` events are counted in consecutive cycles.
 
 A packet that passed through the fabric by cut-through and ended with ``rxN_abort`` leaves with ``txN_abort`` on its last word. It is freed without an ackID, so the next packet reuses the ackID written into its header.
@@ -294,12 +295,12 @@ Clocks, resets and test
 Reset of the core alone
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-While ``rst_n`` is low the core is in reset, and it leaves reset at the fifth rising edge of ``clk`` after ``rst_n`` rises (two synchronizer stages and three pipeline stages). The sixth edge is the first at which core state changes. Every ``rxN_ready`` is low, every ``txN_valid`` and ``rxN_retry`` is low, and every packet held in the fabric is lost. Counters, reserves, ackIDs and registers return to their reset values. The route tables are not reset by the SRAMs themselves. A sweep then writes every entry as unroutable, during which ``rxN_ready`` stays low, so a packet offered in the first cycle after ``rst_n`` rises is taken after the sweep and dropped unless software has routed its destination by then. The APB side keeps running. An APB access completes with ``apb_pslverr`` and read data 0 while the core is in reset. An APB access open when the core enters reset also completes that way. The link layer keeps its own ackIDs across a core reset of the fabric. It resynchronises by one ``txN_retry`` naming the ackID it expects next, while the window is empty, and from then on it discards every packet from before the reset that it had not yet accepted. Acks and retries for packets sent before the reset that arrive before the resynchronising retry are outside the window and are counted as ignored.
+While ``rst_n`` is low the core is in reset, and it leaves reset at the fifth rising edge of ``clk`` after ``rst_n`` rises (two synchronizer stages and three pipeline stages). The sixth edge is the first at which core state changes. Every ``rxN_ready`` is low, every ``txN_valid`` and ``rxN_retry`` is low, and every packet held in the fabric is lost. Counters, reserves, ackIDs and registers return to their reset values. The route tables are not reset by the SRAMs themselves. A sweep then writes every entry as unroutable, during which ``rxN_ready`` stays low, so a packet offered in the first cycle after ``rst_n`` rises is taken after the sweep and dropped unless software has routed its destination by then. The APB side keeps running. An APB access completes with ``apb_pslverr`` and read data 0 while the core is in reset. An APB access open when the core enters reset also completes that way. The link layer keeps its own ackIDs across a core reset of the fabric, while the egress starts again from ackID 0 and is unsynchronised. The link layer resynchronises by a ``txN_retry`` naming the ackID it expects next, sent on its own or as its answer to the first packet with another ackID, and the egress then sends every outstanding packet again from that ackID. Every packet, ack and retry from before the reset must have passed the link layer by the end of the sweep. Acks among them are outside the window and are counted as ignored, and a retry among them sets the next ackID. Because a retry in the unsynchronised state returns every outstanding packet, the link layer must send the ack of every packet that it accepts before any later retry, and must discard what it has not delivered when it passes a retry to the fabric (restart from retry).
 
 Reset of the APB side alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``presetn`` resets the APB slave and its half of the bridge. The core keeps running and no packet is lost. An access open when ``presetn`` falls is abandoned. Its write is carried out exactly once or not at all, and never after ``presetn`` rises. After ``presetn`` rises, the first access waits with ``apb_pready`` low until the core half of the bridge has finished any abandoned access.
+``presetn`` resets the APB slave and its half of the bridge. The core keeps running and no packet is lost. An access open when ``presetn`` falls is abandoned. Its write is carried out exactly once, with its own address and data, or not at all. After a short ``presetn`` pulse it can land in the core some cycles after ``presetn`` rises, but the first access after ``presetn`` rises waits with ``apb_pready`` low until the core half of the bridge has finished any abandoned access, so an abandoned write always lands before every later access. The APB master is taken to be reset by ``presetn`` as well, so that it no longer offers the abandoned access when ``presetn`` rises. An access still offered then is a new one and is carried out again.
 
 Registers
 ---------
@@ -386,6 +387,8 @@ The reserves read as R3 (bits 4:0), R2 (bits 12:8) and R1 (bits 20:16), with R4 
 
 A route table entry names the egress port in bits 3:0. Values 0 to 3 select ports 0 to 3, and every other value marks the destID unroutable. Bits 15:4 are stored and read back but have no effect. A maintenance request with hop count 0 goes to the maintenance responder whatever the route table says.
 
+A route table access, from APB or from a maintenance request, is held until the sweep of that port's table has ended (``STATUS`` bit N is 1) and is then carried out. An APB access waits with ``apb_pready`` low, and a maintenance response is delayed. A write made during the sweep is therefore never overwritten by it, and a read returns the swept value or a later one. While an access waits, the register block serves no other access.
+
 .. list-table:: Packet counters of each port, 32 bits, wrapping
    :header-rows: 1
 
@@ -456,7 +459,9 @@ Outcomes of requests that meet
    * - Core reset during an APB access
      - The access completes with ``apb_pslverr`` and read data 0.
    * - APB reset during an APB access
-     - The access is abandoned, carried out exactly once or not at all.
+     - The access is abandoned, carried out exactly once with its own address and data, or not at all.
+   * - Route table access during the sweep after a core reset
+     - The access waits until the sweep of that table has ended and is then carried out.
 
 Maintenance responder
 ---------------------
