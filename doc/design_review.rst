@@ -88,9 +88,9 @@ The last two columns name the test or run that covers each finding and its state
    * - R15
      - ackID after a core reset alone. The link partner expects ackID 7 and the egress restarts at 0. After the sweep a maintenance read with hop count 0 gets its response sent as ackID 0. The partner's retry naming 7 fell outside the window, which held only 0, and was ignored and counted. A retry with nothing outstanding would have resynchronised, but the window was not empty, so ackID 0 was never acknowledged and the port hung until the next reset.
      - serious
-     - From reset until the first ack inside the window, every retry returns all outstanding packets to their queues and sets the next ackID to the retried one, without being counted as ignored.
+     - From reset until the first ack inside the window, every retry returns all outstanding packets to their queues and sets the next ackID to the retried one, without being counted as ignored. Until then one packet at a time is outstanding, because the pipeline model showed a later packet that carried the partner's expected ackID being accepted ahead of the retried ones.
      - ``model/egress_messages.m`` with a partner that keeps its ackIDs and an egress that sends before the partner resynchronises (the old rule fails as ``UNSYNCED_RETRY_IGNORED``), ``pipeline_unsynced`` in ``model/egress_pipeline.m``, and a core-reset bench run of the case
-     - open: the message model passes, the bench run is not written, and ``test=replay`` retries before any ack after reset and expects the old rule
+     - open: both models pass, the bench run is not written, and ``test=shares``, ``test=replay`` and ``test=abort`` send several packets after reset before any ack and expect the old behaviour
    * - R16
      - APB reset in mid-access. An APB write is open and its request has reached the core's synchronizer when ``presetn`` falls. If the ``pclk`` flip-flops holding address, write flag and data were reset, the core could still act on the request for two edges and write 0 to address 0, or take address and data while they change.
      - serious

@@ -114,7 +114,7 @@ A word is fetched in one of two ways:
 
 The ackID is written into bits 127:123 of the header word as the word enters the FIFO or the output register. The ackID of a packet is the next ackID at the start of its fetch, and the next ackID advances when the last word of a packet without abort has been fetched.
 
-The transmit FIFO holds 8 words behind the ``tx_`` output register. The output register loads whenever it is empty or its word is being transferred, from the FIFO head or, when the FIFO is empty, directly from the word being fetched. It does not load a header while a retry is waiting in its input register, is pending or is being requeued, so no packet starts between a retry and its effect. ``tx_valid`` does not depend on ``tx_ready``. Each FIFO entry and the output register have their own clock gate.
+The transmit FIFO holds 8 words behind the ``tx_`` output register. The output register loads whenever it is empty or its word is being transferred, from the FIFO head or, when the FIFO is empty, directly from the word being fetched. It does not load a header while a retry is waiting in its input register, is pending or is being requeued, so no packet starts between a retry and its effect. While the egress is unsynchronised after reset, it also loads no header while a packet is being sent or outstanding. ``tx_valid`` does not depend on ``tx_ready``. Each FIFO entry and the output register have their own clock gate.
 
 .. list-table:: Timing of one word
    :header-rows: 1
@@ -176,7 +176,7 @@ When the retry takes effect, the FIFO, the read stage and the capture register a
 
 A retry while the window is empty sets the next ackID to the named one. It goes through the same steps, with the ack and release pointers also set to the new ackID, which is why the effect waits until every acknowledged slot is freed. Fetched packets that have not started are requeued and get new ackIDs. A retry that names the ackID already next changes nothing and is not counted as ignored, because a packet with that ackID may already be on its way to the link partner.
 
-From reset until the first ack inside the window, the egress is unsynchronised (``synced`` low in ``swf_egress_window``), because a link partner that kept its ackIDs across a core reset of the fabric alone may expect any ackID. In that state every retry is taken as one with nothing outstanding, whatever the window holds. All outstanding packets are requeued, the four pointers move to the named ackID, and the retry is not counted as ignored. The packets are then sent again with the ackIDs that the partner expects. An ack outside the window is still ignored and counted.
+From reset until the first ack inside the window, the egress is unsynchronised (``synced`` low in ``swf_egress_window``), because a link partner that kept its ackIDs across a core reset of the fabric alone may expect any ackID. In that state every retry is taken as one with nothing outstanding, whatever the window holds. All outstanding packets are requeued, the four pointers move to the named ackID, and the retry is not counted as ignored. The packets are then sent again with the ackIDs that the partner expects. An ack outside the window is still ignored and counted. While unsynchronised, the output register also loads no header while a packet is being sent or the window is not empty, so at most one packet is outstanding until the first ack. Otherwise a later packet whose ackID happened to be the one that the partner expects would be accepted ahead of the packets that the retry returns, and then sent again.
 
 A retry outside a non-empty window of a synchronised egress changes nothing and is counted as ignored. An ack and a retry in the same cycle are checked as the ack followed by the retry, so an ack inside the window synchronises the egress before its retry is checked.
 
@@ -258,8 +258,6 @@ The ackID protocol was model-checked with rumur before the RTL was written, in t
 
 The pipeline model is run in three configurations. A trial run with aborts and strays together took 408 s and one with resyncs and strays 240 s, so the offers are checked apart. Each run uses 3 threads. The figures are from one run of ``make THREADS=3 model``.
 
-``pipeline_unsynced`` fails, and the fault is open. The partner expects ackID 1 and two packets of one priority wait. The first is sent as 0, the partner answers with a retry naming 1, and the second is sent as 1 before the retry reaches the egress. The partner accepts it, and the retry then returns both packets, so the first is accepted after the second and the second is sent again.
-
 .. list-table:: Results of ``model/run.sh``
    :header-rows: 1
 
@@ -270,23 +268,23 @@ The pipeline model is run in three configurations. A trial run with aborts and s
    * - ``messages``
      - all above
      - 5,110,818
-     - 214 s
+     - 194 s
    * - ``pipeline_abort``
      - one aborted packet, retries, merged acks, ack with retry
-     - 1,012,897
-     - 131 s
+     - 966,194
+     - 121 s
    * - ``pipeline_resync``
      - retries with nothing outstanding, to any ackID
-     - 793,687
-     - 104 s
+     - 769,223
+     - 100 s
    * - ``pipeline_stray``
      - acks and retries outside the window, while synchronised
-     - 534,293
-     - 85 s
+     - 519,483
+     - 80 s
    * - ``pipeline_unsynced``
      - a partner that starts with any expected ackID
-     - fails: priority order broken
-     - 0 s
+     - 357,260
+     - 44 s
 
 The sizes are the smallest at which requests collide: 3 slots, 4 ackIDs (so the window of 3 wraps), 2 priorities, packets of 1 or 2 words and a FIFO of 2 words. Both models leave out the following.
 
@@ -295,6 +293,8 @@ The sizes are the smallest at which requests collide: 3 slots, 4 ackIDs (so the 
 * A resync from the partner while a retry of the egress is pending or being requeued. The assumption on the link layer after a core reset excludes it.
 * Stray acks and retries in a cycle with a crossbar word, and the ignored-event counter and the replay flag.
 * More than one core reset, one stray, one spurious retry and one abort in the message model.
+* A core reset in the pipeline model, which instead starts from a partner with any expected ackID (``pipeline_unsynced``) and no packet from before the reset, and stray retries while unsynchronised, which the egress takes as resyncs.
+* A core reset in the ``REPLAY_IN_ORDER`` run of ``run.sh variants``, which took 323 s with one and 12 s without.
 
 Known-bad settings
 ------------------
@@ -322,6 +322,9 @@ Each decision below was reached through a counterexample, and each is kept as a 
    * - ``RESYNC_TO_SAME_IS_NOOP`` false (pipeline): a retry with nothing outstanding that names the next ackID requeues the fetched packets
      - header with an unexpected ackID
      - A packet waits in the output register with ackID k, ``tx_ready`` low, nothing outstanding. The link sends a retry naming k. The packet is transferred once with ackID k and never again, and ``evt_ignored`` stays low.
+   * - ``UNSYNCED_ONE_AT_A_TIME`` false (pipeline): several packets may be outstanding before the first ack after reset
+     - priority order broken, ackID accepted twice, or header with an unexpected ackID
+     - Core reset alone with a link model that expects ackID 1. Two one-word packets of one priority, A and B, reach the egress after the sweep. A is sent as 0, and B must not start until A is acknowledged. The link model answers A with a retry naming 1. A is then sent as 1 and acknowledged, and B follows as 2. Without the rule B went out as 1, was accepted ahead of A and was later sent again.
    * - ``RETRY_WAITS_FOR_RELEASE`` false (pipeline): a retry with nothing outstanding takes effect while acknowledged slots are still being freed
      - slot freed for a packet the partner has not accepted
      - Packets k and k+1 are accepted and one ack names k+1. In the next cycle a retry names an ackID other than k+2. Two ``credit`` pulses follow, and the next packet carries the named ackID.
@@ -335,7 +338,7 @@ Decisions
 * A retry changes the window at once and the resend waits for the end of the packet being sent. An ack that arrives between a retry and its effect is checked against the shortened window.
 * The output register loads no header while a retry waits in its input register, and a retry with nothing outstanding that names the ackID already next changes nothing. Together they make sure that at most one packet, with an ackID that the partner will discard, can start between a retry and its effect.
 * A retry with nothing outstanding waits until every acknowledged slot is freed, because it renumbers the ring.
-* Until the first ack inside the window after reset, every retry renumbers, because the partner may still count from before a core reset of the fabric alone. The first ack inside the window shows that both sides agree.
+* Until the first ack inside the window after reset, every retry renumbers, because the partner may still count from before a core reset of the fabric alone. The first ack inside the window shows that both sides agree. Until then one packet at a time is outstanding, which costs one round trip a packet only in that state.
 * Acknowledged slots are freed one per cycle, so that ``credit`` needs one pulse per slot. An aborted slot goes first, after one cycle in its hold register.
 * Waiting packets are held in linked lists (140 bits of links for 28 slots) rather than four FIFOs of 28 entries, and a retry is undone by the requeue walk, one packet per cycle, rather than by saved list positions. Retries are rare, and a walk takes at most 30 cycles.
 * The lowest free slot is kept in a register, computed from the bitmap after the current cycle's changes, so the write address of a header comes from a register and a multiplication by 18.

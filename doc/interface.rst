@@ -204,7 +204,7 @@ The egress assigns ackIDs from 0 to 31 and back to 0 in transmission order, star
 * From a retry inside the window until it takes effect, the window ends before the retried ackID, and a later ack or retry is checked against that shorter window.
 * A retry takes effect once no packet is being sent. A packet is being sent from the cycle its first word is offered until its last word is transferred, and a packet that was being sent when the retry arrived counts as sent and is returned to its queue if the retry covers it.
 * ``txN_retry`` while the window is empty sets the next ackID to ``txN_retry_id``. Packets already fetched but not yet offered are returned to their queues and get new ackIDs. A retry that names the ackID that is already next changes nothing and is not counted.
-* From a core reset until the first ``txN_ack`` inside the window, the egress is unsynchronised. In that state every ``txN_retry`` returns all outstanding packets to their queues in their original order and sets the next ackID to ``txN_retry_id``, whatever the window holds, and is not counted as ignored. A retry that names the ackID already next while nothing is outstanding still changes nothing.
+* From a core reset until the first ``txN_ack`` inside the window, the egress is unsynchronised. In that state every ``txN_retry`` returns all outstanding packets to their queues in their original order and sets the next ackID to ``txN_retry_id``, whatever the window holds, and is not counted as ignored. A retry that names the ackID already next while nothing is outstanding still changes nothing. In that state a packet is offered only while no other packet is being sent or outstanding.
 * An ack or retry naming a packet that has been fetched but whose last word has not been transferred is outside the window.
 * ``txN_ack`` with an ackID outside the window, and, once the egress is synchronised, ``txN_retry`` with an ackID outside a window that is not empty, change nothing and are counted as ignored.
 * ``txN_ack`` and ``txN_retry`` in the same cycle are taken as the ack followed by the retry. If both are ignored, two ``ignored`` events are counted in consecutive cycles.

@@ -19,6 +19,7 @@ const
   RESYNC_TO_SAME_IS_NOOP: true;
   RETRY_WAITS_FOR_RELEASE: true;
   UNSYNCED_RETRY_IGNORED: false;
+  UNSYNCED_ONE_AT_A_TIME: true;
 
   -- control choices: none, one message, ack with retry, stray ack, stray retry, resync
   CTL_NONE: 0;
@@ -601,7 +602,8 @@ begin
   elsif bypass then
     fill_word := fw;
   end;
-  block := o.retry_pending | o.walk_active | (o.retry_q.valid & BLOCK_ON_RETRY_INPUT);
+  block := o.retry_pending | o.walk_active | (o.retry_q.valid & BLOCK_ON_RETRY_INPUT)
+           | (UNSYNCED_ONE_AT_A_TIME & !o.synced & (o.tx_mid | o.done_id != o.ack_ptr));
   tx_free := !o.tx_valid | ready;
   transfer := o.tx_valid & ready;
   from_fifo := o.fifo_count > 0;

@@ -99,6 +99,9 @@ if [ "${1:-}" = variants ]; then
   check pipeline_no_release_wait egress_pipeline.m off \
     'slot freed for a packet the partner has not accepted|ack frees another packet|every slot is in exactly one place' \
     ABORTS=0 RESYNCS=true RETRY_WAITS_FOR_RELEASE=false
+  check pipeline_unsynced_several egress_pipeline.m off \
+    'priority order broken|ackID accepted twice|header with an unexpected ackID' \
+    ABORTS=0 UNSYNCED_START=true UNSYNCED_ONE_AT_A_TIME=false
   check pipeline_unsynced_retry_ignored egress_pipeline.m off \
     'egress does not drain' \
     ABORTS=0 UNSYNCED_START=true UNSYNCED_RETRY_IGNORED=true

@@ -115,7 +115,9 @@ module swf_egress_window
   assign renumber = retry_from != retry_to;
 
   assign fetch_allowed = ~retry_pending & ~walk_active;
-  assign header_block = retry_pending | walk_active | retry_valid;
+  // until synchronised, one packet at a time is sent, because a later packet whose ackID happens to be
+  // the one the partner expects would be accepted ahead of the retried ones and then sent again
+  assign header_block = retry_pending | walk_active | retry_valid | (~synced & (tx_mid | (done_id != ack_id)));
 
   // requeue walk: the packet being fetched first, then the ring from the newest
   assign walk_ring = walk_active & ~walk_fetch & (walk_left != '0);
