@@ -172,7 +172,7 @@ include flow/top.mk
 # flow run side by side; the project's own checks follow on their results.
 .PHONY: ci ci-function ci-early ci-checks
 
-SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants,coverage
 
 ci-function:
 	signoff run signoff/swf_top.toml --only $(SIGNOFF_FUNCTION)
