@@ -198,3 +198,43 @@ xcheck-negative:
 ci:
 	$(MAKE) -j2 ci-function ci-early
 	$(MAKE) ci-checks
+
+# flat timing of the top with its four partitions, one session a corner
+.PHONY: flat-timing flat-timing-negative
+
+FLAT_DIR ?= build/flat_timing
+FLAT_PARASITICS ?= extracted
+FLAT_PORT_DB ?= $(PORT_BUILD)/6_final.odb
+FLAT_TOP_DB ?= $(TOP_BUILD)/6_final.odb
+FLAT_PORT_SPEF ?= $(PORT_BUILD)/6_final.spef
+FLAT_TOP_SPEF ?= $(TOP_BUILD)/6_final.spef
+
+flat_environment = FLAT_PARASITICS=$(FLAT_PARASITICS) FLAT_PORT_DB=$(FLAT_PORT_DB) \
+	FLAT_TOP_DB=$(FLAT_TOP_DB) FLAT_PORT_SPEF=$(FLAT_PORT_SPEF) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	FLAT_SDC=$(TOP_SDC) FLAT_MACROS="$(PORT_MACROS)" THREADS=$(THREADS)
+
+flat-timing:
+	$(flat_environment) FLAT_DIR=$(FLAT_DIR) scripts/flat_timing.sh
+
+# The partition's SPEF of the last flat-timing run loses the name of its
+# first net, as a SPEF written before a netlist change would, so the run must
+# fail with every line in tests/cases/flat_timing_stale.expected.
+flat_good_port_spef = $(if $(filter placement,$(FLAT_PARASITICS)),$(FLAT_DIR)/swf_port.spef,$(FLAT_PORT_SPEF))
+flat_good_top_spef = $(if $(filter placement,$(FLAT_PARASITICS)),$(FLAT_DIR)/swf_top.spef,$(FLAT_TOP_SPEF))
+
+flat-timing-negative:
+	@rm -rf $(FLAT_DIR)_negative
+	@mkdir -p $(FLAT_DIR)_negative
+	sed -f tests/cases/flat_timing_stale.sed $(flat_good_port_spef) > $(FLAT_DIR)_negative/swf_port.spef
+	cp $(flat_good_top_spef) $(FLAT_DIR)_negative/swf_top.spef
+	@if $(flat_environment) FLAT_PARASITICS=extracted FLAT_DIR=$(FLAT_DIR)_negative/run \
+		FLAT_PORT_SPEF=$(FLAT_DIR)_negative/swf_port.spef FLAT_TOP_SPEF=$(FLAT_DIR)_negative/swf_top.spef \
+		scripts/flat_timing.sh > $(FLAT_DIR)_negative/run.log 2>&1; then \
+		echo "flat timing negative: the stale SPEF passed"; exit 1; \
+	fi
+	@while read -r expected; do \
+		grep -Eq "$$expected" $(FLAT_DIR)_negative/run/report.txt \
+			|| { cat $(FLAT_DIR)_negative/run.log; echo "flat timing negative: no line matches $$expected"; exit 1; }; \
+	done < tests/cases/flat_timing_stale.expected
+	@echo "flat timing negative: the stale SPEF fails as expected"
+

@@ -1,0 +1,195 @@
+source flow/longlife.tcl
+
+set corner $::env(FLAT_CORNER)
+set partition swf_port
+set reports $::env(FLAT_DIR)
+
+# one corner a session, with its own derates
+set ::SIGNOFF_ROLE $corner
+foreach file [longlife_liberty $corner $::env(FLAT_MACROS)] {
+  read_liberty $file
+}
+
+read_verilog $::env(FLAT_PORT_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design swf_top
+
+set instances {}
+foreach cell [get_cells -filter "ref_name == $partition"] {
+  lappend instances [get_full_name $cell]
+}
+set instances [lsort $instances]
+puts "figure partitions [llength $instances] [join $instances ,]"
+
+# A % in a SPEF's name stands for the kit corner, as in the sign-off
+# command's parasitics/slow_1p08V_125C.spef.
+set port_spef [string map [list % $longlife_corner($corner)] $::env(FLAT_PORT_SPEF)]
+set top_spef [string map [list % $longlife_corner($corner)] $::env(FLAT_TOP_SPEF)]
+foreach file [list $port_spef $top_spef] {
+  if {![file readable $file]} {
+    error "$file is missing"
+  }
+}
+puts "figure parasitics [file tail $port_spef] [file tail $top_spef]"
+
+proc read_parasitics {} {
+  global instances port_spef top_spef
+  foreach instance $instances {
+    read_spef -path $instance $port_spef
+  }
+  read_spef $top_spef
+}
+
+# The SDC's port budgets take the registers' mean clock arrival, so the
+# parasitics are read before it. Its loads on the ports count only once the
+# parasitics are read again.
+read_parasitics
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+read_parasitics
+
+# A driver without parasitics counts only where its net has a load. Dummy
+# loads of the clock tree and unread inputs drive nothing. A net that crosses
+# a partition's edge is annotated only up to the pin on the driver's level,
+# because OpenSTA times each net from its driver's parasitics alone, so loads
+# on the other level are counted apart.
+proc level {name} {
+  set first [lindex [split $name /] 0]
+  if {$first in $::instances && [llength [split $name /]] > 1} {
+    return $first
+  }
+  return top
+}
+
+proc has_loads {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+  } else {
+    error "report_parasitic_annotation names $name, which is neither pin nor port"
+  }
+  if {$net eq "" || $net eq "NULL"} {
+    return 0
+  }
+  return [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+}
+
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set unannotated {}
+set boundary {}
+set section ""
+foreach line [split $annotation \n] {
+  if {[string trim $line] eq ""} {
+    continue
+  } elseif {[regexp {^Found [0-9]+ unannotated drivers} $line]} {
+    set section whole
+  } elseif {[regexp {^Found [0-9]+ partially unannotated drivers} $line]} {
+    set section partial
+  } elseif {[regexp {^ (\S+)$} $line -> driver]} {
+    if {$section eq "whole" && [has_loads $driver]} {
+      lappend unannotated $driver
+    }
+  } elseif {$section eq "partial" && [regexp {^  (\S+)$} $line -> load]} {
+    if {[level $load] eq [level $driver]} {
+      lappend unannotated $load
+    } else {
+      dict set boundary $driver 1
+    }
+  } else {
+    error "report_parasitic_annotation gave a line not understood: $line"
+  }
+}
+puts "figure unannotated [llength $unannotated] [join [lrange $unannotated 0 4] ,]"
+puts "figure boundary_nets [dict size $boundary]"
+
+# Insertion delay is the late arrival of the rising edge at each flip-flop
+# and SRAM clock pin. Skew is the spread of the mean of early and late
+# arrival, because the derates' on-chip variation already counts in slack.
+set sinks [all_registers -clock_pins -clock clk]
+set first ""
+set last ""
+set earliest ""
+set latest ""
+foreach pin $sinks {
+  set late [get_property $pin arrival_max_rise]
+  set mean [expr {($late + [get_property $pin arrival_min_rise]) / 2.0}]
+  set name [get_full_name $pin]
+  set group [lindex [split $name /] 0]
+  if {$group ni $instances} {
+    set group top
+  }
+  if {![info exists group_late($group)] || $late > $group_late($group)} {
+    set group_late($group) $late
+  }
+  if {$latest eq "" || $late > $latest} {
+    set latest $late
+    set latest_pin $name
+  }
+  if {$first eq "" || $mean < $first} {
+    set first $mean
+    set first_pin $name
+  }
+  if {$last eq "" || $mean > $last} {
+    set last $mean
+    set last_pin $name
+  }
+}
+puts "figure sinks [llength $sinks]"
+if {[llength $sinks]} {
+  puts [format "figure insertion %.3f %s" $latest $latest_pin]
+  puts [format "figure skew %.3f %s,%s" [expr {$last - $first}] $first_pin $last_pin]
+  foreach group [lsort [array names group_late]] {
+    puts [format "figure insertion_%s %.3f" $group $group_late($group)]
+  }
+}
+
+proc worst_slack {side args} {
+  set ends [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1 -endpoint_path_count 1 {*}$args]
+  if {![llength $ends]} {
+    return "none"
+  }
+  return [format %.3f [get_property [lindex $ends 0] slack]]
+}
+
+puts "figure setup [worst_slack max]"
+puts "figure hold [worst_slack min]"
+
+# hold into the partitions from the top, and both ways on cfg_
+foreach group {xbi cfg} {
+  set pins {}
+  foreach instance $instances {
+    lappend pins {*}[get_pins -quiet $instance/${group}_*]
+  }
+  if {![llength $pins]} {
+    error "no ${group}_ pins on the partitions"
+  }
+  puts "figure hold_$group [worst_slack min -through $pins]"
+}
+
+# OpenROAD names the buffers of hold repair hold<N>
+set top_buffers 0
+set port_buffers 0
+foreach cell [get_cells -hierarchical *] {
+  set path [split [get_full_name $cell] /]
+  if {![regexp {^hold[0-9]+$} [lindex $path end]]} continue
+  if {[llength $path] == 1} {
+    incr top_buffers
+  } elseif {[lindex $path 0] eq [lindex $instances 0]} {
+    incr port_buffers
+  }
+}
+puts "figure hold_buffers_top $top_buffers"
+puts "figure hold_buffers_partition $port_buffers"
+
+# worst paths, for the record
+set details $reports/$corner.paths.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $details
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 >> $details
+report_clock_latency -clocks clk -digits 3 >> $details
+
+puts "flat done $corner"
