@@ -238,3 +238,69 @@ flat-timing-negative:
 	done < tests/cases/flat_timing_stale.expected
 	@echo "flat timing negative: the stale SPEF fails as expected"
 
+# Sign-off of every level from a clean checkout. The back-end stages to GDS
+# are port-gds and top-gds. Every check runs even after one fails, and the
+# target fails unless each level gives SIGNOFF PASS and every script passes.
+.PHONY: signoff signoff-port signoff-top scan-shift-final trunks handoff
+
+SIGNOFF_OUT := build/signoff
+SIGNOFF_CHECKS := signoff-port signoff-top flat-timing check-floorplan scan-shift-final xcheck trunks
+
+signoff-port signoff-top: signoff-%:
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/swf_$*.toml -j $(THREADS) --out $(SIGNOFF_OUT)/swf_$* \
+		> $(SIGNOFF_OUT)/swf_$*.log 2>&1; tail -3 $(SIGNOFF_OUT)/swf_$*.log
+	@tail -1 $(SIGNOFF_OUT)/swf_$*.log | grep -q '^SIGNOFF PASS'
+
+scan-shift-final:
+	PORT_DATABASE=$(PORT_BUILD)/6_final.odb TOP_DATABASE=$(TOP_BUILD)/6_final.odb \
+		SCAN_SHIFT_DIR=$(SCAN_SHIFT_DIR)/final THREADS=$(THREADS) scripts/scan_shift.sh port top
+
+trunks: port-trunks top-trunks
+
+# Flat timing reads the sign-off command's extraction of each level, at each
+# corner's own RC.
+signoff:
+	$(MAKE) port-gds top-gds
+	@failed=""; for check in $(SIGNOFF_CHECKS); do \
+		$(MAKE) $$check FLOORPLAN_LEVELS="swf_port swf_top" \
+			FLAT_PORT_SPEF=$(SIGNOFF_OUT)/swf_port/parasitics/%.spef \
+			FLAT_TOP_SPEF=$(SIGNOFF_OUT)/swf_top/parasitics/%.spef || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+	@echo "signoff: every level and script passed"
+
+# Hand-off views of both levels. The partition's abstract is written again
+# from its final database. The top's abstract has no generator yet, so its
+# LEF and Liberty are taken from build/swf_top/abstract/ when they exist, and
+# the target fails while any view is missing.
+HANDOFF := build/handoff
+HANDOFF_CORNERS := slow typ fast
+handoff_files = \
+	$(foreach level,swf_port swf_top,$(addprefix $(HANDOFF)/$(level)/$(level), \
+		.gds .lef .v .spef .func.sdc .shift.sdc $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib))) \
+	$(HANDOFF)/longlife.tcl
+
+handoff: port-gds top-gds
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/swf_port $(HANDOFF)/swf_top
+	for corner in $(HANDOFF_CORNERS); do \
+		PARTITION=swf_port MACROS="$(PORT_MACROS)" SDC=$(PORT_SDC) CORNER=$$corner \
+			ABSTRACT_SOURCE=$(PORT_BUILD)/6_final.odb ABSTRACT_DIR=$(HANDOFF)/swf_port \
+			openroad -threads $(THREADS) -exit flow/top_abstract.tcl > $(HANDOFF)/swf_port/abstract_$$corner.log 2>&1 \
+			|| { tail -20 $(HANDOFF)/swf_port/abstract_$$corner.log; exit 1; }; \
+	done
+	for level in swf_port swf_top; do \
+		FLAT_DATABASE=build/$$level/6_final.odb FLAT_NETLIST=$(HANDOFF)/$$level/$$level.v FLAT_PARASITICS=extracted \
+			openroad -threads $(THREADS) -no_init -exit scripts/flat_views.tcl > $(HANDOFF)/$$level/netlist.log 2>&1 \
+			|| { tail -20 $(HANDOFF)/$$level/netlist.log; exit 1; }; \
+		cp build/$$level/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
+		cp build/$$level/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
+		cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
+	done
+	cp flow/longlife.tcl $(HANDOFF)/
+	-cp $(TOP_BUILD)/abstract/swf_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP_BUILD)/abstract/swf_top_$(corner).lib) \
+		$(HANDOFF)/swf_top/
+	@missing=""; for file in $(handoff_files); do [ -s $$file ] || missing="$$missing $$file"; done; \
+	if [ -n "$$missing" ]; then echo "handoff: missing$$missing"; exit 1; fi
+	@echo "handoff: every view of both levels is in $(HANDOFF)"
