@@ -384,7 +384,7 @@ Clock tree
    * - mean register arrival
      - about 4.5 ns (estimate)
 
-Both targets are measured flat, across the hierarchy, by the project's own timing script. The top's own registers are balanced to the partitions' mean register arrival, with each partition clock pin's internal latency given to the top's clock tree as a sink offset. A top tree built only to its own registers would clock the top about 3 ns ahead of the partitions, and every boundary path would then fail hold (about -2.2 ns at slow) as well as the skew limit. The link layers balance their trees to this insertion delay.
+Both targets are measured flat, across the hierarchy, by the project's own timing script at the slow and at the fast corner. Insertion delay is the late arrival of the rising edge, with the corner's derates. Skew is the spread of the arrivals taken midway between early and late, because on-chip variation already counts in the slack. The top's own registers are balanced to the partitions' mean register arrival, with each partition clock pin's internal latency given to the top's clock tree as a sink offset. A top tree built only to its own registers would clock the top about 3 ns ahead of the partitions, and every boundary path would then fail hold (about -2.2 ns at slow) as well as the skew limit. The link layers balance their trees to this insertion delay.
 
 Power grid
 ----------

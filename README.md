@@ -29,12 +29,25 @@ The required tools are those of the machine image: Yosys with `read_slang`, Open
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off checks of lock, design, bench and mutants; the partition flow through detailed placement; the top's synthesis; `signoff run --early` on both levels; the floorplan and scan check and its negative case |
+| `make ci` | the test command: sign-off checks of lock, design, bench, mutants and coverage; the partition flow through detailed placement; the top's synthesis; `signoff run --early` on both levels; the floorplan and scan check and its negative case |
 | `make port-dpl` | the partition flow through detailed placement (checkpoints in `build/swf_port/`) |
 | `make top-gpl` | the top flow through global placement with the partition's abstract |
 | `make model` | the Murphi models of the egress ackID protocol (needs Debian's `rumur`; not run in CI) |
 
 `build/` may be a link to a cache folder. Every stage reruns when the content of its inputs changes.
+
+### Own checks and sign-off
+
+The landing checks also run the sign-off command's coverage check. `make signoff` builds both levels to GDS with `port-gds` and `top-gds`, runs `signoff run` on each level into its own folder under `build/signoff/`, and then the project's own scripts. It fails unless both levels give SIGNOFF PASS and every script passes. `make handoff` collects GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of both levels, and the long-life set-up script, in `build/handoff/`.
+
+| target | script | limit |
+|---|---|---|
+| `flat-timing` | `scripts/flat_timing.sh`: both levels' final netlists and SPEF in OpenSTA, one session at slow and one at fast | insertion delay from `clk` to every flip-flop and SRAM at most 5.1 ns, skew over all core registers at most 0.7 ns, setup and hold slack and hold on the `xbi_` and `cfg_` paths not negative |
+| `flat-timing-negative` | the same on a partition SPEF that names a net the netlist lacks | must fail |
+| `check-floorplan` | `scripts/check_floorplan.tcl`, which also gives the utilization at the start of placement | 53% +-1.5 |
+| `scan-shift-final`, `xcheck`, `trunks` | scan shift on both final databases, the four-state run, and each level's trunk report | as in the landing checks |
+
+`make flat-timing FLAT_PARASITICS=placement FLAT_PORT_DB=build/swf_port/6_cts.odb FLAT_TOP_DB=build/swf_top/5_dplace.odb` runs the flat timing before routing, with wires estimated from placement. Its figures are no sign-off.
 
 ## Layout of the repository
 
