@@ -50,16 +50,17 @@ done
 views() {
   local level=$1 database=$2
   FLAT_DATABASE=$database FLAT_NETLIST=$dir/$level.v FLAT_SPEF=$dir/$level.spef \
-    FLAT_PARASITICS=$parasitics openroad -threads $threads -no_init -exit scripts/flat_views.tcl \
+    FLAT_PARASITICS=$parasitics timeout 1800 openroad -threads $threads -no_init -exit scripts/flat_views.tcl \
     > $dir/$level.views.log 2>&1 || { tail -20 $dir/$level.views.log; die "no netlist from $database"; }
   [ -s $dir/$level.v ] || die "no netlist from $database"
 }
 views swf_port $port_database
 views swf_top $top_database
 
-# one sta session a corner
+# One sta session a corner. A session that is cut off at 30 minutes never
+# prints its closing line, so it fails below.
 for corner in slow fast; do
-  FLAT_CORNER=$corner sta -no_init -no_splash -threads $threads -exit scripts/flat_timing.tcl \
+  FLAT_CORNER=$corner timeout 1800 sta -no_init -no_splash -threads $threads -exit scripts/flat_timing.tcl \
     > $dir/$corner.log 2>&1
   echo "$corner: sta exit $?" >> $dir/sessions.log
 done
