@@ -174,13 +174,15 @@ include flow/top.mk
 
 SIGNOFF_FUNCTION ?= lock,design,bench,mutants,coverage
 
+# Each partial run has its own folder, because a run empties its folder and
+# build/signoff/ keeps the whole runs that the top's level check reads.
 ci-function:
-	signoff run signoff/swf_top.toml --only $(SIGNOFF_FUNCTION)
-	signoff run signoff/swf_port.toml --only lock,design
+	signoff run signoff/swf_top.toml --only $(SIGNOFF_FUNCTION) --out build/ci/swf_top_function
+	signoff run signoff/swf_port.toml --only lock,design --out build/ci/swf_port_function
 
 ci-early: $(PORT_BUILD)/5_dplace.odb $(TOP_BUILD)/1_synth.v
-	signoff run signoff/swf_port.toml --early $(PORT_BUILD)/5_dplace.odb
-	signoff run signoff/swf_top.toml --early $(TOP_BUILD)/1_synth.v
+	signoff run signoff/swf_port.toml --early $(PORT_BUILD)/5_dplace.odb --out build/ci/swf_port_early
+	signoff run signoff/swf_top.toml --early $(TOP_BUILD)/1_synth.v --out build/ci/swf_top_early
 
 ci-checks: check-floorplan check-floorplan-negative scan-shift-port scan-shift-negative xcheck xcheck-negative
 
