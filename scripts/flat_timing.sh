@@ -139,7 +139,7 @@ awk -v report=$report -v mode=$parasitics '
     close(report)
     for (corner_name in figure) {
       split(corner_name, key, SUBSEP)
-      if (key[2] ~ /^(insertion_|hold_buffers|boundary)/ || where[corner_name] != "")
+      if (key[2] ~ /^(insertion_|skew_|hold_buffers|boundary)/ || where[corner_name] != "")
         printf "note %-5s %-24s %10s  %s\n", key[1], key[2], figure[corner_name], where[corner_name] | "sort -k2,2r -k3,3 >> " report
     }
     close("sort -k2,2r -k3,3 >> " report)

@@ -126,6 +126,12 @@ foreach pin $sinks {
   if {![info exists group_late($group)] || $late > $group_late($group)} {
     set group_late($group) $late
   }
+  if {![info exists group_first($group)] || $mean < $group_first($group)} {
+    set group_first($group) $mean
+  }
+  if {![info exists group_last($group)] || $mean > $group_last($group)} {
+    set group_last($group) $mean
+  }
   if {$latest eq "" || $late > $latest} {
     set latest $late
     set latest_pin $name
@@ -145,6 +151,7 @@ if {[llength $sinks]} {
   puts [format "figure skew %.3f %s,%s" [expr {$last - $first}] $first_pin $last_pin]
   foreach group [lsort [array names group_late]] {
     puts [format "figure insertion_%s %.3f" $group $group_late($group)]
+    puts [format "figure skew_%s %.3f" $group [expr {$group_last($group) - $group_first($group)}]]
   }
 }
 
