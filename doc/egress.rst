@@ -176,7 +176,7 @@ When the retry takes effect, the FIFO, the read stage and the capture register a
 
 A retry while the window is empty sets the next ackID to the named one. It goes through the same steps, with the ack and release pointers also set to the new ackID, which is why the effect waits until every acknowledged slot is freed. Fetched packets that have not started are requeued and get new ackIDs. A retry that names the ackID already next changes nothing and is not counted as ignored, because a packet with that ackID may already be on its way to the link partner.
 
-From reset until the first ack inside the window, the egress is unsynchronised (``synced`` low in ``swf_egress_window``), because a link partner that kept its ackIDs across a core reset of the fabric alone may expect any ackID. In that state every retry is taken as one with nothing outstanding, whatever the window holds. All outstanding packets are requeued, the four pointers move to the named ackID, and the retry is not counted as ignored. The packets are then sent again with the ackIDs that the partner expects. An ack outside the window is still ignored and counted. While unsynchronised, the output register also loads no header while a packet is being sent or the window is not empty, so at most one packet is outstanding until the first ack. Otherwise a later packet whose ackID happened to be the one that the partner expects would be accepted ahead of the packets that the retry returns, and then sent again.
+From reset until the first ack inside the window, the egress is unsynchronised (``synced`` low in ``swf_egress_window``), because a link partner that kept its ackIDs across a core reset of the fabric alone may expect any ackID. In that state every retry is taken as one with nothing outstanding, whatever the window holds. All outstanding packets are requeued, the four pointers move to the named ackID, and the retry is not counted as ignored. The packets are then sent again with the ackIDs that the partner expects. An ack outside the window is still ignored and counted. While unsynchronised, the output register also loads no header while a packet is being sent or the window is not empty, so at most one packet is outstanding until the first ack. Otherwise a later packet whose ackID happened to be the one that the partner expects would be accepted ahead of the packets that the retry returns, and then sent again. A RapidIO partner accepts nothing after it has sent a retry until the resent stream begins, which also excludes the case, but the egress does not rely on it.
 
 A retry outside a non-empty window of a synchronised egress changes nothing and is counted as ignored. An ack and a retry in the same cycle are checked as the ack followed by the retry, so an ack inside the window synchronises the egress before its retry is checked.
 
@@ -204,7 +204,7 @@ Credits, idle and events
    * - ``evt_ignored``
      - one-cycle pulse for every ack or retry outside the window
 
-An ack and a retry that are both ignored in one cycle give two ``evt_ignored`` pulses in consecutive cycles. Up to three further pulses are held, and a longer run of double ignores in consecutive cycles loses the excess.
+``evt_ignored`` pulses at most once in each cycle, and up to three ignored events that have not yet pulsed are held in a counter. What a run of double ignores loses is given with the packet counters in the Interface chapter.
 
 Assumptions
 -----------
@@ -213,7 +213,7 @@ The egress relies on the crossbar and the link layer for the following.
 
 * The top delivers a header only when a slot is free, by its credit count.
 * Every packet ends with a word with ``in_eop``, and has at most 18 words. Words of one packet arrive in order and packets do not interleave.
-* After a core reset alone, every packet, ack and retry from before the reset passes the link layer before the route table sweep ends (256 cycles, before which no packet can reach an egress). The link layer resynchronises by a retry naming the ackID it expects, on its own at any time or as its answer to the first packet with another ackID.
+* After a core reset alone, the link layer discards every ack and retry from before the reset. One that reaches the egress before the route table sweep ends (256 cycles, before which no packet can reach an egress) does no harm. A stale ack that arrives later can free the one outstanding packet and synchronise the egress, and the egress cannot tell it from a new one. The link layer resynchronises by a retry naming the ackID it expects, on its own at any time or as its answer to the first packet with another ackID.
 * The link layer sends the ack of every packet it has accepted before any later retry, and discards what it has not delivered when it passes a retry to the egress (restart from retry).
 * The link layer sends an ack or retry only for a packet whose last word it has received.
 
@@ -256,7 +256,7 @@ The ackID protocol was model-checked with rumur before the RTL was written, in t
      -
      - yes
 
-The pipeline model is run in three configurations. A trial run with aborts and strays together took 408 s and one with resyncs and strays 240 s, so the offers are checked apart. Each run uses 3 threads. The figures are from one run of ``make THREADS=3 model``.
+The pipeline model is run in four configurations. A trial run with aborts and strays together took 408 s and one with resyncs and strays 240 s, so the offers are checked apart. Each run uses 3 threads. The figures are from one run of ``make THREADS=3 model``.
 
 .. list-table:: Results of ``model/run.sh``
    :header-rows: 1

@@ -12,13 +12,13 @@ At a header the framer decides in this order:
 
 #. A header with ``eop`` and ``abort`` together is discarded and counted as aborted.
 #. A header with tt other than 0 is discarded and counted as dropped.
-#. A header of priority p is accepted while the free slot count exceeds R(p+1) from ``cfg_reserve`` (R4 is 0), and takes the lowest free slot. Otherwise ``rx_retry`` is high in the cycle after the transfer and the rest of the packet is discarded.
+#. A header of priority p is accepted while the free slot count exceeds R(p+1) from ``cfg_reserve`` (R4 is 0), and takes the lowest free slot. Otherwise ``rx_retry`` is loaded at the first edge after the transfer and is high for that one cycle, and the rest of the packet is discarded.
 
 A refused header also sets the retry stop, under which the framer treats every parsed word as if it had not been transferred. It allocates nothing, raises no ``rx_retry`` pulse, counts no event and closes the refused packet without a count. ``rx_restart`` is registered beside the input register and ends the stop in the parse cycle of a word transferred in the same cycle as the pulse, so that word is parsed normally. The stop register has an asynchronous reset, so a core reset ends it.
 
 A maintenance request (ftype 8, ttype 0 or 1) with hop count 0 is sent to destination 4 without a route lookup. With a higher hop count the count in bits 79:72 is decremented before the header is written, and the packet is routed by its destID. Every other accepted header is routed by its destID.
 
-A packet ends at its ``eop`` word. It ends as aborted when that word carries ``abort`` or when a ``sop`` arrives while it is open. On its 19th word it is ended after 18 words as aborted, counted as dropped, and its remaining words are discarded. A word with ``sop`` low outside a packet is discarded without a count.
+A packet ends at its ``eop`` word. It ends as aborted when that word carries ``abort`` or when a ``sop`` arrives while it is open. On its 19th word it is ended after 18 words as aborted, counted as dropped, and its remaining words are discarded. Only an accepted packet is counted at its 19th word. A word with ``sop`` low outside a packet is discarded without a count.
 
 ``rx_ready`` is a register. It is low during reset and the route table sweep, in the cycle in which a ``cfg_`` table access uses the route SRAM, and in the read cycles of a complete packet, except the first. Otherwise it is high while the skid register and the input register together hold at most one word that is not yet written. This bound keeps the skid register from overflowing even when the next two cycles are read cycles that could not be foreseen, such as the first read after a grant.
 
@@ -142,7 +142,7 @@ Every pulse is registered once in ``swf_port`` before ``evt_pulse``.
      - cycle
    * - 0 received
      - framer
-     - parse cycle of every transferred header outside a retry stop
+     - parse cycle of every transferred header outside a retry stop, refused ones included
    * - 1 retried
      - framer
      - parse cycle of a refused header

@@ -140,9 +140,27 @@ Link receive port
 
 A word is transferred at a rising edge where both ``rxN_valid`` and ``rxN_ready`` are high. ``rxN_ready`` does not depend on ``rxN_valid``. The link layer keeps a word, and its sideband, stable while it is offered and not taken. A one-word packet has ``sop`` and ``eop`` together. A word with ``sop`` low outside a packet is discarded. A ``sop`` inside a packet ends the open packet as aborted and starts a new one. A packet of more than 18 words is discarded when its 19th word arrives, and counted as dropped.
 
-The fabric decides at the header whether to take a packet. A packet of priority p is taken only while the ingress buffer's free slots exceed the reserve for the priorities above p (``INGRESS_RESERVE``). A refused packet gets exactly one ``rxN_retry`` pulse, between 1 and 6 cycles after its header was transferred, and its remaining words are taken and discarded. Retry pulses come in the order of the packets' headers. A packet without a retry pulse by the end of that window has been taken, and the link layer may acknowledge it, unless the packet was discarded by a retry stop.
+The fabric decides at the header whether to take a packet. A packet of priority p is taken only while the ingress buffer's free slots exceed the reserve for the priorities above p (``INGRESS_RESERVE``). A refused packet gets exactly one ``rxN_retry`` pulse. When its header is transferred at edge T, ``rxN_retry`` is loaded at edge T + 1 and is seen high by the link layer at edge T + 2 and at no other edge, so each pulse names exactly one header. A header without a pulse at edge T + 2 has been taken, and the link layer may acknowledge its packet unless the packet is discarded for one of the reasons given below.
 
-A refused packet stops the port, because the link partner resends the refused packet and every packet after it. From the refused packet's header on, the fabric takes and discards every word. The packets discarded in this way get no retry pulse and are counted by no packet counter. The stop ends when the link layer pulses ``rxN_restart`` for one cycle. The link layer gives the pulse after it has seen the ``rxN_retry`` pulse and at or before the first word of the resent stream. A word transferred in the cycle of the ``rxN_restart`` pulse belongs to the resent stream and is taken normally, so it may start a new stop. ``rxN_restart`` outside a stop is ignored, and a core reset ends a stop. A packet with ``rxN_abort`` on its last word is discarded without a retry pulse, unless it is granted before its slot is freed. A packet is requested as soon as its route is known and its destination has room for its priority, so a cut-through request can reach the top before the packet ends as aborted. The slot of such a packet is therefore held for three cycles after its end, which covers every grant based on a request that the top can still see. A packet granted in that window leaves its egress with ``txN_abort`` on its last word. Otherwise its slot is freed and it never leaves. A packet that the route table marks unroutable is discarded and counted as dropped, also without a retry pulse. The share is decided at the header before the route is known, so a packet that finds no room is refused with a retry pulse whether or not its destID is routable, and is then not counted as dropped. A packet with tt other than 0, and a one-word packet with ``rxN_abort``, are discarded without the share check and never get a retry pulse.
+A refused packet stops the port, because the link partner resends the refused packet and every packet after it. Every word transferred from edge T + 1 on is taken and discarded, the rest of the refused packet included. The packets discarded in this way get no retry pulse and are counted by no packet counter. The stop ends when the link layer pulses ``rxN_restart`` for one cycle. A word transferred at the edge that samples the pulse, or later, belongs to the resent stream and is taken normally, so it may start a new stop. ``rxN_restart`` outside a stop is ignored. The link layer must meet the following rules.
+
+.. list-table:: Rules for the link layer and its partner in a retry stop
+   :header-rows: 1
+
+   * - rule
+     - reason
+   * - The pulse is sampled at edge T + 2 or later, and at or before the first word of the resent stream.
+     - A pulse at edge T + 1 ends the stop before it has discarded anything.
+   * - The pulse is sampled only after the last word of the old stream has been transferred. A word of the old stream that is offered while ``rxN_ready`` is low stays offered until it is transferred, and the pulse waits for it.
+     - A word transferred with or after the pulse is taken as part of the resent stream.
+   * - After a core reset of the fabric during a stop, the link layer itself discards the old stream until its partner's restart-from-retry, and passes only the resent stream.
+     - The core reset ends the stop, so after the sweep the fabric takes every word as new.
+   * - After a retry, the link partner resends the packet of highest priority first, as RapidIO allows.
+     - A packet behind a refused one is discarded by the stop, whatever its priority.
+
+The stop also discards every packet of higher priority behind the refused one. Such a packet enters only when the link partner resends it ahead of the refused one, as the fabric's own egress does (see Link transmit port). A partner that resends in the original order sends the refused packet first, and while the ingress has no room for its priority it is refused again on every round, and every packet behind it is discarded again. A refused priority-0 packet can then hold back a priority-1 packet for good. This happens when the ingress's priority-0 slots hold packets for an egress whose partner retries priority 0 until it has accepted a priority-1 packet, and the packet held back is the one that it waits for.
+
+A packet with ``rxN_abort`` on its last word is discarded without a retry pulse, unless it is granted before its slot is freed. A packet is requested as soon as its route is known and its destination has room for its priority, so a cut-through request can reach the top before the packet ends as aborted. The slot of such a packet is therefore held for three cycles after its end, which covers every grant based on a request that the top can still see. A packet granted in that window leaves its egress with ``txN_abort`` on its last word. Otherwise its slot is freed and it never leaves. A packet that the route table marks unroutable is discarded and counted as dropped, also without a retry pulse. The share is decided at the header before the route is known, so a packet that finds no room is refused with a retry pulse whether or not its destID is routable, and is then not counted as dropped. A packet with tt other than 0, and a one-word packet with ``rxN_abort``, are discarded without the share check and never get a retry pulse.
 
 ``rxN_ready`` is low while the logic behind the port is in reset and for the 256 cycles of the route table sweep after every core reset. It may also be low in a cycle in which the ingress array is read for the crossbar or the route table is accessed from the registers. It is otherwise high while the two-word skid register behind the input register has room.
 
@@ -210,10 +228,12 @@ The egress assigns ackIDs from 0 to 31 and back to 0 in transmission order, star
 * From a retry inside the window until it takes effect, the window ends before the retried ackID, and a later ack or retry is checked against that shorter window.
 * A retry takes effect once no packet is being sent. A packet is being sent from the cycle its first word is offered until its last word is transferred, and a packet that was being sent when the retry arrived counts as sent and is returned to its queue if the retry covers it.
 * ``txN_retry`` while the window is empty sets the next ackID to ``txN_retry_id``. Packets already fetched but not yet offered are returned to their queues and get new ackIDs. A retry that names the ackID that is already next changes nothing and is not counted.
-* From a core reset until the first ``txN_ack`` inside the window, the egress is unsynchronised. In that state every ``txN_retry`` returns all outstanding packets to their queues in their original order and sets the next ackID to ``txN_retry_id``, whatever the window holds, and is not counted as ignored. A retry that names the ackID already next while nothing is outstanding still changes nothing. In that state a packet is offered only while no other packet is being sent or outstanding.
+* From a core reset until the first ``txN_ack`` inside the window, the egress is unsynchronised. In that state every ``txN_retry`` returns all outstanding packets to their queues in their original order and sets the next ackID to ``txN_retry_id``, whatever the window holds, and is not counted as ignored. A retry that names the ackID already next while nothing is outstanding still changes nothing. In that state a packet is offered only while no other packet is being sent or outstanding, so at most one packet is outstanding until the first ack. A later packet whose ackID happened to be the one that the partner expects can therefore never be accepted ahead of the packets that a retry returns.
 * An ack or retry naming a packet that has been fetched but whose last word has not been transferred is outside the window.
 * ``txN_ack`` with an ackID outside the window, and, once the egress is synchronised, ``txN_retry`` with an ackID outside a window that is not empty, change nothing and are counted as ignored.
-* ``txN_ack`` and ``txN_retry`` in the same cycle are taken as the ack followed by the retry. If both are ignored, two ``ignored`` events are counted in consecutive cycles.
+* ``txN_ack`` and ``txN_retry`` in the same cycle are taken as the ack followed by the retry. If both are ignored, the two ``ignored`` events are counted in consecutive cycles, as given with the packet counters.
+
+After the link partner has sent a retry, it accepts no packet until the resent stream begins, as RapidIO requires of a receiver. The egress does not rely on this. While it is synchronised, a packet sent after the retried one carries a later ackID than the partner expects, and while it is unsynchronised at most one packet is outstanding.
 
 A packet that passed through the fabric by cut-through and ended with ``rxN_abort`` leaves with ``txN_abort`` on its last word. It is freed without an ackID, so the next packet reuses the ackID written into its header.
 
@@ -295,7 +315,7 @@ Clocks, resets and test
 Reset of the core alone
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-While ``rst_n`` is low the core is in reset, and it leaves reset at the fifth rising edge of ``clk`` after ``rst_n`` rises (two synchronizer stages and three pipeline stages). The sixth edge is the first at which core state changes. Every ``rxN_ready`` is low, every ``txN_valid`` and ``rxN_retry`` is low, and every packet held in the fabric is lost. Counters, reserves, ackIDs and registers return to their reset values. The route tables are not reset by the SRAMs themselves. A sweep then writes every entry as unroutable, during which ``rxN_ready`` stays low, so a packet offered in the first cycle after ``rst_n`` rises is taken after the sweep and dropped unless software has routed its destination by then. The APB side keeps running. An APB access completes with ``apb_pslverr`` and read data 0 while the core is in reset. An APB access open when the core enters reset also completes that way. The link layer keeps its own ackIDs across a core reset of the fabric, while the egress starts again from ackID 0 and is unsynchronised. The link layer resynchronises by a ``txN_retry`` naming the ackID it expects next, sent on its own or as its answer to the first packet with another ackID, and the egress then sends every outstanding packet again from that ackID. Every packet, ack and retry from before the reset must have passed the link layer by the end of the sweep. Acks among them are outside the window and are counted as ignored, and a retry among them sets the next ackID. Because a retry in the unsynchronised state returns every outstanding packet, the link layer must send the ack of every packet that it accepts before any later retry, and must discard what it has not delivered when it passes a retry to the fabric (restart from retry).
+While ``rst_n`` is low the core is in reset, and it leaves reset at the fifth rising edge of ``clk`` after ``rst_n`` rises (two synchronizer stages and three pipeline stages). The sixth edge is the first at which core state changes. Every ``rxN_ready`` is low, every ``txN_valid`` and ``rxN_retry`` is low, and every packet held in the fabric is lost. Counters, reserves, ackIDs and registers return to their reset values. The route tables are not reset by the SRAMs themselves. A sweep then writes every entry as unroutable, during which ``rxN_ready`` stays low, so a packet offered in the first cycle after ``rst_n`` rises is taken after the sweep and dropped unless software has routed its destination by then. The APB side keeps running. An APB access completes with ``apb_pslverr`` and read data 0 while the core is in reset. An APB access open when the core enters reset also completes that way. The link layer keeps its own ackIDs across a core reset of the fabric, while the egress starts again from ackID 0 and is unsynchronised. The link layer resynchronises by a ``txN_retry`` naming the ackID it expects next, sent on its own or as its answer to the first packet with another ackID, and the egress then sends every outstanding packet again from that ackID. The link layer must discard every ``txN_ack`` and ``txN_retry`` from before the reset instead of passing it to the fabric. One that still reaches the fabric before the sweep ends does no harm, because no packet is outstanding until then. One that reaches it later can name the ackID of the packet then outstanding, free it although the partner never accepted it, and mark the egress as synchronised. The fabric has no defence against this. No port marks a core reset of the fabric alone, and the link layer sees only ``rxN_ready`` and ``txN_valid`` low during the reset and the sweep, so it must learn of the reset from whatever drives ``rst_n``. Because a retry in the unsynchronised state returns every outstanding packet, the link layer must send the ack of every packet that it accepts before any later retry, and must discard what it has not delivered when it passes a retry to the fabric (restart from retry).
 
 Reset of the APB side alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -397,13 +417,13 @@ A route table access, from APB or from a maintenance request, is held until the 
      - counts
    * - 0
      - received
-     - headers transferred on ``rxN_`` outside a retry stop
+     - headers transferred on ``rxN_`` outside a retry stop, refused, aborted and dropped ones included
    * - 1
      - retried
      - ``rxN_retry`` pulses
    * - 2
      - dropped
-     - packets discarded as unroutable, with tt other than 0, or longer than 18 words
+     - packets discarded as unroutable, with tt other than 0, or longer than 18 words (see below)
    * - 3
      - forwarded
      - packets whose last word left the ingress buffer for the crossbar
@@ -418,7 +438,11 @@ A route table access, from APB or from a maintenance request, is held until the 
      - packets that ended with ``rxN_abort``, or were ended by an early ``sop``
    * - 7
      - ignored
-     - ``txN_ack`` or ``txN_retry`` pulses outside the window
+     - ``txN_ack`` or ``txN_retry`` pulses outside the window (see below)
+
+A packet is counted as longer than 18 words only when it was taken, so a refused packet and one with tt other than 0 are never counted for their length. An unroutable packet longer than 18 words is counted twice, once at its lookup and once at its 19th word.
+
+Ignored acks and retries are counted at most one in each cycle, and up to three that are not yet counted are held. An ack and a retry ignored in one cycle therefore count in that cycle and the next. An event is lost only in a cycle in which three are held and an ack and a retry are both ignored, so a run of n consecutive cycles with two ignored events each counts n + 3 of its 2n events when n is more than 3.
 
 .. list-table:: Maintenance counters
    :header-rows: 1

@@ -115,7 +115,7 @@ The fabric keeps the following rules.
 * A packet of priority p takes a slot, in an ingress buffer or in an egress buffer, only while the free slots exceed the reserve R(p+1) kept for the priorities above p (R4 is 0). A low-priority packet therefore never takes the last slot from a higher priority.
 * Each egress's room for every priority is broadcast to every ingress in every cycle, so an ingress requests only what the destination will take ("An Arbitration Method for SCI/RT Protocol Arbitrated Transmission", in Chinese, Section 2.1).
 * Arbitration happens in one place, the output arbiters at the top, highest priority first and round-robin among equal priorities ("A SRIO Switch Inside Network Design", Section 2). Keeping the decision in one place avoids the priority inversion of arbitration at the receiver (the SCI/RT paper above, Section 2.2).
-* A refused packet and every packet after it are resent by the link partner, so the ingress discards everything from the refused header on until the link layer marks the start of the resent stream. No packet is therefore forwarded twice.
+* A refused packet and every packet after it are resent by the link partner, so the ingress discards everything from the refused header on until the link layer marks the start of the resent stream. No packet is therefore forwarded twice. A packet of higher priority behind a refused one is discarded too, so the link partner must resend the highest-priority packet first, as given in Interface.
 * An egress transmits highest priority first and in arrival order within a priority. It assigns ackIDs in transmission order and frees slots in ackID order. On a retry the packets from the retried ackID onward return to their priority queues in their original order.
 
 Data flow
