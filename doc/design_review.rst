@@ -96,7 +96,7 @@ The last two columns name the test or run that covers each finding and its state
      - serious
      - A refused header stops the port. Every word after it is taken and discarded, without a retry pulse or a count, until the link layer pulses ``rxN_restart`` at the start of the resent stream.
      - ``test=shares`` with A and B back to back and a link layer that resends after ``rxN_restart``, checking that every packet leaves exactly once
-     - open: the bench's link layer does not yet pulse ``rxN_restart``
+     - open: the bench's link layer now pulses ``rxN_restart``, and ``test=shares`` ends with this case in four variants, but in the sign-off bench run (``signoff run signoff/swf_top.toml --only bench``) the run stops after 1437 cycles with 31 errors from its earlier part (R15), before it reaches the case
    * - R14
      - Double grant from a stale request. A complete one-word packet granted at edge 5 still shows its request in the top's input register until edge 8, and pacing frees its source and destination for a grant at edge 7, so the same slot could be granted twice.
      - serious in the plan
@@ -106,9 +106,9 @@ The last two columns name the test or run that covers each finding and its state
    * - R15
      - ackID after a core reset alone. The link partner expects ackID 7 and the egress restarts at 0. After the sweep a maintenance read with hop count 0 gets its response sent as ackID 0. The partner's retry naming 7 fell outside the window, which held only 0, and was ignored and counted. A retry with nothing outstanding would have resynchronised, but the window was not empty, so ackID 0 was never acknowledged and the port hung until the next reset.
      - serious
-     - From reset until the first ack inside the window, every retry returns all outstanding packets to their queues and sets the next ackID to the retried one, without being counted as ignored. Until then one packet at a time is outstanding, because the pipeline model showed a later packet that carried the partner's expected ackID being accepted ahead of the retried ones.
+     - From reset until the first ack inside the window, every retry returns all outstanding packets to their queues and sets the next ackID to the retried one, without being counted as ignored. With that rule alone, ``pipeline_unsynced`` failed. The partner expected ackID 1, packet A went out as 0 and B as 1 before the partner's retry naming 1 reached the egress, and the partner accepted B. The retry then returned both, so B was accepted ahead of A and later sent a second time. Until the first ack, a packet is therefore offered only while no other packet is being sent or outstanding, which removes the dependence on the partner. A RapidIO partner would have discarded B as well, because after sending a retry a receiver accepts nothing until the resent stream.
      - ``model/egress_messages.m`` with a partner that keeps its ackIDs and an egress that sends before the partner resynchronises (the old rule fails as ``UNSYNCED_RETRY_IGNORED``), ``pipeline_unsynced`` in ``model/egress_pipeline.m``, and a core-reset bench run of the case
-     - open: both models pass, the bench run is not written, and ``test=shares``, ``test=replay`` and ``test=abort`` send several packets after reset before any ack and expect the old behaviour
+     - open: both models pass, and ``test=core_reset``, ``test=replay`` and ``test=abort`` pass in the sign-off bench run. ``test=shares`` still measures the egress by filling it after reset before any ack, finds one slot and fails, and no bench run checks that a second packet waits for the first ack
    * - R16
      - APB reset in mid-access. An APB write is open and its request has reached the core's synchronizer when ``presetn`` falls. If the ``pclk`` flip-flops holding address, write flag and data were reset, the core could still act on the request for two edges and write 0 to address 0, or take address and data while they change.
      - serious
@@ -121,3 +121,15 @@ The last two columns name the test or run that covers each finding and its state
      - None needed. A partition serves no ``cfg_rt_`` access before its sweep has ended, so the register block holds the access, with ``apb_pready`` low or the maintenance response delayed, and carries it out after the sweep.
      - Bench run with a route write and a route read during the sweep, and a packet to the written destID after it
      - open: the bench run is not written
+   * - R18
+     - Refused low priority ahead of high priority. An ingress has no room for priority 0, its priority-0 slots hold packets for an egress whose partner retries priority 0 until it has accepted a priority-1 packet (the partner of R6), and that priority-1 packet, B, follows a priority-0 packet A on the ingress's link. A is refused and B is discarded by the retry stop. A partner that resends in the original order sends A first again, so A is refused on every round, B never enters, and the two ports deadlock.
+     - serious
+     - None in the design. After a retry the link partner must resend the highest-priority packet first, which RapidIO allows and the fabric's own egress does (R6). The rule is given in the Interface chapter, Link receive port.
+     - A shares bench run whose link model resends B ahead of A, checking that B leaves while A is refused
+     - open: the bench's link model resends in the original order
+   * - R19
+     - Stale ack after a core reset alone. The partner's ack for ackID 0, sent before a core reset of the fabric alone, reaches ``txN_ack`` after the sweep while the first packet after the reset is outstanding as ackID 0. The ack falls inside the window, frees the packet that the partner never accepted, and marks the egress as synchronised, so the packet is lost and the egress counts from an ackID that the partner need not share.
+     - serious
+     - None in the design, which cannot tell a stale ack from a new one. The link layer must discard every ack and retry from before the reset. The rule is given in the Interface chapter, Reset of the core alone.
+     - A core-reset bench run whose link model delays an ack across the reset
+     - open: no port marks the end of a core reset; the rule rests on the link layer

@@ -8,7 +8,7 @@ The partition after detailed placement (run 003), in its own orientation: ingres
 
 ## Status
 
-The RTL, the testbench, the egress protocol models and the flow through detailed placement of both levels are in place. Routing, GDS, partition abstracts for every corner and a whole sign-off run are not done, so **the design is not signed off**. The bench catches too few mutants (70% of 30 and 60% of 20 in control logic, against 85% and 70%), which stands in `signoff/pending` with its survivors in `runs/005-mutants.rst`. The workload figure depends on the traffic seed: at 22 slots, 5 of 44 seeds of the bench's generator gave 4.83 to 4.98 Gb/s on the slowest port, because the ingress slots fill with packets for congested egresses and refuse packets for an idle one; the seed in the bench's run list gives 5.232 Gb/s. The ingress has no cap on slots per destination, and this is an open architecture question. The worst partition paths after placement, in the egress requeue walk, are within 5% of the period but are the next RTL fix (`runs/003-port-placement.rst`).
+The RTL, the testbench, the egress protocol models and the flow through detailed placement of both levels are in place. Routing, GDS, partition abstracts for every corner and a whole sign-off run are not done, so **the design is not signed off**. The bench catches too few mutants (70% of 30 and 60% of 20 in control logic, against 85% and 70%), which stands in `signoff/pending` with its survivors in `runs/005-mutants.rst`. The workload figure depends on the traffic seed: at 22 slots, 5 of 44 seeds of the bench's generator gave 4.83 to 4.98 Gb/s on the slowest port, because the ingress slots fill with packets for congested egresses and refuse packets for an idle one; the seed in the bench's run list gives 5.232 Gb/s. The ingress has no cap on slots per destination, and this is an open architecture question. The requeue walk, the worst partition path in run 003, now has a register of its own. The worst path after detailed placement is now the egress ring write at the end of a fetch (-0.036 ns), which is within 5% of the period and is the next RTL fix (`runs/007-egress-requeue-register.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
