@@ -1,0 +1,60 @@
+source flow/stage.tcl
+
+set ::clock_tree_built 1
+open_checkpoint 7_groute
+
+# Sign-off extracts with the kit's nominal rules and scales capacitance by
+# 1.12 at slow and 0.88 at fast, so the estimates here are scaled alike.
+set file [open $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl]
+foreach line [split [read $file] \n] {
+  if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+      set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+    }
+  }
+}
+close $file
+
+if {![grt::have_routes]} {
+  error "7_groute.odb holds no global routes"
+}
+
+# A detailed route takes most of the run, so it starts only from a global
+# route that nearly meets setup and hold.
+estimate_parasitics -global_routing
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+if {$setup_slack < -0.1e-9 || $hold_slack < -0.02e-9} {
+  error [format "not routed: setup %.3f ns, hold %.3f ns at global route" \
+    [expr {$setup_slack * 1e9}] [expr {$hold_slack * 1e9}]]
+}
+
+longlife_trunk_rule
+set_routing_layers -signal Metal2-Metal5
+
+# The run stops at the iteration limit when it does not converge, and the
+# stage then fails on the violations left.
+set route_arguments [list -droute_end_iter 40 -verbose 1 \
+  -output_drc $reports/droute_drc.rpt -drc_report_iter_step 10]
+detailed_route {*}$route_arguments
+
+# Diodes on nets that break the antenna rule, and a new route around them
+set round 0
+while {[check_antennas] && $round < 4} {
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  global_connect
+  detailed_route {*}$route_arguments
+  incr round
+}
+tee -file $reports/droute_antennas.rpt {check_antennas -verbose}
+set antennas [check_antennas]
+if {$antennas > 0} {
+  error "$antennas nets break the antenna rule after $round repairs"
+}
+
+set violations [detailed_route_num_drvs]
+if {$violations > 0} {
+  error "$violations routing violations remain, see $reports/droute_drc.rpt"
+}
+
+write_db $build/8_droute.odb

@@ -1,0 +1,130 @@
+source flow/stage.tcl
+
+set ::clock_tree_built 1
+open_checkpoint 6_cts
+set block [ord::get_db_block]
+
+# Sign-off extracts with the kit's nominal rules and scales capacitance by
+# 1.12 at slow and 0.88 at fast, so the estimates here are scaled alike.
+set file [open $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl]
+foreach line [split [read $file] \n] {
+  if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+      set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+    }
+  }
+}
+close $file
+
+# The top's wires reach the gates behind the input pins, and the abstract
+# carries no antenna area, so every input gets a diode beside its pin.
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set core [$block getCoreArea]
+set count 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND} || [$bterm getIoType] ne "INPUT"} continue
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$diode getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$diode getHeight])}]
+  set inst [odb::dbInst_create $block $diode input_diode_$count]
+  [$inst findITerm A] connect [$bterm getNet]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr count
+}
+puts "$count input diodes"
+global_connect
+detailed_placement
+check_placement
+require_supplies
+
+# Trunks stay on Metal4 and Metal5 at their rule. The adjustments leave
+# Metal2 lightly used, which the detailed router needs most.
+longlife_trunk_rule
+set_routing_layers -signal Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# fails on any overflow left after the congestion iterations
+global_route -congestion_iterations 100 -verbose \
+  -congestion_report_file $reports/groute_congestion.rpt
+
+estimate_parasitics -global_routing
+report_timing_summary groute_unrepaired
+
+# Long nets came out up to 20% slower after detailed routing than estimated
+# here, which broke the SRAM pins' 0.595 ns transition limit, so the margins
+# are wider than at placement. The incremental router took over 15 minutes
+# after this repair, against a few minutes for a fresh route, so the design
+# is routed again instead.
+repair_design -slew_margin 25 -cap_margin 25
+repair_timing -setup -hold -setup_margin 0.35 -hold_margin 0.08
+detailed_placement
+global_route -congestion_iterations 100 -verbose \
+  -congestion_report_file $reports/groute_repair_congestion.rpt
+
+# The new route moves some long nets, such as those to the SRAM inputs, so
+# the repair is run once more on it.
+estimate_parasitics -global_routing
+report_timing_summary groute_first_repair
+repair_timing -setup -hold -setup_margin 0.2 -hold_margin 0.05
+detailed_placement
+global_route -congestion_iterations 100 -verbose \
+  -congestion_report_file $reports/groute_repair_congestion.rpt
+
+# Antennas are repaired on the detailed routes. Their repair here reroutes
+# the touched nets incrementally, which did not finish in 15 minutes.
+check_placement
+global_connect
+require_supplies
+
+# The global router keeps a clock net that also reaches a register or lies
+# within a few cells on the lower layers, and the detailed router follows its
+# guides. Each trunk's guides are therefore raised to Metal4 and Metal5,
+# except the stacks at its pins.
+set tech [ord::get_db_tech]
+set raised [dict create Metal2 Metal4 Metal3 Metal5]
+foreach net [longlife_trunk_nets] {
+  set pin_cells {}
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set layer [[$guide getLayer] getName]
+    if {$layer eq "Metal1"} {
+      dict set pin_cells $corners 1
+    }
+    lappend guides [list $layer [[$guide getViaLayer] getName] $corners [$guide isConnectedToTerm]]
+    odb::dbGuide_destroy $guide
+  }
+  set kept {}
+  foreach guide $guides {
+    lassign $guide layer via corners term
+    if {$layer in {Metal2 Metal3} && ![dict exists $pin_cells $corners]} {
+      set layer [dict get $raised $layer]
+      set via [expr {$layer eq "Metal4" ? "Metal5" : $layer}]
+    }
+    dict set kept [list $layer $corners] [list $via $term]
+  }
+  dict for {corners unused} $pin_cells {
+    foreach {layer via} {Metal2 Metal3 Metal3 Metal4 Metal4 Metal5} {
+      if {![dict exists $kept [list $layer $corners]]} {
+        dict set kept [list $layer $corners] [list $via 0]
+      }
+    }
+  }
+  dict for {key value} $kept {
+    lassign $key layer corners
+    lassign $value via term
+    set box [odb::Rect]
+    $box init {*}$corners
+    set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] $box 0]
+    $guide setIsConnectedToTerm $term
+  }
+}
+
+estimate_parasitics -global_routing
+report_timing_summary groute
+tee -file $reports/groute.area.rpt {report_design_area}
+write_db $build/7_groute.odb
