@@ -30,33 +30,8 @@ set root_location [list [expr {double([$pin_box xMin]) / $units - 8}] \
   [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $units}]]
 insert_buffer -net clk -buffer_cell sg13g2_buf_16 -location $root_location \
   -buffer_name clock_root_buffer -net_name clock_root
-
-# The tree builder hangs a few registers on nets that also drive buffers.
-# The global router takes such a net for a leaf and leaves it on the lower
-# layers, so these registers get a buffer of their own, which also brings
-# them down to the level of their neighbours.
-set count 0
-foreach net [longlife_trunk_nets] {
-  set registers {}
-  set x 0
-  set y 0
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] || [[$inst getMaster] isBlock]} continue
-    if {[$inst findITerm CLK] eq $iterm && ![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
-      lappend registers [$inst getName]/CLK
-      set x [expr {$x + [lindex [$inst getLocation] 0]}]
-      set y [expr {$y + [lindex [$inst getLocation] 1]}]
-    }
-  }
-  if {![llength $registers]} continue
-  set location [list [expr {double($x) / [llength $registers] / $units}] \
-    [expr {double($y) / [llength $registers] / $units}]]
-  insert_buffer -net [$net getName] -load_pins $registers -buffer_cell sg13g2_buf_8 \
-    -location $location -buffer_name clkbuf_registers_$count -net_name clknet_registers_$count
-  incr count
-}
-puts "$count registers moved off trunks"
+set root_buffer [[lindex [[[$block findBTerm clk] getNet] getITerms] 0] getInst]
+[[$root_buffer findITerm X] getNet] setSigType CLOCK
 
 # The clock pin net of an instance and its driver, through buffers up to
 # the first clock gate or the port. A register behind a gate is counted at
@@ -148,13 +123,44 @@ foreach sram $srams {
   set side [expr {[$sram getOrient] eq "MX" ? 1 : -1}]
   set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] \
     [expr {([$box yMin] + [$box yMax]) / 2.0 / $units + $side * 24}]]
-  insert_buffer -net [$net getName] -load_pins [list [$sram getName]/A_CLK] \
-    -buffer_cell sg13g2_buf_8 -location $location \
+  insert_buffer -load_pins [list [$sram getName]/A_CLK] -buffer_cell sg13g2_buf_8 -location $location \
     -buffer_name [$sram getName].clock_buffer -net_name [$sram getName].clock
+  [$clock_pin getNet] setSigType CLOCK
   set depth [lsearch -exact [lindex $paths 0] $common]
   puts $file "[$sram getName] [llength $registers] capture registers, on [$common getName], $depth levels above the first"
 }
 close $file
+
+# The tree builder hangs a few registers on nets that also drive buffers.
+# The global router takes such a net for a leaf and leaves it on the lower
+# layers, so these registers get a buffer of their own, which also brings
+# them down to the level of their neighbours.
+set count 0
+set moved 0
+foreach net [longlife_trunk_nets] {
+  set registers {}
+  set x 0
+  set y 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || [[$inst getMaster] isBlock]} continue
+    if {[$inst findITerm CLK] eq $iterm && ![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+      lappend registers $iterm
+      set x [expr {$x + [lindex [$inst getLocation] 0]}]
+      set y [expr {$y + [lindex [$inst getLocation] 1]}]
+    }
+  }
+  if {![llength $registers]} continue
+  set location [list [expr {double($x) / [llength $registers] / $units}] \
+    [expr {double($y) / [llength $registers] / $units}]]
+  insert_buffer -load_pins [lmap iterm $registers {expr {"[[$iterm getInst] getName]/CLK"}}] \
+    -buffer_cell sg13g2_buf_8 -location $location \
+    -buffer_name clkbuf_registers_$count -net_name clknet_registers_$count
+  [[lindex $registers 0] getNet] setSigType CLOCK
+  incr count
+  incr moved [llength $registers]
+}
+puts "$moved registers moved off $count trunks"
 
 # Register clock arrivals at each corner, and those of the SRAM clock pins,
 # from the helpers that the constraints load.
