@@ -109,6 +109,8 @@ port-image: $(PORT_BUILD)/5_dplace.png
 clean-port:
 	rm -rf $(PORT_BUILD)
 
+include flow/port_backend.mk
+
 # checks
 
 .PHONY: check-floorplan check-floorplan-negative scan-shift-port scan-shift-negative model

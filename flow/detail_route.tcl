@@ -3,17 +3,7 @@ source flow/stage.tcl
 set ::clock_tree_built 1
 open_checkpoint 7_groute
 
-# Sign-off extracts with the kit's nominal rules and scales capacitance by
-# 1.12 at slow and 0.88 at fast, so the estimates here are scaled alike.
-set file [open $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl]
-foreach line [split [read $file] \n] {
-  if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
-    foreach {corner scale} {slow 1.12 fast 0.88} {
-      set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
-    }
-  }
-}
-close $file
+read_corner_wire_rc
 
 if {![grt::have_routes]} {
   error "7_groute.odb holds no global routes"

@@ -4,17 +4,7 @@ set ::clock_tree_built 1
 open_checkpoint 6_cts
 set block [ord::get_db_block]
 
-# Sign-off extracts with the kit's nominal rules and scales capacitance by
-# 1.12 at slow and 0.88 at fast, so the estimates here are scaled alike.
-set file [open $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl]
-foreach line [split [read $file] \n] {
-  if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
-    foreach {corner scale} {slow 1.12 fast 0.88} {
-      set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
-    }
-  }
-}
-close $file
+read_corner_wire_rc
 
 # The top's wires reach the gates behind the input pins, and the abstract
 # carries no antenna area, so every input gets a diode beside its pin.
@@ -39,12 +29,15 @@ check_placement
 require_supplies
 
 # Trunks stay on Metal4 and Metal5 at their rule. The adjustments leave
-# Metal2 lightly used, which the detailed router needs most.
+# Metal2 lightly used, which the detailed router needs most. Metal5 keeps
+# more of its tracks than Metal4, because at the east pins it carries the
+# pin wires and the trunks to the port registers beside them.
 longlife_trunk_rule
 set_routing_layers -signal Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.10
 
 # fails on any overflow left after the congestion iterations
 global_route -congestion_iterations 100 -verbose \

@@ -11,6 +11,22 @@ proc read_wire_rc {} {
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 }
 
+# Sign-off extracts with the kit's nominal rules and scales capacitance by
+# 1.12 at slow and 0.88 at fast, so the layer estimates are scaled alike
+# once routes exist.
+proc read_corner_wire_rc {} {
+  read_wire_rc
+  set file [open $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+      foreach {corner scale} {slow 1.12 fast 0.88} {
+        set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+      }
+    }
+  }
+  close $file
+}
+
 # A constraint that names nothing only warns in OpenSTA, so the stage stops here.
 proc read_constraints {} {
   global sdc
