@@ -4,6 +4,7 @@ set kit_cell_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 
 # kit corners behind the flow's corner names
 set longlife_corner(slow) slow_1p08V_125C
+set longlife_corner(typ) typ_1p20V_25C
 set longlife_corner(fast) fast_1p32V_m40C
 
 # The kit characterises its SRAMs at 1.32 V and -55 C only, so that view stands
@@ -12,6 +13,7 @@ set longlife_corner(fast) fast_1p32V_m40C
 # for the 512x64) does not decide anything, because hold is also checked at
 # slow, where the SRAMs ask for 1.05 ns.
 set longlife_macro_corner(slow) slow_1p08V_125C
+set longlife_macro_corner(typ) typ_1p20V_25C
 set longlife_macro_corner(fast) fast_1p32V_m55C
 
 proc longlife_liberty {corner macros} {

@@ -21,10 +21,11 @@ TOP_SDC := constraints/swf_top.func.sdc
 TOP_FLOW := flow/longlife.tcl flow/stage.tcl flow/top_stage.tcl
 TOP_PLACE_DENSITY ?= 0.60
 
-# The partition's abstract is taken from its detail-placed database. Before
-# that exists, PORT_ABSTRACT_STAGE=3_pdn gives a first one, the earliest with
-# supply pins.
-PORT_ABSTRACT_STAGE ?= 5_dplace
+# The partition's abstract is taken from its routed database, with the
+# parasitics that its final stage extracted. Before that exists,
+# PORT_ABSTRACT_STAGE=5_dplace gives one from the placed partition, and
+# PORT_ABSTRACT_STAGE=3_pdn the earliest with supply pins.
+PORT_ABSTRACT_STAGE ?= 6_final
 TOP_ABSTRACT := $(PORT_BUILD)/abstract
 TOP_VIEWS := $(TOP_ABSTRACT)/swf_port.lef $(TOP_ABSTRACT)/swf_port_slow.lib $(TOP_ABSTRACT)/swf_port_fast.lib
 
@@ -49,9 +50,10 @@ $(TOP_BUILD)/%.digest: $$(top_digest_$$*) FORCE
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
 
 top_digest_synth = $(TOP_RTL) flow/top_synth.tcl flow/longlife.tcl flow/top.mk
-top_digest_abstract_slow = $(PORT_BUILD)/$(PORT_ABSTRACT_STAGE).odb flow/top_abstract.tcl flow/longlife.tcl $(PORT_SDC)
-top_digest_abstract_typ = $(top_digest_abstract_slow)
-top_digest_abstract_fast = $(top_digest_abstract_slow)
+top_digest_abstract = $(PORT_BUILD)/$(PORT_ABSTRACT_STAGE).odb flow/top_abstract.tcl flow/longlife.tcl $(PORT_SDC)
+top_digest_abstract_slow = $(top_digest_abstract) $(wildcard $(PORT_BUILD)/$(PORT_ABSTRACT_STAGE).slow.spef)
+top_digest_abstract_typ = $(top_digest_abstract) $(wildcard $(PORT_BUILD)/$(PORT_ABSTRACT_STAGE).typ.spef)
+top_digest_abstract_fast = $(top_digest_abstract) $(wildcard $(PORT_BUILD)/$(PORT_ABSTRACT_STAGE).fast.spef)
 top_digest_scan = $(TOP_BUILD)/1_synth.v flow/top_scan.tcl $(TOP_FLOW) $(TOP_SDC) $(TOP_VIEWS)
 top_digest_floorplan = $(TOP_BUILD)/1_scan.odb flow/top_floorplan.tcl $(TOP_FLOW) $(TOP_SDC) $(TOP_VIEWS)
 top_digest_pdn = $(TOP_BUILD)/2_floorplan.odb flow/top_pdn.tcl $(TOP_FLOW) $(TOP_SDC) $(TOP_VIEWS)

@@ -15,16 +15,6 @@ foreach file [longlife_liberty $corner $macros] {
 read_db $source
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
-# wires of a placed partition count in its arcs
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    if {[$inst isPlaced]} {
-      estimate_parasitics -placement
-    }
-    break
-  }
-}
-
 # Once the partition's clock tree is built, its clocks are propagated, so that
 # the arcs and the clock pin's clock tree path count the same latency.
 set ::clock_tree_built 0
@@ -43,6 +33,33 @@ rename set_driving_cell {}
 rename set_driving_cell_skipped set_driving_cell
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
+}
+
+# Wires count in the arcs. A routed partition brings the SPEF that its final
+# stage extracted for this corner, read after the constraints so that their
+# loads are timed with it. A placed one gets estimates.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+set spef [file rootname $source].$corner.spef
+if {$routed} {
+  if {![file exists $spef]} {
+    error "$source is routed, but $spef does not exist"
+  }
+  read_spef $spef
+} else {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      if {[$inst isPlaced]} {
+        estimate_parasitics -placement
+      }
+      break
+    }
+  }
 }
 
 set liberty $abstract/${partition}_$corner.lib
