@@ -1,4 +1,5 @@
-.PHONY: port-groute port-droute port-final port-gds port-layout-image port-trunks port-backend
+.PHONY: port-groute port-droute port-final port-gds port-layout-image port-trunks port-trunks-negative \
+	port-backend
 
 # swf_port from the clock tree database (6_cts.odb, built by the Makefile) to GDS
 
@@ -48,8 +49,24 @@ port-gds: $(PORT_BUILD)/6_final.gds
 port-layout-image: $(PORT_BUILD)/6_final.png
 port-backend: port-gds port-layout-image
 
-# Fails while a trunk has wire off Metal4 and Metal5 or below the rule's width,
-# beyond the pin access that the report lists.
+# Every trunk with its layers and width. Fails on a trunk off the rule.
 port-trunks: $(PORT_BUILD)/6_final.odb
-	@tail -1 $(PORT_BUILD)/reports/final_trunks.rpt
-	@grep -q ' 0 off the rule' $(PORT_BUILD)/reports/final_trunks.rpt
+	@TRUNK_DB=$< openroad -threads $(THREADS) -no_init -exit scripts/report_trunks.tcl > $(PORT_BUILD)/reports/final_trunks.rpt 2>&1; \
+		status=$$?; tail -1 $(PORT_BUILD)/reports/final_trunks.rpt; exit $$status
+
+# A copy of the routed partition with one trunk stripped of its rule, one
+# drawn on Metal3 and one drawn narrow on Metal4 must fail with every line
+# listed in tests/cases/trunk_damage.expected.
+port-trunks-negative: $(PORT_BUILD)/6_final.odb
+	@damaged=$(PORT_BUILD)/trunks_negative; \
+	rm -rf $$damaged; mkdir -p $$damaged; \
+	TRUNK_DB=$< DAMAGED_DB=$$damaged/6_final.odb openroad -threads $(THREADS) -no_init -exit tests/cases/trunk_damage.tcl \
+		> $$damaged/damage.log 2>&1 || { tail -20 $$damaged/damage.log; exit 1; }; \
+	if TRUNK_DB=$$damaged/6_final.odb openroad -threads $(THREADS) -no_init -exit scripts/report_trunks.tcl > $$damaged/report.log 2>&1; then \
+		echo "trunk report passed a damaged database"; exit 1; \
+	fi; \
+	while read -r expected; do \
+		grep -Eq "$$expected" $$damaged/report.log \
+			|| { echo "no line matches $$expected"; grep -v '^pass' $$damaged/report.log; exit 1; }; \
+	done < tests/cases/trunk_damage.expected; \
+	echo "trunk report fails on every damage"
