@@ -6,6 +6,11 @@ set source $::env(ABSTRACT_SOURCE)
 set corner $::env(CORNER)
 set abstract $::env(ABSTRACT_DIR)
 
+# The typical view serves sign-off's power and clock slew checks. The flow
+# itself times only slow and fast, so the corner is named here.
+set longlife_corner(typ) typ_1p20V_25C
+set longlife_macro_corner(typ) typ_1p20V_25C
+
 # One corner a session. With several loaded, every view gets the slow
 # corner's clock-to-output, which hides hold misses at the top.
 set ::env(SIGNOFF_ROLE) $corner
@@ -47,6 +52,25 @@ if {$::clock_tree_built} {
 
 set liberty $abstract/${partition}_$corner.lib
 write_timing_model -library_name ${partition}_$corner -cell_name $partition $liberty
+
+# The view gives only the earliest and latest clock tree path, and the
+# earliest is an SRAM's. The top balances its own registers to the mean
+# register arrival, so that is measured here, in ns from the clock pin.
+set arrivals {}
+if {$::clock_tree_built} {
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    lappend arrivals [expr {[lindex [dict values $corners] 0] * 1e9}]
+  }
+}
+set file [open $abstract/${partition}_$corner.arrival w]
+if {[llength $arrivals]} {
+  set arrivals [lsort -real $arrivals]
+  puts $file [format "registers %d earliest %.4f mean %.4f latest %.4f" [llength $arrivals] [lindex $arrivals 0] \
+    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [lindex $arrivals end]]
+} else {
+  puts $file "registers 0 earliest 0 mean 0 latest 0"
+}
+close $file
 
 # Before the tree is built, the clock pin still gets a clock tree path from
 # the unbuffered clock net, and the top subtracts it from every arc while its
