@@ -1,20 +1,82 @@
-source flow/top_stage.tcl
+source flow/top_backend.tcl
 
-top_open_checkpoint 5_dplace
+set ::clock_tree_built 1
+top_open_checkpoint 6_cts
+read_corner_wire_rc
+set block [ord::get_db_block]
+set units [$block getDefUnits]
+set partitions [find_partitions]
 
+# The partition's abstract carries no antenna values, so the top's wires
+# into it and out of it can break the rule while check_antennas passes. A
+# diode goes beside each partition input and beside each gate that a
+# partition drives.
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set core [$block getCoreArea]
+set count 0
+proc place_diode {net x y} {
+  global block diode core count
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$diode getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$diode getHeight])}]
+  set inst [odb::dbInst_create $block $diode partition_diode_$count]
+  [$inst findITerm A] connect $net
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  incr count
+}
+foreach inst $partitions {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND CLOCK}} continue
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      place_diode $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal] || [[$load getInst] getMaster] eq [$inst getMaster]} continue
+        set box [$load getBBox]
+        place_diode $net [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+  }
+}
+puts "$count diodes at the partitions' pins and loads"
+global_connect
+detailed_placement
+tee -file $reports/groute.check_placement.rpt {check_placement -verbose}
+require_supplies
+
+set trunks [top_trunk_rule]
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
-set adjustment 0.3
-set_global_routing_layer_adjustment Metal2-Metal5 $adjustment
-global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose
-write_guides $build/6_groute.guide
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# fails on any overflow left after the congestion iterations
+global_route -congestion_iterations 100 -verbose -congestion_report_file $reports/groute_congestion.rpt
+
+estimate_parasitics -global_routing
+report_timing_summary groute_unrepaired
+
+repair_design -slew_margin 25 -cap_margin 25
+repair_timing -setup -hold -setup_margin 0.2 -hold_margin 0.06
+detailed_placement
+global_route -congestion_iterations 100 -verbose -congestion_report_file $reports/groute_repair_congestion.rpt
+
+# Diodes on the top's own nets that break the rule on their global routes.
+# The router then reroutes the touched nets.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+global_connect
+tee -file $reports/groute_antennas.rpt {check_antennas -verbose}
+
+estimate_parasitics -global_routing
+report_timing_summary groute
+write_guides $build/7_groute.guide
 
 # Use of the vertical layers where the spine crosses the die's horizontal
 # centerline, against their tracks there.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set centerline [expr {([$die yMin] + [$die yMax]) / 2}]
-set partitions [find_partitions]
 set spine_low [$die xMin]
 set spine_high [$die xMax]
 foreach inst $partitions {
@@ -25,7 +87,7 @@ foreach inst $partitions {
     set spine_high [expr {min($spine_high, [$box xMin])}]
   }
 }
-set file [open $build/6_groute.guide]
+set file [open $build/7_groute.guide]
 set crossing [dict create]
 while {[gets $file line] >= 0} {
   if {[llength $line] == 1 && $line ni {( )}} {
@@ -40,10 +102,10 @@ while {[gets $file line] >= 0} {
 close $file
 
 set file [open $reports/centre_cut.rpt w]
-puts $file [format "spine %.2f to %.2f um at y %.2f um" [expr {$spine_low / double($dbu)}] \
-  [expr {$spine_high / double($dbu)}] [expr {$centerline / double($dbu)}]]
-foreach layer {Metal2 Metal4} {
-  set tracks [expr {int(($spine_high - $spine_low) / (0.48 * $dbu))}]
+puts $file [format "spine %.2f to %.2f um at y %.2f um" [expr {$spine_low / double($units)}] \
+  [expr {$spine_high / double($units)}] [expr {$centerline / double($units)}]]
+foreach {layer adjustment} {Metal2 0.65 Metal4 0.15} {
+  set tracks [expr {int(($spine_high - $spine_low) / (0.48 * $units))}]
   set nets [expr {[dict exists $crossing $layer] ? [dict size [dict get $crossing $layer]] : 0}]
   set usable [expr {int($tracks * (1 - $adjustment))}]
   puts $file [format "%s %d nets on %d tracks (%.0f%%), %d after the adjustment (%.0f%%)" $layer $nets $tracks \
@@ -51,4 +113,11 @@ foreach layer {Metal2 Metal4} {
 }
 close $file
 
-write_db $build/6_groute.odb
+# plain fill only, since the kit's decap cells break Metal1 spacing
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+require_supplies
+tee -file $reports/groute.fill_placement.rpt {check_placement -verbose}
+
+tee -file $reports/groute.area.rpt {report_design_area}
+write_db $build/7_groute.odb

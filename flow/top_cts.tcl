@@ -1,0 +1,210 @@
+source flow/top_backend.tcl
+
+top_open_checkpoint 5_dplace
+set block [ord::get_db_block]
+set units [$block getDefUnits]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $units}]
+set centre_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $units}]
+set partitions [find_partitions]
+
+# A buffer ahead of the given loads of a net, by default all of them. The
+# new net then drives those loads, and the old one keeps its driver.
+# insert_buffer appends a number to the names that it is given, so the new
+# net is found from the instance that it returns.
+proc add_buffer {net cell location name {loads {}}} {
+  if {![llength $loads]} {
+    set loads [get_pins -of_objects [get_nets $net] -filter "direction == input"]
+  }
+  set inst [insert_buffer -net $net -load_pins $loads -buffer_cell $cell -location $location \
+    -buffer_name $name -net_name $name]
+  set inst [[ord::get_db_block] findInst [get_full_name $inst]]
+  return [[[$inst findITerm X] getNet] getName]
+}
+
+# partition clock pins come off the clock and return on the branches below
+foreach inst $partitions {
+  [$inst findITerm clk] disconnect
+}
+
+# The spine's own tree first, from the clock port, with the partitions off
+# the clock. The tree builder takes the clock gates for macros, and
+# clustering them like the registers keeps the gated branches balanced with
+# the free ones. The kit's fanout limit of 8 binds the clock tree too.
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -macro_clustering_size 8 -macro_clustering_max_diameter 200 \
+  -distance_between_buffers 100 -apply_ndr none
+
+# The tree builder gives the registers and the clock gates a root each.
+set spine_roots [get_pins -of_objects [get_nets clk] -filter "direction == input"]
+puts "spine tree roots: [lmap pin $spine_roots {get_full_name $pin}]"
+
+# Trunk from the clock pin north through the spine to the die centre, ahead
+# of the tree's root. The tree builder would buffer a net again that a
+# clock buffer already drives, which is why the trunk comes second.
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set trunk_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $units}]
+set trunk_low [expr {[$core yMin] / double($units) + 4.0}]
+set trunk_stages [expr {int(ceil(($centre_y - $trunk_low) / 450.0))}]
+set centre clk
+for {set stage 0} {$stage <= $trunk_stages} {incr stage} {
+  set y [expr {$trunk_low + ($centre_y - $trunk_low) * $stage / $trunk_stages}]
+  set name [expr {$stage == $trunk_stages ? "clock_centre" : "clock_trunk_$stage"}]
+  set centre [add_buffer $centre sg13g2_buf_16 [list $trunk_x $y] $name]
+}
+
+# one branch buffer a partition, at the centre, each driving its own pin
+foreach inst $partitions {
+  set name [$inst getName]
+  set pin [$inst findITerm clk]
+  $pin connect [$block findNet $centre]
+  set box [$pin getBBox]
+  set toward_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units > $centre_x ? 12 : -12}]
+  set toward_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units > $centre_y ? 8 : -8}]
+  add_buffer $centre sg13g2_buf_16 [list [expr {$trunk_x + $toward_x}] [expr {$centre_y + $toward_y}]] \
+    clock_$name [get_pins $name/clk]
+}
+
+# The tree builder hangs a few registers on nets that also drive buffers.
+# The global router takes such a net for a leaf and leaves it on the lower
+# layers, so these registers get a buffer of their own.
+set count 0
+foreach net [longlife_trunk_nets] {
+  set registers {}
+  set x 0
+  set y 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || [[$inst getMaster] isBlock]} continue
+    if {[$inst findITerm CLK] eq $iterm && ![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+      lappend registers [$inst getName]/CLK
+      set x [expr {$x + [lindex [$inst getLocation] 0]}]
+      set y [expr {$y + [lindex [$inst getLocation] 1]}]
+    }
+  }
+  if {![llength $registers]} continue
+  set location [list [expr {double($x) / [llength $registers] / $units}] \
+    [expr {double($y) / [llength $registers] / $units}]]
+  insert_buffer -net [$net getName] -load_pins $registers -buffer_cell sg13g2_buf_8 \
+    -location $location -buffer_name clkbuf_registers_$count -net_name clknet_registers_$count
+  incr count
+}
+puts "$count register groups moved off trunks"
+detailed_placement
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+
+# A partition's register arrivals behind its clock pin at one corner, in
+# seconds, as measured when its view was written: earliest, mean, latest.
+proc internal_latency {corner} {
+  global abstract partition
+  set file [open $abstract/${partition}_$corner.arrival]
+  set line [gets $file]
+  close $file
+  if {![regexp {registers (\d+) earliest (\S+) mean (\S+) latest (\S+)} $line -> count earliest mean latest] || !$count} {
+    error "$abstract/${partition}_$corner.arrival has no register arrivals: $line"
+  }
+  return [list [expr {$earliest * 1e-9}] [expr {$mean * 1e-9}] [expr {$latest * 1e-9}]]
+}
+
+proc pin_arrival {inst corner} {
+  sta::worst_slack_cmd max
+  set pin [get_pins [$inst getName]/clk]
+  return [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk $corner]
+}
+
+# Mean register arrival of the partitions at one corner: the pin arrival
+# plus the internal latency.
+proc partition_arrival {corner} {
+  global partitions
+  set internal [lindex [internal_latency $corner] 1]
+  set sum 0
+  foreach inst $partitions {
+    set sum [expr {$sum + [pin_arrival $inst $corner] + $internal}]
+  }
+  return [expr {$sum / [llength $partitions]}]
+}
+
+# arrivals of the top's own clk registers at one corner, sorted
+proc top_arrivals {corner} {
+  set values {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    lappend values [dict get $corners $corner]
+  }
+  return [lsort -real $values]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Balancing. Buffers go in ahead of the spine tree's root, one at a time, until
+# the top's own registers reach the partitions' mean register arrival at
+# the slow corner. Buffers, not delay cells, so that the delay scales across
+# corners as the partitions' own trees do.
+set target [partition_arrival slow]
+set step 0
+while {[mean [top_arrivals slow]] < $target - 0.05e-9} {
+  if {$step >= 60} {
+    error [format "the spine's registers stay at %.3f ns against %.3f ns after %d delay buffers" \
+      [expr {[mean [top_arrivals slow]] * 1e9}] [expr {$target * 1e9}] $step]
+  }
+  set feed [get_full_name [get_nets -of_objects [lindex $spine_roots 0]]]
+  add_buffer $feed sg13g2_buf_4 [list [expr {$trunk_x + 6}] [expr {$centre_y - 4 - 4 * $step}]] clock_delay_$step \
+    $spine_roots
+  estimate_parasitics -placement
+  incr step
+}
+puts "$step delay buffers ahead of the spine tree"
+detailed_placement
+estimate_parasitics -placement
+
+# Insertion delay and skew across the levels at each corner, with each
+# partition's registers at its pin arrival plus its internal latencies.
+proc report_balance {name} {
+  global reports partitions
+  set file [open $reports/$name.balance.rpt w]
+  foreach corner {slow fast} {
+    set top [top_arrivals $corner]
+    set low [lindex $top 0]
+    set high [lindex $top end]
+    puts $file [format "%s: %d top registers at %.3f to %.3f ns, mean %.3f" $corner [llength $top] \
+      [expr {$low * 1e9}] [expr {$high * 1e9}] [expr {[mean $top] * 1e9}]]
+    lassign [internal_latency $corner] earliest internal latest
+    foreach inst $partitions {
+      set arrival [pin_arrival $inst $corner]
+      set first [expr {$arrival + $earliest}]
+      set last [expr {$arrival + $latest}]
+      set low [expr {min($low, $first)}]
+      set high [expr {max($high, $last)}]
+      puts $file [format "%s: %s clock pin at %.3f ns, registers at %.3f to %.3f ns" $corner [$inst getName] \
+        [expr {$arrival * 1e9}] [expr {$first * 1e9}] [expr {$last * 1e9}]]
+    }
+    puts $file [format "%s: partitions' mean register arrival %.3f ns, insertion delay at most %.3f ns, skew %.3f ns" \
+      $corner [expr {[partition_arrival $corner] * 1e9}] [expr {$high * 1e9}] [expr {($high - $low) * 1e9}]]
+  }
+  close $file
+  puts [exec cat $reports/$name.balance.rpt]
+}
+report_balance cts_unrepaired
+
+# Port budgets now count from the mean register arrival.
+set ::clock_tree_built 1
+read_constraints
+
+set trunks [top_trunk_rule]
+estimate_parasitics -placement
+report_timing_summary cts_unrepaired
+
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -hold -setup_margin 0.1 -hold_margin 0.06
+detailed_placement
+tee -file $reports/cts.check_placement.rpt {check_placement -verbose}
+
+estimate_parasitics -placement
+report_balance cts
+report_timing_summary cts
+tee -file $reports/cts.area.rpt {report_design_area}
+write_db $build/6_cts.odb
