@@ -12,13 +12,14 @@ set partitions [find_partitions]
 # A buffer ahead of the given loads of a net, by default all of them. The
 # new net then drives those loads, and the old one keeps its driver.
 # insert_buffer appends a number to the names that it is given, so the new
-# net is found from the instance that it returns.
+# net is found from the instance that it returns. The buffer and its net
+# must not share a name, which the netlist's readers refuse.
 proc add_buffer {net cell location name {loads {}}} {
   if {![llength $loads]} {
     set loads [get_pins -of_objects [get_nets $net] -filter "direction == input"]
   }
   set inst [insert_buffer -net $net -load_pins $loads -buffer_cell $cell -location $location \
-    -buffer_name $name -net_name $name]
+    -buffer_name ${name}_buffer -net_name $name]
   set inst [[ord::get_db_block] findInst [get_full_name $inst]]
   return [[[$inst findITerm X] getNet] getName]
 }
