@@ -386,6 +386,10 @@ Clock tree
 
 Both targets are measured flat, across the hierarchy, by the project's own timing script. The top's own registers are balanced to the partitions' mean register arrival, with each partition clock pin's internal latency given to the top's clock tree as a sink offset. A top tree built only to its own registers would clock the top about 3 ns ahead of the partitions, and every boundary path would then fail hold (about -2.2 ns at slow) as well as the skew limit. The link layers balance their trees to this insertion delay.
 
+The top's tree is built in three steps. The tree builder first makes the spine's own tree from the clock port, with the partition clock pins taken off the clock, and gives the registers and the clock gates a root each. The trunk then goes in between the port and those roots, as ``sg13g2_buf_16`` stages at most 450 um apart on the die's vertical centerline up to the die center. The tree builder would buffer again a net that a clock buffer already drives, so the trunk must come after the tree. At the center one ``sg13g2_buf_16`` for each partition drives that partition's clock pin, and a chain of ``sg13g2_buf_4`` cells ahead of the spine's roots delays the top's registers to the partitions' mean register arrival at the slow corner. That arrival is the pin arrival plus the mean register arrival behind the pin, which is measured when each partition view is written and stored beside it. The chain is made of buffers rather than delay cells, so that its delay scales across corners as the partitions' own trees do.
+
+Every net of the tree that drives a clock buffer or a clock gate, and each branch to a partition clock pin, carries the long-life rule and routes on Metal4 and Metal5. A partition's clock pin counts as a trunk because it drives the root of the partition's own tree.
+
 Power grid
 ----------
 

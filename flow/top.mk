@@ -1,4 +1,5 @@
-.PHONY: top-synth top-abstract top-scan top-floorplan top-pdn top-gpl top-dpl top-groute top-image clean-top
+.PHONY: top-synth top-abstract top-scan top-floorplan top-pdn top-gpl top-dpl top-cts top-groute top-droute \
+	top-final top-gds top-gds-own top-layout-image top-trunks top-trunks-negative top-image clean-top
 
 # swf_top, with the four partitions as macros
 
@@ -19,14 +20,26 @@ TOP_RTL := \
 	rtl/swf_sync.sv
 TOP_SDC := constraints/swf_top.func.sdc
 TOP_FLOW := flow/longlife.tcl flow/stage.tcl flow/top_stage.tcl
+TOP_BACKEND_FLOW := $(TOP_FLOW) flow/top_backend.tcl
 TOP_PLACE_DENSITY ?= 0.60
 
-# The partition's abstract is taken from its detail-placed database. Before
-# that exists, PORT_ABSTRACT_STAGE=3_pdn gives a first one, the earliest with
-# supply pins.
-PORT_ABSTRACT_STAGE ?= 5_dplace
+# The partition's abstract is taken from its clock tree database, the first
+# whose view carries the internal clock latency that the top's tree is
+# balanced to. PORT_ABSTRACT_STAGE=3_pdn gives an earlier one, the earliest
+# with supply pins, and PORT_ABSTRACT_DB may name the routed partition of
+# another build for a trial, with PORT_GDS beside it.
+PORT_ABSTRACT_STAGE ?= 6_cts
+PORT_ABSTRACT_DB ?= $(PORT_BUILD)/$(PORT_ABSTRACT_STAGE).odb
 TOP_ABSTRACT := $(PORT_BUILD)/abstract
 TOP_VIEWS := $(TOP_ABSTRACT)/swf_port.lef $(TOP_ABSTRACT)/swf_port_slow.lib $(TOP_ABSTRACT)/swf_port_fast.lib
+TOP_ARRIVALS := $(TOP_ABSTRACT)/swf_port_slow.arrival $(TOP_ABSTRACT)/swf_port_fast.arrival
+
+TOP_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+TOP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+top_lef_files = $(TOP_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(TOP_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(TOP_ABSTRACT)/swf_port.lef
+top_gds_files = $(TOP_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+PORT_GDS ?= $(PORT_BUILD)/6_final.gds
 
 top_environment = TOP=swf_top MACROS="" BUILD_DIR=$(TOP_BUILD) SDC=$(TOP_SDC) \
 	PARTITION=swf_port ABSTRACT_DIR=$(TOP_ABSTRACT) PLACE_DENSITY=$(TOP_PLACE_DENSITY)
@@ -49,7 +62,7 @@ $(TOP_BUILD)/%.digest: $$(top_digest_$$*) FORCE
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
 
 top_digest_synth = $(TOP_RTL) flow/top_synth.tcl flow/longlife.tcl flow/top.mk
-top_digest_abstract_slow = $(PORT_BUILD)/$(PORT_ABSTRACT_STAGE).odb flow/top_abstract.tcl flow/longlife.tcl $(PORT_SDC)
+top_digest_abstract_slow = $(PORT_ABSTRACT_DB) flow/top_abstract.tcl flow/longlife.tcl $(PORT_SDC)
 top_digest_abstract_typ = $(top_digest_abstract_slow)
 top_digest_abstract_fast = $(top_digest_abstract_slow)
 top_digest_scan = $(TOP_BUILD)/1_synth.v flow/top_scan.tcl $(TOP_FLOW) $(TOP_SDC) $(TOP_VIEWS)
@@ -57,7 +70,13 @@ top_digest_floorplan = $(TOP_BUILD)/1_scan.odb flow/top_floorplan.tcl $(TOP_FLOW
 top_digest_pdn = $(TOP_BUILD)/2_floorplan.odb flow/top_pdn.tcl $(TOP_FLOW) $(TOP_SDC) $(TOP_VIEWS)
 top_digest_global_place = $(TOP_BUILD)/3_pdn.odb flow/top_place.tcl $(TOP_FLOW) $(TOP_SDC) $(TOP_VIEWS)
 top_digest_detail_place = $(TOP_BUILD)/4_gplace.odb flow/top_detail_place.tcl $(TOP_FLOW) $(TOP_SDC) $(TOP_VIEWS)
-top_digest_global_route = $(TOP_BUILD)/5_dplace.odb flow/top_global_route.tcl $(TOP_FLOW) $(TOP_SDC) $(TOP_VIEWS)
+top_digest_cts = $(TOP_BUILD)/5_dplace.odb flow/top_cts.tcl $(TOP_BACKEND_FLOW) $(TOP_SDC) $(TOP_VIEWS) $(TOP_ARRIVALS)
+top_digest_global_route = $(TOP_BUILD)/6_cts.odb flow/top_global_route.tcl $(TOP_BACKEND_FLOW) $(TOP_SDC) $(TOP_VIEWS)
+top_digest_detail_route = $(TOP_BUILD)/7_groute.odb flow/top_detail_route.tcl $(TOP_BACKEND_FLOW) $(TOP_SDC) $(TOP_VIEWS)
+top_digest_finish = $(TOP_BUILD)/8_droute.odb flow/top_finish.tcl $(TOP_BACKEND_FLOW) $(TOP_SDC) $(TOP_VIEWS)
+top_digest_gds = $(TOP_BUILD)/6_final.odb flow/top_gds.py $(top_lef_files) $(top_gds_files) $(PORT_GDS)
+top_digest_gds_own = $(TOP_BUILD)/6_final.odb flow/top_gds.py $(top_lef_files) $(top_gds_files)
+top_digest_layout_image = $(TOP_IMAGE_GDS) flow/layout_image.py
 top_digest_image = $(TOP_BUILD)/5_dplace.odb flow/image.tcl flow/image.py
 
 $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/synth.digest
@@ -73,7 +92,7 @@ $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/synth.digest
 $(TOP_ABSTRACT)/swf_port_%.lib: $(TOP_BUILD)/abstract_%.digest
 	@mkdir -p $(TOP_ABSTRACT) $(TOP_BUILD)/logs
 	PARTITION=swf_port MACROS="$(PORT_MACROS)" SDC=$(PORT_SDC) CORNER=$* \
-		ABSTRACT_SOURCE=$(PORT_BUILD)/$(PORT_ABSTRACT_STAGE).odb ABSTRACT_DIR=$(TOP_ABSTRACT) \
+		ABSTRACT_SOURCE=$(PORT_ABSTRACT_DB) ABSTRACT_DIR=$(TOP_ABSTRACT) \
 		/usr/bin/time -f "elapsed %e s, peak %M kB" -o $(TOP_BUILD)/logs/abstract_$*.time \
 		openroad -threads $(THREADS) -exit flow/top_abstract.tcl > $(TOP_BUILD)/logs/abstract_$*.log 2>&1 \
 		|| { tail -40 $(TOP_BUILD)/logs/abstract_$*.log; exit 1; }
@@ -81,6 +100,7 @@ $(TOP_ABSTRACT)/swf_port_%.lib: $(TOP_BUILD)/abstract_%.digest
 	@echo "top abstract $* from $(PORT_ABSTRACT_STAGE): `cat $(TOP_BUILD)/logs/abstract_$*.time`"
 
 $(TOP_ABSTRACT)/swf_port.lef: $(TOP_ABSTRACT)/swf_port_slow.lib
+$(TOP_ABSTRACT)/swf_port_%.arrival: $(TOP_ABSTRACT)/swf_port_%.lib ;
 
 $(TOP_BUILD)/1_scan.odb: $(TOP_BUILD)/scan.digest
 	$(call run_top_openroad,scan,top_scan)
@@ -97,8 +117,47 @@ $(TOP_BUILD)/4_gplace.odb: $(TOP_BUILD)/global_place.digest
 $(TOP_BUILD)/5_dplace.odb: $(TOP_BUILD)/detail_place.digest
 	$(call run_top_openroad,detail_place,top_detail_place)
 
-$(TOP_BUILD)/6_groute.odb: $(TOP_BUILD)/global_route.digest
+$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/cts.digest
+	$(call run_top_openroad,cts,top_cts)
+
+$(TOP_BUILD)/7_groute.odb: $(TOP_BUILD)/global_route.digest
 	$(call run_top_openroad,global_route,top_global_route)
+
+$(TOP_BUILD)/8_droute.odb: $(TOP_BUILD)/detail_route.digest
+	$(call run_top_openroad,detail_route,top_detail_route)
+
+# The DEF is written with the database, from the same session.
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/finish.digest
+	$(call run_top_openroad,finish,top_finish)
+
+# The partition's layout is merged into the top's GDS. PORT_GDS may name the
+# routed partition of another build for a trial. 6_top.gds is the top's own
+# layout, with the partitions left empty.
+define run_top_gds
+	@mkdir -p $(TOP_BUILD)/logs
+	/usr/bin/time -f "elapsed %e s, peak %M kB" -o $(TOP_BUILD)/logs/$(1).time \
+		klayout -zz -r flow/top_gds.py -rd design=swf_top -rd def_file=$(TOP_BUILD)/6_final.def \
+		-rd lef_files="$(top_lef_files)" -rd gds_files="$(top_gds_files)" -rd partition=swf_port \
+		-rd partition_gds="$(2)" -rd tech_file=$(TOP_PLATFORM)/sg13g2.lyt \
+		-rd map_file=$(TOP_PLATFORM)/sg13g2.map -rd out_file=$@ > $(TOP_BUILD)/logs/$(1).log 2>&1 \
+		|| { rm -f $@; tail -20 $(TOP_BUILD)/logs/$(1).log; exit 1; }
+	@cat $(TOP_BUILD)/logs/$(1).time >> $(TOP_BUILD)/logs/$(1).log
+	@echo "top $(1): `cat $(TOP_BUILD)/logs/$(1).time`"
+endef
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/gds.digest
+	$(call run_top_gds,gds,$(PORT_GDS))
+
+$(TOP_BUILD)/6_top.gds: $(TOP_BUILD)/gds_own.digest
+	$(call run_top_gds,gds_own,)
+
+# TOP_IMAGE_GDS=$(TOP_BUILD)/6_top.gds draws the top before the partition is routed.
+TOP_IMAGE_GDS ?= $(TOP_BUILD)/6_final.gds
+doc/images/swf_top_routed.png: $(TOP_BUILD)/layout_image.digest
+	klayout -z -r flow/layout_image.py -rd gds=$(TOP_IMAGE_GDS) \
+		-rd layers=$(TOP_PLATFORM)/sg13g2.lyp -rd png=$@ -rd width=1600 -rd height=1000 \
+		> $(TOP_BUILD)/logs/layout_image.log 2>&1 \
+		|| { tail -20 $(TOP_BUILD)/logs/layout_image.log; exit 1; }
 
 $(TOP_BUILD)/5_dplace.png: $(TOP_BUILD)/image.digest
 	$(call run_top_openroad,image,image)
@@ -112,7 +171,37 @@ top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-pdn: $(TOP_BUILD)/3_pdn.odb
 top-gpl: $(TOP_BUILD)/4_gplace.odb
 top-dpl: $(TOP_BUILD)/5_dplace.odb
-top-groute: $(TOP_BUILD)/6_groute.odb
+top-cts: $(TOP_BUILD)/6_cts.odb
+top-groute: $(TOP_BUILD)/7_groute.odb
+top-droute: $(TOP_BUILD)/8_droute.odb
+top-final: $(TOP_BUILD)/6_final.odb
+top-gds: $(TOP_BUILD)/6_final.gds
+top-gds-own: $(TOP_BUILD)/6_top.gds
+top-layout-image: doc/images/swf_top_routed.png
+
+# Fails while a trunk has wire off Metal4 and Metal5 or below the rule's
+# width, beyond the pin access that the report lists, or has no rule.
+top-trunks: $(TOP_BUILD)/6_final.odb
+	TOP_DATABASE=$< TRUNK_REPORT=$(TOP_BUILD)/reports/trunks.rpt $(top_environment) \
+		openroad -threads $(THREADS) -exit flow/top_trunks.tcl > $(TOP_BUILD)/logs/trunks.log 2>&1 \
+		|| { cat $(TOP_BUILD)/logs/trunks.log; exit 1; }
+	@tail -1 $(TOP_BUILD)/reports/trunks.rpt
+
+# A copy of the final database with one trunk moved to Metal3 and another
+# stripped of its rule must fail on exactly those two nets.
+top-trunks-negative: $(TOP_BUILD)/6_final.odb
+	@mkdir -p $(TOP_BUILD)/trunks_negative
+	TOP_DATABASE=$< DAMAGED_DATABASE=$(TOP_BUILD)/trunks_negative/6_final.odb $(top_environment) \
+		openroad -exit tests/cases/top_trunks_damage.tcl > $(TOP_BUILD)/trunks_negative/damage.log 2>&1 \
+		|| { tail -20 $(TOP_BUILD)/trunks_negative/damage.log; exit 1; }
+	@if TOP_DATABASE=$(TOP_BUILD)/trunks_negative/6_final.odb TRUNK_REPORT=$(TOP_BUILD)/trunks_negative/trunks.rpt \
+		$(top_environment) openroad -exit flow/top_trunks.tcl > $(TOP_BUILD)/trunks_negative/check.log 2>&1; then \
+		echo "top trunks negative: the damaged database passed"; exit 1; \
+	fi
+	@grep -q '^2 off the rule' $(TOP_BUILD)/trunks_negative/check.log \
+		&& grep -f $(TOP_BUILD)/trunks_negative/damaged_nets $(TOP_BUILD)/trunks_negative/check.log | grep -q 'off the rule' \
+		|| { tail -20 $(TOP_BUILD)/trunks_negative/check.log; echo "top trunks negative: not the expected failure"; exit 1; }
+	@echo "top trunks negative: both damaged trunks fail"
 top-image: $(TOP_BUILD)/5_dplace.png
 
 clean-top:

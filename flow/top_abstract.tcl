@@ -20,13 +20,19 @@ foreach file [longlife_liberty $corner $macros] {
 read_db $source
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
-# wires of a placed partition count in its arcs
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    if {[$inst isPlaced]} {
-      estimate_parasitics -placement
+# Wires count in the arcs: extracted ones where the partition's own run
+# wrote them beside a routed database, else estimated from the placement.
+set spef [file rootname $source].$corner.spef
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      if {[$inst isPlaced]} {
+        estimate_parasitics -placement
+      }
+      break
     }
-    break
   }
 }
 

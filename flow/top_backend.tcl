@@ -36,3 +36,52 @@ proc top_trunk_rule {} {
   }
   return $trunks
 }
+
+# The global router takes a clock net that also reaches a register, a
+# partition pin or a cell a few rows away for a leaf, and keeps it on the
+# lower layers, and the detailed router follows its guides. Each trunk's
+# guides on Metal2 and Metal3 are therefore raised to Metal4 and Metal5,
+# except in the cells of its pins (cell pins on Metal1, the clock ports on
+# Metal2), which keep theirs and get the whole stack up to Metal5.
+proc raise_trunk_guides {trunks} {
+  set tech [ord::get_db_tech]
+  set raised [dict create Metal2 Metal4 Metal3 Metal5]
+  foreach net $trunks {
+    set pin_cells {}
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      set layer [[$guide getLayer] getName]
+      if {$layer eq "Metal1" || [$guide isConnectedToTerm]} {
+        dict set pin_cells $corners 1
+      }
+      lappend guides [list $layer [[$guide getViaLayer] getName] $corners [$guide isConnectedToTerm]]
+      odb::dbGuide_destroy $guide
+    }
+    set kept {}
+    foreach guide $guides {
+      lassign $guide layer via corners term
+      if {$layer in {Metal2 Metal3} && ![dict exists $pin_cells $corners]} {
+        set layer [dict get $raised $layer]
+        set via [expr {$layer eq "Metal4" ? "Metal5" : $layer}]
+      }
+      dict set kept [list $layer $corners] [list $via $term]
+    }
+    dict for {corners unused} $pin_cells {
+      foreach {layer via} {Metal2 Metal3 Metal3 Metal4 Metal4 Metal5} {
+        if {![dict exists $kept [list $layer $corners]]} {
+          dict set kept [list $layer $corners] [list $via 0]
+        }
+      }
+    }
+    dict for {key value} $kept {
+      lassign $key layer corners
+      lassign $value via term
+      set box [odb::Rect]
+      $box init {*}$corners
+      set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] $box 0]
+      $guide setIsConnectedToTerm $term
+    }
+  }
+}

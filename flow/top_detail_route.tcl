@@ -1,0 +1,57 @@
+source flow/top_backend.tcl
+
+set ::clock_tree_built 1
+top_open_checkpoint 7_groute
+read_corner_wire_rc
+
+if {![grt::have_routes]} {
+  error "7_groute.odb holds no global routes"
+}
+
+# A detailed route takes most of the run, so it starts only from a global
+# route that nearly meets setup and hold. TOP_ROUTE_ANYWAY=1 routes a trial
+# regardless, and the stage's log says so.
+estimate_parasitics -global_routing
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+set verdict [format "setup %.3f ns, hold %.3f ns at global route" [expr {$setup_slack * 1e9}] [expr {$hold_slack * 1e9}]]
+if {$setup_slack < -0.1e-9 || $hold_slack < -0.02e-9} {
+  if {![info exists ::env(TOP_ROUTE_ANYWAY)] || !$::env(TOP_ROUTE_ANYWAY)} {
+    error "not routed: $verdict"
+  }
+  puts "warning: routed as a trial with $verdict"
+}
+
+raise_trunk_guides [top_trunk_rule]
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+
+# The run stops at the iteration limit when it does not converge, and the
+# stage then fails on the violations left.
+set route_arguments [list -droute_end_iter 40 -verbose 1 \
+  -output_drc $reports/droute_drc.rpt -drc_report_iter_step 10]
+detailed_route {*}$route_arguments
+
+# Nets that still break the antenna rule get diodes, in room that the fill
+# gives up, and are routed again.
+set round 0
+while {[check_antennas] && $round < 3} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route {*}$route_arguments
+  incr round
+}
+tee -file $reports/droute_antennas.rpt {check_antennas -verbose}
+set antennas [check_antennas]
+
+set violations [detailed_route_num_drvs]
+set verdict "$antennas nets break the antenna rule after $round repairs, $violations routing violations remain"
+if {$antennas > 0 || $violations > 0} {
+  if {![info exists ::env(TOP_ROUTE_ANYWAY)] || !$::env(TOP_ROUTE_ANYWAY)} {
+    write_db $build/8_droute.failed.odb
+    error $verdict
+  }
+  puts "warning: kept as a trial with $verdict"
+}
+write_db $build/8_droute.odb
