@@ -60,3 +60,12 @@ One row for each run that decided something. Setup and hold are at the slow long
      - not routed
      - not routed
      - 10,262,500 die
+   * - 006-top-clock-tree-first-route
+     - swf_top, partition view from its clock tree
+     - detailed route and extraction
+     - +0.45 (extracted); -0.15 at global route
+     - 0
+     - +0.08
+     - 0
+     - not run (router 0)
+     - 10,262,500 die
