@@ -76,7 +76,7 @@ The last two columns name the test or run that covers each finding and its state
      - serious
      - The top's registers are balanced to the partitions' mean register arrival, with each partition clock pin's internal latency as a sink offset.
      - Flat timing script at slow and fast, reporting skew over all core registers, hold on the ``xbi_`` and ``cfg_`` paths, and the hold-buffer count after repair
-     - open: the flat timing script is not written, and no clock tree exists at the top
+     - open: the top's tree is balanced to the partitions' mean register arrival, with an estimated skew of 0.55 ns at slow and 0.44 ns at fast and 230 hold buffers after repair (run record *First clock tree and route of the top*), but the flat timing script is not written
    * - R11
      - Spine too narrow. About 550 to 680 crossbar wires and about 250 control wires cross the die centerline north to south, against about 860 derated Metal2 and Metal4 tracks in a 300 um spine.
      - serious
