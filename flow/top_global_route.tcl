@@ -63,21 +63,20 @@ repair_timing -setup -hold -setup_margin 0.2 -hold_margin 0.06
 detailed_placement
 global_route -congestion_iterations 100 -verbose -congestion_report_file $reports/groute_repair_congestion.rpt
 
-# Diodes on the top's own nets that break the rule on their global routes.
-# The router then reroutes the touched nets.
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-global_connect
-
-# The new routes and diodes move some long nets, such as those into the
-# partitions, so the repair is run once more on them. After one pass, a
-# buffer of the fanout repair still drove 0.35 pF into a partition pin,
-# with 2.3 ns of transition after extraction.
+# The new routes move some long nets, such as those into the partitions, so
+# the repair is run once more on them. After one pass, a buffer of the fanout
+# repair still drove 0.35 pF into a partition pin, with 2.3 ns of transition
+# after extraction.
 estimate_parasitics -global_routing
 report_timing_summary groute_first_repair
 repair_design -slew_margin 25 -cap_margin 25
 repair_timing -setup -hold -setup_margin 0.2 -hold_margin 0.06
 detailed_placement
 global_route -congestion_iterations 100 -verbose -congestion_report_file $reports/groute_second_congestion.rpt
+
+# Diodes on the top's own nets that break the rule on their global routes.
+# The router then reroutes the touched nets. No repair follows, because the
+# resizer refuses the parasitics left by the diode repair (EST-0104).
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 global_connect
 tee -file $reports/groute_antennas.rpt {check_antennas -verbose}
