@@ -10,12 +10,15 @@ const
   ABORTS: 1;
   STRAYS: false;
   RESYNCS: false;
+  -- the partner starts with any expected ackID, as after a core reset of the fabric alone
+  UNSYNCED_START: false;
   DRAIN: 40;
 
   -- decisions the model forced; each false setting fails
   BLOCK_ON_RETRY_INPUT: true;
   RESYNC_TO_SAME_IS_NOOP: true;
   RETRY_WAITS_FOR_RELEASE: true;
+  UNSYNCED_RETRY_IGNORED: false;
 
   -- control choices: none, one message, ack with retry, stray ack, stray retry, resync
   CTL_NONE: 0;
@@ -116,6 +119,7 @@ type
     ack_ptr: id_t;
     done_id: id_t;
     next_fetch: id_t;
+    synced: boolean;
     retry_pending: boolean;
     retry_from: id_t;
     retry_to: id_t;
@@ -123,6 +127,8 @@ type
     walk_rd: boolean;
     walk_ptr: id_t;
     walk_end: id_t;
+    requeue_valid: boolean;
+    requeue_slot: slot_t;
     abort_hold: boolean;
     abort_slot: slot_t;
     free_valid: boolean;
@@ -153,6 +159,7 @@ type
     id: id_t;
     expect: id_t;
     stopped: boolean;
+    resync_due: boolean;
     resp: array [0..RESP-1] of resp_t;
     resp_len: 0..RESP;
     seq: array [prio_t] of seq_t;
@@ -314,7 +321,7 @@ begin
     partner.tag := w.tag;
     partner.idx := 0;
     partner.id := w.id;
-    if !partner.stopped then
+    if !partner.stopped & !partner.resync_due then
       assert w.id = partner.expect "header with an unexpected ackID";
     end;
     partner.discard := w.id != partner.expect;
@@ -329,7 +336,12 @@ begin
     if w.abort then
       -- link layer drops it
     elsif partner.discard then
-      -- stopped after a retry, waiting for the retried ackID
+      -- stopped after a retry, waiting for the retried ackID; after a core
+      -- reset the first packet with another ackID is answered by a retry
+      if !partner.stopped & partner.resync_due then
+        resp_push(retry, partner.expect);
+        partner.stopped := true;
+      end;
     elsif answer != RETRY then
       assert isundefined(partner.acc[partner.id].prio) "ackID accepted twice";
       assert partner.tag.seq = partner.seq[partner.tag.prio] "priority order broken";
@@ -342,6 +354,7 @@ begin
       end;
       partner.expect := inc(partner.expect);
       partner.stopped := false;
+      partner.resync_due := false;
     else
       resp_push(retry, partner.id);
       partner.stopped := true;
@@ -366,6 +379,8 @@ var o: egress_t;
     wend: id_t;
     empty: boolean;
     in_window: boolean;
+    ack_inside: boolean;
+    unsynced: boolean;
     resync: boolean;
     target: id_t;
     effect: boolean;
@@ -421,14 +436,19 @@ begin
   ack1 := ack_after();
   empty := ack1 = wend;
   in_window := o.retry_q.valid & dist(o.retry_q.id, ack1) < dist(wend, ack1);
-  resync := o.retry_q.valid & empty;
+  ack_inside := o.ack_q.valid & dist(o.ack_q.id, o.ack_ptr) < dist(wend, o.ack_ptr);
+  unsynced := !o.synced & !ack_inside & !UNSYNCED_RETRY_IGNORED;
+  resync := o.retry_q.valid & (empty | unsynced);
   if o.retry_pending then
     target := o.retry_to;
   else
     target := o.done_id;
   end;
-  if RESYNC_TO_SAME_IS_NOOP & resync & o.retry_q.id = target then
+  if RESYNC_TO_SAME_IS_NOOP & o.retry_q.valid & empty & o.retry_q.id = target then
     resync := false;
+  end;
+  if ack_inside then
+    e.synced := true;
   end;
   e.ack_ptr := ack1;
   if in_window | resync then
@@ -643,15 +663,21 @@ begin
       undefine e.walk_end;
     end;
   end;
+  e.requeue_valid := walk_push;
+  if walk_push then
+    e.requeue_slot := walk_slot;
+  else
+    undefine e.requeue_slot;
+  end;
   if !e.rd_active & !e.walk_rd then
     undefine e.rd_slot;
     undefine e.rd_word;
   end;
 
-  -- priority lists
+  -- priority lists; the walk's push arrives a cycle after its ring read
   push_back := in_sop & !take;
-  if walk_push then
-    lists(o, start, top, true, walk_slot, o.desc[walk_slot].tag.prio, push_back, alloc, in_tag.prio);
+  if o.requeue_valid then
+    lists(o, start, top, true, o.requeue_slot, o.desc[o.requeue_slot].tag.prio, push_back, alloc, in_tag.prio);
   else
     lists(o, start, top, false, alloc, 0, push_back, alloc, in_tag.prio);
   end;
@@ -786,7 +812,7 @@ begin
   -- a retry with an empty window would be a resync
   if ctl < CTL_RESYNC then
     j := ctl - CTL_STRAY_RETRY;
-    return STRAYS & ack1 != wend & dist(j, ack1) > dist(wend, ack1);
+    return STRAYS & e.synced & ack1 != wend & dist(j, ack1) > dist(wend, ack1);
   end;
   return RESYNCS & ack1 = wend & !e.retry_pending & !e.walk_active & partner.resp_len = 0 & !partner.mid;
 end;
@@ -813,6 +839,11 @@ begin
   if ctl >= CTL_RESYNC & ready then
     return false;
   end;
+  if ready & e.tx_valid & partner.resync_due & !partner.stopped then
+    if e.tx.eop & !e.tx.abort & ((e.tx.sop & e.tx.id != partner.expect) | (!e.tx.sop & partner.mid & partner.discard)) then
+      return answer = ACCEPT & partner.resp_len < RESP;
+    end;
+  end;
   decides := false;
   if ready & e.tx_valid then
     if e.tx.eop & !e.tx.abort then
@@ -832,6 +863,7 @@ begin
   return partner.resp_len < RESP;
 end;
 
+ruleset start: id_t do
 startstate
 begin
   undefine e;
@@ -856,9 +888,11 @@ begin
   e.ack_ptr := 0;
   e.done_id := 0;
   e.next_fetch := 0;
+  e.synced := false;
   e.retry_pending := false;
   e.walk_active := false;
   e.walk_rd := false;
+  e.requeue_valid := false;
   e.abort_hold := false;
   e.free_valid := false;
 
@@ -873,11 +907,17 @@ begin
   undefine partner.tag;
   undefine partner.idx;
   undefine partner.id;
-  partner.expect := 0;
+  if UNSYNCED_START then
+    partner.expect := start;
+  else
+    partner.expect := 0;
+  end;
   partner.stopped := false;
+  partner.resync_due := UNSYNCED_START;
   undefine partner.resp;
   partner.resp_len := 0;
   undefine partner.acc;
+end;
 end;
 
 -- every free slot looks the same, so the header takes the first one found
@@ -926,7 +966,7 @@ function drained(): boolean;
 begin
   return forall s: slot_t do e.free[s] end
          & !e.tx_valid & e.fifo_count = 0 & !e.read.valid & !e.capture.valid
-         & !e.retry_pending & !e.walk_active & !e.abort_hold & !e.free_valid;
+         & !e.retry_pending & !e.walk_active & !e.requeue_valid & !e.abort_hold & !e.free_valid;
 end;
 
 rule "egress drains"
@@ -1015,6 +1055,9 @@ begin
       end;
       j := inc(j);
     end;
+  end;
+  if e.requeue_valid & e.requeue_slot = s then
+    n := n + 1;
   end;
   if e.abort_hold & e.abort_slot = s then
     n := n + 1;
