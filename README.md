@@ -8,7 +8,7 @@ The partition after detailed placement (run 003), in its own orientation: ingres
 
 ## Status
 
-The RTL, the testbench, the egress protocol models and the flow through detailed placement of both levels are in place. Routing, GDS, partition abstracts for every corner and a whole sign-off run are not done, so **the design is not signed off**. The bench catches too few mutants (70% of 30 and 60% of 20 in control logic, against 85% and 70%), which stands in `signoff/pending` with its survivors in `runs/005-mutants.rst`. The workload figure depends on the traffic seed: at 22 slots, 5 of 44 seeds of the bench's generator gave 4.83 to 4.98 Gb/s on the slowest port, because the ingress slots fill with packets for congested egresses and refuse packets for an idle one; the seed in the bench's run list gives 5.232 Gb/s. The ingress has no cap on slots per destination, and this is an open architecture question. The worst partition paths after placement, in the egress requeue walk, are within 5% of the period but are the next RTL fix (`runs/003-port-placement.rst`).
+The RTL, the testbench, the egress protocol models and the flow through detailed placement of both levels are in place. Routing, GDS, partition abstracts for every corner and a whole sign-off run are not done, so **the design is not signed off**. The bench catches 87% of 30 mutants and 75% of 20 in control logic, against 85% and 70% (`runs/007-mutants-bench.rst`). The workload figure depends on the traffic seed: at 22 slots, 5 of 44 seeds of the bench's generator gave 4.83 to 4.98 Gb/s on the slowest port, because the ingress slots fill with packets for congested egresses and refuse packets for an idle one; the seed in the bench's run list gives 5.232 Gb/s. The ingress has no cap on slots per destination, and this is an open architecture question. The worst partition paths after placement, in the egress requeue walk, are within 5% of the period but are the next RTL fix (`runs/003-port-placement.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -20,7 +20,7 @@ The RTL, the testbench, the egress protocol models and the flow through detailed
 | partition cells at synthesis, 22 slots | about 14,000 planned | 19,385 | runs/002-slots-trial.rst |
 | partition utilization at the start of placement | 53% | 54.19% | `make check-floorplan`, runs/003-port-placement.rst |
 | die aspect ratio | 1.6:1 | 1.6000 (4,052 x 2,533 um) | runs/004-top-placement.rst |
-| mutants caught, all modules and control logic | at least 85% and 70% | 70% and 60% (open) | landing checks, runs/005-mutants.rst |
+| mutants caught, all modules and control logic | at least 85% and 70% | 86.7% and 75% | `signoff run --only mutants`, runs/007-mutants-bench.rst |
 | no control output unknown after reset | none | none in 598 cycles | `make xcheck` |
 
 ## Use
