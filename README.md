@@ -8,19 +8,19 @@ The partition after detailed placement (run 003), in its own orientation: ingres
 
 ## Status
 
-The RTL, the testbench, the egress protocol models and the flow through detailed placement of both levels are in place. Routing, GDS, partition abstracts for every corner and a whole sign-off run are not done, so **the design is not signed off**. The bench catches 87% of 30 mutants and 75% of 20 in control logic, against 85% and 70% (`runs/007-mutants-bench.rst`). The workload figure depends on the traffic seed: at 22 slots, 5 of 44 seeds of the bench's generator gave 4.83 to 4.98 Gb/s on the slowest port, because the ingress slots fill with packets for congested egresses and refuse packets for an idle one; the seed in the bench's run list gives 5.232 Gb/s. The ingress has no cap on slots per destination, and this is an open architecture question. The worst partition paths after placement, in the egress requeue walk, are within 5% of the period but are the next RTL fix (`runs/003-port-placement.rst`).
+The RTL, the testbench, the egress protocol models and the flow through detailed placement of both levels are in place. Routing, GDS, partition abstracts for every corner and a whole sign-off run are not done, so **the design is not signed off**. The bench catches 26 of 30 mutants and 15 of 20 in control logic, against 26 and 14 needed (`runs/007-mutants-bench.rst`). The workload figure depends on the traffic seed: at 22 slots, 3 of 44 seeds of the bench's generator (`+seed=1` to `44` of `test=workload`, with the link layer that resends refused packets) gave 4.89 to 4.98 Gb/s on the slowest port, because the ingress slots fill with packets for congested egresses and refuse packets for an idle one; the seed in the bench's run list gives 5.221 Gb/s. The ingress has no cap on slots per destination, and this is an open architecture question. The worst partition paths after placement, in the egress requeue walk, are within 5% of the period but are the next RTL fix (`runs/003-port-placement.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| lowest egress rate, workload | at least 5.0 Gb/s | 5.232 Gb/s | sign-off bench run, `test=workload` |
-| lowest egress rate, 1- and 2-word packets | at least 5.0 Gb/s | 5.38 Gb/s | sign-off bench run, `test=short` |
+| lowest egress rate, workload | at least 5.0 Gb/s | 5.221 Gb/s | sign-off bench run, `test=workload` |
+| lowest egress rate, 1- and 2-word packets | at least 5.0 Gb/s | 5.207 Gb/s | sign-off bench run, `test=short` |
 | cut-through latency, idle fabric | at most 20 cycles | 13 cycles | sign-off bench run, `test=cut_through` |
 | partition setup slack after detailed placement, slow long-life corner | at least -0.43 ns (5% of the period) at this stage | -0.35 ns | runs/003-port-placement.rst |
 | top setup slack after detailed placement | at least -0.43 ns at this stage | +1.15 ns | runs/004-top-placement.rst, second run |
 | partition cells at synthesis, 22 slots | about 14,000 planned | 19,385 | runs/002-slots-trial.rst |
 | partition utilization at the start of placement | 53% | 54.19% | `make check-floorplan`, runs/003-port-placement.rst |
 | die aspect ratio | 1.6:1 | 1.6000 (4,052 x 2,533 um) | runs/004-top-placement.rst |
-| mutants caught, all modules and control logic | at least 85% and 70% | 86.7% and 75% | `signoff run --only mutants`, runs/007-mutants-bench.rst |
+| mutants caught, all modules and control logic | at least 85% and 70% | 86.7% and 75% (26 of 30, 15 of 20) | `signoff run --only mutants`, runs/007-mutants-bench.rst |
 | no control output unknown after reset | none | none in 598 cycles | `make xcheck` |
 
 ## Use
