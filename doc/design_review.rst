@@ -24,7 +24,7 @@ The last two columns name the test or run that covers each finding and its state
      - serious
      - Grants are pipelined with known word counts and a fixed delay from grant to data. Every word carries its destination, and an ingress presents one request for each destination.
      - ``test=short``, ``FIGURE short_port_gbps`` at least 5.0
-     - passes: ``test=short`` gave 5.38 Gb/s at 22 slots
+     - passes: ``test=short`` gave 5.207 Gb/s at 22 slots (sign-off bench run of the RTL freeze)
    * - R2
      - Double grant. An ingress changed its single request before the grant came back (a priority-0 request for port 2, then a priority-2 packet for port 3) and could be granted by two arbiters, which copied one packet to two ports or hung one. Choosing the one request in the ingress was also a second place of arbitration.
      - serious
@@ -42,7 +42,7 @@ The last two columns name the test or run that covers each finding and its state
      - serious
      - Sources and destinations are paced with L idle cycles after L words, and an 8-word transmit FIFO is refilled in the free cycles. The workload's sinks take at most 3 words in 8 cycles.
      - ``test=workload``, ``FIGURE min_port_gbps`` at least 5.0
-     - passes: ``test=workload`` gave 5.232 Gb/s at 22 slots; at 20 slots it gave 4.649
+     - passes: ``test=workload`` gave 5.221 Gb/s at 22 slots (sign-off bench run of the RTL freeze); at 20 slots an earlier bench gave 4.649
    * - R5
      - Latency under back-to-back arrival. With writes ahead of reads, an 18-word packet arriving one word per cycle moved the read of word 0 from edge 7 to edge 19, and the first word left at edge 25, over the limit of 20.
      - serious
@@ -96,7 +96,7 @@ The last two columns name the test or run that covers each finding and its state
      - serious
      - A refused header stops the port. Every word after it is taken and discarded, without a retry pulse or a count, until the link layer pulses ``rxN_restart`` at the start of the resent stream.
      - ``test=shares`` with A and B back to back and a link layer that resends after ``rxN_restart``, checking that every packet leaves exactly once
-     - open: the bench's link layer now pulses ``rxN_restart``, and ``test=shares`` ends with this case in four variants, but in the sign-off bench run (``signoff run signoff/swf_top.toml --only bench``) the run stops after 1437 cycles with 31 errors from its earlier part (R15), before it reaches the case
+     - passes: ``test=shares`` ends with A and B back to back in four variants, and each packet leaves exactly once (sign-off bench run of the RTL freeze)
    * - R14
      - Double grant from a stale request. A complete one-word packet granted at edge 5 still shows its request in the top's input register until edge 8, and pacing frees its source and destination for a grant at edge 7, so the same slot could be granted twice.
      - serious in the plan
@@ -108,7 +108,7 @@ The last two columns name the test or run that covers each finding and its state
      - serious
      - From reset until the first ack inside the window, every retry returns all outstanding packets to their queues and sets the next ackID to the retried one, without being counted as ignored. With that rule alone, ``pipeline_unsynced`` failed. The partner expected ackID 1, packet A went out as 0 and B as 1 before the partner's retry naming 1 reached the egress, and the partner accepted B. The retry then returned both, so B was accepted ahead of A and later sent a second time. Until the first ack, a packet is therefore offered only while no other packet is being sent or outstanding, which removes the dependence on the partner. A RapidIO partner would have discarded B as well, because after sending a retry a receiver accepts nothing until the resent stream.
      - ``model/egress_messages.m`` with a partner that keeps its ackIDs and an egress that sends before the partner resynchronises (the old rule fails as ``UNSYNCED_RETRY_IGNORED``), ``pipeline_unsynced`` in ``model/egress_pipeline.m``, and a core-reset bench run of the case
-     - open: both models pass, and ``test=core_reset``, ``test=replay`` and ``test=abort`` pass in the sign-off bench run. ``test=shares`` still measures the egress by filling it after reset before any ack, finds one slot and fails, and no bench run checks that a second packet waits for the first ack
+     - passes: both Murphi models, and ``test=core_reset`` with a partner that keeps ackID 7 over the reset (sign-off bench run of the RTL freeze)
    * - R16
      - APB reset in mid-access. An APB write is open and its request has reached the core's synchronizer when ``presetn`` falls. If the ``pclk`` flip-flops holding address, write flag and data were reset, the core could still act on the request for two edges and write 0 to address 0, or take address and data while they change.
      - serious
@@ -120,7 +120,7 @@ The last two columns name the test or run that covers each finding and its state
      - serious
      - None needed. A partition serves no ``cfg_rt_`` access before its sweep has ended, so the register block holds the access, with ``apb_pready`` low or the maintenance response delayed, and carries it out after the sweep.
      - Bench run with a route write and a route read during the sweep, and a packet to the written destID after it
-     - open: the bench run is not written
+     - passes: ``test=core_reset`` writes the route for destID 200 40 cycles and 6 edges after the reset, checks that the write completes after the sweep and that packets to destID 200 are routed (sign-off bench run of the RTL freeze)
    * - R18
      - Refused low priority ahead of high priority. An ingress has no room for priority 0, its priority-0 slots hold packets for an egress whose partner retries priority 0 until it has accepted a priority-1 packet (the partner of R6), and that priority-1 packet, B, follows a priority-0 packet A on the ingress's link. A is refused and B is discarded by the retry stop. A partner that resends in the original order sends A first again, so A is refused on every round, B never enters, and the two ports deadlock.
      - serious
