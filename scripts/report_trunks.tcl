@@ -143,7 +143,7 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
   if {$net_rule ne "longlife_trunk"} {
     lappend faults "rule $net_rule"
   }
-  if {![dict size $lengths]} {
+  if {![dict size $lengths] && !$access} {
     lappend faults "no wire"
   }
   dict for {layer length} $stray {
