@@ -87,3 +87,12 @@ One row for each run that decided something. Setup and hold are at the slow long
      - 0
      - not run (router 0)
      - 10,262,500 die
+   * - 010-port-route
+     - swf_port, 22 slots, RTL before the review fixes
+     - GDS, abstracts, sign-off
+     - -0.016 (recovery, sign-off)
+     - -0.084
+     - +0.048 at fast
+     - 0
+     - 0
+     - 1,153,773 routed
