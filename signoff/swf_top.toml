@@ -42,3 +42,26 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
+
+# crossings between clk and pclk, and the asynchronous resets
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["request_n_reg", "core_ack_reg", "core_idle_reg", "core_reset_reg"]
+reason = "the bridge's four-phase request and acknowledge, the core's idle flag and its reset state, each into a two-stage synchronizer of the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["hold_addr[*]_reg", "hold_wdata[*]_reg", "hold_write_reg"]
+reason = "address, data and direction are held in pclk flip-flops while the request is open, and the core loads them only when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["core_rdata[*]_reg", "core_error_reg"]
+reason = "read data and error are held in clk flip-flops from before the acknowledge until the request falls, and the APB side loads them only when the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through the two-stage reset synchronizer of its own domain"
