@@ -265,7 +265,7 @@ trunks: port-trunks top-trunks
 # Flat timing reads the sign-off command's extraction of each level, at each
 # corner's own RC.
 signoff:
-	$(MAKE) port-gds top-gds
+	$(MAKE) port-gds top-gds top-abstract
 	@failed=""; for check in $(SIGNOFF_CHECKS); do \
 		$(MAKE) $$check FLOORPLAN_LEVELS="swf_port swf_top" \
 			FLAT_PORT_SPEF=$(SIGNOFF_OUT)/swf_port/parasitics/%.spef \

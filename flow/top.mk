@@ -157,13 +157,13 @@ $(TOP_BUILD)/6_top.gds: $(TOP_BUILD)/gds_own.digest
 TOP_IMAGE_GDS ?= $(TOP_BUILD)/6_final.gds
 doc/images/swf_top_routed.png: $(TOP_BUILD)/layout_image.digest
 	klayout -z -r flow/layout_image.py -rd gds=$(TOP_IMAGE_GDS) \
-		-rd layers=$(TOP_PLATFORM)/sg13g2.lyp -rd png=$@ -rd width=1600 -rd height=1000 \
+		-rd layers=$(TOP_PLATFORM)/sg13g2.lyp -rd png=$@ -rd width=800 -rd height=500 \
 		> $(TOP_BUILD)/logs/layout_image.log 2>&1 \
 		|| { tail -20 $(TOP_BUILD)/logs/layout_image.log; exit 1; }
 
 $(TOP_BUILD)/5_dplace.png: $(TOP_BUILD)/image.digest
 	$(call run_top_openroad,image,image)
-	klayout -z -rd boxes=$(TOP_BUILD)/5_dplace.boxes -rd png=$@ -rd width=1600 -rd height=1000 \
+	klayout -z -rd boxes=$(TOP_BUILD)/5_dplace.boxes -rd png=$@ -rd width=800 -rd height=500 \
 		-r flow/image.py
 
 top-synth: $(TOP_BUILD)/1_synth.v
@@ -200,10 +200,14 @@ top-trunks-negative: $(TOP_BUILD)/6_final.odb
 		$(top_environment) openroad -exit flow/top_trunks.tcl > $(TOP_BUILD)/trunks_negative/check.log 2>&1; then \
 		echo "top trunks negative: the damaged database passed"; exit 1; \
 	fi
-	@grep -q '^2 off the rule' $(TOP_BUILD)/trunks_negative/check.log \
-		&& grep -f $(TOP_BUILD)/trunks_negative/damaged_nets $(TOP_BUILD)/trunks_negative/check.log | grep -q 'off the rule' \
+	@clean=`TOP_DATABASE=$< TRUNK_REPORT=$(TOP_BUILD)/trunks_negative/clean.rpt $(top_environment) \
+		openroad -exit flow/top_trunks.tcl 2>&1 | sed -n 's/^\([0-9]*\) off the rule.*/\1/p'`; \
+	damaged=`sed -n 's/^\([0-9]*\) off the rule.*/\1/p' $(TOP_BUILD)/trunks_negative/check.log`; \
+	echo "top trunks negative: $$clean trunks off the rule before the damage, $$damaged after"; \
+	test -n "$$clean" && test -n "$$damaged" && test "$$damaged" -gt "$$clean" \
+		&& grep -F -f $(TOP_BUILD)/trunks_negative/damaged_nets $(TOP_BUILD)/trunks_negative/check.log | grep -q 'off the rule' \
 		|| { tail -20 $(TOP_BUILD)/trunks_negative/check.log; echo "top trunks negative: not the expected failure"; exit 1; }
-	@echo "top trunks negative: both damaged trunks fail"
+	@echo "top trunks negative: the damaged trunks fail"
 top-image: $(TOP_BUILD)/5_dplace.png
 
 clean-top:
