@@ -106,7 +106,7 @@ The table follows one destination d fed by two sources A and B with queues of on
      - taken
      - B, word 0
 
-A packet of L words occupies the destination for 2L cycles (L words and L idle cycles), so back-to-back grants deliver L/2L = 0.5 words per cycle to each destination for every packet length, one-word packets included. Line rate is 0.34 words per cycle. The same holds for a source sending to several destinations. A single source sending one-word packets to a single destination gets 0.25 words per cycle, because its next request is seen only at G+3 (see the next section). Under uniform traffic each destination is fed by several sources, and the 0.5 holds.
+A packet of L words occupies the destination for 2L cycles (L words and L idle cycles), so back-to-back grants deliver L/2L = 0.5 words per cycle to each destination for every packet length, one-word packets included. Line rate is 0.34 words per cycle. The same holds for a source sending to several destinations. A single source sending one-word packets to a single destination gets one packet every 6 cycles (0.17 words per cycle, about 2.5 Gb/s), as measured by ``test=cut_through`` of the RTL freeze, because the ingress withholds the request for two cycles after a grant and the arbiter ignores the stale request for three grant decisions (see the next section). Under uniform traffic each destination is fed by several sources, and the 0.5 holds.
 
 Stale requests
 ~~~~~~~~~~~~~~
