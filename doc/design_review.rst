@@ -78,7 +78,7 @@ The last two columns name the test or run that covers each finding and its state
      - serious
      - The top's registers are balanced to the partitions' mean register arrival, with each partition clock pin's internal latency as a sink offset.
      - Flat timing script at slow and fast, reporting skew over all core registers, hold on the ``xbi_`` and ``cfg_`` paths, and the hold-buffer count after repair
-     - open: the top's tree is balanced to the partitions' mean register arrival, with an estimated skew of 0.55 ns at slow and 0.44 ns at fast and 230 hold buffers after repair (run record *First clock tree and route of the top*). The flat timing script (``make flat-timing``) has not yet run on routed data.
+     - open: the top's tree stage of the RTL freeze put the top's registers at 2.86 to 3.33 ns at slow against a partition mean register arrival of 2.94 ns. In the flat timing (``make flat-timing`` on the sign-off extraction) the latest clock pin is at 3.333 ns, hold on the ``xbi_`` paths is +0.393 ns at slow and +0.134 ns at fast and on the ``cfg_`` paths +0.146 and +0.098 ns, with 20 hold buffers at the top and 937 in each partition. The skew over all clock pins is 1.574 ns at slow, because the egress SRAM clock pins are clocked about 1.2 ns ahead of the registers, and hold across the hierarchy is -0.011 ns at fast
    * - R11
      - Spine too narrow. About 550 to 680 crossbar wires and about 250 control wires cross the die centerline north to south, against about 860 derated Metal2 and Metal4 tracks in a 300 um spine.
      - serious

@@ -331,6 +331,44 @@ The spine is at least 400 um wide. About 550 to 680 crossbar wires and about 250
 
 When the partition outline is recomputed, the die height follows from the partitions and the die width from the 1.6:1 aspect, and the spine takes what remains. Where the spine would come out narrower than 400 um, the north and south strips grow, which widens the die, and the strips hold top logic.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at the landing of the first full pass (runs/011-first-full-pass.rst). The outline below is derived from that pass and joins the limits as a goal.
+
+.. list-table:: Outline from the first full pass
+   :header-rows: 1
+
+   * - item
+     - derivation
+     - value
+   * - partition cells
+     - first synthesis of the frozen RTL, 22 slots
+     - 19,288 cells, 966,320 um2 with the macros
+   * - partition instances at the floorplan
+     - scan flip-flops in, 628,537 um2 of macros
+     - 1,027,306 um2
+   * - partition core
+     - width set by the two SRAMs of a row and an 81 um channel, height by 53% utilization: 1,027,306 / 0.53 / 1,650.24
+     - 1,650.24 x 1,175.58 um (53.0%)
+   * - partition die
+     - core and a margin of 4.8 um east and west and one row north and south
+     - 1,659.84 x 1,183.14 um, 1,963,823 um2
+   * - die height
+     - two partitions, a 30 um channel and strips of about 68 um north and south, rounded to the row grid
+     - 2,532.60 um
+   * - die width
+     - 1.6 x the height
+     - 4,052.16 um
+   * - die area
+     - width x height
+     - 10,262,500 um2 (10.26 mm2)
+   * - spine
+     - die width less two partitions and two 30 um margins
+     - 672.48 um, above the 400 um minimum
+
+The partition outline came out 2% larger than the estimate of the plan, because the partition has 19,288 cells against about 14,000 planned. The spine is wider than the minimum because the die width follows from the height at 1.6:1, and the strips keep their plan width.
+
 .. list-table:: Die edges
    :header-rows: 1
 

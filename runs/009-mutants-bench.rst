@@ -44,3 +44,5 @@ Four survivors needed a sharper run.
 The four survivors over all modules were read but not answered. Survivor 3 sets bit 3 of the responder's ``mod`` on the first word of a two-word read response, where ``txN_mod`` is not defined. Survivors 9 and 19 are cleared anyway by the clock edges that pass during every reset. Survivor 27 needs a completion of the neighbouring slot in the cycle in which a new queue head is refreshed, which no run reaches.
 
 The five survivors in control logic are the lost resets of ``capture_valid`` in ``swf_ingress.sv`` and ``in_valid`` in ``swf_framer.sv``, which are loaded at every edge during reset, the egress descriptor clock-gate enable with ``in_write`` stuck at 1 (a last word never arrives without a write), ``penable`` stuck at 1 where the APB slave holds the address (the address is stable from the setup phase on), and the word count that a head of one queue of port 3 takes from a packet cut short by an early ``sop``, which the bench sends into some queues only.
+
+These runs were made on an RTL in which a requested packet that ends as aborted is kept until its grant. The RTL freeze keeps the three-cycle hold of such a packet's slot instead, and the abort run expects the busy egress to discard it. On the RTL freeze, ``signoff run signoff/swf_top.toml --only mutants,coverage`` caught 27 of 30 mutants (90%) and 15 of 20 in control logic (75%), with 99.6% of lines and 98.8% of branches covered. Its survivors over all modules are the crossbar's ``mod`` select (``swf_crossbar.sv`` line 110), the lost reset of ``swf_reset_sync.sv`` line 29 and the head refresh of ``swf_ingress_queues.sv`` line 66.

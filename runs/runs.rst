@@ -79,7 +79,7 @@ One row for each run that decided something. Setup and hold are at the slow long
      - not routed
      - 1,087,703 at detailed placement
    * - 008-top-clock-tree-first-route
-     - swf_top, partition view from its clock tree
+     - swf_top, partition view from its clock tree, RTL before the review fixes
      - detailed route and extraction
      - +0.45 (extracted); -0.15 at global route
      - 0
@@ -87,6 +87,15 @@ One row for each run that decided something. Setup and hold are at the slow long
      - 0
      - not run (router 0)
      - 10,262,500 die
+   * - 009-mutants-bench
+     - swf_top bench
+     - mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - 010-port-route
      - swf_port, 22 slots, RTL before the review fixes
      - GDS, abstracts, sign-off
@@ -96,3 +105,21 @@ One row for each run that decided something. Setup and hold are at the slow long
      - 0
      - 0
      - 1,153,773 routed
+   * - 011-first-full-pass
+     - swf_port, RTL freeze
+     - GDS, whole sign-off
+     - +0.258 (sign-off, slow)
+     - 0
+     - +0.0018 (sign-off, fast)
+     - 0
+     - 0
+     - 1,149,170 routed (59%)
+   * - 011-first-full-pass
+     - swf_top, RTL freeze
+     - GDS, whole sign-off
+     - +0.506 (sign-off, slow)
+     - 0
+     - +0.114 (sign-off, fast)
+     - 0
+     - 2 (M4.d) when the DRC run was stopped unfinished
+     - 10,262,500 die

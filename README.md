@@ -2,25 +2,34 @@
 
 Sablefish-SWF is the Serial RapidIO switch fabric of a four-port base-station packet switch. It moves 128-bit packet words between the link layers of four x2 ports at 3.125 Gbaud (5 Gb/s of packet data each way) through a 5x5 crossbar whose fifth port is a maintenance responder, with one output arbiter per destination, packet counters and an APB register block. It is built for IHP SG13G2 at 115 MHz, closed at a long-life corner derived from the kit's slow corner. Four identical hardened partitions (`swf_port`, five SRAMs each) sit under one top (`swf_top`).
 
-![placed partition](doc/images/swf_port_placed.png)
+![routed top](doc/images/swf_top_routed.png)
 
-The partition after detailed placement (run 003), in its own orientation: ingress SRAMs along the south edge, egress SRAMs along the north edge, the route table SRAM near the link pins on the west edge, crossbar pins on the east edge. The pictures in `doc/images/` are made by `make port-image` and `make top-image`.
+The routed top of the first full pass (runs/011-first-full-pass.rst), 4,052 x 2,533 um: the four partitions, mirrored so that their crossbar edges face the spine, with the crossbar, arbiters and registers in the spine and the south strip. The picture is made by `make top-layout-image` (`flow/layout_image.py`), and `doc/images/swf_port_routed.png` is the same script on the partition's GDS at 825 x 590.
 
 ## Status
 
-The RTL, the testbench, the egress protocol models and the flow through detailed placement of both levels are in place. Routing, GDS, partition abstracts for every corner and a whole sign-off run are not done, so **the design is not signed off**. The bench catches 26 of 30 mutants and 15 of 20 in control logic, against 26 and 14 needed (`runs/009-mutants-bench.rst`). The workload figure depends on the traffic seed: at 22 slots, 3 of 44 seeds of the bench's generator (`+seed=1` to `44` of `test=workload`, with the link layer that resends refused packets) gave 4.89 to 4.98 Gb/s on the slowest port, because the ingress slots fill with packets for congested egresses and refuse packets for an idle one; the seed in the bench's run list gives 5.221 Gb/s. The ingress has no cap on slots per destination, and this is an open architecture question. The worst partition paths after placement, in the egress requeue walk, are within 5% of the period but are the next RTL fix (`runs/003-port-placement.rst`).
+The RTL is frozen. Both levels have been taken from synthesis to GDS once. A whole sign-off run completed on the partition, and on the top every check but DRC, whose deck on the merged GDS had not finished when the run was stopped. Neither level passes, so **the design is not signed off**. Every miss stands in `signoff/pending` with its figure, and runs/011-first-full-pass.rst gives the runs. Setup and hold slack pass at every corner on both levels in the sign-off runs. LVS passes on both levels and DRC on the partition, and the top's unfinished DRC had found two Metal4 faults at the edge of the mirrored partitions. The main misses are the flat clock skew (1.574 ns at slow, against 0.7 ns, because the egress SRAM clock pins are clocked about 1.2 ns ahead of the registers), the top's own scan chains, which are not stitched, slew and fanout misses at both levels, the partition's static drop on VSS (1.56% against 1.5%), trunks with short Metal3 runs at both levels, and the partition's branch coverage and mutant scores, which are counted over the partition's modules alone.
+
+The workload figure depends on the traffic seed: at 22 slots, 3 of 44 seeds of the bench's generator (`+seed=1` to `44` of `test=workload`) gave 4.89 to 4.98 Gb/s on the slowest port in a sweep made on the bench just before the RTL freeze, because the ingress slots fill with packets for congested egresses and refuse packets for an idle one. The seed in the bench's run list gives 5.221 Gb/s. The ingress has no cap on slots per destination, and this is an open architecture question. A stale ack from before a core reset alone can still synchronise an egress falsely (review row R19), and the link partner must resend its highest priority first after a retry (R18). Both rest on the link layer and are open.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| lowest egress rate, workload | at least 5.0 Gb/s | 5.221 Gb/s | sign-off bench run, `test=workload` |
-| lowest egress rate, 1- and 2-word packets | at least 5.0 Gb/s | 5.207 Gb/s | sign-off bench run, `test=short` |
-| cut-through latency, idle fabric | at most 20 cycles | 13 cycles | sign-off bench run, `test=cut_through` |
-| partition setup slack after detailed placement, slow long-life corner | at least -0.43 ns (5% of the period) at this stage | -0.35 ns | runs/003-port-placement.rst |
-| top setup slack after detailed placement | at least -0.43 ns at this stage | +1.15 ns | runs/004-top-placement.rst, second run |
-| partition cells at synthesis, 22 slots | about 14,000 planned | 19,385 | runs/002-slots-trial.rst |
-| partition utilization at the start of placement | 53% | 54.19% | `make check-floorplan`, runs/003-port-placement.rst |
-| die aspect ratio | 1.6:1 | 1.6000 (4,052 x 2,533 um) | runs/004-top-placement.rst |
-| mutants caught, all modules and control logic | at least 85% and 70% | 86.7% and 75% (26 of 30, 15 of 20) | `signoff run --only mutants`, runs/009-mutants-bench.rst |
+| lowest egress rate, workload | at least 5.0 Gb/s | 5.221 Gb/s | sign-off bench run of the RTL freeze, `test=workload` |
+| lowest egress rate, 1- and 2-word packets | at least 5.0 Gb/s | 5.207 Gb/s | sign-off bench run of the RTL freeze, `test=short` |
+| cut-through latency, idle fabric | at most 20 cycles | 13 cycles | sign-off bench run of the RTL freeze, `test=cut_through` |
+| partition setup and hold slack, every corner and mode, extracted | not negative | +0.258 ns setup at slow, +0.002 ns hold at fast | partition sign-off run, runs/011-first-full-pass.rst |
+| top setup and hold slack, every corner and mode, extracted | not negative | +0.506 ns setup at slow, +0.114 ns hold at fast, on the partition views | top sign-off run, runs/011-first-full-pass.rst |
+| flat insertion delay from `clk` | at most 5.1 ns | 3.333 ns at slow | `make flat-timing` on the sign-off extraction, runs/011 |
+| flat skew across the four partitions | at most 0.7 ns | 1.574 ns at slow, 0.647 ns at fast (open) | `make flat-timing`, runs/011 |
+| flat hold slack | not negative | +0.006 ns at slow, -0.011 ns at fast (open) | `make flat-timing`, runs/011 |
+| static IR drop, each level | at most 1.5% | partition 1.56% on VSS (open), top 0.55% | sign-off runs, runs/011 |
+| clock trunks on Metal4 and Metal5 at 0.40 um | none off the rule | partition 37 of 496 off, top 58 off (open) | `make port-trunks`, `make top-trunks` |
+| DRC and LVS | no fault | partition none; top LVS clean, DRC unfinished with 2 M4.d faults found (open) | sign-off runs, runs/011 |
+| partition cells at synthesis, 22 slots | about 14,000 planned | 19,288 | `make port-synth` of the RTL freeze |
+| partition utilization at the start of placement | 53% | 53.0% (core 1,650.24 x 1,175.58 um) | floorplan of the RTL freeze |
+| die | 1.6:1 | 4,052.16 x 2,532.60 um, 1.6000, spine 672 um | top floorplan of the RTL freeze |
+| mutants caught, all modules and control logic | at least 85% and 70% | top 90.0% and 75.0%; partition 66.7% and 60.0% (open) | `signoff run --only mutants` of the RTL freeze, runs/011 |
+| coverage of lines and branches | at least 90% | top 99.6% and 98.8%; partition 91.3% and 87.4% (open) | sign-off runs of the RTL freeze |
 | no control output unknown after reset | none | none in 598 cycles | `make xcheck` |
 
 ## Use
@@ -30,8 +39,11 @@ The required tools are those of the machine image: Yosys with `read_slang`, Open
 | command | what it does |
 |---|---|
 | `make ci` | the test command: sign-off checks of lock, design, bench, mutants and coverage; the partition flow through detailed placement; the top's synthesis; `signoff run --early` on both levels; the floorplan and scan check and its negative case |
-| `make port-dpl` | the partition flow through detailed placement (checkpoints in `build/swf_port/`) |
-| `make top-gpl` | the top flow through global placement with the partition's abstract |
+| `make port-gds` | the partition flow to GDS: clock tree, global and detailed route with antenna repair, fill, final database with its SPEF (checkpoints in `build/swf_port/`) |
+| `make top-gds` | the top flow to GDS with the routed partition's abstracts and its GDS merged (checkpoints in `build/swf_top/`) |
+| `make top-abstract` | the partition's LEF and its Liberty views at slow, typical and fast, each written in an openroad session of its own |
+| `make signoff` | both levels to GDS, `signoff run` on each, and the project's own checks below |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/` |
 | `make model` | the Murphi models of the egress ackID protocol (needs Debian's `rumur`; not run in CI) |
 
 `build/` may be a link to a cache folder. Every stage reruns when the content of its inputs changes.
