@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work began. The rev
 
 The review also recomputed the following and found them consistent: the partition area at 53% utilization (about 963,500 um2 over 1,815,000 um2), the 512x64 SRAM clock-to-output time against the period with capture flip-flops at the pins, the IR drop split as 1.5% for each level, the clock insertion delay of about 4.3 ns against 5.1 ns, the order of packets within a flow, retry on full shares, the response priority and normal ackID assignment.
 
-A second review worked further cases through the design as built. Where a case did not fail, its row gives the reason instead of a fix.
+A second review of the plan found further cases (R12 to R17). Each was tested on the design as built, and where a case did not fail, its row gives the reason instead of a fix. A review of the changes that followed found two more cases (R18, R19), which rest on the link layer and are open.
 
 The last two columns name the test or run that covers each finding and its state in the latest run. A row stays open until its run is in place and passes. A later change to the architecture is reviewed in the same way and its findings are added to this table.
 

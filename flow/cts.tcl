@@ -163,7 +163,7 @@ foreach net [longlife_trunk_nets] {
 puts "$moved registers moved off $count trunks"
 
 # Register clock arrivals at each corner, and those of the SRAM clock pins,
-# from the helpers that the constraints load.
+# from the procs that the constraints load.
 proc report_insertion_delay {name} {
   global reports srams
   set file [open $reports/$name.insertion.rpt w]
