@@ -120,7 +120,7 @@ The stage had repaired timing after the antenna repair, and the resizer refuses 
 
 The tree stage put the top's 3,784 registers at 2.861 to 3.314 ns at slow (mean 2.979 ns) against a partition mean register arrival of 2.937 ns, with the partition clock pins at 0.941 ns, and at 1.322 to 1.674 ns at fast against 1.389 ns. At the die's centerline the spine carries 534 nets on Metal2 and 797 on Metal4, each against 1,401 tracks. The routed top has 2.28 m of wire and 202,146 vias.
 
-The sign-off run of the top did not reach a verdict. Its DRC, on the GDS with the four partitions merged, was still running when the run was stopped for this landing: after 35 minutes the deck's back-end, wells and four of its six extra-rule parts had ended, with two faults, and the front-end part and the two longest extra-rule parts had not. The partition's own run took 47 minutes for the longest of those parts. Every other check ended. Setup and hold slack (36 items), routing, antennas, the grid, placement, LVS, equivalence, gate-level simulation, power, coverage (99.6% of lines and 98.8% of branches) and mutants passed, and the static drop was 0.55% at most. The misses:
+The sign-off run of the top did not reach a verdict. Its DRC, on the GDS with the four partitions merged, was still running at this landing, an hour after it started. 35 minutes in, the deck's back-end, wells and four of its six extra-rule parts had ended, with two faults, and the front-end part and the two longest extra-rule parts had not. The partition's own run took 47 minutes for the longest of those parts. Every other check ended. Setup and hold slack (36 items), routing, antennas, the grid, placement, LVS, equivalence, gate-level simulation, power, coverage (99.6% of lines and 98.8% of branches) and mutants passed, and the static drop was 0.55% at most. The misses:
 
 ::
 
