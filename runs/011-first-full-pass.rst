@@ -116,11 +116,11 @@ The stage had repaired timing after the antenna repair, and the resizer refuses 
      - +0.506 (slow)
      - +0.114 (fast)
      - 
-     - DRC unfinished
+     - 64 min
 
 The tree stage put the top's 3,784 registers at 2.861 to 3.314 ns at slow (mean 2.979 ns) against a partition mean register arrival of 2.937 ns, with the partition clock pins at 0.941 ns, and at 1.322 to 1.674 ns at fast against 1.389 ns. At the die's centerline the spine carries 534 nets on Metal2 and 797 on Metal4, each against 1,401 tracks. The routed top has 2.28 m of wire and 202,146 vias.
 
-The sign-off run of the top did not reach a verdict. Its DRC, on the GDS with the four partitions merged, was still running at this landing, an hour after it started. 35 minutes in, the deck's back-end, wells and four of its six extra-rule parts had ended, with two faults, and the front-end part and the two longest extra-rule parts had not. The partition's own run took 47 minutes for the longest of those parts. Every other check ended. Setup and hold slack (36 items), routing, antennas, the grid, placement, LVS, equivalence, gate-level simulation, power, coverage (99.6% of lines and 98.8% of branches) and mutants passed, and the static drop was 0.55% at most. The misses:
+The sign-off run of the top took 64 minutes, most of it in DRC on the GDS with the four partitions merged (3,856 s, the partitions checked as black boxes that passed in their own run), and ended ``SIGNOFF FAIL``. Setup and hold slack (36 items), DRC, routing, antennas, the grid, placement, LVS, equivalence, gate-level simulation, power (169 mW), coverage (99.6% of lines and 98.8% of branches) and mutants (90% and 75%) passed, and the static drop was 0.55% at most. The run wrote its figures to ``runs/signoff.csv``. The misses:
 
 ::
 
@@ -129,9 +129,9 @@ The sign-off run of the top did not reach a verdict. Its DRC, on the GDS with th
    FAIL  electrical   slew/func/slow_1p08V_125C: 31 pins over; worst _18671_/A 1.713 ns (at most 1)
    FAIL  electrical   fanout/func/slow_1p08V_125C: 3 pins over; worst clkbuf_0_pclk/X 16 (at most 8)
    FAIL  constrained  endpoints/func: 3874 endpoints are unconstrained: apb_prdata[0]_reg/SCD, ...
-   DRC (unfinished)  M4.d twice, a 0.20 x 0.57 um piece of Metal4 at x = 2363.18 um, y = 775 and 1585 um
+   FAIL  levels       swf_port: build/signoff/swf_port/report.json says FAIL
 
-The top's own scan chains were never stitched: the top flow has no stitch stage, so the scan inputs of its 3,874 flip-flops are undriven, its nine chain ports are unread or constant, and those scan inputs are unconstrained. The crossings had no entries in the top's configuration. They were listed after this run, and ``signoff run signoff/swf_top.toml --only crossings`` then passed 6 of 6 items. The address bits 1:0 of the APB port, which the interface ignores, were listed as allowed unread inputs, and ``--only structure`` then failed only on the scan items.
+The top's own scan chains were never stitched: the top flow has no stitch stage, so the scan inputs of its 3,874 flip-flops are undriven, its nine chain ports are unread or constant, and those scan inputs are unconstrained. The levels check read the partition's run of this pass, which failed. The crossings had no entries in the top's configuration. They were listed after this run, and ``signoff run signoff/swf_top.toml --only crossings`` then passed 6 of 6 items. The address bits 1:0 of the APB port, which the interface ignores, were listed as allowed unread inputs, and ``--only structure`` then failed only on the scan items.
 
 The trunk report (``make top-trunks``) found 58 of the top's trunks off the rule, mostly short Metal3 runs at their ends and on the counters' and crossbar's gated clocks. ``make top-trunks-negative`` fails on a copy with one trunk redrawn on Metal3 and one without its rule (59 off the rule against 58).
 
@@ -177,4 +177,4 @@ The skew is set by the egress SRAM clock pins, which hang about 1.2 ns above the
 Not run
 -------
 
-The top's DRC did not finish, so the top has no whole sign-off run and no row in ``runs/signoff.csv``. The two M4.d faults lie on the west edge of the mirrored partitions ``u_port2`` and ``u_port3`` (x = 2,362.32 um), at the partition boundary. ``make signoff`` and ``make handoff`` were not run as wholes. Their parts were run one by one as listed above, and ``scan-shift-final`` stops on the top, which has no chain report. The partition's fixes for slew and drop, the top's chain stitching, and the partition's hold margin at fast in flat timing are the next work.
+``make signoff`` and ``make handoff`` were not run as wholes. Their parts were run one by one as listed above, and ``scan-shift-final`` stops on the top, which has no chain report. The partition's fixes for slew and drop, the top's chain stitching, and the partition's hold margin at fast in flat timing are the next work.

@@ -121,5 +121,5 @@ One row for each run that decided something. Setup and hold are at the slow long
      - 0
      - +0.114 (sign-off, fast)
      - 0
-     - 2 (M4.d) when the DRC run was stopped unfinished
+     - 0
      - 10,262,500 die

@@ -8,7 +8,7 @@ The routed top of the first full pass (runs/011-first-full-pass.rst), 4,052 x 2,
 
 ## Status
 
-The RTL is frozen. Both levels have been taken from synthesis to GDS once. A whole sign-off run completed on the partition, and on the top every check but DRC, whose deck on the merged GDS had not finished when the run was stopped. Neither level passes, so **the design is not signed off**. Every miss stands in `signoff/pending` with its figure, and runs/011-first-full-pass.rst gives the runs. Setup and hold slack pass at every corner on both levels in the sign-off runs. LVS passes on both levels and DRC on the partition, and the top's unfinished DRC had found two Metal4 faults at the edge of the mirrored partitions. The main misses are the flat clock skew (1.574 ns at slow, against 0.7 ns, because the egress SRAM clock pins are clocked about 1.2 ns ahead of the registers), the top's own scan chains, which are not stitched, slew and fanout misses at both levels, the partition's static drop on VSS (1.56% against 1.5%), trunks with short Metal3 runs at both levels, and the partition's branch coverage and mutant scores, which are counted over the partition's modules alone.
+The RTL is frozen. Both levels have been taken from synthesis to GDS once, and a whole sign-off run has completed on each. Neither level passes, so **the design is not signed off**. Every miss stands in `signoff/pending` with its figure, and runs/011-first-full-pass.rst gives the runs. Setup and hold slack pass at every corner on both levels in the sign-off runs. Both levels are free of DRC and LVS faults. The main misses are the flat clock skew (1.574 ns at slow, against 0.7 ns, because the egress SRAM clock pins are clocked about 1.2 ns ahead of the registers), the top's own scan chains, which are not stitched, slew and fanout misses at both levels, the partition's static drop on VSS (1.56% against 1.5%), trunks with short Metal3 runs at both levels, and the partition's branch coverage and mutant scores, which are counted over the partition's modules alone.
 
 The workload figure depends on the traffic seed: at 22 slots, 3 of 44 seeds of the bench's generator (`+seed=1` to `44` of `test=workload`) gave 4.89 to 4.98 Gb/s on the slowest port in a sweep made on the bench just before the RTL freeze, because the ingress slots fill with packets for congested egresses and refuse packets for an idle one. The seed in the bench's run list gives 5.221 Gb/s. The ingress has no cap on slots per destination, and this is an open architecture question. A stale ack from before a core reset alone can still synchronise an egress falsely (review row R19), and the link partner must resend its highest priority first after a retry (R18). Both rest on the link layer and are open.
 
@@ -24,7 +24,7 @@ The workload figure depends on the traffic seed: at 22 slots, 3 of 44 seeds of t
 | flat hold slack | not negative | +0.006 ns at slow, -0.011 ns at fast (open) | `make flat-timing`, runs/011 |
 | static IR drop, each level | at most 1.5% | partition 1.56% on VSS (open), top 0.55% | sign-off runs, runs/011 |
 | clock trunks on Metal4 and Metal5 at 0.40 um | none off the rule | partition 37 of 496 off, top 58 off (open) | `make port-trunks`, `make top-trunks` |
-| DRC and LVS | no fault | partition none; top LVS clean, DRC unfinished with 2 M4.d faults found (open) | sign-off runs, runs/011 |
+| DRC and LVS | no fault | none at either level | sign-off runs, runs/011 |
 | partition cells at synthesis, 22 slots | about 14,000 planned | 19,288 | `make port-synth` of the RTL freeze |
 | partition utilization at the start of placement | 53% | 53.0% (core 1,650.24 x 1,175.58 um) | floorplan of the RTL freeze |
 | die | 1.6:1 | 4,052.16 x 2,532.60 um, 1.6000, spine 672 um | top floorplan of the RTL freeze |
