@@ -248,11 +248,12 @@ flat-timing-negative:
 .PHONY: signoff signoff-port signoff-top scan-shift-final trunks handoff
 
 SIGNOFF_OUT := build/signoff
+SIGNOFF_FLAGS ?= --record
 SIGNOFF_CHECKS := signoff-port signoff-top flat-timing check-floorplan scan-shift-final xcheck trunks
 
 signoff-port signoff-top: signoff-%:
 	@mkdir -p $(SIGNOFF_OUT)
-	signoff run signoff/swf_$*.toml -j $(THREADS) --out $(SIGNOFF_OUT)/swf_$* \
+	signoff run signoff/swf_$*.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/swf_$* \
 		> $(SIGNOFF_OUT)/swf_$*.log 2>&1; tail -3 $(SIGNOFF_OUT)/swf_$*.log
 	@tail -1 $(SIGNOFF_OUT)/swf_$*.log | grep -q '^SIGNOFF PASS'
 
@@ -262,16 +263,24 @@ scan-shift-final:
 
 trunks: port-trunks top-trunks
 
-# Flat timing reads the sign-off command's extraction of each level, at each
-# corner's own RC.
+# The partition's sign-off run goes beside the top's flow, each on half the
+# threads, since the top needs only the partition's views. The top's run
+# follows, and then the scripts, with flat timing on the sign-off command's
+# extraction of each level at each corner's own RC. Every check runs even
+# after one fails.
+SIGNOFF_HALF_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+
 signoff:
-	$(MAKE) port-gds top-gds top-abstract
-	@failed=""; for check in $(SIGNOFF_CHECKS); do \
+	$(MAKE) port-gds
+	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/failed
+	@( $(MAKE) signoff-port THREADS=$(SIGNOFF_HALF_THREADS) || echo signoff-port >> $(SIGNOFF_OUT)/failed ) & \
+	$(MAKE) top-gds top-abstract THREADS=$(SIGNOFF_HALF_THREADS); status=$$?; wait; exit $$status
+	@failed="`cat $(SIGNOFF_OUT)/failed 2>/dev/null`"; for check in $(filter-out signoff-port,$(SIGNOFF_CHECKS)); do \
 		$(MAKE) $$check FLOORPLAN_LEVELS="swf_port swf_top" \
 			FLAT_PORT_SPEF=$(SIGNOFF_OUT)/swf_port/parasitics/%.spef \
 			FLAT_TOP_SPEF=$(SIGNOFF_OUT)/swf_top/parasitics/%.spef || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "signoff: failed:" $$failed; exit 1; fi
 	@echo "signoff: every level and script passed"
 
 # Hand-off views of both levels. The partition's abstract is written again
