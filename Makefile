@@ -283,6 +283,18 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed:" $$failed; exit 1; fi
 	@echo "signoff: every level and script passed"
 
+# Cells of each level by origin, at scan insertion, after detailed placement
+# and in the final database.
+.PHONY: cell-count
+CELL_STAGES ?= 1_scan 5_dplace 6_final
+
+cell-count:
+	@for level in swf_port swf_top; do for stage in $(CELL_STAGES); do \
+		echo "$$level $$stage"; \
+		CELL_DATABASE=build/$$level/$$stage.odb openroad -exit -no_init scripts/cell_count.tcl 2>&1 \
+			| sed -n '/^class/,/^placed counts/p' | grep . || exit 1; \
+	done; done
+
 # Hand-off views of both levels. The partition's abstract is written again
 # from its final database. The top's abstract has no generator yet, so its
 # LEF and Liberty are taken from build/swf_top/abstract/ when they exist, and
