@@ -38,10 +38,6 @@ The egress buffer (``swf_egress``) is the transmit half of ``swf_port``. It stor
      - in
      - 1, 1, 1, 4, 1, 128
      - word from the crossbar, from the egress input register in ``swf_port``
-   * - ``in_src``
-     - in
-     - 3
-     - source of the word, not used by the egress
    * - ``tx_data``, ``tx_valid``, ``tx_sop``, ``tx_eop``, ``tx_mod``, ``tx_abort``
      - out
      - 128, 1, 1, 1, 4, 1

@@ -558,10 +558,6 @@ Partition ports
      - in
      - 1
      - word from the crossbar into the egress
-   * - ``xbi_src``
-     - in
-     - 3
-     - source of the word
    * - ``xbi_sop``, ``xbi_eop``, ``xbi_abort``, ``xbi_mod``, ``xbi_data``
      - in
      - as ``xbo_``

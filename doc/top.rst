@@ -34,7 +34,7 @@ The ``rxN_`` and ``txN_`` ports go straight to the partitions, which register th
 Crossbar
 --------
 
-A source presents at most one word per cycle, tagged with its destination (``xbo_dest``). The word is loaded into the source's input register. Each destination then takes the word of the one source whose registered word carries its number, and loads it with the source number into its output register, which drives ``xbi_`` of that partition or the responder. A word therefore spends exactly two edges in the top. The arbiters never let two sources send to one destination in the same cycle, and an assertion in ``swf_crossbar`` checks this.
+A source presents at most one word per cycle, tagged with its destination (``xbo_dest``). The word is loaded into the source's input register. Each destination then takes the word of the one source whose registered word carries its number, and loads it into its output register, which drives ``xbi_`` of that partition or the responder. The responder's output register also holds the number of the source, which is the port of the response, and the partitions get no source number. A word therefore spends exactly two edges in the top. The arbiters never let two sources send to one destination in the same cycle, and an assertion in ``swf_crossbar`` checks this.
 
 The 128-bit data registers load only with a valid word. Their clocks are gated by ``swf_clock_gate`` (enable ``xbo_valid`` at the inputs and the destination's select at the outputs). The control bits have an asynchronous reset and the data bits have none.
 

@@ -161,7 +161,7 @@ for {set destination 0} {$destination < $destinations} {incr destination} {
     }
   }
 }
-foreach pattern {cfg_* evt_* xbo_credit xbo_idle xbi_valid xbi_src* xbi_sop xbi_eop xbi_abort
+foreach pattern {cfg_* evt_* xbo_credit xbo_idle xbi_valid xbi_sop xbi_eop xbi_abort
     xbi_mod* xbi_data*} {
   lappend east_names {*}[port_names $pattern]
 }

@@ -18,12 +18,12 @@ module swf_crossbar
   output logic [DESTS-1:0]            word_eop,
 
   output logic [DESTS-1:0]            out_valid,
-  output logic [DESTS-1:0][2:0]       out_src,
   output logic [DESTS-1:0]            out_sop,
   output logic [DESTS-1:0]            out_eop,
   output logic [DESTS-1:0]            out_abort,
   output logic [DESTS-1:0][3:0]       out_mod,
-  output logic [DESTS-1:0][127:0]     out_data
+  output logic [DESTS-1:0][127:0]     out_data,
+  output logic [2:0]                  maint_src
 );
 
   logic [DESTS-1:0]                   src_valid;
@@ -35,7 +35,7 @@ module swf_crossbar
   logic [DESTS-1:0][127:0]            src_data;
   logic [DESTS-1:0][DESTS-1:0]        select;
   logic [DESTS-1:0]                   dest_hit;
-  logic [DESTS-1:0][2:0]              next_src;
+  logic [2:0]                         next_maint_src;
   logic [DESTS-1:0]                   next_sop;
   logic [DESTS-1:0]                   next_eop;
   logic [DESTS-1:0]                   next_abort;
@@ -96,14 +96,12 @@ module swf_crossbar
   always_comb begin
     for (int d = 0; d < DESTS; d++) begin
       dest_hit[d] = |select[d];
-      next_src[d] = '0;
       next_sop[d] = 1'b0;
       next_eop[d] = 1'b0;
       next_abort[d] = 1'b0;
       next_mod[d] = '0;
       next_data[d] = '0;
       for (int s = 0; s < DESTS; s++) begin
-        next_src[d] = next_src[d] | ({3{select[d][s]}} & 3'(s));
         next_sop[d] = next_sop[d] | (select[d][s] & src_sop[s]);
         next_eop[d] = next_eop[d] | (select[d][s] & src_eop[s]);
         next_abort[d] = next_abort[d] | (select[d][s] & src_abort[s]);
@@ -113,22 +111,30 @@ module swf_crossbar
     end
   end
 
+  // source of the responder's word, for the port of its response
+  always_comb begin
+    next_maint_src = '0;
+    for (int s = 0; s < DESTS; s++) begin
+      next_maint_src = next_maint_src | ({3{select[MAINT][s]}} & 3'(s));
+    end
+  end
+
   // output registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= '0;
-      out_src <= '0;
       out_sop <= '0;
       out_eop <= '0;
       out_abort <= '0;
       out_mod <= '0;
+      maint_src <= '0;
     end else begin
       out_valid <= dest_hit;
-      out_src <= next_src;
       out_sop <= next_sop;
       out_eop <= next_eop;
       out_abort <= next_abort;
       out_mod <= next_mod;
+      maint_src <= next_maint_src;
     end
   end
 

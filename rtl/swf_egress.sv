@@ -7,7 +7,6 @@ module swf_egress
   input  logic         scan_en,
 
   input  logic         in_valid,
-  input  logic [2:0]   in_src,
   input  logic         in_sop,
   input  logic         in_eop,
   input  logic [3:0]   in_mod,

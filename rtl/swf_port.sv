@@ -46,7 +46,6 @@ module swf_port
   output logic                       xbo_idle,
 
   input  logic                       xbi_valid,
-  input  logic [2:0]                 xbi_src,
   input  logic                       xbi_sop,
   input  logic                       xbi_eop,
   input  logic                       xbi_abort,
@@ -74,7 +73,6 @@ module swf_port
 
   // crossbar inputs
   logic                   in_valid;
-  logic [2:0]             in_src;
   logic                   in_sop;
   logic                   in_eop;
   logic                   in_abort;
@@ -88,7 +86,6 @@ module swf_port
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
-      in_src <= '0;
       in_sop <= 1'b0;
       in_eop <= 1'b0;
       in_abort <= 1'b0;
@@ -99,7 +96,6 @@ module swf_port
       room <= '0;
     end else begin
       in_valid <= xbi_valid;
-      in_src <= xbi_src;
       in_sop <= xbi_sop;
       in_eop <= xbi_eop;
       in_abort <= xbi_abort;
@@ -332,7 +328,6 @@ module swf_port
     .test_mode       (test_mode),
     .scan_en         (scan_en),
     .in_valid        (in_valid),
-    .in_src          (in_src),
     .in_sop          (in_sop),
     .in_eop          (in_eop),
     .in_mod          (in_mod),

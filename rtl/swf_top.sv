@@ -131,12 +131,12 @@ module swf_top
   logic [PORTS-1:0]                            xbo_idle;
 
   logic [DESTS-1:0]                            xbar_out_valid;
-  logic [DESTS-1:0][2:0]                       xbar_out_src;
   logic [DESTS-1:0]                            xbar_out_sop;
   logic [DESTS-1:0]                            xbar_out_eop;
   logic [DESTS-1:0]                            xbar_out_abort;
   logic [DESTS-1:0][3:0]                       xbar_out_mod;
   logic [DESTS-1:0][127:0]                     xbar_out_data;
+  logic [2:0]                                  xbar_maint_src;
   logic [DESTS-1:0]                            word_valid;
   logic [DESTS-1:0]                            word_sop;
   logic [DESTS-1:0]                            word_eop;
@@ -265,7 +265,6 @@ module swf_top
     .xbo_credit      (xbo_credit[0]),
     .xbo_idle        (xbo_idle[0]),
     .xbi_valid       (xbar_out_valid[0]),
-    .xbi_src         (xbar_out_src[0]),
     .xbi_sop         (xbar_out_sop[0]),
     .xbi_eop         (xbar_out_eop[0]),
     .xbi_abort       (xbar_out_abort[0]),
@@ -328,7 +327,6 @@ module swf_top
     .xbo_credit      (xbo_credit[1]),
     .xbo_idle        (xbo_idle[1]),
     .xbi_valid       (xbar_out_valid[1]),
-    .xbi_src         (xbar_out_src[1]),
     .xbi_sop         (xbar_out_sop[1]),
     .xbi_eop         (xbar_out_eop[1]),
     .xbi_abort       (xbar_out_abort[1]),
@@ -391,7 +389,6 @@ module swf_top
     .xbo_credit      (xbo_credit[2]),
     .xbo_idle        (xbo_idle[2]),
     .xbi_valid       (xbar_out_valid[2]),
-    .xbi_src         (xbar_out_src[2]),
     .xbi_sop         (xbar_out_sop[2]),
     .xbi_eop         (xbar_out_eop[2]),
     .xbi_abort       (xbar_out_abort[2]),
@@ -454,7 +451,6 @@ module swf_top
     .xbo_credit      (xbo_credit[3]),
     .xbo_idle        (xbo_idle[3]),
     .xbi_valid       (xbar_out_valid[3]),
-    .xbi_src         (xbar_out_src[3]),
     .xbi_sop         (xbar_out_sop[3]),
     .xbi_eop         (xbar_out_eop[3]),
     .xbi_abort       (xbar_out_abort[3]),
@@ -490,12 +486,12 @@ module swf_top
     .word_sop    (word_sop),
     .word_eop    (word_eop),
     .out_valid   (xbar_out_valid),
-    .out_src     (xbar_out_src),
     .out_sop     (xbar_out_sop),
     .out_eop     (xbar_out_eop),
     .out_abort   (xbar_out_abort),
     .out_mod     (xbar_out_mod),
-    .out_data    (xbar_out_data)
+    .out_data    (xbar_out_data),
+    .maint_src   (xbar_maint_src)
   );
 
   // output arbiters and accept stage
@@ -529,7 +525,7 @@ module swf_top
     .clk          (clk),
     .rst_n        (core_rst_n),
     .in_valid     (xbar_out_valid[MAINT]),
-    .in_src       (xbar_out_src[MAINT]),
+    .in_src       (xbar_maint_src),
     .in_sop       (xbar_out_sop[MAINT]),
     .in_eop       (xbar_out_eop[MAINT]),
     .in_abort     (xbar_out_abort[MAINT]),
