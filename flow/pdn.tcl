@@ -24,7 +24,12 @@ add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # The SRAMs' VDD!, VDDARRAY! and VSS! run upright on Metal4 over the whole
 # macro, so the Metal5 straps that cross them take vias down to them.
-define_pdn_grid -name sram -macro -cells $macros -grid_over_boundary -halo {20 20 20 20}
+#
+# The core grid's straps stop at this halo. At the rows' own halo of 20 um
+# they ended on the outer rail of the rows beside the SRAMs and lost their
+# vias to it (PDN-0195), so that rail was fed from one end over 800 um of
+# Metal1. A smaller halo here takes the straps across that rail.
+define_pdn_grid -name sram -macro -cells $macros -grid_over_boundary -halo {18 18 18 18}
 add_pdn_stripe -grid sram -layer Metal5 -width 1.6 -spacing 2.0 -pitch 40.0 -offset 10.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
