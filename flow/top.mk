@@ -1,4 +1,4 @@
-.PHONY: top-synth top-abstract top-scan top-floorplan top-pdn top-gpl top-dpl top-cts top-groute top-droute \
+.PHONY: top-synth top-abstract top-scan top-floorplan top-pdn top-gpl top-stitch top-dpl top-cts top-groute top-droute \
 	top-final top-gds top-gds-own top-layout-image top-trunks top-trunks-negative top-image clean-top
 
 # swf_top, with the four partitions as macros
@@ -71,7 +71,8 @@ top_digest_scan = $(TOP_BUILD)/1_synth.v flow/top_scan.tcl $(TOP_FLOW) $(TOP_SDC
 top_digest_floorplan = $(TOP_BUILD)/1_scan.odb flow/top_floorplan.tcl $(TOP_FLOW) $(TOP_SDC) $(TOP_VIEWS)
 top_digest_pdn = $(TOP_BUILD)/2_floorplan.odb flow/top_pdn.tcl $(TOP_FLOW) $(TOP_SDC) $(TOP_VIEWS)
 top_digest_global_place = $(TOP_BUILD)/3_pdn.odb flow/top_place.tcl $(TOP_FLOW) $(TOP_SDC) $(TOP_VIEWS)
-top_digest_detail_place = $(TOP_BUILD)/4_gplace.odb flow/top_detail_place.tcl $(TOP_FLOW) $(TOP_SDC) $(TOP_VIEWS)
+top_digest_scan_stitch = $(TOP_BUILD)/4_gplace.odb flow/scan_stitch.tcl $(TOP_FLOW)
+top_digest_detail_place = $(TOP_BUILD)/4_stitch.odb flow/top_detail_place.tcl $(TOP_FLOW) $(TOP_SDC) $(TOP_VIEWS)
 top_digest_cts = $(TOP_BUILD)/5_dplace.odb flow/top_cts.tcl $(TOP_BACKEND_FLOW) $(TOP_SDC) $(TOP_VIEWS) $(TOP_ARRIVALS)
 top_digest_global_route = $(TOP_BUILD)/6_cts.odb flow/top_global_route.tcl $(TOP_BACKEND_FLOW) $(TOP_SDC) $(TOP_VIEWS)
 top_digest_detail_route = $(TOP_BUILD)/7_groute.odb flow/top_detail_route.tcl $(TOP_BACKEND_FLOW) $(TOP_SDC) $(TOP_VIEWS)
@@ -115,6 +116,10 @@ $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/pdn.digest
 
 $(TOP_BUILD)/4_gplace.odb: $(TOP_BUILD)/global_place.digest
 	$(call run_top_openroad,global_place,top_place)
+
+# The top's own chains, stitched by location with the partition's script
+$(TOP_BUILD)/4_stitch.odb: $(TOP_BUILD)/scan_stitch.digest
+	$(call run_top_openroad,scan_stitch,scan_stitch)
 
 $(TOP_BUILD)/5_dplace.odb: $(TOP_BUILD)/detail_place.digest
 	$(call run_top_openroad,detail_place,top_detail_place)
@@ -172,6 +177,7 @@ top-scan: $(TOP_BUILD)/1_scan.odb
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-pdn: $(TOP_BUILD)/3_pdn.odb
 top-gpl: $(TOP_BUILD)/4_gplace.odb
+top-stitch: $(TOP_BUILD)/4_stitch.odb
 top-dpl: $(TOP_BUILD)/5_dplace.odb
 top-cts: $(TOP_BUILD)/6_cts.odb
 top-groute: $(TOP_BUILD)/7_groute.odb

@@ -1,6 +1,6 @@
 source flow/top_stage.tcl
 
-top_open_checkpoint 4_gplace
+top_open_checkpoint 4_stitch
 estimate_parasitics -placement
 
 # Every switching port gets its own buffer, the link ports' in the margins
