@@ -5,7 +5,7 @@ import re
 import sys
 
 CHECKED_CYCLES = 256
-PARTITION_BITS = 8
+PARTITION_BITS = 10
 
 
 def read_chains(path):
