@@ -263,6 +263,49 @@ scan-shift-final:
 
 trunks: port-trunks top-trunks
 
+# doc/clock_trunks.rst from the same trunk reports, with each trunk's driver
+# and routing rule read from the database. The reports exit non-zero while a
+# trunk is off the rule, so only a report without its summary line stops the
+# document. TRUNK_DOC_RUN names the run that built the databases.
+.PHONY: trunk-doc
+
+TRUNK_DOC_PORT_DB ?= $(PORT_BUILD)/6_final.odb
+TRUNK_DOC_TOP_DB ?= $(TOP_BUILD)/6_final.odb
+TRUNK_DOC_ABSTRACT ?= $(TOP_ABSTRACT)
+TRUNK_DOC_RUN ?=
+TRUNK_DOC ?= doc/clock_trunks.rst
+TRUNK_DOC_DIR := build/trunk_doc
+
+trunk-doc:
+	@[ -n "$(TRUNK_DOC_RUN)" ] || { echo "trunk-doc: name the run that built the databases in TRUNK_DOC_RUN"; exit 1; }
+	@for file in $(TRUNK_DOC_PORT_DB) $(TRUNK_DOC_TOP_DB) \
+		$(TRUNK_DOC_ABSTRACT)/swf_port_slow.lib $(TRUNK_DOC_ABSTRACT)/swf_port_fast.lib; do \
+		[ -s $$file ] || { echo "trunk-doc: $$file is missing"; exit 1; }; \
+	done
+	@rm -rf $(TRUNK_DOC_DIR); mkdir -p $(TRUNK_DOC_DIR)
+	@TRUNK_DB=$(TRUNK_DOC_PORT_DB) openroad -threads $(THREADS) -no_init -exit scripts/report_trunks.tcl \
+		> $(TRUNK_DOC_DIR)/swf_port.rpt 2>&1 || true
+	@grep -Eq '^[0-9]+ trunks and' $(TRUNK_DOC_DIR)/swf_port.rpt \
+		|| { tail -5 $(TRUNK_DOC_DIR)/swf_port.rpt; echo "trunk-doc: the partition's trunk report did not finish"; exit 1; }
+	@TOP_DATABASE=$(TRUNK_DOC_TOP_DB) TRUNK_REPORT=$(TRUNK_DOC_DIR)/swf_top.rpt \
+		$(top_environment) ABSTRACT_DIR=$(TRUNK_DOC_ABSTRACT) \
+		openroad -threads $(THREADS) -exit flow/top_trunks.tcl > $(TRUNK_DOC_DIR)/swf_top.log 2>&1 || true
+	@grep -Eq '^[0-9]+ trunks,' $(TRUNK_DOC_DIR)/swf_top.rpt 2>/dev/null \
+		|| { tail -5 $(TRUNK_DOC_DIR)/swf_top.log; echo "trunk-doc: the top's trunk report did not finish"; exit 1; }
+
+	@TRUNK_DB=$(TRUNK_DOC_PORT_DB) TRUNK_REPORT=$(TRUNK_DOC_DIR)/swf_port.rpt TRUNK_TABLE=$(TRUNK_DOC_DIR)/swf_port.drivers \
+		openroad -threads $(THREADS) -no_init -exit scripts/trunk_doc.tcl > $(TRUNK_DOC_DIR)/swf_port.drivers.log 2>&1 \
+		|| { tail -5 $(TRUNK_DOC_DIR)/swf_port.drivers.log; exit 1; }
+	@TRUNK_DB=$(TRUNK_DOC_TOP_DB) TRUNK_REPORT=$(TRUNK_DOC_DIR)/swf_top.rpt TRUNK_TABLE=$(TRUNK_DOC_DIR)/swf_top.drivers \
+		openroad -threads $(THREADS) -no_init -exit scripts/trunk_doc.tcl > $(TRUNK_DOC_DIR)/swf_top.drivers.log 2>&1 \
+		|| { tail -5 $(TRUNK_DOC_DIR)/swf_top.drivers.log; exit 1; }
+
+	@python3 scripts/trunk_doc.py --port-db $(TRUNK_DOC_PORT_DB) --top-db $(TRUNK_DOC_TOP_DB) \
+		--port-report $(TRUNK_DOC_DIR)/swf_port.rpt --port-drivers $(TRUNK_DOC_DIR)/swf_port.drivers \
+		--top-report $(TRUNK_DOC_DIR)/swf_top.rpt --top-log $(TRUNK_DOC_DIR)/swf_top.log \
+		--top-drivers $(TRUNK_DOC_DIR)/swf_top.drivers --run "$(TRUNK_DOC_RUN)" --out $(TRUNK_DOC_DIR)/clock_trunks.rst
+	@cp $(TRUNK_DOC_DIR)/clock_trunks.rst $(TRUNK_DOC)
+
 # The partition's sign-off run goes beside the top's flow, each on half the
 # threads, since the top needs only the partition's views. The top's run
 # follows, and then the scripts, with flat timing on the sign-off command's
