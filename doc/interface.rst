@@ -463,29 +463,63 @@ Ignored acks and retries are counted at most one in each cycle, and up to three 
 Outcomes of requests that meet
 ------------------------------
 
+Where two requests can meet on one address or resource, the RTL fixes the outcome as given below. The last column names the testbench run that shows it (``test=`` of ``tb/swf_tb.sv``), or says that no run does.
+
 .. list-table::
    :header-rows: 1
+   :widths: 25 50 25
 
    * - requests
      - outcome
-   * - APB write and maintenance write to one register in one cycle
-     - The APB write is carried out first and the maintenance write after it, so the maintenance value stays.
-   * - APB or maintenance access to a route table, and a header lookup in one cycle
+     - shown by
+   * - Requests from two or more ingresses for one egress in one cycle
+     - The arbiter of the egress grants the request of highest priority among those for which the egress has room. Among equal priorities it grants round-robin, starting from the source after the one that it granted last in the order 0 to 4 (after a core reset, from source 0). Every other request stays and competes again once the egress is free after the pacing gap. A cut-through request competes only while the egress is idle. The credit is taken at the grant, so two grants in consecutive cycles never share one egress slot.
+     - ``test=shares`` (three sources of one priority queued at a held egress leave in rotation), ``test=workload`` (every source's share at every egress, and priority 3 waiting less than the lower priorities under saturation), ``test=cut_through`` (two sources of one-word packets to one destination), and the arbiter's assertion that no destination takes two sources in one cycle. No run offers two priorities to one egress in the same cycle and checks which is granted first.
+   * - Packets of one priority from two ingresses at one egress
+     - They leave in the order of their grants. Between ingresses the order is free, and only packets from one ingress keep the order of their headers.
+     - ``test=workload`` and ``test=random``, whose model checks the order within each flow only.
+   * - Grants from several destinations to one source in one cycle
+     - The source takes the grant of highest priority, and among equal priorities the first destination after the one that it took last, in the order 0 to 4. The other grants lapse, and their destinations stay free for the next cycle.
+     - ``test=shares`` (one source granted by four destinations at once takes them in turn), and the arbiter's assertion that no source feeds two destinations.
+   * - Maintenance requests from several ports for the responder
+     - The responder holds one request at a time. The next is chosen like any grant, highest priority first and round-robin among equals.
+     - ``test=maint`` (requests from all four ports together, and three back to back from one port, all answered). The run does not check the order of the answers.
+   * - A maintenance response and a packet from an ingress for one egress
+     - The responder is source 4 and competes like an ingress, with its response at the request's priority plus one.
+     - No run sets the two against each other in one cycle.
+   * - APB access and maintenance access waiting in one cycle, to any registers
+     - The register block serves one access at a time and takes the APB access first. An APB write and a maintenance write to one register therefore leave the maintenance value. Between two APB accesses the bridge's handshake leaves the block idle for several cycles, in which a waiting maintenance request is taken, so APB traffic holds a maintenance request back for at most one access.
+     - ``test=registers`` (an APB and a maintenance write to ``COMPONENT_TAG`` at 12 offsets). The run checks the final value only where the two accesses do not overlap and accepts either value where they do, so no run shows the order within one cycle.
+   * - Route table access, from APB or maintenance, and a header lookup in one cycle
      - The table access takes the SRAM and the lookup follows one cycle later. A packet whose header is transferred after the APB write's ``apb_pready`` is routed by the new entry.
+     - ``test=registers`` (headers offered at once after eight route writes are routed by the new entry). No run makes a header meet a table access in the same cycle on purpose, and a mutant that breaks the one-cycle slip survived the mutant run of the RTL freeze (runs/011-first-full-pass.rst).
+   * - APB access during the route table sweep after a core reset
+     - An access to a register other than a route table is carried out at once, and ``STATUS`` shows which tables are swept. A route table access waits with ``apb_pready`` low until the sweep of that table has ended and is then carried out, so the sweep never overwrites it. While it waits, the register block serves no other access, so every later APB access waits as well.
+     - ``test=core_reset`` (``STATUS`` read during the sweep, and route writes 6 edges and 40 cycles after the reset that complete after the sweep and route later packets). No run makes a second access wait behind one held by the sweep.
+   * - Counter read and a counted event in one cycle
+     - The register block takes the whole 32-bit value at one edge, so a read never mixes two counts. It holds every event counted before that edge, and an event counted at the same edge appears in the next read.
+     - No run reads a counter while it counts. The runs read the counters only after the traffic has stopped.
+   * - Write to ``CONTROL`` bit 0 and a counted event in one cycle
+     - The clear wins, and the event is lost. Events counted between the write and the clear are cleared with the rest.
+     - No run. ``test=registers`` clears the counters only after the traffic has stopped.
    * - ``txN_ack`` and ``txN_retry`` in one cycle
      - The ack is applied first, then the retry against what is still outstanding.
-   * - Grants from several destinations to one source in one cycle
-     - The source takes the grant of highest priority, round-robin among equals. The others lapse and their destinations stay free for the next cycle.
-   * - Requests from several sources to one destination in one cycle
-     - The destination grants the request of highest priority that has room, round-robin among equal priorities.
-   * - Write to ``CONTROL`` bit 0 and a counted event in one cycle
-     - The clear wins, and the event is lost.
-   * - Core reset during an APB access
-     - The access completes with ``apb_pslverr`` and read data 0.
+     - ``test=replay`` (an ack and a retry of later ackIDs in one cycle, and an ack and a retry of one ackID in one cycle).
+   * - Core reset during an APB access, to any register
+     - The access completes with ``apb_pslverr`` and read data 0, and is never carried out later.
+     - ``test=core_reset`` (a read open when ``rst_n`` falls, and a write and a read while the core is in reset). No run holds a route table access across a reset.
+   * - Core reset during a maintenance access
+     - The request and its response are lost with every other packet, and no response is sent.
+     - No run. The traffic of ``test=core_reset`` holds no maintenance request.
+   * - Core reset during a transfer on ``rxN_`` or ``txN_``
+     - A packet partly received is lost. A packet partly transmitted ends without ``txN_eop``, because ``txN_valid`` falls with the reset, and the link layer must discard it.
+     - ``test=core_reset`` (two resets in mid-traffic, one of them shorter than a clock period). The bench's link model discards the partly transmitted packets.
+   * - Core reset during a retry stop
+     - The stop ends. The link layer discards the old stream until its partner's restart, as given in Link receive port.
+     - ``test=core_reset`` (``rx1`` retry-stopped when the reset comes, with no ``rx1_restart`` after it).
    * - APB reset during an APB access
-     - The access is abandoned, carried out exactly once with its own address and data, or not at all.
-   * - Route table access during the sweep after a core reset
-     - The access waits until the sweep of that table has ended and is then carried out.
+     - The access is abandoned, and carried out exactly once with its own address and data, or not at all. The first access after ``presetn`` rises waits until the abandoned one has finished in the core.
+     - ``test=apb_reset`` (``presetn`` falling at 14 points of an access, and at 200 offsets across a write of ``INGRESS_RESERVE``, with both outcomes seen).
 
 Maintenance responder
 ---------------------
@@ -558,10 +592,6 @@ Partition ports
      - in
      - 1
      - word from the crossbar into the egress
-   * - ``xbi_src``
-     - in
-     - 3
-     - source of the word
    * - ``xbi_sop``, ``xbi_eop``, ``xbi_abort``, ``xbi_mod``, ``xbi_data``
      - in
      - as ``xbo_``
