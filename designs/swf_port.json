@@ -54,7 +54,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=short",
+      "+test=cut_through",
+      "+test=shares",
+      "+test=replay",
+      "+test=abort",
+      "+test=maint",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ],
     "instance": "dut.u_port0"
   },
