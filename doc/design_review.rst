@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work began. The rev
 
 The review also recomputed the following and found them consistent: the partition area at 53% utilization (about 963,500 um2 over 1,815,000 um2), the 512x64 SRAM clock-to-output time against the period with capture flip-flops at the pins, the IR drop split as 1.5% for each level, the clock insertion delay of about 4.3 ns against 5.1 ns, the order of packets within a flow, retry on full shares, the response priority and normal ackID assignment.
 
-A second review of the plan found further cases (R12 to R17). Each was tested on the design as built, and where a case did not fail, its row gives the reason instead of a fix. A review of the changes that followed found two more cases (R18, R19), which rest on the link layer and are open.
+A second review of the plan found further cases (R12 to R17). Each was tested on the design as built, and where a case did not fail, its row gives the reason instead of a fix. A review of the changes that followed found two more cases (R18, R19), which rest on the link layer. The bench's link model keeps the rule of R18, and R19 is open.
 
 The last two columns name the test or run that covers each finding and its state in the latest run. A row stays open until its run is in place and passes. A later change to the architecture is reviewed in the same way and its findings are added to this table.
 
@@ -125,8 +125,8 @@ The last two columns name the test or run that covers each finding and its state
      - Refused low priority ahead of high priority. An ingress has no room for priority 0, its priority-0 slots hold packets for an egress whose partner retries priority 0 until it has accepted a priority-1 packet (the partner of R6), and that priority-1 packet, B, follows a priority-0 packet A on the ingress's link. A is refused and B is discarded by the retry stop. A partner that resends in the original order sends A first again, so A is refused on every round, B never enters, and the two ports deadlock.
      - serious
      - None in the design. After a retry the link partner must resend the highest-priority packet first, which RapidIO allows and the fabric's own egress does (R6). The rule is given in the Interface chapter, Link receive port.
-     - A shares bench run whose link model resends B ahead of A, checking that B leaves while A is refused
-     - open: the bench's link model resends in the original order
+     - ``test=shares`` ends with the case, and ``test=resend_order`` runs it alone. Priority 0 is full on rx0 with packets for tx1, whose link model retries priority 0 until a priority-1 packet arrives, and A (priority 0, two words) and B (priority 1, one word) follow back to back. B must be acknowledged on tx1 within 2,000 cycles while A has not left, and both must leave exactly once. The bench's link model resends the highest priority first in every run, and ``+resend_arrival_order`` makes it resend in the original order
+     - passes: B acknowledged at edge 1,614 after 6 restarts on rx0 (``test=resend_order``) and at edge 16,402 in ``test=shares`` (sign-off bench runs of both levels after the change). With ``+resend_arrival_order`` both runs fail, B is not delivered within 2,000 cycles and rx0 sees 290 restarts (``test=resend_order``)
    * - R19
      - Stale ack after a core reset alone. The partner's ack for ackID 0, sent before a core reset of the fabric alone, reaches ``txN_ack`` after the sweep while the first packet after the reset is outstanding as ackID 0. The ack falls inside the window, frees the packet that the partner never accepted, and marks the egress as synchronised, so the packet is lost and the egress counts from an ackID that the partner need not share.
      - serious

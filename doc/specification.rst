@@ -485,4 +485,6 @@ The testbench checks the rules of this specification and of Interface at the por
      - ``FIGURE cut_through_cycles``, the worst number of cycles from header accepted to first word valid
      - at most 20
 
+After a retry the bench's link model resends the highest-priority packet first, in arrival order within a priority, as Interface requires of the link partner. ``test=resend_order`` gives that rule a test of its own (review row R18), and ``+resend_arrival_order`` makes the link model resend in the original order, with which that run fails.
+
 The egress ackID and replay rules of Interface are model-checked in Murphi before the egress RTL is written (``model/egress_messages.m``, run by ``make model`` outside CI).

@@ -10,7 +10,7 @@ The routed top of the first full pass (runs/011-first-full-pass.rst), 4,052 x 2,
 
 The RTL is frozen. Both levels have been taken from synthesis to GDS once, and a whole sign-off run has completed on each. Neither level passes, so **the design is not signed off**. Every miss stands in `signoff/pending` with its figure, and runs/011-first-full-pass.rst gives the runs. Setup and hold slack pass at every corner on both levels in the sign-off runs. Both levels are free of DRC and LVS faults. The main misses are the flat clock skew (1.574 ns at slow, against 0.7 ns, because the egress SRAM clock pins are clocked about 1.2 ns ahead of the registers), the top's own scan chains, which are not stitched, slew and fanout misses at both levels, the partition's static drop on VSS (1.56% against 1.5%), trunks with short Metal3 runs at both levels, and the partition's branch coverage and mutant scores, which are counted over the partition's modules alone.
 
-The workload figure depends on the traffic seed: at 22 slots, 3 of 44 seeds of the bench's generator (`+seed=1` to `44` of `test=workload`) gave 4.89 to 4.98 Gb/s on the slowest port in a sweep made on the bench just before the RTL freeze, because the ingress slots fill with packets for congested egresses and refuse packets for an idle one. The seed in the bench's run list gives 5.221 Gb/s. The ingress has no cap on slots per destination, and this is an open architecture question. A stale ack from before a core reset alone can still synchronise an egress falsely (review row R19), and the link partner must resend its highest priority first after a retry (R18). Both rest on the link layer and are open.
+The workload figure depends on the traffic seed: at 22 slots, 3 of 44 seeds of the bench's generator (`+seed=1` to `44` of `test=workload`) gave 4.89 to 4.98 Gb/s on the slowest port in a sweep made on the bench just before the RTL freeze, because the ingress slots fill with packets for congested egresses and refuse packets for an idle one. The seed in the bench's run list gives 5.221 Gb/s. The ingress has no cap on slots per destination, and this is an open architecture question. A stale ack from before a core reset alone can still synchronise an egress falsely (review row R19), which rests on the link layer and is open. The link partner must resend its highest priority first after a retry (R18), and the bench's link model does so in every run, with `test=resend_order` as its own test.
 
 | target | limit | measured | run |
 |---|---|---|---|
