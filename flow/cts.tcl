@@ -33,103 +33,229 @@ insert_buffer -net clk -buffer_cell sg13g2_buf_16 -location $root_location \
 set root_buffer [[lindex [[[$block findBTerm clk] getNet] getITerms] 0] getInst]
 [[$root_buffer findITerm X] getNet] setSigType CLOCK
 
-# The clock pin net of an instance and its driver, through buffers up to
-# the first clock gate or the port. A register behind a gate is counted at
-# the gate, since an SRAM must never be clocked behind one.
-proc clock_driver {iterm} {
-  foreach other [[$iterm getNet] getITerms] {
-    if {[$other isOutputSignal]} {
-      return [$other getInst]
+# The tree builder leaves a short branch without a buffer at its branch
+# point, so on a compact gated group (ingress.output_clk) one buffer drove
+# the sixteen buffers below it. Such a buffer is split into clones of the
+# same cell that share its loads by position, which keeps the depth of the
+# branch.
+proc clock_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc clock_buffers {} {
+  set buffers {}
+  foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ sg13g2_buf_*"] -filter "direction == input"] {
+    if {[sta::is_clock $pin]} {
+      lappend buffers [sta::sta_to_db_inst [$pin instance]]
+    }
+  }
+  return $buffers
+}
+
+set split 0
+foreach inst [clock_buffers] {
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} continue
+  set loads [clock_loads $net]
+  if {[llength $loads] <= 8} continue
+  set parent [[$inst findITerm A] getNet]
+  set groups [expr {([llength $loads] + 7) / 8}]
+  if {[llength [clock_loads $parent]] + $groups - 1 > 8} {
+    error "[$inst getName] drives [llength $loads] loads, and its input net has no room for clones"
+  }
+  set xs [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set loads [lsort -command [list apply {{axis a b} {
+    expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}
+  }} $axis] $loads]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    if {$group == 0} {
+      set driver $inst
+    } else {
+      set driver [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split$group]
+      set clone_net [odb::dbNet_create $block [$net getName]_split$group]
+      $clone_net setSigType CLOCK
+      [$driver findITerm A] connect $parent
+      [$driver findITerm X] connect $clone_net
+      foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $clone_net
+      }
+    }
+    set x 0
+    set y 0
+    foreach iterm $members {
+      incr x [lindex [[$iterm getInst] getLocation] 0]
+      incr y [lindex [[$iterm getInst] getLocation] 1]
+    }
+    $driver setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+    $driver setPlacementStatus PLACED
+  }
+  incr split
+}
+global_connect
+puts "$split clock buffers split to a fanout of 8"
+
+# Every clock net on the free part of the tree, from the root down to the
+# first clock gates, that drives only buffers and has room for one more
+proc free_trunk_nets {root} {
+  set found {}
+  set queue [list $root]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set loads [clock_loads $net]
+    set trunk 1
+    foreach iterm $loads {
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [[$inst findITerm X] getNet] ne "NULL"} {
+        lappend queue [[$inst findITerm X] getNet]
+      } else {
+        set trunk 0
+      }
+    }
+    if {$trunk && [llength $loads] < 8} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+proc arrival {pin corner} {
+  sta::worst_slack_cmd max
+  dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk $corner
+}
+
+# timing pins of the clock buffers' outputs, by their database terminals
+set buffer_pins {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_buf_*"] -filter "direction == output"] {
+  dict set buffer_pins [sta::sta_to_db_pin $pin] $pin
+}
+
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
     }
   }
   return ""
 }
 
-proc free_clock_path {inst} {
-  set path {}
-  set driver [clock_driver [$inst findITerm CLK]]
-  while {$driver ne ""} {
-    set master [[$driver getMaster] getName]
-    if {[string match sg13g2_*lgcp_* $master]} {
-      set path {}
-      set driver [clock_driver [$driver findITerm CLK]]
-      continue
-    }
-    lappend path $driver
-    set driver [clock_driver [$driver findITerm A]]
-  }
-  return $path
+# The timer's own edits keep the estimated parasitics in step.
+proc trunk_net {net} {
+  get_nets -of_objects [dict get $::buffer_pins [driver $net]]
 }
 
-# registers whose data input an SRAM output drives, through buffers
-proc capture_registers {sram} {
-  set registers {}
-  set nets {}
-  foreach iterm [$sram getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend nets [$iterm getNet]
-    }
-  }
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match sg13g2_buf_* $master]} {
-        lappend nets [[$inst findITerm X] getNet]
-      } elseif {[$inst findITerm CLK] ne "NULL" && ![[$inst getMaster] isBlock]} {
-        dict set registers [$inst getName] $inst
-      }
-    }
-  }
-  return [dict values $registers]
+proc move_input {iterm net} {
+  set pin [get_pins [[$iterm getInst] getName]/A]
+  disconnect_pin [get_nets -of_objects $pin] $pin
+  connect_pin [trunk_net $net] $pin
 }
 
-# Each SRAM hangs on the last buffer that all its capture registers share,
-# through a buffer of its own just outside the halo at its clock pin. It is
-# then clocked one or more buffer stages ahead of them, which helps its read
-# path and the 1.05 ns hold at its inputs.
+# register arrivals at one corner: minimum, mean and maximum
+proc register_window {corner} {
+  set values {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    lappend values [dict get $corners $corner]
+  }
+  set values [lsort -real $values]
+  return [list [lindex $values 0] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [lindex $values end]]
+}
+
+# Each SRAM takes its clock through a buffer of its own, just outside the
+# halo at its clock pin, from the free trunk nearby whose arrival puts the
+# pin closest to a target. The target lies a little ahead of the mean
+# register arrival and inside the registers' window, which helps the read
+# path and keeps the skew of the partition that of its registers. The
+# SRAMs' hold of 1.05 ns at slow is left to repair at their inputs.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+lassign [register_window slow] earliest mean latest
+set target [expr {max($mean - 0.05e-9, $earliest + 0.03e-9)}]
+set trunks [free_trunk_nets [[$root_buffer findITerm X] getNet]]
+
 set file [open $reports/sram_clock.rpt w]
+puts $file [format "registers %.3f to %.3f ns at slow, mean %.3f, target %.3f, %d free trunk nets" \
+  [expr {$earliest * 1e9}] [expr {$latest * 1e9}] [expr {$mean * 1e9}] [expr {$target * 1e9}] [llength $trunks]]
 foreach sram $srams {
-  set registers [capture_registers $sram]
-  set paths {}
-  foreach register $registers {
-    lappend paths [free_clock_path $register]
+  set clock_pin [$sram findITerm A_CLK]
+  set box [$clock_pin getBBox]
+  set side [expr {[$sram getOrient] eq "MX" ? 1 : -1}]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2 + $side * 24 * $units}]
+
+  set candidates {}
+  foreach net $trunks {
+    if {[llength [clock_loads $net]] >= 8} continue
+    set driver [driver $net]
+    set location [[$driver getInst] getLocation]
+    set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+    if {$distance < 300 * $units} {
+      lappend candidates [list $net [arrival [dict get $buffer_pins $driver] slow]]
+    }
   }
-  set common ""
-  foreach candidate [lindex $paths 0] {
-    set shared 1
-    foreach path $paths {
-      if {[lsearch -exact $path $candidate] < 0} {
-        set shared 0
+  if {![llength $candidates]} {
+    error "[$sram getName]: no free trunk within 300 um of its clock pin"
+  }
+
+  # first guess with a buffer delay of 0.2 ns, then with the delay measured
+  set first [lindex [lsort -real -index 1 [lmap candidate $candidates {
+    list [lindex $candidate 0] [expr {abs([lindex $candidate 1] + 0.2e-9 - $target)}]
+  }]] 0 0]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] [$sram getName].clock_buffer]
+  set clock_net [odb::dbNet_create $block [$sram getName].clock]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm X] connect $clock_net
+  $clock_pin connect $clock_net
+  [$buffer findITerm A] connect $first
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  global_connect
+  set buffer_input [$buffer findITerm A]
+
+  set tried {}
+  set net $first
+  set best ""
+  for {set round 0} {$round < 6} {incr round} {
+    estimate_parasitics -placement
+    set reached [arrival [get_pins [$sram getName]/A_CLK] slow]
+    set delay [expr {$reached - [arrival [dict get $buffer_pins [driver $net]] slow]}]
+    dict set tried [$net getName] $reached
+    if {$best eq "" || abs($reached - $target) < abs([lindex $best 1] - $target)} {
+      set best [list $net $reached]
+    }
+    if {abs($reached - $target) < 0.05e-9} break
+    set next ""
+    foreach candidate [lsort -real -index 1 [lmap candidate $candidates {
+      list [lindex $candidate 0] [expr {abs([lindex $candidate 1] + $delay - $target)}]
+    }]] {
+      if {![dict exists $tried [[lindex $candidate 0] getName]]} {
+        set next [lindex $candidate 0]
         break
       }
     }
-    if {$shared} {
-      set common $candidate
-      break
-    }
+    if {$next eq ""} break
+    move_input $buffer_input $next
+    set net $next
   }
-  if {$common eq ""} {
-    error "[$sram getName]: its [llength $registers] capture registers share no clock buffer"
+  lassign $best net reached
+  if {$net ne [$buffer_input getNet]} {
+    move_input $buffer_input $net
   }
-
-  set net [[$common findITerm X] getNet]
-  set clock_pin [$sram findITerm A_CLK]
-  $clock_pin connect $net
-  set box [$clock_pin getBBox]
-  set side [expr {[$sram getOrient] eq "MX" ? 1 : -1}]
-  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] \
-    [expr {([$box yMin] + [$box yMax]) / 2.0 / $units + $side * 24}]]
-  insert_buffer -load_pins [list [$sram getName]/A_CLK] -buffer_cell sg13g2_buf_8 -location $location \
-    -buffer_name [$sram getName].clock_buffer -net_name [$sram getName].clock
-  [$clock_pin getNet] setSigType CLOCK
-  set depth [lsearch -exact [lindex $paths 0] $common]
-  puts $file "[$sram getName] [llength $registers] capture registers, on [$common getName], $depth levels above the first"
+  puts $file [format "%s on %s at %.3f ns, %d nets tried" [$sram getName] [$net getName] \
+    [expr {$reached * 1e9}] [dict size $tried]]
 }
 close $file
+estimate_parasitics -placement
 
 # The tree builder hangs a few registers on nets that also drive buffers.
 # The global router takes such a net for a leaf and leaves it on the lower
@@ -162,8 +288,8 @@ foreach net [longlife_trunk_nets] {
 }
 puts "$moved registers moved off $count trunks"
 
-# Register clock arrivals at each corner, and those of the SRAM clock pins,
-# from the procs that the constraints load.
+# Register clock arrivals at each corner, those of the SRAM clock pins,
+# the spread over both, and the largest fanout in the clock tree
 proc report_insertion_delay {name} {
   global reports srams
   set file [open $reports/$name.insertion.rpt w]
@@ -178,14 +304,30 @@ proc report_insertion_delay {name} {
     puts $file [format "%s: %d registers, insertion delay %.3f to %.3f ns, mean %.3f, spread %.3f" \
       $corner [llength $values] [lindex $values 0] [lindex $values end] $mean \
       [expr {[lindex $values end] - [lindex $values 0]}]]
+    set sinks $values
     foreach sram $srams {
-      set pin [get_pins [$sram getName]/A_CLK]
-      set times [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk]
-      puts $file [format "%s: %s/A_CLK at %.3f ns" $corner [$sram getName] [expr {[dict get $times $corner] * 1e9}]]
+      set time [expr {[arrival [get_pins [$sram getName]/A_CLK] $corner] * 1e9}]
+      lappend sinks $time
+      puts $file [format "%s: %s/A_CLK at %.3f ns" $corner [$sram getName] $time]
+    }
+    set sinks [lsort -real $sinks]
+    puts $file [format "%s: registers and SRAM clock pins %.3f to %.3f ns, spread %.3f" \
+      $corner [lindex $sinks 0] [lindex $sinks end] [expr {[lindex $sinks end] - [lindex $sinks 0]}]]
+  }
+  set widest 0
+  foreach inst [clock_buffers] {
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} continue
+    set loads [llength [clock_loads $net]]
+    if {$loads > $widest} {
+      set widest $loads
+      set driver [$inst getName]
     }
   }
+  puts $file "largest clock buffer fanout $widest ($driver)"
   close $file
   puts [exec cat $reports/$name.insertion.rpt]
+  return $widest
 }
 
 # Port budgets now count from the mean register arrival.
@@ -210,8 +352,11 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
 close $file
 
 estimate_parasitics -placement
-report_insertion_delay cts
+set widest [report_insertion_delay cts]
 tee -file $reports/cts.skew.rpt {report_clock_skew -digits 3}
 report_timing_summary cts
 tee -file $reports/cts.area.rpt {report_design_area}
+if {$widest > 8} {
+  error "a clock buffer drives $widest loads, more than the kit's 8"
+}
 write_db $build/6_cts.odb
