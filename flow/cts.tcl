@@ -173,14 +173,15 @@ proc register_window {corner} {
 
 # Each SRAM takes its clock through a buffer of its own, just outside the
 # halo at its clock pin, from the free trunk nearby whose arrival puts the
-# pin closest to a target. The target lies a little ahead of the mean
-# register arrival and inside the registers' window, which helps the read
-# path and keeps the skew of the partition that of its registers. The
-# SRAMs' hold of 1.05 ns at slow is left to repair at their inputs.
+# pin closest to the mean register arrival, so that the skew of the
+# partition stays that of its registers. The SRAMs' hold of 1.05 ns at slow
+# is left to repair at their inputs. A target 0.05 ns ahead of the mean put
+# the pins up to 7 ps ahead of the earliest register at global route, where
+# their trunks on Metal4 and Metal5 come out faster than estimated here.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 lassign [register_window slow] earliest mean latest
-set target [expr {max($mean - 0.05e-9, $earliest + 0.03e-9)}]
+set target $mean
 set trunks [free_trunk_nets [[$root_buffer findITerm X] getNet]]
 
 set file [open $reports/sram_clock.rpt w]
@@ -251,8 +252,23 @@ foreach sram $srams {
   if {$net ne [$buffer_input getNet]} {
     move_input $buffer_input $net
   }
-  puts $file [format "%s on %s at %.3f ns, %d nets tried" [$sram getName] [$net getName] \
-    [expr {$reached * 1e9}] [dict size $tried]]
+
+  # a pin still early gets a smaller buffer
+  set cell sg13g2_buf_8
+  foreach smaller {sg13g2_buf_4 sg13g2_buf_2} {
+    if {$reached > $target - 0.05e-9} break
+    replace_cell [get_cells [$sram getName].clock_buffer] $smaller
+    estimate_parasitics -placement
+    set now [arrival [get_pins [$sram getName]/A_CLK] slow]
+    if {abs($now - $target) >= abs($reached - $target)} {
+      replace_cell [get_cells [$sram getName].clock_buffer] $cell
+      break
+    }
+    set reached $now
+    set cell $smaller
+  }
+  puts $file [format "%s on %s through %s at %.3f ns, %d of %d nets tried" [$sram getName] [$net getName] \
+    $cell [expr {$reached * 1e9}] [dict size $tried] [llength $candidates]]
 }
 close $file
 estimate_parasitics -placement
