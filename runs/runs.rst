@@ -123,3 +123,12 @@ One row for each run that decided something. Setup and hold are at the slow long
      - 0
      - 0
      - 10,262,500 die
+   * - 012-port-sram-clocks
+     - swf_port, RTL freeze
+     - global route
+     - +0.23
+     - 0
+     - +0.04
+     - 0
+     - not routed
+     - 1,153,018 at global route
