@@ -68,6 +68,6 @@ On this placement the tree builder drove at most 8 loads from every buffer, and 
 Clock trunks
 ------------
 
-At global route every one of the 509 trunks has its guides on Metal4 and Metal5, apart from the stacks in the gcells of its pins. The main build's routed partition of the same placement, from the freeze flow, has 47 of its 509 trunks off the rule (``scripts/report_trunks.tcl`` on its ``6_final.odb``), with 634 um on Metal3 and 87 um on Metal2 beyond pin access. A detailed route of the trunks alone (a copy of ``7_groute.odb`` without the other nets) still left 22 of the 276 trunks that the report reaches there off the rule, with 8.8 to 20.4 um of Metal2 or Metal3 between two pins in neighbouring gcells. Guides do not prevent this. With the Metal3 guide of one such gcell moved to the gcell above, the router still joined the pins on Metal3, and 23 trunks were off the rule. This OpenROAD has no routing layer limit for a single net, and the detailed router takes its layers from the signal range of ``set_routing_layers`` for every net. The trunks alone routed with a signal range of Metal4 to Metal5 still had 94 violations after five iterations, at the via stacks down to the pins, and that trial was stopped. The flow's routing settings were left as they are, and the trunk rule remains open.
+At global route every one of the 509 trunks has its guides on Metal4 and Metal5, apart from the stacks in the gcells of its pins. The main build's routed partition of the same placement, from the freeze flow, has 47 of its 509 trunks off the rule (``scripts/report_trunks.tcl`` on its ``6_final.odb``), with 634 um on Metal3 and 87 um on Metal2 beyond pin access. A detailed route of the trunks alone (a copy of the new flow's ``7_groute.odb`` without the other nets, 10 iterations) still left 22 of the 276 trunks that the report reaches there off the rule, with 8 to 32 um of Metal2 or Metal3 each between pins a few gcells apart. In the main build's route, 25 of the 47 trunks off the rule have pins in neighbouring gcells. Guides do not prevent this. With the Metal3 guide of one of two such gcells moved to the gcell above, the router still joined the pins on Metal3, outside the guides, and 23 trunks were off the rule. This OpenROAD has no routing layer limit for a single net, and the detailed router takes its layers from the signal range of ``set_routing_layers`` for every net. The trunks alone routed with a signal range of Metal4 to Metal5 still had 94 violations after five iterations, at the via stacks down to the pins, and that trial was stopped. The flow's routing settings were left as they are, and the trunk rule remains open.
 
-Not run: detailed route, the trunk report on a routed partition, sign-off and flat timing.
+Not run: the new flow's detailed route and its trunk report, sign-off and flat timing.
