@@ -123,7 +123,7 @@ One row for each run that decided something. Setup and hold are at the slow long
      - 0
      - 0
      - 10,262,500 die
-   * - 012-port-sram-clocks
+   * - 014-port-sram-clocks
      - swf_port, RTL freeze
      - global route
      - +0.23
