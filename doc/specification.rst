@@ -367,7 +367,7 @@ The RTL is frozen at the landing of the first full pass (runs/011-first-full-pas
      - die width less two partitions and two 30 um margins
      - 672.48 um, above the 400 um minimum
 
-The partition outline came out 2% larger than the estimate of the plan, because the partition has 19,288 cells against about 14,000 planned. The spine is wider than the minimum because the die width follows from the height at 1.6:1, and the strips keep their plan width.
+The partition outline came out 2% larger than the estimate of the plan, because the partition has 19,288 cells against about 14,000 planned (see Cell count). The spine is wider than the minimum because the die width follows from the height at 1.6:1, and the strips keep their plan width.
 
 .. list-table:: Die edges
    :header-rows: 1
@@ -401,6 +401,48 @@ The link pins of the die are placed level with the pin bands of the partition be
    | south strip: APB slave, bridge, registers, counters    |
    +--------------------------------------------------------+
       south edge: apb_, clk, pclk, rst_n, presetn, scan
+
+Cell count
+~~~~~~~~~~
+
+The plan estimated about 14,000 cells for a partition and 13,000 for the top, about 69,000 placed cells in all. The builds of the RTL freeze place 29,876 cells in a partition and 25,440 at the top, so the fabric has 4 x 29,876 + 25,440 = 144,944 placed cells. The planned size is corrected to about 30,000 cells a partition and 25,500 at the top, about 145,000 in all. The figures below were counted by ``make cell-count`` (``scripts/cell_count.tcl``) on the databases of the first full pass (runs/012-cell-count.rst). Placed cells are every instance but the SRAMs, the partitions, filler and antenna diodes.
+
+.. list-table:: ``swf_port`` placed cells by stage
+   :header-rows: 1
+
+   * - stage
+     - placed cells
+     - cells added
+   * - scan insertion
+     - 19,283
+     - 4,199 flip-flops, 15,025 logic cells, 59 clock gates and tie cells
+   * - detailed placement
+     - 27,384
+     - 3,360 tie cells, 4,741 repair and port buffers
+   * - final
+     - 29,876
+     - 1,503 clock tree buffers, 937 hold buffers, repair and port buffers up to 4,787 (527 antenna diodes are not counted)
+
+.. list-table:: ``swf_top`` placed cells by stage
+   :header-rows: 1
+
+   * - stage
+     - placed cells
+     - cells added
+   * - detailed placement
+     - 24,180
+     - 3,874 flip-flops, 13,643 logic cells, 1,222 tie cells, 5,396 repair and port buffers, 45 other cells
+   * - final
+     - 25,440
+     - 1,180 clock tree buffers, 20 hold buffers, repair and port buffers up to 5,443 (3,281 antenna diodes are not counted)
+
+The netlist is already larger than planned at scan insertion, with 4,199 flip-flops in a partition against about 3,600. The egress alone takes about 8,800 cells, of which the 8-word transmit FIFO is 1,088 flip-flops (runs/002-slots-trial.rst), and no slot count in the allowed range brings a partition near 14,000. The flow then adds cells that the plan did not count:
+
+* Every flip-flop of the kit has an asynchronous reset pin. A flip-flop without reset in the RTL, such as a data register of the buffers or the crossbar, gets a tie cell on that pin, which gives 3,360 tie cells in a partition and 1,222 at the top.
+* Every switching port gets its own buffer, and the repair of slew, capacitance and setup buffers long nets, most of all the nets in the channels beside the 784 um SRAM rows of a partition. Port and repair buffers come to 4,787 in a partition and 5,443 at the top.
+* The clock trees add 1,503 buffers in a partition and 1,180 at the top, and hold repair adds 937 in a partition and 20 at the top.
+
+No cell was added to reach a size, and no function was removed to meet the plan.
 
 Clock tree
 ----------

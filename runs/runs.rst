@@ -123,3 +123,12 @@ One row for each run that decided something. Setup and hold are at the slow long
      - 0
      - 0
      - 10,262,500 die
+   * - 012-cell-count
+     - both levels, databases of 011
+     - cell count by origin
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 29,876 placed cells a partition, 25,440 at the top, 144,944 in all

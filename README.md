@@ -26,6 +26,7 @@ The workload figure depends on the traffic seed: at 22 slots, 3 of 44 seeds of t
 | clock trunks on Metal4 and Metal5 at 0.40 um | none off the rule | partition 37 of 496 off, top 58 off (open) | `make port-trunks`, `make top-trunks` |
 | DRC and LVS | no fault | none at either level | sign-off runs, runs/011 |
 | partition cells at synthesis, 22 slots | about 14,000 planned | 19,288 | `make port-synth` of the RTL freeze |
+| placed cells, four partitions and the top | about 69,000 planned, corrected to about 145,000 (specification, Cell count) | 144,944: 29,876 a partition, 25,440 at the top | `make cell-count` on the databases of runs/011, runs/012-cell-count.rst |
 | partition utilization at the start of placement | 53% | 53.0% (core 1,650.24 x 1,175.58 um) | floorplan of the RTL freeze |
 | die | 1.6:1 | 4,052.16 x 2,532.60 um, 1.6000, spine 672 um | top floorplan of the RTL freeze |
 | mutants caught, all modules and control logic | at least 85% and 70% | top 90.0% and 75.0%; partition 66.7% and 60.0% (open) | `signoff run --only mutants` of the RTL freeze, runs/011 |
