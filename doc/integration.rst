@@ -1,0 +1,299 @@
+Integration
+===========
+
+``swf_top`` is delivered as one hard block of 4,052.16 x 2,532.60 um for IHP SG13G2, with the four ``swf_port`` partitions placed and routed inside it. The chip places it between the link layers of its four ports and an APB master, feeds it two clocks, two resets and the test controls, and connects its supply straps at the west and east edges. It contains no pads. ``swf_port`` is delivered beside it with the same views, for the top's own assembly and for timing of the whole fabric across the hierarchy. It is not meant to be placed on its own, because its boundary budgets assume the top's registers beside its pins.
+
+What is seen at the ports is specified in the chapter Interface, and the structure and physical plan in Specification.
+
+Views
+-----
+
+``make handoff`` builds both levels to GDS and writes the views below into ``build/handoff/swf_top/`` and ``build/handoff/swf_port/``. Every view is taken from the level's final database (``build/LEVEL/6_final.odb``) or written beside it by the final stage.
+
+.. list-table:: Hand-off views of each level
+   :header-rows: 1
+
+   * - file
+     - contents
+     - written by
+   * - ``LEVEL.gds``
+     - layout, with the kit's cells and SRAMs merged (the top's with the partitions merged)
+     - ``make port-gds`` and ``make top-gds``
+   * - ``LEVEL.lef``
+     - abstract with pins, supply pins and obstructions over every layer that the level uses
+     - ``write_abstract_lef``, in the slow session below
+   * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - timing model of the functional mode at each corner
+     - ``write_timing_model``, one openroad session for each corner
+   * - ``LEVEL.v``
+     - netlist of the final database
+     - ``write_verilog``
+   * - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - parasitics of the final stage's extraction at the kit's nominal rules, with the capacitance scaled by 1.12 at slow and 0.88 at fast
+     - the final stage, and ``make handoff`` for the top's scaled copies
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - constraints of the functional and the shift mode
+     - ``constraints/``
+   * - ``swf_port_CORNER.arrival``
+     - the partition's earliest, mean and latest register arrival behind its clock pin, in ns
+     - ``flow/top_abstract.tcl``
+
+``build/handoff/flow/longlife.tcl`` is the long-life set-up script that the constraints read. The constraints are read with ``build/handoff`` as the working directory, and they also read the SDC helpers of the ``signoff`` command, which give ``at_mean_arrival``. The views of a level are written one corner to a session because a session with several corners loaded gives every view the slow corner's clock-to-output, which hides hold misses. The partition's views are read with the partition's constraints and the top's with the top's, without ``set_driving_cell``, since the timing model would count the driving cell of the clock port into every arc.
+
+``make handoff HANDOFF_STAGE=5_dplace`` writes the views that an earlier database can give, with estimated wires, and then fails on the GDS and SPEF, which exist only for the final database. The views are not signed off until a whole ``make signoff`` gives ``SIGNOFF PASS`` on both levels (see the README).
+
+Corners
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - kit corner of the cells
+     - kit corner of the SRAMs
+     - late cell derate
+   * - slow
+     - slow_1p08V_125C
+     - slow_1p08V_125C
+     - 1.11 (5% OCV and 6% aging)
+   * - typ
+     - typ_1p20V_25C
+     - typ_1p20V_25C
+     - 1.05
+   * - fast
+     - fast_1p32V_m40C
+     - fast_1p32V_m55C
+     - 1.05
+
+The early cell derate is 0.95 and the net derates are 1.05 and 0.95 at every corner. The kit characterizes its SRAMs at -55 C only for the fast corner, so that view stands in for -40 C.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - function
+     - shift
+     - notes
+   * - ``clk``
+     - 8.695 ns (115 MHz)
+     - 40 ns
+     - enters at the middle of the south edge and reaches every partition through the spine
+   * - ``pclk``
+     - 25 ns (40 MHz), asynchronous to ``clk``
+     - 40 ns
+     - APB slave and the ``pclk`` chain only
+   * - ``rst_n``
+     - asserted asynchronously, released through a two-stage synchronizer and a three-stage pipeline
+     - held high
+     - the core leaves reset at the fifth rising edge of ``clk`` after ``rst_n`` rises
+   * - ``presetn``
+     - asserted asynchronously, released through a two-stage synchronizer in the ``pclk`` domain
+     - held high
+     - resets the APB side alone
+
+The clock uncertainty is 0.25 ns for setup and 0.05 ns for hold in both modes, and the clock transition limit is 0.45 ns. Both resets may be asserted in any cycle. Their wires are bounded to 8.0 ns from the port and have no hold check, because each is released through its own synchronizer. What a reset of one domain alone does at the ports is given in Interface.
+
+The link layers and the fabric must see ``clk`` at the same time at their port registers, so each link layer balances its tree to the fabric's insertion delay. The fabric's targets are an insertion delay of at most 5.1 ns from ``clk`` to every register and SRAM clock pin and a skew of at most 0.7 ns over the core registers of both levels. In the flat timing of the RTL freeze (runs/011-first-full-pass.rst, ``make flat-timing``) the latest clock pin was reached 3.333 ns after ``clk`` at slow and 1.400 ns at fast, and the registers of both levels lay between 3.25 and 3.33 ns at slow. The figures of release 1.0 are in ``build/flat_timing/report.txt`` of its ``make signoff`` run (``figure insertion`` and ``figure skew`` of each corner) and are to be filled in here from that run.
+
+Timing budgets at the ports
+---------------------------
+
+Every port delay is taken from the ``clk`` or ``pclk`` edge at the mean clock arrival of the registers that the port feeds, so that the budget holds for a link layer whose tree is balanced to the fabric's. Every input is driven by an ``sg13g2_buf_2`` and every output loaded with 15 fF. The budgets are the same at every corner.
+
+.. list-table:: ``swf_top`` port budgets
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - clock
+     - input delay, max and min (ns)
+     - output delay, max and min (ns)
+   * - ``rxN_*``, ``txN_*``
+     - func
+     - ``clk``
+     - 3.5 and 0.0
+     - 3.9 and 0.0
+   * - ``apb_*``
+     - func
+     - ``pclk``
+     - 12.0 and 0.0
+     - 12.0 and 0.0
+   * - ``scan_in[47:0]``, ``scan_out[47:0]``
+     - func, idle
+     - ``clk``
+     - 3.5 and 0.0
+     - 3.9 and 0.0
+   * - ``scan_in[48]``, ``scan_out[48]``
+     - func, idle
+     - ``pclk``
+     - 3.5 and 0.0
+     - 3.9 and 0.0
+   * - ``scan_en``, ``test_mode``
+     - func, held at 0
+     - ``clk``
+     - 0.0 and 0.0
+     - 
+   * - ``rst_n``, ``presetn``
+     - func
+     - none
+     - at most 8.0 to the first register, no hold check
+     - 
+   * - every switching port
+     - shift
+     - ``clk``, or ``pclk`` for ``apb_*`` and bit 48 of the chains
+     - 10.0 and 0.0
+     - 10.0 and 0.0
+
+Every ``rxN_`` input is captured in a register of the partition at its pin, and every ``txN_`` output comes from one, so the link layer has the rest of the 8.695 ns period less the uncertainty for its own logic and wire.
+
+.. list-table:: ``swf_port`` port budgets
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - input delay, max and min (ns)
+     - output delay, max and min (ns)
+   * - ``rx_*``, ``tx_*``
+     - func
+     - 3.5 and 0.0
+     - 3.9 and 0.0
+   * - ``xbi_*``, ``cfg_*`` inputs, ``xbo_*``, ``cfg_*`` and ``evt_*`` outputs, ``scan_in``, ``scan_out``
+     - func
+     - 5.2 and 0.0
+     - 5.2 and 0.0
+   * - ``rst_n``
+     - func
+     - 2.0 and 0.0
+     - 
+   * - ``scan_en``, ``test_mode``
+     - func, held at 0
+     - 0.0 and 0.0
+     - 
+   * - every switching port
+     - shift
+     - 10.0 and 0.0
+     - 10.0 and 0.0
+
+The crossbar, configuration and event ports are registered on both sides, and the top's spine wiring takes 5.2 ns of the period. ``rst_n`` comes from the top's last reset pipeline register beside the partition's pin, which leaves the partition 6.4 ns to spread it over its flip-flops.
+
+Scan and test
+-------------
+
+``scan_en`` and ``test_mode`` are 0 in functional operation. In shift mode both are 1, both resets are held high, ``test_mode`` opens every clock gate and replaces each synchronized reset by its port, and every flip-flop takes its scan input. The chains are below, with at most 500 flip-flops in each and each within one clock domain and one level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits of ``scan_in`` and ``scan_out``
+     - chains
+     - clock
+   * - 10p + 9 to 10p, for partition p (0 to 3)
+     - the ten chains of ``u_portp``
+     - ``clk``
+   * - 47 to 40
+     - eight chains of the top's own flip-flops
+     - ``clk``
+   * - 48
+     - one chain of the top's own flip-flops
+     - ``pclk``
+
+The chains are stitched by location after global placement, so their order follows the layout and is read from the final netlist. ``make scan-shift-final`` shifts a pattern through every chain of both final databases.
+
+Supplies
+--------
+
+The fabric has one supply, ``VDD`` at 1.2 V nominal, and its ground ``VSS``. The top's supply pins are its TopMetal2 straps, 10 um wide with the straps of each net 40 um apart, which run across the whole die and reach its west and east edges. The chip's grid connects to them at those edges. They feed the top's own grid and, through vias to their TopMetal1 straps, the four partitions. A partition's supply pins are its TopMetal1 straps, 2.2 um wide with the straps of each net 75.6 um apart.
+
+Static IR drop is limited to 1.5% of the supply at each level, with each level fed at its own supply pins, so the drop of the fabric stays within 3% of the supply. The chip's grid must hold its own drop to the top's pins within the chip's budget.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``swf_top``
+     - ``swf_port``
+   * - outline
+     - 4,052.16 x 2,532.60 um
+     - 1,659.84 x 1,183.14 um
+   * - signal layers
+     - Metal1 to TopMetal2
+     - Metal1 to Metal5
+   * - supply pins
+     - TopMetal2
+     - TopMetal1
+   * - over the block
+     - nothing, because the abstract obstructs every layer that the top uses
+     - TopMetal2 only, because the abstract obstructs Metal1 to TopMetal1 over the whole outline
+
+.. list-table:: ``swf_top`` pins
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer
+   * - west
+     - ``rx0_``, ``tx0_``, ``rx1_``, ``tx1_``, each level with the partition pin that it feeds
+     - Metal3
+   * - east
+     - ``rx2_``, ``tx2_``, ``rx3_``, ``tx3_``, likewise
+     - Metal3
+   * - south
+     - ``clk`` at the middle, ``pclk`` and ``presetn`` west of it and ``rst_n``, ``test_mode`` and ``scan_en`` east of it, the APB ports further west and the scan ports further east, four Metal2 tracks (1.92 um) apart
+     - Metal2
+   * - north
+     - none
+     - 
+
+The link ports sit on the west and east edges, level with the partitions' pin bands, so the link layers belong beside those edges. The clock, reset, APB and test ports are on the south edge. The exact pin places are in ``swf_top.lef``.
+
+Power
+-----
+
+Power is taken by the sign-off command's power check, on the final netlist with its extracted parasitics, in the functional mode at the typical corner (typ_1p20V_25C), with the switching activity of the testbench's ``test=workload`` run at the 8.695 ns period. The partition's activity is that of ``u_port0``. The top's figure counts each partition at the power of the partition's own run. Each run writes its figures to ``build/signoff/LEVEL/report.json`` (``power_mw``, ``internal_power_mw``, ``switching_power_mw``, ``leakage_power_mw``, ``clock_power_mw`` and ``macro_power_mw``) and each instance's power to ``build/signoff/LEVEL/power/instances.tsv``.
+
+swf_port
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - RTL freeze (runs/011-first-full-pass.rst)
+     - release 1.0
+   * - total
+     - 35.0 mW
+     - to be filled from the ``make signoff`` run of 1.0
+   * - dynamic (internal and switching)
+     - not recorded
+     - to be filled from the ``make signoff`` run of 1.0
+   * - leakage
+     - not recorded
+     - to be filled from the ``make signoff`` run of 1.0
+
+swf_top
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - RTL freeze (runs/011-first-full-pass.rst)
+     - release 1.0
+   * - total, four partitions included
+     - 169.1 mW
+     - to be filled from the ``make signoff`` run of 1.0
+   * - dynamic (internal and switching)
+     - not recorded
+     - to be filled from the ``make signoff`` run of 1.0
+   * - leakage
+     - not recorded
+     - to be filled from the ``make signoff`` run of 1.0
+   * - four partitions (``macro_power_mw``)
+     - not recorded
+     - to be filled from the ``make signoff`` run of 1.0
