@@ -478,6 +478,15 @@ Where two requests can meet on one address or resource, the RTL fixes the outcom
    * - Packets of one priority from two ingresses at one egress
      - They leave in the order of their grants. Between ingresses the order is free, and only packets from one ingress keep the order of their headers.
      - ``test=workload`` and ``test=random``, whose model checks the order within each flow only.
+   * - A grant to an egress and a credit returned by that egress in one cycle
+     - The arbiter takes the credit for the grant and adds the returned one in the same cycle, so the count is unchanged and neither is lost. The room that the count gives is sent to the ingresses from the next cycle on.
+     - No run makes the two meet on purpose.
+   * - A header's share check and the freeing of an ingress slot in one cycle
+     - The share counts a slot as free from the second cycle after the slot is released, whether by the read of its last word for the crossbar or by a discard. A header checked before that is checked without the slot and is refused if the count then leaves no room for its priority.
+     - No run makes the two meet on purpose.
+   * - A write to ``INGRESS_RESERVE`` or ``EGRESS_RESERVE`` and a share check or grant that uses it
+     - The partitions check headers against the new ingress reserves from the third cycle after the register block writes them, and the arbiters grant by the room of the new egress reserves from the second cycle, both before ``apb_pready`` of the write rises. A header transferred after ``apb_pready`` is checked against the new reserves, and an earlier one against either.
+     - ``test=cut_through``, ``test=shares``, ``test=abort``, ``test=registers`` and ``test=apb_reset`` write the reserves. No run checks a header or a grant in the cycles of a write.
    * - Grants from several destinations to one source in one cycle
      - The source takes the grant of highest priority, and among equal priorities the first destination after the one that it took last, in the order 0 to 4. The other grants lapse, and their destinations stay free for the next cycle.
      - ``test=shares`` (one source granted by four destinations at once takes them in turn), and the arbiter's assertion that no source feeds two destinations.
@@ -505,6 +514,12 @@ Where two requests can meet on one address or resource, the RTL fixes the outcom
    * - ``txN_ack`` and ``txN_retry`` in one cycle
      - The ack is applied first, then the retry against what is still outstanding.
      - ``test=replay`` (an ack and a retry of later ackIDs in one cycle, and an ack and a retry of one ackID in one cycle).
+   * - ``txN_ack`` or ``txN_retry`` for a packet, at the edge that transfers the packet's last word
+     - The packet is in the window at that edge, so the ack frees it, or the retry returns it to its queue. An ack or retry sampled at an earlier edge finds the packet outside the window and is ignored.
+     - No run. The bench's link partner sends every ack and retry at least one edge after the last word.
+   * - A retry that returns packets to a priority queue, and a packet of that priority arriving from the crossbar
+     - The returned packets go to the head of their queue in their original order, and an arriving packet joins the tail in whatever cycle it arrives, so packets of one priority from one ingress keep their order.
+     - ``test=replay`` (a partner that retries priority 0 under traffic), whose model checks the order within each flow. No run makes a packet arrive in the cycle of a return on purpose.
    * - Core reset during an APB access, to any register
      - The access completes with ``apb_pslverr`` and read data 0, and is never carried out later.
      - ``test=core_reset`` (a read open when ``rst_n`` falls, and a write and a read while the core is in reset). No run holds a route table access across a reset.
