@@ -33,6 +33,10 @@ The workload figure depends on the traffic seed: at 22 slots, 3 of 44 seeds of t
 | coverage of lines and branches | at least 90% | top 99.6% and 98.8%; partition 91.3% and 87.4% (open) | sign-off runs of the RTL freeze |
 | no control output unknown after reset | none | none in 598 cycles | `make xcheck` |
 
+## Release 1.0
+
+Release 1.0 is the RTL, bench, constraints, flow and documents of this repository. **Release 1.0 is not signed off** until one whole `make signoff` from a clean checkout gives SIGNOFF PASS on both levels, `swf_port` and `swf_top`, and every project script of that target passes. Until then the views of `make handoff` serve trial integration only. The run that decides the release is to be recorded in runs/, and the figures of the table above and of doc/integration.rst are to be filled in from it.
+
 ## Use
 
 The required tools are those of the machine image: Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, and the `signoff` command, which is the project's sign-off and is not part of this repository. The IHP SG13G2 kit is read from `$PDK_ROOT`.
@@ -44,14 +48,14 @@ The required tools are those of the machine image: Yosys with `read_slang`, Open
 | `make top-gds` | the top flow to GDS with the routed partition's abstracts and its GDS merged (checkpoints in `build/swf_top/`) |
 | `make top-abstract` | the partition's LEF and its Liberty views at slow, typical and fast, each written in an openroad session of its own |
 | `make signoff` | both levels to GDS, `signoff run` on each, and the project's own checks below |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/` |
+| `make handoff` | both levels to GDS, then GDS, LEF, Liberty and SPEF at each corner, netlist and SDC of both levels in `build/handoff/` (doc/integration.rst) |
 | `make model` | the Murphi models of the egress ackID protocol (needs Debian's `rumur`; not run in CI) |
 
 `build/` may be a link to a cache folder. Every stage reruns when the content of its inputs changes.
 
 ### Own checks and sign-off
 
-The landing checks also run the sign-off command's coverage check, whose run alone (`signoff run signoff/swf_top.toml --only coverage`) reached 99.6% of lines and 98.8% of branches against 90%. `make signoff` builds both levels to GDS with `port-gds` and `top-gds`, runs `signoff run` on each level into its own folder under `build/signoff/`, and then the project's own scripts. It fails unless both levels give SIGNOFF PASS and every script passes. `make handoff` collects GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of both levels, and the long-life set-up script, in `build/handoff/`.
+The landing checks also run the sign-off command's coverage check, whose run alone (`signoff run signoff/swf_top.toml --only coverage`) reached 99.6% of lines and 98.8% of branches against 90%. `make signoff` builds both levels to GDS with `port-gds` and `top-gds`, runs `signoff run` on each level into its own folder under `build/signoff/`, and then the project's own scripts. It fails unless both levels give SIGNOFF PASS and every script passes. `make handoff` writes the views of both levels from their final databases into `build/handoff/`, each corner's Liberty in an openroad session of its own, as doc/integration.rst describes.
 
 | target | script | limit |
 |---|---|---|
@@ -73,5 +77,5 @@ The landing checks also run the sign-off command's coverage check, whose run alo
 | `flow/` | Yosys and OpenROAD scripts, one a stage, and the long-life set-up script `flow/longlife.tcl` |
 | `scripts/` | the project's own checks: floorplan and scan targets, scan shift simulation |
 | `signoff/` | sign-off configuration and the specification's limits for each level |
-| `doc/` | specification, interface, unit chapters and the design review |
+| `doc/` | specification, interface, integration, unit chapters and the design review |
 | `runs/` | the table of runs and a record of each run that decided something |
