@@ -338,37 +338,64 @@ cell-count:
 			| sed -n '/^class/,/^placed counts/p' | grep . || exit 1; \
 	done; done
 
-# Hand-off views of both levels. The partition's abstract is written again
-# from its final database. The top's abstract has no generator yet, so its
-# LEF and Liberty are taken from build/swf_top/abstract/ when they exist, and
-# the target fails while any view is missing.
+# Hand-off views of both levels, from the final databases. Each level's
+# Liberty is written one corner a session, the LEF with the slow one, and the
+# top's views time each partition by the partition's own view of that corner.
+# The top's extraction is nominal, so its slow and fast SPEF get the scaled
+# capacitance unit that the partition's final stage writes. HANDOFF_STAGE may
+# name an earlier database for a trial, which has no GDS or SPEF, so the trial
+# writes the rest and fails on those.
+.PHONY: handoff-views
+
 HANDOFF := build/handoff
 HANDOFF_CORNERS := slow typ fast
+HANDOFF_STAGE ?= 6_final
+HANDOFF_PORT_DB := $(PORT_BUILD)/$(HANDOFF_STAGE).odb
+HANDOFF_TOP_DB := $(TOP_BUILD)/$(HANDOFF_STAGE).odb
 handoff_files = \
 	$(foreach level,swf_port swf_top,$(addprefix $(HANDOFF)/$(level)/$(level), \
-		.gds .lef .v .spef .func.sdc .shift.sdc $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib))) \
-	$(HANDOFF)/longlife.tcl
+		.gds .lef .v .func.sdc .shift.sdc $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))) \
+	$(HANDOFF)/flow/longlife.tcl
 
+ifeq ($(HANDOFF_STAGE),6_final)
 handoff: port-gds top-gds
+else
+handoff: $(HANDOFF_PORT_DB) $(HANDOFF_TOP_DB)
+endif
+	$(MAKE) handoff-views
+
+handoff-views:
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/swf_port $(HANDOFF)/swf_top
+	mkdir -p $(HANDOFF)/swf_port $(HANDOFF)/swf_top $(HANDOFF)/flow $(HANDOFF)/logs
+	-cp $(PORT_BUILD)/$(HANDOFF_STAGE).gds $(HANDOFF)/swf_port/swf_port.gds
+	-cp $(TOP_BUILD)/$(HANDOFF_STAGE).gds $(HANDOFF)/swf_top/swf_top.gds
+	-for corner in $(HANDOFF_CORNERS); do \
+		cp $(PORT_BUILD)/$(HANDOFF_STAGE).$$corner.spef $(HANDOFF)/swf_port/swf_port_$$corner.spef; \
+	done
+	-cp $(TOP_BUILD)/$(HANDOFF_STAGE).spef $(HANDOFF)/swf_top/swf_top_typ.spef \
+		&& sed 's/^\*C_UNIT 1 PF/*C_UNIT 1.12 PF/' $(HANDOFF)/swf_top/swf_top_typ.spef > $(HANDOFF)/swf_top/swf_top_slow.spef \
+		&& sed 's/^\*C_UNIT 1 PF/*C_UNIT 0.88 PF/' $(HANDOFF)/swf_top/swf_top_typ.spef > $(HANDOFF)/swf_top/swf_top_fast.spef \
+		&& grep -q '^\*C_UNIT 1.12 PF' $(HANDOFF)/swf_top/swf_top_slow.spef \
+		&& grep -q '^\*C_UNIT 0.88 PF' $(HANDOFF)/swf_top/swf_top_fast.spef \
+		|| rm -f $(HANDOFF)/swf_top/swf_top_*.spef
 	for corner in $(HANDOFF_CORNERS); do \
 		PARTITION=swf_port MACROS="$(PORT_MACROS)" SDC=$(PORT_SDC) CORNER=$$corner \
-			ABSTRACT_SOURCE=$(PORT_BUILD)/6_final.odb ABSTRACT_DIR=$(HANDOFF)/swf_port \
-			openroad -threads $(THREADS) -exit flow/top_abstract.tcl > $(HANDOFF)/swf_port/abstract_$$corner.log 2>&1 \
-			|| { tail -20 $(HANDOFF)/swf_port/abstract_$$corner.log; exit 1; }; \
+			ABSTRACT_SOURCE=$(HANDOFF_PORT_DB) ABSTRACT_DIR=$(HANDOFF)/swf_port \
+			openroad -threads $(THREADS) -exit flow/top_abstract.tcl > $(HANDOFF)/logs/swf_port_$$corner.log 2>&1 \
+			|| { tail -20 $(HANDOFF)/logs/swf_port_$$corner.log; exit 1; }; \
+	done
+	for corner in $(HANDOFF_CORNERS); do \
+		CORNER=$$corner SDC=$(TOP_SDC) HANDOFF_DIR=$(HANDOFF) HANDOFF_TOP_DB=$(HANDOFF_TOP_DB) \
+			openroad -threads $(THREADS) -exit scripts/handoff_top_views.tcl > $(HANDOFF)/logs/swf_top_$$corner.log 2>&1 \
+			|| { tail -20 $(HANDOFF)/logs/swf_top_$$corner.log; exit 1; }; \
 	done
 	for level in swf_port swf_top; do \
-		FLAT_DATABASE=build/$$level/6_final.odb FLAT_NETLIST=$(HANDOFF)/$$level/$$level.v FLAT_PARASITICS=extracted \
-			openroad -threads $(THREADS) -no_init -exit scripts/flat_views.tcl > $(HANDOFF)/$$level/netlist.log 2>&1 \
-			|| { tail -20 $(HANDOFF)/$$level/netlist.log; exit 1; }; \
-		cp build/$$level/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
-		cp build/$$level/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
+		FLAT_DATABASE=build/$$level/$(HANDOFF_STAGE).odb FLAT_NETLIST=$(HANDOFF)/$$level/$$level.v FLAT_PARASITICS=extracted \
+			openroad -threads $(THREADS) -no_init -exit scripts/flat_views.tcl > $(HANDOFF)/logs/$${level}_netlist.log 2>&1 \
+			|| { tail -20 $(HANDOFF)/logs/$${level}_netlist.log; exit 1; }; \
 		cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
 	done
-	cp flow/longlife.tcl $(HANDOFF)/
-	-cp $(TOP_BUILD)/abstract/swf_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP_BUILD)/abstract/swf_top_$(corner).lib) \
-		$(HANDOFF)/swf_top/
+	cp flow/longlife.tcl $(HANDOFF)/flow/
 	@missing=""; for file in $(handoff_files); do [ -s $$file ] || missing="$$missing $$file"; done; \
 	if [ -n "$$missing" ]; then echo "handoff: missing$$missing"; exit 1; fi
-	@echo "handoff: every view of both levels is in $(HANDOFF)"
+	@echo "handoff: every view of both levels from $(HANDOFF_STAGE) is in $(HANDOFF)"
