@@ -38,7 +38,7 @@ Views
      - the partition's earliest, mean and latest register arrival behind its clock pin, in ns
      - ``flow/top_abstract.tcl``
 
-``build/handoff/flow/longlife.tcl`` is the long-life set-up script that the constraints read. The constraints are read with ``build/handoff`` as the working directory, and they also read the SDC helpers of the ``signoff`` command, which give ``at_mean_arrival``. The views of a level are written one corner to a session because a session with several corners loaded gives every view the slow corner's clock-to-output, which hides hold misses. The partition's views are read with the partition's constraints and the top's with the top's, without ``set_driving_cell``, since the timing model would count the driving cell of the clock port into every arc.
+``build/handoff/flow/longlife.tcl`` is the long-life set-up script that the constraints read. The constraints are read with ``build/handoff`` as the working directory, and they also read the SDC helpers of the ``signoff`` command, which give ``at_mean_arrival``. The views of a level are written one corner to a session because a session with several corners loaded gives every view the slow corner's clock-to-output, which hides hold misses. Each level's Liberty is written with that level's functional constraints, read without ``set_driving_cell`` because the timing model would count the driving cell of the clock port into every arc. The top's Liberty times each partition by the partition's Liberty of the same corner.
 
 ``make handoff HANDOFF_STAGE=5_dplace`` writes the views that an earlier database can give, with estimated wires, and then fails on the GDS and SPEF, which exist only for the final database. The views are not signed off until a whole ``make signoff`` gives ``SIGNOFF PASS`` on both levels (see the README).
 
@@ -101,7 +101,7 @@ The link layers and the fabric must see ``clk`` at the same time at their port r
 Timing budgets at the ports
 ---------------------------
 
-Every port delay is taken from the ``clk`` or ``pclk`` edge at the mean clock arrival of the registers that the port feeds, so that the budget holds for a link layer whose tree is balanced to the fabric's. Every input is driven by an ``sg13g2_buf_2`` and every output loaded with 15 fF. The budgets are the same at every corner.
+Every port delay is taken from the ``clk`` or ``pclk`` edge as it arrives at a register of that clock with the mean clock arrival, so that the budget holds for a link layer whose tree is balanced to the fabric's. Every input is driven by an ``sg13g2_buf_2`` and every output loaded with 15 fF. The budgets are the same at every corner.
 
 .. list-table:: ``swf_top`` port budgets
    :header-rows: 1
