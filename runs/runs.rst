@@ -132,3 +132,12 @@ One row for each run that decided something. Setup and hold are at the slow long
      - 
      - 
      - 29,876 placed cells a partition, 25,440 at the top, 144,944 in all
+   * - 013-handoff-trial
+     - swf_port routed, swf_top placed, RTL after the freeze
+     - hand-off views, without a routed top
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
