@@ -310,14 +310,16 @@ trunk-doc:
 # threads, since the top needs only the partition's views. The top's run
 # follows, and then the scripts, with flat timing on the sign-off command's
 # extraction of each level at each corner's own RC. Every check runs even
-# after one fails.
-SIGNOFF_HALF_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+# after one fails. The top's detailed route is the longer of the two, so it
+# gets two thirds of the threads.
+SIGNOFF_PORT_THREADS = $(shell echo $$(( ($(THREADS) + 2) / 3 )))
+SIGNOFF_TOP_THREADS = $(shell echo $$(( $(THREADS) - ($(THREADS) + 2) / 3 )))
 
 signoff:
 	$(MAKE) port-gds
 	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/failed
-	@( $(MAKE) signoff-port THREADS=$(SIGNOFF_HALF_THREADS) || echo signoff-port >> $(SIGNOFF_OUT)/failed ) & \
-	$(MAKE) top-gds top-abstract THREADS=$(SIGNOFF_HALF_THREADS); status=$$?; wait; exit $$status
+	@( $(MAKE) signoff-port THREADS=$(SIGNOFF_PORT_THREADS) || echo signoff-port >> $(SIGNOFF_OUT)/failed ) & \
+	$(MAKE) top-gds top-abstract THREADS=$(SIGNOFF_TOP_THREADS); status=$$?; wait; exit $$status
 	@failed="`cat $(SIGNOFF_OUT)/failed 2>/dev/null`"; for check in $(filter-out signoff-port,$(SIGNOFF_CHECKS)); do \
 		$(MAKE) $$check FLOORPLAN_LEVELS="swf_port swf_top" \
 			FLAT_PORT_SPEF=$(SIGNOFF_OUT)/swf_port/parasitics/%.spef \
