@@ -87,6 +87,27 @@ if {[llength $arrivals]} {
 } else {
   puts $file "registers 0 earliest 0 mean 0 latest 0"
 }
+
+# SRAM clock pins on a line of their own, so that the top can report the
+# skew over every sink of the partition
+set sram_arrivals {}
+if {$::clock_tree_built} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+      if {![sta::is_clock $pin]} continue
+      set times [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk]
+      lappend sram_arrivals [expr {[lindex [dict values $times] 0] * 1e9}]
+    }
+  }
+}
+if {[llength $sram_arrivals]} {
+  set sram_arrivals [lsort -real $sram_arrivals]
+  puts $file [format "srams %d earliest %.4f latest %.4f" [llength $sram_arrivals] [lindex $sram_arrivals 0] \
+    [lindex $sram_arrivals end]]
+} else {
+  puts $file "srams 0 earliest 0 latest 0"
+}
 close $file
 
 # Before the tree is built, the clock pin still gets a clock tree path from

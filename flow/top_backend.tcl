@@ -28,11 +28,14 @@ proc top_trunk_nets {} {
   return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $trunks]
 }
 
+# The global router keeps only clock nets on the clock layers, and nets that
+# insert_buffer made are signal nets, so every trunk is marked as a clock.
 proc top_trunk_rule {} {
   longlife_trunk_rule
   set trunks [top_trunk_nets]
   foreach net $trunks {
     assign_ndr -ndr longlife_trunk -net [$net getName]
+    $net setSigType CLOCK
   }
   return $trunks
 }
@@ -84,4 +87,102 @@ proc raise_trunk_guides {trunks} {
       $guide setIsConnectedToTerm $term
     }
   }
+}
+
+# A clock net's driver and loads
+proc clock_loads {net} {
+  set loads {}
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+      lappend loads $iterm
+    }
+  }
+  return [list $driver $loads]
+}
+
+# Nets that a clock buffer or clock gate drives
+proc clock_driven_nets {} {
+  set nets {}
+  foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ sg13g2_buf_* || ref_name =~ sg13g2_*lgcp_*"] \
+      -filter "direction == output"] {
+    if {![sta::is_clock $pin]} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  return $nets
+}
+
+# Clock nets whose buffer or clock gate drives more than the limit
+proc clock_fanout_over {limit} {
+  set found {}
+  foreach net [clock_driven_nets] {
+    if {[llength [lindex [clock_loads $net] 1]] > $limit} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+proc report_clock_fanout {name} {
+  global reports
+  set most 0
+  foreach net [clock_driven_nets] {
+    set most [expr {max($most, [llength [lindex [clock_loads $net] 1]])}]
+  }
+  set file [open $reports/$name.clock_fanout.rpt w]
+  puts $file "largest fanout of a clock buffer or clock gate: $most"
+  foreach net [clock_fanout_over 8] {
+    puts $file "[$net getName] drives [llength [lindex [clock_loads $net] 1]] loads"
+  }
+  close $file
+  puts [exec cat $reports/$name.clock_fanout.rpt]
+}
+
+# Global route of each trunk by layer, from its guides, with the cells of its
+# pins counted apart as in raise_trunk_guides. Trunks with guides on Metal2
+# or Metal3 outside those cells are listed.
+proc report_trunk_guides {name trunks} {
+  global reports
+  set units [[ord::get_db_block] getDefUnits]
+  set file [open $reports/$name.trunk_guides.rpt w]
+  set low_trunks 0
+  set low_length 0
+  foreach net $trunks {
+    set pin_cells {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      if {[[$guide getLayer] getName] eq "Metal1" || [$guide isConnectedToTerm]} {
+        dict set pin_cells [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
+      }
+    }
+    set lengths {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set layer [[$guide getLayer] getName]
+      if {$layer eq "Metal1" || [dict exists $pin_cells [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]} continue
+      dict incr lengths $layer [expr {max([$box dx], [$box dy])}]
+    }
+    set low 0
+    foreach layer {Metal2 Metal3} {
+      if {[dict exists $lengths $layer]} {
+        incr low [dict get $lengths $layer]
+      }
+    }
+    if {$low > 0} {
+      incr low_trunks
+      incr low_length $low
+      puts $file [format "%-48s %s" [$net getName] [join [lmap {layer length} $lengths {
+        format "%s %.1f" $layer [expr {double($length) / $units}]
+      }] ", "]]
+    }
+  }
+  puts $file [format "%d trunks, %d with guides on Metal2 or Metal3 beyond their pin cells, %.1f um" \
+    [llength $trunks] $low_trunks [expr {double($low_length) / $units}]]
+  close $file
+  puts [exec tail -1 $reports/$name.trunk_guides.rpt]
 }

@@ -33,10 +33,13 @@ foreach inst $partitions {
 # the clock. The tree builder takes the clock gates for macros, and
 # clustering them like the registers keeps the gated branches balanced with
 # the free ones. The kit's fanout limit of 8 binds the clock tree too.
+# With a buffer distance alone, a branch shorter than that distance gets no
+# buffer at its end, so a small tree's root drove the 16 nodes four levels
+# down (pclk and two crossbar gates). Every branch end therefore gets one.
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -macro_clustering_size 8 -macro_clustering_max_diameter 200 \
-  -distance_between_buffers 100 -apply_ndr none
+  -distance_between_buffers 100 -branching_point_buffers_distance 5 -apply_ndr none
 
 # The tree builder gives the registers and the clock gates a root each.
 set spine_roots [get_pins -of_objects [get_nets clk] -filter "direction == input"]
@@ -93,6 +96,43 @@ foreach net [longlife_trunk_nets] {
   incr count
 }
 puts "$count register groups moved off trunks"
+
+# Clock nets with more loads than the limit get one more level: the loads in
+# groups of eight by location, each behind a buffer like the driver, so
+# every load keeps the same number of stages.
+proc split_clock_net {net limit} {
+  global units
+  lassign [clock_loads $net] driver loads
+  set groups [expr {int(ceil([llength $loads] / double($limit)))}]
+  set master [[$driver getInst] getMaster]
+  set cell [expr {[string match sg13g2_buf_* [$master getName]] ? [$master getName] : "sg13g2_buf_8"}]
+  set points {}
+  foreach iterm $loads {
+    set box [$iterm getBBox]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+  }
+  set points [lsort -integer -index 0 $points]
+  set size [expr {int(ceil([llength $points] / double($groups)))}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $points [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    if {![llength $members]} continue
+    set x [expr {[tcl::mathop::+ {*}[lmap point $members {lindex $point 0}]] / double([llength $members]) / $units}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $members {lindex $point 1}]] / double([llength $members]) / $units}]
+    set pins [lmap point $members {
+      set iterm [lindex $point 2]
+      get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }]
+    insert_buffer -net [$net getName] -load_pins $pins -buffer_cell $cell -location [list $x $y] \
+      -buffer_name [$net getName]_split_buffer_$group -net_name [$net getName]_split_$group
+  }
+}
+set split 0
+foreach net [clock_fanout_over 8] {
+  puts "[$net getName] drives [llength [lindex [clock_loads $net] 1]] clock loads, split"
+  split_clock_net $net 8
+  incr split
+}
+puts "$split clock nets split to a fanout of 8"
 detailed_placement
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
@@ -108,6 +148,19 @@ proc internal_latency {corner} {
     error "$abstract/${partition}_$corner.arrival has no register arrivals: $line"
   }
   return [list [expr {$earliest * 1e-9}] [expr {$mean * 1e-9}] [expr {$latest * 1e-9}]]
+}
+
+# The same for the SRAM clock pins: earliest and latest, or nothing for a
+# view written before this line was.
+proc sram_latency {corner} {
+  global abstract partition
+  set file [open $abstract/${partition}_$corner.arrival]
+  set text [read $file]
+  close $file
+  if {![regexp {srams (\d+) earliest (\S+) latest (\S+)} $text -> count earliest latest] || !$count} {
+    return {}
+  }
+  return [list [expr {$earliest * 1e-9}] [expr {$latest * 1e-9}]]
 }
 
 proc pin_arrival {inst corner} {
@@ -174,17 +227,34 @@ proc report_balance {name} {
     puts $file [format "%s: %d top registers at %.3f to %.3f ns, mean %.3f" $corner [llength $top] \
       [expr {$low * 1e9}] [expr {$high * 1e9}] [expr {[mean $top] * 1e9}]]
     lassign [internal_latency $corner] earliest internal latest
+    set srams [sram_latency $corner]
+    set all_low $low
+    set all_high $high
     foreach inst $partitions {
       set arrival [pin_arrival $inst $corner]
       set first [expr {$arrival + $earliest}]
       set last [expr {$arrival + $latest}]
       set low [expr {min($low, $first)}]
       set high [expr {max($high, $last)}]
-      puts $file [format "%s: %s clock pin at %.3f ns, registers at %.3f to %.3f ns" $corner [$inst getName] \
+      set all_low [expr {min($all_low, $low)}]
+      set all_high [expr {max($all_high, $high)}]
+      set line [format "%s: %s clock pin at %.3f ns, registers at %.3f to %.3f ns" $corner [$inst getName] \
         [expr {$arrival * 1e9}] [expr {$first * 1e9}] [expr {$last * 1e9}]]
+      if {[llength $srams]} {
+        lassign $srams sram_first sram_last
+        set all_low [expr {min($all_low, $arrival + $sram_first)}]
+        set all_high [expr {max($all_high, $arrival + $sram_last)}]
+        append line [format ", SRAM clock pins at %.3f to %.3f ns" [expr {($arrival + $sram_first) * 1e9}] \
+          [expr {($arrival + $sram_last) * 1e9}]]
+      }
+      puts $file $line
     }
     puts $file [format "%s: partitions' mean register arrival %.3f ns, insertion delay at most %.3f ns, skew %.3f ns" \
       $corner [expr {[partition_arrival $corner] * 1e9}] [expr {$high * 1e9}] [expr {($high - $low) * 1e9}]]
+    if {[llength $srams]} {
+      puts $file [format "%s: with the SRAM clock pins, insertion delay at most %.3f ns, skew %.3f ns" \
+        $corner [expr {$all_high * 1e9}] [expr {($all_high - $all_low) * 1e9}]]
+    }
   }
   close $file
   puts [exec cat $reports/$name.balance.rpt]
@@ -199,13 +269,17 @@ set trunks [top_trunk_rule]
 estimate_parasitics -placement
 report_timing_summary cts_unrepaired
 
-repair_design -slew_margin 10 -cap_margin 10
+# Long nets get buffers before routing. The antenna repair after the last
+# resizer pass adds diodes and detours, which left a flop driving 367 um at
+# 1.7 ns of slew after extraction.
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 300
 repair_timing -setup -hold -setup_margin 0.1 -hold_margin 0.06
 detailed_placement
 tee -file $reports/cts.check_placement.rpt {check_placement -verbose}
 
 estimate_parasitics -placement
 report_balance cts
+report_clock_fanout cts
 report_timing_summary cts
 tee -file $reports/cts.area.rpt {report_design_area}
 write_db $build/6_cts.odb

@@ -58,7 +58,7 @@ global_route -congestion_iterations 100 -verbose -congestion_report_file $report
 estimate_parasitics -global_routing
 report_timing_summary groute_unrepaired
 
-repair_design -slew_margin 25 -cap_margin 25
+repair_design -slew_margin 25 -cap_margin 25 -max_wire_length 300
 repair_timing -setup -hold -setup_margin 0.2 -hold_margin 0.06
 detailed_placement
 global_route -congestion_iterations 100 -verbose -congestion_report_file $reports/groute_repair_congestion.rpt
@@ -69,7 +69,7 @@ global_route -congestion_iterations 100 -verbose -congestion_report_file $report
 # after extraction.
 estimate_parasitics -global_routing
 report_timing_summary groute_first_repair
-repair_design -slew_margin 25 -cap_margin 25
+repair_design -slew_margin 25 -cap_margin 25 -max_wire_length 300
 repair_timing -setup -hold -setup_margin 0.2 -hold_margin 0.06
 detailed_placement
 global_route -congestion_iterations 100 -verbose -congestion_report_file $reports/groute_second_congestion.rpt
@@ -82,8 +82,10 @@ global_connect
 tee -file $reports/groute_antennas.rpt {check_antennas -verbose}
 
 estimate_parasitics -global_routing
+report_clock_fanout groute
 report_timing_summary groute
 write_guides $build/7_groute.guide
+report_trunk_guides groute [top_trunk_nets]
 
 # Use of the vertical layers where the spine crosses the die's horizontal
 # centerline, against their tracks there.
