@@ -33,13 +33,10 @@ foreach inst $partitions {
 # the clock. The tree builder takes the clock gates for macros, and
 # clustering them like the registers keeps the gated branches balanced with
 # the free ones. The kit's fanout limit of 8 binds the clock tree too.
-# With a buffer distance alone, a branch shorter than that distance gets no
-# buffer at its end, so a small tree's root drove the 16 nodes four levels
-# down (pclk and two crossbar gates). Every branch end therefore gets one.
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -macro_clustering_size 8 -macro_clustering_max_diameter 200 \
-  -distance_between_buffers 100 -branching_point_buffers_distance 5 -apply_ndr none
+  -distance_between_buffers 100 -apply_ndr none
 
 # The tree builder gives the registers and the clock gates a root each.
 set spine_roots [get_pins -of_objects [get_nets clk] -filter "direction == input"]
@@ -99,7 +96,10 @@ puts "$count register groups moved off trunks"
 
 # Clock nets with more loads than the limit get one more level: the loads in
 # groups of eight by location, each behind a buffer like the driver, so
-# every load keeps the same number of stages.
+# every load keeps the same number of stages. Buffers at every branch point
+# (-branching_point_buffers_distance) would also keep the fanout, but they
+# stretched the register tree by up to four levels and doubled the spread of
+# the top's registers.
 proc split_clock_net {net limit} {
   global units
   lassign [clock_loads $net] driver loads
