@@ -10,8 +10,70 @@ foreach port {scan_en test_mode} {
   insert_buffer -net $port -buffer_cell sg13g2_buf_2 -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
 
-# margins, so that no net ends just over the 1.0 ns transition limit
-repair_design -slew_margin 10 -cap_margin 10
+# Global placement's repair buffers some inputs (rst_n, part of xbi_data)
+# hundreds of um from their pins, and buffer_ports leaves those alone, so the
+# top's driver saw the whole wire. Each input whose nearest load lies farther
+# than 100 um from its pin gets a buffer at the pin.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set pin_buffers 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND} || $name in $clock_ports} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest ""
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found load_x load_y
+    set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  if {$nearest eq "" || $nearest <= 100 * $units} continue
+  set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
+  insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+    -buffer_name [string map {[ _ ] _} $name]_pin_buffer
+  incr pin_buffers
+}
+puts "$pin_buffers inputs buffered at their pins"
+
+# Margins, so that no net ends just over the 1.0 ns transition limit. Nets
+# longer than 800 um are split as well, since their slew grew most from
+# placement to extraction.
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 800
+
+# The reset's fanout tree is built of sg13g2_buf_1 and reaches 4,200 flip-flops
+# far from its pin. Its leaf nets grew past the transition limit once routed,
+# so every buffer of the tree gets at least twice that drive.
+set reset_buffers 0
+set nets [list [[$block findBTerm rst_n] getNet]]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[$iterm isOutputSignal] || ![string match sg13g2_buf_* $master]} continue
+    if {$master eq "sg13g2_buf_1"} {
+      replace_cell [$inst getName] sg13g2_buf_2
+      incr reset_buffers
+    }
+    lappend nets [[$inst findITerm X] getNet]
+  }
+}
+puts "$reset_buffers reset buffers resized"
 
 detailed_placement
 optimize_mirroring
