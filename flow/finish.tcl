@@ -1,7 +1,7 @@
 source flow/stage.tcl
 
 set ::clock_tree_built 1
-open_checkpoint 8_droute
+open_checkpoint 9_eco
 
 # plain fill only, since the kit's decap cells break Metal1 spacing
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

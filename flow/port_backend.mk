@@ -1,4 +1,4 @@
-.PHONY: port-groute port-droute port-final port-gds port-layout-image port-trunks port-trunks-negative \
+.PHONY: port-groute port-droute port-eco port-final port-gds port-layout-image port-trunks port-trunks-negative \
 	port-backend
 
 # swf_port from the clock tree database (6_cts.odb, built by the Makefile) to GDS
@@ -12,7 +12,8 @@ port_gds_files = $(PORT_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 
 digest_global_route = $(PORT_BUILD)/6_cts.odb flow/global_route.tcl $(PORT_FLOW) $(PORT_SDC)
 digest_detail_route = $(PORT_BUILD)/7_groute.odb flow/detail_route.tcl $(PORT_FLOW) $(PORT_SDC)
-digest_finish = $(PORT_BUILD)/8_droute.odb flow/finish.tcl $(PORT_FLOW) $(PORT_SDC)
+digest_eco = $(PORT_BUILD)/8_droute.odb flow/eco_extract.tcl flow/eco.tcl $(PORT_FLOW) $(PORT_SDC)
+digest_finish = $(PORT_BUILD)/9_eco.odb flow/finish.tcl $(PORT_FLOW) $(PORT_SDC)
 digest_gds = $(PORT_BUILD)/6_final.odb flow/gds.py $(port_lef_files) $(port_gds_files)
 digest_layout_image = $(PORT_BUILD)/6_final.gds flow/layout_image.py
 
@@ -21,6 +22,12 @@ $(PORT_BUILD)/7_groute.odb: $(PORT_BUILD)/global_route.digest
 
 $(PORT_BUILD)/8_droute.odb: $(PORT_BUILD)/detail_route.digest
 	$(call run_openroad,detail_route)
+
+# The routed database is extracted first, in a session of its own, and the
+# ECO repairs what the extraction shows.
+$(PORT_BUILD)/9_eco.odb: $(PORT_BUILD)/eco.digest
+	$(call run_openroad,eco_extract)
+	$(call run_openroad,eco)
 
 # The DEF is written with the database, from the same session.
 $(PORT_BUILD)/6_final.odb: $(PORT_BUILD)/finish.digest
@@ -44,6 +51,7 @@ $(PORT_BUILD)/6_final.png: $(PORT_BUILD)/layout_image.digest
 
 port-groute: $(PORT_BUILD)/7_groute.odb
 port-droute: $(PORT_BUILD)/8_droute.odb
+port-eco: $(PORT_BUILD)/9_eco.odb
 port-final: $(PORT_BUILD)/6_final.odb
 port-gds: $(PORT_BUILD)/6_final.gds
 port-layout-image: $(PORT_BUILD)/6_final.png

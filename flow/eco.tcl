@@ -1,0 +1,246 @@
+# ECO_LEVEL=top runs the stage on the top, whose stage procs differ and whose
+# routed database already holds fill.
+set level [expr {[info exists ::env(ECO_LEVEL)] ? $::env(ECO_LEVEL) : "port"}]
+set ::clock_tree_built 1
+if {$level eq "top"} {
+  source flow/top_backend.tcl
+  top_open_checkpoint 8_droute
+  set trunk_rule top_trunk_rule
+} elseif {$level eq "port"} {
+  source flow/stage.tcl
+  open_checkpoint 8_droute
+  set trunk_rule longlife_trunk_rule
+} else {
+  error "ECO_LEVEL is $level, not port or top"
+}
+read_corner_wire_rc
+set block [ord::get_db_block]
+
+# timing and electrical figures for the report at the end
+proc eco_figures {name} {
+  global reports
+  report_timing_summary $name
+  tee -quiet -variable checks {report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3}
+  set counts [dict create slew 0 capacitance 0 fanout 0]
+  set check ""
+  foreach line [split $checks \n] {
+    if {[regexp {^max (slew|capacitance|fanout)} $line -> check]} continue
+    if {[string match "*(VIOLATED)*" $line]} {
+      dict incr counts $check
+    }
+  }
+  tee -quiet -variable checks {report_check_types -max_slew -digits 3}
+  set least -
+  if {[regexp -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+(-?[0-9.]+)} $checks -> pin slack]} {
+    set least "$slack $pin"
+  }
+  return [dict create \
+    "setup WNS (ns)" [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] \
+    "setup TNS (ns)" [format %.3f [expr {[sta::total_negative_slack_cmd max] * 1e9}]] \
+    "hold WNS (ns)" [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] \
+    "hold TNS (ns)" [format %.3f [expr {[sta::total_negative_slack_cmd min] * 1e9}]] \
+    "slew violations" [dict get $counts slew] \
+    "capacitance violations" [dict get $counts capacitance] \
+    "fanout violations" [dict get $counts fanout] \
+    "least slew slack (ns)" $least]
+}
+
+# extracted parasitics, as sign-off reads them at slow and fast
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/8_droute.$corner.spef
+}
+set before [eco_figures eco_unrepaired]
+
+# Fill goes while cells are added, and comes back before the new routes.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set filled 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $fill_cells} {
+    set filled 1
+    break
+  }
+}
+if {$filled} {
+  remove_fillers
+}
+
+# Each net's pins, and each cell's master and place, to find afterwards the
+# nets that the repair touched.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set pins_before [$net getName] [net_pins $net]
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [cell_state $inst]
+}
+
+$trunk_rule
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.10
+global_route -start_incremental
+
+# Nets that the repair makes carry placement estimates until the extraction
+# at the end, so the slew and capacitance margins stay as at placement. The
+# hold margin covers the flow's single session with both corners, which reads
+# hold at fast a few ps apart from sign-off.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -hold -setup_margin 0.0 -hold_margin 0.02
+
+# Only new and resized cells move in legalisation.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# A net is routed again when its pins changed or a cell on it moved or
+# changed master.
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
+    dict set moved $name 1
+  }
+}
+set touched {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $moved [[$iterm getInst] getName]]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed} {
+    lappend touched $net
+  }
+}
+set removed 0
+foreach name [dict keys $cells_before] {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+set summary "[dict size $moved] cells new, moved or resized, $removed removed, [llength $touched] nets routed again"
+puts "eco: $summary"
+
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+if {$filled} {
+  filler_placement $fill_cells
+}
+global_connect
+require_supplies
+
+if {[llength $touched]} {
+  set route_arguments [list -droute_end_iter 40 -verbose 1 \
+    -output_drc $reports/eco_drc.rpt -drc_report_iter_step 10]
+
+  # The router can stop on a pin without access point (DRT-1231) on a net
+  # that the repair never touched. Every signal net is then routed again
+  # from its guides.
+  if {[catch {detailed_route {*}$route_arguments} message]} {
+    if {![string match *DRT-1231* $message]} {
+      error $message
+    }
+    puts "eco: $message, so every signal net is routed again"
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    detailed_route {*}$route_arguments
+  }
+
+  set round 0
+  while {[check_antennas] && $round < 4} {
+    if {$filled} {
+      remove_fillers
+    }
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    if {$filled} {
+      filler_placement $fill_cells
+    }
+    global_connect
+    detailed_route {*}$route_arguments
+    incr round
+  }
+  tee -file $reports/eco_antennas.rpt {check_antennas -verbose}
+  set antennas [check_antennas]
+  if {$antennas > 0} {
+    error "$antennas nets break the antenna rule after $round repairs"
+  }
+  set violations [detailed_route_num_drvs]
+  if {$violations > 0} {
+    error "$violations routing violations remain, see $reports/eco_drc.rpt"
+  }
+}
+
+write_db $build/9_eco.odb
+
+# The written database is extracted again for the figures after the ECO.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+write_spef $build/9_eco.typ.spef
+set file [open $build/9_eco.typ.spef]
+set nominal [read $file]
+close $file
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  if {![regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF" scaled]} {
+    error "9_eco.typ.spef has no *C_UNIT 1 PF line"
+  }
+  set file [open $build/9_eco.$corner.spef w]
+  puts -nonewline $file $scaled
+  close $file
+  read_spef -corner $corner $build/9_eco.$corner.spef
+}
+set after [eco_figures eco]
+
+set file [open $reports/eco.rpt w]
+puts $file "eco: $summary"
+puts $file [format "%-26s %12s %12s" "extracted" "8_droute" "9_eco"]
+dict for {figure value} $before {
+  puts $file [format "%-26s %12s %12s" $figure $value [dict get $after $figure]]
+}
+close $file
+puts [exec cat $reports/eco.rpt]
