@@ -1,5 +1,5 @@
 .PHONY: top-synth top-abstract top-scan top-floorplan top-pdn top-gpl top-stitch top-dpl top-cts top-groute top-droute \
-	top-final top-gds top-gds-own top-layout-image top-trunks top-trunks-negative top-image clean-top
+	top-eco top-final top-gds top-gds-own top-layout-image top-trunks top-trunks-negative top-image clean-top
 
 # swf_top, with the four partitions as macros
 
@@ -76,7 +76,8 @@ top_digest_detail_place = $(TOP_BUILD)/4_stitch.odb flow/top_detail_place.tcl $(
 top_digest_cts = $(TOP_BUILD)/5_dplace.odb flow/top_cts.tcl $(TOP_BACKEND_FLOW) $(TOP_SDC) $(TOP_VIEWS) $(TOP_ARRIVALS)
 top_digest_global_route = $(TOP_BUILD)/6_cts.odb flow/top_global_route.tcl $(TOP_BACKEND_FLOW) $(TOP_SDC) $(TOP_VIEWS)
 top_digest_detail_route = $(TOP_BUILD)/7_groute.odb flow/top_detail_route.tcl $(TOP_BACKEND_FLOW) $(TOP_SDC) $(TOP_VIEWS)
-top_digest_finish = $(TOP_BUILD)/8_droute.odb flow/top_finish.tcl $(TOP_BACKEND_FLOW) $(TOP_SDC) $(TOP_VIEWS)
+top_digest_eco = $(TOP_BUILD)/8_droute.odb flow/eco_extract.tcl flow/eco.tcl $(TOP_BACKEND_FLOW) $(TOP_SDC) $(TOP_VIEWS)
+top_digest_finish = $(TOP_BUILD)/9_eco.odb flow/top_finish.tcl $(TOP_BACKEND_FLOW) $(TOP_SDC) $(TOP_VIEWS)
 top_digest_gds = $(TOP_BUILD)/6_final.odb flow/top_gds.py $(top_lef_files) $(top_gds_files) $(PORT_GDS)
 top_digest_gds_own = $(TOP_BUILD)/6_final.odb flow/top_gds.py $(top_lef_files) $(top_gds_files)
 top_digest_layout_image = $(TOP_IMAGE_GDS) flow/layout_image.py
@@ -133,6 +134,12 @@ $(TOP_BUILD)/7_groute.odb: $(TOP_BUILD)/global_route.digest
 $(TOP_BUILD)/8_droute.odb: $(TOP_BUILD)/detail_route.digest
 	$(call run_top_openroad,detail_route,top_detail_route)
 
+# The partition's ECO stage, on the top's routed database
+$(TOP_BUILD)/9_eco.odb: export ECO_LEVEL := top
+$(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/eco.digest
+	$(call run_top_openroad,eco_extract,eco_extract)
+	$(call run_top_openroad,eco,eco)
+
 # The DEF is written with the database, from the same session.
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/finish.digest
 	$(call run_top_openroad,finish,top_finish)
@@ -182,6 +189,7 @@ top-dpl: $(TOP_BUILD)/5_dplace.odb
 top-cts: $(TOP_BUILD)/6_cts.odb
 top-groute: $(TOP_BUILD)/7_groute.odb
 top-droute: $(TOP_BUILD)/8_droute.odb
+top-eco: $(TOP_BUILD)/9_eco.odb
 top-final: $(TOP_BUILD)/6_final.odb
 top-gds: $(TOP_BUILD)/6_final.gds
 top-gds-own: $(TOP_BUILD)/6_top.gds

@@ -269,10 +269,7 @@ set trunks [top_trunk_rule]
 estimate_parasitics -placement
 report_timing_summary cts_unrepaired
 
-# Long nets get buffers before routing. The antenna repair after the last
-# resizer pass adds diodes and detours, which left a flop driving 367 um at
-# 1.7 ns of slew after extraction.
-repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 300
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -hold -setup_margin 0.1 -hold_margin 0.06
 detailed_placement
 tee -file $reports/cts.check_placement.rpt {check_placement -verbose}

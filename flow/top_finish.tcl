@@ -1,7 +1,7 @@
 source flow/top_backend.tcl
 
 set ::clock_tree_built 1
-top_open_checkpoint 8_droute
+top_open_checkpoint 9_eco
 
 global_connect
 require_supplies
