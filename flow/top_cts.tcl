@@ -56,16 +56,19 @@ for {set stage 0} {$stage <= $trunk_stages} {incr stage} {
   set centre [add_buffer $centre sg13g2_buf_16 [list $trunk_x $y] $name]
 }
 
-# one branch buffer a partition, at the centre, each driving its own pin
+# One branch buffer a partition, beside its clock pin in the spine. The
+# global router takes a net that reaches a partition's clock pin for a leaf
+# and routes it on Metal2 and Metal3, so the long run to the pin stays on the
+# centre's net, which drives buffers only.
 foreach inst $partitions {
   set name [$inst getName]
   set pin [$inst findITerm clk]
   $pin connect [$block findNet $centre]
   set box [$pin getBBox]
-  set toward_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units > $centre_x ? 12 : -12}]
-  set toward_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units > $centre_y ? 8 : -8}]
-  add_buffer $centre sg13g2_buf_16 [list [expr {$trunk_x + $toward_x}] [expr {$centre_y + $toward_y}]] \
-    clock_$name [get_pins $name/clk]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+  set into_spine [expr {$pin_x < $centre_x ? 6 : -6}]
+  add_buffer $centre sg13g2_buf_16 [list [expr {$pin_x + $into_spine}] $pin_y] clock_$name [get_pins $name/clk]
 }
 
 # The tree builder hangs a few registers on nets that also drive buffers.

@@ -58,7 +58,13 @@ global_route -congestion_iterations 100 -verbose -congestion_report_file $report
 estimate_parasitics -global_routing
 report_timing_summary groute_unrepaired
 
-repair_design -slew_margin 25 -cap_margin 25 -max_wire_length 300
+# Transitions are repaired to 0.6 ns, because no repair follows the antenna
+# repair below, and its diodes and detours, with the detailed router's, left
+# a flop driving 367 um at 1.7 ns of slew after extraction. A maximum wire
+# length of 300 um instead put 2,517 buffers on 1,822 nets at the clock
+# tree, some of them pushed off the partitions into long detours, with a
+# partition output then driving 1.2 pF.
+repair_design -slew_margin 40 -cap_margin 25
 repair_timing -setup -hold -setup_margin 0.2 -hold_margin 0.06
 detailed_placement
 global_route -congestion_iterations 100 -verbose -congestion_report_file $reports/groute_repair_congestion.rpt
@@ -69,7 +75,7 @@ global_route -congestion_iterations 100 -verbose -congestion_report_file $report
 # after extraction.
 estimate_parasitics -global_routing
 report_timing_summary groute_first_repair
-repair_design -slew_margin 25 -cap_margin 25 -max_wire_length 300
+repair_design -slew_margin 40 -cap_margin 25
 repair_timing -setup -hold -setup_margin 0.2 -hold_margin 0.06
 detailed_placement
 global_route -congestion_iterations 100 -verbose -congestion_report_file $reports/groute_second_congestion.rpt
