@@ -123,3 +123,12 @@ One row for each run that decided something. Setup and hold are at the slow long
      - 0
      - 0
      - 10,262,500 die
+   * - 012-top-chains-clock-tree
+     - swf_top, partition views from its clock tree
+     - global route
+     - +0.43
+     - 0
+     - +0.05 (slow and fast)
+     - 0
+     - not routed
+     - 8,339,469 cells and macros
