@@ -85,6 +85,41 @@ global_route -congestion_iterations 100 -verbose -congestion_report_file $report
 # resizer refuses the parasitics left by the diode repair (EST-0104).
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 global_connect
+
+# The reroute of the repaired nets can take a detour, which left a buffer
+# driving 1.14 ns of transition, and the resizer refuses to run after the
+# diode repair. The driver of each net over the limit therefore takes the
+# next size up by hand, and the touched nets are routed again.
+estimate_parasitics -global_routing
+tee -quiet -variable slews {report_check_types -max_slew -violators}
+set drivers [dict create]
+foreach {match name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $slews] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  lassign [clock_loads [$iterm getNet]] driver loads
+  if {$driver ne {}} {
+    dict set drivers [[$driver getInst] getName] [$driver getInst]
+  }
+}
+global_route -start_incremental
+set upsized 0
+dict for {name inst} $drivers {
+  if {![regexp {^(.*)_(\d+)$} [[$inst getMaster] getName] -> base size]} continue
+  foreach larger {2 4 8 16} {
+    if {$larger <= $size} continue
+    set master [[ord::get_db] findMaster ${base}_$larger]
+    if {$master ne "NULL"} {
+      $inst swapMaster $master
+      incr upsized
+      break
+    }
+  }
+}
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/groute_upsize_congestion.rpt
+puts "$upsized drivers of nets over the transition limit upsized after the antenna repair"
 tee -file $reports/groute_antennas.rpt {check_antennas -verbose}
 
 estimate_parasitics -global_routing

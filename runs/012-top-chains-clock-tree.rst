@@ -44,22 +44,21 @@ At fast the last variant gives 0.368 ns over the registers and 0.649 ns with the
 Trunks at global route
 ----------------------
 
-``reports/groute.trunk_guides.rpt`` lists the trunks with global routes on Metal2 or Metal3 outside the cells of their pins. With the branch buffers at the centre, the four nets to the partition clock pins held 857 um of such guides, because the global router takes a net that reaches a partition's clock pin for a leaf. The branch buffers now stand beside the partition pins, and the long run is on the centre's net. A trial that marked the trunks dirty and rerouted them with the signal layers set to Metal4 and Metal5 between ``global_route -start_incremental`` and ``-end_incremental`` changed no route.
+``reports/groute.trunk_guides.rpt`` lists the trunks with global routes on Metal2 or Metal3 outside the cells of their pins. With the branch buffers at the centre, the four nets to the partition clock pins held 857 um of such guides, because the global router takes a net that reaches a partition's clock pin for a leaf. The branch buffers now stand beside the partition pins, and the long run is on the centre's net. The excerpt below is from the last variant of the table under Results. A trial that marked the trunks dirty and rerouted them with the signal layers set to Metal4 and Metal5 between ``global_route -start_incremental`` and ``-end_incremental`` changed no route.
 
 ::
 
     clknet_0_u_crossbar.g_in\[0\].in_clk             Metal2 115.2, Metal3 115.2, Metal4 100.8
     clknet_0_u_crossbar.g_out\[1\].out_clk           Metal3 129.6, Metal4 165.6, Metal2 57.6, Metal5 36.0
-    clknet_2_3_0_u_crossbar.g_out\[1\].out_clk       Metal3 158.4, Metal2 72.0, Metal4 79.2
     clock_u_port013945                               Metal4 7.2, Metal3 7.2, Metal2 21.6
     clock_u_port213947                               Metal3 28.8
     clock_u_port313948                               Metal3 21.6, Metal4 28.8
-    290 trunks, 6 with guides on Metal2 or Metal3 beyond their pin cells, 727.2 um
+    290 trunks, 5 with guides on Metal2 or Metal3 beyond their pin cells, 496.8 um
 
 Transitions
 -----------
 
-A maximum wire length of 300 um in the repair after the tree put 2,517 buffers on 1,822 nets. Some were pushed off the partitions into detours, and at global route a partition's scan output drove 1.16 pF, with setup at -8.79 ns before repair. The repair at global route now works to 0.6 ns of transition instead (``-slew_margin 40``), and left no pin over 1.0 ns before the antenna repair.
+A maximum wire length of 300 um in the repair after the tree put 2,517 buffers on 1,822 nets. Some were pushed off the partitions into detours, and at global route a partition's scan output drove 1.16 pF, with setup at -8.79 ns before repair. The repair at global route now works to 0.6 ns of transition instead (``-slew_margin 40``), and left no pin over 1.0 ns before the antenna repair. That repair reroutes the nets that it gives diodes, and one of them, from a ``sg13g2_buf_2`` to five gates about 430 um away, took about 3,000 um of guides and 1.14 ns of transition. The resizer refuses to run after the diode repair (``EST-0104 inconsistent parasitics state``), also after a fresh route of the whole design, so the driver of each net over the limit now takes the next size up by hand, and the touched nets are routed again. Two drivers were upsized, and no pin was left over 1.0 ns at global route.
 
 Results
 -------
@@ -88,12 +87,24 @@ Results
      - 8
      - 727 on 6 trunks
      - 6, worst 1.14 ns
+   * - the same, drivers upsized after the antenna repair
+     - +0.43
+     - +0.05
+     - 0
+     - 8
+     - 497 on 5 trunks
+     - 0
 
 The clock tree stage of the last variant gave setup +0.48 ns and hold -0.03 ns, on the ``txN_ready`` inputs into the partitions, which the hold repair at global route cleared.
+
+ECO stage
+---------
+
+The top's flow now runs the partition's ECO stage (``flow/eco_extract.tcl`` and ``flow/eco.tcl`` with ``ECO_LEVEL=top``) on the routed database, and its finish opens ``9_eco.odb`` (``make top-eco``). It was not run here.
 
 What failed
 -----------
 
-The antenna repair at global route reroutes the nets that it gives diodes, and one of them, from a ``sg13g2_buf_2`` to five gates about 430 um away, took 3,000 um of guides and 1.14 ns of transition. The resizer refuses to run after that repair (``EST-0104 inconsistent parasitics state``), also after a fresh route of the whole design. The crossbar's gated clocks keep Metal2 and Metal3 guides on three trunks.
+The crossbar's gated clocks keep Metal2 and Metal3 guides on two trunks, and three partition branches keep 22 to 29 um of Metal2 and Metal3 between the buffer and the pin. The timing report counts the diodes of the antenna repair as fanout, so ``place11949/X`` reads 15 against 8 and ``_21730_/Y`` 9. The transitions are estimates from global routes: the 1.713 ns of the RTL freeze was read after extraction.
 
 Not run: detailed route, the trunk report on a routed top, the ECO stage on the top, flat timing and sign-off.
