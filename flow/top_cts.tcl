@@ -153,8 +153,8 @@ proc internal_latency {corner} {
   return [list [expr {$earliest * 1e-9}] [expr {$mean * 1e-9}] [expr {$latest * 1e-9}]]
 }
 
-# The same for the SRAM clock pins: earliest and latest, or nothing for a
-# view written before this line was.
+# The same for the SRAM clock pins: earliest and latest, or nothing when
+# the view gives none.
 proc sram_latency {corner} {
   global abstract partition
   set file [open $abstract/${partition}_$corner.arrival]
