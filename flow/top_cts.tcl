@@ -56,16 +56,19 @@ for {set stage 0} {$stage <= $trunk_stages} {incr stage} {
   set centre [add_buffer $centre sg13g2_buf_16 [list $trunk_x $y] $name]
 }
 
-# one branch buffer a partition, at the centre, each driving its own pin
+# One branch buffer a partition, beside its clock pin in the spine. The
+# global router takes a net that reaches a partition's clock pin for a leaf
+# and routes it on Metal2 and Metal3, so the long run to the pin stays on the
+# centre's net, which drives buffers only.
 foreach inst $partitions {
   set name [$inst getName]
   set pin [$inst findITerm clk]
   $pin connect [$block findNet $centre]
   set box [$pin getBBox]
-  set toward_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units > $centre_x ? 12 : -12}]
-  set toward_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units > $centre_y ? 8 : -8}]
-  add_buffer $centre sg13g2_buf_16 [list [expr {$trunk_x + $toward_x}] [expr {$centre_y + $toward_y}]] \
-    clock_$name [get_pins $name/clk]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+  set into_spine [expr {$pin_x < $centre_x ? 6 : -6}]
+  add_buffer $centre sg13g2_buf_16 [list [expr {$pin_x + $into_spine}] $pin_y] clock_$name [get_pins $name/clk]
 }
 
 # The tree builder hangs a few registers on nets that also drive buffers.
@@ -93,6 +96,46 @@ foreach net [longlife_trunk_nets] {
   incr count
 }
 puts "$count register groups moved off trunks"
+
+# Clock nets with more loads than the limit get one more level: the loads in
+# groups of eight by location, each behind a buffer like the driver, so
+# every load keeps the same number of stages. Buffers at every branch point
+# (-branching_point_buffers_distance) would also keep the fanout, but they
+# stretched the register tree by up to four levels and doubled the spread of
+# the top's registers.
+proc split_clock_net {net limit} {
+  global units
+  lassign [clock_loads $net] driver loads
+  set groups [expr {int(ceil([llength $loads] / double($limit)))}]
+  set master [[$driver getInst] getMaster]
+  set cell [expr {[string match sg13g2_buf_* [$master getName]] ? [$master getName] : "sg13g2_buf_8"}]
+  set points {}
+  foreach iterm $loads {
+    set box [$iterm getBBox]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+  }
+  set points [lsort -integer -index 0 $points]
+  set size [expr {int(ceil([llength $points] / double($groups)))}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $points [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    if {![llength $members]} continue
+    set x [expr {[tcl::mathop::+ {*}[lmap point $members {lindex $point 0}]] / double([llength $members]) / $units}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $members {lindex $point 1}]] / double([llength $members]) / $units}]
+    set pins [lmap point $members {
+      set iterm [lindex $point 2]
+      get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }]
+    insert_buffer -net [$net getName] -load_pins $pins -buffer_cell $cell -location [list $x $y] \
+      -buffer_name [$net getName]_split_buffer_$group -net_name [$net getName]_split_$group
+  }
+}
+set split 0
+foreach net [clock_fanout_over 8] {
+  puts "[$net getName] drives [llength [lindex [clock_loads $net] 1]] clock loads, split"
+  split_clock_net $net 8
+  incr split
+}
+puts "$split clock nets split to a fanout of 8"
 detailed_placement
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
@@ -108,6 +151,19 @@ proc internal_latency {corner} {
     error "$abstract/${partition}_$corner.arrival has no register arrivals: $line"
   }
   return [list [expr {$earliest * 1e-9}] [expr {$mean * 1e-9}] [expr {$latest * 1e-9}]]
+}
+
+# The same for the SRAM clock pins: earliest and latest, or nothing when
+# the view gives none.
+proc sram_latency {corner} {
+  global abstract partition
+  set file [open $abstract/${partition}_$corner.arrival]
+  set text [read $file]
+  close $file
+  if {![regexp {srams (\d+) earliest (\S+) latest (\S+)} $text -> count earliest latest] || !$count} {
+    return {}
+  }
+  return [list [expr {$earliest * 1e-9}] [expr {$latest * 1e-9}]]
 }
 
 proc pin_arrival {inst corner} {
@@ -174,17 +230,34 @@ proc report_balance {name} {
     puts $file [format "%s: %d top registers at %.3f to %.3f ns, mean %.3f" $corner [llength $top] \
       [expr {$low * 1e9}] [expr {$high * 1e9}] [expr {[mean $top] * 1e9}]]
     lassign [internal_latency $corner] earliest internal latest
+    set srams [sram_latency $corner]
+    set all_low $low
+    set all_high $high
     foreach inst $partitions {
       set arrival [pin_arrival $inst $corner]
       set first [expr {$arrival + $earliest}]
       set last [expr {$arrival + $latest}]
       set low [expr {min($low, $first)}]
       set high [expr {max($high, $last)}]
-      puts $file [format "%s: %s clock pin at %.3f ns, registers at %.3f to %.3f ns" $corner [$inst getName] \
+      set all_low [expr {min($all_low, $low)}]
+      set all_high [expr {max($all_high, $high)}]
+      set line [format "%s: %s clock pin at %.3f ns, registers at %.3f to %.3f ns" $corner [$inst getName] \
         [expr {$arrival * 1e9}] [expr {$first * 1e9}] [expr {$last * 1e9}]]
+      if {[llength $srams]} {
+        lassign $srams sram_first sram_last
+        set all_low [expr {min($all_low, $arrival + $sram_first)}]
+        set all_high [expr {max($all_high, $arrival + $sram_last)}]
+        append line [format ", SRAM clock pins at %.3f to %.3f ns" [expr {($arrival + $sram_first) * 1e9}] \
+          [expr {($arrival + $sram_last) * 1e9}]]
+      }
+      puts $file $line
     }
     puts $file [format "%s: partitions' mean register arrival %.3f ns, insertion delay at most %.3f ns, skew %.3f ns" \
       $corner [expr {[partition_arrival $corner] * 1e9}] [expr {$high * 1e9}] [expr {($high - $low) * 1e9}]]
+    if {[llength $srams]} {
+      puts $file [format "%s: with the SRAM clock pins, insertion delay at most %.3f ns, skew %.3f ns" \
+        $corner [expr {$all_high * 1e9}] [expr {($all_high - $all_low) * 1e9}]]
+    }
   }
   close $file
   puts [exec cat $reports/$name.balance.rpt]
@@ -206,6 +279,7 @@ tee -file $reports/cts.check_placement.rpt {check_placement -verbose}
 
 estimate_parasitics -placement
 report_balance cts
+report_clock_fanout cts
 report_timing_summary cts
 tee -file $reports/cts.area.rpt {report_design_area}
 write_db $build/6_cts.odb

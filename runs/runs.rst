@@ -150,3 +150,12 @@ One row for each run that decided something. Setup and hold are at the slow long
      - 0
      - not routed
      - 1,153,018 at global route
+   * - 015-top-chains-clock-tree
+     - swf_top, partition views from its clock tree
+     - global route
+     - +0.43
+     - 0
+     - +0.05 (slow and fast)
+     - 0
+     - not routed
+     - 8,339,469 cells and macros
