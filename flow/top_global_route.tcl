@@ -58,7 +58,13 @@ global_route -congestion_iterations 100 -verbose -congestion_report_file $report
 estimate_parasitics -global_routing
 report_timing_summary groute_unrepaired
 
-repair_design -slew_margin 25 -cap_margin 25
+# Transitions are repaired to 0.6 ns, because no repair follows the antenna
+# repair below, and its diodes and detours, with the detailed router's, left
+# a flop driving 367 um at 1.7 ns of slew after extraction. A maximum wire
+# length of 300 um instead put 2,517 buffers on 1,822 nets at the clock
+# tree, some of them pushed off the partitions into long detours, with a
+# partition output then driving 1.2 pF.
+repair_design -slew_margin 40 -cap_margin 25
 repair_timing -setup -hold -setup_margin 0.2 -hold_margin 0.06
 detailed_placement
 global_route -congestion_iterations 100 -verbose -congestion_report_file $reports/groute_repair_congestion.rpt
@@ -69,7 +75,7 @@ global_route -congestion_iterations 100 -verbose -congestion_report_file $report
 # after extraction.
 estimate_parasitics -global_routing
 report_timing_summary groute_first_repair
-repair_design -slew_margin 25 -cap_margin 25
+repair_design -slew_margin 40 -cap_margin 25
 repair_timing -setup -hold -setup_margin 0.2 -hold_margin 0.06
 detailed_placement
 global_route -congestion_iterations 100 -verbose -congestion_report_file $reports/groute_second_congestion.rpt
@@ -79,11 +85,48 @@ global_route -congestion_iterations 100 -verbose -congestion_report_file $report
 # resizer refuses the parasitics left by the diode repair (EST-0104).
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 global_connect
+
+# The reroute of the repaired nets can take a detour, which left a buffer
+# driving 1.14 ns of transition, and the resizer refuses to run after the
+# diode repair. The driver of each net over the limit therefore takes the
+# next size up by hand, and the touched nets are routed again.
+estimate_parasitics -global_routing
+tee -quiet -variable slews {report_check_types -max_slew -violators}
+set drivers [dict create]
+foreach {match name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $slews] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  lassign [clock_loads [$iterm getNet]] driver loads
+  if {$driver ne {}} {
+    dict set drivers [[$driver getInst] getName] [$driver getInst]
+  }
+}
+global_route -start_incremental
+set upsized 0
+dict for {name inst} $drivers {
+  if {![regexp {^(.*)_(\d+)$} [[$inst getMaster] getName] -> base size]} continue
+  foreach larger {2 4 8 16} {
+    if {$larger <= $size} continue
+    set master [[ord::get_db] findMaster ${base}_$larger]
+    if {$master ne "NULL"} {
+      $inst swapMaster $master
+      incr upsized
+      break
+    }
+  }
+}
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/groute_upsize_congestion.rpt
+puts "$upsized drivers of nets over the transition limit upsized after the antenna repair"
 tee -file $reports/groute_antennas.rpt {check_antennas -verbose}
 
 estimate_parasitics -global_routing
+report_clock_fanout groute
 report_timing_summary groute
 write_guides $build/7_groute.guide
+report_trunk_guides groute [top_trunk_nets]
 
 # Use of the vertical layers where the spine crosses the die's horizontal
 # centerline, against their tracks there.

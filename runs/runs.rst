@@ -123,3 +123,39 @@ One row for each run that decided something. Setup and hold are at the slow long
      - 0
      - 0
      - 10,262,500 die
+   * - 012-cell-count
+     - both levels, databases of 011
+     - cell count by origin
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 29,876 placed cells a partition, 25,440 at the top, 144,944 in all
+   * - 013-handoff-trial
+     - swf_port routed, swf_top placed, RTL after the freeze
+     - hand-off views, without a routed top
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 014-port-sram-clocks
+     - swf_port, RTL freeze
+     - global route
+     - +0.23
+     - 0
+     - +0.04
+     - 0
+     - not routed
+     - 1,153,018 at global route
+   * - 015-top-chains-clock-tree
+     - swf_top, partition views from its clock tree
+     - global route
+     - +0.43
+     - 0
+     - +0.05 (slow and fast)
+     - 0
+     - not routed
+     - 8,339,469 cells and macros
