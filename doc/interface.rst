@@ -501,7 +501,7 @@ Where two requests can meet on one address or resource, the RTL fixes the outcom
      - ``test=registers`` (an APB and a maintenance write to ``COMPONENT_TAG`` at 12 offsets). The run checks the final value only where the two accesses do not overlap and accepts either value where they do, so no run shows the order within one cycle.
    * - Route table access, from APB or maintenance, and a header lookup in one cycle
      - The table access takes the SRAM and the lookup follows one cycle later. A packet whose header is transferred after the APB write's ``apb_pready`` is routed by the new entry.
-     - ``test=registers`` (headers offered at once after eight route writes are routed by the new entry). No run makes a header meet a table access in the same cycle on purpose, and a mutant that breaks the one-cycle slip survived the mutant run of the RTL freeze (runs/011-first-full-pass.rst).
+     - ``test=registers`` (headers offered at once after eight route writes are routed by the new entry, and forty reads of port 0's table while one-word headers, most with tt other than 0, stream into ``rx0``, so that headers meet the reads in the same cycle). A lookup that slips keeps its packet's drop (runs/016-port-bench-runs.rst).
    * - APB access during the route table sweep after a core reset
      - An access to a register other than a route table is carried out at once, and ``STATUS`` shows which tables are swept. A route table access waits with ``apb_pready`` low until the sweep of that table has ended and is then carried out, so the sweep never overwrites it. While it waits, the register block serves no other access, so every later APB access waits as well.
      - ``test=core_reset`` (``STATUS`` read during the sweep, and route writes 6 edges and 40 cycles after the reset that complete after the sweep and route later packets). No run makes a second access wait behind one held by the sweep.

@@ -159,3 +159,12 @@ One row for each run that decided something. Setup and hold are at the slow long
      - 0
      - not routed
      - 8,339,469 cells and macros
+   * - 016-port-bench-runs
+     - swf_port bench
+     - coverage and mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

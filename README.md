@@ -8,7 +8,7 @@ The routed top of the first full pass (runs/011-first-full-pass.rst), 4,052 x 2,
 
 ## Status
 
-The RTL is frozen. Both levels have been taken from synthesis to GDS once, and a whole sign-off run has completed on each. Neither level passes, so **the design is not signed off**. Every miss stands in `signoff/pending` with its figure, and runs/011-first-full-pass.rst gives the runs. Setup and hold slack pass at every corner on both levels in the sign-off runs. Both levels are free of DRC and LVS faults. The main misses are the flat clock skew (1.574 ns at slow, against 0.7 ns, because the egress SRAM clock pins are clocked about 1.2 ns ahead of the registers), the top's own scan chains, which are not stitched, slew and fanout misses at both levels, the partition's static drop on VSS (1.56% against 1.5%), trunks with short Metal3 runs at both levels, and the partition's branch coverage and mutant scores, which are counted over the partition's modules alone.
+The RTL is frozen. Both levels have been taken from synthesis to GDS once, and a whole sign-off run has completed on each. Neither level passes, so **the design is not signed off**. Every miss stands in `signoff/pending` with its figure, and runs/011-first-full-pass.rst gives the runs. Setup and hold slack pass at every corner on both levels in the sign-off runs. Both levels are free of DRC and LVS faults. The main misses are the flat clock skew (1.574 ns at slow, against 0.7 ns, because the egress SRAM clock pins are clocked about 1.2 ns ahead of the registers), the top's own scan chains, which are not stitched, slew and fanout misses at both levels, the partition's static drop on VSS (1.56% against 1.5%), and trunks with short Metal3 runs at both levels.
 
 The workload figure depends on the traffic seed: at 22 slots, 3 of 44 seeds of the bench's generator (`+seed=1` to `44` of `test=workload`) gave 4.89 to 4.98 Gb/s on the slowest port in a sweep made on the bench just before the RTL freeze, because the ingress slots fill with packets for congested egresses and refuse packets for an idle one. The seed in the bench's run list gives 5.221 Gb/s. The ingress has no cap on slots per destination, and this is an open architecture question. A stale ack from before a core reset alone can still synchronise an egress falsely (review row R19), which rests on the link layer and is open. The link partner must resend its highest priority first after a retry (R18), and the bench's link model does so in every run, with `test=resend_order` as its own test.
 
@@ -29,8 +29,8 @@ The workload figure depends on the traffic seed: at 22 slots, 3 of 44 seeds of t
 | placed cells, four partitions and the top | about 69,000 planned, corrected to about 145,000 (specification, Cell count) | 144,944: 29,876 a partition, 25,440 at the top | `make cell-count` on the databases of runs/011, runs/012-cell-count.rst |
 | partition utilization at the start of placement | 53% | 53.0% (core 1,650.24 x 1,175.58 um) | floorplan of the RTL freeze |
 | die | 1.6:1 | 4,052.16 x 2,532.60 um, 1.6000, spine 672 um | top floorplan of the RTL freeze |
-| mutants caught, all modules and control logic | at least 85% and 70% | top 90.0% and 75.0%; partition 66.7% and 60.0% (open) | `signoff run --only mutants` of the RTL freeze, runs/011 |
-| coverage of lines and branches | at least 90% | top 99.6% and 98.8%; partition 91.3% and 87.4% (open) | sign-off runs of the RTL freeze |
+| mutants caught, all modules and control logic | at least 85% and 70% | top 90.0% and 75.0%; partition 93.3% and 90.0% | `signoff run --only mutants` of the RTL freeze (top), runs/011; partition with the top's runs and directed cases, runs/016 |
+| coverage of lines and branches | at least 90% | top 99.6% and 98.8%; partition 100% and 100% | sign-off runs of the RTL freeze (top); partition, runs/016 |
 | no control output unknown after reset | none | none in 598 cycles | `make xcheck` |
 
 ## Release 1.0
