@@ -45,7 +45,11 @@ proc eco_figures {name} {
     "least slew slack (ns)" $least]
 }
 
-# extracted parasitics, as sign-off reads them at slow and fast
+# Extracted parasitics, as sign-off reads them at slow and fast. They are
+# read over placement estimates, so that nets which the repair makes or
+# changes get estimates again. Read alone, they left such nets with no wire,
+# and a buffer with 400 um of wire to an SRAM input broke its 0.6 ns limit.
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $build/8_droute.$corner.spef
 }
@@ -102,9 +106,11 @@ global_route -start_incremental
 # Nets that the repair makes carry placement estimates until the extraction
 # at the end, so the slew and capacitance margins stay as at placement. The
 # hold margin covers the flow's single session with both corners, which reads
-# hold at fast a few ps apart from sign-off.
+# hold at fast a few ps apart from sign-off. The hold buffers are repaired
+# like every other new cell.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -hold -setup_margin 0.0 -hold_margin 0.02
+repair_design -slew_margin 10 -cap_margin 10
 
 # Only new and resized cells move in legalisation.
 set locked {}
