@@ -51,7 +51,7 @@ Every case checks the outcome at the top's ports against the specification throu
 * Forty reads of port 0's route table run while one-word headers, three in four with tt other than 0, stream into ``rx0`` (``test=registers``). With ``slip_drop`` stuck at 0 at ``swf_route.sv`` line 114, a tt packet whose lookup slips is forwarded and the model finds packets on the wrong egress. Before this case, the twelve runs caught the mutant in ``test=random +seed=2``, whose route table accesses meet headers at random.
 * An ack and a retry outside a window of two packets, in each of five cycles in a row, must count eight ignored events, as Interface gives for the counter (``test=replay``). Holding two events instead of three at ``swf_egress_window.sv`` line 218 counts seven. This case also reaches the branch at line 217, which no run reached before.
 
-The abort, maint, registers and replay runs grow by 2,835, 460, 1,207 and 89 cycles, and the top runs them too. ``make ci`` runs only ``lock`` and ``design`` on the partition, so its time grows by these runs of the top alone. The partition's gate-level simulation now repeats twelve runs instead of one, and was not run.
+The abort, maint, registers and replay runs grow by 2,835, 460, 1,207 and 89 cycles, and the top runs them too. ``signoff run signoff/swf_top.toml --only design,bench,coverage,mutants -j 2`` on the same commit passed with 99.9% of lines and 99.2% of branches, and caught 26 of 30 mutants (86.7%) and 15 of 20 in control logic (75%), with one more in each set proved equivalent, in 1,380 s. Its survivors over all modules are those of the RTL freeze and the lost reset of ``rt_ack_q`` in ``swf_regs.sv`` line 75, which the proof left undecided again (runs/009-mutants-bench.rst). The top draws its mutants in single partitions, and its control survivor at ``swf_ingress_queues.sv`` line 222 lies in ``u_port3``, which the held heads of ``rx0`` do not reach. ``make ci`` runs only ``lock`` and ``design`` on the partition, so its time grows by these runs of the top alone. The partition's gate-level simulation now repeats twelve runs instead of one, and was not run.
 
 Survivors
 ---------

@@ -29,8 +29,8 @@ The workload figure depends on the traffic seed: at 22 slots, 3 of 44 seeds of t
 | placed cells, four partitions and the top | about 69,000 planned, corrected to about 145,000 (specification, Cell count) | 144,944: 29,876 a partition, 25,440 at the top | `make cell-count` on the databases of runs/011, runs/012-cell-count.rst |
 | partition utilization at the start of placement | 53% | 53.0% (core 1,650.24 x 1,175.58 um) | floorplan of the RTL freeze |
 | die | 1.6:1 | 4,052.16 x 2,532.60 um, 1.6000, spine 672 um | top floorplan of the RTL freeze |
-| mutants caught, all modules and control logic | at least 85% and 70% | top 90.0% and 75.0%; partition 93.3% and 90.0% | `signoff run --only mutants` of the RTL freeze (top), runs/011; partition with the top's runs and directed cases, runs/016 |
-| coverage of lines and branches | at least 90% | top 99.6% and 98.8%; partition 100% and 100% | sign-off runs of the RTL freeze (top); partition, runs/016 |
+| mutants caught, all modules and control logic | at least 85% and 70% | top 86.7% and 75.0%; partition 93.3% and 90.0% | `signoff run --only design,bench,coverage,mutants` of each level on the bench with the directed cases, runs/016 |
+| coverage of lines and branches | at least 90% | top 99.9% and 99.2%; partition 100% and 100% | the same runs, runs/016 |
 | no control output unknown after reset | none | none in 598 cycles | `make xcheck` |
 
 ## Release 1.0
