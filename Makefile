@@ -199,6 +199,13 @@ xcheck:
 xcheck-negative:
 	scripts/xcheck.sh --negative
 
+# test=workload over 20 seeds, each measured over 400,000 cycles, where the
+# lowest port's rate has settled; every seed must reach 5.0 Gb/s
+.PHONY: workload-seeds
+
+workload-seeds:
+	THREADS=$(THREADS) scripts/workload_seeds.sh 1 20 400000
+
 ci:
 	$(MAKE) -j2 ci-function ci-early
 	$(MAKE) ci-checks
@@ -249,7 +256,7 @@ flat-timing-negative:
 
 SIGNOFF_OUT := build/signoff
 SIGNOFF_FLAGS ?= --record
-SIGNOFF_CHECKS := signoff-port signoff-top flat-timing check-floorplan scan-shift-final xcheck trunks
+SIGNOFF_CHECKS := signoff-port signoff-top flat-timing check-floorplan scan-shift-final xcheck workload-seeds trunks
 
 signoff-port signoff-top: signoff-%:
 	@mkdir -p $(SIGNOFF_OUT)

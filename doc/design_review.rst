@@ -42,7 +42,7 @@ The last two columns name the test or run that covers each finding and its state
      - serious
      - Sources and destinations are paced with L idle cycles after L words, and an 8-word transmit FIFO is refilled in the free cycles. The workload's sinks take at most 3 words in 8 cycles.
      - ``test=workload``, ``FIGURE min_port_gbps`` at least 5.0
-     - passes: ``test=workload`` gave 5.221 Gb/s at 22 slots (sign-off bench run of the RTL freeze); at 20 slots an earlier bench gave 4.649
+     - passes: ``test=workload`` gave 5.221 Gb/s at 22 slots (sign-off bench run of the RTL freeze); at 20 slots an earlier bench gave 4.649. Over 4,000 cycles 2 of 44 seeds give under 5.0 Gb/s, and over 400,000 cycles seeds 1 to 20 give 5.032 Gb/s or more (``make workload-seeds``, runs/017-workload-seeds.rst)
    * - R5
      - Latency under back-to-back arrival. With writes ahead of reads, an 18-word packet arriving one word per cycle moved the read of word 0 from edge 7 to edge 19, and the first word left at edge 25, over the limit of 20.
      - serious

@@ -235,6 +235,8 @@ The transmit FIFO holds 8 words. An 18-word packet writes the egress array for 1
 
 Buffering in packets follows ``SLOTS`` and line rate must not. Line rate for short packets holds while an egress slot returns, from grant to credit, within (``SLOTS`` - R1) / 0.23 cycles, where 0.23 packets per cycle is line rate at the short run's mean of 1.5 words. With the reset reserve R1 of 6 this is about 97 cycles at 28 slots and about 62 cycles at 20 slots (estimate). The link partner's acknowledgement delay is the main part of that loop, and the testbench's link model must acknowledge within it.
 
+The rate of one port in the workload run varies with the traffic over short windows. The link partners offer their packets in their own order, and a refused packet holds its link until a slot of its ingress frees, so under uniform traffic a port is fed a quarter of what the four ingresses accept. The number of packets held for one port wanders with the draw of destinations, and now and then the port's packets run out in all four ingress buffers while these hold packets for the other ports, whose egress buffers are full. With the sinks of the workload run, which take 3 words in 8 cycles, a port that never waits delivers about 5.25 Gb/s. Over 4,000 cycles the lowest port of 2 of 44 seeds falls under 5.0 Gb/s, and over 400,000 cycles every one of them gives 5.023 Gb/s or more (runs/017-workload-seeds.rst). A cap of ingress slots for each destination lowers the rate, because it leaves each port less buffering and the order of the partners' packets unchanged, so the ingress has none.
+
 Floorplan
 ---------
 
@@ -526,6 +528,8 @@ The testbench checks the rules of this specification and of Interface at the por
      - one packet at a time from every ingress to every egress on an idle fabric
      - ``FIGURE cut_through_cycles``, the worst number of cycles from header accepted to first word valid
      - at most 20
+
+The workload run measures over 4,000 cycles, in which the lowest port of a seed can still fall under 5.0 Gb/s (see Sizing). ``make workload-seeds`` (``scripts/workload_seeds.sh``) therefore runs ``test=workload`` for seeds 1 to 20 with a window of 400,000 cycles (``+window=400000``), and every seed must reach 5.0 Gb/s.
 
 After a retry the bench's link model resends the highest-priority packet first, in arrival order within a priority, as Interface requires of the link partner. ``test=resend_order`` gives that rule a test of its own (review row R18), and ``+resend_arrival_order`` makes the link model resend in the original order, with which that run fails.
 

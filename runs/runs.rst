@@ -168,3 +168,12 @@ One row for each run that decided something. Setup and hold are at the slow long
      - 
      - 
      - 
+   * - 017-workload-seeds
+     - swf_top bench, RTL freeze
+     - bench, 44 seeds
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -10,13 +10,14 @@ The routed top of the first full pass (runs/011-first-full-pass.rst), 4,052 x 2,
 
 The RTL is frozen. Both levels have been taken from synthesis to GDS once, and a whole sign-off run has completed on each. Neither level passes, so **the design is not signed off**. Every miss stands in `signoff/pending` with its figure, and runs/011-first-full-pass.rst gives the runs. Setup and hold slack pass at every corner on both levels in the sign-off runs. Both levels are free of DRC and LVS faults. The main misses are the flat clock skew (1.574 ns at slow, against 0.7 ns, because the egress SRAM clock pins are clocked about 1.2 ns ahead of the registers), the top's own scan chains, which are not stitched, slew and fanout misses at both levels, the partition's static drop on VSS (1.56% against 1.5%), and trunks with short Metal3 runs at both levels.
 
-The workload figure depends on the traffic seed: at 22 slots, 3 of 44 seeds of the bench's generator (`+seed=1` to `44` of `test=workload`) gave 4.89 to 4.98 Gb/s on the slowest port in a sweep made on the bench just before the RTL freeze, because the ingress slots fill with packets for congested egresses and refuse packets for an idle one. The seed in the bench's run list gives 5.221 Gb/s. The ingress has no cap on slots per destination, and this is an open architecture question. A stale ack from before a core reset alone can still synchronise an egress falsely (review row R19), which rests on the link layer and is open. The link partner must resend its highest priority first after a retry (R18), and the bench's link model does so in every run, with `test=resend_order` as its own test.
+The workload figure depends on the traffic seed and the measurement window. Over the 4,000 cycles of the sign-off run, 2 of 44 seeds of the bench's generator (`+seed=1` to `44` of `test=workload`) give under 5.0 Gb/s on the slowest port, because now and then a port's packets run out in all four ingress buffers while these hold packets for ports whose egress buffers are full. Over 400,000 cycles every one of the 44 seeds gives 5.023 Gb/s or more, and `make workload-seeds` holds seeds 1 to 20 to 5.0 Gb/s over that window (runs/017-workload-seeds.rst). A cap of ingress slots for each destination was tried and lowers the rate. A stale ack from before a core reset alone can still synchronise an egress falsely (review row R19), which rests on the link layer and is open. The link partner must resend its highest priority first after a retry (R18), and the bench's link model does so in every run, with `test=resend_order` as its own test.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| lowest egress rate, workload | at least 5.0 Gb/s | 5.221 Gb/s | sign-off bench run of the RTL freeze, `test=workload` |
-| lowest egress rate, 1- and 2-word packets | at least 5.0 Gb/s | 5.207 Gb/s | sign-off bench run of the RTL freeze, `test=short` |
-| cut-through latency, idle fabric | at most 20 cycles | 13 cycles | sign-off bench run of the RTL freeze, `test=cut_through` |
+| lowest egress rate, workload | at least 5.0 Gb/s | 5.219 Gb/s | sign-off bench run with the link model of R18, `test=workload` |
+| lowest egress rate, workload, seeds 1 to 44 over 400,000 cycles | at least 5.0 Gb/s | 5.023 Gb/s (seed 30), mean 5.103 | runs/017-workload-seeds.rst |
+| lowest egress rate, 1- and 2-word packets | at least 5.0 Gb/s | 5.016 Gb/s; seeds 1 to 24 over 40,000 cycles at least 5.300 | sign-off bench run with the link model of R18, `test=short`; runs/017-workload-seeds.rst |
+| cut-through latency, idle fabric | at most 20 cycles | 13 cycles | sign-off bench run with the link model of R18, `test=cut_through` |
 | partition setup and hold slack, every corner and mode, extracted | not negative | +0.258 ns setup at slow, +0.002 ns hold at fast | partition sign-off run, runs/011-first-full-pass.rst |
 | top setup and hold slack, every corner and mode, extracted | not negative | +0.506 ns setup at slow, +0.114 ns hold at fast, on the partition views | top sign-off run, runs/011-first-full-pass.rst |
 | flat insertion delay from `clk` | at most 5.1 ns | 3.333 ns at slow | `make flat-timing` on the sign-off extraction, runs/011 |
@@ -63,6 +64,7 @@ The landing checks also run the sign-off command's coverage check, whose run alo
 | `flat-timing-negative` | the same on a partition SPEF that names a net the netlist lacks | must fail |
 | `check-floorplan` | `scripts/check_floorplan.tcl`, which also gives the utilization at the start of placement | 53% +-1.5 |
 | `scan-shift-final`, `xcheck`, `trunks` | scan shift on both final databases, the four-state run, and each level's trunk report | as in the landing checks |
+| `workload-seeds` | `scripts/workload_seeds.sh`: `test=workload` for seeds 1 to 20, each over 400,000 cycles | lowest port of every seed at least 5.0 Gb/s |
 
 `make flat-timing FLAT_PARASITICS=placement FLAT_PORT_DB=build/swf_port/6_cts.odb FLAT_TOP_DB=build/swf_top/5_dplace.odb` runs the flat timing before routing, with wires estimated from placement. Its figures are no sign-off.
 
