@@ -95,7 +95,7 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [cell_state $inst]
 }
 
-$trunk_rule
+set trunks [$trunk_rule]
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
@@ -160,7 +160,18 @@ foreach name [dict keys $cells_before] {
     incr removed
   }
 }
-set summary "[dict size $moved] cells new, moved or resized, $removed removed, [llength $touched] nets routed again"
+set repaired [llength $touched]
+
+# The incremental global route guides every net anew, and the detailed
+# route cut a trunk's short Metal3 runs outside its new Metal4 and Metal5
+# guides, which left 43 trunks of the partition open in part. Every trunk
+# is therefore routed again.
+foreach net $trunks {
+  if {[lsearch -exact $touched $net] < 0} {
+    lappend touched $net
+  }
+}
+set summary "[dict size $moved] cells new, moved or resized, $removed removed, $repaired nets routed again for the repair, [llength $touched] with the trunks"
 puts "eco: $summary"
 
 foreach net $touched {
@@ -241,6 +252,16 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
   read_spef -corner $corner $build/9_eco.$corner.spef
 }
 set after [eco_figures eco]
+
+# a net that its routes reach only in part is open
+tee -quiet -variable annotation {report_parasitic_annotation}
+if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  error "report_parasitic_annotation gave no count of partially unannotated drivers"
+}
+if {$partial > 0} {
+  tee -file $reports/eco_partial.rpt {report_parasitic_annotation -report_unannotated}
+  error "$partial nets are routed to only some of their pins after the ECO, see $reports/eco_partial.rpt"
+}
 
 set file [open $reports/eco.rpt w]
 puts $file "eco: $summary"
