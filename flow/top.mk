@@ -47,7 +47,7 @@ top_environment = TOP=swf_top MACROS="" BUILD_DIR=$(TOP_BUILD) SDC=$(TOP_SDC) \
 
 define run_top_openroad
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
-	$(top_environment) /usr/bin/time -f "elapsed %e s, peak %M kB" -o $(TOP_BUILD)/logs/$(1).time \
+	$(top_environment) $(3) /usr/bin/time -f "elapsed %e s, peak %M kB" -o $(TOP_BUILD)/logs/$(1).time \
 		openroad -threads $(THREADS) -exit flow/$(2).tcl > $(TOP_BUILD)/logs/$(1).log 2>&1 \
 		|| { tail -40 $(TOP_BUILD)/logs/$(1).log; exit 1; }
 	@cat $(TOP_BUILD)/logs/$(1).time >> $(TOP_BUILD)/logs/$(1).log
@@ -134,11 +134,12 @@ $(TOP_BUILD)/7_groute.odb: $(TOP_BUILD)/global_route.digest
 $(TOP_BUILD)/8_droute.odb: $(TOP_BUILD)/detail_route.digest
 	$(call run_top_openroad,detail_route,top_detail_route)
 
-# The partition's ECO stage, on the top's routed database
-$(TOP_BUILD)/9_eco.odb: export ECO_LEVEL := top
+# The partition's ECO stage, on the top's routed database. ECO_LEVEL goes
+# on the command line, since a target's own variable would reach the
+# partition's ECO among its prerequisites too.
 $(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/eco.digest
-	$(call run_top_openroad,eco_extract,eco_extract)
-	$(call run_top_openroad,eco,eco)
+	$(call run_top_openroad,eco_extract,eco_extract,ECO_LEVEL=top)
+	$(call run_top_openroad,eco,eco,ECO_LEVEL=top)
 
 # The DEF is written with the database, from the same session.
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/finish.digest
