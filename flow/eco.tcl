@@ -45,17 +45,9 @@ proc eco_figures {name} {
     "least slew slack (ns)" $least]
 }
 
-# Extracted parasitics, as sign-off reads them at slow and fast. They are
-# read over placement estimates, so that nets which the repair makes or
-# changes get estimates again. Read alone, they left such nets with no wire,
-# and a buffer with 400 um of wire to an SRAM input broke its 0.6 ns limit.
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/8_droute.$corner.spef
-}
-set before [eco_figures eco_unrepaired]
-
 # Fill goes while cells are added, and comes back before the new routes.
+# It goes ahead of the parasitics, since the resizer stopped with EST-0104
+# on the top's filled database when fill was removed after them.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set filled 0
 foreach inst [$block getInsts] {
@@ -67,6 +59,16 @@ foreach inst [$block getInsts] {
 if {$filled} {
   remove_fillers
 }
+
+# Extracted parasitics, as sign-off reads them at slow and fast. They are
+# read over placement estimates, so that nets which the repair makes or
+# changes get estimates again. Read alone, they left such nets with no wire,
+# and a buffer with 400 um of wire to an SRAM input broke its 0.6 ns limit.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/8_droute.$corner.spef
+}
+set before [eco_figures eco_unrepaired]
 
 # Each net's pins, and each cell's master and place, to find afterwards the
 # nets that the repair touched.
