@@ -177,3 +177,30 @@ One row for each run that decided something. Setup and hold are at the slow long
      - 
      - 
      - 
+   * - 018-closure-runs
+     - swf_port, whole run at ff3ae2d
+     - GDS, sign-off stopped at DRC (43 open trunks after the ECO)
+     - +0.176 (ECO stage, extracted)
+     - 0
+     - +0.020 (ECO stage, extracted)
+     - 0
+     - 
+     - 
+   * - 018-closure-runs
+     - swf_top, whole run at ff3ae2d
+     - detailed route, ECO stage stopped (EST-0104)
+     - +0.543 (extracted, before the ECO)
+     - 0
+     - -0.017 (extracted, before the ECO)
+     - 0
+     - 0 (router)
+     - 
+   * - 018-closure-runs
+     - swf_port, rerun from detailed route at 74c3909
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +0.418 (sign-off, slow)
+     - 0
+     - +0.040 (sign-off, fast)
+     - 0
+     - 0
+     - 529,431 cells (59.7%)
