@@ -4,11 +4,11 @@ Sablefish-SWF is the Serial RapidIO switch fabric of a four-port base-station pa
 
 ![routed top](doc/images/swf_top_routed.png)
 
-The routed top of the first full pass (runs/011-first-full-pass.rst), 4,052 x 2,533 um: the four partitions, mirrored so that their crossbar edges face the spine, with the crossbar, arbiters and registers in the spine and the south strip. The picture is made by `make top-layout-image` (`flow/layout_image.py`), and `doc/images/swf_port_routed.png` is the same script on the partition's GDS at 825 x 590.
+The routed top of its rerun from detailed route with the corrected ECO stage (runs/018-closure-runs.rst), 4,052 x 2,533 um: the four partitions, mirrored so that their crossbar edges face the spine, with the crossbar, arbiters and registers in the spine and the south strip. The picture is made by `make top-layout-image` (`flow/layout_image.py`), and `doc/images/swf_port_routed.png` is the same script at 825 x 590 on the partition's GDS of its rerun with the corrected ECO stage (runs/018-closure-runs.rst).
 
 ## Status
 
-The RTL is frozen. Both levels have been taken from synthesis to GDS once, and a whole sign-off run has completed on each. Neither level passes, so **the design is not signed off**. Every miss stands in `signoff/pending` with its figure, and runs/011-first-full-pass.rst gives the runs. Setup and hold slack pass at every corner on both levels in the sign-off runs. Both levels are free of DRC and LVS faults. The main misses are the flat clock skew (1.574 ns at slow, against 0.7 ns, because the egress SRAM clock pins are clocked about 1.2 ns ahead of the registers), the top's own scan chains, which are not stitched, slew and fanout misses at both levels, the partition's static drop on VSS (1.56% against 1.5%), and trunks with short Metal3 runs at both levels.
+The RTL changed once after the freeze: the partition's unread crossbar source tag `xbi_src` was removed. Both levels have been taken to GDS with the closure changes of runs/018-closure-runs.rst, and **the design is not signed off**, because no whole `make signoff` at one commit has given SIGNOFF PASS on both levels. The whole run at ff3ae2d built the partition and stopped in the top's ECO stage, after the partition's ECO stage had left 43 clock trunks open. Both ECO faults were corrected, and each level was run again from the detailed route of that run. The partition then gave **SIGNOFF PASS**. When this was written, the top's sign-off run had passed every check that had ended but slew, which stands open on its pending row, and its DRC was still running. Flat timing and the scan shift of all 49 chains pass on those databases. The open items are in `signoff/pending`: trunks with short Metal3 runs at both levels, 4 slew pins of the top at 1.223 ns, the whole run, and a replay test that fails at two seeds outside the run list.
 
 The workload figure depends on the traffic seed and the measurement window. Over the 4,000 cycles of the sign-off run, 2 of 44 seeds of the bench's generator (`+seed=1` to `44` of `test=workload`) give under 5.0 Gb/s on the slowest port, because now and then a port's packets run out in all four ingress buffers while these hold packets for ports whose egress buffers are full. Over 400,000 cycles every one of the 44 seeds gives 5.023 Gb/s or more, and `make workload-seeds` holds seeds 1 to 20 to 5.0 Gb/s over that window (runs/017-workload-seeds.rst). A cap of ingress slots for each destination was tried and lowers the rate. A stale ack from before a core reset alone can still synchronise an egress falsely (review row R19), which rests on the link layer and is open. The link partner must resend its highest priority first after a retry (R18), and the bench's link model does so in every run, with `test=resend_order` as its own test.
 
@@ -18,14 +18,14 @@ The workload figure depends on the traffic seed and the measurement window. Over
 | lowest egress rate, workload, seeds 1 to 44 over 400,000 cycles | at least 5.0 Gb/s | 5.023 Gb/s (seed 30), mean 5.103 | runs/017-workload-seeds.rst |
 | lowest egress rate, 1- and 2-word packets | at least 5.0 Gb/s | 5.016 Gb/s; seeds 1 to 24 over 40,000 cycles at least 5.300 | sign-off bench run with the link model of R18, `test=short`; runs/017-workload-seeds.rst |
 | cut-through latency, idle fabric | at most 20 cycles | 13 cycles | sign-off bench run with the link model of R18, `test=cut_through` |
-| partition setup and hold slack, every corner and mode, extracted | not negative | +0.258 ns setup at slow, +0.002 ns hold at fast | partition sign-off run, runs/011-first-full-pass.rst |
-| top setup and hold slack, every corner and mode, extracted | not negative | +0.506 ns setup at slow, +0.114 ns hold at fast, on the partition views | top sign-off run, runs/011-first-full-pass.rst |
-| flat insertion delay from `clk` | at most 5.1 ns | 3.333 ns at slow | `make flat-timing` on the sign-off extraction, runs/011 |
-| flat skew across the four partitions | at most 0.7 ns | 1.574 ns at slow, 0.647 ns at fast (open) | `make flat-timing`, runs/011 |
-| flat hold slack | not negative | +0.006 ns at slow, -0.011 ns at fast (open) | `make flat-timing`, runs/011 |
-| static IR drop, each level | at most 1.5% | partition 1.56% on VSS (open), top 0.55% | sign-off runs, runs/011 |
-| clock trunks on Metal4 and Metal5 at 0.40 um | none off the rule | partition 37 of 496 off, top 58 off (open) | `make port-trunks`, `make top-trunks` |
-| DRC and LVS | no fault | none at either level | sign-off runs, runs/011 |
+| partition setup and hold slack, every corner and mode, extracted | not negative | +0.418 ns setup at slow, +0.040 ns hold at fast | partition sign-off rerun from detailed route, runs/018 |
+| top setup and hold slack, every corner and mode, extracted | not negative | positive at every corner and mode (slack check passed, 36 items); +0.533 ns setup and +0.023 ns hold in the ECO stage's own extraction | top sign-off rerun from detailed route, runs/018 |
+| flat insertion delay from `clk` | at most 5.1 ns | 3.361 ns at slow, 1.403 ns at fast | `make flat-timing` on the sign-off extractions of the reruns, runs/018 |
+| flat skew over every clock sink of both levels, SRAM clock pins included | at most 0.7 ns | 0.439 ns at slow, 0.230 ns at fast | `make flat-timing`, runs/018 |
+| flat hold slack | not negative | +0.083 ns at slow, +0.030 ns at fast | `make flat-timing`, runs/018 |
+| static IR drop, each level | at most 1.5%, 3% in sum | partition 0.117%, top passed (sign-off ir check) | sign-off reruns, runs/018 |
+| clock trunks on Metal4 and Metal5 at 0.40 um | none off the rule | partition 58 of 507 off, top 82 of 279 off (open) | `make port-trunks`, `make top-trunks` on the reruns, runs/018 |
+| DRC and LVS | no fault | partition none; top LVS passed, DRC still running when this was written | sign-off reruns, runs/018 |
 | partition cells at synthesis, 22 slots | about 14,000 planned | 19,288 | `make port-synth` of the RTL freeze |
 | placed cells, four partitions and the top | about 69,000 planned, corrected to about 145,000 (specification, Cell count) | 144,944: 29,876 a partition, 25,440 at the top | `make cell-count` on the databases of runs/011, runs/012-cell-count.rst |
 | partition utilization at the start of placement | 53% | 53.0% (core 1,650.24 x 1,175.58 um) | floorplan of the RTL freeze |
