@@ -131,7 +131,7 @@ The ECO stage took 19 cells and 34 nets for the repair and 313 with the trunks, 
      - -0.229 (place11695/A)
      - -0.226 (place11695/A)
 
-``make signoff-top THREADS=13`` then ran with the partition's sign-off of the rerun above beside it. Every check that had ended when this record was written passed, but for slew, which stands open on its pending row::
+``make signoff-top THREADS=13`` then ran with the partition's sign-off of the rerun above beside it, and gave SIGNOFF OPEN on ``swf_top``: 28 checks passed, and slew stands open on its pending row (lock and record not applicable in that clone, as above)::
 
     OPEN  electrical   17 of 19 items passed
           fail slew/func/slow_1p08V_125C: 4 pins over; worst place11695/A 1.223 ns (at most 1), _13012_/A 1.223 ns (at most 1)
@@ -140,7 +140,30 @@ The ECO stage took 19 cells and 34 nets for the repair and 313 with the trunks, 
     PASS  ir           2 of 2 items passed
     PASS  mutants      2 of 2 items passed
 
-The top's DRC was still running when this record was written, so the top has no verdict here.
+    PASS  drc          3 of 3 items passed, 2852 s
+    SIGNOFF OPEN swf_top (not signed off): 28 passed; open: electrical
+
+.. list-table:: swf_top sign-off, rerun from detailed route
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, slow, func
+     - +0.622 ns
+   * - hold slack, fast
+     - +0.088 ns
+   * - clock skew, insertion delay at slow
+     - 0.439 ns, 2.885 ns
+   * - static drop
+     - 6.367 mV (0.531%), 0.648% with the partition's
+   * - power
+     - 164.5 mW
+   * - mutants, control mutants, branches
+     - 86.7%, 75.0%, 99.2%
+   * - placed cells, utilization
+     - 29,267, 81.7%
+   * - DRC, LVS
+     - 0, passed
 
 ``make flat-timing`` on the sign-off extractions of both reruns (the partition's database and SPEF of its rerun, the top's of its own) passed::
 

@@ -204,3 +204,12 @@ One row for each run that decided something. Setup and hold are at the slow long
      - 0
      - 0
      - 529,431 cells (59.7%)
+   * - 018-closure-runs
+     - swf_top, rerun from detailed route at 8f5d705
+     - GDS, whole sign-off, SIGNOFF OPEN (slew)
+     - +0.622 (sign-off, slow)
+     - 0
+     - +0.088 (sign-off, fast)
+     - 0
+     - 0
+     - 487,471 cells (81.7%)

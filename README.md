@@ -8,7 +8,7 @@ The routed top of its rerun from detailed route with the corrected ECO stage (ru
 
 ## Status
 
-The RTL changed once after the freeze: the partition's unread crossbar source tag `xbi_src` was removed. Both levels have been taken to GDS with the closure changes of runs/018-closure-runs.rst, and **the design is not signed off**, because no whole `make signoff` at one commit has given SIGNOFF PASS on both levels. The whole run at ff3ae2d built the partition and stopped in the top's ECO stage, after the partition's ECO stage had left 43 clock trunks open. Both ECO faults were corrected, and each level was run again from the detailed route of that run. The partition then gave **SIGNOFF PASS**. When this was written, the top's sign-off run had passed every check that had ended but slew, which stands open on its pending row, and its DRC was still running. Flat timing and the scan shift of all 49 chains pass on those databases. The open items are in `signoff/pending`: trunks with short Metal3 runs at both levels, 4 slew pins of the top at 1.223 ns, the whole run, and a replay test that fails at two seeds outside the run list.
+The RTL changed once after the freeze: the partition's unread crossbar source tag `xbi_src` was removed. Both levels have been taken to GDS with the closure changes of runs/018-closure-runs.rst, and **the design is not signed off**, because no whole `make signoff` at one commit has given SIGNOFF PASS on both levels. The whole run at ff3ae2d built the partition and stopped in the top's ECO stage, after the partition's ECO stage had left 43 clock trunks open. Both ECO faults were corrected, and each level was run again from the detailed route of that run. The partition then gave **SIGNOFF PASS**, and the top gave **SIGNOFF OPEN**: every check passed but slew, where 4 pins reach 1.223 ns against 1.0 ns and stand open on their pending row. Flat timing and the scan shift of all 49 chains pass on those databases. The open items are in `signoff/pending`: trunks with short Metal3 runs at both levels, 4 slew pins of the top at 1.223 ns, the whole run, and a replay test that fails at two seeds outside the run list.
 
 The workload figure depends on the traffic seed and the measurement window. Over the 4,000 cycles of the sign-off run, 2 of 44 seeds of the bench's generator (`+seed=1` to `44` of `test=workload`) give under 5.0 Gb/s on the slowest port, because now and then a port's packets run out in all four ingress buffers while these hold packets for ports whose egress buffers are full. Over 400,000 cycles every one of the 44 seeds gives 5.023 Gb/s or more, and `make workload-seeds` holds seeds 1 to 20 to 5.0 Gb/s over that window (runs/017-workload-seeds.rst). A cap of ingress slots for each destination was tried and lowers the rate. A stale ack from before a core reset alone can still synchronise an egress falsely (review row R19), which rests on the link layer and is open. The link partner must resend its highest priority first after a retry (R18), and the bench's link model does so in every run, with `test=resend_order` as its own test.
 
@@ -19,13 +19,13 @@ The workload figure depends on the traffic seed and the measurement window. Over
 | lowest egress rate, 1- and 2-word packets | at least 5.0 Gb/s | 5.016 Gb/s; seeds 1 to 24 over 40,000 cycles at least 5.300 | sign-off bench run with the link model of R18, `test=short`; runs/017-workload-seeds.rst |
 | cut-through latency, idle fabric | at most 20 cycles | 13 cycles | sign-off bench run with the link model of R18, `test=cut_through` |
 | partition setup and hold slack, every corner and mode, extracted | not negative | +0.418 ns setup at slow, +0.040 ns hold at fast | partition sign-off rerun from detailed route, runs/018 |
-| top setup and hold slack, every corner and mode, extracted | not negative | positive at every corner and mode (slack check passed, 36 items); +0.533 ns setup and +0.023 ns hold in the ECO stage's own extraction | top sign-off rerun from detailed route, runs/018 |
+| top setup and hold slack, every corner and mode, extracted | not negative | +0.622 ns setup at slow, +0.088 ns hold at fast, on the partition views | top sign-off rerun from detailed route, runs/018 |
 | flat insertion delay from `clk` | at most 5.1 ns | 3.361 ns at slow, 1.403 ns at fast | `make flat-timing` on the sign-off extractions of the reruns, runs/018 |
 | flat skew over every clock sink of both levels, SRAM clock pins included | at most 0.7 ns | 0.439 ns at slow, 0.230 ns at fast | `make flat-timing`, runs/018 |
 | flat hold slack | not negative | +0.083 ns at slow, +0.030 ns at fast | `make flat-timing`, runs/018 |
-| static IR drop, each level | at most 1.5%, 3% in sum | partition 0.117%, top passed (sign-off ir check) | sign-off reruns, runs/018 |
+| static IR drop, each level | at most 1.5%, 3% in sum | partition 0.117%, top 0.531%, 0.648% in sum | sign-off reruns, runs/018 |
 | clock trunks on Metal4 and Metal5 at 0.40 um | none off the rule | partition 58 of 507 off, top 82 of 279 off (open) | `make port-trunks`, `make top-trunks` on the reruns, runs/018 |
-| DRC and LVS | no fault | partition none; top LVS passed, DRC still running when this was written | sign-off reruns, runs/018 |
+| DRC and LVS | no fault | none at either level | sign-off reruns, runs/018 |
 | partition cells at synthesis, 22 slots | about 14,000 planned | 19,288 | `make port-synth` of the RTL freeze |
 | placed cells, four partitions and the top | about 69,000 planned, corrected to about 145,000 (specification, Cell count) | 144,944: 29,876 a partition, 25,440 at the top | `make cell-count` on the databases of runs/011, runs/012-cell-count.rst |
 | partition utilization at the start of placement | 53% | 53.0% (core 1,650.24 x 1,175.58 um) | floorplan of the RTL freeze |
