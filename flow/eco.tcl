@@ -105,6 +105,62 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.10
 global_route -start_incremental
 
+# A data net that the global router took round the crowded centre of the top
+# keeps its extracted transition after repair_design, which buffers along the
+# straight line between the pins and judges the new nets by estimates. At the
+# top's rerun from detailed route, a flop drove two loads 363 um away over a
+# 1.7 mm detour at 1.22 ns, and the repair left it there; the scan enable's
+# leaf nets to the clock gates stood at 1.01 ns after the repair and its new
+# routes. Each data net whose extracted transition is over 0.9 ns therefore
+# first gets a strong buffer beside its driver, which drives its pins more
+# than 60 um away, diodes included, so that a detour of the new route stays
+# within the limit of 1.0 ns.
+set_max_transition 0.9 [current_design]
+tee -quiet -variable slews {report_check_types -max_slew -violators}
+set_max_transition 1.0 [current_design]
+set slow_nets [dict create]
+foreach {match name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $slews] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" || [sta::is_clock $pin]} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} continue
+  dict set slow_nets [get_full_name $net] $net
+}
+# pins are taken as the timer's objects, since the database's escaped names
+# do not find them
+set micron [$block getDbUnitsPerMicron]
+set far_buffers 0
+dict for {name net} $slow_nets {
+  set driver {}
+  set loads {}
+  foreach pin [get_pins -quiet -of_objects $net] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} continue
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads [list $pin $iterm]
+    }
+  }
+  # a partition's output has no place for a buffer beside it at the top
+  if {$driver eq {} || [[[$driver getInst] getMaster] getType] ne "CORE"} continue
+  lassign [[$driver getInst] getLocation] x y
+  set far {}
+  foreach load $loads {
+    lassign $load pin iterm
+    lassign [[$iterm getInst] getLocation] lx ly
+    if {abs($lx - $x) + abs($ly - $y) > 60 * $micron} {
+      lappend far $pin
+    }
+  }
+  if {$far eq {}} continue
+  insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $far \
+    -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+    -buffer_name eco_far -net_name eco_far
+  incr far_buffers
+}
+puts "eco: [dict size $slow_nets] data nets over 0.9 ns on their extracted wires, $far_buffers buffered at their drivers"
+
 # Nets that the repair makes carry placement estimates until the extraction
 # at the end, so the slew and capacitance margins stay as at placement. The
 # hold margin covers the flow's single session with both corners, which reads
@@ -113,6 +169,7 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -hold -setup_margin 0.0 -hold_margin 0.02
 repair_design -slew_margin 10 -cap_margin 10
+
 
 # Only new and resized cells move in legalisation.
 set locked {}
