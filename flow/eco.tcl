@@ -142,9 +142,20 @@ dict for {name net} $slow_nets {
       lappend loads [list $pin $iterm]
     }
   }
-  # a partition's output has no place for a buffer beside it at the top
-  if {$driver eq {} || [[[$driver getInst] getMaster] getType] ne "CORE"} continue
-  lassign [[$driver getInst] getLocation] x y
+  if {$driver eq {}} continue
+  set driver_type [[[$driver getInst] getMaster] getType]
+  if {$driver_type eq "CORE"} {
+    lassign [[$driver getInst] getLocation] x y
+  } elseif {[string match BLOCK* $driver_type]} {
+    # A partition's or an SRAM's output gets its buffer at the pin, and
+    # legalisation takes it out of the block. In the whole run at ee1f306 a
+    # partition's scan output drove 1.37 ns into a buffer 484 um south of
+    # it, across the top's centreline.
+    lassign [$driver getAvgXY] found x y
+    if {!$found} continue
+  } else {
+    continue
+  }
   set far {}
   foreach load $loads {
     lassign $load pin iterm
