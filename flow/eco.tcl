@@ -126,8 +126,10 @@ foreach {match name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[
   if {$net eq ""} continue
   dict set slow_nets [get_full_name $net] $net
 }
-# pins are taken as the timer's objects, since the database's escaped names
-# do not find them
+# Pins are taken as the timer's objects, since the database's escaped names
+# do not find them. The new nets' names differ from the buffers': a net that
+# took a buffer's name (eco_far14344) was read from the SPEF in part, since
+# its nodes (eco_far14344:46) read as pins of that buffer.
 set micron [$block getDbUnitsPerMicron]
 set far_buffers 0
 dict for {name net} $slow_nets {
@@ -167,7 +169,7 @@ dict for {name net} $slow_nets {
   if {$far eq {}} continue
   insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $far \
     -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
-    -buffer_name eco_far -net_name eco_far
+    -buffer_name eco_far -net_name eco_far_net
   incr far_buffers
 }
 puts "eco: [dict size $slow_nets] data nets over 0.9 ns on their extracted wires, $far_buffers buffered at their drivers"
