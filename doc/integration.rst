@@ -96,7 +96,31 @@ Clocks and resets
 
 The clock uncertainty is 0.25 ns for setup and 0.05 ns for hold in both modes, and the clock transition limit is 0.45 ns. Both resets may be asserted in any cycle. Their wires are bounded to 8.0 ns from the port and have no hold check, because each is released through its own synchronizer. What a reset of one domain alone does at the ports is given in Interface.
 
-The link layers and the fabric must see ``clk`` at the same time at their port registers, so each link layer balances its tree to the fabric's insertion delay. The fabric's targets are an insertion delay of at most 5.1 ns from ``clk`` to every register and SRAM clock pin and a skew of at most 0.7 ns over the core registers of both levels. In the flat timing of the RTL freeze (runs/011-first-full-pass.rst, ``make flat-timing``) the latest clock pin was reached 3.333 ns after ``clk`` at slow and 1.400 ns at fast, and the registers of both levels lay between 3.25 and 3.33 ns at slow. The figures of release 1.0 are in ``build/flat_timing/report.txt`` of its ``make signoff`` run (``figure insertion`` and ``figure skew`` of each corner) and are to be filled in here from that run.
+The link layers and the fabric must see ``clk`` at the same time at their port registers, so each link layer balances its tree to the fabric's insertion delay. The fabric's targets are an insertion delay of at most 5.1 ns from ``clk`` to every register and SRAM clock pin and a skew of at most 0.7 ns over the core registers of both levels. In the flat timing of the RTL freeze (runs/011-first-full-pass.rst, ``make flat-timing``) the latest clock pin was reached 3.333 ns after ``clk`` at slow and 1.400 ns at fast, and the registers of both levels lay between 3.25 and 3.33 ns at slow. In the flat timing of ``make signoff`` at be7c4f3 (runs/020-whole-run.rst, ``build/flat_timing/report.txt``), the latest clock pin was reached 3.429 ns after ``clk`` at slow and 1.404 ns at fast, over 20,588 clock sinks; the skew over them was 0.519 ns at slow and 0.192 ns at fast. At slow the latest sinks were 3.254 to 3.288 ns in the four partitions and 3.429 ns at the top. The partition's own views give its register arrival behind its ``clk`` pin as 1.787 to 2.136 ns (mean 1.931 ns) at slow and 0.768 to 0.921 ns (mean 0.830 ns) at fast, and its SRAM clock pins 1.802 to 1.966 ns and 0.779 to 0.845 ns (``swf_port_CORNER.arrival``).
+
+.. list-table:: the top timed on the partition's views and flat, ``make signoff`` at be7c4f3
+   :header-rows: 1
+
+   * - figure
+     - on the views (top sign-off)
+     - flat (``make flat-timing``)
+   * - setup slack at slow
+     - +0.519 ns
+     - +0.164 ns
+   * - hold slack at slow
+     - +0.164 ns
+     - -0.046 ns (u_arbiter.port_cut_q[15]_reg/D from u_port3), open
+   * - hold slack at fast
+     - +0.096 ns
+     - +0.030 ns
+   * - insertion delay from ``clk`` at slow
+     - 2.968 ns, mean arrival at the top's 16 port registers of ``clk``
+     - 3.429 ns, latest sink of both levels
+   * - insertion delay from ``clk`` at fast
+     - 1.211 ns, mean arrival at the top's 16 port registers of ``clk``
+     - 1.404 ns, latest sink of both levels
+
+Flat setup at slow is +0.164 ns on a path inside a partition (``u_port3/egress.window.release_id[4]_reg`` to a clock gate of its egress FIFO), which the partition's own sign-off gives +0.418 ns; the cause of that difference was not analysed. Hold at slow on the partition's outputs into the arbiter is up to 0.4 ns worse flat than on the views, and two of those paths fail. Every boundary figure that rests on the views is an estimate, and only the flat timing judges it.
 
 Timing budgets at the ports
 ---------------------------
@@ -207,7 +231,7 @@ Supplies
 
 The fabric has one supply, ``VDD`` at 1.2 V nominal, and its ground ``VSS``. The top's supply pins are its TopMetal2 straps, 10 um wide with the straps of each net 40 um apart, which run across the whole die and reach its west and east edges. The chip's grid connects to them at those edges. They feed the top's own grid and, through vias to their TopMetal1 straps, the four partitions. A partition's supply pins are its TopMetal1 straps, 2.2 um wide with the straps of each net 75.6 um apart.
 
-Static IR drop is limited to 1.5% of the supply at each level, with each level fed at its own supply pins, so the drop of the fabric stays within 3% of the supply. The chip's grid must hold its own drop to the top's pins within the chip's budget.
+Static IR drop is limited to 1.5% of the supply at each level, with each level fed at its own supply pins, so the drop of the fabric stays within 3% of the supply. The chip's grid must hold its own drop to the top's pins within the chip's budget. In the sign-off runs of ``make signoff`` at be7c4f3 the static drop was 0.117% at the partition (VSS, at its clock root buffer) and 0.531% at the top (VSS, at an input buffer by the east edge), 0.648% in sum.
 
 Floorplan
 ---------
@@ -265,16 +289,16 @@ swf_port
 
    * - figure
      - RTL freeze (runs/011-first-full-pass.rst)
-     - release 1.0
+     - ``make signoff`` at be7c4f3 (runs/020-whole-run.rst)
    * - total
      - 35.0 mW
-     - to be filled from the ``make signoff`` run of 1.0
+     - 35.75 mW
    * - dynamic (internal and switching)
      - not recorded
-     - to be filled from the ``make signoff`` run of 1.0
+     - 35.74 mW (29.32 and 6.42)
    * - leakage
      - not recorded
-     - to be filled from the ``make signoff`` run of 1.0
+     - 0.009 mW
 
 swf_top
 ~~~~~~~
@@ -284,16 +308,16 @@ swf_top
 
    * - figure
      - RTL freeze (runs/011-first-full-pass.rst)
-     - release 1.0
+     - ``make signoff`` at be7c4f3 (runs/020-whole-run.rst)
    * - total, four partitions included
      - 169.1 mW
-     - to be filled from the ``make signoff`` run of 1.0
-   * - dynamic (internal and switching)
+     - 164.75 mW
+   * - dynamic (internal and switching), the top's own cells
      - not recorded
-     - to be filled from the ``make signoff`` run of 1.0
-   * - leakage
+     - 21.75 mW (15.49 and 6.26)
+   * - leakage, the top's own cells
      - not recorded
-     - to be filled from the ``make signoff`` run of 1.0
+     - 0.006 mW
    * - four partitions (``macro_power_mw``)
      - not recorded
-     - to be filled from the ``make signoff`` run of 1.0
+     - 142.99 mW

@@ -213,3 +213,57 @@ One row for each run that decided something. Setup and hold are at the slow long
      - 0
      - 0
      - 487,471 cells (81.7%)
+   * - 019-eco-far-buffers
+     - swf_top, ECO stage alone on the 8_droute of runs/018's rerun
+     - ECO, final stage, sign-off electrical only
+     - +0.579 (ECO stage's own, extracted)
+     - 0
+     - +0.022 (ECO stage's own, extracted)
+     - 0
+     - 0 (router)
+     - 
+   * - 020-whole-run
+     - swf_port, whole run at ee1f306 (clean clone, empty build)
+     - GDS, whole sign-off, SIGNOFF PASS; release run PASS
+     - +0.418 (sign-off, slow)
+     - 0
+     - +0.040 (sign-off, fast)
+     - 0
+     - 0
+     - 529,589 cells (59.7%)
+   * - 020-whole-run
+     - swf_top, whole run at ee1f306
+     - GDS, sign-off stopped after electrical FAIL (slew 1.366 ns)
+     - +0.445 (ECO stage's own, extracted)
+     - 0
+     - +0.045 (ECO stage's own, extracted)
+     - 0
+     - 0 (router)
+     - 
+   * - 020-whole-run
+     - swf_top, make signoff at 50a01ae in the same build
+     - ECO stage stopped on its open-net check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 020-whole-run
+     - swf_port, make signoff at be7c4f3 in the same build
+     - GDS, whole sign-off, SIGNOFF PASS; release run PASS
+     - +0.418 (sign-off, slow)
+     - 0
+     - +0.040 (sign-off, fast)
+     - 0
+     - 0
+     - 529,589 cells (59.7%)
+   * - 020-whole-run
+     - swf_top, make signoff at be7c4f3 in the same build
+     - GDS, whole sign-off, SIGNOFF PASS; flat hold at slow -0.046
+     - +0.519 (sign-off, slow)
+     - 0
+     - +0.096 (sign-off, fast); flat -0.046 at slow
+     - 0
+     - 0
+     - 481,242 cells (81.7%)

@@ -4,39 +4,50 @@ Sablefish-SWF is the Serial RapidIO switch fabric of a four-port base-station pa
 
 ![routed top](doc/images/swf_top_routed.png)
 
-The routed top of its rerun from detailed route with the corrected ECO stage (runs/018-closure-runs.rst), 4,052 x 2,533 um: the four partitions, mirrored so that their crossbar edges face the spine, with the crossbar, arbiters and registers in the spine and the south strip. The picture is made by `make top-layout-image` (`flow/layout_image.py`), and `doc/images/swf_port_routed.png` is the same script at 825 x 590 on the partition's GDS of its rerun with the corrected ECO stage (runs/018-closure-runs.rst).
+The routed top of `make signoff` at be7c4f3 (runs/020-whole-run.rst), 4,052 x 2,533 um: the four partitions, mirrored so that their crossbar edges face the spine, with the crossbar, arbiters and registers in the spine and the south strip. The picture is made by `make top-layout-image` (`flow/layout_image.py`), and `doc/images/swf_port_routed.png` is the same script at 825 x 590 on the partition's GDS of that run.
 
 ## Status
 
-The RTL changed once after the freeze: the partition's unread crossbar source tag `xbi_src` was removed. Both levels have been taken to GDS with the closure changes of runs/018-closure-runs.rst, and **the design is not signed off**, because no whole `make signoff` at one commit has given SIGNOFF PASS on both levels. The whole run at ff3ae2d built the partition and stopped in the top's ECO stage, after the partition's ECO stage had left 43 clock trunks open. Both ECO faults were corrected, and each level was run again from the detailed route of that run. The partition then gave **SIGNOFF PASS**, and the top gave **SIGNOFF OPEN**: every check passed but slew, where 4 pins reach 1.223 ns against 1.0 ns and stand open on their pending row. Flat timing and the scan shift of all 49 chains pass on those databases. The open items are in `signoff/pending`: trunks with short Metal3 runs at both levels, 4 slew pins of the top at 1.223 ns, the whole run, and a replay test that fails at two seeds outside the run list.
+**The design is not signed off.** `make signoff` at be7c4f3 gave **SIGNOFF PASS** on both levels, `swf_port` and `swf_top`, with `--record`, and `signoff run --release` passed on the partition; but the target itself fails, because two of its own scripts fail: the flat timing misses hold at slow on two partition-to-top paths, and the trunk reports find clock trunks off their layer rule at both levels. That run was not one invocation from an empty build: it continued the whole run at ee1f306 (clean clone, empty `build/`), whose top failed slew on a partition-driven net, after two corrections of the ECO stage, and make reran from its content digests only the stages those corrections feed (runs/020-whole-run.rst). The open items are in `signoff/pending`:
 
-The workload figure depends on the traffic seed and the measurement window. Over the 4,000 cycles of the sign-off run, 2 of 44 seeds of the bench's generator (`+seed=1` to `44` of `test=workload`) give under 5.0 Gb/s on the slowest port, because now and then a port's packets run out in all four ingress buffers while these hold packets for ports whose egress buffers are full. Over 400,000 cycles every one of the 44 seeds gives 5.023 Gb/s or more, and `make workload-seeds` holds seeds 1 to 20 to 5.0 Gb/s over that window (runs/017-workload-seeds.rst). A cap of ingress slots for each destination was tried and lowers the rate. A stale ack from before a core reset alone can still synchronise an egress falsely (review row R19), which rests on the link layer and is open. The link partner must resend its highest priority first after a retry (R18), and the bench's link model does so in every run, with `test=resend_order` as its own test.
+- flat hold at slow: -0.046 ns and -0.015 ns at two arbiter registers fed by partition outputs, which the top's sign-off on the partition's slow view reads as +0.359 and +0.175 ns; flat hold at fast passes at +0.030 ns;
+- clock trunks off Metal4 and Metal5: 58 of 507 in the partition and 69 of 316 at the top, with short Metal3 and Metal2 runs that the detailed router keeps between nearby pins;
+- no single `make signoff` from an empty build at be7c4f3;
+- `test=replay` fails at seeds 4 and 5 (a fixed 200-edge wait in the bench's check), outside the run list.
+
+The workload figure depends on the traffic seed and the measurement window. Over the 4,000 cycles of the sign-off run, 2 of 44 seeds of the bench's generator (`+seed=1` to `44` of `test=workload`) give under 5.0 Gb/s on the slowest port, because now and then a port's packets run out in all four ingress buffers while these hold packets for ports whose egress buffers are full. Over 400,000 cycles every one of the 44 seeds gives 5.023 Gb/s or more, and `make workload-seeds` holds seeds 1 to 20 to 5.0 Gb/s over that window (runs/017-workload-seeds.rst). A stale ack from before a core reset alone can still synchronise an egress falsely (review row R19), which rests on the link layer and is open. The link partner must resend its highest priority first after a retry (R18), and the bench's link model does so in every run, with `test=resend_order` as its own test.
+
+Figures below are from `make signoff` at be7c4f3 (runs/020-whole-run.rst) unless the row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| lowest egress rate, workload | at least 5.0 Gb/s | 5.219 Gb/s | sign-off bench run with the link model of R18, `test=workload` |
+| lowest egress rate, workload | at least 5.0 Gb/s | 5.219 Gb/s | sign-off bench run, `test=workload` |
 | lowest egress rate, workload, seeds 1 to 44 over 400,000 cycles | at least 5.0 Gb/s | 5.023 Gb/s (seed 30), mean 5.103 | runs/017-workload-seeds.rst |
-| lowest egress rate, 1- and 2-word packets | at least 5.0 Gb/s | 5.016 Gb/s; seeds 1 to 24 over 40,000 cycles at least 5.300 | sign-off bench run with the link model of R18, `test=short`; runs/017-workload-seeds.rst |
-| cut-through latency, idle fabric | at most 20 cycles | 13 cycles | sign-off bench run with the link model of R18, `test=cut_through` |
-| partition setup and hold slack, every corner and mode, extracted | not negative | +0.418 ns setup at slow, +0.040 ns hold at fast | partition sign-off rerun from detailed route, runs/018 |
-| top setup and hold slack, every corner and mode, extracted | not negative | +0.622 ns setup at slow, +0.088 ns hold at fast, on the partition views | top sign-off rerun from detailed route, runs/018 |
-| flat insertion delay from `clk` | at most 5.1 ns | 3.361 ns at slow, 1.403 ns at fast | `make flat-timing` on the sign-off extractions of the reruns, runs/018 |
-| flat skew over every clock sink of both levels, SRAM clock pins included | at most 0.7 ns | 0.439 ns at slow, 0.230 ns at fast | `make flat-timing`, runs/018 |
-| flat hold slack | not negative | +0.083 ns at slow, +0.030 ns at fast | `make flat-timing`, runs/018 |
-| static IR drop, each level | at most 1.5%, 3% in sum | partition 0.117%, top 0.531%, 0.648% in sum | sign-off reruns, runs/018 |
-| clock trunks on Metal4 and Metal5 at 0.40 um | none off the rule | partition 58 of 507 off, top 82 of 279 off (open) | `make port-trunks`, `make top-trunks` on the reruns, runs/018 |
-| DRC and LVS | no fault | none at either level | sign-off reruns, runs/018 |
-| partition cells at synthesis, 22 slots | about 14,000 planned | 19,288 | `make port-synth` of the RTL freeze |
-| placed cells, four partitions and the top | about 69,000 planned, corrected to about 145,000 (specification, Cell count) | 144,944: 29,876 a partition, 25,440 at the top | `make cell-count` on the databases of runs/011, runs/012-cell-count.rst |
-| partition utilization at the start of placement | 53% | 53.0% (core 1,650.24 x 1,175.58 um) | floorplan of the RTL freeze |
-| die | 1.6:1 | 4,052.16 x 2,532.60 um, 1.6000, spine 672 um | top floorplan of the RTL freeze |
-| mutants caught, all modules and control logic | at least 85% and 70% | top 86.7% and 75.0%; partition 93.3% and 90.0% | `signoff run --only design,bench,coverage,mutants` of each level on the bench with the directed cases, runs/016 |
-| coverage of lines and branches | at least 90% | top 99.9% and 99.2%; partition 100% and 100% | the same runs, runs/016 |
+| lowest egress rate, 1- and 2-word packets | at least 5.0 Gb/s | 5.016 Gb/s; seeds 1 to 24 over 40,000 cycles at least 5.300 | sign-off bench run, `test=short`; runs/017-workload-seeds.rst |
+| cut-through latency, idle fabric | at most 20 cycles | 13 cycles | sign-off bench run, `test=cut_through` |
+| partition setup and hold slack, every corner and mode, extracted | not negative | +0.418 ns setup at slow, +0.040 ns hold at fast | partition sign-off |
+| top setup and hold slack, every corner and mode, extracted | not negative | +0.519 ns setup at slow, +0.096 ns hold at fast, on the partition views (estimate at the partition boundary) | top sign-off |
+| flat setup and hold slack, both levels' netlists and extractions | not negative | setup +0.164 ns at slow; hold **-0.046 ns at slow** (2 endpoints, open), +0.030 ns at fast | `make flat-timing` |
+| flat insertion delay from `clk` | at most 5.1 ns | 3.429 ns at slow, 1.404 ns at fast | `make flat-timing` |
+| flat skew over every clock sink of both levels, SRAM clock pins included | at most 0.7 ns | 0.519 ns at slow, 0.192 ns at fast, over 20,588 sinks | `make flat-timing` |
+| slew, data and clock nets, every corner | at most 1.0 and 0.45 ns | worst 0.876 ns at the top, SRAM inputs within their own limit in the partition | both sign-offs |
+| static IR drop, each level | at most 1.5%, 3% in sum | partition 0.117%, top 0.531%, 0.648% in sum | both sign-offs |
+| power, typical corner, workload activity | | partition 35.75 mW, top 164.75 mW with its four partitions | both sign-offs |
+| clock trunks on Metal4 and Metal5 at 0.40 um | none off the rule | partition 58 of 507 off, top 69 of 316 off (open) | `make trunk-doc`, doc/clock_trunks.rst |
+| DRC and LVS | no fault | none at either level | both sign-offs |
+| clock buffer fanout | at most 8 | at most 8 at both levels | both sign-offs |
+| partition cells at synthesis, 22 slots | about 14,000 planned | 19,340 | partition sign-off |
+| placed cells, four partitions and the top | about 69,000 planned, corrected to about 145,000 (specification, Cell count) | 152,678: 30,959 a partition, 28,842 at the top | both sign-offs |
+| partition utilization at the start of placement | 53% (+-1.5) | 54.2% (core 1,650.24 x 1,175.58 um) | `make check-floorplan` |
+| die | 1.6:1 | 4,052.16 x 2,532.60 um, 1.6000, spine 672 um | top floorplan |
+| mutants caught, all modules and control logic | at least 85% and 70% | top 86.7% and 75.0%; partition 93.3% and 90.0% | both sign-offs |
+| coverage of lines and branches | at least 90% | top 99.9% and 99.2%; partition 100% and 100% | both sign-offs |
 | no control output unknown after reset | none | none in 598 cycles | `make xcheck` |
 
 ## Release 1.0
 
-Release 1.0 is the RTL, bench, constraints, flow and documents of this repository. **Release 1.0 is not signed off** until one whole `make signoff` from a clean checkout gives SIGNOFF PASS on both levels, `swf_port` and `swf_top`, and every project script of that target passes. Until then the views of `make handoff` serve trial integration only. The run that decides the release is to be recorded in runs/, and the figures of the table above and of doc/integration.rst are to be filled in from it.
+Release 1.0 is the RTL, bench, constraints, flow and documents of this repository at be7c4f3, with the views that `make handoff` writes from the databases of `make signoff` at that commit (doc/integration.rst). **Release 1.0 is not signed off**: both levels give SIGNOFF PASS, and the partition passes `signoff run --release`, but the flat hold miss at slow and the clock trunks off their rule stand open, and the figures at the partition boundary that rest on the partition's views are estimates. The trunks are listed after three attempts at them; the flat hold miss has had none yet.
+
 
 ## Use
 
