@@ -22,7 +22,7 @@ Figures below are from `make signoff` at be7c4f3 (runs/020-whole-run.rst) unless
 | target | limit | measured | run |
 |---|---|---|---|
 | lowest egress rate, workload | at least 5.0 Gb/s | 5.219 Gb/s | sign-off bench run, `test=workload` |
-| lowest egress rate, workload, seeds 1 to 44 over 400,000 cycles | at least 5.0 Gb/s | 5.023 Gb/s (seed 30), mean 5.103 | runs/017-workload-seeds.rst |
+| lowest egress rate, workload, seeds 1 to 44 over 400,000 cycles | at least 5.0 Gb/s | 5.023 Gb/s (seed 30), mean 5.103; seeds 1 to 20 in `make signoff` at be7c4f3: 5.032 Gb/s (seed 7) | runs/017-workload-seeds.rst; runs/020 |
 | lowest egress rate, 1- and 2-word packets | at least 5.0 Gb/s | 5.016 Gb/s; seeds 1 to 24 over 40,000 cycles at least 5.300 | sign-off bench run, `test=short`; runs/017-workload-seeds.rst |
 | cut-through latency, idle fabric | at most 20 cycles | 13 cycles | sign-off bench run, `test=cut_through` |
 | partition setup and hold slack, every corner and mode, extracted | not negative | +0.418 ns setup at slow, +0.040 ns hold at fast | partition sign-off |
