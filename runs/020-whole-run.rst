@@ -93,7 +93,7 @@ Make reran the partition's ECO stage (409 s), its final stage (43 s) and GDS, an
      - 100%, 100%
      - 99.9%, 99.2%
 
-Both runs wrote their figures with ``--record`` to ``runs/signoff.csv``. ``signoff run signoff/swf_port.toml --release`` (4 cores, 25 minutes) on the partition's databases of be7c4f3 gave **SIGNOFF PASS** with the release bars, 30 checks passed, record 17 of 17.
+Both runs wrote their figures with ``--record`` to ``runs/signoff.csv``. ``signoff run --release`` on the same databases then gave **SIGNOFF PASS** with the release bars on both levels: the partition's (4 cores, 25 minutes) with 30 checks passed and record 17 of 17, the top's (6 cores, 30 minutes, beside the project's scripts) with 31 checks passed and record 18 of 18.
 
 Project scripts at be7c4f3
 --------------------------

@@ -260,7 +260,7 @@ One row for each run that decided something. Setup and hold are at the slow long
      - 529,589 cells (59.7%)
    * - 020-whole-run
      - swf_top, make signoff at be7c4f3 in the same build
-     - GDS, whole sign-off, SIGNOFF PASS; flat hold at slow -0.046
+     - GDS, whole sign-off, SIGNOFF PASS; release run PASS; flat hold at slow -0.046
      - +0.519 (sign-off, slow)
      - 0
      - +0.096 (sign-off, fast); flat -0.046 at slow

@@ -8,7 +8,7 @@ The routed top of `make signoff` at be7c4f3 (runs/020-whole-run.rst), 4,052 x 2,
 
 ## Status
 
-**The design is not signed off.** `make signoff` at be7c4f3 gave **SIGNOFF PASS** on both levels, `swf_port` and `swf_top`, with `--record`, and `signoff run --release` passed on the partition; but the target itself fails, because two of its own scripts fail: the flat timing misses hold at slow on two partition-to-top paths, and the trunk reports find clock trunks off their layer rule at both levels. That run was not one invocation from an empty build: it continued the whole run at ee1f306 (clean clone, empty `build/`), whose top failed slew on a partition-driven net, after two corrections of the ECO stage, and make reran from its content digests only the stages those corrections feed (runs/020-whole-run.rst). The open items are in `signoff/pending`:
+**The design is not signed off.** `make signoff` at be7c4f3 gave **SIGNOFF PASS** on both levels, `swf_port` and `swf_top`, with `--record`, and `signoff run --release` gave SIGNOFF PASS on both levels on the same databases; but the target itself fails, because two of its own scripts fail: the flat timing misses hold at slow on two partition-to-top paths, and the trunk reports find clock trunks off their layer rule at both levels. That run was not one invocation from an empty build: it continued the whole run at ee1f306 (clean clone, empty `build/`), whose top failed slew on a partition-driven net, after two corrections of the ECO stage, and make reran from its content digests only the stages those corrections feed (runs/020-whole-run.rst). The open items are in `signoff/pending`:
 
 - flat hold at slow: -0.046 ns and -0.015 ns at two arbiter registers fed by partition outputs, which the top's sign-off on the partition's slow view reads as +0.359 and +0.175 ns; flat hold at fast passes at +0.030 ns;
 - clock trunks off Metal4 and Metal5: 58 of 507 in the partition and 69 of 316 at the top, with short Metal3 and Metal2 runs that the detailed router keeps between nearby pins;
@@ -46,7 +46,7 @@ Figures below are from `make signoff` at be7c4f3 (runs/020-whole-run.rst) unless
 
 ## Release 1.0
 
-Release 1.0 is the RTL, bench, constraints, flow and documents of this repository at be7c4f3, with the views that `make handoff` writes from the databases of `make signoff` at that commit (doc/integration.rst). **Release 1.0 is not signed off**: both levels give SIGNOFF PASS, and the partition passes `signoff run --release`, but the flat hold miss at slow and the clock trunks off their rule stand open, and the figures at the partition boundary that rest on the partition's views are estimates. The trunks are listed after three attempts at them; the flat hold miss has had none yet.
+Release 1.0 is the RTL, bench, constraints, flow and documents of this repository at be7c4f3, with the views that `make handoff` writes from the databases of `make signoff` at that commit (doc/integration.rst). **Release 1.0 is not signed off**: both levels give SIGNOFF PASS, also under `signoff run --release`, but the flat hold miss at slow and the clock trunks off their rule stand open, and the figures at the partition boundary that rest on the partition's views are estimates. The trunks are listed after three attempts at them; the flat hold miss has had none yet.
 
 
 ## Use
