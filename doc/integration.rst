@@ -40,7 +40,7 @@ Views
 
 ``build/handoff/flow/longlife.tcl`` is the long-life set-up script that the constraints read. The constraints are read with ``build/handoff`` as the working directory, and they also read the SDC helpers of the ``signoff`` command, which give ``at_mean_arrival``. The views of a level are written one corner to a session because a session with several corners loaded gives every view the slow corner's clock-to-output, which hides hold misses. Each level's Liberty is written with that level's functional constraints, read without ``set_driving_cell`` because the timing model would count the driving cell of the clock port into every arc. The top's Liberty times each partition by the partition's Liberty of the same corner.
 
-``make handoff HANDOFF_STAGE=5_dplace`` writes the views that an earlier database can give, with estimated wires, and then fails on the GDS and SPEF, which exist only for the final database. The views are not signed off until a whole ``make signoff`` gives ``SIGNOFF PASS`` on both levels (see the README).
+``make handoff HANDOFF_STAGE=5_dplace`` writes the views that an earlier database can give, with estimated wires, and then fails on the GDS and SPEF, which exist only for the final database. The views of release 1.0 come from the databases of ``make signoff`` at be7c4f3, which give ``SIGNOFF PASS`` on both levels; the design is not signed off while the flat hold miss at slow and the clock trunks off their rule stand open (see the README).
 
 Corners
 -------
