@@ -228,8 +228,10 @@ flat-timing:
 	$(flat_environment) FLAT_DIR=$(FLAT_DIR) scripts/flat_timing.sh
 
 # The partition's SPEF of the last flat-timing run loses the name of its
-# first net, as a SPEF written before a netlist change would, so the run must
-# fail with every line in tests/cases/flat_timing_stale.expected.
+# first net, as a SPEF written before a netlist change would, and the port of
+# one net that crosses the partition's edge, so that the net cannot be joined
+# to the top's piece; the run must fail with every line in
+# tests/cases/flat_timing_stale.expected.
 flat_good_port_spef = $(if $(filter placement,$(FLAT_PARASITICS)),$(FLAT_DIR)/swf_port.spef,$(FLAT_PORT_SPEF))
 flat_good_top_spef = $(if $(filter placement,$(FLAT_PARASITICS)),$(FLAT_DIR)/swf_top.spef,$(FLAT_TOP_SPEF))
 
@@ -255,7 +257,10 @@ flat-timing-negative:
 .PHONY: signoff signoff-port signoff-top scan-shift-final trunks handoff
 
 SIGNOFF_OUT := build/signoff
-SIGNOFF_FLAGS ?= --record
+# Each level is judged under the release bars, so that the run of make
+# signoff that the README reports is also the release's, and its figures go
+# to runs/signoff.csv.
+SIGNOFF_FLAGS ?= --record --release
 SIGNOFF_CHECKS := signoff-port signoff-top flat-timing check-floorplan scan-shift-final xcheck workload-seeds trunks
 
 signoff-port signoff-top: signoff-%:

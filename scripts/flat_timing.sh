@@ -21,7 +21,7 @@ die() {
   exit 1
 }
 
-for tool in openroad sta awk; do
+for tool in openroad sta awk python3; do
   command -v $tool > /dev/null || die "$tool not found"
 done
 rm -rf $dir
@@ -56,6 +56,28 @@ views() {
 }
 views swf_port $port_database
 views swf_top $top_database
+
+# Nets that cross a partition's edge: one SPEF a corner that joins the top's
+# piece of each to the piece of every partition instance it reaches, and
+# copies of the levels' SPEFs without those pieces (scripts/stitch_spef.py
+# says why). The sessions read the copies and the joined nets.
+for corner in slow fast; do
+  case $corner in
+    slow) kit=slow_1p08V_125C ;;
+    fast) kit=fast_1p32V_m40C ;;
+  esac
+  port_spef=${FLAT_PORT_SPEF//%/$kit}
+  top_spef=${FLAT_TOP_SPEF//%/$kit}
+  for file in $port_spef $top_spef; do
+    [ -s $file ] || die "$file is missing or empty"
+  done
+  python3 scripts/stitch_spef.py $top_spef $port_spef swf_port $dir/boundary_$corner.spef \
+    $dir/top_$corner.spef $dir/port_$corner.spef \
+    > $dir/stitch_$corner.log 2>&1 || { cat $dir/stitch_$corner.log; die "the boundary nets of $corner could not be joined"; }
+done
+export FLAT_BOUNDARY_SPEF=$dir/boundary_%.spef
+export FLAT_STITCHED_PORT_SPEF=$dir/port_%.spef
+export FLAT_STITCHED_TOP_SPEF=$dir/top_%.spef
 
 # One sta session a corner. A session that is cut off at 30 minutes never
 # prints its closing line, so it fails below.
@@ -139,7 +161,7 @@ awk -v report=$report -v mode=$parasitics '
     close(report)
     for (corner_name in figure) {
       split(corner_name, key, SUBSEP)
-      if (key[2] ~ /^(insertion_|skew_|hold_buffers|boundary)/ || where[corner_name] != "")
+      if (key[2] ~ /^(insertion_|skew_|hold_buffers|boundary|partial)/ || where[corner_name] != "")
         printf "note %-5s %-24s %10s  %s\n", key[1], key[2], figure[corner_name], where[corner_name] | "sort -k2,2r -k3,3 >> " report
     }
     close("sort -k2,2r -k3,3 >> " report)

@@ -30,14 +30,33 @@ foreach file [list $port_spef $top_spef] {
     error "$file is missing"
   }
 }
+# the nets that cross a partition's edge, joined by scripts/stitch_spef.py,
+# replace the driver's piece of each
+set boundary_spef [string map [list % $corner] $::env(FLAT_BOUNDARY_SPEF)]
+set stitched_port_spef [string map [list % $corner] $::env(FLAT_STITCHED_PORT_SPEF)]
+set stitched_top_spef [string map [list % $corner] $::env(FLAT_STITCHED_TOP_SPEF)]
+foreach file [list $boundary_spef $stitched_port_spef $stitched_top_spef] {
+  if {![file readable $file]} {
+    error "$file is missing"
+  }
+}
+set boundary_count 0
+set file [open $boundary_spef]
+while {[gets $file line] >= 0} {
+  if {[string match {\*D_NET *} $line]} {
+    incr boundary_count
+  }
+}
+close $file
 puts "figure parasitics [file tail $port_spef] [file tail $top_spef]"
 
 proc read_parasitics {} {
-  global instances port_spef top_spef
+  global instances stitched_port_spef stitched_top_spef boundary_spef
   foreach instance $instances {
-    read_spef -path $instance $port_spef
+    read_spef -path $instance $stitched_port_spef
   }
-  read_spef $top_spef
+  read_spef $stitched_top_spef
+  read_spef $boundary_spef
 }
 
 # The SDC's port budgets take the registers' mean clock arrival, so the
@@ -50,17 +69,10 @@ set_propagated_clock [all_clocks]
 read_parasitics
 
 # A driver without parasitics counts only where its net has a load. Dummy
-# loads of the clock tree and unread inputs drive nothing. A net that crosses
-# a partition's edge is annotated only up to the pin on the driver's level,
-# because OpenSTA times each net from its driver's parasitics alone, so loads
-# on the other level are counted apart.
-proc level {name} {
-  set first [lindex [split $name /] 0]
-  if {$first in $::instances && [llength [split $name /]] > 1} {
-    return $first
-  }
-  return top
-}
+# loads of the clock tree and unread inputs drive nothing. OpenSTA times each
+# net from its driver's parasitics alone, so a load that they leave out,
+# such as one on the other side of a partition's edge before the nets were
+# joined, counts too.
 
 proc has_loads {name} {
   set pin [get_pins -quiet $name]
@@ -95,17 +107,15 @@ foreach line [split $annotation \n] {
       lappend unannotated $driver
     }
   } elseif {$section eq "partial" && [regexp {^  (\S+)$} $line -> load]} {
-    if {[level $load] eq [level $driver]} {
-      lappend unannotated $load
-    } else {
-      dict set boundary $driver 1
-    }
+    lappend unannotated $load
+    dict set boundary $driver 1
   } else {
     error "report_parasitic_annotation gave a line not understood: $line"
   }
 }
 puts "figure unannotated [llength $unannotated] [join [lrange $unannotated 0 4] ,]"
-puts "figure boundary_nets [dict size $boundary]"
+puts "figure partial_drivers [dict size $boundary]"
+puts "figure boundary_nets $boundary_count"
 
 # Insertion delay is the late arrival of the rising edge at each flip-flop
 # and SRAM clock pin. Skew is the spread of the mean of early and late
