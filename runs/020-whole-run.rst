@@ -143,7 +143,7 @@ Project scripts at be7c4f3
      - +0.740, +0.080
      - +0.217, +0.094
 
-The two paths under zero at slow run from partition output registers into the arbiter's port registers at the top: ``u_port3/xbo_req_cut[0]_reg`` to ``u_arbiter.port_cut_q[15]_reg/D`` (-0.046 ns) and ``u_port0/xbo_req_prio[7]_reg`` to ``u_arbiter.port_prio_q[7]_reg/D`` (-0.015 ns). The launch clock reaches the partition register at 2.576 ns and the data arrives at 3.026 ns through one output buffer, while the top's register is clocked at 3.361 ns through the top's five delay buffers that balance its tree to the partition's. The top's sign-off, which times the partitions by their slow view, gives the same endpoints +0.359 and +0.175 ns, and the top's ECO stage repairs hold on those views, so it did not see them. The slow view (``build/swf_port/abstract/swf_port_slow.lib``) holds one table for each arc, the late delay: ``clk`` to ``xbo_req_cut[0]`` is 2.373 ns at the smallest load, where the flat netlist gives about 2.24 ns from the partition's clock pin to the same output with the early derate, and the top's hold check at slow takes the view's value for the early path too. In runs/018 the same check gave +0.083 ns on the rerun databases. Flat hold at fast passes.
+The two paths under zero at slow run from partition output registers into the arbiter's port registers at the top: ``u_port3/xbo_req_cut[0]_reg`` to ``u_arbiter.port_cut_q[15]_reg/D`` (-0.046 ns) and ``u_port0/xbo_req_prio[7]_reg`` to ``u_arbiter.port_prio_q[7]_reg/D`` (-0.015 ns). The launch clock reaches the partition register at 2.576 ns and the data arrives at 3.026 ns through one output buffer, while the top's register is clocked at 3.361 ns through the top's five delay buffers that balance its tree to the partition's. The top's sign-off, which times the partitions by their slow view, gives the same endpoints +0.359 and +0.175 ns, and the top's ECO stage repairs hold on those views, so it did not see them. The slow view (``build/swf_port/abstract/swf_port_slow.lib``) holds one table for each arc, the late delay: ``clk`` to ``xbo_req_cut[0]`` is 2.373 ns at the smallest load, where the flat netlist gives about 2.24 ns from the partition's clock pin to the same output with the early derate, and the top's hold check at slow takes the view's value for the early path too. In runs/018 the same check gave +0.083 ns on the rerun databases. Flat hold at fast passes. (runs/021-flat-boundary-parasitics.rst found this explanation wrong: flat timing had timed every partition output with no wire, and the view's arcs carry no derate.)
 
 Hand-off
 --------

@@ -267,3 +267,12 @@ One row for each run that decided something. Setup and hold are at the slow long
      - 0
      - 0
      - 481,242 cells (81.7%)
+   * - 021-flat-boundary-parasitics
+     - swf_top with its partitions, flat, on the databases of be7c4f3
+     - flat timing with the crossing nets' parasitics joined: FLAT PASS
+     - +0.164 (flat, slow)
+     - 0
+     - +0.120 (flat, slow); +0.030 (flat, fast)
+     - 
+     - 
+     - 
