@@ -186,7 +186,30 @@ ci-early: $(PORT_BUILD)/5_dplace.odb $(TOP_BUILD)/1_synth.v
 	signoff run signoff/swf_port.toml --early $(PORT_BUILD)/5_dplace.odb --out build/ci/swf_port_early
 	signoff run signoff/swf_top.toml --early $(TOP_BUILD)/1_synth.v --out build/ci/swf_top_early
 
-ci-checks: check-floorplan check-floorplan-negative scan-shift-port scan-shift-negative xcheck xcheck-negative
+ci-checks: check-floorplan check-floorplan-negative scan-shift-port scan-shift-negative xcheck xcheck-negative stitch-test
+
+# scripts/stitch_spef.py on a small top and partition (tests/cases/stitch):
+# the joined nets and both copies must equal the expected files, and a
+# partition SPEF with a resistor that leaves its net must stop it.
+.PHONY: stitch-test
+STITCH_DIR ?= build/stitch_test
+
+stitch-test:
+	@rm -rf $(STITCH_DIR); mkdir -p $(STITCH_DIR)
+	python3 scripts/stitch_spef.py tests/cases/stitch/top.spef tests/cases/stitch/port.spef swf_port \
+		$(STITCH_DIR)/boundary.spef $(STITCH_DIR)/top.spef $(STITCH_DIR)/port.spef
+	@for part in boundary top port; do \
+		diff -u tests/cases/stitch/expected_$$part.spef $(STITCH_DIR)/$$part.spef \
+			|| { echo "stitch test: $$part differs from tests/cases/stitch/expected_$$part.spef"; exit 1; }; \
+	done
+	@sed 's/^2 \*1:3 o 40$$/2 *1:3 *3:1 40/' tests/cases/stitch/port.spef > $(STITCH_DIR)/bad_port.spef
+	@! cmp -s tests/cases/stitch/port.spef $(STITCH_DIR)/bad_port.spef || { echo "stitch test: the bad case was not made"; exit 1; }
+	@if python3 scripts/stitch_spef.py tests/cases/stitch/top.spef $(STITCH_DIR)/bad_port.spef swf_port \
+		$(STITCH_DIR)/bad.spef $(STITCH_DIR)/bad_top.spef $(STITCH_DIR)/bad_copy.spef > $(STITCH_DIR)/bad.log 2>&1; then \
+		echo "stitch test: a resistor that leaves its net passed"; exit 1; \
+	fi
+	@grep -q 'leaves net' $(STITCH_DIR)/bad.log || { cat $(STITCH_DIR)/bad.log; echo "stitch test: not the expected failure"; exit 1; }
+	@echo "stitch test: joined nets as expected, and the bad case fails"
 
 # four-state run of the RTL in Icarus: no control output unknown after reset
 .PHONY: xcheck xcheck-negative

@@ -71,8 +71,8 @@ The landing checks also run the sign-off command's coverage check, whose run alo
 
 | target | script | limit |
 |---|---|---|
-| `flat-timing` | `scripts/flat_timing.sh`: both levels' final netlists and SPEF in OpenSTA, one session at slow and one at fast | insertion delay from `clk` to every flip-flop and SRAM at most 5.1 ns, skew over all core registers at most 0.7 ns, setup and hold slack and hold on the `xbi_` and `cfg_` paths not negative |
-| `flat-timing-negative` | the same on a partition SPEF that names a net the netlist lacks | must fail |
+| `flat-timing` | `scripts/flat_timing.sh`: both levels' final netlists and SPEF in OpenSTA, one session at slow and one at fast, with each net that crosses a partition's edge joined from both levels' pieces by `scripts/stitch_spef.py` | insertion delay from `clk` to every flip-flop and SRAM at most 5.1 ns, skew over all core registers at most 0.7 ns, setup and hold slack and hold on the `xbi_` and `cfg_` paths not negative |
+| `flat-timing-negative` | the same on a partition SPEF that names a net the netlist lacks and has lost the port of one crossing net | must fail |
 | `check-floorplan` | `scripts/check_floorplan.tcl`, which also gives the utilization at the start of placement | 53% +-1.5 |
 | `scan-shift-final`, `xcheck`, `trunks` | scan shift on both final databases, the four-state run, and each level's trunk report | as in the landing checks |
 | `workload-seeds` | `scripts/workload_seeds.sh`: `test=workload` for seeds 1 to 20, each over 400,000 cycles | lowest port of every seed at least 5.0 Gb/s |
