@@ -280,10 +280,10 @@ flat-timing-negative:
 .PHONY: signoff signoff-port signoff-top scan-shift-final trunks handoff
 
 SIGNOFF_OUT := build/signoff
-# Each level is judged under the release bars, so that the run of make
-# signoff that the README reports is also the release's, and its figures go
-# to runs/signoff.csv.
-SIGNOFF_FLAGS ?= --record --release
+# The figures go to runs/signoff.csv. The sign-off command refuses --record
+# with --release (a release compares its figures with the record), so the
+# release runs come after, on the same databases, into folders of their own.
+SIGNOFF_FLAGS ?= --record
 SIGNOFF_CHECKS := signoff-port signoff-top flat-timing check-floorplan scan-shift-final xcheck workload-seeds trunks
 
 signoff-port signoff-top: signoff-%:
