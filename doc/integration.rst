@@ -40,7 +40,7 @@ Views
 
 ``build/handoff/flow/longlife.tcl`` is the long-life set-up script that the constraints read. The constraints are read with ``build/handoff`` as the working directory, and they also read the SDC helpers of the ``signoff`` command, which give ``at_mean_arrival``. The views of a level are written one corner to a session because a session with several corners loaded gives every view the slow corner's clock-to-output, which hides hold misses. Each level's Liberty is written with that level's functional constraints, read without ``set_driving_cell`` because the timing model would count the driving cell of the clock port into every arc. The top's Liberty times each partition by the partition's Liberty of the same corner.
 
-``make handoff HANDOFF_STAGE=5_dplace`` writes the views that an earlier database can give, with estimated wires, and then fails on the GDS and SPEF, which exist only for the final database. The views of release 1.0 come from the databases of ``make signoff`` at be7c4f3, which give ``SIGNOFF PASS`` on both levels; the design is not signed off while the flat hold miss at slow and the clock trunks off their rule stand open (see the README).
+``make handoff HANDOFF_STAGE=5_dplace`` writes the views that an earlier database can give, with estimated wires, and then fails on the GDS and SPEF, which exist only for the final database. The views of release 1.0 come from the databases of ``make signoff`` at e3bad96 (runs/022-whole-run.rst), which give ``SIGNOFF PASS`` on both levels; the design is not signed off while the clock trunks off their rule stand open (see the README).
 
 Corners
 -------
@@ -96,9 +96,9 @@ Clocks and resets
 
 The clock uncertainty is 0.25 ns for setup and 0.05 ns for hold in both modes, and the clock transition limit is 0.45 ns. Both resets may be asserted in any cycle. Their wires are bounded to 8.0 ns from the port and have no hold check, because each is released through its own synchronizer. What a reset of one domain alone does at the ports is given in Interface.
 
-The link layers and the fabric must see ``clk`` at the same time at their port registers, so each link layer balances its tree to the fabric's insertion delay. The fabric's targets are an insertion delay of at most 5.1 ns from ``clk`` to every register and SRAM clock pin and a skew of at most 0.7 ns over the core registers of both levels. In the flat timing of the RTL freeze (runs/011-first-full-pass.rst, ``make flat-timing``) the latest clock pin was reached 3.333 ns after ``clk`` at slow and 1.400 ns at fast, and the registers of both levels lay between 3.25 and 3.33 ns at slow. In the flat timing of ``make signoff`` at be7c4f3 (runs/020-whole-run.rst, ``build/flat_timing/report.txt``), the latest clock pin was reached 3.429 ns after ``clk`` at slow and 1.404 ns at fast, over 20,588 clock sinks; the skew over them was 0.519 ns at slow and 0.192 ns at fast. At slow the latest sinks were 3.254 to 3.288 ns in the four partitions and 3.429 ns at the top. The partition's own views give its register arrival behind its ``clk`` pin as 1.787 to 2.136 ns (mean 1.931 ns) at slow and 0.768 to 0.921 ns (mean 0.830 ns) at fast, and its SRAM clock pins 1.802 to 1.966 ns and 0.779 to 0.845 ns (``swf_port_CORNER.arrival``).
+The link layers and the fabric must see ``clk`` at the same time at their port registers, so each link layer balances its tree to the fabric's insertion delay. The fabric's targets are an insertion delay of at most 5.1 ns from ``clk`` to every register and SRAM clock pin and a skew of at most 0.7 ns over the core registers of both levels. In the flat timing of the RTL freeze (runs/011-first-full-pass.rst, ``make flat-timing``) the latest clock pin was reached 3.333 ns after ``clk`` at slow and 1.400 ns at fast, and the registers of both levels lay between 3.25 and 3.33 ns at slow. In the flat timing of ``make signoff`` at e3bad96 (runs/022-whole-run.rst, ``build/flat_timing/report.txt``), the latest clock pin was reached 3.429 ns after ``clk`` at slow and 1.411 ns at fast, over 20,588 clock sinks; the skew over them was 0.506 ns at slow and 0.199 ns at fast. At slow the latest sinks were 3.268 to 3.302 ns in the four partitions and 3.429 ns at the top. The partition's own views give its register arrival behind its ``clk`` pin as 1.787 to 2.136 ns (mean 1.931 ns) at slow and 0.768 to 0.921 ns (mean 0.830 ns) at fast, and its SRAM clock pins 1.802 to 1.966 ns and 0.779 to 0.845 ns (``swf_port_CORNER.arrival``).
 
-.. list-table:: the top timed on the partition's views and flat, ``make signoff`` at be7c4f3
+.. list-table:: the top timed on the partition's views and flat, ``make signoff`` at e3bad96
    :header-rows: 1
 
    * - figure
@@ -109,7 +109,7 @@ The link layers and the fabric must see ``clk`` at the same time at their port r
      - +0.164 ns
    * - hold slack at slow
      - +0.164 ns
-     - -0.046 ns (u_arbiter.port_cut_q[15]_reg/D from u_port3), open
+     - +0.120 ns
    * - hold slack at fast
      - +0.096 ns
      - +0.030 ns
@@ -118,9 +118,9 @@ The link layers and the fabric must see ``clk`` at the same time at their port r
      - 3.429 ns, latest sink of both levels
    * - insertion delay from ``clk`` at fast
      - 1.211 ns, mean arrival at the top's 16 port registers of ``clk``
-     - 1.404 ns, latest sink of both levels
+     - 1.411 ns, latest sink of both levels
 
-Flat setup at slow is +0.164 ns on a path inside a partition (``u_port3/egress.window.release_id[4]_reg`` to a clock gate of its egress FIFO), which the partition's own sign-off gives +0.418 ns; the cause of that difference was not analysed. Hold at slow on the partition's outputs into the arbiter is up to 0.4 ns worse flat than on the views, and two of those paths fail. Every boundary figure that rests on the views is an estimate, and only the flat timing judges it.
+Flat timing joins the parasitics of each of the 2,996 nets that cross a partition's edge from both levels' SPEF (``scripts/stitch_spef.py``), because OpenSTA looks a driver's parasitics up on the highest net it reaches: without that, every partition output was timed flat with no wire, and flat hold at slow read -0.046 ns where the joined nets give +0.120 ns on the same databases (runs/021-flat-boundary-parasitics.rst). The partition's views carry no derate; the top derates their arcs as it derates its own cells. Flat setup at slow lies on a path inside a partition (``u_port3/egress.window.release_id[4]_reg`` to a clock gate of its egress FIFO), which the partition's sign-off gives +0.418 ns: the flow, the views and the project's scripts read the standard cells' Liberty of the kit (``libs.ref``, revision 0.1.4), while the sign-off command reads the copy in the flow's platform folder (revision 0.1.3), and on this path the kit's tables are 0.254 ns slower. A chip team that times with the kit's Liberty gets the flat figures. Every boundary figure that rests on the views is an estimate, and the flat timing judges it.
 
 Timing budgets at the ports
 ---------------------------
@@ -231,7 +231,7 @@ Supplies
 
 The fabric has one supply, ``VDD`` at 1.2 V nominal, and its ground ``VSS``. The top's supply pins are its TopMetal2 straps, 10 um wide with the straps of each net 40 um apart, which run across the whole die and reach its west and east edges. The chip's grid connects to them at those edges. They feed the top's own grid and, through vias to their TopMetal1 straps, the four partitions. A partition's supply pins are its TopMetal1 straps, 2.2 um wide with the straps of each net 75.6 um apart.
 
-Static IR drop is limited to 1.5% of the supply at each level, with each level fed at its own supply pins, so the drop of the fabric stays within 3% of the supply. The chip's grid must hold its own drop to the top's pins within the chip's budget. In the sign-off runs of ``make signoff`` at be7c4f3 the static drop was 0.117% at the partition (VSS, at its clock root buffer) and 0.531% at the top (VSS, at an input buffer by the east edge), 0.648% in sum.
+Static IR drop is limited to 1.5% of the supply at each level, with each level fed at its own supply pins, so the drop of the fabric stays within 3% of the supply. The chip's grid must hold its own drop to the top's pins within the chip's budget. In the sign-off runs of ``make signoff`` at e3bad96 the static drop was 0.117% at the partition (VSS, at its clock root buffer) and 0.531% at the top (VSS, at an input buffer by the east edge), 0.648% in sum.
 
 Floorplan
 ---------
@@ -289,7 +289,7 @@ swf_port
 
    * - figure
      - RTL freeze (runs/011-first-full-pass.rst)
-     - ``make signoff`` at be7c4f3 (runs/020-whole-run.rst)
+     - ``make signoff`` at e3bad96 (runs/022-whole-run.rst)
    * - total
      - 35.0 mW
      - 35.75 mW
@@ -308,7 +308,7 @@ swf_top
 
    * - figure
      - RTL freeze (runs/011-first-full-pass.rst)
-     - ``make signoff`` at be7c4f3 (runs/020-whole-run.rst)
+     - ``make signoff`` at e3bad96 (runs/022-whole-run.rst)
    * - total, four partitions included
      - 169.1 mW
      - 164.75 mW

@@ -276,3 +276,21 @@ One row for each run that decided something. Setup and hold are at the slow long
      - 
      - 
      - 
+   * - 022-whole-run
+     - swf_port, make signoff at e3bad96 from an empty build
+     - GDS, whole sign-off, SIGNOFF PASS; release run PASS
+     - +0.418 (sign-off, slow)
+     - 0
+     - +0.040 (sign-off, fast)
+     - 0
+     - 0
+     - 529,589 cells (59.7%)
+   * - 022-whole-run
+     - swf_top, make signoff at e3bad96 from an empty build
+     - GDS, whole sign-off, SIGNOFF PASS; release run PASS; flat timing pass; trunks fail
+     - +0.519 (sign-off, slow); flat +0.164
+     - 0
+     - +0.096 (sign-off, fast); flat +0.120 at slow, +0.030 at fast
+     - 0
+     - 0
+     - 481,242 cells (81.7%)

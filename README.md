@@ -4,32 +4,30 @@ Sablefish-SWF is the Serial RapidIO switch fabric of a four-port base-station pa
 
 ![routed top](doc/images/swf_top_routed.png)
 
-The routed top of `make signoff` at be7c4f3 (runs/020-whole-run.rst), 4,052 x 2,533 um: the four partitions, mirrored so that their crossbar edges face the spine, with the crossbar, arbiters and registers in the spine and the south strip. The picture is made by `make top-layout-image` (`flow/layout_image.py`), and `doc/images/swf_port_routed.png` is the same script at 825 x 590 on the partition's GDS of that run.
+The routed top of `make signoff` at e3bad96 (runs/022-whole-run.rst), 4,052 x 2,533 um: the four partitions, mirrored so that their crossbar edges face the spine, with the crossbar, arbiters and registers in the spine and the south strip. The picture is made by `make top-layout-image` (`flow/layout_image.py`), and `doc/images/swf_port_routed.png` is the same script at 825 x 590 on the partition's GDS of that run.
 
 ## Status
 
-**The design is not signed off.** `make signoff` at be7c4f3 gave **SIGNOFF PASS** on both levels, `swf_port` and `swf_top`, with `--record`, and `signoff run --release` gave SIGNOFF PASS on both levels on the same databases; but the target itself fails, because two of its own scripts fail: the flat timing misses hold at slow on two partition-to-top paths, and the trunk reports find clock trunks off their layer rule at both levels. That run was not one invocation from an empty build: it continued the whole run at ee1f306 (clean clone, empty `build/`), whose top failed slew on a partition-driven net, after two corrections of the ECO stage, and make reran from its content digests only the stages those corrections feed (runs/020-whole-run.rst). The open items are in `signoff/pending`:
+**The design is not signed off.** `make signoff` at e3bad96, run as one invocation from a clean clone with an empty `build/` (runs/022-whole-run.rst), gave **SIGNOFF PASS** on both levels, `swf_port` and `swf_top`, with `--record`, and `signoff run --release` on its databases gave SIGNOFF PASS on both levels. Every script of the project passes but one: the trunk reports find clock trunks off their layer rule at both levels, so the target ends with `signoff: failed: trunks`. Flat timing passes since it joins the parasitics of the nets that cross a partition's edge (runs/021-flat-boundary-parasitics.rst); before, it timed every partition output with no wire and read a hold miss at slow that was not there. The open items are in `signoff/pending`:
 
-- flat hold at slow: -0.046 ns and -0.015 ns at two arbiter registers fed by partition outputs, which the top's sign-off on the partition's slow view reads as +0.359 and +0.175 ns; flat hold at fast passes at +0.030 ns;
-- clock trunks off Metal4 and Metal5: 58 of 507 in the partition and 69 of 316 at the top, with short Metal3 and Metal2 runs that the detailed router keeps between nearby pins;
-- no single `make signoff` from an empty build at be7c4f3;
+- clock trunks off Metal4 and Metal5: 58 of 507 in the partition and 69 of 316 at the top, with short Metal3 and Metal2 runs that the detailed router keeps between nearby pins (three attempts, listed);
 - `test=replay` fails at seeds 4 and 5 (a fixed 200-edge wait in the bench's check), outside the run list.
 
 The workload figure depends on the traffic seed and the measurement window. Over the 4,000 cycles of the sign-off run, 2 of 44 seeds of the bench's generator (`+seed=1` to `44` of `test=workload`) give under 5.0 Gb/s on the slowest port, because now and then a port's packets run out in all four ingress buffers while these hold packets for ports whose egress buffers are full. Over 400,000 cycles every one of the 44 seeds gives 5.023 Gb/s or more, and `make workload-seeds` holds seeds 1 to 20 to 5.0 Gb/s over that window (runs/017-workload-seeds.rst). A stale ack from before a core reset alone can still synchronise an egress falsely (review row R19), which rests on the link layer and is open. The link partner must resend its highest priority first after a retry (R18), and the bench's link model does so in every run, with `test=resend_order` as its own test.
 
-Figures below are from `make signoff` at be7c4f3 (runs/020-whole-run.rst) unless the row names another run.
+Figures below are from `make signoff` at e3bad96 (runs/022-whole-run.rst) unless the row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | lowest egress rate, workload | at least 5.0 Gb/s | 5.219 Gb/s | sign-off bench run, `test=workload` |
-| lowest egress rate, workload, seeds 1 to 44 over 400,000 cycles | at least 5.0 Gb/s | 5.023 Gb/s (seed 30), mean 5.103; seeds 1 to 20 in `make signoff` at be7c4f3: 5.032 Gb/s (seed 7) | runs/017-workload-seeds.rst; runs/020 |
+| lowest egress rate, workload, seeds 1 to 44 over 400,000 cycles | at least 5.0 Gb/s | 5.023 Gb/s (seed 30), mean 5.103; seeds 1 to 20 in `make signoff` at e3bad96: 5.032 Gb/s (seed 7) | runs/017-workload-seeds.rst; runs/022 |
 | lowest egress rate, 1- and 2-word packets | at least 5.0 Gb/s | 5.016 Gb/s; seeds 1 to 24 over 40,000 cycles at least 5.300 | sign-off bench run, `test=short`; runs/017-workload-seeds.rst |
 | cut-through latency, idle fabric | at most 20 cycles | 13 cycles | sign-off bench run, `test=cut_through` |
 | partition setup and hold slack, every corner and mode, extracted | not negative | +0.418 ns setup at slow, +0.040 ns hold at fast | partition sign-off |
 | top setup and hold slack, every corner and mode, extracted | not negative | +0.519 ns setup at slow, +0.096 ns hold at fast, on the partition views (estimate at the partition boundary) | top sign-off |
-| flat setup and hold slack, both levels' netlists and extractions | not negative | setup +0.164 ns at slow; hold **-0.046 ns at slow** (2 endpoints, open), +0.030 ns at fast | `make flat-timing` |
-| flat insertion delay from `clk` | at most 5.1 ns | 3.429 ns at slow, 1.404 ns at fast | `make flat-timing` |
-| flat skew over every clock sink of both levels, SRAM clock pins included | at most 0.7 ns | 0.519 ns at slow, 0.192 ns at fast, over 20,588 sinks | `make flat-timing` |
+| flat setup and hold slack, both levels' netlists and extractions | not negative | setup +0.164 ns at slow; hold +0.120 ns at slow, +0.030 ns at fast | `make flat-timing` |
+| flat insertion delay from `clk` | at most 5.1 ns | 3.429 ns at slow, 1.411 ns at fast | `make flat-timing` |
+| flat skew over every clock sink of both levels, SRAM clock pins included | at most 0.7 ns | 0.506 ns at slow, 0.199 ns at fast, over 20,588 sinks | `make flat-timing` |
 | slew, data and clock nets, every corner | at most 1.0 and 0.45 ns | worst 0.876 ns at the top, SRAM inputs within their own limit in the partition | both sign-offs |
 | static IR drop, each level | at most 1.5%, 3% in sum | partition 0.117%, top 0.531%, 0.648% in sum | both sign-offs |
 | power, typical corner, workload activity | | partition 35.75 mW, top 164.75 mW with its four partitions | both sign-offs |
@@ -46,8 +44,7 @@ Figures below are from `make signoff` at be7c4f3 (runs/020-whole-run.rst) unless
 
 ## Release 1.0
 
-Release 1.0 is the RTL, bench, constraints, flow and documents of this repository at be7c4f3, with the views that `make handoff` writes from the databases of `make signoff` at that commit (doc/integration.rst). **Release 1.0 is not signed off**: both levels give SIGNOFF PASS, also under `signoff run --release`, but the flat hold miss at slow and the clock trunks off their rule stand open, and the figures at the partition boundary that rest on the partition's views are estimates. The trunks are listed after three attempts at them; the flat hold miss has had none yet.
-
+Release 1.0 is the RTL, bench, constraints, flow and documents of this repository at e3bad96, with the views that `make handoff` writes from the databases of `make signoff` at that commit (doc/integration.rst). **Release 1.0 is not signed off**: both levels give SIGNOFF PASS, also under `signoff run --release`, and flat timing passes, but the clock trunks off their rule stand open after three attempts at them, and the figures at the partition boundary that rest on the partition's views are estimates.
 
 ## Use
 
@@ -55,7 +52,7 @@ The required tools are those of the machine image: Yosys with `read_slang`, Open
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off checks of lock, design, bench, mutants and coverage; the partition flow through detailed placement; the top's synthesis; `signoff run --early` on both levels; the floorplan and scan check and its negative case |
+| `make ci` | the test command: sign-off checks of lock, design, bench, mutants and coverage; the partition flow through detailed placement; the top's synthesis; `signoff run --early` on both levels; the floorplan and scan check, the scan shift of the partition, the four-state run, each with its negative case, and the test of `scripts/stitch_spef.py` |
 | `make port-gds` | the partition flow to GDS: clock tree, global and detailed route with antenna repair, fill, final database with its SPEF (checkpoints in `build/swf_port/`) |
 | `make top-gds` | the top flow to GDS with the routed partition's abstracts and its GDS merged (checkpoints in `build/swf_top/`) |
 | `make top-abstract` | the partition's LEF and its Liberty views at slow, typical and fast, each written in an openroad session of its own |
@@ -67,7 +64,7 @@ The required tools are those of the machine image: Yosys with `read_slang`, Open
 
 ### Own checks and sign-off
 
-The landing checks also run the sign-off command's coverage check, whose run alone (`signoff run signoff/swf_top.toml --only coverage`) reached 99.6% of lines and 98.8% of branches against 90%. `make signoff` builds both levels to GDS with `port-gds` and `top-gds`, runs `signoff run` on each level into its own folder under `build/signoff/`, and then the project's own scripts. It fails unless both levels give SIGNOFF PASS and every script passes. `make handoff` writes the views of both levels from their final databases into `build/handoff/`, each corner's Liberty in an openroad session of its own, as doc/integration.rst describes.
+The landing checks also run the sign-off command's coverage check, whose run alone (`signoff run signoff/swf_top.toml --only coverage`) reached 99.6% of lines and 98.8% of branches against 90%. `make signoff` builds both levels to GDS with `port-gds` and `top-gds`, runs `signoff run` on each level into its own folder under `build/signoff/`, and then the project's own scripts. It fails unless both levels give SIGNOFF PASS and every script passes. The sign-off runs write their figures with `--record`; the release runs follow on the same databases, `signoff run signoff/swf_port.toml --release --out build/release/swf_port` and the same for `swf_top`, since the sign-off command refuses `--record` with `--release`. `make handoff` writes the views of both levels from their final databases into `build/handoff/`, each corner's Liberty in an openroad session of its own, as doc/integration.rst describes.
 
 | target | script | limit |
 |---|---|---|
