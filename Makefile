@@ -229,6 +229,13 @@ xcheck-negative:
 workload-seeds:
 	THREADS=$(THREADS) scripts/workload_seeds.sh 1 20 400000
 
+# test=replay over seeds 1 to 20: priorities 1 to 3 must drain behind a
+# partner that retries priority 0, within the bound of the Interface chapter
+.PHONY: replay-seeds
+
+replay-seeds:
+	THREADS=$(THREADS) scripts/replay_seeds.sh 1 20
+
 ci:
 	$(MAKE) -j2 ci-function ci-early
 	$(MAKE) ci-checks

@@ -235,6 +235,8 @@ The egress assigns ackIDs from 0 to 31 and back to 0 in transmission order, star
 
 After the link partner has sent a retry, it accepts no packet until the resent stream begins, as RapidIO requires of a receiver. The egress does not rely on this. While it is synchronised, a packet sent after the retried one carries a later ackID than the partner expects, and while it is unsynchronised at most one packet is outstanding.
 
+A partner may retry every packet of priority 0 for a long time, for example while its own priority-0 share stays full, and the packets of priority 1 to 3 must still leave. They leave in rounds. After each retry of a priority-0 packet the egress sends the waiting packets of priority 1 to 3 with the ackIDs that the partner expects, and then the priority-0 packet again, which the partner retries again. The bound on this drain is derived for the partner of ``tx1`` in ``test=replay``, which retries every priority-0 packet that carries the ackID it expects and acknowledges every other one, 2 to 6 cycles after its last word, with ``txN_ready`` high and packets of 1 to 6 words. A packet of L words stays on ``tx1`` for at most 2L + 1 = 13 cycles, because a crossbar arrival of L words keeps the egress array from reads for at most L cycles, after which the pacing leaves L cycles free, and the next header follows one cycle later. A round without a packet of priority 1 to 3 lasts at most 60 cycles: 23 for the requeue walk (``SLOTS`` + 1), 4 until the first word is in the ``tx_`` output register, 13 for the priority-0 packet, 7 until the retry is in the egress's input register and 13 for a packet that started before that. Each packet of priority 1 to 3 in a round adds at most 13 cycles. A round sends every packet of priority 1 to 3 that the egress holds when it begins. Whenever the egress holds none, it has room for all of them, since priority 0 never takes the 6 slots that ``EGRESS_RESERVE`` keeps for priorities 1 to 3 at its reset value, so a waiting packet reaches the egress within a round and is sent in the next. At least one waiting packet is therefore acknowledged in every two rounds. When traffic stops with N packets of priority 1 to 3 not yet acknowledged, in the link model, an ingress or the egress, the last of them is acknowledged within (2N + 1) x 60 + 13N = 133N + 60 cycles.
+
 A packet that passed through the fabric by cut-through and ended with ``rxN_abort`` leaves with ``txN_abort`` on its last word. It is freed without an ackID, so the next packet reuses the ackID written into its header.
 
 APB port
