@@ -236,6 +236,13 @@ workload-seeds:
 replay-seeds:
 	THREADS=$(THREADS) scripts/replay_seeds.sh 1 20
 
+# test=core_reset passes, and fails when its link model passes an ack from
+# before the reset on to tx0, on the packet that the ack frees and loses
+.PHONY: stale-ack-negative
+
+stale-ack-negative:
+	THREADS=$(THREADS) scripts/stale_ack_negative.sh
+
 ci:
 	$(MAKE) -j2 ci-function ci-early
 	$(MAKE) ci-checks

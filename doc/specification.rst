@@ -531,6 +531,10 @@ The testbench checks the rules of this specification and of Interface at the por
 
 The workload run measures over 4,000 cycles, in which the lowest port of a seed can still fall under 5.0 Gb/s (see Sizing). ``make workload-seeds`` (``scripts/workload_seeds.sh``) therefore runs ``test=workload`` for seeds 1 to 20 with a window of 400,000 cycles (``+window=400000``), and every seed must reach 5.0 Gb/s.
 
+In ``test=replay`` the link model of ``tx1`` retries every priority-0 packet under traffic, and when the traffic stops, every packet of priority 1 to 3 must be acknowledged within the bound that Interface derives (Link transmit port) while priority 0 is still retried. ``make replay-seeds`` (``scripts/replay_seeds.sh``) runs it for seeds 1 to 20, and every seed must pass.
+
+The link model discards every ack and retry that it holds when a core reset alone begins, as Interface requires (Reset of the core alone). ``test=core_reset`` ends with an ack of ackID 0 that is still on its way at the reset, while the packet after the reset goes out as ackID 0 again. With ``+stale_ack_passed`` the link model passes that ack on once the new packet is outstanding, and the run must fail because the ack frees a packet that the partner never accepted. ``make stale-ack-negative`` (``scripts/stale_ack_negative.sh``) checks both runs (review row R19).
+
 After a retry the bench's link model resends the highest-priority packet first, in arrival order within a priority, as Interface requires of the link partner. ``test=resend_order`` gives that rule a test of its own (review row R18), and ``+resend_arrival_order`` makes the link model resend in the original order, with which that run fails.
 
 The egress ackID and replay rules of Interface are model-checked in Murphi before the egress RTL is written (``model/egress_messages.m``, run by ``make model`` outside CI).
