@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work began. The rev
 
 The review also recomputed the following and found them consistent: the partition area at 53% utilization (about 963,500 um2 over 1,815,000 um2), the 512x64 SRAM clock-to-output time against the period with capture flip-flops at the pins, the IR drop split as 1.5% for each level, the clock insertion delay of about 4.3 ns against 5.1 ns, the order of packets within a flow, retry on full shares, the response priority and normal ackID assignment.
 
-A second review of the plan found further cases (R12 to R17). Each was tested on the design as built, and where a case did not fail, its row gives the reason instead of a fix. A review of the changes that followed found two more cases (R18, R19), which rest on the link layer. The bench's link model keeps the rule of R18, and R19 is open.
+A second review of the plan found further cases (R12 to R17). Each was tested on the design as built, and where a case did not fail, its row gives the reason instead of a fix. A review of the changes that followed found two more cases (R18, R19), which rest on the link layer. The bench's link model keeps the rules of both, and each has a run that breaks the rule and fails.
 
 The last two columns name the test or run that covers each finding and its state in the latest run. A row stays open until its run is in place and passes. A later change to the architecture is reviewed in the same way and its findings are added to this table.
 
@@ -54,7 +54,7 @@ The last two columns name the test or run that covers each finding and its state
      - serious
      - On a retry the packets return to their priority queues, and sending resumes at the retried ackID with the highest-priority waiting packet.
      - Murphi model ``model/egress_messages.m`` with two priorities and a partner that retries priority 0 while full (deadlock check), and a replay bench run with that partner
-     - passes: both Murphi models and ``test=replay``
+     - passes: both Murphi models and ``test=replay``. Its partner on ``tx1`` retries every priority-0 packet, and seeds 1 to 20 acknowledge every waiting packet of priority 1 to 3 within the bound of Interface (Link transmit port), at most 325 cycles against 1,922 at seed 8 (``make replay-seeds``, runs/023-replay-bound-stale-ack.rst). On a copy of the design that requeues every retried packet at the front of the priority-3 list, the run fails with 78 packets of priority 1 to 3 held for the whole bound of 10,434 cycles at seed 1
    * - R7
      - Route table at power-up. The 256x16 SRAM has no reset and the kit's model starts as X, so a packet in the first cycle after reset was routed by an unknown entry and X reached every ``tx_`` port.
      - serious
@@ -131,5 +131,5 @@ The last two columns name the test or run that covers each finding and its state
      - Stale ack after a core reset alone. The partner's ack for ackID 0, sent before a core reset of the fabric alone, reaches ``txN_ack`` after the sweep while the first packet after the reset is outstanding as ackID 0. The ack falls inside the window, frees the packet that the partner never accepted, and marks the egress as synchronised, so the packet is lost and the egress counts from an ackID that the partner need not share.
      - serious
      - None in the design, which cannot tell a stale ack from a new one. The link layer must discard every ack and retry from before the reset. The rule is given in the Interface chapter, Reset of the core alone.
-     - A core-reset bench run whose link model delays an ack across the reset
-     - open: no port marks the end of a core reset; the rule rests on the link layer
+     - ``test=core_reset`` ends with an ack of ackID 0 that tx0's link model holds across a core reset alone and discards, while the first packet after the reset is sent as ackID 0. With ``+stale_ack_passed`` the link model passes the ack on once that packet is outstanding
+     - passes: ``test=core_reset`` passes, and the packet is sent again as ackID 1 and acknowledged. With ``+stale_ack_passed`` the run fails, because the ack frees the packet that the partner never accepted (``make stale-ack-negative``, runs/023-replay-bound-stale-ack.rst). The sign-off bench run at a2c2b29 passed with the case in ``test=core_reset``. The rule still rests on the link layer, since no port marks a core reset alone

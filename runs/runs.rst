@@ -294,3 +294,12 @@ One row for each run that decided something. Setup and hold are at the slow long
      - 0
      - 0
      - 481,242 cells (81.7%)
+   * - 023-replay-bound-stale-ack
+     - swf_top bench at a2c2b29
+     - bench: test=replay seeds 1 to 20 under the drain bound, stale ack case and its negative run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -11,9 +11,8 @@ The routed top of `make signoff` at e3bad96 (runs/022-whole-run.rst), 4,052 x 2,
 **The design is not signed off.** `make signoff` at e3bad96, run as one invocation from a clean clone with an empty `build/` (runs/022-whole-run.rst), gave **SIGNOFF PASS** on both levels, `swf_port` and `swf_top`, with `--record`, and `signoff run --release` on its databases gave SIGNOFF PASS on both levels. Every script of the project passes but one: the trunk reports find clock trunks off their layer rule at both levels, so the target ends with `signoff: failed: trunks`. Flat timing passes since it joins the parasitics of the nets that cross a partition's edge (runs/021-flat-boundary-parasitics.rst); before, it timed every partition output with no wire and read a hold miss at slow that was not there. The open items are in `signoff/pending`:
 
 - clock trunks off Metal4 and Metal5: 58 of 507 in the partition and 69 of 316 at the top, with short Metal3 and Metal2 runs that the detailed router keeps between nearby pins (three attempts, listed);
-- `test=replay` fails at seeds 4 and 5 (a fixed 200-edge wait in the bench's check), outside the run list.
 
-The workload figure depends on the traffic seed and the measurement window. Over the 4,000 cycles of the sign-off run, 2 of 44 seeds of the bench's generator (`+seed=1` to `44` of `test=workload`) give under 5.0 Gb/s on the slowest port, because now and then a port's packets run out in all four ingress buffers while these hold packets for ports whose egress buffers are full. Over 400,000 cycles every one of the 44 seeds gives 5.023 Gb/s or more, and `make workload-seeds` holds seeds 1 to 20 to 5.0 Gb/s over that window (runs/017-workload-seeds.rst). A stale ack from before a core reset alone can still synchronise an egress falsely (review row R19), which rests on the link layer and is open. The link partner must resend its highest priority first after a retry (R18), and the bench's link model does so in every run, with `test=resend_order` as its own test.
+The workload figure depends on the traffic seed and the measurement window. Over the 4,000 cycles of the sign-off run, 2 of 44 seeds of the bench's generator (`+seed=1` to `44` of `test=workload`) give under 5.0 Gb/s on the slowest port, because now and then a port's packets run out in all four ingress buffers while these hold packets for ports whose egress buffers are full. Over 400,000 cycles every one of the 44 seeds gives 5.023 Gb/s or more, and `make workload-seeds` holds seeds 1 to 20 to 5.0 Gb/s over that window (runs/017-workload-seeds.rst). A stale ack from before a core reset alone can still free a packet and synchronise an egress falsely (review row R19). This rests on the link layer, which must discard such acks, and `test=core_reset` shows both the rule kept and, with `+stale_ack_passed`, the packet lost (runs/023-replay-bound-stale-ack.rst). The link partner must resend its highest priority first after a retry (R18), and the bench's link model does so in every run, with `test=resend_order` as its own test.
 
 Figures below are from `make signoff` at e3bad96 (runs/022-whole-run.rst) unless the row names another run.
 
