@@ -13,6 +13,7 @@ if {$level eq "top"} {
 } else {
   error "ECO_LEVEL is $level, not port or top"
 }
+source flow/trunk_wires.tcl
 read_corner_wire_rc
 set block [ord::get_db_block]
 
@@ -99,6 +100,7 @@ foreach inst [$block getInsts] {
 
 set trunks [$trunk_rule]
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+set drawn [longlife_trunk_shapes $trunks]
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
@@ -234,16 +236,14 @@ foreach name [dict keys $cells_before] {
 }
 set repaired [llength $touched]
 
-# The incremental global route guides every net anew, and the detailed
-# route cut a trunk's short Metal3 runs outside its new Metal4 and Metal5
-# guides, which left 43 trunks of the partition open in part. Every trunk
-# is therefore routed again.
+# The drawn trunks are never routed again here. Their cells are locked and
+# kept from the repair, so no trunk is among the touched nets.
 foreach net $trunks {
-  if {[lsearch -exact $touched $net] < 0} {
-    lappend touched $net
+  if {[lsearch -exact $touched $net] >= 0} {
+    error "the repair touched the drawn trunk [$net getName]"
   }
 }
-set summary "[dict size $moved] cells new, moved or resized, $removed removed, $repaired nets routed again for the repair, [llength $touched] with the trunks"
+set summary "[dict size $moved] cells new, moved or resized, $removed removed, $repaired nets routed again for the repair"
 puts "eco: $summary"
 
 foreach net $touched {
@@ -253,6 +253,8 @@ foreach net $touched {
   }
 }
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+# held through the detailed route, as in the routing stages (flow/trunk_wires.tcl)
+longlife_hold_trunks $trunks
 if {$filled} {
   filler_placement $fill_cells
 }
@@ -264,21 +266,21 @@ if {[llength $touched]} {
     -output_drc $reports/eco_drc.rpt -drc_report_iter_step 10]
 
   # The router can stop on a pin without access point (DRT-1231) on a net
-  # that the repair never touched. Every signal net is then routed again
-  # from its guides.
-  if {[catch {detailed_route {*}$route_arguments} message]} {
+  # that the repair never touched. Every signal net but the trunks is then
+  # routed again from its guides.
+  if {[catch {longlife_route_beside_trunks $trunks {*}$route_arguments} message]} {
     if {![string match *DRT-1231* $message]} {
       error $message
     }
-    puts "eco: $message, so every signal net is routed again"
+    puts "eco: $message, so every signal net but the trunks is routed again"
     foreach net [$block getNets] {
-      if {[$net getSigType] in {POWER GROUND}} continue
+      if {[$net getSigType] in {POWER GROUND} || [lsearch -exact $trunks $net] >= 0} continue
       set wire [$net getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
       }
     }
-    detailed_route {*}$route_arguments
+    longlife_route_beside_trunks $trunks {*}$route_arguments
   }
 
   set round 0
@@ -291,7 +293,7 @@ if {[llength $touched]} {
       filler_placement $fill_cells
     }
     global_connect
-    detailed_route {*}$route_arguments
+    longlife_route_beside_trunks $trunks {*}$route_arguments
     incr round
   }
   tee -file $reports/eco_antennas.rpt {check_antennas -verbose}
@@ -303,6 +305,17 @@ if {[llength $touched]} {
   if {$violations > 0} {
     error "$violations routing violations remain, see $reports/eco_drc.rpt"
   }
+}
+
+longlife_release_trunks $trunks
+set changed [longlife_trunks_kept $drawn $trunks]
+if {[llength $changed]} {
+  error "the ECO's routing changed [llength $changed] drawn trunks, such as [lrange $changed 0 9]"
+}
+tee -file $reports/eco_trunk_antennas.rpt {check_antennas -verbose}
+set antennas [check_antennas]
+if {$antennas > 0} {
+  error "$antennas nets break the antenna rule with the trunks back, see $reports/eco_trunk_antennas.rpt"
 }
 
 write_db $build/9_eco.odb

@@ -1,18 +1,21 @@
 source flow/stage.tcl
+source flow/trunk_wires.tcl
 
 set ::clock_tree_built 1
-open_checkpoint 6_cts
+open_checkpoint 6_trunks
 set block [ord::get_db_block]
 
 read_corner_wire_rc
 
 # The top's wires reach the gates behind the input pins, and the abstract
-# carries no antenna area, so every input gets a diode beside its pin.
+# carries no antenna area, so every input gets a diode beside its pin. An
+# input on a drawn trunk got its diode in the trunk stage.
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set core [$block getCoreArea]
 set count 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND} || [$bterm getIoType] ne "INPUT"} continue
+  if {[[$bterm getNet] isDoNotTouch]} continue
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$diode getWidth])}]
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$diode getHeight])}]
@@ -28,11 +31,12 @@ detailed_placement
 check_placement
 require_supplies
 
-# Trunks stay on Metal4 and Metal5 at their rule. The adjustments leave
-# Metal2 lightly used, which the detailed router needs most. Metal5 keeps
-# more of its tracks than Metal4, because at the east pins it carries the
-# pin wires and the trunks to the port registers beside them.
-longlife_trunk_rule
+# The global router gives a net with a wire no route, and takes the wire's
+# tracks off its capacity, so the drawn trunks stay as they are here. The
+# adjustments leave Metal2 lightly used, which the detailed router needs
+# most. Metal5 keeps more of its tracks than Metal4, because at the east pins
+# it carries the pin wires and the trunks to the port registers beside them.
+set trunks [longlife_trunk_rule]
 set_routing_layers -signal Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
@@ -72,52 +76,28 @@ check_placement
 global_connect
 require_supplies
 
-# The global router keeps a clock net that also reaches a register or lies
-# within a few cells on the lower layers, and the detailed router follows its
-# guides. Each trunk's guides are therefore raised to Metal4 and Metal5,
-# except the stacks at its pins.
-set tech [ord::get_db_tech]
-set raised [dict create Metal2 Metal4 Metal3 Metal5]
-foreach net [longlife_trunk_nets] {
-  set pin_cells {}
-  set guides {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    set layer [[$guide getLayer] getName]
-    if {$layer eq "Metal1"} {
-      dict set pin_cells $corners 1
-    }
-    lappend guides [list $layer [[$guide getViaLayer] getName] $corners [$guide isConnectedToTerm]]
-    odb::dbGuide_destroy $guide
+# what the global router made of the drawn trunks
+set guided 0
+set guides 0
+foreach net $trunks {
+  set count [llength [$net getGuides]]
+  if {$count} {
+    incr guided
+    incr guides $count
   }
-  set kept {}
-  foreach guide $guides {
-    lassign $guide layer via corners term
-    if {$layer in {Metal2 Metal3} && ![dict exists $pin_cells $corners]} {
-      set layer [dict get $raised $layer]
-      set via [expr {$layer eq "Metal4" ? "Metal5" : $layer}]
-    }
-    dict set kept [list $layer $corners] [list $via $term]
-  }
-  dict for {corners unused} $pin_cells {
-    foreach {layer via} {Metal2 Metal3 Metal3 Metal4 Metal4 Metal5} {
-      if {![dict exists $kept [list $layer $corners]]} {
-        dict set kept [list $layer $corners] [list $via 0]
-      }
-    }
-  }
-  dict for {key value} $kept {
-    lassign $key layer corners
-    lassign $value via term
-    set box [odb::Rect]
-    $box init {*}$corners
-    set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] $box 0]
-    $guide setIsConnectedToTerm $term
-  }
+}
+puts "groute: [llength $trunks] drawn trunks, $guided of them with $guides guides"
+if {$guided} {
+  error "global routing routed $guided drawn trunks"
 }
 
 estimate_parasitics -global_routing
 report_timing_summary groute
 tee -file $reports/groute.area.rpt {report_design_area}
+
+# The detailed router would route a net with a regular wire again, FIXED or
+# not, so the trunks are held as special nets from here to the end of
+# detailed routing (flow/trunk_wires.tcl). A database with a net that has
+# neither guides nor a special wire also reads as not globally routed.
+longlife_hold_trunks $trunks
 write_db $build/7_groute.odb

@@ -1,4 +1,4 @@
-.PHONY: port-groute port-droute port-eco port-final port-gds port-layout-image port-trunks port-trunks-negative \
+.PHONY: port-trunks-drawn port-groute port-droute port-eco port-final port-gds port-layout-image port-trunks port-trunks-negative \
 	port-backend
 
 # swf_port from the clock tree database (6_cts.odb, built by the Makefile) to GDS
@@ -10,12 +10,17 @@ port_lef_files = $(PORT_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(PORT_KIT)/sg13
 port_gds_files = $(PORT_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	$(foreach macro,$(PORT_MACROS),$(PORT_KIT)/sg13g2_sram/gds/$(macro).gds)
 
-digest_global_route = $(PORT_BUILD)/6_cts.odb flow/global_route.tcl $(PORT_FLOW) $(PORT_SDC)
-digest_detail_route = $(PORT_BUILD)/7_groute.odb flow/detail_route.tcl $(PORT_FLOW) $(PORT_SDC)
-digest_eco = $(PORT_BUILD)/8_droute.odb flow/eco_extract.tcl flow/eco.tcl $(PORT_FLOW) $(PORT_SDC)
+digest_trunks = $(PORT_BUILD)/6_cts.odb flow/trunks.tcl $(PORT_FLOW) $(PORT_SDC)
+digest_global_route = $(PORT_BUILD)/6_trunks.odb flow/global_route.tcl flow/trunk_wires.tcl $(PORT_FLOW) $(PORT_SDC)
+digest_detail_route = $(PORT_BUILD)/7_groute.odb flow/detail_route.tcl flow/trunk_wires.tcl $(PORT_FLOW) $(PORT_SDC)
+digest_eco = $(PORT_BUILD)/8_droute.odb flow/eco_extract.tcl flow/eco.tcl flow/trunk_wires.tcl $(PORT_FLOW) $(PORT_SDC)
 digest_finish = $(PORT_BUILD)/9_eco.odb flow/finish.tcl $(PORT_FLOW) $(PORT_SDC)
 digest_gds = $(PORT_BUILD)/6_final.odb flow/gds.py $(port_lef_files) $(port_gds_files)
 digest_layout_image = $(PORT_BUILD)/6_final.gds flow/layout_image.py
+
+# Every trunk is drawn on Metal4 and Metal5 before the signal nets are routed.
+$(PORT_BUILD)/6_trunks.odb: $(PORT_BUILD)/trunks.digest
+	$(call run_openroad,trunks)
 
 $(PORT_BUILD)/7_groute.odb: $(PORT_BUILD)/global_route.digest
 	$(call run_openroad,global_route)
@@ -49,6 +54,7 @@ $(PORT_BUILD)/6_final.png: $(PORT_BUILD)/layout_image.digest
 		> $(PORT_BUILD)/logs/layout_image.log 2>&1 \
 		|| { tail -20 $(PORT_BUILD)/logs/layout_image.log; exit 1; }
 
+port-trunks-drawn: $(PORT_BUILD)/6_trunks.odb
 port-groute: $(PORT_BUILD)/7_groute.odb
 port-droute: $(PORT_BUILD)/8_droute.odb
 port-eco: $(PORT_BUILD)/9_eco.odb

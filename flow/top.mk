@@ -1,4 +1,4 @@
-.PHONY: top-synth top-abstract top-scan top-floorplan top-pdn top-gpl top-stitch top-dpl top-cts top-groute top-droute \
+.PHONY: top-synth top-abstract top-scan top-floorplan top-pdn top-gpl top-stitch top-dpl top-cts top-trunks-drawn top-groute top-droute \
 	top-eco top-final top-gds top-gds-own top-layout-image top-trunks top-trunks-negative top-image clean-top
 
 # swf_top, with the four partitions as macros
@@ -74,9 +74,10 @@ top_digest_global_place = $(TOP_BUILD)/3_pdn.odb flow/top_place.tcl $(TOP_FLOW) 
 top_digest_scan_stitch = $(TOP_BUILD)/4_gplace.odb flow/scan_stitch.tcl $(TOP_FLOW)
 top_digest_detail_place = $(TOP_BUILD)/4_stitch.odb flow/top_detail_place.tcl $(TOP_FLOW) $(TOP_SDC) $(TOP_VIEWS)
 top_digest_cts = $(TOP_BUILD)/5_dplace.odb flow/top_cts.tcl $(TOP_BACKEND_FLOW) $(TOP_SDC) $(TOP_VIEWS) $(TOP_ARRIVALS)
-top_digest_global_route = $(TOP_BUILD)/6_cts.odb flow/top_global_route.tcl $(TOP_BACKEND_FLOW) $(TOP_SDC) $(TOP_VIEWS)
-top_digest_detail_route = $(TOP_BUILD)/7_groute.odb flow/top_detail_route.tcl $(TOP_BACKEND_FLOW) $(TOP_SDC) $(TOP_VIEWS)
-top_digest_eco = $(TOP_BUILD)/8_droute.odb flow/eco_extract.tcl flow/eco.tcl $(TOP_BACKEND_FLOW) $(TOP_SDC) $(TOP_VIEWS)
+top_digest_trunks = $(TOP_BUILD)/6_cts.odb flow/trunks.tcl $(TOP_BACKEND_FLOW) $(TOP_SDC) $(TOP_VIEWS)
+top_digest_global_route = $(TOP_BUILD)/6_trunks.odb flow/top_global_route.tcl flow/trunk_wires.tcl $(TOP_BACKEND_FLOW) $(TOP_SDC) $(TOP_VIEWS)
+top_digest_detail_route = $(TOP_BUILD)/7_groute.odb flow/top_detail_route.tcl flow/trunk_wires.tcl $(TOP_BACKEND_FLOW) $(TOP_SDC) $(TOP_VIEWS)
+top_digest_eco = $(TOP_BUILD)/8_droute.odb flow/eco_extract.tcl flow/eco.tcl flow/trunk_wires.tcl $(TOP_BACKEND_FLOW) $(TOP_SDC) $(TOP_VIEWS)
 top_digest_finish = $(TOP_BUILD)/9_eco.odb flow/top_finish.tcl $(TOP_BACKEND_FLOW) $(TOP_SDC) $(TOP_VIEWS)
 top_digest_gds = $(TOP_BUILD)/6_final.odb flow/top_gds.py $(top_lef_files) $(top_gds_files) $(PORT_GDS)
 top_digest_gds_own = $(TOP_BUILD)/6_final.odb flow/top_gds.py $(top_lef_files) $(top_gds_files)
@@ -127,6 +128,9 @@ $(TOP_BUILD)/5_dplace.odb: $(TOP_BUILD)/detail_place.digest
 
 $(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/cts.digest
 	$(call run_top_openroad,cts,top_cts)
+
+$(TOP_BUILD)/6_trunks.odb: $(TOP_BUILD)/trunks.digest
+	$(call run_top_openroad,trunks,trunks,TRUNK_LEVEL=top)
 
 $(TOP_BUILD)/7_groute.odb: $(TOP_BUILD)/global_route.digest
 	$(call run_top_openroad,global_route,top_global_route)
@@ -188,6 +192,7 @@ top-gpl: $(TOP_BUILD)/4_gplace.odb
 top-stitch: $(TOP_BUILD)/4_stitch.odb
 top-dpl: $(TOP_BUILD)/5_dplace.odb
 top-cts: $(TOP_BUILD)/6_cts.odb
+top-trunks-drawn: $(TOP_BUILD)/6_trunks.odb
 top-groute: $(TOP_BUILD)/7_groute.odb
 top-droute: $(TOP_BUILD)/8_droute.odb
 top-eco: $(TOP_BUILD)/9_eco.odb
@@ -200,8 +205,8 @@ top-layout-image: doc/images/swf_top_routed.png
 # width, beyond the pin access that the report lists, or has no rule.
 top-trunks: $(TOP_BUILD)/6_final.odb
 	TOP_DATABASE=$< TRUNK_REPORT=$(TOP_BUILD)/reports/trunks.rpt $(top_environment) \
-		openroad -threads $(THREADS) -exit flow/top_trunks.tcl > $(TOP_BUILD)/logs/trunks.log 2>&1 \
-		|| { cat $(TOP_BUILD)/logs/trunks.log; exit 1; }
+		openroad -threads $(THREADS) -exit flow/top_trunks.tcl > $(TOP_BUILD)/logs/trunk_report.log 2>&1 \
+		|| { cat $(TOP_BUILD)/logs/trunk_report.log; exit 1; }
 	@tail -1 $(TOP_BUILD)/reports/trunks.rpt
 
 # A copy of the final database with one trunk moved to Metal3 and another

@@ -40,55 +40,6 @@ proc top_trunk_rule {} {
   return $trunks
 }
 
-# The global router takes a clock net that also reaches a register, a
-# partition pin or a cell a few rows away for a leaf, and keeps it on the
-# lower layers, and the detailed router follows its guides. Each trunk's
-# guides on Metal2 and Metal3 are therefore raised to Metal4 and Metal5,
-# except in the cells of its pins (cell pins on Metal1, the clock ports on
-# Metal2), which keep theirs and get the whole stack up to Metal5.
-proc raise_trunk_guides {trunks} {
-  set tech [ord::get_db_tech]
-  set raised [dict create Metal2 Metal4 Metal3 Metal5]
-  foreach net $trunks {
-    set pin_cells {}
-    set guides {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      set layer [[$guide getLayer] getName]
-      if {$layer eq "Metal1" || [$guide isConnectedToTerm]} {
-        dict set pin_cells $corners 1
-      }
-      lappend guides [list $layer [[$guide getViaLayer] getName] $corners [$guide isConnectedToTerm]]
-      odb::dbGuide_destroy $guide
-    }
-    set kept {}
-    foreach guide $guides {
-      lassign $guide layer via corners term
-      if {$layer in {Metal2 Metal3} && ![dict exists $pin_cells $corners]} {
-        set layer [dict get $raised $layer]
-        set via [expr {$layer eq "Metal4" ? "Metal5" : $layer}]
-      }
-      dict set kept [list $layer $corners] [list $via $term]
-    }
-    dict for {corners unused} $pin_cells {
-      foreach {layer via} {Metal2 Metal3 Metal3 Metal4 Metal4 Metal5} {
-        if {![dict exists $kept [list $layer $corners]]} {
-          dict set kept [list $layer $corners] [list $via 0]
-        }
-      }
-    }
-    dict for {key value} $kept {
-      lassign $key layer corners
-      lassign $value via term
-      set box [odb::Rect]
-      $box init {*}$corners
-      set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] $box 0]
-      $guide setIsConnectedToTerm $term
-    }
-  }
-}
-
 # A clock net's driver and loads
 proc clock_loads {net} {
   set loads {}
@@ -141,48 +92,4 @@ proc report_clock_fanout {name} {
   }
   close $file
   puts [exec cat $reports/$name.clock_fanout.rpt]
-}
-
-# Global route of each trunk by layer, from its guides, with the cells of its
-# pins counted apart as in raise_trunk_guides. Trunks with guides on Metal2
-# or Metal3 outside those cells are listed.
-proc report_trunk_guides {name trunks} {
-  global reports
-  set units [[ord::get_db_block] getDefUnits]
-  set file [open $reports/$name.trunk_guides.rpt w]
-  set low_trunks 0
-  set low_length 0
-  foreach net $trunks {
-    set pin_cells {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      if {[[$guide getLayer] getName] eq "Metal1" || [$guide isConnectedToTerm]} {
-        dict set pin_cells [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
-      }
-    }
-    set lengths {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      set layer [[$guide getLayer] getName]
-      if {$layer eq "Metal1" || [dict exists $pin_cells [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]} continue
-      dict incr lengths $layer [expr {max([$box dx], [$box dy])}]
-    }
-    set low 0
-    foreach layer {Metal2 Metal3} {
-      if {[dict exists $lengths $layer]} {
-        incr low [dict get $lengths $layer]
-      }
-    }
-    if {$low > 0} {
-      incr low_trunks
-      incr low_length $low
-      puts $file [format "%-48s %s" [$net getName] [join [lmap {layer length} $lengths {
-        format "%s %.1f" $layer [expr {double($length) / $units}]
-      }] ", "]]
-    }
-  }
-  puts $file [format "%d trunks, %d with guides on Metal2 or Metal3 beyond their pin cells, %.1f um" \
-    [llength $trunks] $low_trunks [expr {double($low_length) / $units}]]
-  close $file
-  puts [exec tail -1 $reports/$name.trunk_guides.rpt]
 }

@@ -1,7 +1,8 @@
 source flow/top_backend.tcl
+source flow/trunk_wires.tcl
 
 set ::clock_tree_built 1
-top_open_checkpoint 6_cts
+top_open_checkpoint 6_trunks
 read_corner_wire_rc
 set block [ord::get_db_block]
 set units [$block getDefUnits]
@@ -28,6 +29,8 @@ foreach inst $partitions {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND CLOCK}} continue
+    # a drawn trunk, whose partition pin has its diode inside the partition
+    if {[$net isDoNotTouch]} continue
     if {[$iterm isInputSignal]} {
       set box [$iterm getBBox]
       place_diode $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -46,6 +49,8 @@ detailed_placement
 tee -file $reports/groute.check_placement.rpt {check_placement -verbose}
 require_supplies
 
+# The global router gives a net with a wire no route, and takes the wire's
+# tracks off its capacity, so the drawn trunks stay as they are here.
 set trunks [top_trunk_rule]
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
@@ -106,6 +111,7 @@ foreach {match name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[
 global_route -start_incremental
 set upsized 0
 dict for {name inst} $drivers {
+  if {[$inst isDoNotTouch]} continue
   if {![regexp {^(.*)_(\d+)$} [[$inst getMaster] getName] -> base size]} continue
   foreach larger {2 4 8 16} {
     if {$larger <= $size} continue
@@ -126,7 +132,19 @@ estimate_parasitics -global_routing
 report_clock_fanout groute
 report_timing_summary groute
 write_guides $build/7_groute.guide
-report_trunk_guides groute [top_trunk_nets]
+set guided 0
+set guides 0
+foreach net $trunks {
+  set count [llength [$net getGuides]]
+  if {$count} {
+    incr guided
+    incr guides $count
+  }
+}
+puts "groute: [llength $trunks] drawn trunks, $guided of them with $guides guides"
+if {$guided} {
+  error "global routing routed $guided drawn trunks"
+}
 
 # Use of the vertical layers where the spine crosses the die's horizontal
 # centerline, against their tracks there.
@@ -175,4 +193,10 @@ require_supplies
 tee -file $reports/groute.fill_placement.rpt {check_placement -verbose}
 
 tee -file $reports/groute.area.rpt {report_design_area}
+
+# The detailed router would route a net with a regular wire again, FIXED or
+# not, so the trunks are held as special nets from here to the end of
+# detailed routing (flow/trunk_wires.tcl). A database with a net that has
+# neither guides nor a special wire also reads as not globally routed.
+longlife_hold_trunks $trunks
 write_db $build/7_groute.odb

@@ -222,7 +222,9 @@ def main():
         "",
         "A trunk is a clock net that drives a clock buffer or a clock gate, and at the top also the net to each "
         "partition clock pin. The long-life rule routes every trunk on Metal4 and Metal5 only, at 0.40 um width and "
-        "0.42 um spacing. The partition's trunks are listed once and are the same in its four instances.",
+        "0.42 um spacing. The flow draws the trunks in a stage of its own before signal routing (``flow/trunks.tcl``), "
+        "with a via stack at each cell pin, and holds them through routing (``flow/trunk_wires.tcl``). The "
+        "partition's trunks are listed once and are the same in its four instances.",
         "",
         "The cells of a trunk have their pins on Metal1, so wire within 8 um of a pin of the net is counted apart "
         "as pin access. The partition's report (``make port-trunks``) counts only wire below Metal4 that way, and "
