@@ -298,7 +298,9 @@ SIGNOFF_OUT := build/signoff
 # with --release (a release compares its figures with the record), so the
 # release runs come after, on the same databases, into folders of their own.
 SIGNOFF_FLAGS ?= --record
-SIGNOFF_CHECKS := signoff-port signoff-top flat-timing check-floorplan scan-shift-final xcheck workload-seeds trunks
+SIGNOFF_CHECKS := signoff-port signoff-top flat-timing check-floorplan scan-shift-final trunks
+SIGNOFF_BENCH_CHECKS := xcheck workload-seeds replay-seeds stale-ack-negative
+SIGNOFF_BENCH_THREADS ?= 2
 
 signoff-port signoff-top: signoff-%:
 	@mkdir -p $(SIGNOFF_OUT)
@@ -310,7 +312,12 @@ scan-shift-final:
 	PORT_DATABASE=$(PORT_BUILD)/6_final.odb TOP_DATABASE=$(TOP_BUILD)/6_final.odb \
 		SCAN_SHIFT_DIR=$(SCAN_SHIFT_DIR)/final THREADS=$(THREADS) scripts/scan_shift.sh port top
 
-trunks: port-trunks top-trunks
+# Both levels' reports run, and the target fails after them if either does.
+trunks:
+	@status=0; \
+	$(MAKE) port-trunks || status=1; \
+	$(MAKE) top-trunks || status=1; \
+	exit $$status
 
 # doc/clock_trunks.rst from the same trunk reports, with each trunk's driver
 # and routing rule read from the database. The reports exit non-zero while a
@@ -358,15 +365,20 @@ trunk-doc:
 # The partition's sign-off run goes beside the top's flow, each on half the
 # threads, since the top needs only the partition's views. The top's run
 # follows, and then the scripts, with flat timing on the sign-off command's
-# extraction of each level at each corner's own RC. Every check runs even
-# after one fails. The top's detailed route is the longer of the two, so it
-# gets two thirds of the threads.
+# extraction of each level at each corner's own RC. The bench's own runs
+# need no layout, so they go beside the whole flow on two threads of their
+# own. Every check runs even after one fails. The top's detailed route is the
+# longer of the two, so it gets two thirds of the threads.
 SIGNOFF_PORT_THREADS = $(shell echo $$(( ($(THREADS) + 2) / 3 )))
 SIGNOFF_TOP_THREADS = $(shell echo $$(( $(THREADS) - ($(THREADS) + 2) / 3 )))
 
 signoff:
+	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/failed $(SIGNOFF_OUT)/bench_failed $(SIGNOFF_OUT)/bench_done
+	@( for check in $(SIGNOFF_BENCH_CHECKS); do \
+		$(MAKE) $$check THREADS=$(SIGNOFF_BENCH_THREADS) > $(SIGNOFF_OUT)/$$check.log 2>&1 \
+			|| echo $$check >> $(SIGNOFF_OUT)/bench_failed; \
+	done; touch $(SIGNOFF_OUT)/bench_done ) &
 	$(MAKE) port-gds
-	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/failed
 	@( $(MAKE) signoff-port THREADS=$(SIGNOFF_PORT_THREADS) || echo signoff-port >> $(SIGNOFF_OUT)/failed ) & \
 	$(MAKE) top-gds top-abstract THREADS=$(SIGNOFF_TOP_THREADS); status=$$?; wait; exit $$status
 	@failed="`cat $(SIGNOFF_OUT)/failed 2>/dev/null`"; for check in $(filter-out signoff-port,$(SIGNOFF_CHECKS)); do \
@@ -374,7 +386,10 @@ signoff:
 			FLAT_PORT_SPEF=$(SIGNOFF_OUT)/swf_port/parasitics/%.spef \
 			FLAT_TOP_SPEF=$(SIGNOFF_OUT)/swf_top/parasitics/%.spef || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:" $$failed; exit 1; fi
+	while [ ! -e $(SIGNOFF_OUT)/bench_done ]; do sleep 30; done; \
+	for check in $(SIGNOFF_BENCH_CHECKS); do tail -1 $(SIGNOFF_OUT)/$$check.log; done; \
+	failed="$$failed `cat $(SIGNOFF_OUT)/bench_failed 2>/dev/null`"; \
+	if [ -n "`echo $$failed`" ]; then echo "signoff: failed:" $$failed; exit 1; fi
 	@echo "signoff: every level and script passed"
 
 # Cells of each level by origin, at scan insertion, after detailed placement
