@@ -181,6 +181,7 @@ puts "eco: [dict size $slow_nets] data nets over 0.9 ns on their extracted wires
 # hold margin covers the flow's single session with both corners, which reads
 # hold at fast a few ps apart from sign-off. The hold buffers are repaired
 # like every other new cell.
+set gates [longlife_free_trunk_gates $trunks]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -hold -setup_margin 0.0 -hold_margin 0.02
 repair_design -slew_margin 10 -cap_margin 10
@@ -201,6 +202,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement
+longlife_keep_trunk_gates $gates
 
 # A net is routed again when its pins changed or a cell on it moved or
 # changed master.

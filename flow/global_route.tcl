@@ -55,6 +55,7 @@ report_timing_summary groute_unrepaired
 # are wider than at placement. The incremental router took over 15 minutes
 # after this repair, against a few minutes for a fresh route, so the design
 # is routed again instead.
+set gates [longlife_free_trunk_gates $trunks]
 repair_design -slew_margin 25 -cap_margin 25
 repair_timing -setup -hold -setup_margin 0.35 -hold_margin 0.08
 detailed_placement
@@ -67,6 +68,7 @@ estimate_parasitics -global_routing
 report_timing_summary groute_first_repair
 repair_timing -setup -hold -setup_margin 0.2 -hold_margin 0.05
 detailed_placement
+longlife_keep_trunk_gates $gates
 global_route -congestion_iterations 100 -verbose \
   -congestion_report_file $reports/groute_repair_congestion.rpt
 

@@ -69,6 +69,7 @@ report_timing_summary groute_unrepaired
 # length of 300 um instead put 2,517 buffers on 1,822 nets at the clock
 # tree, some of them pushed off the partitions into long detours, with a
 # partition output then driving 1.2 pF.
+set gates [longlife_free_trunk_gates $trunks]
 repair_design -slew_margin 40 -cap_margin 25
 repair_timing -setup -hold -setup_margin 0.2 -hold_margin 0.06
 detailed_placement
@@ -83,6 +84,7 @@ report_timing_summary groute_first_repair
 repair_design -slew_margin 40 -cap_margin 25
 repair_timing -setup -hold -setup_margin 0.2 -hold_margin 0.06
 detailed_placement
+longlife_keep_trunk_gates $gates
 global_route -congestion_iterations 100 -verbose -congestion_report_file $reports/groute_second_congestion.rpt
 
 # Diodes on the top's own nets that break the rule on their global routes.

@@ -187,3 +187,38 @@ proc longlife_route_beside_trunks {trunks args} {
     return -options $options $message
   }
 }
+
+# The trunk stage keeps every cell on a trunk from change. A clock gate also
+# has data pins (enable, scan enable), and the resizer stops with RSZ-3006
+# when it must buffer a net whose load is kept (the top's counter gate
+# enables at global route). The gates are therefore freed for each repair,
+# and the stage fails if a cell on a trunk moved or changed master meanwhile.
+proc longlife_free_trunk_gates {trunks} {
+  set state {}
+  foreach net $trunks {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      dict set state [$inst getName] [list $inst [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+      if {[string match *lgcp* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 0
+      }
+    }
+  }
+  return $state
+}
+
+proc longlife_keep_trunk_gates {state} {
+  set changed {}
+  dict for {name cell} $state {
+    lassign $cell inst master x y orient status
+    if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne [list $x $y]
+        || [$inst getOrient] ne $orient || [$inst getPlacementStatus] ne $status} {
+      lappend changed $name
+    }
+    $inst setDoNotTouch 1
+  }
+  if {[llength $changed]} {
+    error "repair changed [llength $changed] cells on drawn trunks, such as [lrange $changed 0 9]"
+  }
+}
