@@ -101,6 +101,11 @@ foreach inst [$block getInsts] {
 set trunks [$trunk_rule]
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set drawn [longlife_trunk_shapes $trunks]
+# Held through the whole stage, as in the routing stages (flow/trunk_wires.tcl):
+# the incremental global route takes a net with a wire and no guides for a
+# net to route, and destroys its wire. The extracted parasitics of the trunks
+# stay with the timer while they are held.
+longlife_hold_trunks $trunks
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
@@ -255,8 +260,6 @@ foreach net $touched {
   }
 }
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-# held through the detailed route, as in the routing stages (flow/trunk_wires.tcl)
-longlife_hold_trunks $trunks
 if {$filled} {
   filler_placement $fill_cells
 }
