@@ -35,7 +35,7 @@ longlife_route_beside_trunks $trunks {*}$route_arguments
 # Diodes on nets that break the antenna rule, and a new route around them
 set round 0
 while {[check_antennas] && $round < 4} {
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  longlife_beside_trunks $trunks {repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10}
   global_connect
   longlife_route_beside_trunks $trunks {*}$route_arguments
   incr round

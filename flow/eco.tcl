@@ -293,7 +293,7 @@ if {[llength $touched]} {
     if {$filled} {
       remove_fillers
     }
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    longlife_beside_trunks $trunks {repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10}
     if {$filled} {
       filler_placement $fill_cells
     }

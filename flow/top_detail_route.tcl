@@ -40,7 +40,7 @@ longlife_route_beside_trunks $trunks {*}$route_arguments
 set round 0
 while {[check_antennas] && $round < 3} {
   remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  longlife_beside_trunks $trunks {repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10}
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   longlife_route_beside_trunks $trunks {*}$route_arguments

@@ -145,11 +145,12 @@ proc longlife_require_held {trunks} {
 }
 
 # The detailed router fails on a special net's pins when it writes its pin
-# access back (it stopped with signal 11 in dbITerm::setAccessPoint at the
-# end of a whole route), so the held trunks' pins leave their nets for each
-# detailed route and rejoin them after. Their shapes stay obstructions, and
-# the cells' pin shapes stay as the router found them.
-proc longlife_route_beside_trunks {trunks args} {
+# access back: it stopped with signal 11 in dbITerm::setAccessPoint at the
+# end of a whole route, and in repair_antennas, which updates the pin access
+# of the cells it moves. So the held trunks' pins leave their nets for each
+# detailed route and antenna repair, and rejoin them after. Their shapes
+# stay obstructions, and the cells' pin shapes stay as the router found them.
+proc longlife_beside_trunks {trunks command} {
   # every cell on a trunk, with its own flag, before any pin leaves its net
   set cells {}
   set pins {}
@@ -171,7 +172,7 @@ proc longlife_route_beside_trunks {trunks args} {
   foreach pin $pins {
     [lindex $pin 0] disconnect
   }
-  set failed [catch {detailed_route {*}$args} message options]
+  set failed [catch {uplevel 1 $command} message options]
   foreach pin $pins {
     lassign $pin iterm net
     $iterm connect $net
@@ -186,6 +187,10 @@ proc longlife_route_beside_trunks {trunks args} {
   if {$failed} {
     return -options $options $message
   }
+}
+
+proc longlife_route_beside_trunks {trunks args} {
+  longlife_beside_trunks $trunks [list detailed_route {*}$args]
 }
 
 # The trunk stage keeps every cell on a trunk from change. A clock gate also
