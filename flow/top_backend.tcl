@@ -93,3 +93,45 @@ proc report_clock_fanout {name} {
   close $file
   puts [exec cat $reports/$name.clock_fanout.rpt]
 }
+
+# The cells of pins that the detailed router finds without an access point
+# (DRT-1231), or where such a cell is on a trunk and kept, the cells beside
+# it, get a site of padding on each side, and legalisation moves their
+# neighbours off. The fill goes while they move, and the global routes of the
+# moved cells' nets are made again. The trunks' pins are off their nets
+# meanwhile (flow/trunk_wires.tcl).
+proc top_pad_cells_without_access {trunks missing} {
+  set block [ord::get_db_block]
+  set movable {}
+  foreach iterm $missing {
+    set inst [$iterm getInst]
+    if {[$inst getPlacementStatus] ni {LOCKED FIRM COVER}} {
+      dict set movable [$inst getName] $inst
+      continue
+    }
+    set box [$inst getBBox]
+    set reach [expr {[$block getDefUnits]}]
+    foreach other [$block getInsts] {
+      if {[$other getPlacementStatus] in {LOCKED FIRM COVER NONE UNPLACED}} continue
+      if {[[$other getMaster] getType] ne "CORE"} continue
+      set obox [$other getBBox]
+      if {[$obox xMax] < [$box xMin] - $reach || [$obox xMin] > [$box xMax] + $reach
+          || [$obox yMax] < [$box yMin] || [$obox yMin] > [$box yMax]} continue
+      dict set movable [$other getName] $other
+    }
+  }
+  set names [dict keys $movable]
+  if {![llength $names]} {
+    return 0
+  }
+  longlife_beside_trunks $trunks {
+    global_route -start_incremental
+    remove_fillers
+    set_placement_padding -instances [get_cells $names] -left 1 -right 1
+    detailed_placement
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    global_route -end_incremental
+  }
+  return [llength $names]
+}

@@ -33,7 +33,27 @@ set drawn [longlife_trunk_shapes $trunks]
 # stage then fails on the violations left.
 set route_arguments [list -droute_end_iter 40 -verbose 1 \
   -output_drc $reports/droute_drc.rpt -drc_report_iter_step 10]
-longlife_route_beside_trunks $trunks {*}$route_arguments
+# A pin without access point (DRT-1231) stops the router before it routes;
+# its cell is padded (top_pad_cells_without_access) and the route starts
+# again, up to three times.
+set padding_round 0
+set block [ord::get_db_block]
+while {[catch {tee -variable route_log [list longlife_route_beside_trunks $trunks {*}$route_arguments]} message]} {
+  set missing {}
+  foreach {match name} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
+    set iterm [$block findITerm $name]
+    if {$iterm ne "NULL"} {
+      lappend missing $iterm
+    }
+  }
+  if {![string match *DRT-1231* $message] || ![llength $missing] || $padding_round == 3} {
+    error $message
+  }
+  incr padding_round
+  set padded [top_pad_cells_without_access $trunks $missing]
+  puts "droute: [llength $missing] pins without access point, $padded cells padded in round $padding_round"
+}
+puts "droute: routed after $padding_round rounds of padding"
 
 # Nets that still break the antenna rule get diodes, in room that the fill
 # gives up, and are routed again.
