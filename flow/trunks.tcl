@@ -478,6 +478,44 @@ dict for {name net_stacks} $stacks {
   }
 }
 
+# At the top, the partitions' other pins keep their way out: the track of
+# each pin on its layer, and the tracks beside it, stay free of trunks for
+# 20 tracks outward from the partition's edge, where the router takes their
+# wires out. A trial top's clock trunk that turned on the track of the
+# partition's test_mode pin, 0.5 um in front of it, left 14 shorts and
+# spacing faults on Metal5 after detailed routing. A clock pin's own track
+# is opened as far below.
+set pin_reach 20
+if {$level eq "top"} {
+  foreach inst [find_partitions] {
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [lsearch -exact $trunks $net] >= 0} continue
+      set pin_box [$iterm getBBox]
+      set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      set sides [list [list [expr {$x - [$box xMin]}] -1 0] [list [expr {[$box xMax] - $x}] 1 0] \
+        [list [expr {$y - [$box yMin]}] 0 -1] [list [expr {[$box yMax] - $y}] 0 1]]
+      lassign [lindex [lsort -integer -index 0 $sides] 0] depth dk dj
+      set k [expr {($x + $pitch_x / 2) / $pitch_x}]
+      set j [expr {($y + $pitch_y / 2) / $pitch_y}]
+      set layer_name [expr {$dk ? "Metal5" : "Metal4"}]
+      for {set step 0} {$step <= $pin_reach} {incr step} {
+        foreach side {-1 0 1} {
+          set nk [expr {$k + $step * $dk + ($dk ? 0 : $side)}]
+          set nj [expr {$j + $step * $dj + ($dj ? 0 : $side)}]
+          if {$nk < 0 || $nk >= $columns || $nj < 0 || $nj >= $rows} continue
+          set index [expr {$nj * $columns + $nk}]
+          if {[lindex $grid($layer_name) $index] == 0} {
+            lset grid($layer_name) $index -1
+          }
+        }
+      }
+    }
+  }
+}
+
 # Terminals other than cell pins: the block's clock ports and, at the top,
 # the partitions' clock pins, each reached on Metal4 or Metal5 inside its
 # pin shape, or by a via stack from a pin on Metal2 or Metal3.
@@ -553,6 +591,9 @@ foreach net $trunks {
         continue
       }
       set steps [expr {($depth + $half_width + $trunk_spacing) / ($dk ? $pitch_x : $pitch_y) + 2}]
+      if {$level eq "top"} {
+        set steps [expr {max($steps, $pin_reach + 2)}]
+      }
       for {set step 1} {$step <= $steps} {incr step} {
         set sk [expr {$k + $step * $dk}]
         set sj [expr {$j + $step * $dj}]

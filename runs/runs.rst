@@ -303,3 +303,21 @@ One row for each run that decided something. Setup and hold are at the slow long
      - 
      - 
      - 
+   * - 024-drawn-trunks
+     - swf_port clock tree database and a trial top on its views, trunks drawn by the flow
+     - trials: trunk stage, global and detailed route with the trunks held, trial top routed
+     - +0.42 (global route estimate, partition)
+     - 0
+     - +0.05 (global route estimate, partition)
+     - 0
+     - partition 0; trial top 14 on Metal5 at partition pins
+     - 
+   * - 025-whole-run-drawn-trunks
+     - swf_port, make signoff at 0f727ee from an empty build, not finished
+     - partition ECO (detailed route in progress when recorded)
+     - +0.19 (extracted, before the ECO's repair)
+     - 0
+     - -0.15 (extracted, before the ECO's repair)
+     - 0
+     - 0 after detailed route
+     - 

@@ -10,11 +10,13 @@ The routed top of `make signoff` at e3bad96 (runs/022-whole-run.rst), 4,052 x 2,
 
 **The design is not signed off.** `make signoff` at e3bad96, run as one invocation from a clean clone with an empty `build/` (runs/022-whole-run.rst), gave **SIGNOFF PASS** on both levels, `swf_port` and `swf_top`, with `--record`, and `signoff run --release` on its databases gave SIGNOFF PASS on both levels. Every script of the project passes but one: the trunk reports find clock trunks off their layer rule at both levels, so the target ends with `signoff: failed: trunks`. Flat timing passes since it joins the parasitics of the nets that cross a partition's edge (runs/021-flat-boundary-parasitics.rst); before, it timed every partition output with no wire and read a hold miss at slow that was not there. The open items are in `signoff/pending`:
 
-- clock trunks off Metal4 and Metal5: 58 of 507 in the partition and 69 of 316 at the top, with short Metal3 and Metal2 runs that the detailed router keeps between nearby pins (three attempts, listed);
+- clock trunks off Metal4 and Metal5 at release 1.0: 58 of 507 in the partition and 69 of 316 at the top, with short Metal3 and Metal2 runs that the detailed router kept between nearby pins (three attempts, listed). The fourth attempt, below, draws the trunks in the flow; it has not yet been through a whole run to sign-off.
+
+Release 1.1 is in progress and has no sign-off of its own. Its flow draws every clock trunk itself, in a stage between the clock tree and global route (`flow/trunks.tcl`), and holds the drawn wires through routing (`flow/trunk_wires.tcl`); the specification describes it under Clock tree. On the partition of `make signoff` at 0f727ee (runs/025-whole-run-drawn-trunks.rst) the stage drew all 507 trunks on Metal4 and Metal5, and the detailed route kept every one of them with 0 routing faults and 0 antenna faults; that run had reached the partition's ECO stage, whose detailed route converged slowly (1,463 faults after its fifth iteration), when this was written. On a trial top (runs/024-drawn-trunks.rst) the stage drew all 288 trunks with 0 off the rule by the top's trunk report, and the detailed route kept them, but left 14 Metal5 faults where a clock trunk ran in front of partition pins; the stage now keeps those tracks free, which has been drawn but not routed. The bench's checks of release 1.1 pass in that run: the four-state run, workload seeds 1 to 20, replay seeds 1 to 20 under the drain bound, and the stale ack case with its negative run.
 
 The workload figure depends on the traffic seed and the measurement window. Over the 4,000 cycles of the sign-off run, 2 of 44 seeds of the bench's generator (`+seed=1` to `44` of `test=workload`) give under 5.0 Gb/s on the slowest port, because now and then a port's packets run out in all four ingress buffers while these hold packets for ports whose egress buffers are full. Over 400,000 cycles every one of the 44 seeds gives 5.023 Gb/s or more, and `make workload-seeds` holds seeds 1 to 20 to 5.0 Gb/s over that window (runs/017-workload-seeds.rst). A stale ack from before a core reset alone can still free a packet and synchronise an egress falsely (review row R19). This rests on the link layer, which must discard such acks, and `test=core_reset` shows both the rule kept and, with `+stale_ack_passed`, the packet lost (runs/023-replay-bound-stale-ack.rst). The link partner must resend its highest priority first after a retry (R18), and the bench's link model does so in every run, with `test=resend_order` as its own test.
 
-Figures below are from `make signoff` at e3bad96 (runs/022-whole-run.rst) unless the row names another run.
+Figures below are from `make signoff` at e3bad96 (runs/022-whole-run.rst), release 1.0, unless the row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -30,7 +32,7 @@ Figures below are from `make signoff` at e3bad96 (runs/022-whole-run.rst) unless
 | slew, data and clock nets, every corner | at most 1.0 and 0.45 ns | worst 0.876 ns at the top, SRAM inputs within their own limit in the partition | both sign-offs |
 | static IR drop, each level | at most 1.5%, 3% in sum | partition 0.117%, top 0.531%, 0.648% in sum | both sign-offs |
 | power, typical corner, workload activity | | partition 35.75 mW, top 164.75 mW with its four partitions | both sign-offs |
-| clock trunks on Metal4 and Metal5 at 0.40 um | none off the rule | partition 58 of 507 off, top 69 of 316 off (open) | `make trunk-doc`, doc/clock_trunks.rst |
+| clock trunks on Metal4 and Metal5 at 0.40 um | none off the rule | release 1.0: partition 58 of 507 off, top 69 of 316 off (open); drawn trunks: 0 of 507 off on the partition's clock tree database, 0 of 288 off on a trial top, no whole run yet | `make trunk-doc`, doc/clock_trunks.rst; runs/024-drawn-trunks.rst |
 | DRC and LVS | no fault | none at either level | both sign-offs |
 | clock buffer fanout | at most 8 | at most 8 at both levels | both sign-offs |
 | partition cells at synthesis, 22 slots | about 14,000 planned | 19,340 | partition sign-off |
@@ -52,8 +54,8 @@ The required tools are those of the machine image: Yosys with `read_slang`, Open
 | command | what it does |
 |---|---|
 | `make ci` | the test command: sign-off checks of lock, design, bench, mutants and coverage; the partition flow through detailed placement; the top's synthesis; `signoff run --early` on both levels; the floorplan and scan check, the scan shift of the partition, the four-state run, each with its negative case, and the test of `scripts/stitch_spef.py` |
-| `make port-gds` | the partition flow to GDS: clock tree, global and detailed route with antenna repair, fill, final database with its SPEF (checkpoints in `build/swf_port/`) |
-| `make top-gds` | the top flow to GDS with the routed partition's abstracts and its GDS merged (checkpoints in `build/swf_top/`) |
+| `make port-gds` | the partition flow to GDS: clock tree, the clock trunks drawn on Metal4 and Metal5 (`flow/trunks.tcl`), global and detailed route with antenna repair, fill, final database with its SPEF (checkpoints in `build/swf_port/`) |
+| `make top-gds` | the top flow to GDS with the routed partition's abstracts and its GDS merged, its trunks drawn as in the partition (checkpoints in `build/swf_top/`) |
 | `make top-abstract` | the partition's LEF and its Liberty views at slow, typical and fast, each written in an openroad session of its own |
 | `make signoff` | both levels to GDS, `signoff run` on each, and the project's own checks below |
 | `make handoff` | both levels to GDS, then GDS, LEF, Liberty and SPEF at each corner, netlist and SDC of both levels in `build/handoff/` (doc/integration.rst) |
@@ -63,15 +65,18 @@ The required tools are those of the machine image: Yosys with `read_slang`, Open
 
 ### Own checks and sign-off
 
-The landing checks also run the sign-off command's coverage check, whose run alone (`signoff run signoff/swf_top.toml --only coverage`) reached 99.6% of lines and 98.8% of branches against 90%. `make signoff` builds both levels to GDS with `port-gds` and `top-gds`, runs `signoff run` on each level into its own folder under `build/signoff/`, and then the project's own scripts. It fails unless both levels give SIGNOFF PASS and every script passes. The sign-off runs write their figures with `--record`; the release runs follow on the same databases, `signoff run signoff/swf_port.toml --release --out build/release/swf_port` and the same for `swf_top`, since the sign-off command refuses `--record` with `--release`. `make handoff` writes the views of both levels from their final databases into `build/handoff/`, each corner's Liberty in an openroad session of its own, as doc/integration.rst describes.
+The landing checks also run the sign-off command's coverage check, whose run alone (`signoff run signoff/swf_top.toml --only coverage`) reached 99.6% of lines and 98.8% of branches against 90%. `make signoff` builds both levels to GDS with `port-gds` and `top-gds`, runs `signoff run` on each level into its own folder under `build/signoff/`, and then the project's own scripts; the bench's own checks (`xcheck`, `workload-seeds`, `replay-seeds`, `stale-ack-negative`) run beside the flow from the start on two threads, with their logs in `build/signoff/`. It fails unless both levels give SIGNOFF PASS and every script passes. The sign-off runs write their figures with `--record`; the release runs follow on the same databases, `signoff run signoff/swf_port.toml --release --out build/release/swf_port` and the same for `swf_top`, since the sign-off command refuses `--record` with `--release`. `make handoff` writes the views of both levels from their final databases into `build/handoff/`, each corner's Liberty in an openroad session of its own, as doc/integration.rst describes.
 
 | target | script | limit |
 |---|---|---|
 | `flat-timing` | `scripts/flat_timing.sh`: both levels' final netlists and SPEF in OpenSTA, one session at slow and one at fast, with each net that crosses a partition's edge joined from both levels' pieces by `scripts/stitch_spef.py` | insertion delay from `clk` to every flip-flop and SRAM at most 5.1 ns, skew over all core registers at most 0.7 ns, setup and hold slack and hold on the `xbi_` and `cfg_` paths not negative |
 | `flat-timing-negative` | the same on a partition SPEF that names a net the netlist lacks and has lost the port of one crossing net | must fail |
 | `check-floorplan` | `scripts/check_floorplan.tcl`, which also gives the utilization at the start of placement | 53% +-1.5 |
-| `scan-shift-final`, `xcheck`, `trunks` | scan shift on both final databases, the four-state run, and each level's trunk report | as in the landing checks |
+| `scan-shift-final`, `xcheck` | scan shift on both final databases, and the four-state run | as in the landing checks |
+| `trunks` | `port-trunks` (`scripts/report_trunks.tcl`) and `top-trunks` (`flow/top_trunks.tcl`), both run before the target fails | every trunk on Metal4 and Metal5 at 0.40 um under the trunk rule, wire below Metal4 only within 8 um of a pin |
 | `workload-seeds` | `scripts/workload_seeds.sh`: `test=workload` for seeds 1 to 20, each over 400,000 cycles | lowest port of every seed at least 5.0 Gb/s |
+| `replay-seeds` | `scripts/replay_seeds.sh`: `test=replay` for seeds 1 to 20 | every packet of priority 1 to 3 acknowledged within the drain bound of the Interface chapter, 133N + 60 cycles for N waiting |
+| `stale-ack-negative` | `scripts/stale_ack_negative.sh`: `test=core_reset`, and the same run with `+stale_ack_passed` | the first passes and the second fails on the lost packet |
 
 `make flat-timing FLAT_PARASITICS=placement FLAT_PORT_DB=build/swf_port/6_cts.odb FLAT_TOP_DB=build/swf_top/5_dplace.odb` runs the flat timing before routing, with wires estimated from placement. Its figures are no sign-off.
 
