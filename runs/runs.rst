@@ -314,7 +314,7 @@ One row for each run that decided something. Setup and hold are at the slow long
      - 
    * - 025-whole-run-drawn-trunks
      - swf_port, make signoff at 0f727ee from an empty build, not finished
-     - partition ECO (detailed route in progress when recorded)
+     - partition ECO (its route after the antenna repair in progress when stopped)
      - +0.19 (extracted, before the ECO's repair)
      - 0
      - -0.15 (extracted, before the ECO's repair)
