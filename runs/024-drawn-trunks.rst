@@ -79,7 +79,7 @@ Top detailed route
 
 The trial top's detailed route stopped in its first iteration with DRT-1231 on 42 pins without an access point (``_23431_/Y``, ``count[211]_reg/SCD``, ``_22105_/A1`` and others). The same pins failed with the trunks held as special nets, with the trunks given back as FIXED regular wires, and with no trunk wire at all, and with the access points of the trunk stage's pin access destroyed first, so the drawn trunks do not cause them; 26 of the cells had not moved since the clock tree. Most lie 6 to 36 um from the nearest trunk stack. ``pin_access`` alone reported no pin without an access point. The top's detailed route stage now reads the pins from the router's messages, pads their cells by a site on each side (or the cells beside a kept cell on a trunk), legalises them without the fill, routes their nets globally again, and starts the route again, up to three times. On the trial top one round padded 65 cells for 41 pins, and the route then went on past the point where it had stopped.
 
-That route (``flow/top_detail_route.tcl`` with ``TOP_ROUTE_ANYWAY=1``, 8 threads, beside the whole run) ended with **288 drawn trunks kept**, but with 14 routing faults left after its antenna repairs, all on Metal5 in front of partition pins (``u_port1`` on the west, ``u_port2`` on the east): shorts between ``test_mode`` (``net3400``) and the trunk to ``u_port1``'s clock pin, and spacing faults between ``net11817`` and the trunk to ``u_port2``'s. The trunk left the clock pin on Metal5, dropped on Metal4 and ran back out on Metal5 on the track of ``test_mode``, 0.5 um in front of that pin. One data net (``u_crossbar.in_data[397]``, Metal2 ratio 220.9) was still over the antenna rule after three repairs. The stage stopped on that net at its antenna check with the trunks back. The trunk stage now keeps the track of every other partition pin, and the tracks beside it, free of trunks for 20 tracks out from the partition's edge, and opens a clock pin's own track as far; this form drew the trial top again, and its global route gave 0 overflow and no trunk with a guide; its detailed route padded 64 cells for 41 pins without access point in one round and was in its third iteration (4,265 violations) when it was stopped for landing, so the fix has not been through a whole detailed route. That drawing (3 threads, 600 s) left no pin without a route in pass 1 (4 searches widened) and drew 30,575.6 um on Metal4, 20,742.7 um on Metal5 and 9,817 vias; the top's trunk report gave **288 trunks, 0 off the rule** (13,107.9 um of pin access).
+That route (``flow/top_detail_route.tcl`` with ``TOP_ROUTE_ANYWAY=1``, 8 threads, beside the whole run) ended with **288 drawn trunks kept**, but with 14 routing faults left after its antenna repairs, all on Metal5 in front of partition pins (``u_port1`` on the west, ``u_port2`` on the east): shorts between ``test_mode`` (``net3400``) and the trunk to ``u_port1``'s clock pin, and spacing faults between ``net11817`` and the trunk to ``u_port2``'s. The trunk left the clock pin on Metal5, dropped on Metal4 and ran back out on Metal5 on the track of ``test_mode``, 0.5 um in front of that pin. One data net (``u_crossbar.in_data[397]``, Metal2 ratio 220.9) was still over the antenna rule after three repairs. The stage stopped on that net at its antenna check with the trunks back. The trunk stage now keeps the track of every other partition pin, and the tracks beside it, free of trunks for 20 tracks out from the partition's edge, and opens a clock pin's own track as far; this form drew the trial top again, and its global route gave 0 overflow and no trunk with a guide; its detailed route padded 64 cells for 41 pins without access point in one round and was in its third iteration (4,265 violations) when it was stopped, so the fix has not been through a whole detailed route. That drawing (3 threads, 600 s) left no pin without a route in pass 1 (4 searches widened) and drew 30,575.6 um on Metal4, 20,742.7 um on Metal5 and 9,817 vias; the top's trunk report gave **288 trunks, 0 off the rule** (13,107.9 um of pin access).
 
 Checks of the flow seen to fail
 -------------------------------

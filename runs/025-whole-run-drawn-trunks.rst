@@ -1,7 +1,7 @@
 Whole run with drawn trunks, not finished
 =========================================
 
-``make signoff THREADS=12`` from a clean clone with an empty ``build/``, in a folder beside the lock reference, with the drawn trunks of runs/024-drawn-trunks.rst. The bench's checks ran beside the flow on two threads. Two starts were made; neither reached the top before the run was stopped for landing, so release 1.1 has no sign-off figures yet.
+``make signoff THREADS=12`` from a clean clone with an empty ``build/``, in a folder beside the lock reference, with the drawn trunks of runs/024-drawn-trunks.rst. The bench's checks ran beside the flow on two threads. Two starts were made; neither reached the top before the run was stopped, so release 1.1 has no sign-off figures yet.
 
 First start, 856518b
 --------------------
@@ -33,7 +33,7 @@ Started at 16:38 UTC from an empty folder. 33ff884 (the padding of cells whose p
      - 0 violations after 6 iterations; 74 nets over the antenna rule, 0 after one repair and its route; **507 drawn trunks kept**; 0 antenna violations with the trunks back
    * - ECO
      - extraction 22 s; the stage had not ended when this record was written
-     - on the extracted parasitics before repair: setup +0.19 ns, hold -0.15 ns (TNS -4.99 ns); 9 data nets over 0.9 ns buffered at their drivers; 257 cells new, moved or resized and 514 nets routed again; its detailed route went from 3,501 violations after the first iteration to 1,463 after the fifth, about 7 minutes an iteration, and reached 0 after 18 iterations; 6 nets were then over the antenna rule, the repair (with the trunks' pins off their nets) put in 8 diodes, and the route after it stood at 12 violations when the run was stopped for landing at 19:35 UTC
+     - on the extracted parasitics before repair: setup +0.19 ns, hold -0.15 ns (TNS -4.99 ns); 9 data nets over 0.9 ns buffered at their drivers; 257 cells new, moved or resized and 514 nets routed again; its detailed route went from 3,501 violations after the first iteration to 1,463 after the fifth, about 7 minutes an iteration, and reached 0 after 18 iterations; 6 nets were then over the antenna rule, the repair (with the trunks' pins off their nets) put in 8 diodes, and the route after it stood at 12 violations when the run was stopped at 19:35 UTC
 
 The partition's hold before the ECO is 0.15 ns short, and the ECO's repair is far larger than at e3bad96, because global route repairs hold on estimates that give the held trunks no wire: the timer sees the trunks' parasitics only once they are extracted. Giving the trunks their extracted parasitics at global route would move that repair ahead of detailed routing; it is listed as open.
 
