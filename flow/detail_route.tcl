@@ -12,7 +12,7 @@ if {![grt::have_routes]} {
 
 # A detailed route takes most of the run, so it starts only from a global
 # route that nearly meets setup and hold.
-estimate_parasitics -global_routing
+longlife_estimate_with_trunks
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 if {$setup_slack < -0.1e-9 || $hold_slack < -0.02e-9} {

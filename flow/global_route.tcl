@@ -37,6 +37,7 @@ require_supplies
 # most. Metal5 keeps more of its tracks than Metal4, because at the east pins
 # it carries the pin wires and the trunks to the port registers beside them.
 set trunks [longlife_trunk_rule]
+longlife_extract_trunks $trunks
 set_routing_layers -signal Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
@@ -47,7 +48,7 @@ set_global_routing_layer_adjustment Metal5 0.10
 global_route -congestion_iterations 100 -verbose \
   -congestion_report_file $reports/groute_congestion.rpt
 
-estimate_parasitics -global_routing
+longlife_estimate_with_trunks
 report_timing_summary groute_unrepaired
 
 # Long nets came out up to 20% slower after detailed routing than estimated
@@ -64,7 +65,7 @@ global_route -congestion_iterations 100 -verbose \
 
 # The new route moves some long nets, such as those to the SRAM inputs, so
 # the repair is run once more on it.
-estimate_parasitics -global_routing
+longlife_estimate_with_trunks
 report_timing_summary groute_first_repair
 repair_timing -setup -hold -setup_margin 0.2 -hold_margin 0.05
 detailed_placement
@@ -93,7 +94,7 @@ if {$guided} {
   error "global routing routed $guided drawn trunks"
 }
 
-estimate_parasitics -global_routing
+longlife_estimate_with_trunks
 report_timing_summary groute
 tee -file $reports/groute.area.rpt {report_design_area}
 

@@ -11,8 +11,8 @@ port_gds_files = $(PORT_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	$(foreach macro,$(PORT_MACROS),$(PORT_KIT)/sg13g2_sram/gds/$(macro).gds)
 
 digest_trunks = $(PORT_BUILD)/6_cts.odb flow/trunks.tcl $(PORT_FLOW) $(PORT_SDC)
-digest_global_route = $(PORT_BUILD)/6_trunks.odb flow/global_route.tcl flow/trunk_wires.tcl $(PORT_FLOW) $(PORT_SDC)
-digest_detail_route = $(PORT_BUILD)/7_groute.odb flow/detail_route.tcl flow/trunk_wires.tcl $(PORT_FLOW) $(PORT_SDC)
+digest_global_route = $(PORT_BUILD)/6_trunks.odb flow/global_route.tcl flow/trunk_wires.tcl flow/trunk_extract.tcl $(PORT_FLOW) $(PORT_SDC)
+digest_detail_route = $(PORT_BUILD)/7_groute.odb flow/detail_route.tcl flow/trunk_wires.tcl flow/trunk_extract.tcl $(PORT_FLOW) $(PORT_SDC)
 digest_eco = $(PORT_BUILD)/8_droute.odb flow/eco_extract.tcl flow/eco.tcl flow/trunk_wires.tcl $(PORT_FLOW) $(PORT_SDC)
 digest_finish = $(PORT_BUILD)/9_eco.odb flow/finish.tcl $(PORT_FLOW) $(PORT_SDC)
 digest_gds = $(PORT_BUILD)/6_final.odb flow/gds.py $(port_lef_files) $(port_gds_files)

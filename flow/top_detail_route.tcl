@@ -12,7 +12,7 @@ if {![grt::have_routes]} {
 # A detailed route takes most of the run, so it starts only from a global
 # route that nearly meets setup and hold. TOP_ROUTE_ANYWAY=1 routes a trial
 # regardless, and the stage's log says so.
-estimate_parasitics -global_routing
+longlife_estimate_with_trunks
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 set verdict [format "setup %.3f ns, hold %.3f ns at global route" [expr {$setup_slack * 1e9}] [expr {$hold_slack * 1e9}]]

@@ -52,6 +52,7 @@ require_supplies
 # The global router gives a net with a wire no route, and takes the wire's
 # tracks off its capacity, so the drawn trunks stay as they are here.
 set trunks [top_trunk_rule]
+longlife_extract_trunks $trunks
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
@@ -60,7 +61,7 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 # fails on any overflow left after the congestion iterations
 global_route -congestion_iterations 100 -verbose -congestion_report_file $reports/groute_congestion.rpt
 
-estimate_parasitics -global_routing
+longlife_estimate_with_trunks
 report_timing_summary groute_unrepaired
 
 # Transitions are repaired to 0.6 ns, because no repair follows the antenna
@@ -79,7 +80,7 @@ global_route -congestion_iterations 100 -verbose -congestion_report_file $report
 # the repair is run once more on them. After one pass, a buffer of the fanout
 # repair still drove 0.35 pF into a partition pin, with 2.3 ns of transition
 # after extraction.
-estimate_parasitics -global_routing
+longlife_estimate_with_trunks
 report_timing_summary groute_first_repair
 repair_design -slew_margin 40 -cap_margin 25
 repair_timing -setup -hold -setup_margin 0.2 -hold_margin 0.06
@@ -97,7 +98,7 @@ global_connect
 # driving 1.14 ns of transition, and the resizer refuses to run after the
 # diode repair. The driver of each net over the limit therefore takes the
 # next size up by hand, and the touched nets are routed again.
-estimate_parasitics -global_routing
+longlife_estimate_with_trunks
 tee -quiet -variable slews {report_check_types -max_slew -violators}
 set drivers [dict create]
 foreach {match name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $slews] {
@@ -130,7 +131,7 @@ global_route -end_incremental -congestion_report_file $reports/groute_upsize_con
 puts "$upsized drivers of nets over the transition limit upsized after the antenna repair"
 tee -file $reports/groute_antennas.rpt {check_antennas -verbose}
 
-estimate_parasitics -global_routing
+longlife_estimate_with_trunks
 report_clock_fanout groute
 report_timing_summary groute
 write_guides $build/7_groute.guide

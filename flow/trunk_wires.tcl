@@ -227,3 +227,117 @@ proc longlife_keep_trunk_gates {state} {
     error "repair changed [llength $changed] cells on drawn trunks, such as [lrange $changed 0 9]"
   }
 }
+
+# Global route gives a drawn trunk no route, so its estimate times the trunk
+# as if it had no wire: the partition's hold came out 0.15 ns short on the
+# routed database after a clean repair here, and the ECO stage that mended it
+# changed 257 cells and routed 514 nets again. The drawn wires are final from
+# the trunk stage on, so they are extracted once, in a session of their own
+# (flow/trunk_extract.tcl: the extractor writes its networks into the
+# database it reads), with the kit's nominal rules and the capacitance scaled
+# by 1.12 at slow and 0.88 at fast as sign-off does.
+proc longlife_extract_trunks {trunks} {
+  global build
+  set log $build/logs/trunk_extract.log
+  if {[catch {exec openroad -threads 1 -exit flow/trunk_extract.tcl > $log 2>@1} message]} {
+    error "trunk extraction failed ($log): $message"
+  }
+  set file [open $log]
+  set found [regexp {trunk_extract: (\d+) drawn trunks extracted} [read $file] -> count]
+  close $file
+  if {!$found || $count != [llength $trunks]} {
+    error "trunk extraction did not extract the [llength $trunks] drawn trunks ($log)"
+  }
+  puts "trunk extraction: [llength $trunks] drawn trunks"
+}
+
+# A SPEF that is read replaces every net's parasitics, also the estimates of
+# the nets it leaves out: read over the estimate alone, the trunks' SPEF left
+# every other net with no wire, and the SRAM data pins' hold 1 ns short on
+# their sharp edges. So the estimate is written as a SPEF, each trunk's
+# extracted network takes the place of its estimate there, in the estimate's
+# units and scaled to the corner, and the whole is read. Nets that a repair
+# makes or changes get estimates again, as in the ECO stage.
+proc longlife_estimate_with_trunks {} {
+  global build
+  set file [open $build/6_trunks.typ.spef]
+  set extracted [read $file]
+  close $file
+  if {![regexp {\n\*C_UNIT 1 PF\n} $extracted] || ![regexp {\n\*R_UNIT 1 OHM\n} $extracted]} {
+    error "6_trunks.typ.spef is not in PF and OHM"
+  }
+  set map_start [string first "\n*NAME_MAP\n" $extracted]
+  set nets_start [string first "\n*D_NET " $extracted]
+  if {$map_start < 0 || $nets_start < 0} {
+    error "6_trunks.typ.spef has no name map or no net"
+  }
+  set map_end [string first "\n*PORTS\n" $extracted $map_start]
+  if {$map_end < 0 || $map_end > $nets_start} {
+    set map_end $nets_start
+  }
+  set name_map [string range $extracted $map_start+1 $map_end]
+  set names {}
+  foreach {line index name} [regexp -all -inline -line {^\*(\d+) (\S+)$} $name_map] {
+    dict set names $index [string map {\\ {}} $name]
+  }
+  set trunk_nets {}
+  foreach {line index} [regexp -all -inline -line {^\*D_NET \*(\d+) } $extracted] {
+    if {![dict exists $names $index]} {
+      error "6_trunks.typ.spef names no net *$index"
+    }
+    dict set trunk_nets [dict get $names $index] 1
+  }
+
+  estimate_parasitics -global_routing -spef_file $build/7_estimate.spef
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set file [open $build/7_estimate_$corner.spef]
+    set estimate [read $file]
+    close $file
+    if {![regexp {\n\*C_UNIT 1 PF\n} $estimate] || ![regexp {\n\*R_UNIT 1 KOHM\n} $estimate]} {
+      error "7_estimate_$corner.spef is not in PF and KOHM"
+    }
+    set first [string first "\n*D_NET " $estimate]
+    set ports [string first "\n*PORTS\n" $estimate]
+    if {$first < 0 || $ports < 0 || $ports > $first} {
+      error "7_estimate_$corner.spef has no ports or no net"
+    }
+    set merged [list [string range $estimate 0 $ports] $name_map [string range $estimate $ports+1 $first]]
+    # the estimate's nets, without the trunks
+    set start [expr {$first + 1}]
+    while {$start < [string length $estimate]} {
+      set end [string first "\n*END\n" $estimate $start]
+      if {[string range $estimate $start $start+6] ne "*D_NET " || $end < 0} {
+        error "7_estimate_$corner.spef: no net at character $start"
+      }
+      set name [string range $estimate $start+7 [string first " " $estimate $start+7]-1]
+      if {![dict exists $trunk_nets [string map {\\ {}} $name]]} {
+        lappend merged [string range $estimate $start $end+5]
+      }
+      set start [expr {$end + 6}]
+      while {[string index $estimate $start] eq "\n"} {
+        incr start
+      }
+    }
+    # the trunks' networks, in PF scaled to the corner and in KOHM
+    set section {}
+    foreach line [split [string range $extracted $nets_start+1 end] \n] {
+      switch -glob -- $line {
+        {\*CAP*} { set section cap }
+        {\*RES*} { set section res }
+        {\*CONN*} - {\*END*} { set section {} }
+      }
+      if {[string match {\*D_NET *} $line] || ($section ne "" && [string match {[0-9]*} $line])} {
+        if {![regexp {^(.*\S)\s+(\S+)\s*$} $line -> head value] || ![string is double -strict $value]} {
+          error "6_trunks.typ.spef: unparsed line '$line'"
+        }
+        set value [expr {$section eq "res" ? $value / 1000.0 : $value * $scale}]
+        set line "$head $value"
+      }
+      lappend merged $line\n
+    }
+    set file [open $build/7_parasitics_$corner.spef w]
+    puts -nonewline $file [join $merged {}]
+    close $file
+    read_spef -corner $corner $build/7_parasitics_$corner.spef
+  }
+}
