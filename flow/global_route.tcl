@@ -36,13 +36,18 @@ require_supplies
 # adjustments leave Metal2 lightly used, which the detailed router needs
 # most. Metal5 keeps more of its tracks than Metal4, because at the east pins
 # it carries the pin wires and the trunks to the port registers beside them.
+# The crossbar pins' field along the east edge is routed on Metal3 and
+# Metal5: at 0.5 and 0.10 on them, the route after the repair below kept 51
+# overflow there (x 1,577 to 1,627 um) once the repair timed the trunks by
+# their wires, and with 0.45 and 0.05 it had none. A region adjustment for
+# the field alone gave derated resources of -1,505% on Metal3 in this router.
 set trunks [longlife_trunk_rule]
 longlife_extract_trunks $trunks
 set_routing_layers -signal Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal3 0.45
 set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.10
+set_global_routing_layer_adjustment Metal5 0.05
 
 # fails on any overflow left after the congestion iterations
 global_route -congestion_iterations 100 -verbose \
