@@ -321,3 +321,12 @@ One row for each run that decided something. Setup and hold are at the slow long
      - 0
      - 0 after detailed route
      - 
+   * - 026-trunks-timed-at-global-route
+     - swf_port, make signoff at e7e78f7 resumed in the folder of a start at 12e3d9c from an empty build; trial top routed
+     - partition final database and GDS, partition sign-off running when written; top flow running; trial top detailed route
+     - +0.058 (partition ECO, extracted); +0.106 before its repair
+     - 0
+     - +0.021 (partition ECO, extracted); -0.027 before its repair
+     - 0
+     - 0 (partition; trial top)
+     - 
