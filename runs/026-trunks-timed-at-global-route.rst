@@ -82,9 +82,39 @@ The trial top of runs/024-drawn-trunks.rst (built on views of the partition's cl
 - Detailed route: the router found 41 pins without an access point (DRT-1231), one round padded 65 cells, and the route reached **0 violations** after 5 iterations; 82 nets over the antenna rule took 93 diodes, then 3 and 2 more in two further rounds, each route ending at 0 violations; **288 drawn trunks kept**, **0 antenna violations** with the trunks back. The 14 Metal5 faults in front of ``u_port1`` and ``u_port2`` of the trial before the pin-track reservation are gone, and so is the data net left over the antenna rule then.
 - The top's trunk report (``flow/top_trunks.tcl``) on that routed database: **288 trunks, 0 off the rule**, 13,107.9 um of pin access.
 
+Partition sign-off: the drawn trunks break the routing rules
+------------------------------------------------------------
+
+The partition's sign-off of this run (``signoff run signoff/swf_port.toml -j 5 --record``, started by ``make signoff`` at 23:47 UTC beside the top's flow) failed its routing check: **6,544 faults, all on the 507 drawn trunks**, in its ``routing/violations.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - faults
+     - what they are (the final database read around the first points listed)
+   * - Min Area, Metal2
+     - 1,838
+     - one at every pin stack (the stage drew 1,838): the Metal2 between Via1 and Via2 is only the two vias' enclosures
+   * - Min Area, Metal3
+     - 1,671
+     - one at every pin stack without a Metal3 jog (1,838 less 167): the Metal3 between Via2 and Via3 is only their enclosures
+   * - Min Area, Metal4
+     - 60
+     - Metal4 pieces no larger than a via landing
+   * - Metal Spacing, Metal4
+     - 845
+     - a trunk's own Metal4 runs on neighbouring columns 0.08 um apart, where the search stepped one track across on Metal5 (``clknet_0_egress.descriptor[0].gate.gated_clk`` at 940.08, 611.52 um)
+   * - Metal Spacing, Metal5
+     - 2,130
+     - a trunk's own Metal5 runs on neighbouring rows 0.02 um apart, at one-track steps on Metal4 (``clknet_0_clk`` at 931.2, 540.75 um: Metal5 at y 540.34 to 540.74 and 540.76 to 541.16 um, overlapping over 0.4 um)
+
+The search of the trunk stage keeps other nets' shapes 0.42 um away but lets a path step one track across and lets it run beside its own net at a cost, and the pin stacks are bare vias. Every other check of the partition's sign-off that had ended when this was written passed: lock, design, size, structure, placement, grid, antenna, equivalence, parasitics, electrical, slack (42 items), corners, LVS, coverage, RTL, macros, power, exceptions, clocks, constrained, SDC, crossings, bench, IR and gate-level simulation. The detailed router never checked the trunks' shapes against each other: they were obstructions to it, and the router's own 0 violations covered the other nets only.
+
 Open
 ----
 
+- The trunk stage must draw the trunks clean of the routing rules by construction before any further whole run: a Metal2 and a Metal3 patch of the layer's minimum area at each pin stack, and the same for a bare Metal4 landing, kept clear of other shapes; no step of one track across between two runs on the other layer; no run, via or landing beside the net's own shapes unless it joins them in line. A trial of the stage should pass the partition sign-off's routing check before a whole run is started.
 - No run from an empty build has reached sign-off with the drawn trunks: this run was resumed after the partition's global route failed at 12e3d9c, and its partition sign-off and its top had not ended when this record was written. Its partition took 2 h 56 min to GDS (19 min to the trunk stage, 7 min global route, 104 min detailed route, 45 min ECO), which leaves too little of a session for the top, both sign-offs, the release runs and the hand-off after it.
 - The field of the partition's east pins is where every slow detailed route of the partition spends its time, and where global route overflowed; it carries 467 pins in 294 um of the east edge, three tracks apart on each of Metal3 and Metal5, with over a thousand cells in front of them. Spreading those pins over more of the edge, or keeping cell density down in front of them, is a floorplan change at both levels and has not been tried.
 - The extracted trunks have no coupling to the signal wires, which do not exist at global route, so global route still sees about half of the skew that the trunks have after routing; the ECO's repair covers the rest (4 hold buffers in this run).

@@ -323,10 +323,10 @@ One row for each run that decided something. Setup and hold are at the slow long
      - 
    * - 026-trunks-timed-at-global-route
      - swf_port, make signoff at e7e78f7 resumed in the folder of a start at 12e3d9c from an empty build; trial top routed
-     - partition final database and GDS, partition sign-off running when written; top flow running; trial top detailed route
+     - partition GDS and sign-off: SIGNOFF FAIL on routing (6,544 faults on the drawn trunks), other checks passing; top flow running when written; trial top detailed route
      - +0.058 (partition ECO, extracted); +0.106 before its repair
      - 0
      - +0.021 (partition ECO, extracted); -0.027 before its repair
      - 0
-     - 0 (partition; trial top)
+     - detailed router 0 (partition; trial top); sign-off routing check 6,544 on the partition's trunks
      - 
