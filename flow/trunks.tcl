@@ -625,6 +625,25 @@ set beside_cost 70
 # 800,000 nodes once the east branches had made the box 673 x 1,098 tracks.
 # With a goal, the search runs from the sources (the tree) to that one node,
 # with the exact estimate to it.
+# A node of the net's tree one track across from this one, or diagonal to
+# it, on the same layer (Metal4 runs upright, Metal5 across).
+proc beside_own_wire {layer k j} {
+  global tree plane columns
+  foreach across {-1 1} {
+    foreach along {-1 0 1} {
+      if {$layer == 1} {
+        set index [expr {$plane + ($j + $across) * $columns + $k + $along}]
+      } else {
+        set index [expr {($j + $along) * $columns + $k + $across}]
+      }
+      if {[info exists tree($index)]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 proc search {owner sources window limit {goal ""}} {
   global grid columns rows plane tree tree_box step_cost via_cost beside_cost layer_names
   lassign $window k_low j_low k_high j_high
@@ -701,6 +720,10 @@ proc search {owner sources window limit {goal ""}} {
       if {$value != 0} {
         if {$value != $owner} continue
         if {![info exists tree($next)]} {
+          # beside the net's own wire only in line with it, where the two
+          # join: a wire one track across from it is 0.02 um (Metal5) or
+          # 0.08 um (Metal4) away
+          if {[beside_own_wire $next_layer $nk $nj]} continue
           incr step $beside_cost
         }
       }
@@ -708,6 +731,25 @@ proc search {owner sources window limit {goal ""}} {
       if {$next_layer != $layer} {
         set other [lindex $grid([lindex $layer_names $layer]) [expr {$nj * $columns + $nk}]]
         if {$other != 0 && $other != $owner} continue
+        # no step of one track across: the path may not come back onto a
+        # layer one track beside where it left it
+        set back $current
+        set stepped 0
+        for {set count 0} {$count < 4 && $back >= 0} {incr count} {
+          if {$back / $plane == $next_layer} {
+            set back_rest [expr {$back % $plane}]
+            set bk [expr {$back_rest % $columns}]
+            set bj [expr {$back_rest / $columns}]
+            set across [expr {$next_layer == 1 ? abs($bj - $nj) : abs($bk - $nk)}]
+            set along [expr {$next_layer == 1 ? abs($bk - $nk) : abs($bj - $nj)}]
+            if {$across == 1 && $along <= 1} {
+              set stepped 1
+              break
+            }
+          }
+          set back $parent($back)
+        }
+        if {$stepped} continue
       }
       set total [expr {$reached + $step}]
       if {[info exists cost($next)] && $cost($next) <= $total} continue
@@ -876,6 +918,17 @@ if {[llength $route_faults]} {
 set rule [$block findNonDefaultRule longlife_trunk]
 set layer_rules [list [$rule getLayerRule [$tech findLayer Metal4]] [$rule getLayerRule [$tech findLayer Metal5]]]
 set encoder [odb::dbWireEncoder]
+# Half the run of a wire of the layer's minimum width and area: its ends
+# reach half the width past its points. A Metal4 stub at the rule's width
+# needs only to exist.
+foreach layer_name {Metal2 Metal3} {
+  set layer [$tech findLayer $layer_name]
+  set run [expr {[$layer getArea] * $units * $units / [$layer getWidth] - [$layer getWidth]}]
+  set grid_step [$tech getManufacturingGrid]
+  set patch($layer_name) [expr {int(ceil($run / 2.0 / $grid_step) + 1) * $grid_step}]
+}
+set stub [expr {2 * [$tech getManufacturingGrid]}]
+set stubs 0
 set length(Metal4) 0
 set length(Metal5) 0
 set via_count 0
@@ -973,6 +1026,24 @@ foreach net $trunks {
     }
   }
 
+  # A Metal4 landing with no run of its own is no larger than its vias'
+  # enclosures, under the layer's minimum area; it gets a stub at the rule's
+  # width.
+  set landings [dict values $net_vias]
+  if {[dict exists $stacks $name]} {
+    foreach stack [dict get $stacks $name] {
+      lappend landings [lrange $stack 4 5]
+    }
+  }
+  foreach landing [lsort -unique $landings] {
+    lassign $landing k j
+    if {[dict exists $edges 0 $k $j] || [dict exists $edges 0 $k [expr {$j - 1}]]} continue
+    $encoder newPath [$tech findLayer Metal4] $wire_type [lindex $layer_rules 0]
+    $encoder addPoint [expr {$k * $pitch_x}] [expr {$j * $pitch_y}]
+    $encoder addPoint [expr {$k * $pitch_x}] [expr {$j * $pitch_y + $stub}]
+    incr stubs
+  }
+
   # vias between Metal4 and Metal5
   dict for {key position} $net_vias {
     lassign $position k j
@@ -993,10 +1064,19 @@ foreach net $trunks {
       $encoder newPath [$tech findLayer Metal2] $wire_type
       $encoder addPoint $x $y
       $encoder addTechVia [$tech findVia Via2_YX]
+      # the Metal2 between the vias at the layer's minimum area, upright
+      $encoder newPath [$tech findLayer Metal2] $wire_type
+      $encoder addPoint $x [expr {$y - $patch(Metal2)}]
+      $encoder addPoint $x [expr {$y + $patch(Metal2)}]
       if {$landing_x != $x} {
         $encoder newPath [$tech findLayer Metal3] $wire_type
         $encoder addPoint $x $y
         $encoder addPoint $landing_x $y
+      } else {
+        # the Metal3 between the vias at the layer's minimum area, across
+        $encoder newPath [$tech findLayer Metal3] $wire_type
+        $encoder addPoint [expr {$x - $patch(Metal3)}] $y
+        $encoder addPoint [expr {$x + $patch(Metal3)}] $y
       }
       $encoder newPath [$tech findLayer Metal3] $wire_type
       $encoder addPoint $landing_x $y
@@ -1022,5 +1102,7 @@ foreach net $trunks {
 }
 puts [format "trunks: drawn %.1f um on Metal4 and %.1f um on Metal5 with %d vias between them, as %s wire" \
   [expr {double($length(Metal4)) / $units}] [expr {double($length(Metal5)) / $units}] $via_count $wire_type]
+puts [format "trunks: Metal2 and Metal3 at each pin stack %.3f um long, %d Metal4 stubs" \
+  [expr {(2 * $patch(Metal2) + [[$tech findLayer Metal2] getWidth]) / double($units)}] $stubs]
 
 write_db $build/6_trunks.odb
