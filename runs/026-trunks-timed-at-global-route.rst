@@ -109,12 +109,27 @@ The partition's sign-off of this run (``signoff run signoff/swf_port.toml -j 5 -
      - 2,130
      - a trunk's own Metal5 runs on neighbouring rows 0.02 um apart, at one-track steps on Metal4 (``clknet_0_clk`` at 931.2, 540.75 um: Metal5 at y 540.34 to 540.74 and 540.76 to 541.16 um, overlapping over 0.4 um)
 
-The search of the trunk stage keeps other nets' shapes 0.42 um away but lets a path step one track across and lets it run beside its own net at a cost, and the pin stacks are bare vias. Every other check of the partition's sign-off that had ended when this was written passed: lock, design, size, structure, placement, grid, antenna, equivalence, parasitics, electrical, slack (42 items), corners, LVS, coverage, RTL, macros, power, exceptions, clocks, constrained, SDC, crossings, bench, IR and gate-level simulation. The detailed router never checked the trunks' shapes against each other: they were obstructions to it, and the router's own 0 violations covered the other nets only.
+The sign-off ended **SIGNOFF FAIL swf_port: 27 passed; failed: routing, drc**. Its layout DRC with the kit's deck found the same faults: M2.d (minimum Metal2 area 0.144 um2) 1,838, M3.d 1,671, M4.d 60, M4.b (Metal4 space or notch 0.21 um) 845, M5.b 2,138. Its figures: setup slack +0.227 ns, hold slack +0.056 ns over 21,800 timed endpoints, power 36.046 mW, wire length 1,991,400 um, cell area 541,650 um2.
+
+The search of the trunk stage keeps other nets' shapes 0.42 um away but lets a path step one track across and lets it run beside its own net at a cost, and the pin stacks are bare vias. Every other check of the partition's sign-off passed, among them antenna, equivalence, slack (42 items), corners, LVS, coverage, power, IR and gate-level simulation. The detailed router never checked the trunks' shapes against each other: they were obstructions to it, and the router's own 0 violations covered the other nets only.
+
+The top in the same run
+-----------------------
+
+The top's stages ran beside the partition's sign-off on 8 threads, on the partition's final abstract. Its trunk stage (the form of e7e78f7) stopped after 1,187 s: 298 trunks and 1,416 pin stacks, but 2 pins of ``clock_centre14060`` (column 3563, rows 2461 and 3569) had no route in any of the four passes, so ``make signoff`` ended there with no top database. The trial top had 288 trunks and routed all of them; on this top the clock tree differs, and the pins are those of the top's centre net, the net whose search stalled before the exact estimate (runs/024-drawn-trunks.rst).
+
+Drawing the trunks clean of the routing rules
+---------------------------------------------
+
+d20f2fc changes the trunk stage where the sign-off found it broken. Each pin stack gets a Metal2 run of the layer's minimum width and area between its Via1 and Via2 (upright, 0.73 um), and a Metal3 run of the same size across between its Via2 and Via3 where it has no jog; a Metal4 landing with no run of its own gets a stub at the rule's width. The search no longer lets a path come back by a via onto a layer one track across from where it left it within its last four nodes, and enters a node beside the net's own wire only where no node of the net lies one track across from it or diagonal to it, that is, only in line with the wire, where the two join.
+
+Trial on the partition's clock tree database of the run above (4 threads, a folder of its own, 00:09 to 00:24 UTC): all 507 trunks drawn, pass 1 left 5 pins (those of ``clknet_1_1_1_egress.fifo.entries[4].gate.gated_clk`` and one of ``entries[0]``) and pass 2 none; 30,494.9 um on Metal4, 43,479.8 um on Metal5 and 14,313 vias (29,660.8, 42,752.6 and 14,160 before); 72 Metal4 stubs; the trunk report gives 0 of 507 off the rule, with 2,893.5 um of pin access (the new Metal2 and Metal3 runs count there). A probe of the drawn shapes (an openroad script run by hand, not part of the project) counted the pairs of a trunk's own Metal4 or Metal5 pieces less than 0.21 um apart without touching: 2,967 on the final database of the run above (2,955 of them overlapping by at most 0.40 um, that is, one-track steps, and 12 longer), and **12 on the new drawing**, all one-track steps still, for instance on ``ingress.slots.g_descriptor[11].gate.gated_clk`` at x 772.6 to 773.0 um, y 499.2 um. How the search still makes those 12 is not known. The sign-off's routing and layout checks have not read the new drawing: that needs the partition taken to its final database again.
 
 Open
 ----
 
-- The trunk stage must draw the trunks clean of the routing rules by construction before any further whole run: a Metal2 and a Metal3 patch of the layer's minimum area at each pin stack, and the same for a bare Metal4 landing, kept clear of other shapes; no step of one track across between two runs on the other layer; no run, via or landing beside the net's own shapes unless it joins them in line. A trial of the stage should pass the partition sign-off's routing check before a whole run is started.
+- The drawn trunks break the minimum area and spacing rules in the partition's sign-off (routing and layout DRC). d20f2fc draws the stacks at minimum area and stops most one-track steps, but 12 steps remain by the probe, the Metal2 and Metal3 runs are not kept clear of other trunks' shapes by the stage's own bookkeeping, and neither sign-off check has read the new drawing. A trial of the stage should pass the partition sign-off's routing check before a whole run is started.
+- The top's trunk stage of the whole run found no route for 2 pins of the top's centre clock net; the trial top had routed them. Not yet understood.
 - No run from an empty build has reached sign-off with the drawn trunks: this run was resumed after the partition's global route failed at 12e3d9c, and its partition sign-off and its top had not ended when this record was written. Its partition took 2 h 56 min to GDS (19 min to the trunk stage, 7 min global route, 104 min detailed route, 45 min ECO), which leaves too little of a session for the top, both sign-offs, the release runs and the hand-off after it.
 - The field of the partition's east pins is where every slow detailed route of the partition spends its time, and where global route overflowed; it carries 467 pins in 294 um of the east edge, three tracks apart on each of Metal3 and Metal5, with over a thousand cells in front of them. Spreading those pins over more of the edge, or keeping cell density down in front of them, is a floorplan change at both levels and has not been tried.
 - The extracted trunks have no coupling to the signal wires, which do not exist at global route, so global route still sees about half of the skew that the trunks have after routing; the ECO's repair covers the rest (4 hold buffers in this run).

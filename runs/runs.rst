@@ -323,10 +323,10 @@ One row for each run that decided something. Setup and hold are at the slow long
      - 
    * - 026-trunks-timed-at-global-route
      - swf_port, make signoff at e7e78f7 resumed in the folder of a start at 12e3d9c from an empty build; trial top routed
-     - partition GDS and sign-off: SIGNOFF FAIL on routing (6,544 faults on the drawn trunks), other checks passing; top flow running when written; trial top detailed route
+     - partition GDS and sign-off: SIGNOFF FAIL on routing and DRC (faults on the drawn trunks only), 27 checks passed; top trunk stage failed (2 pins of its centre clock net without a route); trial top detailed route; redrawn stacks and steps (d20f2fc) on the partition's clock tree database
      - +0.058 (partition ECO, extracted); +0.106 before its repair
      - 0
      - +0.021 (partition ECO, extracted); -0.027 before its repair
      - 0
-     - detailed router 0 (partition; trial top); sign-off routing check 6,544 on the partition's trunks
+     - detailed router 0 (partition; trial top); sign-off routing check 6,544 and layout DRC 6,552 on the partition's trunks
      - 
