@@ -751,6 +751,11 @@ proc search {owner sources window limit {goal ""}} {
         }
         if {$stepped} continue
       }
+      # A node already expanded keeps its parent: the estimate weighs a
+      # track more than a step costs, so a cheaper way to it can turn up
+      # later, and giving it a new parent then would change the path behind
+      # nodes already checked against it (one-track steps slipped through).
+      if {[info exists closed($next)]} continue
       set total [expr {$reached + $step}]
       if {[info exists cost($next)] && $cost($next) <= $total} continue
       set cost($next) $total

@@ -123,7 +123,7 @@ Drawing the trunks clean of the routing rules
 
 d20f2fc changes the trunk stage where the sign-off found it broken. Each pin stack gets a Metal2 run of the layer's minimum width and area between its Via1 and Via2 (upright, 0.73 um), and a Metal3 run of the same size across between its Via2 and Via3 where it has no jog; a Metal4 landing with no run of its own gets a stub at the rule's width. The search no longer lets a path come back by a via onto a layer one track across from where it left it within its last four nodes, and enters a node beside the net's own wire only where no node of the net lies one track across from it or diagonal to it, that is, only in line with the wire, where the two join.
 
-Trial on the partition's clock tree database of the run above (4 threads, a folder of its own, 00:09 to 00:24 UTC): all 507 trunks drawn, pass 1 left 5 pins (those of ``clknet_1_1_1_egress.fifo.entries[4].gate.gated_clk`` and one of ``entries[0]``) and pass 2 none; 30,494.9 um on Metal4, 43,479.8 um on Metal5 and 14,313 vias (29,660.8, 42,752.6 and 14,160 before); 72 Metal4 stubs; the trunk report gives 0 of 507 off the rule, with 2,893.5 um of pin access (the new Metal2 and Metal3 runs count there). A probe of the drawn shapes (an openroad script run by hand, not part of the project) counted the pairs of a trunk's own Metal4 or Metal5 pieces less than 0.21 um apart without touching: 2,967 on the final database of the run above (2,955 of them overlapping by at most 0.40 um, that is, one-track steps, and 12 longer), and **12 on the new drawing**, all one-track steps still, for instance on ``ingress.slots.g_descriptor[11].gate.gated_clk`` at x 772.6 to 773.0 um, y 499.2 um. How the search still makes those 12 is not known. The sign-off's routing and layout checks have not read the new drawing: that needs the partition taken to its final database again.
+Trial on the partition's clock tree database of the run above (4 threads, a folder of its own, 00:09 to 00:24 UTC): all 507 trunks drawn, pass 1 left 5 pins (those of ``clknet_1_1_1_egress.fifo.entries[4].gate.gated_clk`` and one of ``entries[0]``) and pass 2 none; 30,494.9 um on Metal4, 43,479.8 um on Metal5 and 14,313 vias (29,660.8, 42,752.6 and 14,160 before); 72 Metal4 stubs; the trunk report gives 0 of 507 off the rule, with 2,893.5 um of pin access (the new Metal2 and Metal3 runs count there). A probe of the drawn shapes (an openroad script run by hand, not part of the project) counted the pairs of a trunk's own Metal4 or Metal5 pieces less than 0.21 um apart without touching: 2,967 on the final database of the run above (2,955 of them overlapping by at most 0.40 um, that is, one-track steps, and 12 longer), and **12 on the new drawing**, all one-track steps still, for instance on ``ingress.slots.g_descriptor[11].gate.gated_clk`` at x 772.6 to 773.0 um, y 499.2 um. The 12 came from the search giving a node that it had already expanded a new parent when a cheaper way to it turned up (its estimate weighs a track more than a step costs), which changed the path behind nodes already checked against the old one. 2cbd64c keeps an expanded node's parent. Drawn again on the same database with it (2 threads, 00:37 to 00:56 UTC): all 507 trunks, pass 1 left the same 5 pins and pass 2 none; 30,951.9 um on Metal4, 43,514.9 um on Metal5, 15,703 vias, 72 Metal4 stubs; the trunk report **0 of 507 off the rule**, and the probe **0** pieces of a trunk closer than 0.21 um to its own. The sign-off's routing and layout checks have not read the new drawing: that needs the partition taken to its final database again.
 
 The same stage on the top's clock tree database of the run above (``TRUNK_LEVEL=top``, 8 threads, the partition's final abstract, a folder of its own): all 298 trunks drawn in pass 1 with **0 pins left** (4 searches widened), where the form of e7e78f7 had left the 2 pins of ``clock_centre14060`` in all four passes; 30,358.9 um on Metal4, 21,616.8 um on Metal5, 9,353 vias, 31 Metal4 stubs. The top's trunk report (``flow/top_trunks.tcl``) on it: **298 trunks, 0 off the rule**, 15,066.6 um of pin access. The probe of the drawn shapes counts 7 one-track steps on it, against 2,004 on the trial top's drawing of runs/024-drawn-trunks.rst, whose detailed route had passed without reading them.
 
