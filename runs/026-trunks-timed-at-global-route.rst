@@ -123,15 +123,16 @@ Drawing the trunks clean of the routing rules
 
 d20f2fc changes the trunk stage where the sign-off found it broken. Each pin stack gets a Metal2 run of the layer's minimum width and area between its Via1 and Via2 (upright, 0.73 um), and a Metal3 run of the same size across between its Via2 and Via3 where it has no jog; a Metal4 landing with no run of its own gets a stub at the rule's width. The search no longer lets a path come back by a via onto a layer one track across from where it left it within its last four nodes, and enters a node beside the net's own wire only where no node of the net lies one track across from it or diagonal to it, that is, only in line with the wire, where the two join.
 
-Trial on the partition's clock tree database of the run above (4 threads, a folder of its own, 00:09 to 00:24 UTC): all 507 trunks drawn, pass 1 left 5 pins (those of ``clknet_1_1_1_egress.fifo.entries[4].gate.gated_clk`` and one of ``entries[0]``) and pass 2 none; 30,494.9 um on Metal4, 43,479.8 um on Metal5 and 14,313 vias (29,660.8, 42,752.6 and 14,160 before); 72 Metal4 stubs; the trunk report gives 0 of 507 off the rule, with 2,893.5 um of pin access (the new Metal2 and Metal3 runs count there). A probe of the drawn shapes (an openroad script run by hand, not part of the project) counted the pairs of a trunk's own Metal4 or Metal5 pieces less than 0.21 um apart without touching: 2,967 on the final database of the run above (2,955 of them overlapping by at most 0.40 um, that is, one-track steps, and 12 longer), and **12 on the new drawing**, all one-track steps still, for instance on ``ingress.slots.g_descriptor[11].gate.gated_clk`` at x 772.6 to 773.0 um, y 499.2 um. The 12 came from the search giving a node that it had already expanded a new parent when a cheaper way to it turned up (its estimate weighs a track more than a step costs), which changed the path behind nodes already checked against the old one. 2cbd64c keeps an expanded node's parent. Drawn again on the same database with it (2 threads, 00:37 to 00:56 UTC): all 507 trunks, pass 1 left the same 5 pins and pass 2 none; 30,951.9 um on Metal4, 43,514.9 um on Metal5, 15,703 vias, 72 Metal4 stubs; the trunk report **0 of 507 off the rule**, and the probe **0** pieces of a trunk closer than 0.21 um to its own. The sign-off's routing and layout checks have not read the new drawing: that needs the partition taken to its final database again.
+Trial on the partition's clock tree database of the run above (4 threads, a folder of its own, 00:09 to 00:24 UTC): all 507 trunks drawn, pass 1 left 5 pins (those of ``clknet_1_1_1_egress.fifo.entries[4].gate.gated_clk`` and one of ``entries[0]``) and pass 2 none; 30,494.9 um on Metal4, 43,479.8 um on Metal5 and 14,313 vias (29,660.8, 42,752.6 and 14,160 before); 72 Metal4 stubs; the trunk report gives 0 of 507 off the rule, with 2,893.5 um of pin access (the new Metal2 and Metal3 runs count there). A probe of the drawn shapes (an openroad script run by hand, not part of the project) counted the pairs of a trunk's own Metal4 or Metal5 pieces less than 0.21 um apart without touching: 2,967 on the final database of the run above (2,955 of them overlapping by at most 0.40 um, that is, one-track steps, and 12 longer), and **12 on the new drawing**, all one-track steps still, for instance on ``ingress.slots.g_descriptor[11].gate.gated_clk`` at x 772.6 to 773.0 um, y 499.2 um. The 12 came from the search giving a node that it had already expanded a new parent when a cheaper way to it turned up (its estimate weighs a track more than a step costs), which changed the path behind nodes already checked against the old one. 125b706 keeps an expanded node's parent. Drawn again on the same database with it (2 threads, 00:37 to 00:56 UTC): all 507 trunks, pass 1 left the same 5 pins and pass 2 none; 30,951.9 um on Metal4, 43,514.9 um on Metal5, 15,703 vias, 72 Metal4 stubs; the trunk report **0 of 507 off the rule**, and the probe **0** pieces of a trunk closer than 0.21 um to its own. The sign-off's routing and layout checks have not read the new drawing: that needs the partition taken to its final database again.
 
-The same stage on the top's clock tree database of the run above (``TRUNK_LEVEL=top``, 8 threads, the partition's final abstract, a folder of its own): all 298 trunks drawn in pass 1 with **0 pins left** (4 searches widened), where the form of e7e78f7 had left the 2 pins of ``clock_centre14060`` in all four passes; 30,358.9 um on Metal4, 21,616.8 um on Metal5, 9,353 vias, 31 Metal4 stubs. The top's trunk report (``flow/top_trunks.tcl``) on it: **298 trunks, 0 off the rule**, 15,066.6 um of pin access. The probe of the drawn shapes counts 7 one-track steps on it, against 2,004 on the trial top's drawing of runs/024-drawn-trunks.rst, whose detailed route had passed without reading them.
+The same stage on the top's clock tree database of the run above (``TRUNK_LEVEL=top``, 8 threads, the partition's final abstract, a folder of its own): all 298 trunks drawn in pass 1 with **0 pins left** (4 searches widened), where the form of e7e78f7 had left the 2 pins of ``clock_centre14060`` in all four passes; 30,358.9 um on Metal4, 21,616.8 um on Metal5, 9,353 vias, 31 Metal4 stubs. The top's trunk report (``flow/top_trunks.tcl``) on it: **298 trunks, 0 off the rule**, 15,066.6 um of pin access. The probe of the drawn shapes counts 7 one-track steps on it, against 2,004 on the trial top's drawing of runs/024-drawn-trunks.rst, whose detailed route had passed without reading them. With 125b706 (4 threads, 00:57 to 01:07 UTC): all 298 trunks in pass 1 with 0 pins left, 30,473.1 um on Metal4, 21,840.5 um on Metal5, 10,301 vias, 31 Metal4 stubs; the top's trunk report **298 trunks, 0 off the rule** (15,478.9 um of pin access), and the probe **0** one-track steps.
 
 Open
 ----
 
-- The drawn trunks break the minimum area and spacing rules in the partition's sign-off (routing and layout DRC). d20f2fc draws the stacks at minimum area and stops most one-track steps, but 12 steps remain by the probe, the Metal2 and Metal3 runs are not kept clear of other trunks' shapes by the stage's own bookkeeping, and neither sign-off check has read the new drawing. A trial of the stage should pass the partition sign-off's routing check before a whole run is started.
-- The top's trunk stage of the whole run found no route for 2 pins of the top's centre clock net; with d20f2fc the same database drew every pin in pass 1, but why the earlier form could not is not known.
+- The drawn trunks break the minimum area and spacing rules in the partition's sign-off (routing and layout DRC). d20f2fc and 125b706 draw the stacks at minimum area and leave no one-track step by the probe on the partition's drawing, but the Metal2 and Metal3 runs are not kept clear of other trunks' shapes by the stage's own bookkeeping, and neither sign-off check has read the new drawing. A trial of the stage should pass the partition sign-off's routing check before a whole run is started.
+- The top's trunk stage of the whole run found no route for 2 pins of the top's centre clock net; with d20f2fc and 125b706 the same database drew every pin in pass 1, but why the earlier form could not is not known.
+- The partition's flow was started again from the trunk stage at 19635de (d20f2fc's drawing, before 125b706) at 00:37 UTC to see how the detailed router takes the new stacks; its first detailed route iteration ended at 9,310 violations, and it was stopped there for landing.
 - No run from an empty build has reached sign-off with the drawn trunks: this run was resumed after the partition's global route failed at 12e3d9c, and its partition sign-off and its top had not ended when this record was written. Its partition took 2 h 56 min to GDS (19 min to the trunk stage, 7 min global route, 104 min detailed route, 45 min ECO), which leaves too little of a session for the top, both sign-offs, the release runs and the hand-off after it.
 - The field of the partition's east pins is where every slow detailed route of the partition spends its time, and where global route overflowed; it carries 467 pins in 294 um of the east edge, three tracks apart on each of Metal3 and Metal5, with over a thousand cells in front of them. Spreading those pins over more of the edge, or keeping cell density down in front of them, is a floorplan change at both levels and has not been tried.
 - The extracted trunks have no coupling to the signal wires, which do not exist at global route, so global route still sees about half of the skew that the trunks have after routing; the ECO's repair covers the rest (4 hold buffers in this run).
