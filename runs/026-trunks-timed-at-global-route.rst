@@ -1,7 +1,7 @@
 Drawn trunks timed by their wires at global route
 =================================================
 
-The whole run of runs/025-whole-run-drawn-trunks.rst stopped in the partition's ECO stage, whose repair was large (257 cells, 514 nets routed again) and whose detailed route converged slowly, because global route timed the held trunks with no wire. This record gives the change that times them by their drawn wires at global route, what it measured, and the whole run made with it. The run did not reach a sign-off before this record was written.
+The whole run of runs/025-whole-run-drawn-trunks.rst stopped in the partition's ECO stage, whose repair was large (257 cells, 514 nets routed again) and whose detailed route converged slowly, because global route timed the held trunks with no wire. This record gives the change that times them by their drawn wires at global route, what it measured, and the whole run made with it. The run's partition sign-off failed on the drawn trunks' routing rules and its top stopped in the trunk stage; the record ends with the stage that draws them clean of those rules, tried on that run's clock tree databases.
 
 What global route saw of the trunks
 -----------------------------------
@@ -133,7 +133,7 @@ Open
 - The drawn trunks break the minimum area and spacing rules in the partition's sign-off (routing and layout DRC). d20f2fc and 125b706 draw the stacks at minimum area and leave no one-track step by the probe on the partition's drawing, but the Metal2 and Metal3 runs are not kept clear of other trunks' shapes by the stage's own bookkeeping, and neither sign-off check has read the new drawing. A trial of the stage should pass the partition sign-off's routing check before a whole run is started.
 - The top's trunk stage of the whole run found no route for 2 pins of the top's centre clock net; with d20f2fc and 125b706 the same database drew every pin in pass 1, but why the earlier form could not is not known.
 - The partition's flow was started again from the trunk stage at 19635de (d20f2fc's drawing, before 125b706) at 00:37 UTC to see how the detailed router takes the new stacks; its first two detailed route iterations ended at 9,310 and 2,552 violations (2,430 after the second at e7e78f7), and it was stopped there for landing.
-- No run from an empty build has reached sign-off with the drawn trunks: this run was resumed after the partition's global route failed at 12e3d9c, and its partition sign-off and its top had not ended when this record was written. Its partition took 2 h 56 min to GDS (19 min to the trunk stage, 7 min global route, 104 min detailed route, 45 min ECO), which leaves too little of a session for the top, both sign-offs, the release runs and the hand-off after it.
+- No run from an empty build has reached sign-off with the drawn trunks: this run was resumed after the partition's global route failed at 12e3d9c, its partition sign-off failed on the trunks' routing rules and its top stopped in the trunk stage. Its partition took 2 h 56 min to GDS at 13 threads (19 min to the trunk stage, 7 min global route, 104 min detailed route, 45 min ECO), so that a whole run with the top, both sign-offs, the release runs and the hand-off takes well over 5 hours.
 - The field of the partition's east pins is where every slow detailed route of the partition spends its time, and where global route overflowed; it carries 467 pins in 294 um of the east edge, three tracks apart on each of Metal3 and Metal5, with over a thousand cells in front of them. Spreading those pins over more of the edge, or keeping cell density down in front of them, is a floorplan change at both levels and has not been tried.
 - The extracted trunks have no coupling to the signal wires, which do not exist at global route, so global route still sees about half of the skew that the trunks have after routing; the ECO's repair covers the rest (4 hold buffers in this run).
 - On the trial top, the hold repair at global route put no buffer on ``tx1_ready`` and ``tx3_ready`` into their partitions (-0.31 and -0.33 ns after repair). The trial's partition view comes from its clock tree database, and whether a whole run's top shows the same is not known.
