@@ -43,6 +43,26 @@ if {$level eq "port"} {
   puts "trunks: $count input diodes on trunks"
 }
 
+# Pins over the antenna rule on the drawn trunks of an earlier pass of this
+# stage (TRUNK_ANTENNA_PINS, written below), one Tcl list of net and pin a
+# line. Their branch leaves the pin on Metal5 (below).
+set antenna_pins {}
+if {[info exists ::env(TRUNK_ANTENNA_PINS)] && $::env(TRUNK_ANTENNA_PINS) ne ""} {
+  set file [open $::env(TRUNK_ANTENNA_PINS)]
+  set antenna_pins [split [string trim [read $file]] \n]
+  close $file
+}
+array set jumper_pin {}
+foreach line $antenna_pins {
+  lassign $line net_name pin_name
+  set net [$block findNet $net_name]
+  set iterm [$block findITerm $pin_name]
+  if {$net eq "NULL" || $iterm eq "NULL" || [$iterm getNet] ne $net} {
+    error "TRUNK_ANTENNA_PINS names $pin_name on $net_name, which is not a pin of that net"
+  }
+  set jumper_pin($pin_name) 1
+}
+
 # Supplies are joined before the cells are kept from change, after which
 # global_connect leaves them.
 global_connect
@@ -299,6 +319,9 @@ proc gap {a b} {
 }
 
 set plane [expr {$columns * $rows}]
+# the Metal4 landing of a pin whose branch leaves it on Metal5, while the
+# branch is searched (none: -1)
+set jumper_landing -1
 proc node {layer k j} {
   expr {$layer * $::plane + $j * $::columns + $k}
 }
@@ -636,7 +659,7 @@ proc beside_own_wire {layer k j} {
       } else {
         set index [expr {($j + $along) * $columns + $k + $across}]
       }
-      if {[info exists tree($index)]} {
+      if {[info exists tree($index)] || $index == $::jumper_landing} {
         return 1
       }
     }
@@ -716,6 +739,8 @@ proc search {owner sources window limit {goal ""}} {
       lassign $move next_layer nk nj step
       if {$nk < $k_low || $nk > $k_high || $nj < $j_low || $nj > $j_high} continue
       set next [expr {$next_layer * $plane + $nj * $columns + $nk}]
+      # a branch that leaves its pin on Metal5 does not come back to it
+      if {$next == $::jumper_landing} continue
       set value [lindex $grid([lindex $layer_names $next_layer]) [expr {$nj * $columns + $nk}]]
       if {$value != 0} {
         if {$value != $owner} continue
@@ -761,7 +786,18 @@ proc search {owner sources window limit {goal ""}} {
       set cost($next) $total
       set parent($next) $current
       set estimate [expr {16 * ($nk < $tk1 ? $tk1 - $nk : ($nk > $tk2 ? $nk - $tk2 : 0)) + 14 * ($nj < $tj1 ? $tj1 - $nj : ($nj > $tj2 ? $nj - $tj2 : 0))}]
-      lappend bucket([expr {max($f, $total + $estimate)}]) [list $next $total]
+      # Each node is queued at its own cost and estimate, which can lie below
+      # the bucket being expanded, since the estimate counts twice. Queued at
+      # that bucket instead, every node that a straight run reached went in
+      # one bucket, taken last in first, and a via, once the run had gained
+      # its cost, was taken first: trunks left in stairs with a via every few
+      # tracks, 611 vias on 1,071 um of the top's centre clock net, at 20 ohm
+      # a cut 0.4 ns of wire delay at the fast corner.
+      set key [expr {$total + $estimate}]
+      lappend bucket($key) [list $next $total]
+      if {$key < $f} {
+        set f $key
+      }
     }
   }
 }
@@ -799,6 +835,8 @@ set fresh(Metal5) $grid(Metal5)
 set first {}
 set widened 0
 for {set pass 1} {$pass <= 4} {incr pass} {
+  set jumpers 0
+  set jumper_faults {}
   set grid(Metal4) $fresh(Metal4)
   set grid(Metal5) $fresh(Metal5)
   set routes {}
@@ -822,6 +860,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
       foreach stack [dict get $stacks $name] {
         set iterm [lindex $stack 0]
         set start [node 0 [lindex $stack 4] [lindex $stack 5]]
+        set start_pin($start) "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
         if {[$iterm isOutputSignal]} {
           set driver $start
         } else {
@@ -864,6 +903,23 @@ for {set pass 1} {$pass <= 4} {incr pass} {
       lassign $best start distance k j
       set starts [lsearch -all -inline -not -exact $starts $start]
 
+      # A pin over the antenna rule in an earlier pass leaves its landing
+      # by a via up to Metal5, so that at Metal4's etch the gate sees only
+      # its landing: the trunk's Metal4 behind the via joins the driver's
+      # side first.
+      set source $start
+      if {[info exists start_pin($start)] && [info exists jumper_pin($start_pin($start))]} {
+        set above [expr {$plane + $start % $plane}]
+        set value [lindex $grid(Metal5) [expr {$start % $plane}]]
+        if {($value == 0 || $value == $owner) && ![info exists tree($above)]} {
+          set source $above
+          set jumper_landing $start
+          incr jumpers
+        } else {
+          lappend jumper_faults $start_pin($start)
+        }
+      }
+
       # from the pin to the tree in a narrow window, then from the whole
       # tree to the pin in a wide one
       set path ""
@@ -872,12 +928,20 @@ for {set pass 1} {$pass <= 4} {incr pass} {
         set window [list [expr {max(0, min($k, $tk1) - $margin)}] [expr {max(0, min($j, $tj1) - $margin)}] \
           [expr {min($columns - 1, max($k, $tk2) + $margin)}] [expr {min($rows - 1, max($j, $tj2) + $margin)}]]
         if {$margin == 40} {
-          set path [search $owner [list $start] $window 200000]
+          set path [search $owner [list $source] $window 200000]
         } else {
-          set path [search $owner [array names tree] $window 800000 $start]
+          set path [search $owner [array names tree] $window 800000 $source]
         }
         if {$path ne ""} break
         incr widened
+      }
+      set jumper_landing -1
+      if {$path ne "" && $source != $start} {
+        if {[lindex $path 0] == $source} {
+          set path [linsert $path 0 $start]
+        } else {
+          lappend path $start
+        }
       }
       if {$path eq ""} {
         lappend faults "$name at column $k row $j"
@@ -902,7 +966,10 @@ for {set pass 1} {$pass <= 4} {incr pass} {
       lappend failed $net
     }
   }
-  puts "trunks: pass $pass, [llength $sequence] nets, [llength $route_faults] pins without a route, $widened searches widened"
+  puts "trunks: pass $pass, [llength $sequence] nets, [llength $route_faults] pins without a route, $widened searches widened, $jumpers of [array size jumper_pin] pins over the antenna rule left on Metal5"
+  if {[llength $jumper_faults]} {
+    error "no free Metal5 above the landing of [llength $jumper_faults] pins over the antenna rule: [lsort -unique $jumper_faults]"
+  }
   if {[llength $route_faults]} {
     puts "trunks: without a route [lrange $route_faults 0 9]"
   }
@@ -1111,3 +1178,74 @@ puts [format "trunks: Metal2 and Metal3 at each pin stack %.3f um long, %d Metal
   [expr {(2 * $patch(Metal2) + [[$tech findLayer Metal2] getWidth]) / double($units)}] $stubs]
 
 write_db $build/6_trunks.odb
+
+# The antenna rule on the drawn trunks, the only nets with a wire here. A
+# trunk's long Metal4 run reaches the gate under it before its Metal5 joins
+# the driver (a cumulative area ratio of 203 to 323 on six pins, against 200,
+# once the trunks ran straight). The stage then runs again from the clock
+# tree database, with each such pin's branch leaving it on Metal5, up to
+# three passes in all. A diode beside the pin did not serve: its own stack
+# joined the trunk over Metal5, so at Metal4's etch it was not on the gate.
+# The report that check_antennas writes to a file appears only once the
+# session ends, so its verbose log, every net's ratios, is read here.
+set antenna_report $reports/trunks_antennas.rpt
+tee -quiet -variable summary {check_antennas -verbose}
+set file [open $antenna_report w]
+puts $file $summary
+close $file
+if {![regexp {Found (\d+) net violations} $summary -> violated_nets]} {
+  error "check_antennas gave no count of nets: [string range $summary end-500 end]"
+}
+set violators {}
+set net_name ""
+set pin_name ""
+foreach line [split $summary \n] {
+  if {[regexp {^Net: (\S+)} $line -> net_name]} {
+    set pin_name ""
+  } elseif {[regexp {^\s+Pin: +(\S+)} $line -> pin_name]} {
+  } elseif {[string match *VIOLATED* $line]} {
+    if {$net_name eq "" || $pin_name eq ""} {
+      error "$antenna_report: a violation with no net or pin: $line"
+    }
+    # the report escapes brackets that the database's names may not have
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $net_name]]
+    }
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+    }
+    if {$net eq "NULL" || $iterm eq "NULL"} {
+      error "$antenna_report: no net $net_name or pin $pin_name in the database"
+    }
+    set entry [list [$net getName] "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$entry ni $violators} {
+      lappend violators $entry
+    }
+  }
+}
+set nets_seen [lsort -unique [lmap entry $violators {lindex $entry 0}]]
+if {[llength $nets_seen] != $violated_nets} {
+  error "$antenna_report lists [llength $nets_seen] nets over the antenna rule, check_antennas counted $violated_nets"
+}
+puts "trunks: [llength $violators] pins on $violated_nets drawn trunks over the antenna rule"
+if {[llength $violators]} {
+  set pass [expr {[info exists ::env(TRUNK_ANTENNA_PASS)] ? $::env(TRUNK_ANTENNA_PASS) + 1 : 2}]
+  if {$pass > 3} {
+    error "drawn trunks still over the antenna rule after 3 passes: $violators"
+  }
+  # one Tcl list a line: net and pin
+  set pins_file $build/trunks_antenna_pins.$pass.txt
+  set file [open $pins_file w]
+  puts $file [join [lsort -unique [concat $antenna_pins $violators]] \n]
+  close $file
+  set ::env(TRUNK_ANTENNA_PINS) $pins_file
+  set ::env(TRUNK_ANTENNA_PASS) $pass
+  set log $build/logs/trunks_pass$pass.log
+  puts "trunks: pass $pass of the stage, leaving on Metal5 [llength [split [string trim [exec cat $pins_file]] \n]] pins ($log)"
+  if {[catch {exec openroad -threads [ord::thread_count] -exit [info script] > $log 2>@1} message]} {
+    error "trunk stage pass $pass failed ($log): $message"
+  }
+  puts "trunks: pass $pass wrote $build/6_trunks.odb with no drawn trunk over the antenna rule"
+}
