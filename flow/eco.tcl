@@ -206,7 +206,14 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+# The placement check reads a held trunk's special shapes, its pin stack
+# over each cell that it reaches, as a blocked layer: DPL-0010 on all 1,332
+# cells on the partition's trunks, which pass with the trunks' regular wires
+# (probe on the routed database of the partition at 9b5bea5). So the check
+# runs with the regular wires, and the trunks are held again after it.
+longlife_release_trunks $trunks
 check_placement
+longlife_hold_trunks $trunks
 longlife_keep_trunk_gates $gates
 
 # A net is routed again when its pins changed or a cell on it moved or
