@@ -135,3 +135,44 @@ proc top_pad_cells_without_access {trunks missing} {
   }
   return [llength $names]
 }
+
+# Cells on the drawn trunks (flow/trunks.tcl) stay where the trunk stage
+# locked them, since the drawn wires end on their pins. repair_antennas left
+# cells PLACED that were LOCKED: 5 of the top's counter clock gates after the
+# global route stage's antenna repair, one more after the detailed route
+# stage's (make signoff at dadce66, runs/027). The detailed route stage's
+# legalisation then moved the 5 by 2.9 to 8.2 um off their trunks' pin
+# stacks, and the ECO's extraction found their clock pins open. The state of
+# every such cell is taken before a command that may change it, and set back
+# after it; a cell that moved or changed master stops the stage.
+proc longlife_trunk_cells {trunks} {
+  set state {}
+  foreach net $trunks {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      dict set state [$inst getName] [list $inst [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+    }
+  }
+  return $state
+}
+
+proc longlife_relock_trunk_cells {state what} {
+  set moved {}
+  set relocked 0
+  dict for {name cell} $state {
+    lassign $cell inst master x y orient status
+    if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne [list $x $y]
+        || [$inst getOrient] ne $orient} {
+      lappend moved $name
+    } elseif {[$inst getPlacementStatus] ne $status} {
+      $inst setPlacementStatus $status
+      incr relocked
+    }
+  }
+  if {[llength $moved]} {
+    error "$what moved or changed [llength $moved] cells on drawn trunks, such as [lrange $moved 0 9]"
+  }
+  puts "trunk cells: $relocked of [dict size $state] set back to their placement status after $what"
+  return $relocked
+}

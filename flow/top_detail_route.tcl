@@ -28,6 +28,18 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 # The trunks come held from global route.
 longlife_require_held $trunks
 set drawn [longlife_trunk_shapes $trunks]
+# Every cell on a trunk comes locked from global route, since the padding
+# below legalises the cells around pins without access.
+set trunk_cells [longlife_trunk_cells $trunks]
+set unlocked {}
+dict for {name cell} $trunk_cells {
+  if {[lindex $cell end] ne "LOCKED"} {
+    lappend unlocked $name
+  }
+}
+if {[llength $unlocked]} {
+  error "[llength $unlocked] cells on drawn trunks are not locked at the start of detailed route, such as [lrange $unlocked 0 9]"
+}
 
 # The run stops at the iteration limit when it does not converge, and the
 # stage then fails on the violations left.
@@ -54,6 +66,7 @@ while {[catch {tee -variable route_log [list longlife_route_beside_trunks $trunk
   puts "droute: [llength $missing] pins without access point, $padded cells padded in round $padding_round"
 }
 puts "droute: routed after $padding_round rounds of padding"
+longlife_relock_trunk_cells $trunk_cells "the padding"
 
 # Nets that still break the antenna rule get diodes, in room that the fill
 # gives up, and are routed again.
@@ -61,6 +74,7 @@ set round 0
 while {[check_antennas] && $round < 3} {
   remove_fillers
   longlife_beside_trunks $trunks {repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10}
+  longlife_relock_trunk_cells $trunk_cells "the antenna repair"
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   longlife_route_beside_trunks $trunks {*}$route_arguments

@@ -52,6 +52,7 @@ require_supplies
 # The global router gives a net with a wire no route, and takes the wire's
 # tracks off its capacity, so the drawn trunks stay as they are here.
 set trunks [top_trunk_rule]
+set trunk_cells [longlife_trunk_cells $trunks]
 longlife_extract_trunks $trunks
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
@@ -92,6 +93,7 @@ global_route -congestion_iterations 100 -verbose -congestion_report_file $report
 # The router then reroutes the touched nets. No repair follows, because the
 # resizer refuses the parasitics left by the diode repair (EST-0104).
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+longlife_relock_trunk_cells $trunk_cells "the antenna repair"
 global_connect
 
 # The reroute of the repaired nets can take a detour, which left a buffer
@@ -134,6 +136,7 @@ tee -file $reports/groute_antennas.rpt {check_antennas -verbose}
 longlife_estimate_with_trunks
 report_clock_fanout groute
 report_timing_summary groute
+longlife_relock_trunk_cells $trunk_cells "global route"
 write_guides $build/7_groute.guide
 set guided 0
 set guides 0
