@@ -330,3 +330,12 @@ One row for each run that decided something. Setup and hold are at the slow long
      - 0
      - detailed router 0 (partition; trial top); sign-off routing check 6,544 and layout DRC 6,552 on the partition's trunks
      - 
+   * - 027-straight-trunks
+     - swf_port and swf_top, make signoff at dadce66 resumed in a build whose stages to the clock tree came from a start at db543dd from an empty build; top run again from its clock tree at 68e0315
+     - partition sign-off: SIGNOFF PASS swf_port, 29 checks passed; top ECO stopped (5 clock gates moved off their trunks); top run again
+     - +0.348 (partition sign-off)
+     - 0
+     - +0.038 (partition sign-off)
+     - 0
+     - 0 (partition sign-off routing and layout DRC)
+     - 531,500 cell area (partition sign-off)

@@ -10,9 +10,11 @@ The routed top of `make signoff` at e3bad96 (runs/022-whole-run.rst), 4,052 x 2,
 
 **The design is not signed off.** `make signoff` at e3bad96, run as one invocation from a clean clone with an empty `build/` (runs/022-whole-run.rst), gave **SIGNOFF PASS** on both levels, `swf_port` and `swf_top`, with `--record`, and `signoff run --release` on its databases gave SIGNOFF PASS on both levels. Every script of the project passes but one: the trunk reports find clock trunks off their layer rule at both levels, so the target ends with `signoff: failed: trunks`. Flat timing passes since it joins the parasitics of the nets that cross a partition's edge (runs/021-flat-boundary-parasitics.rst); before, it timed every partition output with no wire and read a hold miss at slow that was not there. The open items are in `signoff/pending`:
 
-- clock trunks off Metal4 and Metal5 at release 1.0: 58 of 507 in the partition and 69 of 316 at the top, with short Metal3 and Metal2 runs that the detailed router kept between nearby pins (three attempts, listed). The fourth attempt, below, draws the trunks in the flow; it has not yet been through a whole run to sign-off.
+- clock trunks off Metal4 and Metal5 at release 1.0: 58 of 507 in the partition and 69 of 316 at the top, with short Metal3 and Metal2 runs that the detailed router kept between nearby pins (three attempts, listed). The fourth attempt, below, draws the trunks in the flow; the partition has passed its sign-off with it, and no whole run from an empty build has yet.
 
-Release 1.1 is in progress and has no sign-off of its own. Its flow draws every clock trunk itself, in a stage between the clock tree and global route (`flow/trunks.tcl`), holds the drawn wires through routing (`flow/trunk_wires.tcl`), and times them by their extracted wires at global route, so that hold is repaired before detailed routing rather than in the ECO stage; the specification describes it under Clock tree. In the run of runs/026-trunks-timed-at-global-route.rst (`make signoff` at e7e78f7, resumed in the folder of a start at 12e3d9c from an empty build, so not one run from an empty build) the partition reached its final database with all 507 trunks drawn and kept, 0 of them off the rule by the partition's trunk report, 0 routing and 0 antenna faults, and an ECO that changed 20 cells and routed 38 nets again (257 and 514 at 0f727ee, runs/025-whole-run-drawn-trunks.rst); the partition's sign-off then **failed its routing check with 6,544 faults, all on the drawn trunks**: every pin stack's Metal2 and most Metal3 landings are under the minimum area (1,838 and 1,671), and the trunks' own Metal4 and Metal5 runs sit on neighbouring tracks where the drawing steps one track across (845 and 2,130 spacing faults), while its other checks passed; the layout DRC found the same, and the partition's sign-off ended SIGNOFF FAIL (27 checks passed; routing and DRC failed). The top's trunk stage of that run found no route for 2 pins of the top's centre clock net, so the run ended there. The trunk stage now draws each pin stack's Metal2 and Metal3 at the minimum area and makes no one-track step (d20f2fc, 125b706; on the partition's clock tree database the trunks' own pieces closer than 0.21 um went from 2,967 to 0 by a probe of the drawn shapes, 0 of 507 off the rule); on the top's clock tree database of that run the stage drew all 298 trunks, 0 off the rule, with 0 such steps; neither sign-off check has read that drawing yet. A trial top (built on the partition's clock-tree views, runs/024-drawn-trunks.rst and runs/026) went through detailed routing with 0 routing faults, 0 antenna faults and all 288 trunks kept and 0 off the rule. The detailed routes of the partition converge slowly in the field of its 467 east pins, which took most of the run's 104-minute detailed route and 45-minute ECO. The bench's checks of release 1.1 pass in that run: the four-state run, workload seeds 1 to 20, replay seeds 1 to 20 under the drain bound, and the stale ack case with its negative run.
+Release 1.1 is in progress and has no sign-off of its own: no `make signoff` from an empty build has passed with it yet. Its flow draws every clock trunk itself, in a stage between the clock tree and global route (`flow/trunks.tcl`), holds the drawn wires through routing (`flow/trunk_wires.tcl`), and times them by their extracted wires at global route, so that hold is repaired before detailed routing; the specification describes it under Clock tree. The drawing runs each branch straight and changes layer only to turn (9b5bea5; before, every branch climbed in stairs with a via every few tracks, 611 vias on the top's 1,071 um centre clock net, whose 20 ohm cuts left the top's `tx?_ready` inputs 0.43 ns short of hold), leaves a pin on Metal5 where a long Metal4 run would break the antenna rule, and draws each pin stack's Metal2 and Metal3 at the layers' minimum area with no one-track step.
+
+In `make signoff` at dadce66 (runs/027-straight-trunks.rst; resumed in a build whose stages to the clock tree came from a start at db543dd from an empty build, and at dadce66 from the partition's ECO on, so not one run from an empty build) **the partition's sign-off passed with all 507 trunks drawn: SIGNOFF PASS swf_port**, 29 checks passed, routing and layout DRC among them (both failed on the trunks in runs/026-trunks-timed-at-global-route.rst), setup +0.348 ns, hold +0.038 ns, 35.88 mW, and the partition's trunk report finds 0 of 507 trunks off the rule on its final database. The partition's detailed route took 20 minutes and its ECO 6 (104 and 45 in runs/026). The top of that run routed with all 293 trunks drawn and kept and 0 routing and antenna faults, but its ECO found 5 clock gates cut off their trunks: the antenna repair had unlocked them and the detailed route stage's padding moved them. 68e0315 keeps them locked, and the top was being run again from its clock tree when this was written (runs/027). The bench's checks of release 1.1 pass in that run: the four-state run, workload seeds 1 to 20, replay seeds 1 to 20 under the drain bound, and the stale ack case with its negative run.
 
 The workload figure depends on the traffic seed and the measurement window. Over the 4,000 cycles of the sign-off run, 2 of 44 seeds of the bench's generator (`+seed=1` to `44` of `test=workload`) give under 5.0 Gb/s on the slowest port, because now and then a port's packets run out in all four ingress buffers while these hold packets for ports whose egress buffers are full. Over 400,000 cycles every one of the 44 seeds gives 5.023 Gb/s or more, and `make workload-seeds` holds seeds 1 to 20 to 5.0 Gb/s over that window (runs/017-workload-seeds.rst). A stale ack from before a core reset alone can still free a packet and synchronise an egress falsely (review row R19). This rests on the link layer, which must discard such acks, and `test=core_reset` shows both the rule kept and, with `+stale_ack_passed`, the packet lost (runs/023-replay-bound-stale-ack.rst). The link partner must resend its highest priority first after a retry (R18), and the bench's link model does so in every run, with `test=resend_order` as its own test.
 
@@ -32,7 +34,7 @@ Figures below are from `make signoff` at e3bad96 (runs/022-whole-run.rst), relea
 | slew, data and clock nets, every corner | at most 1.0 and 0.45 ns | worst 0.876 ns at the top, SRAM inputs within their own limit in the partition | both sign-offs |
 | static IR drop, each level | at most 1.5%, 3% in sum | partition 0.117%, top 0.531%, 0.648% in sum | both sign-offs |
 | power, typical corner, workload activity | | partition 35.75 mW, top 164.75 mW with its four partitions | both sign-offs |
-| clock trunks on Metal4 and Metal5 at 0.40 um | none off the rule | release 1.0: partition 58 of 507 off, top 69 of 316 off (open); drawn trunks: partition 0 of 507 off on the final database of the run at e7e78f7, trial top 0 of 288 off after its detailed route; no whole run to sign-off yet | `make trunk-doc`, doc/clock_trunks.rst; runs/026-trunks-timed-at-global-route.rst |
+| clock trunks on Metal4 and Metal5 at 0.40 um | none off the rule | release 1.0: partition 58 of 507 off, top 69 of 316 off (open); drawn trunks: partition 0 of 507 off on the final database of `make signoff` at dadce66, whose partition sign-off passed; no whole run from an empty build to sign-off yet | `make trunk-doc`, doc/clock_trunks.rst; runs/027-straight-trunks.rst |
 | DRC and LVS | no fault | none at either level | both sign-offs |
 | clock buffer fanout | at most 8 | at most 8 at both levels | both sign-offs |
 | partition cells at synthesis, 22 slots | about 14,000 planned | 19,340 | partition sign-off |
