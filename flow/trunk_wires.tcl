@@ -150,6 +150,12 @@ proc longlife_require_held {trunks} {
 # of the cells it moves. So the held trunks' pins leave their nets for each
 # detailed route and antenna repair, and rejoin them after. Their shapes
 # stay obstructions, and the cells' pin shapes stay as the router found them.
+#
+# The antenna repair also left cells PLACED that the trunk stage had LOCKED
+# (one in the partition's detailed route of make signoff at dadce66, five at
+# the top's global route, which a later legalisation then moved off their
+# pin stacks), so each cell on a trunk gets its placement status back after
+# the command, and the command fails if such a cell moved or changed master.
 proc longlife_beside_trunks {trunks command} {
   # every cell on a trunk, with its own flag, before any pin leaves its net
   set cells {}
@@ -158,7 +164,8 @@ proc longlife_beside_trunks {trunks command} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {![dict exists $cells [$inst getName]]} {
-        dict set cells [$inst getName] [list $inst [$inst isDoNotTouch]]
+        dict set cells [$inst getName] [list $inst [$inst isDoNotTouch] [[$inst getMaster] getName] \
+          [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
       }
       lappend pins [list $iterm $net]
     }
@@ -177,15 +184,29 @@ proc longlife_beside_trunks {trunks command} {
     lassign $pin iterm net
     $iterm connect $net
   }
+  set moved {}
+  set relocked 0
   dict for {name cell} $cells {
-    lassign $cell inst kept
+    lassign $cell inst kept master location orient status
     $inst setDoNotTouch $kept
+    if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+      lappend moved $name
+    } elseif {[$inst getPlacementStatus] ne $status} {
+      $inst setPlacementStatus $status
+      incr relocked
+    }
   }
   foreach net $trunks {
     $net setDoNotTouch 1
   }
   if {$failed} {
     return -options $options $message
+  }
+  if {[llength $moved]} {
+    error "[lindex [regexp -inline {\S+} $command] 0] moved or changed [llength $moved] cells on drawn trunks, such as [lrange $moved 0 9]"
+  }
+  if {$relocked} {
+    puts "trunk cells: $relocked set back to their placement status after [lindex [regexp -inline {\S+} $command] 0]"
   }
 }
 
