@@ -128,7 +128,7 @@ Open
 ----
 
 - No ``make signoff`` from an empty build has passed with the drawn trunks. This run reused the stages to the clock tree from a start at db543dd (their inputs' content unchanged), moved to dadce66 at the partition's ECO, and ran the top again at 68e0315; release 1.1 needs one run from an empty build, then its release runs, hand-off and trunk document.
-- The partition's stages do not yet set trunk cells back to LOCKED after an antenna repair: the partition's detailed route stage left ``egress.fifo.entries[3].gate.gate`` PLACED (not moved) in this run, and the ECO stages of both levels repair antennas beside the trunks with no such step. 68e0315 covers the top's global and detailed route stages only, so that the partition's databases of this run stay valid.
+- The partition's detailed route stage left ``egress.fifo.entries[3].gate.gate`` PLACED (not moved) in this run. 68e0315 covers the top's global and detailed route stages only, so that the partition's databases of this run stay valid; 9fc82ca sets each trunk cell's status back after every command run beside the trunks (the detailed routes and antenna repairs of both levels' detailed route and ECO stages) and fails if one moved. It was seen to work and to fail on a moved cell in a session on the partition's final database, and no stage has run with it yet.
 - The partition's sign-off names four surviving mutants (above); the bench has no test that catches them yet.
 - The extracted trunks have no coupling to the signal wires at global route; the partition's ECO needed 1 hold buffer in this run.
 - The field of the partition's 467 east pins, which made every detailed route slow before, no longer dominates with the straight trunks (detailed route 20 minutes, ECO 6); no floorplan change was made for it.
