@@ -791,7 +791,7 @@ proc search {owner sources window limit {goal ""}} {
       # that bucket instead, every node that a straight run reached went in
       # one bucket, taken last in first, and a via, once the run had gained
       # its cost, was taken first: trunks left in stairs with a via every few
-      # tracks, 611 vias on 1,071 um of the top's centre clock net, at 20 ohm
+      # tracks, 611 vias on 2,141 um of the top's centre clock net, at 20 ohm
       # a cut 0.4 ns of wire delay at the fast corner.
       set key [expr {$total + $estimate}]
       lappend bucket($key) [list $next $total]
@@ -1162,6 +1162,12 @@ foreach net $trunks {
         $encoder newPath [$tech findLayer Metal2] $wire_type
         $encoder addPoint [expr {$k * $pitch_x}] [expr {$j * $pitch_y}]
         $encoder addTechVia [$tech findVia Via2_YX]
+        # the Metal3 between the vias at the layer's minimum area, across, as
+        # at a cell's pin stack: the top's clk and pclk ports on Metal2 had
+        # only the vias' enclosures there (2 minimum area faults at sign-off)
+        $encoder newPath [$tech findLayer Metal3] $wire_type
+        $encoder addPoint [expr {$k * $pitch_x - $patch(Metal3)}] [expr {$j * $pitch_y}]
+        $encoder addPoint [expr {$k * $pitch_x + $patch(Metal3)}] [expr {$j * $pitch_y}]
       }
       if {$pin_layer in {Metal2 Metal3}} {
         $encoder newPath [$tech findLayer Metal3] $wire_type
