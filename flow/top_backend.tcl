@@ -141,7 +141,7 @@ proc top_pad_cells_without_access {trunks missing} {
 # cells PLACED that were LOCKED: 5 of the top's counter clock gates after the
 # global route stage's antenna repair, one more after the detailed route
 # stage's (make signoff at dadce66, runs/027). The detailed route stage's
-# legalisation then moved the 5 by 1.4 to 4.1 um off their trunks' pin
+# legalisation then moved the 5 by 2.9 to 8.2 um off their trunks' pin
 # stacks, and the ECO's extraction found their clock pins open. The state of
 # every such cell is taken before a command that may change it, and set back
 # after it; a cell that moved or changed master stops the stage.

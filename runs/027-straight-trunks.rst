@@ -12,7 +12,7 @@ Beside it, a trial top (2 threads, a folder of its own) took the top's clock tre
 
 - the top's registers at 1.698 ns, the partition's ``clk`` pin at 1.210 ns, and the partition's view asks for 0.915 ns of hold at ``tx_ready``; at the slow corner the path had 0.739 ns of setup slack, too little for the delay that hold needs at fast;
 - on the way to the partition's pin, the net ``clock_centre14060`` from the top's centre buffer to the four partition clock buffers took **0.401 ns of wire delay and 0.762 ns of transition at the fast corner**, on 0.264 pF;
-- that net's drawing (``openroad -python`` over its wire paths): 1,070.6 um of wire in **1,221 straight runs with 611 vias**, climbing diagonally from the centre at x 1,014 um with a Metal4 run of about 1.7 um and a Metal5 run of about 1.4 um each step; its extracted network (``6_trunks.typ.spef``) has 342 resistors summing 13.3 kOhm, mostly 42 to 48 ohm each. The kit's LEF gives each cut 20 ohm, as much as about 80 um of the 0.40 um Metal4.
+- that net's drawing (``openroad -python`` over its wire paths): 2,141.2 um of wire in **1,221 straight runs with 611 vias**, climbing diagonally from the centre at x 2,028 um with a Metal4 run of about 3.4 um and a Metal5 run of about 2.9 um each step; its extracted network (``6_trunks.typ.spef``) has 342 resistors summing 13.3 kOhm, mostly 42 to 48 ohm each. The kit's LEF gives each cut 20 ohm, as much as about 80 um of the 0.40 um Metal4.
 
 The cause is in the stage's search (``flow/trunks.tcl``, ``search``). Its estimate counts twice, and each node was queued in the bucket ``max(f, cost + estimate)``: every node reached by a straight run toward the target went into the bucket being expanded, taken last in first out, and a via, which the moves list last, was taken first as soon as the run had gained its 50 units of cost. 9b5bea5 queues each node at its own cost and estimate and lowers the bucket being expanded when a node goes below it; a branch now runs straight and changes layer only to turn or at an obstruction.
 
@@ -55,7 +55,7 @@ The cause is in the stage's search (``flow/trunks.tcl``, ``search``). Its estima
 The antenna rule on straight runs
 ---------------------------------
 
-With the straight drawing the trial top's global route stopped in ``repair_antennas`` (ODB-0373: a diode cannot join a kept trunk). ``check_antennas`` on the drawn trunks alone finds **4 pins at the top and 2 in the partition** over the cumulative area ratio of 200 on Metal4: 203.46 (``u_crossbar.g_in[0].u_gate.gate/CLK``), 257.47, 323.01 and 231.75 at the top, 284.96 (``ingress.output_gate.gate/CLK``) and 203.31 (``ingress.array_high.memory.clock_buffer/A``) in the partition. Each is a Metal4 run of tens of um (80 um for the SRAM clock buffer's pin) that reaches the gate through the pin stack while its Metal5 joins the driver's side, so that at Metal4's etch only the gate is on it.
+With the straight drawing the trial top's global route stopped in ``repair_antennas`` (ODB-0373: a diode cannot join a kept trunk). ``check_antennas`` on the drawn trunks alone finds **4 pins at the top and 2 in the partition** over the cumulative area ratio of 200 on Metal4: 203.46 (``u_crossbar.g_in[0].u_gate.gate/CLK``), 257.47, 323.01 and 231.75 at the top, 284.96 (``ingress.output_gate.gate/CLK``) and 203.31 (``ingress.array_high.memory.clock_buffer/A``) in the partition. Each is a Metal4 run of tens of um (about 160 um for the SRAM clock buffer's pin) that reaches the gate through the pin stack while its Metal5 joins the driver's side, so that at Metal4's etch only the gate is on it.
 
 The stage now checks the drawn trunks with ``check_antennas -verbose`` (its log, written to ``reports/trunks_antennas.rpt``; the report that ``check_antennas -report_file`` writes appeared only once the session ended) and, while a pin is over the rule, runs again from the clock tree database in a session of its own, with each such pin's branch leaving its Metal4 landing by a via up to Metal5 (a jumper at the pin), up to three passes. A first form put an antenna diode beside each such pin, drawn with its trunk: the partition's SRAM clock buffer stayed over the rule in passes 2 and 3, since the diode's own stack joined the trunk over Metal5, and that form was dropped before it landed. With the jumpers, pass 2 found **0 pins over the rule** at both levels (trials on the same databases, and in the run below). Seen to fail on bad input (top, 2 threads): a pin list naming ``clkbuf_leaf_196_clk_regs/A`` on ``clknet_leaf_2_clk`` stopped the stage with "TRUNK_ANTENNA_PINS names clkbuf_leaf_196_clk_regs/A on clknet_leaf_2_clk, which is not a pin of that net"; ``TRUNK_ANTENNA_PASS=3`` stopped it after its first drawing with "drawn trunks still over the antenna rule after 3 passes" and the 4 pins.
 
@@ -120,9 +120,36 @@ The top's stages ran beside the partition's sign-off on 8 threads, on the partit
      - extraction 15 s
      - 10 cells new, moved or resized and 19 nets routed again, its route 0 after 4 iterations; then **stopped**: "8 nets are routed to only some of their pins after the ECO" (``report_parasitic_annotation``)
 
-The 8 nets are the clock and gated clock nets of 5 of the top's counter clock gates, ``u_counters.g_counter[0]``, ``[3]``, ``[28]``, ``[29]`` and ``[32]`` (``sg13g2_slgcp_1``): their ``CLK`` pins are missing from their leaf clock nets in the extraction of the routed database already (``8_droute.typ.spef``), and their ``GCLK`` nets reach no load. Comparing the cells on the top's trunks in each later stage database with the trunk stage's (``openroad -python``, 1,113 cells, all LOCKED there): in ``7_groute.odb`` those 5 gates are **PLACED**, where the trunk stage had LOCKED them, at the same places; in ``8_droute.odb`` they have **moved** by 1.4 to 4.1 um (``g_counter[28]`` from x 1,068.48 to 1,072.56 um), and one more gate (``g_counter[23]``) is PLACED, not moved. The global route stage's check that repair left the trunk cells alone (``longlife_keep_trunk_gates``) runs before its antenna repair, so the status was lost in ``repair_antennas`` or after it, and the detailed route stage's padding of cells round pins without access then legalised the 5 away from their pin stacks. In the partition the same comparison finds no cell moved and one (``egress.fifo.entries[3].gate.gate``) left PLACED by the detailed route stage.
+The 8 nets are the clock and gated clock nets of 5 of the top's counter clock gates, ``u_counters.g_counter[0]``, ``[3]``, ``[28]``, ``[29]`` and ``[32]`` (``sg13g2_slgcp_1``): their ``CLK`` pins are missing from their leaf clock nets in the extraction of the routed database already (``8_droute.typ.spef``), and their ``GCLK`` nets reach no load. Comparing the cells on the top's trunks in each later stage database with the trunk stage's (``openroad -python``, 1,113 cells, all LOCKED there): in ``7_groute.odb`` those 5 gates are **PLACED**, where the trunk stage had LOCKED them, at the same places; in ``8_droute.odb`` they have **moved** by 2.9 to 8.2 um (``g_counter[28]`` from x 2,136.96 to 2,145.12 um), and one more gate (``g_counter[23]``) is PLACED, not moved. The global route stage's check that repair left the trunk cells alone (``longlife_keep_trunk_gates``) runs before its antenna repair, so the status was lost in ``repair_antennas`` or after it, and the detailed route stage's padding of cells round pins without access then legalised the 5 away from their pin stacks. In the partition the same comparison finds no cell moved and one (``egress.fifo.entries[3].gate.gate``) left PLACED by the detailed route stage.
 
 68e0315 makes the top's global and detailed route stages take the state of every cell on a trunk, set it back after each antenna repair and after the padding, and stop if such a cell moved or changed master; the detailed route stage also stops if a trunk cell reaches it unlocked, seen to fail on the first pass's global route database (2 threads): "5 cells on drawn trunks are not locked at the start of detailed route", naming the 5 gates. The top's stages were run again from its clock tree (``make top-gds top-abstract THREADS=13`` in the same clone, moved to 68e0315, at 05:35 UTC; the partition's databases and views are those above).
+
+.. list-table:: top stages run again at 68e0315 (``build/swf_top/logs/``, 13 threads)
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - clock tree
+     - 149 s
+     -
+   * - trunk stage
+     - 550 s, both passes
+     - the same drawing as in the first pass (293 trunks; 4 pins over the antenna rule in pass 1, 0 in pass 2)
+   * - global route
+     - 513 s
+     - unrepaired setup +0.19 ns, hold +0.03 ns; after repair +0.22 ns and +0.04 ns; "trunk cells: 5 of 1113 set back to their placement status after the antenna repair", the same 5 gates, now LOCKED again before any legalisation
+   * - detailed route
+     - 1,676 s
+     - 35 pins without an access point, 60 cells padded once, no trunk cell moved by it; first route 0 violations after 5 iterations; 80 diodes, 2 trunk cells set back after that antenna repair, the route after it 0 after 4 iterations; 293 drawn trunks kept, 0 antenna violations with the trunks back
+   * - ECO
+     - extraction 16 s, stage 316 s
+     - before repair **setup +0.455 ns, hold -0.003 ns**, 4 slew and 3 fanout violations; 12 cells new, moved or resized and 22 nets routed again; its route 0 after 4 iterations; after it **setup +0.241 ns, hold +0.052 ns**, 0 slew, capacitance and fanout violations; no net routed to only some of its pins
+   * - finish, GDS
+     - 57 s, 15 s
+     - final database, SPEF, GDS with the partition's merged in
+
+Against the trunk stage's database, none of the top's 1,113 trunk cells moved or changed status in ``7_groute.odb``, ``8_droute.odb`` or ``6_final.odb`` (``openroad -python``).
 
 Open
 ----

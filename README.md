@@ -12,7 +12,7 @@ The routed top of `make signoff` at e3bad96 (runs/022-whole-run.rst), 4,052 x 2,
 
 - clock trunks off Metal4 and Metal5 at release 1.0: 58 of 507 in the partition and 69 of 316 at the top, with short Metal3 and Metal2 runs that the detailed router kept between nearby pins (three attempts, listed). The fourth attempt, below, draws the trunks in the flow; the partition has passed its sign-off with it, and no whole run from an empty build has yet.
 
-Release 1.1 is in progress and has no sign-off of its own: no `make signoff` from an empty build has passed with it yet. Its flow draws every clock trunk itself, in a stage between the clock tree and global route (`flow/trunks.tcl`), holds the drawn wires through routing (`flow/trunk_wires.tcl`), and times them by their extracted wires at global route, so that hold is repaired before detailed routing; the specification describes it under Clock tree. The drawing runs each branch straight and changes layer only to turn (9b5bea5; before, every branch climbed in stairs with a via every few tracks, 611 vias on the top's 1,071 um centre clock net, whose 20 ohm cuts left the top's `tx?_ready` inputs 0.43 ns short of hold), leaves a pin on Metal5 where a long Metal4 run would break the antenna rule, and draws each pin stack's Metal2 and Metal3 at the layers' minimum area with no one-track step.
+Release 1.1 is in progress and has no sign-off of its own: no `make signoff` from an empty build has passed with it yet. Its flow draws every clock trunk itself, in a stage between the clock tree and global route (`flow/trunks.tcl`), holds the drawn wires through routing (`flow/trunk_wires.tcl`), and times them by their extracted wires at global route, so that hold is repaired before detailed routing; the specification describes it under Clock tree. The drawing runs each branch straight and changes layer only to turn (9b5bea5; before, every branch climbed in stairs with a via every few tracks, 611 vias on the top's 2,141 um centre clock net, whose 20 ohm cuts left the top's `tx?_ready` inputs 0.43 ns short of hold), leaves a pin on Metal5 where a long Metal4 run would break the antenna rule, and draws each pin stack's Metal2 and Metal3 at the layers' minimum area with no one-track step.
 
 In `make signoff` at dadce66 (runs/027-straight-trunks.rst; resumed in a build whose stages to the clock tree came from a start at db543dd from an empty build, and at dadce66 from the partition's ECO on, so not one run from an empty build) **the partition's sign-off passed with all 507 trunks drawn: SIGNOFF PASS swf_port**, 29 checks passed, routing and layout DRC among them (both failed on the trunks in runs/026-trunks-timed-at-global-route.rst), setup +0.348 ns, hold +0.038 ns, 35.88 mW, and the partition's trunk report finds 0 of 507 trunks off the rule on its final database. The partition's detailed route took 20 minutes and its ECO 6 (104 and 45 in runs/026). The top of that run routed with all 293 trunks drawn and kept and 0 routing and antenna faults, but its ECO found 5 clock gates cut off their trunks: the antenna repair had unlocked them and the detailed route stage's padding moved them. 68e0315 keeps them locked, and the top was being run again from its clock tree when this was written (runs/027). The bench's checks of release 1.1 pass in that run: the four-state run, workload seeds 1 to 20, replay seeds 1 to 20 under the drain bound, and the stale ack case with its negative run.
 
