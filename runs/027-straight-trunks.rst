@@ -151,11 +151,24 @@ The 8 nets are the clock and gated clock nets of 5 of the top's counter clock ga
 
 Against the trunk stage's database, none of the top's 1,113 trunk cells moved or changed status in ``7_groute.odb``, ``8_droute.odb`` or ``6_final.odb`` (``openroad -python``).
 
+Project scripts and the top's sign-off on these databases
+---------------------------------------------------------
+
+Run by their ``make`` targets in the same clone, one at a time beside the top's sign-off (``make signoff`` runs them after it):
+
+- ``make trunks`` (2 threads): **passed**, the first time at both levels: partition **507 trunks and 783 leaf nets from clk, 0 trunks off the rule** (28,929.76 um Metal4, 42,388.00 um Metal5, 2,893.53 um of pin access); top **293 trunks, 0 off the rule**, 8,020.6 um of pin access.
+- ``make check-floorplan FLOORPLAN_LEVELS="swf_port swf_top"``: all checks passed.
+- ``make scan-shift-final THREADS=2``: passed at both levels (top 193 s).
+
+The top's sign-off (``make signoff-top THREADS=13``, ``signoff run signoff/swf_top.toml -j 13 --record``, from 06:36 UTC) had, at 07:08 UTC when it was stopped for landing, passed lock, design, size, structure, crossings, equiv, antenna, placement, grid, bench, parasitics, electrical, slack, corners, macros, coverage, gatesim, clocks, constrained, exceptions, power, sdc, rtl, ir, mutants and lvs, and **failed routing** (5 of 6 items); its layout DRC had not finished, so it gave no verdict. Its mutants check named 9 surviving mutants (among them ``u_crossbar.src_mod[19]`` stuck at 1 in ``rtl/swf_crossbar.sv`` line 108 and ``u_regs.rt_ack_q`` never reset in ``rtl/swf_regs.sv`` line 75). The routing check found 2 faults, both Metal3 minimum area at the ``clk`` and ``pclk`` ports (x 2,026.08 and 2,016.48 um, y 0.42 um): both ports are Metal2 pins at the die's south edge, and the trunk stage drew only Via2 and Via3 between the pin and the trunk's Metal4 there, where a cell's pin stack gets a Metal3 run of the layer's minimum area. 73290a0 draws that run at a Metal2 port too; no stage has run with it yet. Flat timing (``make flat-timing`` on both sign-offs' extractions) needs the top's sign-off to finish and was not run.
+
 Open
 ----
 
 - No ``make signoff`` from an empty build has passed with the drawn trunks. This run reused the stages to the clock tree from a start at db543dd (their inputs' content unchanged), moved to dadce66 at the partition's ECO, and ran the top again at 68e0315; release 1.1 needs one run from an empty build, then its release runs, hand-off and trunk document.
 - The partition's detailed route stage left ``egress.fifo.entries[3].gate.gate`` PLACED (not moved) in this run. 68e0315 covers the top's global and detailed route stages only, so that the partition's databases of this run stay valid; 9fc82ca sets each trunk cell's status back after every command run beside the trunks (the detailed routes and antenna repairs of both levels' detailed route and ECO stages) and fails if one moved. It was seen to work and to fail on a moved cell in a session on the partition's final database, and no stage has run with it yet.
-- The partition's sign-off names four surviving mutants (above); the bench has no test that catches them yet.
+- The top's routing check fails on the 2 port stacks above until a run with 73290a0.
+- The partition's sign-off names four surviving mutants and the top's nine (above, and in the sign-off logs); the bench has no test that catches them yet.
+- The top's sign-off of this run was stopped before its layout DRC finished.
 - The extracted trunks have no coupling to the signal wires at global route; the partition's ECO needed 1 hold buffer in this run.
 - The field of the partition's 467 east pins, which made every detailed route slow before, no longer dominates with the straight trunks (detailed route 20 minutes, ECO 6); no floorplan change was made for it.

@@ -332,7 +332,7 @@ One row for each run that decided something. Setup and hold are at the slow long
      - 
    * - 027-straight-trunks
      - swf_port and swf_top, make signoff at dadce66 resumed in a build whose stages to the clock tree came from a start at db543dd from an empty build; top run again from its clock tree at 68e0315
-     - partition sign-off: SIGNOFF PASS swf_port, 29 checks passed; top ECO stopped (5 clock gates moved off their trunks); top run again
+     - partition sign-off: SIGNOFF PASS swf_port, 29 checks passed; top ECO stopped (5 clock gates moved off their trunks); top run again at 68e0315 to GDS, its sign-off failed routing (2 Metal3 minimum area faults at the clk and pclk port stacks), DRC not finished when stopped
      - +0.348 (partition sign-off)
      - 0
      - +0.038 (partition sign-off)

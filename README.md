@@ -14,7 +14,7 @@ The routed top of `make signoff` at e3bad96 (runs/022-whole-run.rst), 4,052 x 2,
 
 Release 1.1 is in progress and has no sign-off of its own: no `make signoff` from an empty build has passed with it yet. Its flow draws every clock trunk itself, in a stage between the clock tree and global route (`flow/trunks.tcl`), holds the drawn wires through routing (`flow/trunk_wires.tcl`), and times them by their extracted wires at global route, so that hold is repaired before detailed routing; the specification describes it under Clock tree. The drawing runs each branch straight and changes layer only to turn (9b5bea5; before, every branch climbed in stairs with a via every few tracks, 611 vias on the top's 2,141 um centre clock net, whose 20 ohm cuts left the top's `tx?_ready` inputs 0.43 ns short of hold), leaves a pin on Metal5 where a long Metal4 run would break the antenna rule, and draws each pin stack's Metal2 and Metal3 at the layers' minimum area with no one-track step.
 
-In `make signoff` at dadce66 (runs/027-straight-trunks.rst; resumed in a build whose stages to the clock tree came from a start at db543dd from an empty build, and at dadce66 from the partition's ECO on, so not one run from an empty build) **the partition's sign-off passed with all 507 trunks drawn: SIGNOFF PASS swf_port**, 29 checks passed, routing and layout DRC among them (both failed on the trunks in runs/026-trunks-timed-at-global-route.rst), setup +0.348 ns, hold +0.038 ns, 35.88 mW, and the partition's trunk report finds 0 of 507 trunks off the rule on its final database. The partition's detailed route took 20 minutes and its ECO 6 (104 and 45 in runs/026). The top of that run routed with all 293 trunks drawn and kept and 0 routing and antenna faults, but its ECO found 5 clock gates cut off their trunks: the antenna repair had unlocked them and the detailed route stage's padding moved them. 68e0315 keeps them locked, and the top was being run again from its clock tree when this was written (runs/027). The bench's checks of release 1.1 pass in that run: the four-state run, workload seeds 1 to 20, replay seeds 1 to 20 under the drain bound, and the stale ack case with its negative run.
+In `make signoff` at dadce66 (runs/027-straight-trunks.rst; resumed in a build whose stages to the clock tree came from a start at db543dd from an empty build, and at dadce66 from the partition's ECO on, so not one run from an empty build) **the partition's sign-off passed with all 507 trunks drawn: SIGNOFF PASS swf_port**, 29 checks passed, routing and layout DRC among them (both failed on the trunks in runs/026-trunks-timed-at-global-route.rst), setup +0.348 ns, hold +0.038 ns, 35.88 mW, and the partition's trunk report finds 0 of 507 trunks off the rule on its final database. The partition's detailed route took 20 minutes and its ECO 6 (104 and 45 in runs/026). The top of that run routed with all 293 trunks drawn and kept and 0 routing and antenna faults, but its ECO found 5 clock gates cut off their trunks: the antenna repair had unlocked them and the detailed route stage's padding moved them. 68e0315 keeps them locked; run again from its clock tree with it, the top's ECO passed (setup +0.241 ns, hold +0.052 ns on its extraction), no trunk cell moved, and the project's trunk script passed at both levels for the first time (0 of 507 and 0 of 293 trunks off the rule). The top's sign-off of those databases failed its routing check on 2 Metal3 minimum area faults at the `clk` and `pclk` ports, where the trunk stage drew no Metal3 run between the vias on a Metal2 port (73290a0 draws it; not yet run), while its other checks that finished passed, LVS, antenna, slack and gate-level simulation among them; its layout DRC had not finished when it was stopped. The bench's checks of release 1.1 pass in that run: the four-state run, workload seeds 1 to 20, replay seeds 1 to 20 under the drain bound, and the stale ack case with its negative run.
 
 The workload figure depends on the traffic seed and the measurement window. Over the 4,000 cycles of the sign-off run, 2 of 44 seeds of the bench's generator (`+seed=1` to `44` of `test=workload`) give under 5.0 Gb/s on the slowest port, because now and then a port's packets run out in all four ingress buffers while these hold packets for ports whose egress buffers are full. Over 400,000 cycles every one of the 44 seeds gives 5.023 Gb/s or more, and `make workload-seeds` holds seeds 1 to 20 to 5.0 Gb/s over that window (runs/017-workload-seeds.rst). A stale ack from before a core reset alone can still free a packet and synchronise an egress falsely (review row R19). This rests on the link layer, which must discard such acks, and `test=core_reset` shows both the rule kept and, with `+stale_ack_passed`, the packet lost (runs/023-replay-bound-stale-ack.rst). The link partner must resend its highest priority first after a retry (R18), and the bench's link model does so in every run, with `test=resend_order` as its own test.
 
