@@ -339,3 +339,12 @@ One row for each run that decided something. Setup and hold are at the slow long
      - 0
      - 0 (partition sign-off routing and layout DRC)
      - 531,500 cell area (partition sign-off)
+   * - 028-release-1-1
+     - swf_port and swf_top, make signoff at 6a5cb2c from a clean clone with an empty build, then the release runs, make handoff and make trunk-doc on its databases
+     - SIGNOFF PASS at both levels, every script passed (trunks 0 of 507 and 0 of 293 off the rule, flat timing, floorplan, scan shift, bench checks); release runs SIGNOFF PASS at both levels
+     - +0.348 (partition), +0.510 (top), +0.167 (flat, slow)
+     - 0
+     - +0.038 (partition), +0.101 (top), +0.025 (flat, fast)
+     - 0
+     - 0 (routing and layout DRC at both levels)
+     - 148,420 placed cells

@@ -4,21 +4,19 @@ Sablefish-SWF is the Serial RapidIO switch fabric of a four-port base-station pa
 
 ![routed top](doc/images/swf_top_routed.png)
 
-The routed top of `make signoff` at e3bad96 (runs/022-whole-run.rst), 4,052 x 2,533 um: the four partitions, mirrored so that their crossbar edges face the spine, with the crossbar, arbiters and registers in the spine and the south strip. The picture is made by `make top-layout-image` (`flow/layout_image.py`), and `doc/images/swf_port_routed.png` is the same script at 825 x 590 on the partition's GDS of that run.
+The routed top of `make signoff` at 6a5cb2c (runs/028-release-1-1.rst), release 1.1, 4,052 x 2,533 um: the four partitions, mirrored so that their crossbar edges face the spine, with the crossbar, arbiters and registers in the spine and the south strip. The picture is made by `make top-layout-image` (`flow/layout_image.py`), and `doc/images/swf_port_routed.png` is the same script at 825 x 590 on the partition's GDS of that run.
 
 ## Status
 
-**The design is not signed off.** `make signoff` at e3bad96, run as one invocation from a clean clone with an empty `build/` (runs/022-whole-run.rst), gave **SIGNOFF PASS** on both levels, `swf_port` and `swf_top`, with `--record`, and `signoff run --release` on its databases gave SIGNOFF PASS on both levels. Every script of the project passes but one: the trunk reports find clock trunks off their layer rule at both levels, so the target ends with `signoff: failed: trunks`. Flat timing passes since it joins the parasitics of the nets that cross a partition's edge (runs/021-flat-boundary-parasitics.rst); before, it timed every partition output with no wire and read a hold miss at slow that was not there. The open items are in `signoff/pending`:
+**Release 1.1 is signed off.** `make signoff THREADS=13` at 6a5cb2c, one invocation from a clean clone with an empty `build/` and an empty `HOME` (runs/028-release-1-1.rst), gave **SIGNOFF PASS swf_port** (29 passed) and **SIGNOFF PASS swf_top** (30 passed) with `--record`, and every script of the project passed: flat timing, the floorplan check, scan shift on both final databases, the trunk reports at both levels (0 of 507 and 0 of 293 trunks off the rule) and the bench's own checks. `signoff run --release` on the same databases gave SIGNOFF PASS on both levels (30 and 31 passed). `signoff/pending` is empty.
 
-- clock trunks off Metal4 and Metal5 at release 1.0: 58 of 507 in the partition and 69 of 316 at the top, with short Metal3 and Metal2 runs that the detailed router kept between nearby pins (three attempts, listed). The fourth attempt, below, draws the trunks in the flow; the partition has passed its sign-off with it, and no whole run from an empty build has yet.
+The flow draws every clock trunk itself, in a stage between the clock tree and global route (`flow/trunks.tcl`), holds the drawn wires through routing (`flow/trunk_wires.tcl`), and times them by their extracted wires at global route, so that hold is repaired before detailed routing; the specification describes it under Clock tree. Each branch runs straight and changes layer only to turn, a pin whose Metal4 run would break the antenna rule is left on Metal5, and each pin stack's Metal2 and Metal3 are drawn at the layers' minimum area. The records of the attempts are runs/024 to runs/027.
 
-Release 1.1 is in progress and has no sign-off of its own: no `make signoff` from an empty build has passed with it yet. Its flow draws every clock trunk itself, in a stage between the clock tree and global route (`flow/trunks.tcl`), holds the drawn wires through routing (`flow/trunk_wires.tcl`), and times them by their extracted wires at global route, so that hold is repaired before detailed routing; the specification describes it under Clock tree. The drawing runs each branch straight and changes layer only to turn (9b5bea5; before, every branch climbed in stairs with a via every few tracks, 611 vias on the top's 2,141 um centre clock net, whose 20 ohm cuts left the top's `tx?_ready` inputs 0.43 ns short of hold), leaves a pin on Metal5 where a long Metal4 run would break the antenna rule, and draws each pin stack's Metal2 and Metal3 at the layers' minimum area with no one-track step.
-
-In `make signoff` at dadce66 (runs/027-straight-trunks.rst; resumed in a build whose stages to the clock tree came from a start at db543dd from an empty build, and at dadce66 from the partition's ECO on, so not one run from an empty build) **the partition's sign-off passed with all 507 trunks drawn: SIGNOFF PASS swf_port**, 29 checks passed, routing and layout DRC among them (both failed on the trunks in runs/026-trunks-timed-at-global-route.rst), setup +0.348 ns, hold +0.038 ns, 35.88 mW, and the partition's trunk report finds 0 of 507 trunks off the rule on its final database. The partition's detailed route took 20 minutes and its ECO 6 (104 and 45 in runs/026). The top of that run routed with all 293 trunks drawn and kept and 0 routing and antenna faults, but its ECO found 5 clock gates cut off their trunks: the antenna repair had unlocked them and the detailed route stage's padding moved them. 68e0315 keeps them locked; run again from its clock tree with it, the top's ECO passed (setup +0.241 ns, hold +0.052 ns on its extraction), no trunk cell moved, and the project's trunk script passed at both levels for the first time (0 of 507 and 0 of 293 trunks off the rule). The top's sign-off of those databases failed its routing check on 2 Metal3 minimum area faults at the `clk` and `pclk` ports, where the trunk stage drew no Metal3 run between the vias on a Metal2 port (73290a0 draws it; not yet run), while its other checks that finished passed, LVS, antenna, slack and gate-level simulation among them; its layout DRC had not finished when it was stopped. The bench's checks of release 1.1 pass in that run: the four-state run, workload seeds 1 to 20, replay seeds 1 to 20 under the drain bound, and the stale ack case with its negative run.
+Open: 4 surviving mutants in the partition and 9 at the top, named by the sign-offs, have no better tests yet; the flat skew at slow is 0.640 ns of 0.7 ns (0.506 ns at release 1.0) and its cause is not analysed; the trunks have no coupling to signal wires at global route.
 
 The workload figure depends on the traffic seed and the measurement window. Over the 4,000 cycles of the sign-off run, 2 of 44 seeds of the bench's generator (`+seed=1` to `44` of `test=workload`) give under 5.0 Gb/s on the slowest port, because now and then a port's packets run out in all four ingress buffers while these hold packets for ports whose egress buffers are full. Over 400,000 cycles every one of the 44 seeds gives 5.023 Gb/s or more, and `make workload-seeds` holds seeds 1 to 20 to 5.0 Gb/s over that window (runs/017-workload-seeds.rst). A stale ack from before a core reset alone can still free a packet and synchronise an egress falsely (review row R19). This rests on the link layer, which must discard such acks, and `test=core_reset` shows both the rule kept and, with `+stale_ack_passed`, the packet lost (runs/023-replay-bound-stale-ack.rst). The link partner must resend its highest priority first after a retry (R18), and the bench's link model does so in every run, with `test=resend_order` as its own test.
 
-Figures below are from `make signoff` at e3bad96 (runs/022-whole-run.rst), release 1.0, unless the row names another run.
+Figures below are from `make signoff` at 6a5cb2c (runs/028-release-1-1.rst), release 1.1, unless the row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -26,24 +24,28 @@ Figures below are from `make signoff` at e3bad96 (runs/022-whole-run.rst), relea
 | lowest egress rate, workload, seeds 1 to 44 over 400,000 cycles | at least 5.0 Gb/s | 5.023 Gb/s (seed 30), mean 5.103; seeds 1 to 20 in `make signoff` at e3bad96: 5.032 Gb/s (seed 7) | runs/017-workload-seeds.rst; runs/022 |
 | lowest egress rate, 1- and 2-word packets | at least 5.0 Gb/s | 5.016 Gb/s; seeds 1 to 24 over 40,000 cycles at least 5.300 | sign-off bench run, `test=short`; runs/017-workload-seeds.rst |
 | cut-through latency, idle fabric | at most 20 cycles | 13 cycles | sign-off bench run, `test=cut_through` |
-| partition setup and hold slack, every corner and mode, extracted | not negative | +0.418 ns setup at slow, +0.040 ns hold at fast | partition sign-off |
-| top setup and hold slack, every corner and mode, extracted | not negative | +0.519 ns setup at slow, +0.096 ns hold at fast, on the partition views (estimate at the partition boundary) | top sign-off |
-| flat setup and hold slack, both levels' netlists and extractions | not negative | setup +0.164 ns at slow; hold +0.120 ns at slow, +0.030 ns at fast | `make flat-timing` |
-| flat insertion delay from `clk` | at most 5.1 ns | 3.429 ns at slow, 1.411 ns at fast | `make flat-timing` |
-| flat skew over every clock sink of both levels, SRAM clock pins included | at most 0.7 ns | 0.506 ns at slow, 0.199 ns at fast, over 20,588 sinks | `make flat-timing` |
-| slew, data and clock nets, every corner | at most 1.0 and 0.45 ns | worst 0.876 ns at the top, SRAM inputs within their own limit in the partition | both sign-offs |
-| static IR drop, each level | at most 1.5%, 3% in sum | partition 0.117%, top 0.531%, 0.648% in sum | both sign-offs |
-| power, typical corner, workload activity | | partition 35.75 mW, top 164.75 mW with its four partitions | both sign-offs |
-| clock trunks on Metal4 and Metal5 at 0.40 um | none off the rule | release 1.0: partition 58 of 507 off, top 69 of 316 off (open); drawn trunks: partition 0 of 507 off on the final database of `make signoff` at dadce66, whose partition sign-off passed; no whole run from an empty build to sign-off yet | `make trunk-doc`, doc/clock_trunks.rst; runs/027-straight-trunks.rst |
+| partition setup and hold slack, every corner and mode, extracted | not negative | +0.348 ns setup at slow, +0.038 ns hold | partition sign-off |
+| top setup and hold slack, every corner and mode, extracted | not negative | +0.510 ns setup at slow, +0.101 ns hold, on the partition views (estimate at the partition boundary) | top sign-off |
+| flat setup and hold slack, both levels' netlists and extractions | not negative | setup +0.167 ns at slow; hold +0.122 ns at slow, +0.025 ns at fast | `make flat-timing` |
+| flat insertion delay from `clk` | at most 5.1 ns | 3.663 ns at slow, 1.509 ns at fast | `make flat-timing` |
+| flat skew over every clock sink of both levels, SRAM clock pins included | at most 0.7 ns | 0.640 ns at slow, 0.268 ns at fast, over 20,588 sinks | `make flat-timing` |
+| slew, data and clock nets, every corner | at most 1.0 and 0.45 ns | worst 0.886 ns at the top, SRAM inputs within their own limit in the partition | both sign-offs |
+| static IR drop, each level | at most 1.5%, 3% in sum | partition 0.123%, top 0.531%, 0.654% in sum | both sign-offs |
+| power, typical corner, workload activity | | partition 35.88 mW, top 165.04 mW with its four partitions | both sign-offs |
+| clock trunks on Metal4 and Metal5 at 0.40 um | none off the rule | partition 0 of 507, top 0 of 293 off (release 1.0: 58 of 507 and 69 of 316) | `make trunks`, `make trunk-doc`, doc/clock_trunks.rst |
 | DRC and LVS | no fault | none at either level | both sign-offs |
 | clock buffer fanout | at most 8 | at most 8 at both levels | both sign-offs |
 | partition cells at synthesis, 22 slots | about 14,000 planned | 19,340 | partition sign-off |
-| placed cells, four partitions and the top | about 69,000 planned, corrected to about 145,000 (specification, Cell count) | 152,678: 30,959 a partition, 28,842 at the top | both sign-offs |
+| placed cells, four partitions and the top | about 69,000 planned, corrected to about 145,000 (specification, Cell count) | 148,420: 30,589 a partition, 26,064 at the top, filler and antenna diodes aside | `make cell-count CELL_STAGES=6_final` |
 | partition utilization at the start of placement | 53% (+-1.5) | 54.2% (core 1,650.24 x 1,175.58 um) | `make check-floorplan` |
 | die | 1.6:1 | 4,052.16 x 2,532.60 um, 1.6000, spine 672 um | top floorplan |
-| mutants caught, all modules and control logic | at least 85% and 70% | top 86.7% and 75.0%; partition 93.3% and 90.0% | both sign-offs |
+| mutants caught, all modules and control logic | at least 85% and 70% | top 86.7% and 75.0%; partition 93.3% and 90.0% (13 survivors in all, open) | both sign-offs |
 | coverage of lines and branches | at least 90% | top 99.9% and 99.2%; partition 100% and 100% | both sign-offs |
 | no control output unknown after reset | none | none in 598 cycles | `make xcheck` |
+
+## Release 1.1
+
+Release 1.1 is the RTL, bench, constraints, flow and documents of this repository at 6a5cb2c, with the views that `make handoff` writes from the databases of `make signoff` at that commit (runs/028-release-1-1.rst, doc/integration.rst). It differs from release 1.0 in the flow: the clock trunks are drawn by the flow and held through routing. Both levels give SIGNOFF PASS, also under `signoff run --release`, and every script of the project passes. The figures at the partition boundary that rest on the partition's views are estimates; flat timing covers them.
 
 ## Release 1.0
 
