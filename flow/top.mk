@@ -209,8 +209,10 @@ top-trunks: $(TOP_BUILD)/6_final.odb
 		|| { cat $(TOP_BUILD)/logs/trunk_report.log; exit 1; }
 	@tail -1 $(TOP_BUILD)/reports/trunks.rpt
 
-# A copy of the final database with one trunk moved to Metal3 and another
-# stripped of its rule must fail on exactly those two nets.
+# A copy of the final database with one trunk moved to Metal3, another
+# stripped of its rule and a signal wire drawn 0.21 um beside a third must
+# fail on each of those nets, the third for its spacing. A clean report
+# prints no list, which counts as none off the rule.
 top-trunks-negative: $(TOP_BUILD)/6_final.odb
 	@mkdir -p $(TOP_BUILD)/trunks_negative
 	TOP_DATABASE=$< DAMAGED_DATABASE=$(TOP_BUILD)/trunks_negative/6_final.odb $(top_environment) \
@@ -220,13 +222,20 @@ top-trunks-negative: $(TOP_BUILD)/6_final.odb
 		$(top_environment) openroad -exit flow/top_trunks.tcl > $(TOP_BUILD)/trunks_negative/check.log 2>&1; then \
 		echo "top trunks negative: the damaged database passed"; exit 1; \
 	fi
-	@clean=`TOP_DATABASE=$< TRUNK_REPORT=$(TOP_BUILD)/trunks_negative/clean.rpt $(top_environment) \
-		openroad -exit flow/top_trunks.tcl 2>&1 | sed -n 's/^\([0-9]*\) off the rule.*/\1/p'`; \
+	@TOP_DATABASE=$< TRUNK_REPORT=$(TOP_BUILD)/trunks_negative/clean.rpt $(top_environment) \
+		openroad -exit flow/top_trunks.tcl > $(TOP_BUILD)/trunks_negative/clean.log 2>&1; \
+	grep -q '^[0-9]* trunks, ' $(TOP_BUILD)/trunks_negative/clean.rpt \
+		|| { tail -20 $(TOP_BUILD)/trunks_negative/clean.log; echo "top trunks negative: the clean report did not finish"; exit 1; }; \
+	clean=`sed -n 's/^\([0-9]*\) off the rule.*/\1/p' $(TOP_BUILD)/trunks_negative/clean.log`; \
 	damaged=`sed -n 's/^\([0-9]*\) off the rule.*/\1/p' $(TOP_BUILD)/trunks_negative/check.log`; \
-	echo "top trunks negative: $$clean trunks off the rule before the damage, $$damaged after"; \
-	test -n "$$clean" && test -n "$$damaged" && test "$$damaged" -gt "$$clean" \
-		&& grep -F -f $(TOP_BUILD)/trunks_negative/damaged_nets $(TOP_BUILD)/trunks_negative/check.log | grep -q 'off the rule' \
-		|| { tail -20 $(TOP_BUILD)/trunks_negative/check.log; echo "top trunks negative: not the expected failure"; exit 1; }
+	echo "top trunks negative: $${clean:-0} trunks off the rule before the damage, $${damaged:-0} after"; \
+	test "$${damaged:-0}" -gt "$${clean:-0}" || { tail -20 $(TOP_BUILD)/trunks_negative/check.log; exit 1; }; \
+	while read -r net; do \
+		grep '^[0-9]* off the rule:' $(TOP_BUILD)/trunks_negative/check.log | grep -qF "$$net" \
+			|| { echo "top trunks negative: $$net is not off the rule"; exit 1; }; \
+	done < $(TOP_BUILD)/trunks_negative/damaged_nets; \
+	grep -q 'under spacing: Metal[45] at ([0-9.]*, [0-9.]*) to spacing_probe' $(TOP_BUILD)/trunks_negative/trunks.rpt \
+		|| { echo "top trunks negative: the probe wire is not measured"; exit 1; }
 	@echo "top trunks negative: the damaged trunks fail"
 top-image: $(TOP_BUILD)/5_dplace.png
 

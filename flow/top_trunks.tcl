@@ -20,6 +20,25 @@ puts $file [format "%-48s %-16s %s" net rule "layer: wire length um, narrowest u
 set off_rule {}
 set access_length 0
 set trunks [top_trunk_nets]
+
+# drawn spacing of every trunk shape, judged outside the pin access
+source scripts/trunk_spacing.tcl
+set rule_spacing [expr {round(0.42 * $units)}]
+set radius [expr {round(2.0 * $units)}]
+set spacing [measure_trunk_spacing $block $trunks $reach $radius]
+set under_spacing 0
+
+proc nearest {entry} {
+  if {![llength $entry]} {
+    return [format ">%.3f" [expr {double($::radius) / $::units}]]
+  }
+  return [format %.3f [expr {[lindex $entry 0] / $::units}]]
+}
+
+proc place {entry} {
+  lassign $entry distance layer x y other
+  return [format "%s at (%.2f, %.2f) to %s" $layer [expr {double($x) / $::units}] [expr {double($y) / $::units}] $other]
+}
 foreach net $trunks {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -81,9 +100,30 @@ foreach net $trunks {
   }
   lappend fields [format "pin access: %.1f" [expr {double($access) / $units}]]
   incr access_length $access
+  lassign [dict get $spacing [$net getName]] outside inside
+  lappend fields "spacing: [nearest $outside]" "access spacing: [nearest $inside]"
+  if {[llength $outside] && [lindex $outside 0] < $rule_spacing} {
+    lappend off_rule [$net getName]
+    lappend fields "under spacing: [place $outside]"
+    incr under_spacing
+  }
+  if {[llength $outside] && (![info exists worst] || [lindex $outside 0] < [lindex $worst 0])} {
+    set worst [concat $outside [list [$net getName]]]
+  }
+  if {[llength $inside] && (![info exists worst_access] || [lindex $inside 0] < [lindex $worst_access 0])} {
+    set worst_access [concat $inside [list [$net getName]]]
+  }
   puts $file [format "%-48s %-16s %s" [$net getName] $rule [join $fields "; "]]
 }
 set off_rule [lsort -unique $off_rule]
+set line [format "spacing: %d trunks under %.2f um" $under_spacing [expr {double($rule_spacing) / $units}]]
+if {[info exists worst]} {
+  append line ", nearest [nearest $worst] um on [place $worst] from [lindex $worst end]"
+}
+if {[info exists worst_access]} {
+  append line ", within pin access [nearest $worst_access] um on [place $worst_access] from [lindex $worst_access end]"
+}
+puts $file $line
 puts $file [format "%d trunks, %d off the rule, %.1f um of pin access" \
   [llength $trunks] [llength $off_rule] [expr {double($access_length) / $units}]]
 close $file

@@ -84,8 +84,21 @@ if {$rule eq "NULL"} {
   }
 }
 
-puts [format "%-4s %-56s %-15s %s" "" net rule "layer length/narrowest (um), pin access (um)"]
+# drawn spacing of every trunk shape, judged outside the pin access
+source scripts/trunk_spacing.tcl
+set radius [expr {round(2.0 * $units)}]
+set spacing [measure_trunk_spacing $block $trunks $reach $radius]
+
+proc nearest {entry} {
+  if {![llength $entry]} {
+    return [format ">%.3f" [expr {double($::radius) / $::units}]]
+  }
+  return [format %.3f [expr {[lindex $entry 0] / $::units}]]
+}
+
+puts [format "%-4s %-56s %-15s %s" "" net rule "layer length/narrowest (um), pin access (um), spacing (um)"]
 set off_rule 0
+set under_spacing 0
 set access_total 0
 set lengths_total {}
 foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $trunks] {
@@ -162,6 +175,19 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
   }
   lappend fields "access [um $access]"
   incr access_total $access
+  lassign [dict get $spacing [$net getName]] outside inside
+  lappend fields "spacing [nearest $outside]" "access spacing [nearest $inside]"
+  if {[llength $outside] && [lindex $outside 0] < $rule_spacing} {
+    lassign $outside distance layer x y other
+    lappend faults "spacing [nearest $outside] um on $layer at ([um $x], [um $y]) to $other"
+    incr under_spacing
+  }
+  if {[llength $outside] && (![info exists worst] || [lindex $outside 0] < [lindex $worst 0])} {
+    set worst [concat $outside [list [$net getName]]]
+  }
+  if {[llength $inside] && (![info exists worst_access] || [lindex $inside 0] < [lindex $worst_access 0])} {
+    set worst_access [concat $inside [list [$net getName]]]
+  }
   set verdict pass
   if {[llength $faults]} {
     set verdict FAIL
@@ -178,6 +204,16 @@ dict for {layer length} $lengths_total {
 foreach fault $rule_faults {
   puts "FAIL rule $fault"
 }
+set line "spacing: $under_spacing trunks under [um $rule_spacing] um"
+if {[info exists worst]} {
+  lassign $worst distance layer x y other name
+  append line ", nearest [nearest $worst] um on $layer at ([um $x], [um $y]) from $name to $other"
+}
+if {[info exists worst_access]} {
+  lassign $worst_access distance layer x y other name
+  append line ", within pin access [nearest $worst_access] um on $layer at ([um $x], [um $y]) from $name to $other"
+}
+puts $line
 puts [format "%d trunks and %d leaf nets from %s, %d trunks off the rule, wire %s, pin access %s um" \
   [llength $trunks] $leaves $clock_port $off_rule [join $totals ", "] [um $access_total]]
 if {$off_rule || [llength $rule_faults] || ![llength $trunks]} {

@@ -4,6 +4,10 @@ import sys
 
 RULE_LAYERS = ("Metal4", "Metal5")
 RULE_WIDTH = 0.40
+RULE_SPACING = 0.42
+SPACING_LINE = re.compile(r"^spacing: (\d+) trunks under ([\d.]+) um(?:, nearest ([\d.]+) um on (\w+) at \(([-\d.]+), "
+                          r"([-\d.]+)\) (?:from (\S+) to (.*?)|to (.*?) from (\S+)))?(?:, within pin access ([\d.]+) um on "
+                          r"(\w+) at \(([-\d.]+), ([-\d.]+)\) (?:from (\S+) to (.*)|to (.*) from (\S+)))?$")
 TOOL_LINES = re.compile(r"^(OpenROAD |Features included|This program is licensed|Components of this program|\[INFO )")
 
 
@@ -19,11 +23,38 @@ def read_lines(path):
         fail(f"cannot read {path}: {error.strerror}")
 
 
+# the spacing line of either report, the same in both but for the order of
+# the nets
+def read_spacing(path, line):
+    found = SPACING_LINE.match(line)
+    if not found:
+        return None
+    groups = found.groups()
+    summary = {"under": int(groups[0]), "worst": None, "access": None}
+    if groups[2]:
+        trunk = groups[6] or groups[9]
+        other = groups[7] if groups[6] else groups[8]
+        summary["worst"] = (groups[2], groups[3], groups[4], groups[5], trunk, other)
+    if groups[10]:
+        trunk = groups[14] or groups[17]
+        other = groups[15] if groups[14] else groups[16]
+        summary["access"] = (groups[10], groups[11], groups[12], groups[13], trunk, other)
+    return summary
+
+
+def spacing_field(value):
+    found = re.match(r"^(>)?([\d.]+)$", value)
+    if not found:
+        return None
+    return value
+
+
 # partition report of scripts/report_trunks.tcl
 def read_port_report(path):
     trunks = []
     rule_faults = []
     summary = None
+    spacing = None
     header = False
     for line in read_lines(path):
         if not header:
@@ -38,28 +69,39 @@ def read_port_report(path):
                          r"pin access ([\d.]+) um$", line)
         if fault:
             rule_faults.append(fault.group(1))
+        elif line.startswith("spacing: "):
+            spacing = read_spacing(path, line)
+            if spacing is None:
+                fail(f"{path}: cannot read the spacing line: {line}")
         elif row:
             verdict, name, rule, rest = row.groups()
             faults = []
             if ", off the rule: " in rest:
                 rest, faults = rest.split(", off the rule: ")
-                faults = faults.split(", ")
+                faults = re.split(r", (?![^()]*\))", faults)
             layers = {}
             access = None
+            nearest = {}
             for field in rest.split(", "):
                 wire = re.match(r"^(\w+) ([\d.]+)/([\d.]+)$", field)
                 near = re.match(r"^access ([\d.]+)$", field)
+                space = re.match(r"^(access spacing|spacing) (>?[\d.]+)$", field)
                 if wire:
                     layers[wire.group(1)] = (wire.group(2), wire.group(3))
                 elif near:
                     access = near.group(1)
+                elif space:
+                    nearest[space.group(1)] = space.group(2)
                 else:
                     fail(f"{path}: cannot read the field '{field}' of {name}")
             if access is None:
                 fail(f"{path}: no pin access for {name}")
+            if set(nearest) != {"spacing", "access spacing"}:
+                fail(f"{path}: no measured spacing for {name}")
             if (verdict == "FAIL") != bool(faults):
                 fail(f"{path}: verdict and faults disagree for {name}")
-            trunks.append({"name": name, "rule": rule, "layers": layers, "access": access, "faults": faults})
+            trunks.append({"name": name, "rule": rule, "layers": layers, "access": access, "faults": faults,
+                           "nearest": nearest["spacing"], "nearest_access": nearest["access spacing"]})
         elif total:
             summary = total.groups()
         elif line.strip():
@@ -71,39 +113,66 @@ def read_port_report(path):
         fail(f"{path}: summary gives {count} trunks, the table {len(trunks)}")
     if int(off_rule) != sum(1 for trunk in trunks if trunk["faults"]):
         fail(f"{path}: summary gives {off_rule} trunks off the rule, the table another count")
-    return trunks, rule_faults, f"{leaves} leaf nets from ``{clock}``"
+    check_spacing(path, trunks, spacing)
+    return trunks, rule_faults, f"{leaves} leaf nets from ``{clock}``", spacing
+
+
+def check_spacing(path, trunks, spacing):
+    if spacing is None:
+        fail(f"{path} has no spacing line, so the spacing was not measured")
+    under = [trunk for trunk in trunks if not trunk["nearest"].startswith(">") and float(trunk["nearest"]) < RULE_SPACING]
+    if spacing["under"] != len(under):
+        fail(f"{path}: the spacing line gives {spacing['under']} trunks under {RULE_SPACING} um, the table {len(under)}")
+    for trunk in under:
+        if not any(fault.startswith("spacing ") or fault.startswith("under spacing") for fault in trunk["faults"]):
+            fail(f"{path}: {trunk['name']} is under the spacing but not off the rule")
 
 
 # top report of flow/top_trunks.tcl, and the list of trunks off the rule in its log
 def read_top_report(path, log_path):
     trunks = []
     summary = None
+    spacing = None
     lines = read_lines(path)
     if not lines or not re.match(r"^net\s+rule\s+layer:", lines[0]):
         fail(f"{path} does not begin with the report's header")
     for line in lines[1:]:
         total = re.match(r"^(\d+) trunks, (\d+) off the rule, ([\d.]+) um of pin access$", line)
         row = re.match(r"^(\S+)\s+(\S+)\s+(.*)$", line)
-        if total:
+        if line.startswith("spacing: "):
+            spacing = read_spacing(path, line)
+            if spacing is None:
+                fail(f"{path}: cannot read the spacing line: {line}")
+        elif total:
             summary = total.groups()
         elif row:
             name, rule, rest = row.groups()
             layers = {}
             access = None
+            nearest = {}
+            under = None
             if rest == "no wire":
                 access = "0.0"
             else:
                 for field in rest.split("; "):
                     wire = re.match(r"^(\w+): ([\d.]+), ([\d.]+)$", field)
                     near = re.match(r"^pin access: ([\d.]+)$", field)
+                    space = re.match(r"^(access spacing|spacing): (>?[\d.]+)$", field)
+                    close = re.match(r"^under spacing: (.*)$", field)
                     if wire:
                         layers[wire.group(1)] = (wire.group(2), wire.group(3))
                     elif near:
                         access = near.group(1)
+                    elif space:
+                        nearest[space.group(1)] = space.group(2)
+                    elif close:
+                        under = close.group(1)
                     else:
                         fail(f"{path}: cannot read the field '{field}' of {name}")
             if access is None:
                 fail(f"{path}: no pin access for {name}")
+            if rest != "no wire" and set(nearest) != {"spacing", "access spacing"}:
+                fail(f"{path}: no measured spacing for {name}")
             faults = []
             if rest == "no wire":
                 faults.append("no wire")
@@ -114,7 +183,10 @@ def read_top_report(path, log_path):
                     faults.append(f"{length} um on {layer} beyond pin access")
                 elif float(width) < RULE_WIDTH:
                     faults.append(f"{width} um wide on {layer}")
-            trunks.append({"name": name, "rule": rule, "layers": layers, "access": access, "faults": faults})
+            if under:
+                faults.append(f"under spacing: {nearest['spacing']} um on {under}")
+            trunks.append({"name": name, "rule": rule, "layers": layers, "access": access, "faults": faults,
+                           "nearest": nearest.get("spacing", ""), "nearest_access": nearest.get("access spacing", "")})
         elif line.strip():
             fail(f"{path}: unexpected line: {line}")
     if summary is None:
@@ -135,7 +207,8 @@ def read_top_report(path, log_path):
     faulty = sorted(trunk["name"] for trunk in trunks if trunk["faults"])
     if faulty != sorted(listed):
         fail(f"the wire of the top's trunks off the rule does not match the list in {log_path}")
-    return trunks
+    check_spacing(path, [trunk for trunk in trunks if trunk["nearest"]], spacing)
+    return trunks, spacing
 
 
 def read_drivers(path, trunks):
@@ -169,7 +242,7 @@ def level_table(trunks):
     lines = [
         ".. csv-table::",
         '   :header: "net", "driver", "Metal4 (um)", "Metal5 (um)", "other layers (um)", '
-        '"width (um)", "spacing (um)", "pin access (um)", "rule"',
+        '"width (um)", "rule spacing (um)", "nearest (um)", "pin access (um)", "nearest in pin access (um)", "rule"',
         "",
     ]
     for trunk in trunks:
@@ -185,7 +258,9 @@ def level_table(trunks):
             others,
             min(widths, key=float) if widths else "",
             trunk["spacing"],
+            trunk["nearest"],
             trunk["access"],
+            trunk["nearest_access"],
             "off" if trunk["faults"] else "on",
         ]
         lines.append("   " + ", ".join(f'"{cell}"' for cell in cells))
@@ -207,8 +282,8 @@ def main():
     if not options.run.strip():
         fail("no run named for the databases (TRUNK_DOC_RUN)")
 
-    port, rule_faults, leaves = read_port_report(options.port_report)
-    top = read_top_report(options.top_report, options.top_log)
+    port, rule_faults, leaves, port_spacing = read_port_report(options.port_report)
+    top, top_spacing = read_top_report(options.top_report, options.top_log)
     read_drivers(options.port_drivers, port)
     read_drivers(options.top_drivers, top)
 
@@ -230,29 +305,49 @@ def main():
         "as pin access. The partition's report (``make port-trunks``) counts only wire below Metal4 that way, and "
         "the top's report (``make top-trunks``) counts wire on every layer, so the top's Metal4 and Metal5 lengths "
         "leave out the wire near pins. Width is the narrowest Metal4 or Metal5 wire among the lengths, and "
-        "spacing is that of the routing rule that the net carries in the database. The drawn spacing to "
-        "neighbouring wires is not measured here.",
+        "the rule spacing is that of the routing rule that the net carries in the database.",
+        "",
+        "Both reports also measure the drawn spacing (``scripts/trunk_spacing.tcl``). Every Metal4 and Metal5 "
+        "shape of a trunk, wire or via pad, is measured edge to edge to the nearest shape on the same layer that "
+        "belongs to another net or to none: signal and clock wires, other trunks, power and ground, block pins, "
+        "and the pins and obstructions of the SRAMs and, at the top, of the partitions. A trunk with a shape "
+        "under 0.42 um from such a shape outside its pin access is off the rule. The nearest shape within the pin "
+        "access is given apart and not judged. Shapes more than 2 um apart are not measured, which the tables "
+        "show as >2.000.",
         "",
         "Summary",
         "-------",
         "",
         ".. csv-table::",
-        '   :header: "level", "trunks", "off the rule", "Metal4 (um)", "Metal5 (um)", "other layers (um)", '
-        '"pin access (um)"',
+        '   :header: "level", "trunks", "off the rule", "under 0.42 um spacing", "Metal4 (um)", "Metal5 (um)", '
+        '"other layers (um)", "pin access (um)"',
         "",
     ]
-    for level, trunks in (("``swf_port``", port), ("``swf_top``", top)):
+    for level, trunks, spacing in (("``swf_port``", port, port_spacing), ("``swf_top``", top, top_spacing)):
         others = sorted({layer for trunk in trunks for layer in trunk["layers"] if layer not in RULE_LAYERS})
         text.append("   " + ", ".join(f'"{cell}"' for cell in [
             level,
             len(trunks),
             sum(1 for trunk in trunks if trunk["faults"]),
+            spacing["under"],
             f"{total(trunks, 'Metal4'):.1f}",
             f"{total(trunks, 'Metal5'):.1f}",
             ", ".join(f"{layer} {total(trunks, layer):.1f}" for layer in others),
             f"{sum(float(trunk['access']) for trunk in trunks):.1f}",
         ]))
     text += ["", f"The partition's clock also reaches {leaves}, which are not trunks.", ""]
+    text += ["The nearest shapes of each level:", ""]
+    text += [".. csv-table::",
+             '   :header: "level", "where", "distance (um)", "layer", "place (um)", "trunk", "other"',
+             ""]
+    for level, spacing in (("``swf_port``", port_spacing), ("``swf_top``", top_spacing)):
+        for where, entry in (("outside pin access", spacing["worst"]), ("within pin access", spacing["access"])):
+            if entry is None:
+                text.append(f'   "{level}", "{where}", ">2.000", "", "", "", ""')
+                continue
+            distance, layer, x, y, trunk, other = entry
+            text.append(f'   "{level}", "{where}", "{distance}", "{layer}", "{x}, {y}", "``{trunk}``", "{other}"')
+    text.append("")
 
     text += ["Trunks off the rule", "-------------------", ""]
     off_rule = [("``swf_port``", trunk) for trunk in port if trunk["faults"]]
