@@ -44,6 +44,53 @@ proc longlife_trunks_kept {before trunks} {
   return $changed
 }
 
+# The detailed router keeps from a held trunk only the layer's own spacing,
+# since a special net carries no routing rule: the top's signal wires came
+# as near as 0.398 um to a trunk's corner. Each held Metal4 and Metal5 run
+# beyond the pin access of the trunk rule (8 um from a pin of the net) is
+# therefore covered by a routing obstruction 0.21 um wider on every side,
+# from which every other wire keeps at least 0.21 um, so at least 0.42 um
+# from the trunk. Global route reads the same obstructions and leaves those
+# tracks free. The obstructions go when the trunks are given back.
+proc longlife_trunk_halos {trunks} {
+  set block [ord::get_db_block]
+  set units [$block getDefUnits]
+  set reach [expr {round(8.0 * $units)}]
+  set halo [expr {round(0.21 * $units)}]
+  set halos {}
+  foreach net $trunks {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [$iterm getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getBBox]
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} continue
+        set layer [$box getTechLayer]
+        if {[$layer getName] ni {Metal4 Metal5}} continue
+        set x1 [$box xMin]
+        set y1 [$box yMin]
+        set x2 [$box xMax]
+        set y2 [$box yMax]
+        set near 0
+        foreach pin $pins {
+          if {$x1 >= [$pin xMin] - $reach && $x2 <= [$pin xMax] + $reach
+              && $y1 >= [$pin yMin] - $reach && $y2 <= [$pin yMax] + $reach} {
+            set near 1
+            break
+          }
+        }
+        if {$near} continue
+        lappend halos [list $layer [expr {$x1 - $halo}] [expr {$y1 - $halo}] [expr {$x2 + $halo}] [expr {$y2 + $halo}]]
+      }
+    }
+  }
+  return $halos
+}
+
 # The routers keep no regular wire as it is, FIXED or not: the detailed
 # router rips up and reroutes a net whose wire is FIXED like any other. While
 # the other nets are routed, each drawn trunk is therefore held as a special
@@ -75,11 +122,37 @@ proc longlife_hold_trunks {trunks} {
     odb::dbWire_destroy $wire
     $net setSpecial
   }
+  set block [ord::get_db_block]
+  set halos [longlife_trunk_halos $trunks]
+  foreach halo $halos {
+    odb::dbObstruction_create $block {*}$halo
+  }
+  puts "trunks: [llength $trunks] held with [llength $halos] spacing obstructions"
 }
 
 proc longlife_release_trunks {trunks} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
+  set halos {}
+  foreach halo [longlife_trunk_halos $trunks] {
+    lassign $halo layer x1 y1 x2 y2
+    dict incr halos [list [$layer getName] $x1 $y1 $x2 $y2]
+  }
+  set removed 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set key [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[dict exists $halos $key] && [dict get $halos $key] > 0} {
+      dict incr halos $key -1
+      odb::dbObstruction_destroy $obstruction
+      incr removed
+    }
+  }
+  dict for {key count} $halos {
+    if {$count} {
+      error "the spacing obstruction $key of a held trunk is missing"
+    }
+  }
   set rule [$block findNonDefaultRule longlife_trunk]
   set rule_width [expr {round(0.40 * [$block getDefUnits])}]
   set encoder [odb::dbWireEncoder]

@@ -165,6 +165,44 @@ if {[llength $sinks]} {
   }
 }
 
+# The clock paths of the sinks at the early and the late end, and the
+# arrivals of each level's flip-flops and SRAM clock pins, for the record.
+# Each path is the capture clock of a check at the sink's cell.
+set ends $reports/$corner.clock_ends.rpt
+set file [open $ends w]
+foreach {kind name} [list early $first_pin late $last_pin] {
+  set pin [get_pins $name]
+  puts $file [format "%s end %s: early %.3f late %.3f mean %.3f" $kind $name \
+    [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] \
+    [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]]
+}
+foreach pin $sinks {
+  set name [get_full_name $pin]
+  set group [lindex [split $name /] 0]
+  if {$group ni $instances} {
+    set group top
+  }
+  set kind [expr {[string match RM_IHPSG13* [get_property [get_cells -of_objects $pin] ref_name]] ? "sram" : "register"}]
+  lappend arrivals($group,$kind) [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+}
+foreach key [lsort [array names arrivals]] {
+  set values [lsort -real $arrivals($key)]
+  puts $file [format "%-24s %6d sinks, mean arrival %.3f to %.3f, average %.3f" [string map {, " "} $key] \
+    [llength $values] [lindex $values 0] [lindex $values end] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+}
+close $file
+foreach {kind name} [list early $first_pin late $last_pin] {
+  set cell [get_cells -of_objects [get_pins $name]]
+  foreach side {min max} {
+    set file [open $ends a]
+    puts $file "\n$kind end, $side paths to [get_full_name $cell]"
+    close $file
+    sta::redirect_file_append_begin $ends
+    report_checks -to $cell -path_delay $side -format full_clock_expanded -digits 3 -fields {cap slew fanout}
+    sta::redirect_file_end
+  }
+}
+
 proc worst_slack {side args} {
   set ends [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1 -endpoint_path_count 1 {*}$args]
   if {![llength $ends]} {

@@ -310,7 +310,7 @@ def main():
         "Both reports also measure the drawn spacing (``scripts/trunk_spacing.tcl``). Every Metal4 and Metal5 "
         "shape of a trunk, wire or via pad, is measured edge to edge to the nearest shape on the same layer that "
         "belongs to another net or to none: signal and clock wires, other trunks, power and ground, block pins, "
-        "and the pins and obstructions of the SRAMs and, at the top, of the partitions. A trunk with a shape "
+        "and the pins and obstructions of cells, SRAMs and, at the top, partitions. A trunk with a shape "
         "under 0.42 um from such a shape outside its pin access is off the rule. The nearest shape within the pin "
         "access is given apart and not judged. Shapes more than 2 um apart are not measured, which the tables "
         "show as >2.000.",

@@ -2,7 +2,7 @@
 # reports. Every Metal4 and Metal5 shape of a trunk, wire or via pad, is
 # measured to the nearest shape on the same layer of another net or of no
 # net: wires and vias of every other net, supply wires and vias, block pins,
-# and the pins and obstructions of macros and partitions. The distance is
+# and the pins and obstructions of cells, macros and partitions. The distance is
 # taken edge to edge, corner to corner where the shapes do not overlap in
 # either direction. Shapes further apart than the search radius are not
 # looked at.
@@ -143,9 +143,31 @@ proc measure_trunk_spacing {block trunks reach radius} {
       }
     }
   }
+  # masters with pins or obstructions on the layers, the SRAMs and partitions
+  set masters {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock]} continue
+    if {[dict exists $masters [$master getName]]} continue
+    set drawn 0
+    foreach box [$master getObstructions] {
+      if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] in $layers} {
+        set drawn 1
+      }
+    }
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] in $layers} {
+            set drawn 1
+          }
+        }
+      }
+    }
+    dict set masters [$master getName] $drawn
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![dict get $masters [$master getName]]} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       set name [expr {$net eq "NULL" ? "pin [$inst getName]/[[$iterm getMTerm] getName]" : [$net getName]}]
