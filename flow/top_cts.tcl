@@ -71,24 +71,36 @@ foreach inst $partitions {
   add_buffer $centre sg13g2_buf_16 [list [expr {$pin_x + $into_spine}] $pin_y] clock_$name [get_pins $name/clk]
 }
 
-# The tree builder hangs a few registers on nets that also drive buffers.
-# The global router takes such a net for a leaf and leaves it on the lower
-# layers, so these registers get a buffer of their own.
+# The tree builder hangs a few registers on nets that also drive buffers,
+# one level above the other registers, so these registers get a buffer of
+# their own. A leaf net whose only other loads are the tree builder's dummy
+# loads (clkload cells, with no output net) keeps its registers: a buffer
+# there put 57 registers one stage behind the rest and set the late end of
+# the flat skew.
 set count 0
 foreach net [longlife_trunk_nets] {
   set registers {}
+  set passes 0
   set x 0
   set y 0
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] || [[$inst getMaster] isBlock]} continue
-    if {[$inst findITerm CLK] eq $iterm && ![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+    if {[$iterm isOutputSignal]} continue
+    if {[[$inst getMaster] isBlock]} {
+      set passes 1
+    } elseif {[$inst findITerm CLK] eq $iterm && ![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
       lappend registers [$inst getName]/CLK
       set x [expr {$x + [lindex [$inst getLocation] 0]}]
       set y [expr {$y + [lindex [$inst getLocation] 1]}]
+    } else {
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+          set passes 1
+        }
+      }
     }
   }
-  if {![llength $registers]} continue
+  if {![llength $registers] || !$passes} continue
   set location [list [expr {double($x) / [llength $registers] / $units}] \
     [expr {double($y) / [llength $registers] / $units}]]
   insert_buffer -net [$net getName] -load_pins $registers -buffer_cell sg13g2_buf_8 \
@@ -197,13 +209,19 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
-# Balancing. Buffers go in ahead of the spine tree's root, one at a time, until
-# the top's own registers reach the partitions' mean register arrival at
-# the slow corner. Buffers, not delay cells, so that the delay scales across
-# corners as the partitions' own trees do.
+# Balancing. Buffers go in ahead of the spine tree's root, one at a time,
+# while one more brings the mean of the top's own registers nearer to the
+# partitions' mean register arrival at the slow corner, judged by the delay
+# that the last one added (0.14 ns taken for the first). With a fixed
+# margin of 0.05 ns under the target instead, the stage left the top's
+# registers 0.13 ns later on average than the partitions'. Buffers, not
+# delay cells, so that the delay scales across corners as the partitions'
+# own trees do.
 set target [partition_arrival slow]
 set step 0
-while {[mean [top_arrivals slow]] < $target - 0.05e-9} {
+set added 0.14e-9
+while {[mean [top_arrivals slow]] < $target - $added / 2} {
+  set before [mean [top_arrivals slow]]
   if {$step >= 60} {
     error [format "the spine's registers stay at %.3f ns against %.3f ns after %d delay buffers" \
       [expr {[mean [top_arrivals slow]] * 1e9}] [expr {$target * 1e9}] $step]
@@ -212,6 +230,12 @@ while {[mean [top_arrivals slow]] < $target - 0.05e-9} {
   add_buffer $feed sg13g2_buf_4 [list [expr {$trunk_x + 6}] [expr {$centre_y - 4 - 4 * $step}]] clock_delay_$step \
     $spine_roots
   estimate_parasitics -placement
+  set added [expr {[mean [top_arrivals slow]] - $before}]
+  if {$added <= 0} {
+    error "delay buffer $step made the top's registers no later"
+  }
+  puts [format "delay buffer %d: the top's registers at %.3f ns on average against %.3f ns" \
+    $step [expr {[mean [top_arrivals slow]] * 1e9}] [expr {$target * 1e9}]]
   incr step
 }
 puts "$step delay buffers ahead of the spine tree"
