@@ -50,8 +50,9 @@ proc longlife_trunks_kept {before trunks} {
 # beyond the pin access of the trunk rule (8 um from a pin of the net) is
 # therefore covered by a routing obstruction 0.21 um wider on every side,
 # from which every other wire keeps at least 0.21 um, so at least 0.42 um
-# from the trunk. Global route reads the same obstructions and leaves those
-# tracks free. The obstructions go when the trunks are given back.
+# from the trunk. The trunks are held after global route, so the detailed
+# router and the ECO's routing read the obstructions, and they go when the
+# trunks are given back.
 proc longlife_trunk_halos {trunks} {
   set block [ord::get_db_block]
   set units [$block getDefUnits]
