@@ -485,7 +485,7 @@ Where two requests can meet on one address or resource, the RTL fixes the outcom
      - No run makes the two meet on purpose.
    * - A header's share check and the freeing of an ingress slot in one cycle
      - The share counts a slot as free from the second cycle after the slot is released, whether by the read of its last word for the crossbar or by a discard. A header checked before that is checked without the slot and is refused if the count then leaves no room for its priority.
-     - No run makes the two meet on purpose.
+     - ``test=abort`` (on every port, a header right behind an aborted packet is swept across the edge at which a full ingress gets a slot back, and its packet must leave once, taken or refused). No run checks the edge from which the slot counts.
    * - A write to ``INGRESS_RESERVE`` or ``EGRESS_RESERVE`` and a share check or grant that uses it
      - The partitions check headers against the new ingress reserves from the third cycle after the register block writes them, and the arbiters grant by the room of the new egress reserves from the second cycle, both before ``apb_pready`` of the write rises. A header transferred after ``apb_pready`` is checked against the new reserves, and an earlier one against either.
      - ``test=cut_through``, ``test=shares``, ``test=abort``, ``test=registers`` and ``test=apb_reset`` write the reserves. No run checks a header or a grant in the cycles of a write.

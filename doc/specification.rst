@@ -540,3 +540,105 @@ The link model discards every ack and retry that it holds when a core reset alon
 After a retry the bench's link model resends the highest-priority packet first, in arrival order within a priority, as Interface requires of the link partner. ``test=resend_order`` gives that rule a test of its own (review row R18), and ``+resend_arrival_order`` makes the link model resend in the original order, with which that run fails.
 
 The egress ackID and replay rules of Interface are model-checked in Murphi before the egress RTL is written (``model/egress_messages.m``, run by ``make model`` outside CI).
+
+Testbench runs
+~~~~~~~~~~~~~~
+
+The bench check of ``signoff`` runs ``tb/swf_tb.sv`` once for each entry of the plusargs lists in ``design.json`` and ``designs/swf_port.json``, which name the same twelve runs. Each run ends once the fabric is quiet. The reference model in ``tb/swf_model.sv`` then checks that every packet taken without ``rxN_retry`` left exactly once, whole and in order within its flow, or was discarded for a reason that Interface gives, that the retry pulses match the refused headers, that no egress still holds a packet, and that every packet counter reads the model's count.
+
+.. list-table:: Runs of the bench check
+   :header-rows: 1
+   :widths: 20 80
+
+   * - run
+     - checks
+   * - ``test=workload``
+     - ``FIGURE min_port_gbps`` as above, round-robin among the sources of every egress, and priority 3 waiting less than the lower priorities over the measured window
+   * - ``test=short``
+     - ``FIGURE short_port_gbps`` as above
+   * - ``test=cut_through``
+     - ``FIGURE cut_through_cycles`` from every ingress to every egress, one-word packets granted without competition, and at least L idle cycles on ``txN_`` after a packet of L words
+   * - ``test=shares``
+     - ingress and egress shares with every reserve 0, at the reset values and at other values, the ``rxN_retry`` pulse and the retry stop until ``rxN_restart``, back-to-back one-word packets into an egress one slot above its reserve, a higher-priority header two cycles after a waiting request, round-robin among three sources at a held egress, queue order beside aborted, cut and overlong packets, the pacing of sources and destinations, one source granted by four destinations at once, and the resend order behind a refused packet
+   * - ``test=replay``
+     - retried packets returning to their queues with the highest priority first, an ack and a retry in one cycle, acks and retries outside the window ignored and counted, a retry with nothing outstanding, a retry while a long packet is sent, the drain bound of priorities 1 to 3 while the partner of ``tx1`` retries priority 0, and random retries, readiness and acks outside the window on every port
+   * - ``test=abort``
+     - an abort at every gap after the header and behind a granted head in every queue, the credits after them, overlong and unroutable packets beside waiting ones and in every ingress slot, a cut-through abort that leaves with ``txN_abort`` and whose ackID is reused, one-word aborts, early ``sop``, overlong and stray words at a busy egress, aborted maintenance requests, every egress full and cut-through after that, a packet right behind an aborted one at the edge at which a full ingress gets a slot back (every port), slow queue heads, queue heads beside a packet cut short, and unroutable destIDs and tt
+   * - ``test=maint``
+     - reads from every port at every priority, writes with wdptr 0 and 1, error responses, writes to read-only registers, hop counts, requests from all ports together and back to back, responder throughput beside long packets, and a retried response
+   * - ``test=registers``
+     - reset values, unmapped addresses and address bits 1:0, read-write and read-only fields, the route table of each port, a header taken right after a route write's ``apb_pready``, an APB and a maintenance write to one register, headers beside route table reads, and the counters with their clear
+   * - ``test=core_reset``
+     - a core reset during an open APB access and in mid-traffic, an ack from the partner as the core leaves reset, ``STATUS`` during the sweep, words offered in the first cycle after the reset taken after the sweep and dropped, a retry with nothing outstanding, a ``rst_n`` pulse shorter than a clock period, route writes during the sweep, a reset during a retry stop with a partner that kept its ackIDs, and a stale ack discarded by the link model
+   * - ``test=apb_reset``
+     - ``presetn`` at 14 points of an access and at 200 offsets across a write of ``INGRESS_RESERVE``, with the write carried out once or not at all and the first access after the reset waiting for the core
+   * - ``test=random +seed=1``, ``test=random +seed=2``
+     - mixed traffic of routed, unroutable and tt other than 0 data packets, maintenance requests and responses, random readiness and retries, stray aborts and ``rxN_restart`` pulses, acks outside the window, and APB reads beside it
+
+The bench check allows twelve runs, so ``test=resend_order`` is not in the lists. Its sequence also runs inside ``test=shares``.
+
+Mutant survivors
+~~~~~~~~~~~~~~~~
+
+The mutant check draws 30 mutants over all modules and 20 in control logic at each level. At the partition level only ``dut.u_port0`` of the same bench is mutated. The table lists every survivor of the mutant runs of release 1.1 (runs/029-mutant-survivors.rst), with the run that now catches it or the reason that it stays. The runs after the change to ``test=abort`` drew the same mutants. A survivor stays when it changes no output that Interface defines, or only in a state that no run reaches.
+
+.. list-table:: Survivors of the mutant check
+   :header-rows: 1
+   :widths: 12 22 26 40
+
+   * - level, draw
+     - place
+     - change
+     - verdict
+   * - ``swf_port``, all
+     - ``swf_ingress_queues.sv`` line 66
+     - bit 0 of ``done_a_slot`` stuck at 0 where a new queue head takes a completion of its cycle
+     - Stays. The term counts only when a last word is written in the cycle after a grant has taken the head in front of it. The grant's read takes the array's one port in that cycle unless the granted packet has no word written yet, which would need the completing word, the granted packet and the header behind it all waiting in the two-word skid register for the whole request and grant. The pacing of the source gives the skid register write cycles before each grant, and no run reaches this.
+   * - ``swf_port``, all
+     - ``swf_sram_512x64.sv`` line 14
+     - ``read_enable`` of the ingress array's upper SRAM stuck at 1
+     - Stays. A write then also drives the written word on ``A_DOUT`` (write-through), but the capture flip-flops at the SRAM pins load only in the cycle after a read, so no output changes.
+   * - ``swf_port``, control
+     - ``swf_route.sv`` line 114
+     - ``slip_valid`` stuck at 1 where the cancel flag of a lookup is chosen
+     - Caught by ``test=abort``. A lookup that did not slip takes the cancel flag of the previous cycle. While the ingress is full the slot offered to the next header reads as slot 0, so an aborted packet that ends in slot 0 cancels a header taken in the next cycle, and that packet never leaves although it got no ``rxN_retry``. With this change the run fails at offset 11 of the sweep on every port.
+   * - ``swf_port``, control
+     - ``swf_port.sv`` line 86
+     - ``in_sop`` never reset
+     - Stays. It is loaded from the top's crossbar output register, which is reset, at every edge of the partition's reset, and that reset lasts until the fifth edge after ``rst_n`` rises.
+   * - ``swf_top``, all
+     - ``swf_crossbar.sv`` line 108
+     - bit 3 of the responder's ``mod`` into every destination stuck at 1
+     - Stays. Every last word of a response carries ``mod`` 8, which has bit 3 set already, and ``txN_mod`` is defined only on the last word.
+   * - ``swf_top``, all
+     - ``swf_regs.sv`` line 75
+     - ``rt_ack_q`` never reset
+     - Stays. It is loaded from ``cfg_rt_ack``, which is 0 while the partitions are in reset, at every edge of the core reset.
+   * - ``swf_top``, all
+     - ``swf_reset_sync.sv`` line 29
+     - the early reset pipeline stages never reset
+     - Stays. The two edges that release the synchronizer load them with 0 while the last stage is still held clear, so the core still leaves reset at the fifth edge.
+   * - ``swf_top``, all
+     - ``swf_ingress_queues.sv`` line 66 (``u_port3``)
+     - bit 0 of ``refresh_slot`` inverted where a new queue head takes the end of a packet cut short in its cycle
+     - Stays, for the reason given for line 66 above. The end of a packet cut short is written like a last word.
+   * - ``swf_top``, control
+     - ``swf_ingress.sv`` line 338 (``u_port1``)
+     - ``capture_valid`` never reset
+     - Stays. It is loaded from ``issue_valid``, which is reset, at every edge of the partition's reset.
+   * - ``swf_top``, control
+     - ``swf_ingress_queues.sv`` line 222 (``u_port3``)
+     - the word count of a queue head never taken from the end of a packet cut short
+     - Stays. Such an end is always an aborted one, and the packet leaves its queue at the same edge unless it was granted before, so the count is never used.
+   * - ``swf_top``, control
+     - ``swf_framer.sv`` line 74 (``u_port3``)
+     - ``in_valid`` never reset
+     - Stays. It is loaded from ``rxN_valid`` and ``rxN_ready``, and ``rxN_ready`` is low in reset.
+   * - ``swf_top``, control
+     - ``swf_egress.sv`` line 190 (``u_port1``)
+     - ``in_write`` stuck at 1 in the clock enable of a slot descriptor
+     - Stays. The crossbar qualifies ``eop`` with a valid word, and every word it delivers belongs to a packet that it started with ``sop``, so ``in_eop`` never comes without a write.
+   * - ``swf_top``, control
+     - ``swf_apb_slave.sv`` line 89
+     - ``penable`` stuck at 1 in the load of the held address and data
+     - Stays. The held registers then load in the setup phase as well, with the address, direction and data that APB keeps unchanged into the access phase, and the core copies them only after the request opens.
