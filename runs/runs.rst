@@ -348,3 +348,12 @@ One row for each run that decided something. Setup and hold are at the slow long
      - 0
      - 0 (routing and layout DRC at both levels)
      - 148,420 placed cells
+   * - 029-mutant-survivors
+     - swf_port and swf_top bench at d63ff11 and 21f1964
+     - mutants, coverage and bench: 28 of 30 and 19 of 20 (partition), 26 of 30 and 15 of 20 (top)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

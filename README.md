@@ -12,7 +12,7 @@ The routed top of `make signoff` at 6a5cb2c (runs/028-release-1-1.rst), release 
 
 The flow draws every clock trunk itself, in a stage between the clock tree and global route (`flow/trunks.tcl`), holds the drawn wires through routing (`flow/trunk_wires.tcl`), and times them by their extracted wires at global route, so that hold is repaired before detailed routing; the specification describes it under Clock tree. Each branch runs straight and changes layer only to turn, a pin whose Metal4 run would break the antenna rule is left on Metal5, and each pin stack's Metal2 and Metal3 are drawn at the layers' minimum area. The records of the attempts are runs/024 to runs/027.
 
-Open: 4 surviving mutants in the partition and 9 at the top, named by the sign-offs, have no better tests yet; the flat skew at slow is 0.640 ns of 0.7 ns (0.506 ns at release 1.0) and its cause is not analysed; the trunks have no coupling to signal wires at global route.
+Of the 4 surviving mutants in the partition and 9 at the top, one is now caught by `test=abort`, and the other 12 stay with the reasons given in the specification (Verification, Mutant survivors; runs/029-mutant-survivors.rst). Open: the flat skew at slow is 0.640 ns of 0.7 ns (0.506 ns at release 1.0) and its cause is not analysed; the trunks have no coupling to signal wires at global route.
 
 The workload figure depends on the traffic seed and the measurement window. Over the 4,000 cycles of the sign-off run, 2 of 44 seeds of the bench's generator (`+seed=1` to `44` of `test=workload`) give under 5.0 Gb/s on the slowest port, because now and then a port's packets run out in all four ingress buffers while these hold packets for ports whose egress buffers are full. Over 400,000 cycles every one of the 44 seeds gives 5.023 Gb/s or more, and `make workload-seeds` holds seeds 1 to 20 to 5.0 Gb/s over that window (runs/017-workload-seeds.rst). A stale ack from before a core reset alone can still free a packet and synchronise an egress falsely (review row R19). This rests on the link layer, which must discard such acks, and `test=core_reset` shows both the rule kept and, with `+stale_ack_passed`, the packet lost (runs/023-replay-bound-stale-ack.rst). The link partner must resend its highest priority first after a retry (R18), and the bench's link model does so in every run, with `test=resend_order` as its own test.
 
@@ -39,7 +39,7 @@ Figures below are from `make signoff` at 6a5cb2c (runs/028-release-1-1.rst), rel
 | placed cells, four partitions and the top | about 69,000 planned, corrected to about 145,000 (specification, Cell count) | 148,420: 30,589 a partition, 26,064 at the top, filler and antenna diodes aside | `make cell-count CELL_STAGES=6_final` |
 | partition utilization at the start of placement | 53% (+-1.5) | 54.2% (core 1,650.24 x 1,175.58 um) | `make check-floorplan` |
 | die | 1.6:1 | 4,052.16 x 2,532.60 um, 1.6000, spine 672 um | top floorplan |
-| mutants caught, all modules and control logic | at least 85% and 70% | top 86.7% and 75.0%; partition 93.3% and 90.0% (13 survivors in all, open) | both sign-offs |
+| mutants caught, all modules and control logic | at least 85% and 70% | top 86.7% and 75.0%; partition 93.3% and 90.0% (13 survivors in all); after the sharper `test=abort`, partition 93.3% and 95.0% and top unchanged (12 survivors, each with its reason) | both sign-offs; runs/029-mutant-survivors.rst |
 | coverage of lines and branches | at least 90% | top 99.9% and 99.2%; partition 100% and 100% | both sign-offs |
 | no control output unknown after reset | none | none in 598 cycles | `make xcheck` |
 
