@@ -563,7 +563,7 @@ The bench check of ``signoff`` runs ``tb/swf_tb.sv`` once for each entry of the 
    * - ``test=replay``
      - retried packets returning to their queues with the highest priority first, an ack and a retry in one cycle, acks and retries outside the window ignored and counted, a retry with nothing outstanding, a retry while a long packet is sent, the drain bound of priorities 1 to 3 while the partner of ``tx1`` retries priority 0, and random retries, readiness and acks outside the window on every port
    * - ``test=abort``
-     - an abort at every gap after the header and behind a granted head in every queue, the credits after them, overlong and unroutable packets beside waiting ones and in every ingress slot, a cut-through abort that leaves with ``txN_abort`` and whose ackID is reused, one-word aborts, early ``sop``, overlong and stray words at a busy egress, aborted maintenance requests, every egress full and cut-through after that, a packet right behind an aborted one at the edge at which a full ingress gets a slot back (every port), slow queue heads, queue heads beside a packet cut short, and unroutable destIDs and tt
+     - an abort at every gap after the header and behind a granted head in every queue, the credits after them, overlong and unroutable packets beside waiting ones and in every ingress slot, a cut-through abort that leaves with ``txN_abort`` and whose ackID is reused, one-word aborts, early ``sop``, overlong and stray words at a busy egress, aborted maintenance requests, every egress full and cut-through after that, a packet right behind an aborted one while a full ingress gets a slot back, at each of 40 edges from the aborted packet's header to past its end (every port), slow queue heads, queue heads beside a packet cut short, and unroutable destIDs and tt
    * - ``test=maint``
      - reads from every port at every priority, writes with wdptr 0 and 1, error responses, writes to read-only registers, hop counts, requests from all ports together and back to back, responder throughput beside long packets, and a retried response
    * - ``test=registers``
@@ -601,7 +601,7 @@ The mutant check draws 30 mutants over all modules and 20 in control logic at ea
    * - ``swf_port``, control
      - ``swf_route.sv`` line 114
      - ``slip_valid`` stuck at 1 where the cancel flag of a lookup is chosen
-     - Caught by ``test=abort``. A lookup that did not slip takes the cancel flag of the previous cycle. While the ingress is full the slot offered to the next header reads as slot 0, so an aborted packet that ends in slot 0 cancels a header taken in the next cycle, and that packet never leaves although it got no ``rxN_retry``. With this change the run fails at offset 11 of the sweep on every port.
+     - Caught by ``test=abort``. A lookup that did not slip takes the cancel flag of the previous cycle. While the ingress is full the slot offered to the next header reads as slot 0, so an aborted packet that ends in slot 0 cancels a header taken in the next cycle, and that packet never leaves although it got no ``rxN_retry``. With this change the run fails at edge 11 of the sweep on every port.
    * - ``swf_port``, control
      - ``swf_port.sv`` line 86
      - ``in_sop`` never reset

@@ -75,7 +75,7 @@ foreach inst $partitions {
 # one level above the other registers, so these registers get a buffer of
 # their own. A leaf net whose only other loads are the tree builder's dummy
 # loads (clkload cells, with no output net) keeps its registers: a buffer
-# there put 57 registers one stage behind the rest and set the late end of
+# there put 50 registers one stage behind the rest and set the late end of
 # the flat skew.
 set count 0
 foreach net [longlife_trunk_nets] {

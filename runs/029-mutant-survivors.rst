@@ -9,7 +9,7 @@ The mutant check of release 1.1 left 4 survivors in the partition and 9 at the t
 
 The caught one is the cancel flag of a route lookup. A lookup that meets a route table access slips a cycle, and takes a cancel flag registered in the cycle of its header. With ``slip_valid`` stuck at 1, every lookup takes the flag of the previous cycle, which compares the aborted packet's slot with the slot offered to the next header. The two are equal only when the ingress is full, because the allocator then offers slot 0, and the aborted packet holds slot 0. If a slot frees so that the header right behind the aborted packet is taken without ``rxN_retry``, its packet is cancelled and never leaves. The bench had met the matching slots once on two ports in ``test=abort``, but with the next header refused.
 
-``test=abort`` now fills an ingress, lets its oldest packet leave, sends a two-word aborted packet into slot 0 and a one-word packet right behind it, and acks the held egress once more at an offset of 8 to 15 edges from the aborted packet's header, so that the freed slot returns across the aborted packet's end. The packet behind must leave once, on every port. The sequence was first simulated on a copy of the RTL outside the repository with the change applied, where the run failed at offset 11 on each of the four ports (12 errors), and it passed on the RTL. The offsets 8 to 15 are placed around that offset, so a change of the pipeline's timing can move the hit out of the window. The sequence adds 18,925 cycles to the run (20,148 to 39,073).
+``test=abort`` now fills an ingress, lets its oldest packet leave, sends a two-word aborted packet into slot 0 and a one-word packet right behind it, and acks the held egress once more at an offset of 8 to 15 edges from the aborted packet's header, so that the freed slot returns across the aborted packet's end. The packet behind must leave once, on every port. The sequence was first simulated on a copy of the RTL outside the repository with the change applied, where the run failed at offset 11 on each of the four ports (12 errors), and it passed on the RTL. The offsets 8 to 15 were placed around that offset, so a change of the pipeline's timing could have moved the hit out of the window. The sweep was then widened to the 40 offsets 0 to 39, from the aborted packet's header to well past its last word (``word_gap`` 24), and the run's watchdog raised to 160,000 edges. On the same copy of the RTL with the change, the widened run failed at offset 11 on each of the four ports, and ``signoff run signoff/swf_top.toml --only design,bench`` passed 16 of 16 items on the RTL. ``test=abort`` now takes 116,043 cycles (20,148 before the sequence) and the twelve runs 7.27 s of simulation together.
 
 Coverage probes on the same copy counted the cycles in which a new queue head meets a completion of its own cycle (``swf_ingress_queues.sv`` line 66) and in which a queue head meets the end of a packet cut short (line 222). None occurred in any of the 13 runs, in ``test=random`` with seeds 3 to 60, or in ``test=abort``, ``test=short``, ``test=workload`` and ``test=shares`` with seeds 3 to 8.
 
