@@ -357,3 +357,21 @@ One row for each run that decided something. Setup and hold are at the slow long
      - 
      - 
      - 
+   * - 030-trunk-spacing
+     - swf_port and swf_top at d63ff11 from an empty build to GDS; trials of 992b38c from each level's trunk database to GDS
+     - drawn spacing measured: partition 0 of 507 trunks under 0.42 um, top 1 of 293 (0.398 um to a signal jog); with the spacing obstructions 0 and 0
+     - +0.17 (partition), +0.46 (top), final stage before; +0.21, +0.46 after
+     - 0
+     - +0.01, +0.05 before; +0.02, +0.05 after
+     - 0 (trials from global route)
+     - 0 after detailed route, both levels, before and after
+     - 
+   * - 031-flat-skew
+     - swf_top from its clock tree database of the build of 030 to GDS with 234e64c and 992b38c (trial); release 1.0 at e3bad96 rebuilt beside it
+     - flat timing at slow: skew 0.640 to 0.513 ns, insertion 3.663 to 3.449 ns (release 1.0: 0.506 and 3.429)
+     - +0.35 (top, final stage); +0.167 (flat, slow)
+     - 0
+     - +0.05 (top, final stage); +0.025 (flat, fast)
+     - 0
+     - 0 after detailed route
+     - 
