@@ -375,3 +375,12 @@ One row for each run that decided something. Setup and hold are at the slow long
      - 0
      - 0 after detailed route
      - 
+   * - 032-release-1-2
+     - swf_port and swf_top, make signoff at d979ec7 from a clean clone with an empty build, then the release runs, make handoff and make trunk-doc on its databases
+     - SIGNOFF PASS at both levels, every script passed (trunks 0 of 507 and 0 of 289 off the rule and under 0.42 um, flat skew 0.395 ns at slow)
+     - +0.407 (partition), +0.559 (top), +0.210 (flat, slow)
+     - 0
+     - +0.047 (partition), +0.100 (top), +0.038 (flat, fast)
+     - 0
+     - 0 (routing and layout DRC at both levels)
+     - 147,934 placed cells

@@ -4,19 +4,19 @@ Sablefish-SWF is the Serial RapidIO switch fabric of a four-port base-station pa
 
 ![routed top](doc/images/swf_top_routed.png)
 
-The routed top of `make signoff` at 6a5cb2c (runs/028-release-1-1.rst), release 1.1, 4,052 x 2,533 um: the four partitions, mirrored so that their crossbar edges face the spine, with the crossbar, arbiters and registers in the spine and the south strip. The picture is made by `make top-layout-image` (`flow/layout_image.py`), and `doc/images/swf_port_routed.png` is the same script at 825 x 590 on the partition's GDS of that run.
+The routed top of `make signoff` at d979ec7 (runs/032-release-1-2.rst), release 1.2, 4,052 x 2,533 um: the four partitions, mirrored so that their crossbar edges face the spine, with the crossbar, arbiters and registers in the spine and the south strip. The picture is made by `make top-layout-image` (`flow/layout_image.py`), and `doc/images/swf_port_routed.png` is the same script at 825 x 590 on the partition's GDS of that run.
 
 ## Status
 
-**Release 1.1 is signed off.** `make signoff THREADS=13` at 6a5cb2c, one invocation from a clean clone with an empty `build/` and an empty `HOME` (runs/028-release-1-1.rst), gave **SIGNOFF PASS swf_port** (29 passed) and **SIGNOFF PASS swf_top** (30 passed) with `--record`, and every script of the project passed: flat timing, the floorplan check, scan shift on both final databases, the trunk reports at both levels (0 of 507 and 0 of 293 trunks off the rule) and the bench's own checks. `signoff run --release` on the same databases gave SIGNOFF PASS on both levels (30 and 31 passed). `signoff/pending` is empty.
+**Release 1.2 is signed off.** `make signoff THREADS=13` at d979ec7, one invocation from a clean clone with an empty `build/` and an empty `HOME` (runs/032-release-1-2.rst), gave **SIGNOFF PASS swf_port** (29 passed) and **SIGNOFF PASS swf_top** (30 passed) with `--record`, and every script of the project passed: flat timing, the floorplan check, scan shift on both final databases, the trunk reports at both levels (0 of 507 and 0 of 289 trunks off the rule, none under the rule's 0.42 um drawn spacing) and the bench's own checks. `signoff run --release` on the same databases gave SIGNOFF PASS on both levels. `signoff/pending` is empty.
 
-The flow draws every clock trunk itself, in a stage between the clock tree and global route (`flow/trunks.tcl`), holds the drawn wires through routing (`flow/trunk_wires.tcl`), and times them by their extracted wires at global route, so that hold is repaired before detailed routing; the specification describes it under Clock tree. Each branch runs straight and changes layer only to turn, a pin whose Metal4 run would break the antenna rule is left on Metal5, and each pin stack's Metal2 and Metal3 are drawn at the layers' minimum area. The records of the attempts are runs/024 to runs/027.
+The flow draws every clock trunk itself, in a stage between the clock tree and global route (`flow/trunks.tcl`), holds the drawn wires through routing (`flow/trunk_wires.tcl`), and times them by their extracted wires at global route, so that hold is repaired before detailed routing; the specification describes it under Clock tree. While the trunks are held, every Metal4 and Metal5 run outside the pin access carries a routing obstruction 0.21 um wider on every side, so that the detailed router keeps other wires 0.42 um away; before this, one signal wire at the top came 0.398 um from a trunk (runs/030-trunk-spacing.rst). Both trunk reports measure the drawn spacing of every trunk shape to the nearest shape of another net or of none.
 
-Of the 4 surviving mutants in the partition and 9 at the top, one is now caught by `test=abort`, and the other 12 stay with the reasons given in the specification (Verification, Mutant survivors; runs/029-mutant-survivors.rst). Open: the flat skew at slow is 0.640 ns of 0.7 ns (0.506 ns at release 1.0) and its cause is not analysed; the trunks have no coupling to signal wires at global route.
+The flat skew at slow came down from 0.640 ns in release 1.1 to 0.395 ns (0.506 ns at release 1.0). Its late end had been a group of top registers that the top's clock tree stage put one stage behind the rest, and the top's registers as a whole came out 0.15 ns later than the partitions'; runs/031-flat-skew.rst gives the branches, what the drawn trunks changed on them against release 1.0 rebuilt, and the fix. Of the 13 surviving mutants of release 1.1, one is now caught by `test=abort`, and the other 12 stay with the reasons given in the specification (Verification, Mutant survivors; runs/029-mutant-survivors.rst). Open: three of those reasons rest on probes that found no triggering cycle rather than on a proof, and the trunks have no coupling to signal wires at global route.
 
 The workload figure depends on the traffic seed and the measurement window. Over the 4,000 cycles of the sign-off run, 2 of 44 seeds of the bench's generator (`+seed=1` to `44` of `test=workload`) give under 5.0 Gb/s on the slowest port, because now and then a port's packets run out in all four ingress buffers while these hold packets for ports whose egress buffers are full. Over 400,000 cycles every one of the 44 seeds gives 5.023 Gb/s or more, and `make workload-seeds` holds seeds 1 to 20 to 5.0 Gb/s over that window (runs/017-workload-seeds.rst). A stale ack from before a core reset alone can still free a packet and synchronise an egress falsely (review row R19). This rests on the link layer, which must discard such acks, and `test=core_reset` shows both the rule kept and, with `+stale_ack_passed`, the packet lost (runs/023-replay-bound-stale-ack.rst). The link partner must resend its highest priority first after a retry (R18), and the bench's link model does so in every run, with `test=resend_order` as its own test.
 
-Figures below are from `make signoff` at 6a5cb2c (runs/028-release-1-1.rst), release 1.1, unless the row names another run.
+Figures below are from `make signoff` at d979ec7 (runs/032-release-1-2.rst), release 1.2, unless the row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -24,24 +24,28 @@ Figures below are from `make signoff` at 6a5cb2c (runs/028-release-1-1.rst), rel
 | lowest egress rate, workload, seeds 1 to 44 over 400,000 cycles | at least 5.0 Gb/s | 5.023 Gb/s (seed 30), mean 5.103; seeds 1 to 20 in `make signoff` at e3bad96: 5.032 Gb/s (seed 7) | runs/017-workload-seeds.rst; runs/022 |
 | lowest egress rate, 1- and 2-word packets | at least 5.0 Gb/s | 5.016 Gb/s; seeds 1 to 24 over 40,000 cycles at least 5.300 | sign-off bench run, `test=short`; runs/017-workload-seeds.rst |
 | cut-through latency, idle fabric | at most 20 cycles | 13 cycles | sign-off bench run, `test=cut_through` |
-| partition setup and hold slack, every corner and mode, extracted | not negative | +0.348 ns setup at slow, +0.038 ns hold | partition sign-off |
-| top setup and hold slack, every corner and mode, extracted | not negative | +0.510 ns setup at slow, +0.101 ns hold, on the partition views (estimate at the partition boundary) | top sign-off |
-| flat setup and hold slack, both levels' netlists and extractions | not negative | setup +0.167 ns at slow; hold +0.122 ns at slow, +0.025 ns at fast | `make flat-timing` |
-| flat insertion delay from `clk` | at most 5.1 ns | 3.663 ns at slow, 1.509 ns at fast | `make flat-timing` |
-| flat skew over every clock sink of both levels, SRAM clock pins included | at most 0.7 ns | 0.640 ns at slow, 0.268 ns at fast, over 20,588 sinks | `make flat-timing` |
-| slew, data and clock nets, every corner | at most 1.0 and 0.45 ns | worst 0.886 ns at the top, SRAM inputs within their own limit in the partition | both sign-offs |
-| static IR drop, each level | at most 1.5%, 3% in sum | partition 0.123%, top 0.531%, 0.654% in sum | both sign-offs |
-| power, typical corner, workload activity | | partition 35.88 mW, top 165.04 mW with its four partitions | both sign-offs |
-| clock trunks on Metal4 and Metal5 at 0.40 um | none off the rule | partition 0 of 507, top 0 of 293 off (release 1.0: 58 of 507 and 69 of 316) | `make trunks`, `make trunk-doc`, doc/clock_trunks.rst |
+| partition setup and hold slack, every corner and mode, extracted | not negative | +0.407 ns setup at slow, +0.047 ns hold | partition sign-off |
+| top setup and hold slack, every corner and mode, extracted | not negative | +0.559 ns setup at slow, +0.100 ns hold, on the partition views (estimate at the partition boundary) | top sign-off |
+| flat setup and hold slack, both levels' netlists and extractions | not negative | setup +0.210 ns at slow; hold +0.136 ns at slow, +0.038 ns at fast | `make flat-timing` |
+| flat insertion delay from `clk` | at most 5.1 ns | 3.405 ns at slow, 1.472 ns at fast | `make flat-timing` |
+| flat skew over every clock sink of both levels, SRAM clock pins included | at most 0.7 ns | 0.395 ns at slow, 0.210 ns at fast, over 20,588 sinks (release 1.1: 0.640 ns at slow) | `make flat-timing` |
+| slew, data and clock nets, every corner | at most 1.0 and 0.45 ns | worst 0.897 ns at the top, SRAM inputs within their own limit in the partition (0.580 of 0.595 ns) | both sign-offs |
+| static IR drop, each level | at most 1.5%, 3% in sum | partition 0.122%, top 0.530%, 0.652% in sum | both sign-offs |
+| power, typical corner, workload activity | | partition 35.89 mW, top 164.99 mW with its four partitions | both sign-offs |
+| clock trunks on Metal4 and Metal5 at 0.40 um | none off the rule, none under 0.42 um drawn spacing | partition 0 of 507, top 0 of 289 off the rule and under the spacing; nearest 0.420 and 0.435 um (release 1.0: 58 of 507 and 69 of 316 off the rule) | `make trunks`, `make trunk-doc`, doc/clock_trunks.rst |
 | DRC and LVS | no fault | none at either level | both sign-offs |
 | clock buffer fanout | at most 8 | at most 8 at both levels | both sign-offs |
 | partition cells at synthesis, 22 slots | about 14,000 planned | 19,340 | partition sign-off |
-| placed cells, four partitions and the top | about 69,000 planned, corrected to about 145,000 (specification, Cell count) | 148,420: 30,589 a partition, 26,064 at the top, filler and antenna diodes aside | `make cell-count CELL_STAGES=6_final` |
+| placed cells, four partitions and the top | about 69,000 planned, corrected to about 145,000 (specification, Cell count) | 147,934: 30,587 a partition, 25,586 at the top, filler and antenna diodes aside | `make cell-count CELL_STAGES=6_final` |
 | partition utilization at the start of placement | 53% (+-1.5) | 54.2% (core 1,650.24 x 1,175.58 um) | `make check-floorplan` |
 | die | 1.6:1 | 4,052.16 x 2,532.60 um, 1.6000, spine 672 um | top floorplan |
-| mutants caught, all modules and control logic | at least 85% and 70% | top 86.7% and 75.0%; partition 93.3% and 90.0% (13 survivors in all); after the sharper `test=abort`, partition 93.3% and 95.0% and top unchanged (12 survivors, each with its reason) | both sign-offs; runs/029-mutant-survivors.rst |
+| mutants caught, all modules and control logic | at least 85% and 70% | top 86.7% and 75.0%; partition 93.3% and 95.0% (12 survivors, each with its reason in the specification) | both sign-offs; runs/029-mutant-survivors.rst |
 | coverage of lines and branches | at least 90% | top 99.9% and 99.2%; partition 100% and 100% | both sign-offs |
 | no control output unknown after reset | none | none in 598 cycles | `make xcheck` |
+
+## Release 1.2
+
+Release 1.2 is the RTL, bench, constraints, flow and documents of this repository at d979ec7, with the views that `make handoff` writes from the databases of `make signoff` at that commit (runs/032-release-1-2.rst, doc/integration.rst). It differs from release 1.1 in the flow (spacing obstructions around the held trunks, the top's register and delay buffers of its clock tree), in the trunk reports, which measure the drawn spacing, and in the bench (`test=abort`). Both levels give SIGNOFF PASS, also under `signoff run --release`, and every script of the project passes. The figures at the partition boundary that rest on the partition's views are estimates; flat timing covers them. The bench of this release is the one that later work is held to.
 
 ## Release 1.1
 
