@@ -469,11 +469,11 @@ Clock tree
 
 Both targets are measured flat, across the hierarchy, by the project's own timing script at the slow and at the fast corner. Insertion delay is the late arrival of the rising edge, with the corner's derates. Skew is the spread of the arrivals taken midway between early and late, because on-chip variation already counts in the slack. The top's own registers are balanced to the partitions' mean register arrival, with each partition clock pin's internal latency given to the top's clock tree as a sink offset. A top tree built only to its own registers would clock the top about 3 ns ahead of the partitions, and every boundary path would then fail hold (about -2.2 ns at slow) as well as the skew limit. The link layers balance their trees to this insertion delay.
 
-The top's tree is built in three steps. The tree builder first makes the spine's own tree from the clock port, with the partition clock pins taken off the clock, and gives the registers and the clock gates a root each. The trunk then goes in between the port and those roots, as ``sg13g2_buf_16`` stages at most 450 um apart on the die's vertical centerline up to the die center. The tree builder would buffer again a net that a clock buffer already drives, so the trunk must come after the tree. At the center one ``sg13g2_buf_16`` for each partition drives that partition's clock pin, and a chain of ``sg13g2_buf_4`` cells ahead of the spine's roots delays the top's registers to the partitions' mean register arrival at the slow corner. That arrival is the pin arrival plus the mean register arrival behind the pin, which is measured when each partition view is written and stored beside it. The chain is made of buffers rather than delay cells, so that its delay scales across corners as the partitions' own trees do.
+The top's tree is built in three steps. The tree builder first makes the spine's own tree from the clock port, with the partition clock pins taken off the clock, and gives the registers and the clock gates a root each. The trunk then goes in between the port and those roots, as ``sg13g2_buf_16`` stages at most 450 um apart on the die's vertical centerline up to the die center. The tree builder would buffer again a net that a clock buffer already drives, so the trunk must come after the tree. At the center one ``sg13g2_buf_16`` for each partition drives that partition's clock pin, and a chain of ``sg13g2_buf_4`` cells ahead of the spine's roots delays the top's registers to the partitions' mean register arrival at the slow corner. That arrival is the pin arrival plus the mean register arrival behind the pin, which is measured when each partition view is written and stored beside it. Buffers are added while one more brings the mean of the top's registers nearer to that arrival, judged by the delay that the last one added. Registers that the tree builder hangs on a net that also drives a clock buffer get a buffer of their own, so that they have as many stages as the other registers, except on a leaf net whose only other loads are the tree builder's dummy loads, where such a buffer would put them one stage behind. The chain is made of buffers rather than delay cells, so that its delay scales across corners as the partitions' own trees do.
 
 Every net of the tree that drives a clock buffer or a clock gate, and each branch to a partition clock pin, carries the long-life rule and routes on Metal4 and Metal5. A partition's clock pin counts as a trunk because it drives the root of the partition's own tree.
 
-The flow draws the trunks itself instead of leaving them to the router, which joins nearby pins on Metal2 and Metal3 whatever guides and layer ranges it is given. A stage of its own at each level, between the clock tree (after its legalization and hold repair) and global route, draws every trunk as a rectilinear tree on the Metal4 tracks (upright, 0.48 um pitch) and the Metal5 tracks (across, 0.42 um pitch) at the rule's 0.40 um width, keeping 0.42 um from the power straps, the SRAMs, the partitions and every other trunk. Each cell pin is reached by a via stack from Metal1 to Metal4 at one of that pin's access points from the router's pin access analysis, with a Metal3 jog of at most 8 tracks where the pin's own track is taken, and with Metal2 and Metal3 of the layers' minimum area between its vias; a port or partition pin is joined on its own layer. A trunk does not step one track across between two runs on the other layer, and runs beside its own wire only in line with it, since its 0.40 um runs on neighbouring tracks would be 0.02 um (Metal5) or 0.08 um (Metal4) apart. Each branch is found by a best-first search over the two layers' tracks, with a via costing as much as about six tracks of wire; each node is taken in the order of its own cost and estimate, so that a branch runs straight and changes layer only where it turns or meets an obstruction (a via is 20 ohm, as much as about 80 um of the 0.40 um Metal4). The drawn trunks are checked against the antenna rule in the same stage, since a long Metal4 run can reach a gate before its Metal5 joins the driver; while a pin is over the rule, the stage runs again from the clock tree database with that pin's branch leaving its landing by a via up to Metal5, so that at Metal4's etch the gate sees only its landing, up to three passes. The result is a FIXED wire, and the cells and nets of the trunks are kept from placement changes and repair from that stage on. The global router gives a net that has a wire no route and takes the wire's tracks off its capacity. The detailed router routes such a net again, so from the end of global route to the end of detailed routing, and around the ECO's routing, each trunk is held as a special net whose shapes the router treats as obstructions, its pins leave the net while the router runs, and it then gets back its regular wire shape for shape; each stage fails if a trunk's shapes changed or a net breaks the antenna rule with the trunks back. A partition input that is a trunk gets its antenna diode in the trunk stage, so that the diode is drawn with the trunk. Since the global router gives the trunks no route, its estimate alone would time them with no wire: the trunks are extracted once after the trunk stage, and each estimate at global route carries their extracted networks, scaled to each corner as sign-off scales its extraction, in place of their estimates, so that hold is repaired there on the trunks' own delays rather than in the ECO stage. At the top, the track of every other partition pin, and the tracks beside it, stay free of trunks for 20 tracks out from the partition's edge, so that the router can take those pins' wires out.
+The flow draws the trunks itself instead of leaving them to the router, which joins nearby pins on Metal2 and Metal3 whatever guides and layer ranges it is given. A stage of its own at each level, between the clock tree (after its legalization and hold repair) and global route, draws every trunk as a rectilinear tree on the Metal4 tracks (upright, 0.48 um pitch) and the Metal5 tracks (across, 0.42 um pitch) at the rule's 0.40 um width, keeping 0.42 um from the power straps, the SRAMs, the partitions and every other trunk. Each cell pin is reached by a via stack from Metal1 to Metal4 at one of that pin's access points from the router's pin access analysis, with a Metal3 jog of at most 8 tracks where the pin's own track is taken, and with Metal2 and Metal3 of the layers' minimum area between its vias; a port or partition pin is joined on its own layer. A trunk does not step one track across between two runs on the other layer, and runs beside its own wire only in line with it, since its 0.40 um runs on neighbouring tracks would be 0.02 um (Metal5) or 0.08 um (Metal4) apart. Each branch is found by a best-first search over the two layers' tracks, with a via costing as much as about six tracks of wire; each node is taken in the order of its own cost and estimate, so that a branch runs straight and changes layer only where it turns or meets an obstruction (a via is 20 ohm, as much as about 80 um of the 0.40 um Metal4). The drawn trunks are checked against the antenna rule in the same stage, since a long Metal4 run can reach a gate before its Metal5 joins the driver; while a pin is over the rule, the stage runs again from the clock tree database with that pin's branch leaving its landing by a via up to Metal5, so that at Metal4's etch the gate sees only its landing, up to three passes. The result is a FIXED wire, and the cells and nets of the trunks are kept from placement changes and repair from that stage on. The global router gives a net that has a wire no route and takes the wire's tracks off its capacity. The detailed router routes such a net again, so from the end of global route to the end of detailed routing, and around the ECO's routing, each trunk is held as a special net whose shapes the router treats as obstructions, its pins leave the net while the router runs, and it then gets back its regular wire shape for shape. A special net carries no routing rule, so while the trunks are held each Metal4 and Metal5 run outside the pin access (8 um from a pin of the net) is covered by a routing obstruction 0.21 um wider on every side, from which every other wire keeps the layer's spacing and so 0.42 um from the trunk; each stage fails if a trunk's shapes changed or a net breaks the antenna rule with the trunks back. A partition input that is a trunk gets its antenna diode in the trunk stage, so that the diode is drawn with the trunk. Since the global router gives the trunks no route, its estimate alone would time them with no wire: the trunks are extracted once after the trunk stage, and each estimate at global route carries their extracted networks, scaled to each corner as sign-off scales its extraction, in place of their estimates, so that hold is repaired there on the trunks' own delays rather than in the ECO stage. At the top, the track of every other partition pin, and the tracks beside it, stay free of trunks for 20 tracks out from the partition's edge, so that the router can take those pins' wires out.
 
 Power grid
 ----------
