@@ -15,7 +15,7 @@ Results
 - Stage times: partition trunks 148 s, global route 113 s, detailed route 557 s, ECO 157 s; top trunks 253 s, global route 234 s, detailed route 900 s, ECO 290 s.
 - Placed cells of the final databases (``make cell-count CELL_STAGES=6_final``, filler and antenna diodes aside): 30,587 a partition and 25,586 at the top, 147,934 in all.
 
-On the same databases, ``signoff run signoff/swf_port.toml --release -j 4`` gave SIGNOFF PASS swf_port (30 passed), and ``signoff run signoff/swf_top.toml --release -j 4`` gave SIGNOFF PASS swf_top (31 passed), both with the figures above. ``make handoff THREADS=2`` wrote every view of both levels from 6_final, ``make trunk-doc`` wrote doc/clock_trunks.rst, and the layout pictures and runs/signoff.csv were written again from this run.
+On the same databases, ``signoff run signoff/swf_port.toml --release -j 4`` gave SIGNOFF PASS swf_port (30 passed), and ``signoff run signoff/swf_top.toml --release -j 4`` gave SIGNOFF PASS swf_top (31 passed), both with the figures above. ``make port-trunks-negative top-trunks-negative`` on the final databases passed: each damaged copy, with a signal wire drawn 0.21 um beside a trunk among its damages, failed with that trunk under the spacing (0 trunks off the rule at the top before the damage, 3 after). ``make handoff THREADS=2`` wrote every view of both levels from 6_final, ``make trunk-doc`` wrote doc/clock_trunks.rst, and the layout pictures and runs/signoff.csv were written again from this run.
 
 .. list-table:: release 1.1 against release 1.2
    :header-rows: 1
