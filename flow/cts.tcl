@@ -19,10 +19,17 @@ foreach inst [$block getInsts] {
 # The kit's fanout limit of 8 binds the clock tree too. The tree builder
 # takes the clock gates for macros, and clustering them like the registers
 # keeps the gated branches balanced with the free ones.
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
-  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+#
+# Leaves of up to 8 registers within 100 um on sg13g2_buf_4, and no dummy
+# loads. With leaves of 5.5 registers on average within 60 um, on
+# sg13g2_buf_8 and sg13g2_buf_16, and 298 dummy loads, the tree drew 8.7 of
+# the partition's 35.9 mW. Each gated net's root is a sg13g2_buf_4 as well,
+# which loads the clock gate's weak output less than a sg13g2_buf_16.
+clock_tree_synthesis -root_buf sg13g2_buf_4 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
+  -sink_clustering_buffer sg13g2_buf_4 \
   -macro_clustering_size 8 -macro_clustering_max_diameter 200 \
-  -distance_between_buffers 100 -apply_ndr none
+  -distance_between_buffers 100 -apply_ndr none -dont_use_dummy_load
 
 # root buffer at the clock pin, so that the port drives one short net
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]

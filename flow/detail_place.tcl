@@ -1,6 +1,14 @@
 source flow/stage.tcl
 
 open_checkpoint 4_stitch
+
+# The floorplan gives every constant input a tie cell of its own. The kit's
+# fanout limit of 8 sets the share, and a span of 40 um keeps each tie net
+# within one group of registers or one stretch of an SRAM's pin edge.
+source flow/ties.tcl
+share_tie_cells sg13g2_tiehi L_HI 8 40.0
+share_tie_cells sg13g2_tielo L_LO 8 40.0
+
 estimate_parasitics -placement
 
 # Every switching port gets its own buffer. buffer_ports skips the inputs held

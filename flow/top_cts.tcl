@@ -33,10 +33,12 @@ foreach inst $partitions {
 # the clock. The tree builder takes the clock gates for macros, and
 # clustering them like the registers keeps the gated branches balanced with
 # the free ones. The kit's fanout limit of 8 binds the clock tree too.
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
-  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+# Leaves, roots and dummy loads as in the partition's tree.
+clock_tree_synthesis -root_buf sg13g2_buf_4 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
+  -sink_clustering_buffer sg13g2_buf_4 \
   -macro_clustering_size 8 -macro_clustering_max_diameter 200 \
-  -distance_between_buffers 100 -apply_ndr none
+  -distance_between_buffers 100 -apply_ndr none -dont_use_dummy_load
 
 # The tree builder gives the registers and the clock gates a root each.
 set spine_roots [get_pins -of_objects [get_nets clk] -filter "direction == input"]
@@ -73,8 +75,8 @@ foreach inst $partitions {
 
 # The tree builder hangs a few registers on nets that also drive buffers,
 # one level above the other registers, so these registers get a buffer of
-# their own. A leaf net whose only other loads are the tree builder's dummy
-# loads (clkload cells, with no output net) keeps its registers: a buffer
+# their own. A leaf net whose only other loads drive no net (the tree
+# builder's dummy loads, when it placed them) keeps its registers: a buffer
 # there put 50 registers one stage behind the rest and set the late end of
 # the flat skew.
 set count 0
