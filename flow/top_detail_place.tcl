@@ -11,28 +11,6 @@ foreach port {scan_en test_mode} {
   insert_buffer -net $port -buffer_cell sg13g2_buf_2 -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
 
-# A link port's wire runs straight across the margin to one partition pin,
-# and the partition buffers that pin itself, so the port's buffer comes out
-# again. Those were 1,152 of the top's cells.
-set block [ord::get_db_block]
-set through {}
-foreach inst [$block getInsts] {
-  if {![regexp {^(input|output)\d+$} [$inst getName] -> side]} continue
-  set net [[$inst findITerm [expr {$side eq "input" ? "X" : "A"}]] getNet]
-  set pins [lsearch -all -inline -exact -not [$net getITerms] [$inst findITerm [expr {$side eq "input" ? "X" : "A"}]]]
-  if {[llength $pins] == 1 && [[[[lindex $pins 0] getInst] getMaster] isBlock] && ![llength [$net getBTerms]]} {
-    lappend through [$inst getName]
-  }
-}
-if {[llength $through]} {
-  remove_buffers {*}$through
-}
-set kept [lmap name $through {expr {[$block findInst $name] eq "NULL" ? [continue] : $name}}]
-if {[llength $kept]} {
-  error "[llength $kept] link port buffers stayed, such as [lrange $kept 0 4]"
-}
-puts "[llength $through] link port buffers removed"
-
 repair_design
 repair_tie_fanout -separation 5 [get_name [get_property [lindex [get_lib_cells sg13g2_tielo] 0] library]]/sg13g2_tielo/L_LO
 
