@@ -31,6 +31,9 @@ clock_tree_synthesis -root_buf sg13g2_buf_4 -buf_list {sg13g2_buf_4 sg13g2_buf_8
   -macro_clustering_size 8 -macro_clustering_max_diameter 200 \
   -distance_between_buffers 100 -apply_ndr none -dont_use_dummy_load
 
+source flow/clock_leaves.tcl
+merge_clock_leaves 8 100.0
+
 # root buffer at the clock pin, so that the port drives one short net
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set root_location [list [expr {double([$pin_box xMin]) / $units - 8}] \

@@ -40,6 +40,9 @@ clock_tree_synthesis -root_buf sg13g2_buf_4 -buf_list {sg13g2_buf_4 sg13g2_buf_8
   -macro_clustering_size 8 -macro_clustering_max_diameter 200 \
   -distance_between_buffers 100 -apply_ndr none -dont_use_dummy_load
 
+source flow/clock_leaves.tcl
+merge_clock_leaves 8 100.0
+
 # The tree builder gives the registers and the clock gates a root each.
 set spine_roots [get_pins -of_objects [get_nets clk] -filter "direction == input"]
 puts "spine tree roots: [lmap pin $spine_roots {get_full_name $pin}]"
