@@ -304,6 +304,8 @@ foreach net [longlife_trunk_nets] {
 }
 puts "$moved registers moved off $count trunks"
 
+source flow/scan_reorder.tcl
+
 # Register clock arrivals at each corner, those of the SRAM clock pins,
 # the spread over both, and the largest fanout in the clock tree
 proc report_insertion_delay {name} {

@@ -242,6 +242,8 @@ puts "$step delay buffers ahead of the spine tree"
 detailed_placement
 estimate_parasitics -placement
 
+source flow/scan_reorder.tcl
+
 # Insertion delay and skew across the levels at each corner, with each
 # partition's registers at its pin arrival plus its internal latencies.
 proc report_balance {name} {

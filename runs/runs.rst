@@ -384,3 +384,12 @@ One row for each run that decided something. Setup and hold are at the slow long
      - 0
      - 0 (routing and layout DRC at both levels)
      - 147,934 placed cells
+   * - 033-scan-reorder
+     - swf_port, from release 1.2's detailed placement
+     - global route, chains reordered by clock leaf after the clock tree
+     - +0.37
+     - 0
+     - +0.04
+     - 0
+     - not run
+     - 1,153,198 (1,109 hold buffers, 70 ahead of SCD, against 1,473 and 467)
