@@ -2,7 +2,9 @@
 # net gets a plain tree whose leaves drive 4 or 5 sinks each, so two leaves
 # under one parent whose sinks add up to no more than the fanout limit, and
 # whose sinks lie within the span, are merged into one. The tree keeps its
-# depth, and the merged buffer moves to the centre of its sinks.
+# depth, and the merged buffer moves to the centre of its sinks. A merged
+# sg13g2_buf_4 becomes a sg13g2_buf_8, which drives its 8 sinks about as
+# fast as the two drove 4 each, so that the branch stays balanced.
 proc merge_clock_leaves {limit span} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
@@ -67,6 +69,9 @@ proc merge_clock_leaves {limit span} {
       }
       odb::dbInst_destroy $other_inst
       odb::dbNet_destroy $other_net
+      if {[[$inst getMaster] getName] eq "sg13g2_buf_4"} {
+        $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+      }
       set total [expr {$count + $other_count}]
       $inst setLocation [expr {($x * $count + $other_x * $other_count) / $total}] \
         [expr {($y * $count + $other_y * $other_count) / $total}]
