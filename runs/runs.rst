@@ -384,7 +384,7 @@ One row for each run that decided something. Setup and hold are at the slow long
      - 0
      - 0 (routing and layout DRC at both levels)
      - 147,934 placed cells
-   * - 033-scan-reorder
+   * - 034-scan-reorder
      - swf_port, from release 1.2's detailed placement
      - global route, chains reordered by clock leaf after the clock tree
      - +0.37

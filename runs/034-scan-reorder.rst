@@ -1,7 +1,7 @@
 Scan order by clock leaf
 ========================
 
-The partition's clock tree stage was rerun (``make port-cts THREADS=4``) from release 1.2's detailed placement, with the chains reordered by ``flow/scan_reorder.tcl`` once the tree is final, and then ``make port-groute THREADS=4``. The top was not built.
+The partition's clock tree stage was rerun (``make port-cts THREADS=4``) from release 1.2's detailed placement and with release 1.2's clock tree settings, with the chains reordered by ``flow/scan_reorder.tcl`` once the tree is final, and then ``make port-groute THREADS=4``. The top was not built. The figure that calls for the change is part 1's count of hold buffers by path (runs/033-cells-and-power.rst): 456 of the partition's 1,477 hold buffers sat ahead of a scan input.
 
 Cause
 -----
