@@ -404,6 +404,32 @@ cell-count:
 			| sed -n '/^class/,/^placed counts/p' | grep . || exit 1; \
 	done; done
 
+# Where the cells and the power go, on the databases of a make signoff run
+# (runs/033-cells-and-power.rst). MEASURE_BUILD is that run's build folder.
+.PHONY: cells-and-power
+MEASURE_BUILD ?= build
+MEASURE_OUT ?= build/measure
+MEASURE_STAGES = 1_scan 2_floorplan 3_pdn 4_gplace 4_stitch 5_dplace 6_cts 6_trunks 7_groute 8_droute 9_eco 6_final
+
+cells-and-power:
+	@mkdir -p $(MEASURE_OUT)
+	@for level in swf_port swf_top; do \
+		for stage in $(MEASURE_STAGES); do \
+			CELL_DATABASE=$(MEASURE_BUILD)/$$level/$$stage.odb CELL_DUMP=$(MEASURE_OUT)/$$level.$$stage.tsv \
+				openroad -threads 1 -exit -no_init scripts/cell_dump.tcl > $(MEASURE_OUT)/$$level.$$stage.log 2>&1 || exit 1; \
+		done; \
+		python3 scripts/cell_origins.py $(MEASURE_OUT) $$level > $(MEASURE_OUT)/$$level.cells.txt || exit 1; \
+		python3 scripts/power_split.py $$level $(MEASURE_BUILD)/signoff/$$level $(MEASURE_OUT)/$$level.6_final.tsv \
+			> $(MEASURE_OUT)/$$level.power.txt || exit 1; \
+		for corner in fast slow; do \
+			HOLD_LEVEL=$$level HOLD_CORNER=$$corner HOLD_BUILD=$(MEASURE_BUILD) HOLD_OUT=$(MEASURE_OUT)/$$level.hold.$$corner.tsv \
+				openroad -threads 1 -exit -no_init scripts/hold_paths.tcl > $(MEASURE_OUT)/$$level.hold.$$corner.log 2>&1 || exit 1; \
+		done; \
+		python3 scripts/hold_causes.py $$level $(MEASURE_OUT)/$$level.6_final.tsv $(MEASURE_OUT)/$$level.hold.fast.tsv \
+			$(MEASURE_OUT)/$$level.hold.slow.tsv > $(MEASURE_OUT)/$$level.hold.txt || exit 1; \
+	done
+	@echo "cells and power: $(MEASURE_OUT)"
+
 # Hand-off views of both levels, from the final databases. Each level's
 # Liberty is written one corner a session, the LEF with the slow one, and the
 # top's views time each partition by the partition's own view of that corner.
