@@ -384,6 +384,15 @@ One row for each run that decided something. Setup and hold are at the slow long
      - 0
      - 0 (routing and layout DRC at both levels)
      - 147,934 placed cells
+   * - 033-cells-and-power
+     - swf_port and swf_top, the databases and sign-off runs of 032 measured again
+     - measurement only: cells by class and stage, power by class and unit, enable rates, hold buffers by path
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 147,934 placed cells, 164.99 mW
    * - 034-scan-reorder
      - swf_port, from release 1.2's detailed placement
      - global route, chains reordered by clock leaf after the clock tree
@@ -393,3 +402,12 @@ One row for each run that decided something. Setup and hold are at the slow long
      - 0
      - not run
      - 1,153,198 (1,109 hold buffers, 70 ahead of SCD, against 1,473 and 467)
+   * - 035-area-power-trials
+     - swf_port from release 1.2's detailed placement with shared tie cells, and swf_top with a partition view from the clock tree stage (trials)
+     - clock tree stage; trial E to GDS
+     - +0.22 (partition, clock tree stage)
+     - 0
+     - +0.06 (partition, clock tree stage)
+     - 
+     - 
+     - 26,552 placed cells a partition and 24,261 at the top at the clock tree stage, against 30,219 and 25,482
