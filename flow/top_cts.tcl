@@ -33,10 +33,15 @@ foreach inst $partitions {
 # the clock. The tree builder takes the clock gates for macros, and
 # clustering them like the registers keeps the gated branches balanced with
 # the free ones. The kit's fanout limit of 8 binds the clock tree too.
-# Leaves, roots and dummy loads as in the partition's tree.
-clock_tree_synthesis -root_buf sg13g2_buf_4 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+# Clusters and dummy loads as in the partition's tree, but with
+# sg13g2_buf_16 roots and sg13g2_buf_8 leaves. With the partition's
+# sg13g2_buf_4, the top's registers spread over 0.69 ns at slow (0.47 ns
+# with sg13g2_buf_16 roots), and the input of a sg13g2_buf_4 leaf on a long
+# drawn trunk stayed over the antenna rule after the trunk stage's three
+# passes.
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
-  -sink_clustering_buffer sg13g2_buf_4 \
+  -sink_clustering_buffer sg13g2_buf_8 \
   -macro_clustering_size 8 -macro_clustering_max_diameter 200 \
   -distance_between_buffers 100 -apply_ndr none -dont_use_dummy_load
 
