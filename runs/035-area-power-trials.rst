@@ -177,7 +177,54 @@ The top's trials ran the top flow to its clock tree stage with the partition's v
 
 Part 1 also counts 1,172 buffers that ``buffer_ports`` puts on link ports whose wire runs 30 um across the margin to one partition pin, which the partition buffers itself. Removing them was tried first, but the sign-off command's electrical check wants a buffer at every port that switches (``signoff help timing``), and at the top the partition's own buffer lies behind a macro pin, so they were put back before any sign-off run. Most of the top's hold buffers in these trials sit on ``rx_data`` (296 in the last row): with the trial view the partitions' registers came out 0.19 ns later than the top's at fast, against 0.055 ns in release 1.2 with the routed view.
 
+The top's roots and leaves
+--------------------------
+
+The whole run at 7986ed4 (runs/036-whole-run-7986ed4.rst) built the top's tree with the partition's settings and stopped in the top's trunk stage. Its clock tree stage, now with the routed partition's view, spread the top's registers from 2.754 to 3.448 ns at slow (skew 0.694 ns with the partitions), both ends on the counters' gated trees, and one leaf's ``sg13g2_buf_4`` input stayed over the antenna rule. The top's clock tree stage was rerun on that run's detailed placement and view.
+
+.. list-table:: top at the clock tree stage, routed partition view of 7986ed4
+   :header-rows: 1
+
+   * - trial
+     - roots, leaves, merge
+     - skew slow, fast (ns)
+     - tree cells
+     - power of the top's own cells (mW)
+     - trunk stage
+   * - whole run
+     - ``sg13g2_buf_4``, ``sg13g2_buf_4``, merged
+     - 0.694, 0.286
+     - 740
+     - 17.85
+     - 1 pin over the antenna rule after 3 passes
+   * - v1
+     - ``sg13g2_buf_16``, ``sg13g2_buf_4``, merged
+     - 0.474, 0.220
+     - 739
+     - 18.54
+     - 6 pins over after pass 1, not run to the end
+   * - v2
+     - ``sg13g2_buf_4``, ``sg13g2_buf_4``, not merged
+     - 0.701, 0.327
+     - 
+     - 
+     - not run
+   * - v3
+     - ``sg13g2_buf_16``, ``sg13g2_buf_4``, not merged
+     - 0.472, 0.195
+     - 1,006
+     - 19.28
+     - not run
+   * - v4
+     - ``sg13g2_buf_16``, ``sg13g2_buf_8``, merged
+     - 0.472, 0.219 (registers 2.916 to 3.315 ns)
+     - 739
+     - 19.61
+     - every trunk drawn in 2 passes
+
+The top's roots drive long trunks in the spine, where a ``sg13g2_buf_4`` root's delay follows the size of its tree, so the gated trees drift apart. v4 went into the flow. It gives up 1.76 mW of the top's own power against the whole run's settings, and keeps 1.29 mW of the saving against release 1.2 (20.90 mW by the same estimate).
+
 Not checked
 -----------
 
-No trial went past global route except E, which ran to GDS (``make port-gds``) before the leaf merge and the scan order were added. The top was not routed in any trial. The whole run is runs/036-release-1-3.rst.
+No trial went past global route except E, which ran to GDS (``make port-gds``) before the leaf merge and the scan order were added, and v4, whose trunk stage ran. The top was not routed in any trial. The whole run is runs/037-release-1-3.rst.
