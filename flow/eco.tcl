@@ -181,6 +181,41 @@ dict for {name net} $slow_nets {
 }
 puts "eco: [dict size $slow_nets] data nets over 0.9 ns on their extracted wires, $far_buffers buffered at their drivers"
 
+# Nets that a partition drives and that the top's detailed route left over
+# the antenna rule get a buffer at the partition's pin, whose output
+# diffusion then holds the long wire.
+set antenna_buffers 0
+if {[file exists $build/8_droute.antenna_nets]} {
+  set file [open $build/8_droute.antenna_nets]
+  set names [split [string trim [read $file]] \n]
+  close $file
+  foreach name $names {
+    if {$name eq ""} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "8_droute.antenna_nets names $name, which is not a net"
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq {} || ![[[$driver getInst] getMaster] isBlock]} {
+      error "$name is not driven by a partition"
+    }
+    lassign [$driver getAvgXY] found x y
+    set driver_pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    set timing_net [get_nets -of_objects $driver_pin]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $timing_net \
+      -load_pins [get_pins -of_objects $timing_net -filter "direction == input"] \
+      -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+      -buffer_name eco_antenna -net_name eco_antenna_net
+    incr antenna_buffers
+  }
+}
+puts "eco: $antenna_buffers nets over the antenna rule buffered at their partition pins"
+
 # Nets that the repair makes carry placement estimates until the extraction
 # at the end, so the slew and capacitance margins stay as at placement. The
 # hold margin covers the flow's single session with both corners, which reads

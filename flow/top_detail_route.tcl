@@ -83,6 +83,35 @@ while {[check_antennas] && $round < 3} {
 tee -file $reports/droute_antennas.rpt {check_antennas -verbose}
 set antennas [check_antennas]
 
+# A net that a partition drives and that still breaks the rule goes to the
+# ECO, which buffers it at the partition's pin. The top sees no diffusion
+# behind that pin, and a diode beside the gate does not help once the router
+# joins it above the layer that breaks the rule. In the whole run at 359908d
+# four diodes stood within 12 um of u_arbiter.port_valid_q[16]_reg/D after
+# three rounds, and its Metal2 ratio stayed at 238 against 200.
+set antenna_nets {}
+foreach {match name} [regexp -all -inline -line {^Net: (\S+)$} [exec cat $reports/droute_antennas.rpt]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
+  if {$net eq "NULL"} {
+    error "the antenna report names $name, which is not a net"
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      lappend antenna_nets [$net getName]
+    }
+  }
+}
+set file [open $build/8_droute.antenna_nets w]
+puts -nonewline $file [join $antenna_nets \n]
+close $file
+if {$antennas > 0 && [llength $antenna_nets] == $antennas} {
+  puts "droute: [llength $antenna_nets] nets driven by a partition over the antenna rule, left to the ECO: $antenna_nets"
+  set antennas 0
+}
+
 set violations [detailed_route_num_drvs]
 set verdict "$antennas nets break the antenna rule after $round repairs, $violations routing violations remain"
 if {$antennas > 0 || $violations > 0} {
@@ -100,7 +129,7 @@ if {[llength $changed]} {
 }
 puts "droute: [dict size $drawn] drawn trunks kept"
 tee -file $reports/droute_trunk_antennas.rpt {check_antennas -verbose}
-set antennas [check_antennas]
+set antennas [expr {[check_antennas] - [llength $antenna_nets]}]
 if {$antennas > 0} {
   error "$antennas nets break the antenna rule with the trunks back, see $reports/droute_trunk_antennas.rpt"
 }
