@@ -446,6 +446,60 @@ The netlist is already larger than planned at scan insertion, with 4,199 flip-fl
 
 No cell was added to reach a size, and no function was removed to meet the plan.
 
+Release 1.3 takes out the cells that the flow added without a need for each one, on the same RTL, floorplan and constraints (runs/033-cells-and-power.rst gives where the cells went, runs/035-area-power-trials.rst the trials). The figures below are from its whole run (runs/037-release-1-3.rst), counted by ``make cell-count CELL_STAGES=6_final``.
+
+.. list-table:: placed cells of the final databases, release 1.2 and release 1.3
+   :header-rows: 1
+
+   * - class
+     - ``swf_port``, 1.2
+     - ``swf_port``, 1.3
+     - ``swf_top``, 1.2
+     - ``swf_top``, 1.3
+   * - logic
+     - 15,121
+     - 15,126
+     - 13,687
+     - 13,692
+   * - flip-flops and clock gates
+     - 4,256
+     - 4,256
+     - 3,907
+     - 3,907
+   * - tie cells
+     - 3,360
+     - 531
+     - 1,213
+     - 189
+   * - clock tree
+     - 1,524
+     - 1,096
+     - 1,111
+     - 739
+   * - hold buffers
+     - 1,477
+     - 1,026
+     - 197
+     - 46
+   * - port and repair buffers
+     - 4,849
+     - 4,846
+     - 5,471
+     - 5,430
+   * - placed
+     - 30,587
+     - 26,881
+     - 25,586
+     - 24,003
+
+The four partitions and the top place 131,527 cells in release 1.3, against 147,934 in release 1.2.
+
+* Tie cells are shared once their loads are placed: the loads of one kind are taken in 40 um rows, and each run of at most 8 loads within 40 um along the row gets one tie cell at its centre. 8 is the kit's fanout limit, and the span keeps a tie net within one register group or one stretch of an SRAM's pin edge. A tie cell that drives a port keeps its own net.
+* The clock trees have fuller leaves, no dummy loads and merged leaves on the gated nets (see Clock tree).
+* The scan chains are ordered by clock leaf once the tree is final (see Test), which takes most of the hold buffers off the shift paths. Hold repair still pads the SRAMs' data and address inputs, whose hold time is up to 1.05 ns at slow, and the link and crossbar inputs.
+
+The port and repair buffers stay. The fanout limit of 8 alone forces 2,638 of a partition's repair buffers, and sign-off wants a buffer at every port that switches, also where a link port of the top runs straight to a partition pin.
+
 Clock tree
 ----------
 
@@ -469,7 +523,9 @@ Clock tree
 
 Both targets are measured flat, across the hierarchy, by the project's own timing script at the slow and at the fast corner. Insertion delay is the late arrival of the rising edge, with the corner's derates. Skew is the spread of the arrivals taken midway between early and late, because on-chip variation already counts in the slack. The top's own registers are balanced to the partitions' mean register arrival, with each partition clock pin's internal latency given to the top's clock tree as a sink offset. A top tree built only to its own registers would clock the top about 3 ns ahead of the partitions, and every boundary path would then fail hold (about -2.2 ns at slow) as well as the skew limit. The link layers balance their trees to this insertion delay.
 
-The top's tree is built in three steps. The tree builder first makes the spine's own tree from the clock port, with the partition clock pins taken off the clock, and gives the registers and the clock gates a root each. The trunk then goes in between the port and those roots, as ``sg13g2_buf_16`` stages at most 450 um apart on the die's vertical centerline up to the die center. The tree builder would buffer again a net that a clock buffer already drives, so the trunk must come after the tree. At the center one ``sg13g2_buf_16`` for each partition drives that partition's clock pin, and a chain of ``sg13g2_buf_4`` cells ahead of the spine's roots delays the top's registers to the partitions' mean register arrival at the slow corner. That arrival is the pin arrival plus the mean register arrival behind the pin, which is measured when each partition view is written and stored beside it. Buffers are added while one more brings the mean of the top's registers nearer to that arrival, judged by the delay that the last one added. Registers that the tree builder hangs on a net that also drives a clock buffer get a buffer of their own, so that they have as many stages as the other registers, except on a leaf net whose only other loads are the tree builder's dummy loads, where such a buffer would put them one stage behind. The chain is made of buffers rather than delay cells, so that its delay scales across corners as the partitions' own trees do.
+The top's tree is built in three steps. The tree builder first makes the spine's own tree from the clock port, with the partition clock pins taken off the clock, and gives the registers and the clock gates a root each. The trunk then goes in between the port and those roots, as ``sg13g2_buf_16`` stages at most 450 um apart on the die's vertical centerline up to the die center. The tree builder would buffer again a net that a clock buffer already drives, so the trunk must come after the tree. At the center one ``sg13g2_buf_16`` for each partition drives that partition's clock pin, and a chain of ``sg13g2_buf_4`` cells ahead of the spine's roots delays the top's registers to the partitions' mean register arrival at the slow corner. That arrival is the pin arrival plus the mean register arrival behind the pin, which is measured when each partition view is written and stored beside it. Buffers are added while one more brings the mean of the top's registers nearer to that arrival, judged by the delay that the last one added. Registers that the tree builder hangs on a net that also drives a clock buffer get a buffer of their own, so that they have as many stages as the other registers. The chain is made of buffers rather than delay cells, so that its delay scales across corners as the partitions' own trees do.
+
+Both levels cluster the registers on the clock itself into leaves of at most 8 within 100 um, and the tree builder places no dummy loads. In a partition the leaves and the roots of the gated nets are ``sg13g2_buf_4``. At the top the roots are ``sg13g2_buf_16`` and the leaves ``sg13g2_buf_8``, because the top's roots drive long trunks in the spine, where ``sg13g2_buf_4`` roots let the gated trees drift 0.2 ns apart, and a ``sg13g2_buf_4`` leaf's input was over the antenna rule on a long drawn trunk (runs/035-area-power-trials.rst). The tree builder clusters only the registers on the clock itself and gives each gated net a plain tree whose leaves drive 4 or 5 sinks, so two leaves under one parent whose sinks add up to at most 8 within 100 um are merged into one, which keeps the tree's depth. A merged leaf whose two buffers were ``sg13g2_buf_4`` becomes a ``sg13g2_buf_8``, so that it drives its 8 sinks about as fast as the two drove 4 each.
 
 Every net of the tree that drives a clock buffer or a clock gate, and each branch to a partition clock pin, carries the long-life rule and routes on Metal4 and Metal5. A partition's clock pin counts as a trunk because it drives the root of the partition's own tree.
 
@@ -499,10 +555,41 @@ Power grid
 
 Partitions route signals on Metal1 to Metal5 and the top up to TopMetal2. Static IR drop is limited to 1.5% at each level, because the drops of the two levels add and the total must stay within 3% per rail.
 
+Power
+-----
+
+Power is the sign-off command's figure at the typical corner, on the pin activity of the testbench's workload run and the extracted parasitics of the routed layout. The figures below are from the whole run of release 1.3 (runs/037-release-1-3.rst).
+
+.. list-table:: power at typical on the workload (mW)
+   :header-rows: 1
+
+   * - level
+     - total
+     - clock network
+     - registers
+     - logic and buffers
+     - SRAMs or partitions
+   * - ``swf_port``
+     - 33.09
+     - 6.03
+     - 12.71
+     - 3.75
+     - 10.60
+   * - ``swf_top``, with its four partitions
+     - 152.63
+     - 6.65
+     - 10.42
+     - 3.19
+     - 132.37
+
+Leakage is under 0.01 mW at each level. In a partition the registers, the SRAMs and the clock network draw most of the power. The clock trees are built to keep their own share small (see Clock tree): leaves of up to 8 registers on ``sg13g2_buf_4``, no dummy loads and merged leaves on the gated nets took a partition's clock network from 8.67 to 6.03 mW against release 1.2. The SRAMs are enabled only in cycles that read or write them, 0.57 of the cycles for an ingress array and 0.53 for an egress array in the workload run, so the RTL leaves no SRAM power to recover (runs/033-cells-and-power.rst).
+
+The power command evaluates the SRAM Liberty's energies, which depend on the three enables together, as if the enables were independent. An estimate from the Liberty's energies and the measured enable rates puts each partition's SRAM power about 9.6 mW above the figure (runs/033-cells-and-power.rst). The figures of both releases rest on the same evaluation.
+
 Test
 ----
 
-Every flip-flop is a scan flip-flop. A chain stays within one clock domain and one level and holds at most 500 flip-flops. A partition has 10 chains on ``scan_in[9:0]`` and ``scan_out[9:0]``, which the top brings to its own ``scan_in`` and ``scan_out`` bits 10p+9 to 10p for partition p. The top has 9 chains of its own on bits 48 to 40, eight in the ``clk`` domain and one in the ``pclk`` domain. The plan had 8 chains in a partition and 8 at the top. The partition's 4,188 flip-flops at 22 slots gave 524 a chain on 8, and the top's 3,784 ``clk`` flip-flops gave 541 a chain on 7, so both were raised. The RTL declares the scan ports and ties the outputs to 0, and the flow stitches the chains.
+Every flip-flop is a scan flip-flop. A chain stays within one clock domain and one level and holds at most 500 flip-flops. A partition has 10 chains on ``scan_in[9:0]`` and ``scan_out[9:0]``, which the top brings to its own ``scan_in`` and ``scan_out`` bits 10p+9 to 10p for partition p. The top has 9 chains of its own on bits 48 to 40, eight in the ``clk`` domain and one in the ``pclk`` domain. The plan had 8 chains in a partition and 8 at the top. The partition's 4,188 flip-flops at 22 slots gave 524 a chain on 8, and the top's 3,784 ``clk`` flip-flops gave 541 a chain on 7, so both were raised. The RTL declares the scan ports and ties the outputs to 0, and the flow stitches the chains by location after global placement. Once the clock tree is final, each chain is ordered again over the same registers so that neighbours on the chain share a clock leaf wherever possible, because a shift path between two leaves needs hold repair whenever the capture leaf is clocked later. The leaf groups are walked in an order that avoids hops whose capture leaf is late against the launch leaf at fast.
 
 Clock gates are ``sg13g2_slgcp_1`` cells, instantiated only inside ``swf_clock_gate``, with the test enable driven by ``test_mode`` or ``scan_en``. SRAMs, clock gates and synchronizers are instantiated only inside their wrapper modules. The SRAMs' ``A_DLY`` is tied to 1, ``A_BM`` to all ones, and their BIST inputs to their inactive values.
 

@@ -411,3 +411,30 @@ One row for each run that decided something. Setup and hold are at the slow long
      - 
      - 
      - 26,552 placed cells a partition and 24,261 at the top at the clock tree stage, against 30,219 and 25,482
+   * - 036-whole-run-7986ed4
+     - swf_port and swf_top, make signoff at 7986ed4 from a clean clone
+     - partition to GDS and sign-off; the top stopped in its trunk stage (one leaf input over the antenna rule after 3 passes)
+     - +0.223 (partition, ECO)
+     - 0
+     - +0.016 (partition, ECO)
+     - 
+     - 0 after the partition's ECO
+     - 26,552 placed cells a partition, 23,905 at the top at the clock tree stage
+   * - 037-release-1-3, first run at 359908d
+     - swf_port and swf_top, make signoff at 359908d from a clean clone
+     - partition signed off (SIGNOFF PASS, 33.09 mW); the top stopped in detailed route with one partition-driven net over the antenna rule
+     - +0.438 (partition)
+     - 0
+     - +0.045 (partition)
+     - 
+     - 0 routing violations at the top
+     - 
+   * - 037-release-1-3
+     - swf_port and swf_top, make signoff at ee9246c from a clean clone with an empty build, then the release runs, make handoff and make trunk-doc on its databases
+     - SIGNOFF PASS at both levels, every script passed (flat skew 0.477 ns at slow, trunks 0 of 486 and 0 of 289 off the rule and under 0.42 um)
+     - +0.438 (partition), +0.403 (top), +0.150 (flat, slow)
+     - 0
+     - +0.045 (partition), +0.102 (top), +0.034 (flat, fast)
+     - 0
+     - 0 (routing and layout DRC at both levels)
+     - 131,527 placed cells; 152.63 mW

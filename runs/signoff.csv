@@ -2,31 +2,31 @@ name,figure,value
 swf_port,bench_cut_through_cycles,13
 swf_port,bench_min_port_gbps,5.219
 swf_port,bench_short_port_gbps,5.016
-swf_port,cell_area_um2,531460
+swf_port,cell_area_um2,488493
 swf_port,core_area_um2,1.93999e+06
 swf_port,die_area_um2,1.96382e+06
 swf_port,excepted_endpoints,0
 swf_port,exceptions,4
-swf_port,hold_slack_ns,0.047151
+swf_port,hold_slack_ns,0.044781
 swf_port,period_ns,8.695
-swf_port,power_mw,35.8888
-swf_port,setup_slack_ns,0.407328
+swf_port,power_mw,33.0928
+swf_port,setup_slack_ns,0.438111
 swf_port,synth_cells,19340
 swf_port,timed_endpoints,21800
-swf_port,wire_length_um,1.96526e+06
+swf_port,wire_length_um,1.97177e+06
 swf_top,bench_cut_through_cycles,13
 swf_top,bench_min_port_gbps,5.219
 swf_top,bench_short_port_gbps,5.016
-swf_top,cell_area_um2,478942
+swf_top,cell_area_um2,457298
 swf_top,core_area_um2,1.02076e+07
 swf_top,die_area_um2,1.02625e+07
 swf_top,excepted_endpoints,348
 swf_top,exceptions,16
-swf_top,hold_slack_ns,0.099938
+swf_top,hold_slack_ns,0.102126
 swf_top,max_delays_ns,8
 swf_top,period_ns,8.695
-swf_top,power_mw,164.985
-swf_top,setup_slack_ns,0.559028
+swf_top,power_mw,152.63
+swf_top,setup_slack_ns,0.403213
 swf_top,synth_cells,17571
 swf_top,timed_endpoints,22388
-swf_top,wire_length_um,2.36264e+06
+swf_top,wire_length_um,2.36187e+06
