@@ -430,6 +430,27 @@ cells-and-power:
 	done
 	@echo "cells and power: $(MEASURE_OUT)"
 
+# Register groups by clock and load condition, with the fraction of cycles in
+# which each loads on the workload, from the RTL (runs/038-register-loads.rst).
+.PHONY: register-loads
+LOADS_DIR ?= build/register_loads
+LOADS_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+register-loads:
+	@rm -rf $(LOADS_DIR) && mkdir -p $(LOADS_DIR)
+	LOADS_DIR=$(LOADS_DIR) RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')" \
+		yosys -c scripts/register_loads.tcl > $(LOADS_DIR)/yosys.log 2>&1 || { tail -20 $(LOADS_DIR)/yosys.log; exit 1; }
+	python3 scripts/register_loads.py instrument $(LOADS_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
+		--x-initial unique --x-assign unique --top-module swf_tb -o bench --Mdir $(LOADS_DIR)/obj -j $(THREADS) \
+		$(LOADS_SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(LOADS_SRAM)/RM_IHPSG13_1P_256x16_c2_bm_bist.v \
+		$(LOADS_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v scripts/scan_shift_clock_gates.v \
+		$(LOADS_DIR)/instrumented_counted.v tb/swf_model.sv tb/swf_tb.sv > $(LOADS_DIR)/build.log 2>&1 \
+		|| { tail -20 $(LOADS_DIR)/build.log; exit 1; }
+	$(LOADS_DIR)/obj/bench +test=workload > $(LOADS_DIR)/workload.log 2>&1 || { tail -20 $(LOADS_DIR)/workload.log; exit 1; }
+	python3 scripts/register_loads.py report $(LOADS_DIR) $(LOADS_DIR)/workload.log > $(LOADS_DIR)/groups.tsv
+	@echo "register loads: $(LOADS_DIR)/groups.tsv"
+
 # Hand-off views of both levels, from the final databases. Each level's
 # Liberty is written one corner a session, the LEF with the slow one, and the
 # top's views time each partition by the partition's own view of that corner.
