@@ -430,6 +430,23 @@ cells-and-power:
 	done
 	@echo "cells and power: $(MEASURE_OUT)"
 
+# Worst enable setup and hold slack of every clock gate, one corner a session,
+# on the final databases and sign-off parasitics of a make signoff run
+# (GATE_BUILD), or on an earlier stage (GATE_STAGE) with estimated parasitics.
+.PHONY: gate-slack
+GATE_BUILD ?= build
+GATE_STAGE ?= 6_final
+GATE_DIR ?= build/gate_slack
+
+gate-slack:
+	@mkdir -p $(GATE_DIR)
+	@for level in swf_port swf_top; do for corner in slow fast; do \
+		GATE_LEVEL=$$level GATE_CORNER=$$corner GATE_BUILD=$(GATE_BUILD) GATE_STAGE=$(GATE_STAGE) \
+			GATE_OUT=$(GATE_DIR)/$$level.$$corner.tsv openroad -threads 1 -exit -no_init scripts/gate_slack.tcl \
+			> $(GATE_DIR)/$$level.$$corner.log 2>&1 || { tail -5 $(GATE_DIR)/$$level.$$corner.log; exit 1; }; \
+		tail -1 $(GATE_DIR)/$$level.$$corner.log; \
+	done; done
+
 # Register groups by clock and load condition, with the fraction of cycles in
 # which each loads on the workload, from the RTL (runs/038-register-loads.rst).
 .PHONY: register-loads
