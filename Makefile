@@ -512,3 +512,55 @@ handoff-views:
 	@missing=""; for file in $(handoff_files); do [ -s $$file ] || missing="$$missing $$file"; done; \
 	if [ -n "$$missing" ]; then echo "handoff: missing$$missing"; exit 1; fi
 	@echo "handoff: every view of both levels from $(HANDOFF_STAGE) is in $(HANDOFF)"
+
+# Every flip-flop of each level's final database, traced to a clock gate or
+# to a clock port, against the specification's table of registers under no
+# clock gate. tests/cases/clock_gating_release_1_3.rst is that table for the
+# databases of release 1.3, which gate only part of the registers.
+.PHONY: clock-gating clock-gating-negative
+
+CLOCK_GATING_PORT_DB ?= $(PORT_BUILD)/6_final.odb
+CLOCK_GATING_TOP_DB ?= $(TOP_BUILD)/6_final.odb
+CLOCK_GATING_TABLE ?= doc/specification.rst
+CLOCK_GATING_DIR ?= build/clock_gating
+
+define clock_gate_traces
+	@mkdir -p $(1)
+	@for level in swf_port swf_top; do \
+		database=$(CLOCK_GATING_PORT_DB); [ $$level = swf_top ] && database=$(CLOCK_GATING_TOP_DB); \
+		CLOCK_GATING_DB=$$database CLOCK_GATING_TRACE=$(1)/$$level.trace \
+			openroad -threads 1 -no_init -exit scripts/clock_gate_trace.tcl > $(1)/$$level.log 2>&1 \
+			|| { tail -5 $(1)/$$level.log; echo "clock gating: no trace of $$database"; exit 1; }; \
+	done
+endef
+
+clock-gating:
+	@rm -f $(CLOCK_GATING_DIR)/*.trace $(CLOCK_GATING_DIR)/*.txt
+	$(call clock_gate_traces,$(CLOCK_GATING_DIR))
+	@python3 scripts/clock_gating.py check --table $(CLOCK_GATING_TABLE) \
+		--level swf_port $(CLOCK_GATING_DIR)/swf_port.trace --level swf_top $(CLOCK_GATING_DIR)/swf_top.trace \
+		--out $(CLOCK_GATING_DIR)
+
+# Damaged tables: a row dropped, a gated group added, a stale row, a name out
+# of quotes and a table under another title. Each must fail with every line
+# of its tests/cases/clock_gating_<case>.expected.
+CLOCK_GATING_CASES := dropped_row gated_row stale_row bad_line no_table
+
+clock-gating-negative:
+	@rm -rf $(CLOCK_GATING_DIR)/negative
+	$(call clock_gate_traces,$(CLOCK_GATING_DIR)/negative)
+	@for case in $(CLOCK_GATING_CASES); do \
+		mkdir -p $(CLOCK_GATING_DIR)/negative/$$case; \
+		if python3 scripts/clock_gating.py check --table tests/cases/clock_gating_$$case.rst \
+			--level swf_port $(CLOCK_GATING_DIR)/negative/swf_port.trace \
+			--level swf_top $(CLOCK_GATING_DIR)/negative/swf_top.trace \
+			--out $(CLOCK_GATING_DIR)/negative/$$case > $(CLOCK_GATING_DIR)/negative/$$case.log 2>&1; then \
+			echo "clock gating negative: the table with $$case passed"; exit 1; \
+		fi; \
+		while read -r expected; do \
+			grep -Eq "$$expected" $(CLOCK_GATING_DIR)/negative/$$case.log \
+				|| { tail -20 $(CLOCK_GATING_DIR)/negative/$$case.log; \
+					echo "clock gating negative: $$case has no line that matches $$expected"; exit 1; }; \
+		done < tests/cases/clock_gating_$$case.expected; \
+		echo "clock gating negative: $$case fails as expected"; \
+	done
