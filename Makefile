@@ -527,7 +527,7 @@ CLOCK_GATING_DIR ?= build/clock_gating
 define clock_gate_traces
 	@mkdir -p $(1)
 	@for level in swf_port swf_top; do \
-		database=$(CLOCK_GATING_PORT_DB); [ $$level = swf_top ] && database=$(CLOCK_GATING_TOP_DB); \
+		database=$(2); [ $$level = swf_top ] && database=$(3); \
 		CLOCK_GATING_DB=$$database CLOCK_GATING_TRACE=$(1)/$$level.trace \
 			openroad -threads 1 -no_init -exit scripts/clock_gate_trace.tcl > $(1)/$$level.log 2>&1 \
 			|| { tail -5 $(1)/$$level.log; echo "clock gating: no trace of $$database"; exit 1; }; \
@@ -536,7 +536,7 @@ endef
 
 clock-gating:
 	@rm -f $(CLOCK_GATING_DIR)/*.trace $(CLOCK_GATING_DIR)/*.txt
-	$(call clock_gate_traces,$(CLOCK_GATING_DIR))
+	$(call clock_gate_traces,$(CLOCK_GATING_DIR),$(CLOCK_GATING_PORT_DB),$(CLOCK_GATING_TOP_DB))
 	@python3 scripts/clock_gating.py check --table $(CLOCK_GATING_TABLE) \
 		--level swf_port $(CLOCK_GATING_DIR)/swf_port.trace --level swf_top $(CLOCK_GATING_DIR)/swf_top.trace \
 		--out $(CLOCK_GATING_DIR)
@@ -548,7 +548,7 @@ CLOCK_GATING_CASES := dropped_row gated_row stale_row bad_line no_table
 
 clock-gating-negative:
 	@rm -rf $(CLOCK_GATING_DIR)/negative
-	$(call clock_gate_traces,$(CLOCK_GATING_DIR)/negative)
+	$(call clock_gate_traces,$(CLOCK_GATING_DIR)/negative,$(CLOCK_GATING_PORT_DB),$(CLOCK_GATING_TOP_DB))
 	@for case in $(CLOCK_GATING_CASES); do \
 		mkdir -p $(CLOCK_GATING_DIR)/negative/$$case; \
 		if python3 scripts/clock_gating.py check --table tests/cases/clock_gating_$$case.rst \
@@ -564,3 +564,26 @@ clock-gating-negative:
 		done < tests/cases/clock_gating_$$case.expected; \
 		echo "clock gating negative: $$case fails as expected"; \
 	done
+
+# doc/clock_gates.rst, every clock gate with its registers and its enable rate
+# on test=workload, from the final databases and the sign-off folders of one
+# run. CLOCK_GATE_TABLE_RUN names that run.
+.PHONY: clock-gate-table
+
+CLOCK_GATE_TABLE_PORT_DB ?= $(PORT_BUILD)/6_final.odb
+CLOCK_GATE_TABLE_TOP_DB ?= $(TOP_BUILD)/6_final.odb
+CLOCK_GATE_TABLE_SIGNOFF ?= $(SIGNOFF_OUT)
+CLOCK_GATE_TABLE_RUN ?=
+CLOCK_GATE_TABLE ?= doc/clock_gates.rst
+CLOCK_GATE_TABLE_DIR ?= build/clock_gate_table
+
+clock-gate-table:
+	@[ -n "$(CLOCK_GATE_TABLE_RUN)" ] || { echo "clock-gate-table: name the run in CLOCK_GATE_TABLE_RUN"; exit 1; }
+	@rm -rf $(CLOCK_GATE_TABLE_DIR)
+	$(call clock_gate_traces,$(CLOCK_GATE_TABLE_DIR),$(CLOCK_GATE_TABLE_PORT_DB),$(CLOCK_GATE_TABLE_TOP_DB))
+	@python3 scripts/clock_gating.py table --run "$(CLOCK_GATE_TABLE_RUN)" \
+		--level swf_port $(CLOCK_GATE_TABLE_DIR)/swf_port.trace $(CLOCK_GATE_TABLE_SIGNOFF)/swf_port/activity/activity.tcl \
+		--level swf_top $(CLOCK_GATE_TABLE_DIR)/swf_top.trace $(CLOCK_GATE_TABLE_SIGNOFF)/swf_top/activity/activity.tcl \
+		--out $(CLOCK_GATE_TABLE_DIR)/clock_gates.rst
+	@cp $(CLOCK_GATE_TABLE_DIR)/clock_gates.rst $(CLOCK_GATE_TABLE)
+	@echo "clock-gate-table: $(CLOCK_GATE_TABLE)"
