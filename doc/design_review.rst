@@ -7,7 +7,7 @@ The review also recomputed the following and found them consistent: the partitio
 
 A second review of the plan found further cases (R12 to R17). Each was tested on the design as built, and where a case did not fail, its row gives the reason instead of a fix. A review of the changes that followed found two more cases (R18, R19), which rest on the link layer. The bench's link model keeps the rules of both, and each has a run that breaks the rule and fails.
 
-The last two columns name the test or run that covers each finding and its state in the latest run. A row stays open until its run is in place and passes. A later change to the architecture is reviewed in the same way and its findings are added to this table.
+The last two columns name the test or run that covers each finding and its state in the latest run. A row stays open until its run is in place and passes. A later change to the architecture is reviewed in the same way and its findings are added to this table. The clock gating of release 1.4 was reviewed before the RTL changed, against the requirements and the Specification, with hand-gated copies of the RTL of release 1.3 on the locked bench (R20 to R24).
 
 .. list-table::
    :header-rows: 1
@@ -133,3 +133,33 @@ The last two columns name the test or run that covers each finding and its state
      - None in the design, which cannot tell a stale ack from a new one. The link layer must discard every ack and retry from before the reset. The rule is given in the Interface chapter, Reset of the core alone.
      - ``test=core_reset`` ends with an ack of ackID 0 that tx0's link model holds across a core reset alone and discards, while the first packet after the reset is sent as ackID 0. With ``+stale_ack_passed`` the link model passes the ack on once that packet is outstanding
      - passes: ``test=core_reset`` passes, and the packet is sent again as ackID 1 and acknowledged. With ``+stale_ack_passed`` the run fails, because the ack frees the packet that the partner never accepted (``make stale-ack-negative``, runs/023-replay-bound-stale-ack.rst). The sign-off bench run at a2c2b29 passed with the case in ``test=core_reset``. The rule still rests on the link layer, since no port marks a core reset alone
+   * - R20
+     - Clock gating, new load conditions one cycle late. The plan gave the framer's input word, the egress capture, the egress array word, the arbiter's registered requests, the route read data and the reserve copies the valid of the cycle in which each is read as its load condition. A copy register must load in the cycle in which its input is valid, one cycle earlier. With the plan's enables, ``test=cut_through`` delivered no packet, ``test=short`` sent a two-word packet with a zero second word on tx3, an APB read of the route table returned the previous read's data, and a grant named no queue head.
+     - serious
+     - Each new load condition is the valid at the register's input (the framer's ``transfer``, the egress's ``stage_valid`` and ``xbi_valid``, the request's ``port_req_valid``, ``cfg_rt_ack``, and the reserve write delayed by one cycle).
+     - ``test=cut_through``, ``test=short``, ``test=registers``, ``test=shares`` and ``test=workload`` on the gated RTL
+     - open until the sign-off bench run of release 1.4
+   * - R21
+     - Clock gating, reset in the bench. The bench drives ``rst_n`` low from time zero, so Verilator sees no falling edge and resets a register only at a clock edge. A gated register whose gate stays closed through reset keeps its start value, which is zero. The reserves (reset to 6, 4 and 2), the arbiters' round-robin orders and quiet flags (reset to ones) then start wrong, and ``test=shares``, ``test=maint``, ``test=registers`` and ``test=apb_reset`` failed. Silicon resets them through the asynchronous reset in any case.
+     - serious
+     - A gated register resets to zero, stored inverted where its value at reset has ones (the orders as ``dest_after`` and ``src_after``, the quiet flag as ``recent``). The reserves and their copies, which must reset to non-zero values, open their gates while ``rst_n`` is low.
+     - The locked bench on the gated RTL, and the sign-off gate-level simulation of both levels' final netlists
+     - open until the sign-off bench and gate-level runs of release 1.4
+   * - R22
+     - Clock gating, one gate for an indexed array. The plan gave the egress window's ring of 160 registers one gate on ``fetch_end``. Without its enable multiplexers every entry then loaded the new end slot, and ``test=replay`` delivered one packet where two were expected and sent packets 8 and 10 ahead of the retried packet 6. The same holds for every array that the plan listed under one enable (ingress ``next_slot``, egress queue ``link``, ``slot_prio``, the list heads and tails, the arbiters' orders and registered requests).
+     - serious
+     - Each entry of an indexed array is a group of its own, with a gate whose enable is the array's load condition and the entry's index.
+     - ``test=replay`` and ``test=workload`` on the gated RTL
+     - open until the sign-off bench run of release 1.4
+   * - R23
+     - Clock gate enables in scan capture. ``test_mode`` stays high through capture and opens every gate, so a stuck-at fault on a gate's enable logic is not observed by any capture pattern. In release 1.3 the same enable drove a multiplexer that capture tests.
+     - minor
+     - None. The test enable stays ``test_mode`` or ``scan_en`` as the Clocks, resets and modes section gives it, and capture holds every gate open. The enable logic of the gates is left out of the scan test's coverage, which is written in the Test section.
+     - None in the project
+     - open, accepted as a limit of the scan test
+   * - R24
+     - Planned gates named by net. The plan's table named three groups by the net that joins them to another unit (``close_slot`` is the framer's ``slot``, the APB address and data are the bridge's ``reg_addr`` and ``reg_wdata``, the credit ``reserve`` is the register block's ``egress_reserve``), counted the registered requests as 240 registers for 260, and listed ``slot_sent`` (one register for each slot) as gated although it falls in the narrow class.
+     - minor
+     - The Clock gating section and the generated table of gates name each gate and register by the netlist's instance, and the check reads those names.
+     - ``make clock-gating`` and ``make clock-gate-table`` on the final databases
+     - open until the release 1.4 run
