@@ -5,6 +5,7 @@ module swf_regs
 ) (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            test_enable,
 
   input  logic                            apb_req,
   input  logic                            apb_write,
@@ -53,6 +54,7 @@ module swf_regs
   logic [PORTS-1:0]       swept_q;
   logic [2:0][4:0]        ingress_reserve;
   logic [31:0]            component_tag;
+  logic                   reserve_written;
 
   logic                   upper_zero;
   logic                   hit_identity;
@@ -71,15 +73,27 @@ module swf_regs
   logic [1:0]             route_port;
   logic [31:0]            read_value;
 
+  logic                   access_start;
+  logic                   result_load;
+  logic                   device_id_load;
+  logic                   component_tag_load;
+  logic                   ingress_reserve_load;
+  logic                   egress_reserve_load;
+  logic                   access_clk;
+  logic                   result_clk;
+  logic                   device_id_clk;
+  logic                   component_tag_clk;
+  logic                   ingress_reserve_clk;
+  logic                   egress_reserve_clk;
+  logic                   reserve_copy_clk;
+
   // partition inputs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rt_ack_q <= '0;
-      rt_rdata_q <= '0;
       swept_q <= '0;
     end else begin
       rt_ack_q <= cfg_rt_ack;
-      rt_rdata_q <= cfg_rt_rdata;
       swept_q <= cfg_swept;
     end
   end
@@ -138,69 +152,40 @@ module swf_regs
     end
   end
 
+  // load conditions
+  always_comb begin
+    access_start = state == IDLE && (apb_req || maint_req);
+    result_load = (state == EXECUTE && !hit_route) || (state == ROUTE && rt_ack_q[route_port]);
+    device_id_load = state == EXECUTE && write && hit_device_id;
+    component_tag_load = state == EXECUTE && write && hit_tag;
+    ingress_reserve_load = state == EXECUTE && write && hit_ingress;
+    egress_reserve_load = state == EXECUTE && write && hit_egress;
+  end
+
   // access sequence
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      from_maint <= 1'b0;
-      write <= 1'b0;
-      address <= '0;
-      wdata <= '0;
-      rdata <= '0;
-      error <= 1'b0;
       counter_clear <= 1'b0;
-      device_id <= '0;
-      component_tag <= '0;
-      ingress_reserve <= {5'd6, 5'd4, 5'd2};
-      egress_reserve <= {5'd6, 5'd4, 5'd2};
       cfg_rt_req <= '0;
-      cfg_rt_write <= '0;
-      cfg_rt_addr <= '0;
-      cfg_rt_wdata <= '0;
+      reserve_written <= 1'b0;
     end else begin
       counter_clear <= 1'b0;
+      reserve_written <= ingress_reserve_load;
       case (state)
         IDLE: begin
-          // an APB access goes first when both wait
-          if (apb_req) begin
+          if (access_start) begin
             state <= EXECUTE;
-            from_maint <= 1'b0;
-            write <= apb_write;
-            address <= {8'd0, apb_addr};
-            wdata <= apb_wdata;
-          end else if (maint_req) begin
-            state <= EXECUTE;
-            from_maint <= 1'b1;
-            write <= maint_write;
-            address <= maint_addr;
-            wdata <= maint_wdata;
           end
         end
         EXECUTE: begin
           if (hit_route) begin
             state <= ROUTE;
             cfg_rt_req[route_port] <= 1'b1;
-            cfg_rt_write[route_port] <= write;
-            cfg_rt_addr[route_port] <= address[9:2];
-            cfg_rt_wdata[route_port] <= wdata[15:0];
           end else begin
             state <= DONE;
-            rdata <= write ? 32'd0 : read_value;
-            error <= !mapped;
-            if (write && hit_device_id) begin
-              device_id <= wdata[23:16];
-            end
-            if (write && hit_tag) begin
-              component_tag <= wdata;
-            end
             if (write && hit_control) begin
               counter_clear <= wdata[0];
-            end
-            if (write && hit_ingress) begin
-              ingress_reserve <= {wdata[20:16], wdata[12:8], wdata[4:0]};
-            end
-            if (write && hit_egress) begin
-              egress_reserve <= {wdata[20:16], wdata[12:8], wdata[4:0]};
             end
           end
         end
@@ -208,8 +193,6 @@ module swf_regs
           if (rt_ack_q[route_port]) begin
             state <= DONE;
             cfg_rt_req[route_port] <= 1'b0;
-            rdata <= write ? 32'd0 : {16'd0, rt_rdata_q[route_port]};
-            error <= 1'b0;
           end
         end
         default: begin
@@ -219,11 +202,176 @@ module swf_regs
     end
   end
 
+  // access registers
+  swf_clock_gate access_gate (
+    .clk         (clk),
+    .enable      (access_start),
+    .test_enable (test_enable),
+    .gated_clk   (access_clk)
+  );
+
+  // an APB access goes first when both wait
+  always_ff @(posedge access_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      from_maint <= 1'b0;
+      write <= 1'b0;
+      address <= '0;
+      wdata <= '0;
+    end else begin
+      from_maint <= !apb_req;
+      write <= apb_req ? apb_write : maint_write;
+      address <= apb_req ? {8'd0, apb_addr} : maint_addr;
+      wdata <= apb_req ? apb_wdata : maint_wdata;
+    end
+  end
+
+  // access result
+  swf_clock_gate result_gate (
+    .clk         (clk),
+    .enable      (result_load),
+    .test_enable (test_enable),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rdata <= '0;
+      error <= 1'b0;
+    end else if (state == ROUTE) begin
+      rdata <= write ? 32'd0 : {16'd0, rt_rdata_q[route_port]};
+      error <= 1'b0;
+    end else begin
+      rdata <= write ? 32'd0 : read_value;
+      error <= !mapped;
+    end
+  end
+
+  // writable registers
+  swf_clock_gate device_id_gate (
+    .clk         (clk),
+    .enable      (device_id_load),
+    .test_enable (test_enable),
+    .gated_clk   (device_id_clk)
+  );
+
+  always_ff @(posedge device_id_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      device_id <= '0;
+    end else begin
+      device_id <= wdata[23:16];
+    end
+  end
+
+  swf_clock_gate component_tag_gate (
+    .clk         (clk),
+    .enable      (component_tag_load),
+    .test_enable (test_enable),
+    .gated_clk   (component_tag_clk)
+  );
+
+  always_ff @(posedge component_tag_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      component_tag <= '0;
+    end else begin
+      component_tag <= wdata;
+    end
+  end
+
+  // The reserve gates also open while the core is in reset. A two-state simulation that starts
+  // with the reset already low gives no reset edge, and a reserve would keep zero instead of its
+  // reset value.
+  swf_clock_gate ingress_reserve_gate (
+    .clk         (clk),
+    .enable      (ingress_reserve_load || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (ingress_reserve_clk)
+  );
+
+  always_ff @(posedge ingress_reserve_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ingress_reserve <= {5'd6, 5'd4, 5'd2};
+    end else begin
+      ingress_reserve <= {wdata[20:16], wdata[12:8], wdata[4:0]};
+    end
+  end
+
+  swf_clock_gate egress_reserve_gate (
+    .clk         (clk),
+    .enable      (egress_reserve_load || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (egress_reserve_clk)
+  );
+
+  always_ff @(posedge egress_reserve_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      egress_reserve <= {5'd6, 5'd4, 5'd2};
+    end else begin
+      egress_reserve <= {wdata[20:16], wdata[12:8], wdata[4:0]};
+    end
+  end
+
+  // route table access, one set for each partition
+  for (genvar p = 0; p < PORTS; p++) begin : g_route
+    logic        route_access_clk;
+    logic        route_entry_clk;
+    logic        access_write;
+    logic [7:0]  access_address;
+    logic [15:0] access_wdata;
+    logic [15:0] entry;
+
+    swf_clock_gate route_access_gate (
+      .clk         (clk),
+      .enable      (state == EXECUTE && hit_route && route_port == 2'(p)),
+      .test_enable (test_enable),
+      .gated_clk   (route_access_clk)
+    );
+
+    always_ff @(posedge route_access_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        access_write <= 1'b0;
+        access_address <= '0;
+        access_wdata <= '0;
+      end else begin
+        access_write <= write;
+        access_address <= address[9:2];
+        access_wdata <= wdata[15:0];
+      end
+    end
+
+    // the entry is read only in the cycle after its acknowledge
+    swf_clock_gate route_entry_gate (
+      .clk         (clk),
+      .enable      (cfg_rt_ack[p]),
+      .test_enable (test_enable),
+      .gated_clk   (route_entry_clk)
+    );
+
+    always_ff @(posedge route_entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry <= '0;
+      end else begin
+        entry <= cfg_rt_rdata[p];
+      end
+    end
+
+    assign cfg_rt_write[p] = access_write;
+    assign cfg_rt_addr[p] = access_address;
+    assign cfg_rt_wdata[p] = access_wdata;
+    assign rt_rdata_q[p] = entry;
+  end
+
   assign apb_done = state == DONE && !from_maint;
   assign maint_done = state == DONE && from_maint;
 
-  // reserve outputs, one register for each partition
-  always_ff @(posedge clk or negedge rst_n) begin
+  // reserve outputs, one register for each partition, loaded in the cycle after the write
+  swf_clock_gate reserve_copy_gate (
+    .clk         (clk),
+    .enable      (reserve_written || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (reserve_copy_clk)
+  );
+
+  always_ff @(posedge reserve_copy_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_reserve <= {PORTS{15'h1882}};
     end else begin

@@ -570,6 +570,7 @@ module swf_top
   swf_regs u_regs (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .test_enable    (test_enable),
     .apb_req        (bridge_reg_req),
     .apb_write      (bridge_reg_write),
     .apb_addr       (bridge_reg_addr),
