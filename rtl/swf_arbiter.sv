@@ -3,6 +3,7 @@ module swf_arbiter
 (
   input  logic                                        clk,
   input  logic                                        rst_n,
+  input  logic                                        test_enable,
 
   input  logic [PORTS-1:0][DESTS-1:0]                 port_req_valid,
   input  logic [PORTS-1:0][DESTS-1:0][SLOT_BITS-1:0]  port_req_slot,
@@ -52,11 +53,11 @@ module swf_arbiter
   logic [DESTS-1:0][WORD_BITS-1:0]             grant_words;
   logic [DESTS-1:0][DESTS-1:0]                 stale_q;
   logic [DESTS-1:0][DESTS-1:0]                 mask_q;
-  logic [DESTS-1:0][DESTS-1:0][DESTS-1:0]      dest_order_q;
-  logic [DESTS-1:0][DESTS-1:0][DESTS-1:0]      src_order_q;
+  logic [DESTS-1:0][DESTS-1:0][DESTS-1:0]      dest_after_q;
+  logic [DESTS-1:0][DESTS-1:0][DESTS-1:0]      src_after_q;
   logic [DESTS-1:0][DESTS-1:0]                 holder_q;
   logic [DESTS-1:0][3:0]                       quiet_count;
-  logic [DESTS-1:0]                            quiet_q;
+  logic [DESTS-1:0]                            recent_q;
   logic [DESTS-1:0][2:0]                       skip_count;
   logic [DESTS-1:0][WORD_BITS-1:0]             word_count;
 
@@ -96,20 +97,49 @@ module swf_arbiter
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       port_valid_q <= '0;
-      port_slot_q <= '0;
-      port_prio_q <= '0;
-      port_words_q <= '0;
-      port_cut_q <= '0;
       credit_in <= '0;
       port_idle_q <= '0;
     end else begin
       port_valid_q <= port_req_valid;
-      port_slot_q <= port_req_slot;
-      port_prio_q <= port_req_prio;
-      port_words_q <= port_req_words;
-      port_cut_q <= port_req_cut;
       credit_in <= port_credit;
       port_idle_q <= port_idle;
+    end
+  end
+
+  // a request's fields are read only while its registered valid is set
+  for (genvar p = 0; p < PORTS; p++) begin : g_request
+    for (genvar d = 0; d < DESTS; d++) begin : g_target
+      logic                 request_clk;
+      logic [SLOT_BITS-1:0] slot;
+      logic [1:0]           prio;
+      logic [WORD_BITS-1:0] words;
+      logic                 cut;
+
+      swf_clock_gate request_gate (
+        .clk         (clk),
+        .enable      (port_req_valid[p][d]),
+        .test_enable (test_enable),
+        .gated_clk   (request_clk)
+      );
+
+      always_ff @(posedge request_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          slot <= '0;
+          prio <= '0;
+          words <= '0;
+          cut <= 1'b0;
+        end else begin
+          slot <= port_req_slot[p][d];
+          prio <= port_req_prio[p][d];
+          words <= port_req_words[p][d];
+          cut <= port_req_cut[p][d];
+        end
+      end
+
+      assign port_slot_q[p][d] = slot;
+      assign port_prio_q[p][d] = prio;
+      assign port_words_q[p][d] = words;
+      assign port_cut_q[p][d] = cut;
     end
   end
 
@@ -123,17 +153,17 @@ module swf_arbiter
     idle_in = {maint_idle, port_idle_q};
   end
 
-  // round-robin orders, bit [i][j] set when i comes before j
+  // round-robin orders; bit [i][j] of an after register, i < j, is set when i comes after j
   always_comb begin
     for (int x = 0; x < DESTS; x++) begin
       for (int i = 0; i < DESTS; i++) begin
         for (int j = 0; j < DESTS; j++) begin
           if (i < j) begin
-            dest_before[x][i][j] = dest_order_q[x][i][j];
-            src_before[x][i][j] = src_order_q[x][i][j];
+            dest_before[x][i][j] = !dest_after_q[x][i][j];
+            src_before[x][i][j] = !src_after_q[x][i][j];
           end else if (i > j) begin
-            dest_before[x][i][j] = !dest_order_q[x][j][i];
-            src_before[x][i][j] = !src_order_q[x][j][i];
+            dest_before[x][i][j] = dest_after_q[x][j][i];
+            src_before[x][i][j] = src_after_q[x][j][i];
           end else begin
             dest_before[x][i][j] = 1'b0;
             src_before[x][i][j] = 1'b0;
@@ -148,7 +178,7 @@ module swf_arbiter
 
   always_comb begin
     for (int d = 0; d < DESTS; d++) begin
-      cut_ok[d] = idle_in[d] && quiet_q[d];
+      cut_ok[d] = idle_in[d] && !recent_q[d];
     end
     for (int s = 0; s < DESTS; s++) begin
       for (int d = 0; d < DESTS; d++) begin
@@ -249,34 +279,64 @@ module swf_arbiter
   end
 
   // round-robin update, one cycle after the grant
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      dest_order_q <= '1;
-      src_order_q <= '1;
-    end else begin
-      for (int x = 0; x < DESTS; x++) begin
+  // Registers behind a clock gate reset to zero where the function allows, because a two-state
+  // simulation that starts in reset gives them no reset edge.
+  for (genvar x = 0; x < DESTS; x++) begin : g_order
+    logic                        destination_order_clk;
+    logic                        source_order_clk;
+    logic [DESTS-1:0][DESTS-1:0] dest_after;
+    logic [DESTS-1:0][DESTS-1:0] src_after;
+
+    swf_clock_gate destination_order_gate (
+      .clk         (clk),
+      .enable      (dest_taken[x]),
+      .test_enable (test_enable),
+      .gated_clk   (destination_order_clk)
+    );
+
+    always_ff @(posedge destination_order_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        dest_after <= '0;
+      end else begin
         for (int i = 0; i < DESTS; i++) begin
           for (int j = i + 1; j < DESTS; j++) begin
-            if (dest_taken[x]) begin
-              dest_order_q[x][i][j] <= 1'b0;
-              for (int w = 0; w < DESTS; w++) begin
-                if (accept_q[w][x] && !(i <= w && j > w)) begin
-                  dest_order_q[x][i][j] <= 1'b1;
-                end
-              end
-            end
-            if (src_taken[x]) begin
-              src_order_q[x][i][j] <= 1'b0;
-              for (int w = 0; w < DESTS; w++) begin
-                if (accept_q[x][w] && !(i <= w && j > w)) begin
-                  src_order_q[x][i][j] <= 1'b1;
-                end
+            dest_after[i][j] <= 1'b1;
+            for (int w = 0; w < DESTS; w++) begin
+              if (accept_q[w][x] && !(i <= w && j > w)) begin
+                dest_after[i][j] <= 1'b0;
               end
             end
           end
         end
       end
     end
+
+    swf_clock_gate source_order_gate (
+      .clk         (clk),
+      .enable      (src_taken[x]),
+      .test_enable (test_enable),
+      .gated_clk   (source_order_clk)
+    );
+
+    always_ff @(posedge source_order_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        src_after <= '0;
+      end else begin
+        for (int i = 0; i < DESTS; i++) begin
+          for (int j = i + 1; j < DESTS; j++) begin
+            src_after[i][j] <= 1'b1;
+            for (int w = 0; w < DESTS; w++) begin
+              if (accept_q[x][w] && !(i <= w && j > w)) begin
+                src_after[i][j] <= 1'b0;
+              end
+            end
+          end
+        end
+      end
+    end
+
+    assign dest_after_q[x] = dest_after;
+    assign src_after_q[x] = src_after;
   end
 
   // grant seen from the destination side
@@ -315,8 +375,6 @@ module swf_arbiter
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       skip_count <= '0;
-      word_count <= '0;
-      holder_q <= '0;
     end else begin
       for (int s = 0; s < DESTS; s++) begin
         if (src_taken[s] && grant_cut[s]) begin
@@ -324,38 +382,81 @@ module swf_arbiter
         end else if (skip_count[s] != '0) begin
           skip_count[s] <= skip_count[s] - 1'b1;
         end
-        if (word_valid[s]) begin
-          word_count[s] <= word_eop[s] ? 5'd0 : src_length[s];
-        end
-      end
-      for (int d = 0; d < DESTS; d++) begin
-        if (dest_taken[d]) begin
-          for (int s = 0; s < DESTS; s++) begin
-            holder_q[d][s] <= accept_q[s][d] && grant_cut[s];
-          end
-        end else if (dest_release[d]) begin
-          holder_q[d] <= '0;
-        end
       end
     end
   end
 
-  // quiet timer for the cut-through idle test
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      quiet_count <= '0;
-      quiet_q <= '1;
-    end else begin
-      for (int d = 0; d < DESTS; d++) begin
-        if (dest_taken[d]) begin
-          quiet_count[d] <= 4'(QUIET);
-          quiet_q[d] <= 1'b0;
-        end else if (quiet_count[d] != '0) begin
-          quiet_count[d] <= quiet_count[d] - 1'b1;
-          quiet_q[d] <= quiet_count[d] == 4'd1;
+  for (genvar s = 0; s < DESTS; s++) begin : g_word
+    logic                 word_count_clk;
+    logic [WORD_BITS-1:0] count;
+
+    swf_clock_gate word_count_gate (
+      .clk         (clk),
+      .enable      (word_valid[s]),
+      .test_enable (test_enable),
+      .gated_clk   (word_count_clk)
+    );
+
+    always_ff @(posedge word_count_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count <= '0;
+      end else begin
+        count <= word_eop[s] ? 5'd0 : src_length[s];
+      end
+    end
+
+    assign word_count[s] = count;
+  end
+
+  // cut-through holder and quiet timer of each destination
+  for (genvar d = 0; d < DESTS; d++) begin : g_hold
+    logic             holder_clk;
+    logic             quiet_clk;
+    logic [DESTS-1:0] holder;
+    logic [3:0]       quiet_timer;
+    logic             recent;
+
+    swf_clock_gate holder_gate (
+      .clk         (clk),
+      .enable      (dest_taken[d] || dest_release[d]),
+      .test_enable (test_enable),
+      .gated_clk   (holder_clk)
+    );
+
+    always_ff @(posedge holder_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        holder <= '0;
+      end else begin
+        for (int s = 0; s < DESTS; s++) begin
+          holder[s] <= dest_taken[d] && accept_q[s][d] && grant_cut[s];
         end
       end
     end
+
+    swf_clock_gate quiet_gate (
+      .clk         (clk),
+      .enable      (dest_taken[d] || quiet_timer != '0),
+      .test_enable (test_enable),
+      .gated_clk   (quiet_clk)
+    );
+
+    // recent marks a grant within the last QUIET cycles, which rules out cut-through
+    always_ff @(posedge quiet_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        quiet_timer <= '0;
+        recent <= 1'b0;
+      end else if (dest_taken[d]) begin
+        quiet_timer <= 4'(QUIET);
+        recent <= 1'b1;
+      end else begin
+        quiet_timer <= quiet_timer - 1'b1;
+        recent <= quiet_timer != 4'd1;
+      end
+    end
+
+    assign holder_q[d] = holder;
+    assign quiet_count[d] = quiet_timer;
+    assign recent_q[d] = recent;
   end
 
   // pacing and holds

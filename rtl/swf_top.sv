@@ -498,6 +498,7 @@ module swf_top
   swf_arbiter u_arbiter (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .test_enable     (test_enable),
     .port_req_valid  (xbo_req_valid),
     .port_req_slot   (xbo_req_slot),
     .port_req_prio   (xbo_req_prio),
