@@ -3,6 +3,7 @@ module swf_maint
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_enable,
 
   input  logic                  in_valid,
   input  logic [2:0]            in_src,
@@ -74,6 +75,15 @@ module swf_maint
   logic         last_word;
   logic [127:0] header;
 
+  logic         header_load;
+  logic         write_data_load;
+  logic         result_load;
+  logic         header_clk;
+  logic         write_data_clk;
+  logic         result_clk;
+  logic         response_clk;
+  logic         request_valid_clk;
+
   assign wellformed = size == 4'd8 && (ttype == 4'd0 || (ttype == 4'd1 && has_data));
   assign accepted = in_valid && in_eop && !in_abort && (state == COLLECT || (state == EMPTY && in_sop));
   assign discarded = in_valid && in_eop && in_abort && (state == COLLECT || (state == EMPTY && in_sop));
@@ -112,61 +122,105 @@ module swf_maint
     endcase
   end
 
+  assign header_load = state == EMPTY && in_valid && in_sop;
+  assign write_data_load = state == COLLECT && in_valid && !has_data;
+  assign result_load = state == ACCESS && (reg_req ? reg_done : !wellformed);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= EMPTY;
       idle <= 1'b1;
       credit <= 1'b0;
       evt_request <= 1'b0;
-      port <= '0;
-      prio <= '0;
-      source_id <= '0;
-      ttype <= '0;
-      size <= '0;
-      tid <= '0;
       has_data <= 1'b0;
       reg_req <= 1'b0;
-      reg_write <= 1'b0;
-      reg_addr <= '0;
-      reg_wdata <= '0;
-      read_data <= '0;
-      failed <= 1'b0;
     end else begin
       state <= state_next;
       idle <= state_next == EMPTY;
       credit <= discarded || handoff;
       evt_request <= accepted;
 
-      if (state == EMPTY && in_valid && in_sop) begin
-        port <= in_src[1:0];
-        prio <= in_data[119:118];
-        source_id <= in_data[103:96];
-        ttype <= in_data[95:92];
-        size <= in_data[91:88];
-        tid <= in_data[87:80];
-        reg_addr <= {in_data[71:50], 2'b00};
-        reg_write <= in_data[95:92] == 4'd1;
+      if (header_load) begin
         has_data <= 1'b0;
       end
-
-      // the double word's upper half for wdptr 0, lower half for 1
-      if (state == COLLECT && in_valid && !has_data) begin
+      if (write_data_load) begin
         has_data <= 1'b1;
-        reg_wdata <= reg_addr[2] ? in_data[95:64] : in_data[127:96];
       end
 
       if (state == ACCESS) begin
-        if (!reg_req && !wellformed) begin
-          failed <= 1'b1;
-          read_data <= '0;
-        end else if (!reg_req) begin
+        if (!reg_req && wellformed) begin
           reg_req <= 1'b1;
-        end else if (reg_done) begin
+        end else if (reg_req && reg_done) begin
           reg_req <= 1'b0;
-          failed <= reg_error;
-          read_data <= reg_rdata;
         end
       end
+    end
+  end
+
+  // request header
+  swf_clock_gate header_gate (
+    .clk         (clk),
+    .enable      (header_load),
+    .test_enable (test_enable),
+    .gated_clk   (header_clk)
+  );
+
+  always_ff @(posedge header_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port <= '0;
+      prio <= '0;
+      source_id <= '0;
+      ttype <= '0;
+      size <= '0;
+      tid <= '0;
+      reg_addr <= '0;
+      reg_write <= 1'b0;
+    end else begin
+      port <= in_src[1:0];
+      prio <= in_data[119:118];
+      source_id <= in_data[103:96];
+      ttype <= in_data[95:92];
+      size <= in_data[91:88];
+      tid <= in_data[87:80];
+      reg_addr <= {in_data[71:50], 2'b00};
+      reg_write <= in_data[95:92] == 4'd1;
+    end
+  end
+
+  // the double word's upper half for wdptr 0, lower half for 1
+  swf_clock_gate write_data_gate (
+    .clk         (clk),
+    .enable      (write_data_load),
+    .test_enable (test_enable),
+    .gated_clk   (write_data_clk)
+  );
+
+  always_ff @(posedge write_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_wdata <= '0;
+    end else begin
+      reg_wdata <= reg_addr[2] ? in_data[95:64] : in_data[127:96];
+    end
+  end
+
+  // access result, failed without an access for a malformed request
+  swf_clock_gate result_gate (
+    .clk         (clk),
+    .enable      (result_load),
+    .test_enable (test_enable),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      failed <= 1'b0;
+      read_data <= '0;
+    end else if (reg_req) begin
+      failed <= reg_error;
+      read_data <= reg_rdata;
+    end else begin
+      failed <= 1'b1;
+      read_data <= '0;
     end
   end
 
@@ -176,19 +230,7 @@ module swf_maint
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tx_busy <= 1'b0;
-      req_valid <= '0;
-      req_prio <= '0;
-      req_words <= '0;
       send <= '0;
-      resp_port <= '0;
-      resp_prio <= '0;
-      resp_dest_id <= '0;
-      resp_source_id <= '0;
-      resp_write <= 1'b0;
-      resp_error <= 1'b0;
-      resp_tid <= '0;
-      resp_data <= '0;
-      resp_two <= 1'b0;
       evt_response <= 1'b0;
       evt_error <= 1'b0;
     end else begin
@@ -198,25 +240,63 @@ module swf_maint
 
       if (handoff) begin
         tx_busy <= 1'b1;
-        resp_port <= port;
-        resp_prio <= prio == 2'd3 ? 2'd3 : prio + 1'b1;
-        resp_dest_id <= source_id;
-        resp_source_id <= device_id;
-        resp_write <= ttype != 4'd0;
-        resp_error <= failed;
-        resp_tid <= tid;
-        resp_data <= read_data;
-        resp_two <= ttype == 4'd0 && !failed;
-        req_valid <= DESTS'(1) << port;
-        req_prio <= prio == 2'd3 ? 2'd3 : prio + 1'b1;
-        req_words <= (ttype == 4'd0 && !failed) ? 5'd2 : 5'd1;
-      end else if (grant_valid) begin
-        req_valid <= '0;
       end
-
       if (tx_busy && last_word) begin
         tx_busy <= 1'b0;
       end
+    end
+  end
+
+  swf_clock_gate response_gate (
+    .clk         (clk),
+    .enable      (handoff),
+    .test_enable (test_enable),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_prio <= '0;
+      req_words <= '0;
+      resp_port <= '0;
+      resp_prio <= '0;
+      resp_dest_id <= '0;
+      resp_source_id <= '0;
+      resp_write <= 1'b0;
+      resp_error <= 1'b0;
+      resp_tid <= '0;
+      resp_data <= '0;
+      resp_two <= 1'b0;
+    end else begin
+      resp_port <= port;
+      resp_prio <= prio == 2'd3 ? 2'd3 : prio + 1'b1;
+      resp_dest_id <= source_id;
+      resp_source_id <= device_id;
+      resp_write <= ttype != 4'd0;
+      resp_error <= failed;
+      resp_tid <= tid;
+      resp_data <= read_data;
+      resp_two <= ttype == 4'd0 && !failed;
+      req_prio <= prio == 2'd3 ? 2'd3 : prio + 1'b1;
+      req_words <= (ttype == 4'd0 && !failed) ? 5'd2 : 5'd1;
+    end
+  end
+
+  // the request stays until its grant
+  swf_clock_gate request_valid_gate (
+    .clk         (clk),
+    .enable      (handoff || grant_valid),
+    .test_enable (test_enable),
+    .gated_clk   (request_valid_clk)
+  );
+
+  always_ff @(posedge request_valid_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_valid <= '0;
+    end else if (handoff) begin
+      req_valid <= DESTS'(1) << port;
+    end else begin
+      req_valid <= '0;
     end
   end
 

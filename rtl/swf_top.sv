@@ -525,6 +525,7 @@ module swf_top
   swf_maint u_maint (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .test_enable  (test_enable),
     .in_valid     (xbar_out_valid[MAINT]),
     .in_src       (xbar_maint_src),
     .in_sop       (xbar_out_sop[MAINT]),
