@@ -1,6 +1,7 @@
 module swf_apb_bridge (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   input  logic        request_n,
   input  logic        hold_write,
@@ -24,6 +25,10 @@ module swf_apb_bridge (
   logic request_high;
   logic requested;
   logic armed;
+  logic access_start;
+  logic access_done;
+  logic access_clk;
+  logic result_clk;
 
   // reads as a request after reset, so a request left open across a core reset is not served
   swf_sync u_sync_request (
@@ -35,18 +40,16 @@ module swf_apb_bridge (
 
   assign requested = !request_high;
 
+  assign access_start = idle && requested && armed;
+  assign access_done = !idle && reg_req && reg_done;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_reset <= 1'b1;
       armed <= 1'b0;
       ack <= 1'b0;
       idle <= 1'b1;
-      rdata <= '0;
-      error <= 1'b1;
       reg_req <= 1'b0;
-      reg_write <= 1'b0;
-      reg_addr <= '0;
-      reg_wdata <= '0;
     end else begin
       in_reset <= 1'b0;
       if (idle) begin
@@ -56,22 +59,55 @@ module swf_apb_bridge (
           armed <= 1'b0;
           idle <= 1'b0;
           reg_req <= 1'b1;
-          reg_write <= hold_write;
-          reg_addr <= hold_addr;
-          reg_wdata <= hold_wdata;
         end
       end else if (reg_req) begin
         if (reg_done) begin
           reg_req <= 1'b0;
           ack <= 1'b1;
-          rdata <= reg_rdata;
-          error <= reg_error;
         end
       end else if (!requested) begin
         ack <= 1'b0;
         idle <= 1'b1;
         armed <= 1'b1;
       end
+    end
+  end
+
+  // access, loaded from the held APB fields
+  swf_clock_gate access_gate (
+    .clk         (clk),
+    .enable      (access_start),
+    .test_enable (test_enable),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_write <= 1'b0;
+      reg_addr <= '0;
+      reg_wdata <= '0;
+    end else begin
+      reg_write <= hold_write;
+      reg_addr <= hold_addr;
+      reg_wdata <= hold_wdata;
+    end
+  end
+
+  // result, read by the APB side only after ack
+  swf_clock_gate result_gate (
+    .clk         (clk),
+    .enable      (access_done),
+    .test_enable (test_enable),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rdata <= '0;
+      error <= 1'b1;
+    end else begin
+      rdata <= reg_rdata;
+      error <= reg_error;
     end
   end
 

@@ -1,6 +1,7 @@
 module swf_apb_slave (
   input  logic        pclk,
   input  logic        presetn,
+  input  logic        test_enable,
 
   input  logic        psel,
   input  logic        penable,
@@ -26,6 +27,8 @@ module swf_apb_slave (
   logic idle_seen;
   logic reset_seen;
   logic open;
+  logic hold_load;
+  logic hold_clk;
 
   swf_sync u_sync_ack (
     .clk   (pclk),
@@ -85,12 +88,19 @@ module swf_apb_slave (
   end
 
   // held for the core while the request is open
-  always_ff @(posedge pclk) begin
-    if (!open && psel && penable && !pready && !reset_seen && idle_seen && !ack_seen) begin
-      hold_write <= pwrite;
-      hold_addr <= paddr;
-      hold_wdata <= pwdata;
-    end
+  assign hold_load = !open && psel && penable && !pready && !reset_seen && idle_seen && !ack_seen;
+
+  swf_clock_gate hold_gate (
+    .clk         (pclk),
+    .enable      (hold_load),
+    .test_enable (test_enable),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_write <= pwrite;
+    hold_addr <= paddr;
+    hold_wdata <= pwdata;
   end
 
 endmodule
