@@ -29,7 +29,7 @@ module swf_counters
   for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
     logic counter_clk;
 
-    swf_clock_gate u_gate (
+    swf_clock_gate counter_gate (
       .clk         (clk),
       .enable      (event_bit[k] || clear),
       .test_enable (test_enable),

@@ -62,18 +62,18 @@ module swf_crossbar
   end
 
   for (genvar s = 0; s < DESTS; s++) begin : g_in
-    logic in_clk;
+    logic input_data_clk;
 
-    swf_clock_gate u_gate (
+    swf_clock_gate input_data_gate (
       .clk         (clk),
       .enable      (in_valid[s]),
       .test_enable (test_enable),
-      .gated_clk   (in_clk)
+      .gated_clk   (input_data_clk)
     );
 
     logic [127:0] data_q;
 
-    always_ff @(posedge in_clk) begin
+    always_ff @(posedge input_data_clk) begin
       data_q <= in_data[s];
     end
 
@@ -139,18 +139,18 @@ module swf_crossbar
   end
 
   for (genvar d = 0; d < DESTS; d++) begin : g_out
-    logic out_clk;
+    logic output_data_clk;
 
-    swf_clock_gate u_gate (
+    swf_clock_gate output_data_gate (
       .clk         (clk),
       .enable      (dest_hit[d]),
       .test_enable (test_enable),
-      .gated_clk   (out_clk)
+      .gated_clk   (output_data_clk)
     );
 
     logic [127:0] data_q;
 
-    always_ff @(posedge out_clk) begin
+    always_ff @(posedge output_data_clk) begin
       data_q <= next_data[d];
     end
 
