@@ -451,6 +451,41 @@ register-loads:
 	python3 scripts/register_loads.py report $(LOADS_DIR) $(LOADS_DIR)/workload.log > $(LOADS_DIR)/groups.tsv
 	@echo "register loads: $(LOADS_DIR)/groups.tsv"
 
+# Clock pin and data power of the registers on a make signoff run's final
+# databases, with that run's typical SPEF and workload activity, and the power
+# that a clock gate would save on each ungated group of GATING_GROUPS. The
+# second session of each level holds every register pin but the clock idle.
+.PHONY: gating-estimate
+GATING_GROUPS ?= $(LOADS_DIR)/groups.tsv
+gating_swf_port = POWER_SDC=$(PORT_SDC) POWER_MACROS="$(PORT_MACROS)"
+gating_swf_top = POWER_SDC=$(TOP_SDC) POWER_VIEWS=$(MEASURE_BUILD)/swf_port/abstract/swf_port_typ.lib
+
+define gating_session
+	$(gating_$(1)) POWER_DB=$(MEASURE_BUILD)/$(1)/6_final.odb \
+		POWER_SPEF=$(MEASURE_BUILD)/signoff/$(1)/parasitics/typ_1p20V_25C.spef \
+		POWER_ACTIVITY=$(MEASURE_BUILD)/signoff/$(1)/activity/activity.tcl POWER_DATA_IDLE=$(3) \
+		POWER_TABLE=$(MEASURE_OUT)/$(1).$(2).tsv openroad -threads 1 -exit -no_init scripts/estimate_power.tcl \
+		> $(MEASURE_OUT)/$(1).$(2).log 2>&1 || { tail -20 $(MEASURE_OUT)/$(1).$(2).log; exit 1; }
+endef
+
+gating-estimate:
+	@[ -s $(GATING_GROUPS) ] || { echo "gating estimate: $(GATING_GROUPS) is missing (make register-loads)"; exit 1; }
+	@mkdir -p $(MEASURE_OUT)
+	$(call gating_session,swf_port,active,0)
+	$(call gating_session,swf_port,idle,1)
+	$(call gating_session,swf_top,active,0)
+	$(call gating_session,swf_top,idle,1)
+	@for level in swf_port swf_top; do \
+		CELL_DATABASE=$(MEASURE_BUILD)/$$level/6_final.odb CELL_DUMP=$(MEASURE_OUT)/$$level.6_final.tsv \
+			openroad -threads 1 -exit -no_init scripts/cell_dump.tcl > $(MEASURE_OUT)/$$level.6_final.log 2>&1 || exit 1; \
+		python3 scripts/register_clock_power.py $$level $(MEASURE_OUT)/$$level.active.tsv $(MEASURE_OUT)/$$level.idle.tsv \
+			$(MEASURE_OUT)/$$level.6_final.tsv $(MEASURE_BUILD)/signoff/$$level/activity/activity.tcl \
+			$(MEASURE_OUT)/$$level.clock_figures.tsv > $(MEASURE_OUT)/$$level.clock_power.txt || exit 1; \
+	done
+	python3 scripts/gating_estimate.py $(GATING_GROUPS) $(MEASURE_OUT)/swf_port.clock_figures.tsv \
+		$(MEASURE_OUT)/swf_top.clock_figures.tsv > $(MEASURE_OUT)/gating_estimate.txt
+	@echo "gating estimate: $(MEASURE_OUT)/gating_estimate.txt"
+
 # Hand-off views of both levels, from the final databases. Each level's
 # Liberty is written one corner a session, the LEF with the slow one, and the
 # top's views time each partition by the partition's own view of that corner.
