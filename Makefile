@@ -288,6 +288,32 @@ flat-timing-negative:
 	done < tests/cases/flat_timing_stale.expected
 	@echo "flat timing negative: the stale SPEF fails as expected"
 
+# Excerpts of the three worst setup paths at slow and the worst hold path at
+# fast of each level's sign-off timing and of the flat timing of a whole run.
+.PHONY: worst-paths worst-paths-negative
+
+WORST_PATHS_BUILD ?= build
+WORST_PATHS_DIR := build/worst_paths_negative
+
+worst-paths:
+	python3 scripts/worst_paths.py $(WORST_PATHS_BUILD)
+
+# A copy of the run's reports loses the end of the partition's setup report,
+# the top's hold report, one delay of the flat setup report and the hold paths
+# of the flat fast report; the script must fail with every line in
+# tests/cases/worst_paths_damage.expected.
+worst-paths-negative:
+	@rm -rf $(WORST_PATHS_DIR)
+	tests/cases/worst_paths_damage.sh $(WORST_PATHS_BUILD) $(WORST_PATHS_DIR)/build
+	@if python3 scripts/worst_paths.py $(WORST_PATHS_DIR)/build > $(WORST_PATHS_DIR)/run.log 2>&1; then \
+		echo "worst paths negative: the damaged reports passed"; exit 1; \
+	fi
+	@while read -r expected; do \
+		grep -Eq "$$expected" $(WORST_PATHS_DIR)/run.log \
+			|| { cat $(WORST_PATHS_DIR)/run.log; echo "worst paths negative: no line matches $$expected"; exit 1; }; \
+	done < tests/cases/worst_paths_damage.expected
+	@echo "worst paths negative: the damaged reports fail as expected"
+
 # Sign-off of every level from a clean checkout. The back-end stages to GDS
 # are port-gds and top-gds. Every check runs even after one fails, and the
 # target fails unless each level gives SIGNOFF PASS and every script passes.
