@@ -2,19 +2,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 estimate_parasitics -placement
 
-proc chain_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return {}
-}
-
-proc chain_centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
+source flow/scan_common.tcl
 
 proc is_scan_register {inst} {
   expr {[[$inst getMaster] findMTerm SCD] ne "NULL"}
@@ -38,7 +26,7 @@ proc chain_buffer_input {inst} {
 
 # The scan register behind a net through buffers, or {} at a chain's start
 proc register_behind {net} {
-  while {[set driver [chain_driver $net]] ne {}} {
+  while {[set driver [driver_of $net]] ne {}} {
     set inst [$driver getInst]
     if {[is_scan_register $inst]} {
       return $inst
@@ -75,7 +63,7 @@ foreach entry $chain_entries {
   set tail $out_port
   set tail_found 0
   while 1 {
-    set driver [chain_driver $net]
+    set driver [driver_of $net]
     if {$driver eq {}} {
       error "scan_out\[$bit\] reaches no scan register"
     }
@@ -105,7 +93,7 @@ foreach entry $chain_entries {
     set inst $previous
   }
   set start_net $source
-  while {[set driver [chain_driver $start_net]] ne {}} {
+  while {[set driver [driver_of $start_net]] ne {}} {
     set start_net [[chain_buffer_input [$driver getInst]] getNet]
   }
   if {[$block findBTerm "scan_in\[$bit\]"] ni [$start_net getBTerms]} {
@@ -131,7 +119,7 @@ proc chain_items {registers} {
       lappend members $second
       incr index
     }
-    lappend items [list [chain_centre $inst] [[[lindex $members 0] findITerm CLK] getNet] \
+    lappend items [list [center_of $inst] [[[lindex $members 0] findITerm CLK] getNet] \
       [[[lindex $members end] findITerm CLK] getNet] $members]
   }
   return $items
@@ -169,7 +157,7 @@ proc leaf_path {net} {
     }
     set path [list $iterm]
     set tree_net $net
-    while {[set driver [chain_driver $tree_net]] ne {}} {
+    while {[set driver [driver_of $tree_net]] ne {}} {
       set path [linsert $path 0 $driver]
       set inst [$driver getInst]
       set input [$inst findITerm A]
@@ -362,8 +350,8 @@ foreach entry $chain_entries {
   set chain [dict get $chains $bit]
   set registers [dict get $chain registers]
   set old_items [chain_items $registers]
-  set in_pin [chain_centre [$block findBTerm "scan_in\[$bit\]"]]
-  set out_pin [chain_centre [$block findBTerm "scan_out\[$bit\]"]]
+  set in_pin [center_of [$block findBTerm "scan_in\[$bit\]"]]
+  set out_pin [center_of [$block findBTerm "scan_out\[$bit\]"]]
   set pin [list [expr {([lindex $in_pin 0] + [lindex $out_pin 0]) / 2}] \
     [expr {([lindex $in_pin 1] + [lindex $out_pin 1]) / 2}]]
 
@@ -447,7 +435,7 @@ while {[llength $unloaded]} {
   set net [lindex $unloaded 0]
   set unloaded [lrange $unloaded 1 end]
   if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 1} continue
-  set driver [chain_driver $net]
+  set driver [driver_of $net]
   if {$driver eq {}} continue
   set inst [$driver getInst]
   if {[is_scan_register $inst]} continue
@@ -473,7 +461,7 @@ foreach entry $report {
     incr length
     set net [[$inst findITerm SCD] getNet]
   }
-  while {[set driver [chain_driver $net]] ne {}} {
+  while {[set driver [driver_of $net]] ne {}} {
     set net [[chain_buffer_input [$driver getInst]] getNet]
   }
   if {[$block findBTerm "scan_in\[$bit\]"] ni [$net getBTerms]} {

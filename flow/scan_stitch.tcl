@@ -4,19 +4,7 @@ read_db $build/4_gplace.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return {}
-}
-
-proc center_of {object} {
-  set box [$object getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
+source flow/scan_common.tcl
 
 # The input port that a pin reaches back through buffers and clock gates
 proc port_behind {pin} {
