@@ -56,9 +56,9 @@ digest_scan = $(PORT_BUILD)/1_synth.v flow/scan.tcl $(PORT_FLOW) $(PORT_SDC)
 digest_floorplan = $(PORT_BUILD)/1_scan.odb flow/floorplan.tcl $(PORT_FLOW) $(PORT_SDC)
 digest_pdn = $(PORT_BUILD)/2_floorplan.odb flow/pdn.tcl $(PORT_FLOW) $(PORT_SDC)
 digest_global_place = $(PORT_BUILD)/3_pdn.odb flow/global_place.tcl $(PORT_FLOW) $(PORT_SDC)
-digest_scan_stitch = $(PORT_BUILD)/4_gplace.odb flow/scan_stitch.tcl $(PORT_FLOW)
+digest_scan_stitch = $(PORT_BUILD)/4_gplace.odb flow/scan_stitch.tcl flow/scan_common.tcl $(PORT_FLOW)
 digest_detail_place = $(PORT_BUILD)/4_stitch.odb flow/detail_place.tcl flow/ties.tcl $(PORT_FLOW) $(PORT_SDC)
-digest_cts = $(PORT_BUILD)/5_dplace.odb flow/cts.tcl flow/clock_leaves.tcl flow/scan_reorder.tcl $(PORT_FLOW) $(PORT_SDC)
+digest_cts = $(PORT_BUILD)/5_dplace.odb flow/cts.tcl flow/clock_leaves.tcl flow/scan_reorder.tcl flow/scan_common.tcl $(PORT_FLOW) $(PORT_SDC)
 digest_image = $(PORT_BUILD)/5_dplace.odb flow/image.tcl flow/image.py
 
 $(PORT_BUILD)/1_synth.v: $(PORT_BUILD)/synth.digest
@@ -288,6 +288,32 @@ flat-timing-negative:
 	done < tests/cases/flat_timing_stale.expected
 	@echo "flat timing negative: the stale SPEF fails as expected"
 
+# Excerpts of the three worst setup paths at slow and the worst hold path at
+# fast of each level's sign-off timing and of the flat timing of a whole run.
+.PHONY: worst-paths worst-paths-negative
+
+WORST_PATHS_BUILD ?= build
+WORST_PATHS_DIR := build/worst_paths_negative
+
+worst-paths:
+	python3 scripts/worst_paths.py $(WORST_PATHS_BUILD)
+
+# A copy of the run's reports loses the end of the partition's setup report,
+# the top's hold report, one delay of the flat setup report and the hold paths
+# of the flat fast report; the script must fail with every line in
+# tests/cases/worst_paths_damage.expected.
+worst-paths-negative:
+	@rm -rf $(WORST_PATHS_DIR)
+	tests/cases/worst_paths_damage.sh $(WORST_PATHS_BUILD) $(WORST_PATHS_DIR)/build
+	@if python3 scripts/worst_paths.py $(WORST_PATHS_DIR)/build > $(WORST_PATHS_DIR)/run.log 2>&1; then \
+		echo "worst paths negative: the damaged reports passed"; exit 1; \
+	fi
+	@while read -r expected; do \
+		grep -Eq "$$expected" $(WORST_PATHS_DIR)/run.log \
+			|| { cat $(WORST_PATHS_DIR)/run.log; echo "worst paths negative: no line matches $$expected"; exit 1; }; \
+	done < tests/cases/worst_paths_damage.expected
+	@echo "worst paths negative: the damaged reports fail as expected"
+
 # Sign-off of every level from a clean checkout. The back-end stages to GDS
 # are port-gds and top-gds. Every check runs even after one fails, and the
 # target fails unless each level gives SIGNOFF PASS and every script passes.
@@ -467,6 +493,41 @@ register-loads:
 	$(LOADS_DIR)/obj/bench +test=workload > $(LOADS_DIR)/workload.log 2>&1 || { tail -20 $(LOADS_DIR)/workload.log; exit 1; }
 	python3 scripts/register_loads.py report $(LOADS_DIR) $(LOADS_DIR)/workload.log > $(LOADS_DIR)/groups.tsv
 	@echo "register loads: $(LOADS_DIR)/groups.tsv"
+
+# Clock pin and data power of the registers on a make signoff run's final
+# databases, with that run's typical SPEF and workload activity, and the power
+# that a clock gate would save on each ungated group of GATING_GROUPS. The
+# second session of each level holds every register pin but the clock idle.
+.PHONY: gating-estimate
+GATING_GROUPS ?= $(LOADS_DIR)/groups.tsv
+gating_swf_port = POWER_SDC=$(PORT_SDC) POWER_MACROS="$(PORT_MACROS)"
+gating_swf_top = POWER_SDC=$(TOP_SDC) POWER_VIEWS=$(MEASURE_BUILD)/swf_port/abstract/swf_port_typ.lib
+
+define gating_session
+	$(gating_$(1)) POWER_DB=$(MEASURE_BUILD)/$(1)/6_final.odb \
+		POWER_SPEF=$(MEASURE_BUILD)/signoff/$(1)/parasitics/typ_1p20V_25C.spef \
+		POWER_ACTIVITY=$(MEASURE_BUILD)/signoff/$(1)/activity/activity.tcl POWER_DATA_IDLE=$(3) \
+		POWER_TABLE=$(MEASURE_OUT)/$(1).$(2).tsv openroad -threads 1 -exit -no_init scripts/estimate_power.tcl \
+		> $(MEASURE_OUT)/$(1).$(2).log 2>&1 || { tail -20 $(MEASURE_OUT)/$(1).$(2).log; exit 1; }
+endef
+
+gating-estimate:
+	@[ -s $(GATING_GROUPS) ] || { echo "gating estimate: $(GATING_GROUPS) is missing (make register-loads)"; exit 1; }
+	@mkdir -p $(MEASURE_OUT)
+	$(call gating_session,swf_port,active,0)
+	$(call gating_session,swf_port,idle,1)
+	$(call gating_session,swf_top,active,0)
+	$(call gating_session,swf_top,idle,1)
+	@for level in swf_port swf_top; do \
+		CELL_DATABASE=$(MEASURE_BUILD)/$$level/6_final.odb CELL_DUMP=$(MEASURE_OUT)/$$level.6_final.tsv \
+			openroad -threads 1 -exit -no_init scripts/cell_dump.tcl > $(MEASURE_OUT)/$$level.6_final.log 2>&1 || exit 1; \
+		python3 scripts/register_clock_power.py $$level $(MEASURE_OUT)/$$level.active.tsv $(MEASURE_OUT)/$$level.idle.tsv \
+			$(MEASURE_OUT)/$$level.6_final.tsv $(MEASURE_BUILD)/signoff/$$level/activity/activity.tcl \
+			$(MEASURE_OUT)/$$level.clock_figures.tsv > $(MEASURE_OUT)/$$level.clock_power.txt || exit 1; \
+	done
+	python3 scripts/gating_estimate.py $(GATING_GROUPS) $(MEASURE_OUT)/swf_port.clock_figures.tsv \
+		$(MEASURE_OUT)/swf_top.clock_figures.tsv > $(MEASURE_OUT)/gating_estimate.txt
+	@echo "gating estimate: $(MEASURE_OUT)/gating_estimate.txt"
 
 # Hand-off views of both levels, from the final databases. Each level's
 # Liberty is written one corner a session, the LEF with the slow one, and the
