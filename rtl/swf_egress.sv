@@ -260,6 +260,7 @@ module swf_egress
   swf_egress_window window (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_enable   (test_enable),
     .tx_ack        (tx_ack),
     .tx_ack_id     (tx_ack_id),
     .tx_retry      (tx_retry),

@@ -3,6 +3,7 @@ module swf_egress_window
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_enable,
   input  logic                 tx_ack,
   input  logic [4:0]           tx_ack_id,
   input  logic                 tx_retry,
@@ -129,79 +130,170 @@ module swf_egress_window
   assign release_slot = ring[release_id];
   assign done_slot = ring[done_id];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < IDS; i++) begin
-        ring[i] <= '0;
+  // ring of sent slots, one clock gate per ackID
+  logic [IDS-1:0] ring_clk;
+
+  for (genvar i = 0; i < IDS; i++) begin : g_ring
+    swf_clock_gate ring_gate (
+      .clk         (clk),
+      .enable      (fetch_end & (fetch_id == 5'(i))),
+      .test_enable (test_enable),
+      .gated_clk   (ring_clk[i])
+    );
+
+    logic [SLOT_BITS-1:0] stored;
+
+    always_ff @(posedge ring_clk[i] or negedge rst_n) begin
+      if (!rst_n) begin
+        stored <= '0;
+      end else begin
+        stored <= end_slot;
       end
-    end else if (fetch_end) begin
-      ring[fetch_id] <= end_slot;
+    end
+
+    assign ring[i] = stored;
+  end
+
+  // ackID counters
+  logic ack_id_load;
+  logic release_id_load;
+  logic done_id_load;
+  logic fetch_id_load;
+  logic ack_id_clk;
+  logic release_id_clk;
+  logic done_id_clk;
+  logic fetch_id_clk;
+
+  assign ack_id_load = ack_inside | (effect & renumber);
+  assign release_id_load = effect ? renumber : release_valid;
+  assign done_id_load = effect | done;
+  assign fetch_id_load = effect | fetch_end;
+
+  swf_clock_gate ack_id_gate (
+    .clk         (clk),
+    .enable      (ack_id_load),
+    .test_enable (test_enable),
+    .gated_clk   (ack_id_clk)
+  );
+
+  swf_clock_gate release_id_gate (
+    .clk         (clk),
+    .enable      (release_id_load),
+    .test_enable (test_enable),
+    .gated_clk   (release_id_clk)
+  );
+
+  swf_clock_gate done_id_gate (
+    .clk         (clk),
+    .enable      (done_id_load),
+    .test_enable (test_enable),
+    .gated_clk   (done_id_clk)
+  );
+
+  swf_clock_gate fetch_id_gate (
+    .clk         (clk),
+    .enable      (fetch_id_load),
+    .test_enable (test_enable),
+    .gated_clk   (fetch_id_clk)
+  );
+
+  always_ff @(posedge ack_id_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ack_id <= '0;
+    end else begin
+      ack_id <= (effect & renumber) ? retry_to : ack_plus;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge release_id_clk or negedge rst_n) begin
     if (!rst_n) begin
       release_id <= '0;
-      ack_id <= '0;
-      done_id <= '0;
-      fetch_id <= '0;
-    end else if (effect) begin
-      done_id <= retry_to;
-      fetch_id <= retry_to;
-      if (renumber) begin
-        ack_id <= retry_to;
-        release_id <= retry_to;
-      end else begin
-        ack_id <= ack_next;
-      end
     end else begin
-      ack_id <= ack_next;
-      if (release_valid) begin
-        release_id <= 5'(release_id + 5'd1);
-      end
-      if (done) begin
-        done_id <= 5'(done_id + 5'd1);
-      end
-      if (fetch_end) begin
-        fetch_id <= 5'(fetch_id + 5'd1);
-      end
+      release_id <= effect ? retry_to : 5'(release_id + 5'd1);
+    end
+  end
+
+  always_ff @(posedge done_id_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done_id <= '0;
+    end else begin
+      done_id <= effect ? retry_to : 5'(done_id + 5'd1);
+    end
+  end
+
+  always_ff @(posedge fetch_id_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_id <= '0;
+    end else begin
+      fetch_id <= effect ? retry_to : 5'(fetch_id + 5'd1);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       retry_pending <= 1'b0;
-      retry_from <= '0;
-      retry_to <= '0;
     end else if (retry_take) begin
       retry_pending <= 1'b1;
-      retry_from <= resync ? ack_next : retry_value;
-      retry_to <= retry_value;
     end else if (effect) begin
       retry_pending <= 1'b0;
     end
   end
 
+  logic retry_clk;
+
+  swf_clock_gate retry_gate (
+    .clk         (clk),
+    .enable      (retry_take),
+    .test_enable (test_enable),
+    .gated_clk   (retry_clk)
+  );
+
+  always_ff @(posedge retry_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      retry_from <= '0;
+      retry_to <= '0;
+    end else begin
+      retry_from <= resync ? ack_next : retry_value;
+      retry_to <= retry_value;
+    end
+  end
+
+  // requeue walk
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       walk_active <= 1'b0;
       walk_fetch <= 1'b0;
-      walk_id <= '0;
-      walk_left <= '0;
     end else if (effect) begin
       walk_active <= 1'b1;
       walk_fetch <= fetch_active;
-      walk_id <= 5'(fetch_id - 5'd1);
-      walk_left <= 5'(fetch_id - retry_from);
     end else if (walk_active) begin
       if (walk_fetch) begin
         walk_fetch <= 1'b0;
-      end else if (walk_ring) begin
-        walk_id <= 5'(walk_id - 5'd1);
-        walk_left <= 5'(walk_left - 5'd1);
-      end else begin
+      end else if (!walk_ring) begin
         walk_active <= 1'b0;
       end
+    end
+  end
+
+  logic walk_clk;
+
+  swf_clock_gate walk_gate (
+    .clk         (clk),
+    .enable      (effect | walk_ring),
+    .test_enable (test_enable),
+    .gated_clk   (walk_clk)
+  );
+
+  always_ff @(posedge walk_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walk_id <= '0;
+      walk_left <= '0;
+    end else if (effect) begin
+      walk_id <= 5'(fetch_id - 5'd1);
+      walk_left <= 5'(fetch_id - retry_from);
+    end else begin
+      walk_id <= 5'(walk_id - 5'd1);
+      walk_left <= 5'(walk_left - 5'd1);
     end
   end
 
