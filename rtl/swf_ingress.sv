@@ -154,6 +154,7 @@ module swf_ingress
   swf_ingress_queues queues (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_enable    (test_mode | scan_en),
     .ahead_slot     (ahead_slot),
     .result_valid   (result_valid),
     .result_slot    (result_slot),

@@ -3,6 +3,7 @@ module swf_ingress_queues
 (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                test_enable,
 
   input  logic [SLOT_BITS-1:0]                ahead_slot,
   input  logic                                result_valid,
@@ -186,6 +187,14 @@ module swf_ingress_queues
   logic [LISTS-1:0]                remove_here;
   logic [LISTS-1:0]                remove_empties;
   logic [LISTS-1:0]                nonempty_next;
+  logic [LISTS-1:0]                first;
+  logic [LISTS-1:0]                advance;
+  logic [LISTS-1:0]                refresh_here;
+  logic [LISTS-1:0]                done_a_here;
+  logic [LISTS-1:0]                done_b_here;
+  logic [LISTS-1:0]                head_load;
+  logic [LISTS-1:0]                tail_load;
+  logic [LISTS-1:0]                head_words_load;
   logic [LISTS-1:0][SLOT_BITS-1:0] head_next;
   logic [LISTS-1:0][SLOT_BITS-1:0] tail_next;
   logic [LISTS-1:0]                head_complete_next;
@@ -200,35 +209,37 @@ module swf_ingress_queues
       remove_empties[l] = remove_here[l] & ((head[l] == last_slot) | (pop[l] & (head[l] == last_prev)));
       nonempty_next[l] = push_list[l] | (nonempty[l] & ~emptied[l] & ~remove_empties[l]);
 
-      if (push_list[l] & to_empty[l]) begin
-        head_next[l] = result_slot;
-        head_complete_next[l] = push_complete;
+      first[l] = push_list[l] & to_empty[l];
+      advance[l] = pop[l] & ~single[l];
+      refresh_here[l] = refresh & (refresh_list == LIST_BITS'(l));
+      done_a_here[l] = done_a & (done_a_slot == head[l]);
+      done_b_here[l] = done_b & (done_b_slot == head[l]);
+
+      head_load[l] = first[l] | advance[l];
+      head_next[l] = first[l] ? result_slot : after_grant;
+
+      tail_load[l] = push_list[l] | remove_here[l];
+      tail_next[l] = push_list[l] ? result_slot : last_prev;
+
+      head_words_load[l] = first[l] | (~advance[l] & (refresh_here[l] | done_a_here[l] | done_b_here[l]));
+      if (first[l]) begin
         head_words_next[l] = push_words;
-      end else if (pop[l] & ~single[l]) begin
-        head_next[l] = after_grant;
-        head_complete_next[l] = 1'b0;
-        head_words_next[l] = head_words[l];
-      end else if (refresh & (refresh_list == LIST_BITS'(l))) begin
-        head_next[l] = head[l];
-        head_complete_next[l] = refresh_complete;
+      end else if (refresh_here[l]) begin
         head_words_next[l] = refresh_words;
+      end else if (done_a_here[l]) begin
+        head_words_next[l] = done_a_words;
       end else begin
-        head_next[l] = head[l];
-        head_complete_next[l] = head_complete[l] | (done_a & (done_a_slot == head[l])) | (done_b & (done_b_slot == head[l]));
-        head_words_next[l] = head_words[l];
-        if (done_a & (done_a_slot == head[l])) begin
-          head_words_next[l] = done_a_words;
-        end else if (done_b & (done_b_slot == head[l])) begin
-          head_words_next[l] = done_b_words;
-        end
+        head_words_next[l] = done_b_words;
       end
 
-      if (push_list[l]) begin
-        tail_next[l] = result_slot;
-      end else if (remove_here[l]) begin
-        tail_next[l] = last_prev;
+      if (first[l]) begin
+        head_complete_next[l] = push_complete;
+      end else if (advance[l]) begin
+        head_complete_next[l] = 1'b0;
+      end else if (refresh_here[l]) begin
+        head_complete_next[l] = refresh_complete;
       end else begin
-        tail_next[l] = tail[l];
+        head_complete_next[l] = head_complete[l] | done_a_here[l] | done_b_here[l];
       end
     end
   end
@@ -244,40 +255,121 @@ module swf_ingress_queues
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       nonempty <= '0;
-      head <= '0;
-      tail <= '0;
       head_complete <= '0;
-      head_words <= '0;
     end else begin
       nonempty <= nonempty_next;
-      head <= head_next;
-      tail <= tail_next;
       head_complete <= head_complete_next;
-      head_words <= head_words_next;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (link) begin
-      next_slot[link_tail] <= result_slot;
+  // head, tail and head word count of each list
+  for (genvar l = 0; l < LISTS; l++) begin : g_list
+    logic                 head_clk;
+    logic                 tail_clk;
+    logic                 head_words_clk;
+    logic [SLOT_BITS-1:0] head_value;
+    logic [SLOT_BITS-1:0] tail_value;
+    logic [WORD_BITS-1:0] head_words_value;
+
+    swf_clock_gate head_gate (
+      .clk         (clk),
+      .enable      (head_load[l]),
+      .test_enable (test_enable),
+      .gated_clk   (head_clk)
+    );
+
+    swf_clock_gate tail_gate (
+      .clk         (clk),
+      .enable      (tail_load[l]),
+      .test_enable (test_enable),
+      .gated_clk   (tail_clk)
+    );
+
+    swf_clock_gate head_words_gate (
+      .clk         (clk),
+      .enable      (head_words_load[l]),
+      .test_enable (test_enable),
+      .gated_clk   (head_words_clk)
+    );
+
+    always_ff @(posedge head_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        head_value <= '0;
+      end else begin
+        head_value <= head_next[l];
+      end
     end
+
+    always_ff @(posedge tail_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        tail_value <= '0;
+      end else begin
+        tail_value <= tail_next[l];
+      end
+    end
+
+    always_ff @(posedge head_words_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        head_words_value <= '0;
+      end else begin
+        head_words_value <= head_words_next[l];
+      end
+    end
+
+    assign head[l] = head_value;
+    assign tail[l] = tail_value;
+    assign head_words[l] = head_words_value;
+  end
+
+  // links, one clock gate per slot
+  for (genvar s = 0; s < SLOTS; s++) begin : g_next
+    logic                 next_slot_clk;
+    logic [SLOT_BITS-1:0] stored;
+
+    swf_clock_gate next_slot_gate (
+      .clk         (clk),
+      .enable      (link & (link_tail == SLOT_BITS'(s))),
+      .test_enable (test_enable),
+      .gated_clk   (next_slot_clk)
+    );
+
+    always_ff @(posedge next_slot_clk) begin
+      stored <= result_slot;
+    end
+
+    assign next_slot[s] = stored;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_listed <= 1'b0;
+    end else if (push) begin
+      last_listed <= 1'b1;
+    end else if (remove | (grant_valid & (grant_slot == last_slot))) begin
+      last_listed <= 1'b0;
+    end
+  end
+
+  logic last_clk;
+
+  swf_clock_gate last_gate (
+    .clk         (clk),
+    .enable      (push),
+    .test_enable (test_enable),
+    .gated_clk   (last_clk)
+  );
+
+  always_ff @(posedge last_clk or negedge rst_n) begin
+    if (!rst_n) begin
       last_slot <= '0;
       last_list <= '0;
       last_prev <= '0;
       last_dest <= '0;
-    end else if (push) begin
-      last_listed <= 1'b1;
+    end else begin
       last_slot <= result_slot;
       last_list <= push_index;
       last_prev <= link_tail;
       last_dest <= route_dest;
-    end else if (remove | (grant_valid & (grant_slot == last_slot))) begin
-      last_listed <= 1'b0;
     end
   end
 
