@@ -245,6 +245,7 @@ module swf_egress
   swf_egress_queue queue (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_enable (test_enable),
     .pop         (queue_pop),
     .front_valid (requeue_valid),
     .front_slot  (requeue_slot),
