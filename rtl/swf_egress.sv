@@ -169,13 +169,22 @@ module swf_egress
   assign in_word = in_sop ? '0 : write_word;
   assign in_address = in_sop ? slot_base(alloc_slot) : write_address;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic write_clk;
+
+  swf_clock_gate write_gate (
+    .clk         (clk),
+    .enable      (in_write),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_active <= 1'b0;
       write_slot <= '0;
       write_word <= '0;
       write_address <= '0;
-    end else if (in_write) begin
+    end else begin
       write_active <= ~in_eop;
       write_slot <= in_slot;
       write_word <= WORD_BITS'(in_word + 1'b1);
@@ -323,27 +332,62 @@ module swf_egress
   assign free_valid = abort_hold | release_valid;
   assign free_slot = abort_hold ? abort_slot : release_slot;
 
+  // a packet taken from the crossbar whose only word goes straight to the FIFO leaves nothing to fetch
+  logic take_fetch;
+  logic fetch_slot_load;
+  logic fetch_load;
+  logic fetch_slot_clk;
+  logic fetch_clk;
+
+  assign take_fetch = take & ~(bypass & in_eop);
+  assign fetch_slot_load = ~effect & (fetch_start | take_fetch);
+  assign fetch_load = ~effect & (fetch_start | take_fetch | (fetched & ~fetched_eop));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_active <= 1'b0;
-      fetch_slot <= '0;
-      fetch_word <= '0;
-      fetch_address <= '0;
     end else if (effect) begin
       fetch_active <= 1'b0;
-    end else if (fetch_start) begin
+    end else if (fetch_start | take_fetch) begin
       fetch_active <= 1'b1;
-      fetch_slot <= queue_slot;
-      fetch_word <= '0;
-      fetch_address <= slot_base(queue_slot);
-    end else if (take && !(bypass && in_eop)) begin
-      fetch_active <= 1'b1;
-      fetch_slot <= alloc_slot;
-      fetch_word <= WORD_BITS'(bypass);
-      fetch_address <= ADDRESS_BITS'(slot_base(alloc_slot) + ADDRESS_BITS'(bypass));
     end else if (fetched && fetched_eop) begin
       fetch_active <= 1'b0;
-    end else if (fetched) begin
+    end
+  end
+
+  swf_clock_gate fetch_slot_gate (
+    .clk         (clk),
+    .enable      (fetch_slot_load),
+    .test_enable (test_enable),
+    .gated_clk   (fetch_slot_clk)
+  );
+
+  always_ff @(posedge fetch_slot_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_slot <= '0;
+    end else begin
+      fetch_slot <= fetch_start ? queue_slot : alloc_slot;
+    end
+  end
+
+  swf_clock_gate fetch_gate (
+    .clk         (clk),
+    .enable      (fetch_load),
+    .test_enable (test_enable),
+    .gated_clk   (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_word <= '0;
+      fetch_address <= '0;
+    end else if (fetch_start) begin
+      fetch_word <= '0;
+      fetch_address <= slot_base(queue_slot);
+    end else if (take_fetch) begin
+      fetch_word <= WORD_BITS'(bypass);
+      fetch_address <= ADDRESS_BITS'(slot_base(alloc_slot) + ADDRESS_BITS'(bypass));
+    end else begin
       fetch_word <= WORD_BITS'(fetch_word + 1'b1);
       fetch_address <= ADDRESS_BITS'(fetch_address + 1'b1);
     end
@@ -394,8 +438,17 @@ module swf_egress
     end
   end
 
-  // read data is captured every cycle with nothing in front of the flip-flops
-  always_ff @(posedge clk) begin
+  // read data, with nothing in front of the flip-flops
+  logic capture_clk;
+
+  swf_clock_gate capture_gate (
+    .clk         (clk),
+    .enable      (stage_valid),
+    .test_enable (test_enable),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     capture_data <= sram_read_data;
   end
 

@@ -44,11 +44,9 @@ module swf_egress_fifo #(
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
-      count <= '0;
     end else if (flush) begin
       write_pointer <= '0;
       read_pointer <= '0;
-      count <= '0;
     end else begin
       if (push) begin
         write_pointer <= POINTER_BITS'(write_pointer + 1'b1);
@@ -56,11 +54,25 @@ module swf_egress_fifo #(
       if (pop) begin
         read_pointer <= POINTER_BITS'(read_pointer + 1'b1);
       end
-      if (push && !pop) begin
-        count <= count + 1'b1;
-      end else if (pop && !push) begin
-        count <= count - 1'b1;
-      end
+    end
+  end
+
+  logic count_clk;
+
+  swf_clock_gate count_gate (
+    .clk         (clk),
+    .enable      (flush | (push != pop)),
+    .test_enable (test_enable),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else if (flush) begin
+      count <= '0;
+    end else begin
+      count <= push ? count + 1'b1 : count - 1'b1;
     end
   end
 
