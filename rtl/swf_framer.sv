@@ -79,7 +79,17 @@ module swf_framer
     end
   end
 
-  always_ff @(posedge clk) begin
+  // every use of the word is qualified by in_valid, so the word loads only with a transfer
+  logic input_clk;
+
+  swf_clock_gate input_gate (
+    .clk         (clk),
+    .enable      (transfer),
+    .test_enable (test_mode | scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
     in_data <= rx_data;
     in_sop <= rx_sop;
     in_eop <= rx_eop;
@@ -167,28 +177,57 @@ module swf_framer
     if (!rst_n) begin
       open <= 1'b0;
       keep <= 1'b0;
-      slot <= '0;
-      index <= '0;
-      address <= '0;
     end else begin
       if (header) begin
         open <= ~in_eop;
         keep <= accept;
-        slot <= free_slot;
-        index <= WORD_BITS'(1);
-        address <= free_base + 9'd1;
       end else if (body) begin
         open <= ~in_eop;
         if (oversize) begin
           keep <= 1'b0;
         end
-        if (body_write) begin
-          index <= index + WORD_BITS'(1);
-          address <= address + 9'd1;
-        end
       end else if (halted) begin
         open <= 1'b0;
       end
+    end
+  end
+
+  logic slot_clk;
+  logic position_clk;
+
+  swf_clock_gate slot_gate (
+    .clk         (clk),
+    .enable      (header),
+    .test_enable (test_mode | scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot <= '0;
+    end else begin
+      slot <= free_slot;
+    end
+  end
+
+  // index and address of the next word in the slot
+  swf_clock_gate position_gate (
+    .clk         (clk),
+    .enable      (header | body_write),
+    .test_enable (test_mode | scan_en),
+    .gated_clk   (position_clk)
+  );
+
+  always_ff @(posedge position_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      index <= '0;
+      address <= '0;
+    end else if (header) begin
+      index <= WORD_BITS'(1);
+      address <= free_base + 9'd1;
+    end else begin
+      index <= index + WORD_BITS'(1);
+      address <= address + 9'd1;
     end
   end
 

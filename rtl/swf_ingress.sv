@@ -198,16 +198,31 @@ module swf_ingress
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       written_valid <= 1'b0;
+    end else if (write_taken & write_enable) begin
+      written_valid <= 1'b1;
+    end else if (alloc & (free_slot == written_slot)) begin
+      written_valid <= 1'b0;
+    end
+  end
+
+  logic written_clk;
+
+  swf_clock_gate written_gate (
+    .clk         (clk),
+    .enable      (write_taken & write_enable),
+    .test_enable (test_mode | scan_en),
+    .gated_clk   (written_clk)
+  );
+
+  always_ff @(posedge written_clk or negedge rst_n) begin
+    if (!rst_n) begin
       written_slot <= '0;
       written_index <= '0;
       written_last <= 1'b0;
-    end else if (write_taken & write_enable) begin
-      written_valid <= 1'b1;
+    end else begin
       written_slot <= write_slot;
       written_index <= write_index;
       written_last <= write_last;
-    end else if (alloc & (free_slot == written_slot)) begin
-      written_valid <= 1'b0;
     end
   end
 

@@ -240,6 +240,7 @@ module swf_port
   swf_route route (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_enable   (test_mode | scan_en),
     .lookup        (lookup),
     .lookup_id     (lookup_id),
     .lookup_slot   (lookup_slot),

@@ -3,6 +3,7 @@ module swf_route
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_enable,
 
   input  logic                 lookup,
   input  logic [7:0]           lookup_id,
@@ -44,16 +45,27 @@ module swf_route
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sweeping <= 1'b1;
-      sweep_address <= 8'd0;
       cfg_swept <= 1'b0;
+    end else if (sweep_done) begin
+      sweeping <= 1'b0;
+      cfg_swept <= 1'b1;
+    end
+  end
+
+  logic sweep_clk;
+
+  swf_clock_gate sweep_gate (
+    .clk         (clk),
+    .enable      (sweeping),
+    .test_enable (test_enable),
+    .gated_clk   (sweep_clk)
+  );
+
+  always_ff @(posedge sweep_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_address <= 8'd0;
     end else begin
-      if (sweeping) begin
-        sweep_address <= sweep_address + 8'd1;
-      end
-      if (sweep_done) begin
-        sweeping <= 1'b0;
-        cfg_swept <= 1'b1;
-      end
+      sweep_address <= sweep_address + 8'd1;
     end
   end
 
@@ -222,10 +234,17 @@ module swf_route
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ack_data) begin
-      cfg_rdata <= entry;
-    end
+  logic cfg_rdata_clk;
+
+  swf_clock_gate cfg_rdata_gate (
+    .clk         (clk),
+    .enable      (ack_data),
+    .test_enable (test_enable),
+    .gated_clk   (cfg_rdata_clk)
+  );
+
+  always_ff @(posedge cfg_rdata_clk) begin
+    cfg_rdata <= entry;
   end
 
 endmodule
