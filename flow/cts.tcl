@@ -116,7 +116,9 @@ global_connect
 puts "$split clock buffers split to a fanout of 8"
 
 # Every clock net on the free part of the tree, from the root down to the
-# first clock gates, that drives only buffers and has room for one more
+# first clock gates, that drives only buffers and clock gates and has room
+# for one more. The nets above the gates count, because with the egress
+# gated no net of buffers alone lies within 300 um of its SRAMs.
 proc free_trunk_nets {root} {
   set found {}
   set queue [list $root]
@@ -127,9 +129,10 @@ proc free_trunk_nets {root} {
     set trunk 1
     foreach iterm $loads {
       set inst [$iterm getInst]
-      if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [[$inst findITerm X] getNet] ne "NULL"} {
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master] && [[$inst findITerm X] getNet] ne "NULL"} {
         lappend queue [[$inst findITerm X] getNet]
-      } else {
+      } elseif {$master ne "sg13g2_slgcp_1"} {
         set trunk 0
       }
     }
