@@ -58,7 +58,7 @@ digest_pdn = $(PORT_BUILD)/2_floorplan.odb flow/pdn.tcl $(PORT_FLOW) $(PORT_SDC)
 digest_global_place = $(PORT_BUILD)/3_pdn.odb flow/global_place.tcl $(PORT_FLOW) $(PORT_SDC)
 digest_scan_stitch = $(PORT_BUILD)/4_gplace.odb flow/scan_stitch.tcl flow/scan_common.tcl $(PORT_FLOW)
 digest_detail_place = $(PORT_BUILD)/4_stitch.odb flow/detail_place.tcl flow/ties.tcl $(PORT_FLOW) $(PORT_SDC)
-digest_cts = $(PORT_BUILD)/5_dplace.odb flow/cts.tcl flow/clock_leaves.tcl flow/scan_reorder.tcl flow/scan_common.tcl $(PORT_FLOW) $(PORT_SDC)
+digest_cts = $(PORT_BUILD)/5_dplace.odb flow/cts.tcl flow/clock_leaves.tcl flow/clock_gates.tcl flow/scan_reorder.tcl flow/scan_common.tcl $(PORT_FLOW) $(PORT_SDC)
 digest_image = $(PORT_BUILD)/5_dplace.odb flow/image.tcl flow/image.py
 
 $(PORT_BUILD)/1_synth.v: $(PORT_BUILD)/synth.digest

@@ -555,6 +555,78 @@ Power grid
 
 Partitions route signals on Metal1 to Metal5 and the top up to TopMetal2. Static IR drop is limited to 1.5% at each level, because the drops of the two levels add and the total must stay within 3% per rail.
 
+Clock gating
+------------
+
+Every register group that holds its value in some cycles is clocked through a ``swf_clock_gate``. A group is the set of registers of one module that the RTL loads under one condition, and the gate's enable is exactly that condition, synchronous clears included. Each entry of an indexed array is a group of its own. The test enable of every gate is ``test_mode`` or ``scan_en``, so every gate is open in scan shift and capture. The registers behind a gate keep their asynchronous reset and have no enable multiplexer.
+
+A gated register whose reset value has a one would start at zero in the testbench, which holds ``rst_n`` low from time zero, because the simulator then sees no reset edge and the closed gate gives no clock edge (design review R21). Such a register is stored inverted where that changes nothing else (the arbiters' round-robin orders as ``dest_after`` and ``src_after``, the quiet flag as ``recent``), and the reserves and their copies, which must reset to 6, 4 and 2, open their gates while ``rst_n`` is low.
+
+The registers under no gate fall in four classes, each listed by netlist name in the table below, which ``make clock-gating`` reads.
+
+.. list-table:: classes of registers under no clock gate
+   :header-rows: 1
+
+   * - class
+     - rule
+     - figure (runs/038-register-loads.rst)
+   * - every cycle
+     - the RTL computes a next state in every cycle
+     - load rate 1
+   * - narrow
+     - a load condition of fewer than 4 registers that no other group of the module shares
+     - a gate saves at most 17 uW on such a group, about 0.1 mW for all of them in a partition, for a gate cell, an enable and a clock trunk of its own
+   * - synchronizer
+     - stages of ``swf_sync`` and ``swf_reset_sync``
+     - every stage must see every clock edge
+   * - late enable
+     - a load condition computed in the cycle of output arbitration, which would reach the gate too late
+     - none: every load condition on the arbitration path comes from a register, with at least 4.35 ns of setup slack at slow at the registers' D pins in release 1.3
+
+.. list-table:: registers under no clock gate
+   :header-rows: 1
+
+   * - level
+     - registers
+     - class
+     - reason
+   * - swf_port
+     - ``rx_ready``, ``rx_retry``, ``framer.in_valid``, ``framer.in_restart``, ``framer.abort_pending``, ``framer.stopped``, ``framer.skid_count``, ``framer.reserve``, ``framer.free_base``, ``framer.free_count``, ``framer.free_slot``, ``ingress.slots.discard``, ``ingress.slots.free_onehot``, ``ingress.slots.released_last``, ``ingress.slots.used``, ``ingress.complete``
+     - every cycle
+     - link receive, framer and slot state, computed in every cycle
+   * - swf_port
+     - ``route.ack_data``, ``route.ack_stage``, ``route.busy``, ``route.cfg_addr``, ``route.cfg_req``, ``route.cfg_wdata``, ``route.cfg_write``, ``route.entry``, ``route.serve``, ``route.slip_*``, ``route.stage_*``
+     - every cycle
+     - route lookup pipeline and configuration access, computed in every cycle
+   * - swf_port
+     - ``ingress.queues.ahead_*``, ``ingress.queues.dying_*``, ``ingress.queues.head_complete``, ``ingress.queues.nonempty``, ``ingress.queues.push_index``, ``ingress.queues.refresh*``, ``ingress.queues.result_*``, ``ingress.queues.room``, ``ingress.queues.withhold``, ``ahead_slot``
+     - every cycle
+     - queue flags, requests and lookup results, computed in every cycle
+   * - swf_port
+     - ``ingress.reading``, ``ingress.reader_*``, ``ingress.issue_*``, ``ingress.capture_valid``, ``ingress.capture_sop``, ``ingress.capture_eop``, ``ingress.capture_mod``, ``ingress.capture_abort``, ``ingress.capture_dest``, ``ingress.capture_gate.enable``, ``ingress.abort_*``, ``ingress.discard_*``, ``ingress.done_*``
+     - every cycle
+     - array read pipeline and slot release, computed in every cycle
+   * - swf_port
+     - ``xbo_valid``, ``xbo_sop``, ``xbo_eop``, ``xbo_mod``, ``xbo_abort``, ``xbo_dest``, ``xbo_req_*``, ``xbo_credit``, ``xbo_idle``, ``grant_*``, ``credit``, ``cfg_rt_ack``, ``evt_pulse``
+     - every cycle
+     - crossbar, grant, configuration and event registers at the partition's pins, loaded in every cycle
+   * - swf_port
+     - ``egress.array_low.write_data``, ``egress.array_high.write_data``, ``egress.in_*``
+     - every cycle
+     - the crossbar word and its flags at the partition's pins, written to the egress arrays. A gate on ``xbi_valid``, which arrives 5.2 ns into the cycle, would leave under 0.8 ns of setup slack at slow (0.969 ns to ``egress.in_valid`` in release 1.3)
+   * - swf_port
+     - ``egress.capture_id``, ``egress.capture_side``, ``egress.capture_valid``, ``egress.capture_gate.enable``, ``egress.stage_id``, ``egress.stage_side``, ``egress.abort_slot``, ``egress.abort_hold``, ``egress.alloc_slot``, ``egress.idle``, ``egress.evt_*``, ``egress.slots.free``, ``egress.slots.freeing_slot``, ``egress.queue.front_*``, ``egress.queue.nonempty``, ``egress.window.ack_valid``, ``egress.window.ack_value``, ``egress.window.retry_valid``, ``egress.window.retry_value``, ``egress.window.ignored_pending``
+     - every cycle
+     - egress read pipeline, slot release, queue front and link acknowledge registers, computed in every cycle
+   * - swf_port
+     - ``egress.slot_prio``, ``egress.slot_sent``
+     - narrow
+     - two registers and one register for each slot, each slot on its own load condition
+   * - swf_port
+     - ``egress.fifo.read_pointer``, ``egress.fifo.write_pointer``, ``egress.fetch_active``, ``egress.tx_mid``, ``tx_valid``, ``egress.window.synced``, ``egress.window.retry_pending``, ``egress.window.walk_active``, ``egress.window.walk_fetch``, ``framer.open``, ``framer.keep``, ``framer.skid_read``, ``framer.skid_write``, ``ingress.queues.last_listed``, ``ingress.written_valid``, ``route.sweep_gate.enable``, ``cfg_swept``
+     - narrow
+     - fewer than 4 registers on their load condition
+
 Power
 -----
 
@@ -591,7 +663,7 @@ Test
 
 Every flip-flop is a scan flip-flop. A chain stays within one clock domain and one level and holds at most 500 flip-flops. A partition has 10 chains on ``scan_in[9:0]`` and ``scan_out[9:0]``, which the top brings to its own ``scan_in`` and ``scan_out`` bits 10p+9 to 10p for partition p. The top has 9 chains of its own on bits 48 to 40, eight in the ``clk`` domain and one in the ``pclk`` domain. The plan had 8 chains in a partition and 8 at the top. The partition's 4,188 flip-flops at 22 slots gave 524 a chain on 8, and the top's 3,784 ``clk`` flip-flops gave 541 a chain on 7, so both were raised. The RTL declares the scan ports and ties the outputs to 0, and the flow stitches the chains by location after global placement. Once the clock tree is final, each chain is ordered again over the same registers so that neighbours on the chain share a clock leaf wherever possible, because a shift path between two leaves needs hold repair whenever the capture leaf is clocked later. The leaf groups are walked in an order that avoids hops whose capture leaf is late against the launch leaf at fast.
 
-Clock gates are ``sg13g2_slgcp_1`` cells, instantiated only inside ``swf_clock_gate``, with the test enable driven by ``test_mode`` or ``scan_en``. SRAMs, clock gates and synchronizers are instantiated only inside their wrapper modules. The SRAMs' ``A_DLY`` is tied to 1, ``A_BM`` to all ones, and their BIST inputs to their inactive values.
+Clock gates are ``sg13g2_slgcp_1`` cells, instantiated only inside ``swf_clock_gate``, with the test enable driven by ``test_mode`` or ``scan_en``. Because ``test_mode`` holds every gate open in capture as well, a fault in a gate's enable logic is not observed by the scan test (design review R23). SRAMs, clock gates and synchronizers are instantiated only inside their wrapper modules. The SRAMs' ``A_DLY`` is tied to 1, ``A_BM`` to all ones, and their BIST inputs to their inactive values.
 
 Verification
 ------------

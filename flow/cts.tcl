@@ -115,6 +115,10 @@ foreach inst [clock_buffers] {
 global_connect
 puts "$split clock buffers split to a fanout of 8"
 
+source flow/clock_gates.tcl
+hoist_clock_gates [[$root_buffer findITerm X] getNet] 300 8 5 $reports/clock_gates.rpt
+puts [exec cat $reports/clock_gates.rpt]
+
 # Every clock net on the free part of the tree, from the root down to the
 # first clock gates, that drives only buffers and clock gates and has room
 # for one more. The nets above the gates count, because with the egress
@@ -207,18 +211,27 @@ foreach sram $srams {
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2 + $side * 24 * $units}]
 
-  set candidates {}
-  foreach net $trunks {
-    if {[llength [clock_loads $net]] >= 8} continue
-    set driver [driver $net]
-    set location [[$driver getInst] getLocation]
-    set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
-    if {$distance < 300 * $units} {
-      lappend candidates [list $net [arrival [dict get $buffer_pins $driver] slow]]
+  # Beside gated logic the free trunks are few, and the nearest can be 1 ns
+  # early, so the search widens until a trunk comes within 0.1 ns of the
+  # target with the first guess of the buffer's delay.
+  foreach reach {300 600 1000} {
+    set candidates {}
+    foreach net $trunks {
+      if {[llength [clock_loads $net]] >= 8} continue
+      set driver [driver $net]
+      set location [[$driver getInst] getLocation]
+      set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+      if {$distance < $reach * $units} {
+        lappend candidates [list $net [arrival [dict get $buffer_pins $driver] slow]]
+      }
     }
+    set close [lmap candidate $candidates {
+      expr {abs([lindex $candidate 1] + 0.2e-9 - $target) < 0.1e-9 ? 1 : [continue]}
+    }]
+    if {[llength $close]} break
   }
   if {![llength $candidates]} {
-    error "[$sram getName]: no free trunk within 300 um of its clock pin"
+    error "[$sram getName]: no free trunk within 1000 um of its clock pin"
   }
 
   # first guess with a buffer delay of 0.2 ns, then with the delay measured

@@ -48,6 +48,10 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
 source flow/clock_leaves.tcl
 merge_clock_leaves 8 100.0
 
+source flow/clock_gates.tcl
+hoist_clock_gates [$block findNet clk] 300 8 5 $reports/clock_gates.rpt
+puts [exec cat $reports/clock_gates.rpt]
+
 # The tree builder gives the registers and the clock gates a root each.
 set spine_roots [get_pins -of_objects [get_nets clk] -filter "direction == input"]
 puts "spine tree roots: [lmap pin $spine_roots {get_full_name $pin}]"
