@@ -324,7 +324,7 @@ SIGNOFF_OUT := build/signoff
 # with --release (a release compares its figures with the record), so the
 # release runs come after, on the same databases, into folders of their own.
 SIGNOFF_FLAGS ?= --record
-SIGNOFF_CHECKS := signoff-port signoff-top flat-timing check-floorplan scan-shift-final trunks
+SIGNOFF_CHECKS := signoff-port signoff-top flat-timing check-floorplan scan-shift-final trunks clock-gating clock-gating-negative
 SIGNOFF_BENCH_CHECKS := xcheck workload-seeds replay-seeds stale-ack-negative
 SIGNOFF_BENCH_THREADS ?= 2
 

@@ -626,6 +626,26 @@ The registers under no gate fall in four classes, each listed by netlist name in
      - ``egress.fifo.read_pointer``, ``egress.fifo.write_pointer``, ``egress.fetch_active``, ``egress.tx_mid``, ``tx_valid``, ``egress.window.synced``, ``egress.window.retry_pending``, ``egress.window.walk_active``, ``egress.window.walk_fetch``, ``framer.open``, ``framer.keep``, ``framer.skid_read``, ``framer.skid_write``, ``ingress.queues.last_listed``, ``ingress.written_valid``, ``route.sweep_gate.enable``, ``cfg_swept``
      - narrow
      - fewer than 4 registers on their load condition
+   * - swf_top
+     - ``u_arbiter.port_valid_q``, ``u_arbiter.idle_in``, ``u_arbiter.accept_q``, ``u_arbiter.mask_q``, ``u_arbiter.stale_q``, ``u_arbiter.word_sop``, ``u_arbiter.word_eop``, ``u_arbiter.g_order[*].source_order_gate.enable``, ``u_arbiter.g_word[*].word_count_gate.enable``, ``u_arbiter.g_dest[*].u_credit.*``, ``u_arbiter.g_dest[*].u_pace.*``, ``u_arbiter.g_src[*].u_pace.*``, ``grant_dest``, ``grant_slot``, ``room``
+     - every cycle
+     - registered requests' valids, grants, credits, pacing and the grant and word flags that drive the arbiters' gates, computed in every cycle
+   * - swf_top
+     - ``u_crossbar.maint_src``, ``u_crossbar.src_abort``, ``u_crossbar.src_dest``, ``u_crossbar.src_mod``, ``u_crossbar.out_*``, ``u_counters.event_bit``, ``counter_clear``
+     - every cycle
+     - crossbar control and event registers, loaded in every cycle
+   * - swf_top
+     - ``u_maint.state``, ``u_maint.send``, ``u_maint.in_*``, ``u_maint.evt_*``, ``maint_credit``, ``maint_idle``, ``maint_out_sop``, ``u_regs.rt_ack_q``, ``u_regs.swept_q``, ``u_regs.reserve_written``, ``core_reset``, ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - every cycle
+     - responder, register block, bridge and APB slave state, computed in every cycle
+   * - swf_top
+     - ``u_arbiter.skip_count``, ``u_regs.state``, ``cfg_rt_req``, ``u_maint.has_data``, ``u_maint.tx_busy``, ``maint_reg_req``, ``u_apb_bridge.armed``, ``core_ack``, ``core_idle``, ``bridge_reg_req``, ``request_n``
+     - narrow
+     - fewer than 4 registers on their load condition
+   * - swf_top
+     - ``u_reset_core.*``, ``u_reset_apb.*``, ``u_apb_bridge.u_sync_request.meta``, ``u_apb_bridge.request_high``, ``u_apb_slave.u_sync_*``, ``u_apb_slave.ack_seen``, ``u_apb_slave.idle_seen``, ``u_apb_slave.reset_seen``
+     - synchronizer
+     - reset synchronizers and pipelines, and the stages of the request, acknowledge, idle and reset crossings between ``clk`` and ``pclk``
 
 Power
 -----

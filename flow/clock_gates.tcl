@@ -211,4 +211,7 @@ proc hoist_clock_gates {root reach limit rounds report} {
     }
   }
   close $file
+
+  # the edits above bypass the estimator, which later commands check
+  estimate_parasitics -placement
 }

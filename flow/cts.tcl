@@ -386,6 +386,19 @@ report_timing_summary cts_unrepaired
 
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -hold -setup_margin 0.1 -hold_margin 0.06
+
+# With 219 gates the trunks' cells sit close together, and the trunk stage
+# found no clean via stack for 7 pins of buffers beside their gates. A site
+# on either side of every cell on a trunk leaves room for the stacks.
+set trunk_cells {}
+foreach net $trunks {
+  foreach iterm [$net getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      lappend trunk_cells [[$iterm getInst] getName]
+    }
+  }
+}
+set_placement_padding -instances [get_cells [lsort -unique $trunk_cells]] -left 1 -right 1
 detailed_placement
 check_placement
 
