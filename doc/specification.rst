@@ -529,7 +529,7 @@ Both levels cluster the registers on the clock itself into leaves of at most 8 w
 
 Every net of the tree that drives a clock buffer or a clock gate, and each branch to a partition clock pin, carries the long-life rule and routes on Metal4 and Metal5. A partition's clock pin counts as a trunk because it drives the root of the partition's own tree.
 
-The flow draws the trunks itself instead of leaving them to the router, which joins nearby pins on Metal2 and Metal3 whatever guides and layer ranges it is given. A stage of its own at each level, between the clock tree (after its legalization and hold repair) and global route, draws every trunk as a rectilinear tree on the Metal4 tracks (upright, 0.48 um pitch) and the Metal5 tracks (across, 0.42 um pitch) at the rule's 0.40 um width, keeping 0.42 um from the power straps, the SRAMs, the partitions and every other trunk. Each cell pin is reached by a via stack from Metal1 to Metal4 at one of that pin's access points from the router's pin access analysis, with a Metal3 jog of at most 8 tracks where the pin's own track is taken, and with Metal2 and Metal3 of the layers' minimum area between its vias; a port or partition pin is joined on its own layer. A trunk does not step one track across between two runs on the other layer, and runs beside its own wire only in line with it, since its 0.40 um runs on neighbouring tracks would be 0.02 um (Metal5) or 0.08 um (Metal4) apart. Each branch is found by a best-first search over the two layers' tracks, with a via costing as much as about six tracks of wire; each node is taken in the order of its own cost and estimate, so that a branch runs straight and changes layer only where it turns or meets an obstruction (a via is 20 ohm, as much as about 80 um of the 0.40 um Metal4). The drawn trunks are checked against the antenna rule in the same stage, since a long Metal4 run can reach a gate before its Metal5 joins the driver; while a pin is over the rule, the stage runs again from the clock tree database with that pin's branch leaving its landing by a via up to Metal5, so that at Metal4's etch the gate sees only its landing, up to three passes. The result is a FIXED wire, and the cells and nets of the trunks are kept from placement changes and repair from that stage on. The global router gives a net that has a wire no route and takes the wire's tracks off its capacity. The detailed router routes such a net again, so from the end of global route to the end of detailed routing, and around the ECO's routing, each trunk is held as a special net whose shapes the router treats as obstructions, its pins leave the net while the router runs, and it then gets back its regular wire shape for shape. A special net carries no routing rule, so while the trunks are held each Metal4 and Metal5 run outside the pin access (8 um from a pin of the net) is covered by a routing obstruction 0.21 um wider on every side, from which every other wire keeps the layer's spacing and so 0.42 um from the trunk; each stage fails if a trunk's shapes changed or a net breaks the antenna rule with the trunks back. A partition input that is a trunk gets its antenna diode in the trunk stage, so that the diode is drawn with the trunk. Since the global router gives the trunks no route, its estimate alone would time them with no wire: the trunks are extracted once after the trunk stage, and each estimate at global route carries their extracted networks, scaled to each corner as sign-off scales its extraction, in place of their estimates, so that hold is repaired there on the trunks' own delays rather than in the ECO stage. At the top, the track of every other partition pin, and the tracks beside it, stay free of trunks for 20 tracks out from the partition's edge, so that the router can take those pins' wires out.
+The flow draws the trunks itself instead of leaving them to the router, which joins nearby pins on Metal2 and Metal3 whatever guides and layer ranges it is given. A stage of its own at each level, between the clock tree (after its legalization and hold repair) and global route, draws every trunk as a rectilinear tree on the Metal4 tracks (upright, 0.48 um pitch) and the Metal5 tracks (across, 0.42 um pitch) at the rule's 0.40 um width, keeping 0.42 um from the power straps, the SRAMs, the partitions and every other trunk. Each cell pin is reached by a via stack from Metal1 to Metal4 at one of that pin's access points from the router's pin access analysis, with a Metal3 jog of at most 16 tracks (7.7 um, inside the 8 um of pin access) where the pin's own track is taken, and with Metal2 and Metal3 of the layers' minimum area between its vias; a port or partition pin is joined on its own layer. A trunk does not step one track across between two runs on the other layer, and runs beside its own wire only in line with it, since its 0.40 um runs on neighbouring tracks would be 0.02 um (Metal5) or 0.08 um (Metal4) apart. Each branch is found by a best-first search over the two layers' tracks, with a via costing as much as about six tracks of wire; each node is taken in the order of its own cost and estimate, so that a branch runs straight and changes layer only where it turns or meets an obstruction (a via is 20 ohm, as much as about 80 um of the 0.40 um Metal4). The drawn trunks are checked against the antenna rule in the same stage, since a long Metal4 run can reach a gate before its Metal5 joins the driver; while a pin is over the rule, the stage runs again from the clock tree database with that pin's branch leaving its landing by a via up to Metal5, so that at Metal4's etch the gate sees only its landing, up to three passes. The result is a FIXED wire, and the cells and nets of the trunks are kept from placement changes and repair from that stage on. The global router gives a net that has a wire no route and takes the wire's tracks off its capacity. The detailed router routes such a net again, so from the end of global route to the end of detailed routing, and around the ECO's routing, each trunk is held as a special net whose shapes the router treats as obstructions, its pins leave the net while the router runs, and it then gets back its regular wire shape for shape. A special net carries no routing rule, so while the trunks are held each Metal4 and Metal5 run outside the pin access (8 um from a pin of the net) is covered by a routing obstruction 0.21 um wider on every side, from which every other wire keeps the layer's spacing and so 0.42 um from the trunk; each stage fails if a trunk's shapes changed or a net breaks the antenna rule with the trunks back. A partition input that is a trunk gets its antenna diode in the trunk stage, so that the diode is drawn with the trunk. Since the global router gives the trunks no route, its estimate alone would time them with no wire: the trunks are extracted once after the trunk stage, and each estimate at global route carries their extracted networks, scaled to each corner as sign-off scales its extraction, in place of their estimates, so that hold is repaired there on the trunks' own delays rather than in the ECO stage. At the top, the track of every other partition pin, and the tracks beside it, stay free of trunks for 20 tracks out from the partition's edge, so that the router can take those pins' wires out.
 
 Power grid
 ----------

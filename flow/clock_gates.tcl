@@ -51,6 +51,7 @@ proc clock_gate_free_nets {root} {
     set queue [lrange $queue 1 end]
     set loads 0
     set driver ""
+    set leaf 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver $iterm
@@ -58,15 +59,18 @@ proc clock_gate_free_nets {root} {
       }
       incr loads
       set inst [$iterm getInst]
-      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master]} {
         set output [[$inst findITerm X] getNet]
         if {$output ne "NULL"} {
           lappend queue $output
         }
+      } elseif {$master ne "sg13g2_slgcp_1"} {
+        set leaf 1
       }
     }
     if {$driver ne ""} {
-      lappend found [list $net $driver $loads]
+      lappend found [list $net $driver $loads $leaf]
     }
   }
   return $found
@@ -82,13 +86,14 @@ proc hoist_clock_gates {root reach limit rounds report} {
     if {[[[$inst findITerm CLK] getNet] getName] ni $tree} continue
     set sinks [clock_gate_sinks $inst]
     if {[llength $sinks]} {
-      lappend gates [list $inst $sinks]
+      lappend gates [list $inst $sinks CLK]
     }
   }
 
   # the net on which each gate came closest, since moves that share nets
   # can take a gate further off in the next round
   set kept [dict create]
+  set errors [dict create]
   set file [open $report w]
   for {set round 0} {$round < $rounds} {incr round} {
     estimate_parasitics -placement
@@ -116,15 +121,16 @@ proc hoist_clock_gates {root reach limit rounds report} {
     # every arrival first, so that the moves below need no timing update
     set plans {}
     foreach gate $gates {
-      lassign $gate inst sinks
-      set clock_pin [$inst findITerm CLK]
+      lassign $gate inst sinks input
+      set clock_pin [$inst findITerm $input]
       set here [clock_gate_arrival [clock_gate_pin $clock_pin]]
       set below [expr {[clock_gate_mean $sinks] - $here}]
       set wanted [expr {$target - $below}]
-      lappend plans [list $inst $here $wanted]
+      lappend plans [list $inst $here $wanted $input]
       set error [expr {abs($here - $wanted)}]
+      dict set errors [$inst getName] $error
       if {![dict exists $kept [$inst getName]] || $error < [lindex [dict get $kept [$inst getName]] 1]} {
-        dict set kept [$inst getName] [list [$clock_pin getNet] $error]
+        dict set kept [$inst getName] [list [$clock_pin getNet] $error $input]
       }
     }
     if {$round == $rounds - 1} break
@@ -132,8 +138,8 @@ proc hoist_clock_gates {root reach limit rounds report} {
     set moved 0
     set late 0
     foreach plan $plans {
-      lassign $plan inst here wanted
-      set clock_pin [$inst findITerm CLK]
+      lassign $plan inst here wanted input
+      set clock_pin [$inst findITerm $input]
       set now_net [$clock_pin getNet]
       set error [expr {abs($here - $wanted)}]
       if {$error < ($round ? 0.1e-9 : 0.05e-9)} continue
@@ -144,8 +150,10 @@ proc hoist_clock_gates {root reach limit rounds report} {
       set best ""
       foreach span [list $reach [expr {2 * $reach}]] {
         foreach entry $nets {
-          lassign $entry net driver loads
-          if {$net eq $now_net || $loads >= $limit} continue
+          lassign $entry net driver loads leaf
+          # a leaf with a gate on it would become a trunk, and its registers
+          # would get a buffer stage of their own
+          if {$net eq $now_net || $loads >= $limit || $leaf} continue
           lassign [[$driver getInst] getLocation] driver_x driver_y
           if {abs($driver_x - $x) + abs($driver_y - $y) > $span * $units} continue
           # the wire to the gate adds about as much as the gate's pin took
@@ -177,12 +185,12 @@ proc hoist_clock_gates {root reach limit rounds report} {
     if {!$moved} break
   }
 
-  # each gate back on its closest net where that still has room
+  # each gate still 0.1 ns off back on its closest net where that has room
   set restored 0
   dict for {name entry} $kept {
-    lassign $entry net error
-    set clock_pin [[$block findInst $name] findITerm CLK]
-    if {[$clock_pin getNet] eq $net} continue
+    lassign $entry net error input
+    set clock_pin [[$block findInst $name] findITerm $input]
+    if {[$clock_pin getNet] eq $net || [dict get $errors $name] < 0.1e-9} continue
     set loads 0
     foreach iterm [$net getITerms] {
       if {![$iterm isOutputSignal]} {

@@ -388,8 +388,9 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -hold -setup_margin 0.1 -hold_margin 0.06
 
 # With 219 gates the trunks' cells sit close together, and the trunk stage
-# found no clean via stack for 7 pins of buffers beside their gates. A site
-# on either side of every cell on a trunk leaves room for the stacks.
+# found no clean via stack for 7 pins of buffers beside their gates, two of
+# them abutting root buffers of neighbouring gated branches. A site on
+# either side of every clock buffer and gate leaves room for the stacks.
 set trunk_cells {}
 foreach net $trunks {
   foreach iterm [$net getITerms] {
@@ -398,8 +399,107 @@ foreach net $trunks {
     }
   }
 }
-set_placement_padding -instances [get_cells [lsort -unique $trunk_cells]] -left 1 -right 1
+set_placement_padding -masters {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_slgcp_1} -left 1 -right 1
+
+# A Metal4 strap pair with the rail vias below it closed the one access
+# point of 5 buffers' inputs to a via stack, so the cells on trunks move
+# out from under the straps before legalization.
+set bands {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "Metal4"} continue
+      if {[$wire yMax] - [$wire yMin] < 100 * $units} continue
+      lappend bands [list [expr {[$wire xMin] - 2 * $units}] [expr {[$wire xMax] + 2 * $units}]]
+    }
+  }
+}
+# a strap pair makes one band
+set merged {}
+foreach band [lsort -integer -index 0 $bands] {
+  lassign $band low high
+  if {[llength $merged] && $low <= [lindex $merged end 1]} {
+    lset merged end 1 [expr {max([lindex $merged end 1], $high)}]
+  } else {
+    lappend merged $band
+  }
+}
+set bands $merged
+
+proc move_off_straps {names bands} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {[$inst isFixed]} continue
+    set box [$inst getBBox]
+    foreach band $bands {
+      lassign $band low high
+      if {[$box xMax] <= $low || [$box xMin] >= $high} continue
+      set left [expr {$low - [$box getDX] - 3 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+      set right [expr {$high + 3 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+      set x [expr {[$box xMin] - $left < $right - [$box xMin] ? $left : $right}]
+      $inst setLocation $x [$box yMin]
+      incr moved
+      break
+    }
+  }
+  return $moved
+}
+set moved_off [move_off_straps [lsort -unique $trunk_cells] $bands]
+puts "$moved_off cells on trunks moved off [llength $bands] Metal4 straps"
 detailed_placement
+
+# Legalization puts some back under a strap, so each of those swaps places
+# with the nearest cell of its width in its own row that stands clear of
+# every band and is on no trunk.
+proc under_strap {box bands} {
+  foreach band $bands {
+    lassign $band low high
+    if {[$box xMax] > $low && [$box xMin] < $high} {
+      return 1
+    }
+  }
+  return 0
+}
+set on_trunks [dict create]
+foreach name $trunk_cells {
+  dict set on_trunks $name 1
+}
+set rows [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || [[$inst getMaster] getType] ne "CORE" || [dict exists $on_trunks [$inst getName]]} continue
+  set box [$inst getBBox]
+  if {[under_strap $box $bands]} continue
+  dict lappend rows [list [$box yMin] [$box getDX]] $inst
+}
+set swapped 0
+foreach name [lsort -unique $trunk_cells] {
+  set inst [$block findInst $name]
+  if {[$inst isFixed]} continue
+  set box [$inst getBBox]
+  if {![under_strap $box $bands]} continue
+  set key [list [$box yMin] [$box getDX]]
+  if {![dict exists $rows $key]} continue
+  set best ""
+  foreach other [dict get $rows $key] {
+    set distance [expr {abs([[$other getBBox] xMin] - [$box xMin])}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $other $distance]
+    }
+  }
+  if {$best eq ""} continue
+  set other [lindex $best 0]
+  set here [$inst getLocation]
+  set there [$other getLocation]
+  $inst setLocation {*}$there
+  $other setLocation {*}$here
+  dict set rows $key [lsearch -all -inline -not -exact [dict get $rows $key] $other]
+  incr swapped
+}
+puts "$swapped cells on trunks swapped out from under the straps"
+set_placement_padding -masters {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_slgcp_1} -left 0 -right 0
 check_placement
 
 set file [open $reports/trunks.rpt w]

@@ -224,17 +224,33 @@ proc mean {values} {
 }
 
 # Balancing. Buffers go in ahead of the spine tree's root, one at a time,
-# while one more brings the mean of the top's own registers nearer to the
-# partitions' mean register arrival at the slow corner, judged by the delay
-# that the last one added (0.14 ns taken for the first). With a fixed
-# margin of 0.05 ns under the target instead, the stage left the top's
-# registers 0.13 ns later on average than the partitions'. Buffers, not
+# while one more narrows the window that spans the top's own registers and
+# the partitions' registers at the slow corner, judged by the delay that the
+# last one added (0.14 ns taken for the first). Release 1.3 balanced the
+# means, but with the gated RTL the top's registers spread over 0.67 ns with
+# a late tail, and equal means left 0.86 ns across both levels. Buffers, not
 # delay cells, so that the delay scales across corners as the partitions'
 # own trees do.
+proc partition_window {corner} {
+  global partitions
+  lassign [internal_latency $corner] earliest mean latest
+  set pins [lmap inst $partitions {pin_arrival $inst $corner}]
+  return [list [expr {[tcl::mathfunc::min {*}$pins] + $earliest}] [expr {[tcl::mathfunc::max {*}$pins] + $latest}]]
+}
+
+proc window_spread {shift} {
+  global window
+  set values [top_arrivals slow]
+  set low [expr {min([lindex $values 0] + $shift, [lindex $window 0])}]
+  set high [expr {max([lindex $values end] + $shift, [lindex $window 1])}]
+  return [expr {$high - $low}]
+}
+
 set target [partition_arrival slow]
+set window [partition_window slow]
 set step 0
 set added 0.14e-9
-while {[mean [top_arrivals slow]] < $target - $added / 2} {
+while {[window_spread $added] < [window_spread 0]} {
   set before [mean [top_arrivals slow]]
   if {$step >= 60} {
     error [format "the spine's registers stay at %.3f ns against %.3f ns after %d delay buffers" \

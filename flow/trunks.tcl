@@ -257,7 +257,7 @@ foreach bterm [$block getBTerms] {
 # Each pin is reached by the stack that the detailed router uses, Via1 at
 # one of the pin's access points, then Via2 and Via3 on the same spot. Where
 # the Metal4 landing is taken, a short Metal3 jog moves
-# it aside by up to eight tracks, within the pin access of the trunk rule.
+# it aside by up to sixteen tracks (7.7 um), within the pin access of the trunk rule.
 proc via_shapes {name x y} {
   set shapes {}
   foreach box [[[ord::get_db_tech] findVia $name] getBoxes] {
@@ -356,13 +356,24 @@ set net_ids {}
 set stacks {}
 set stack_faults {}
 set jogged 0
+# Pins with one access point take their stacks first, since a buffer's
+# small input pin found its only point closed in by the stacks of its
+# neighbours beside the 219 gates. The drawing keeps the nets' own order.
 set id 0
+set pins {}
 foreach net $trunks {
   incr id
   dict set net_ids [$net getName] $id
   foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock]} continue
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    set many [expr {[llength [$iterm getPrefAccessPoints]] > 1}]
+    lappend pins [list $net $id $iterm $many [llength $pins]]
+  }
+}
+foreach pin [lsort -integer -index 3 $pins] {
+  lassign $pin net id iterm many order
+  set inst [$iterm getInst]
+  if {1} {
     lassign [$inst getLocation] ix iy
     set rects [cell_rects $iterm 1]
     set others [cell_rects $iterm 0]
@@ -423,7 +434,7 @@ foreach net $trunks {
       if {$via1 eq ""} continue
       set k [expr {$x / $pitch_x}]
       set j [expr {$y / $pitch_y}]
-      foreach jog {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
+      foreach jog {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10 11 -11 12 -12 13 -13 14 -14 15 -15 16 -16} {
         set landing [expr {$k + $jog}]
         if {[node_value 0 $landing $j] != 0} continue
         set pads [concat [lsearch -all -inline -index 0 [via_shapes $via1 $x $y] Metal2] \
@@ -463,7 +474,14 @@ foreach net $trunks {
     }
     take_node 0 $landing $j $id
 
-    dict lappend stacks [$net getName] [list $iterm $x $y $via1 $landing $j]
+    set stacked($order) [list [$net getName] [list $iterm $x $y $via1 $landing $j]]
+  }
+}
+
+# the stacks in the nets' and pins' own order, as the drawing expects
+for {set order 0} {$order < [llength $pins]} {incr order} {
+  if {[info exists stacked($order)]} {
+    dict lappend stacks {*}$stacked($order)
   }
 }
 puts "trunks: [expr {[llength [concat {*}[dict values $stacks]]]}] pin stacks, $jogged with a Metal3 jog"
