@@ -452,8 +452,8 @@ puts "$moved_off cells on trunks moved off [llength $bands] Metal4 straps"
 detailed_placement
 
 # Legalization puts some back under a strap, so each of those swaps places
-# with the nearest cell of its width in its own row that stands clear of
-# every band and is on no trunk.
+# and orientation with the nearest cell of its width within 20 um of its
+# row that stands clear of every band and is on no trunk.
 proc under_strap {box bands} {
   foreach band $bands {
     lassign $band low high
@@ -472,7 +472,7 @@ foreach inst [$block getInsts] {
   if {[$inst isFixed] || [[$inst getMaster] getType] ne "CORE" || [dict exists $on_trunks [$inst getName]]} continue
   set box [$inst getBBox]
   if {[under_strap $box $bands]} continue
-  dict lappend rows [list [$box yMin] [$box getDX]] $inst
+  dict lappend rows [$box getDX] $inst
 }
 set swapped 0
 foreach name [lsort -unique $trunk_cells] {
@@ -480,11 +480,13 @@ foreach name [lsort -unique $trunk_cells] {
   if {[$inst isFixed]} continue
   set box [$inst getBBox]
   if {![under_strap $box $bands]} continue
-  set key [list [$box yMin] [$box getDX]]
+  set key [$box getDX]
   if {![dict exists $rows $key]} continue
   set best ""
   foreach other [dict get $rows $key] {
-    set distance [expr {abs([[$other getBBox] xMin] - [$box xMin])}]
+    set other_box [$other getBBox]
+    if {abs([$other_box yMin] - [$box yMin]) > 20 * $units} continue
+    set distance [expr {abs([$other_box xMin] - [$box xMin]) + abs([$other_box yMin] - [$box yMin])}]
     if {$best eq "" || $distance < [lindex $best 1]} {
       set best [list $other $distance]
     }
@@ -493,6 +495,9 @@ foreach name [lsort -unique $trunk_cells] {
   set other [lindex $best 0]
   set here [$inst getLocation]
   set there [$other getLocation]
+  set orient [$inst getOrient]
+  $inst setOrient [$other getOrient]
+  $other setOrient $orient
   $inst setLocation {*}$there
   $other setLocation {*}$here
   dict set rows $key [lsearch -all -inline -not -exact [dict get $rows $key] $other]

@@ -370,6 +370,33 @@ foreach net $trunks {
     lappend pins [list $net $id $iterm $many [llength $pins]]
   }
 }
+# A Metal3 jog must not run over the point of a pin still without its
+# stack, whose via would find its Metal3 taken.
+set waiting [dict create]
+foreach pin $pins {
+  lassign $pin net id iterm many order
+  lassign [[$iterm getInst] getLocation] ix iy
+  foreach access [$iterm getPrefAccessPoints] {
+    lassign [$access getPoint] ax ay
+    dict lappend waiting [expr {($iy + $ay) / $pitch_y}] [list [expr {$ix + $ax}] $order]
+  }
+}
+proc jog_covers_waiting {x landing_x j order} {
+  global waiting
+  if {![dict exists $waiting $j]} {
+    return 0
+  }
+  set low [expr {min($x, $landing_x) - 300}]
+  set high [expr {max($x, $landing_x) + 300}]
+  foreach point [dict get $waiting $j] {
+    lassign $point px other
+    if {$other != $order && $px >= $low && $px <= $high} {
+      return 1
+    }
+  }
+  return 0
+}
+
 foreach pin [lsort -integer -index 3 $pins] {
   lassign $pin net id iterm many order
   set inst [$iterm getInst]
@@ -437,6 +464,7 @@ foreach pin [lsort -integer -index 3 $pins] {
       foreach jog {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10 11 -11 12 -12 13 -13 14 -14 15 -15 16 -16} {
         set landing [expr {$k + $jog}]
         if {[node_value 0 $landing $j] != 0} continue
+        if {$jog && [jog_covers_waiting $x [expr {$landing * $pitch_x}] $j $order]} continue
         set pads [concat [lsearch -all -inline -index 0 [via_shapes $via1 $x $y] Metal2] \
           [via_shapes Via2_YX $x $y] [via_shapes Via3_XY [expr {$landing * $pitch_x}] $y]]
         if {$jog} {
@@ -475,6 +503,9 @@ foreach pin [lsort -integer -index 3 $pins] {
     take_node 0 $landing $j $id
 
     set stacked($order) [list [$net getName] [list $iterm $x $y $via1 $landing $j]]
+    dict for {row points} $waiting {
+      dict set waiting $row [lsearch -all -inline -not -index 1 -exact $points $order]
+    }
   }
 }
 
