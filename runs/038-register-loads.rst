@@ -148,3 +148,84 @@ Synthesis merges and removes a few of them, so the final netlists hold 4,199 and
      - APB setup
 
 Each of the largest groups with a load condition loads in under 3% of cycles, and every group with one loads in under a third of cycles (the framer's and egress's address counters are the busiest, at 0.29 to 0.33). The three 128-bit data groups of the partition load in every cycle but change only with the words that pass. At the top the registered requests and two copies of configuration registers load in every cycle and hardly change.
+
+Clock pin and data power of a register
+--------------------------------------
+
+``make gating-estimate MEASURE_BUILD=<release 1.3 build> GATING_GROUPS=build/register_loads/groups.tsv`` runs ``scripts/estimate_power.tcl`` twice on each level's final database, one thread a session, with the typical libraries, the sign-off run's typical SPEF and its workload activity. The first session reads the activity as it is, and gave 33.131 mW for the partition (sign-off 33.09, +0.11%) and 152.49 mW for the top with its partitions (sign-off 152.63). The top's own cells came out 1.45% low, because the tool ignores the activity on the pins that a partition view drives. The second session gives every pin of every register except its clock no transitions, while each pin keeps its duty, so that a register's internal power is that of its clock pin alone. ``scripts/register_clock_power.py`` and ``scripts/gating_estimate.py`` take the figures apart. The whole target took 90 seconds.
+
+.. list-table:: register power at typical on the workload
+   :header-rows: 1
+
+   * - figure
+     - ``swf_port``
+     - ``swf_top`` (``clk``)
+   * - register internal power, data active and data idle (mW)
+     - 12.104 and 8.777
+     - 9.507 and 8.402 (both clocks)
+   * - share of the clock pin
+     - 72.5%
+     - 88.4%
+   * - clock pin of a register clocked in every cycle (uW)
+     - 4.188 (1,959 registers)
+     - 4.731 (1,489 registers)
+   * - leaf buffers with their wires, for each register (uW)
+     - 1.466
+     - 2.013
+   * - one ``sg13g2_slgcp_1``, fitted over the gates of release 1.3 (uW)
+     - 1.733 + 4.970 x enable rate
+     - 1.809 + 5.472 x enable rate
+   * - one more load on a clock net above the leaves (uW)
+     - 2.309
+     - 3.204
+
+The clock pin of a register draws most of its power, so a register that a gate stops saves about 5.7 uW in the partition and 6.7 uW at the top, with its share of the leaf buffers, in each cycle that it does not load. A gate costs its own power, one more load on the tree above the leaves, one more load on its enable net and the buffers of its branch at its enable rate. Only 25 enable multiplexers of the partition and 120 of the top were found as ``sg13g2_mux2`` cells (0.01 to 0.02 uW each), because synthesis builds most enables into AND-OR logic.
+
+.. list-table:: estimate of a gate for every group with a load condition
+   :header-rows: 1
+
+   * - level and clock
+     - groups, registers
+     - groups where a gate pays, registers
+     - net saving (mW)
+     - smallest group that pays, at a load rate of 0.03 and 0.3
+   * - ``swf_port``, ``clk``
+     - 54, 957
+     - 49, 952
+     - 4.967
+     - 1 and 2
+   * - ``swf_top``, ``clk``
+     - 54, 737
+     - 53, 736
+     - 4.560
+     - 1 and 2
+   * - ``swf_top``, ``pclk``
+     - 4, 50
+     - 4, 50
+     - 0.140
+     - 1 and 2
+
+The largest saving is the egress window's ring, 0.867 mW in each partition. With the four partitions the estimate comes to 24.6 mW for the top with its partitions, before the three data groups of each partition and the top's registered requests, which load in every cycle. A gate pays in power even on one register that loads in 3% of cycles, but a group of fewer than 4 registers saves at most 17 uW (about 0.1 mW for all of them in a partition) for a gate cell, an enable and a clock trunk of its own. The estimate takes the tree above the leaves as unchanged and the branch cost from the gated branches of release 1.3, and it leaves out the timing of the new enables and the area.
+
+Groups on the one-cycle paths
+-----------------------------
+
+The requirements fix two paths. Output arbitration runs in one cycle from the arbiters' registered requests and the egress free space to the registered grants, and the cut-through path carries a word from the framer through the ingress array, the crossbar and the egress to ``tx_data`` in 13 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - groups under no gate in release 1.3
+     - how they load
+   * - output arbitration
+     - registered requests (``port_slot_q``, ``port_prio_q``, ``port_words_q``, ``port_cut_q``, ``port_valid_q``), room and credit registers, grant registers (``accept_q``, ``grant_slot``, ``grant_dest``, ``mask_q``, ``stale_q``)
+     - every cycle
+   * - output arbitration, state updated by a grant
+     - round-robin orders (``dest_before``, ``src_before``), ``holder_q``, ``quiet_count``, ``word_count``
+     - a grant or word of the cycle before, from registers (``dest_taken``, ``src_taken``, ``word_valid``)
+   * - cut-through
+     - framer ``in_data``, egress array and capture words (``write_data``, ``capture_data``), egress write and fetch positions
+     - every cycle, and the array write and fetch
+
+Every load condition of these groups comes from a register, and in the sign-off timing of release 1.3 at slow the worst setup slack at their D pins is 4.35 ns (``holder_q``) to 6.03 ns (the request registers). The arbitration itself, from the registered requests to ``accept_q``, has 2.24 ns and feeds only registers that load in every cycle. The worst setup paths of release 1.3 already end at clock gate enables: in the partition at the egress FIFO entry gates (+0.438 ns from ``egress.window.release_id``), and in the flat timing at the same gates from ``tx_ready`` (+0.150 ns), because a gate's clock pin comes about 0.55 ns ahead of its registers' (``make gate-slack``: mean gate clock 1.75 to 1.95 ns against 2.28 to 2.50 ns at the registers of the descriptor gates at slow).
