@@ -759,7 +759,7 @@ The bench check allows twelve runs, so ``test=resend_order`` is not in the lists
 Mutant survivors
 ~~~~~~~~~~~~~~~~
 
-The mutant check draws 30 mutants over all modules and 20 in control logic at each level. At the partition level only ``dut.u_port0`` of the same bench is mutated. The table lists every survivor of the mutant runs of release 1.1 (runs/029-mutant-survivors.rst), with the run that now catches it or the reason that it stays. The runs after the change to ``test=abort`` drew the same mutants. A survivor stays when it changes no output that Interface defines, or only in a state that no run reaches.
+The mutant check draws 30 mutants over all modules and 20 in control logic at each level. At the partition level only ``dut.u_port0`` of the same bench is mutated. The table lists every survivor of the mutant runs of release 1.1 (runs/029-mutant-survivors.rst), with the run that now catches it or the reason that it stays. The gated RTL of release 1.4 draws anew. Its sign-off runs at 53dd278 (``--only lock,design,bench,mutants,coverage``) left 8 survivors at the top and 4 in the partition, of which the last four rows are new, three of them on a gate's enable. The others are the earlier rows, at the lines of the gated RTL. The new ones are misses of the locked bench, which does not change in release 1.4. The runs after the change to ``test=abort`` drew the same mutants. A survivor stays when it changes no output that Interface defines, or only in a state that no run reaches.
 
 .. list-table:: Survivors of the mutant check
    :header-rows: 1
@@ -821,3 +821,19 @@ The mutant check draws 30 mutants over all modules and 20 in control logic at ea
      - ``swf_apb_slave.sv`` line 89
      - ``penable`` stuck at 1 in the load of the held address and data
      - Stays. The held registers then load in the setup phase as well, with the address, direction and data that APB keeps unchanged into the access phase, and the core copies them only after the request opens.
+   * - ``swf_top``, all
+     - ``swf_maint.sv`` line 126
+     - bit 1 of ``state`` stuck at 0 in the enable of the write data gate
+     - Stays, a miss. The enable then also holds in the hand-off state, and loads the write data there only when the request carried none. The access has already used the data by then, and the next request with data loads it again while it is collected, so no output changes.
+   * - ``swf_top``, control
+     - ``swf_egress_queue.sv`` line 137 (``u_port3``)
+     - the back write stuck at 0 in the enable of the link gate of slot 19
+     - Stays, a miss. The link of slot 19 is then written only from the front of a list, and the locked bench does not catch the missed back write. Which runs append behind slot 19 of that egress was not measured.
+   * - ``swf_port``, all
+     - ``swf_egress.sv`` line 380
+     - ``fetch_word`` never reset
+     - Stays, a miss. Its reads are qualified by ``fetch_active`` or ``writing``, which are reset, and every fetch start loads it through its gate before either is set.
+   * - ``swf_port``, control
+     - ``swf_ingress_queues.sv`` line 214
+     - the list match stuck at 1 in the refresh term of the head word count gates
+     - Stays, a miss, not analysed further. In a refresh cycle every list's head then takes the refreshed word count, and the locked bench does not see it.

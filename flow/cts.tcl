@@ -204,12 +204,33 @@ set trunks [free_trunk_nets [[$root_buffer findITerm X] getNet]]
 set file [open $reports/sram_clock.rpt w]
 puts $file [format "registers %.3f to %.3f ns at slow, mean %.3f, target %.3f, %d free trunk nets" \
   [expr {$earliest * 1e9}] [expr {$latest * 1e9}] [expr {$mean * 1e9}] [expr {$target * 1e9}] [llength $trunks]]
+set metal5_bands {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "Metal5"} continue
+      lappend metal5_bands [list [$wire yMin] [$wire yMax]]
+    }
+  }
+}
 foreach sram $srams {
   set clock_pin [$sram findITerm A_CLK]
   set box [$clock_pin getBBox]
   set side [expr {[$sram getOrient] eq "MX" ? 1 : -1}]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2 + $side * 24 * $units}]
+
+  # Clear of the Metal5 straps, since a long trunk to the buffer's input can
+  # break the antenna rule, and the trunk stage then leaves the input by a
+  # via to Metal5 (ingress.array_high on a trunk from 600 um away).
+  set order [expr {$side > 0 ? "-increasing" : "-decreasing"}]
+  foreach band [lsort -integer -index 0 $order $metal5_bands] {
+    lassign $band low high
+    if {$y + 2 * $units > $low && $y - 2 * $units < $high} {
+      set y [expr {$side > 0 ? $high + 2 * $units : $low - 2 * $units}]
+    }
+  }
 
   # Beside gated logic the free trunks are few, and the nearest can be 1 ns
   # early, so the search widens until a trunk comes within 0.1 ns of the

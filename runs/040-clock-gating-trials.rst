@@ -73,3 +73,61 @@ The partition's clock tree
      - inside
 
 The tree builder takes the clock gates for macros and leaves out the delay below each gate, so with 219 gates of a few registers each the gated registers came 0.3 to 0.7 ns after the free ones. The SRAMs' clock buffers hang on a free trunk within 300 um, and beside the gated egress the nearest free trunks were up to 1 ns early, and in the first trial the egress arrays had no free trunk at all (``no free trunk within 300 um``). The clock tree stage now moves each gate's clock pin up to the net of the free tree, within 300 um (600 um where nothing nearer comes within 0.1 ns), whose arrival with the gate's own delay to its registers comes closest to the free registers' mean, and a net that drives registers is not taken. The SRAM search widens to 600 and 1,000 um until a trunk comes within 0.1 ns of the target.
+
+The trunk stage
+---------------
+
+The partition has 856 trunks with the gates against 486 in release 1.3. On the first clock tree databases the trunk stage found no clean via stack for 7 of about 2,450 pins (``no clean stack for 7 trunk pins``), all of them inputs of ``sg13g2_buf_4`` roots of gated branches and of one delay buffer. A run of the stage with the stack search traced showed the single access point of each such input under a Metal4 strap pair, where the rail vias take every Metal4 node within 3 tracks, or with its Metal3 taken by the jog of a neighbour's stack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - pins without a stack
+   * - a site of padding on every cell on a trunk (instance names with brackets were not matched)
+     - 7
+   * - Metal3 jogs of up to 16 tracks (7.7 um, within the 8 um of pin access) instead of 8
+     - 7
+   * - pins with one access point take their stacks first
+     - 5
+   * - cells on trunks moved off the strap pairs before legalization, 2 um clear
+     - 3
+   * - padding by master for ``sg13g2_buf_4``, ``sg13g2_buf_8``, ``sg13g2_buf_16`` and ``sg13g2_slgcp_1``, and the strap pairs taken as one band
+     - 4, then 2
+   * - cells that legalization leaves under a strap swap places with the nearest cell of their width clear of the straps, and a jog never runs over the point of a pin still waiting for its stack
+     - 0 (2,459 stacks, 28 with a jog)
+
+Moving the roots of the gated branches to the centre of their loads, tried once, changed which pins failed (10) and was taken out again. With every stack in place, the stage's second pass, which leaves pins over the antenna rule by a via to Metal5, found no free Metal5 above the input of ``ingress.array_high.memory.clock_buffer`` (``no free Metal5 above the landing``), whose trunk now comes from up to 600 um away. The clock tree stage therefore places each SRAM's clock buffer clear of the Metal5 straps.
+
+The top's clock tree
+--------------------
+
+.. list-table:: top clock tree stage on a partition view from its clock tree database, slow corner (ns)
+   :header-rows: 1
+
+   * - trial
+     - top registers
+     - partitions' registers
+     - skew over both
+   * - release 1.3
+     - 2.916 to 3.315, mean 3.132
+     - 2.885 to 3.357
+     - 0.472
+   * - gated RTL, gates moved up the free tree
+     - 3.650 to 4.263, mean 3.783
+     - 3.448 to 4.063
+     - 0.815
+   * - the same, with a wrong restore of gates to earlier nets removed
+     - 3.669 to 4.337, mean 3.796
+     - 3.481 to 4.063
+     - 0.858
+   * - without moving the gates
+     - 3.760 to 4.396, mean 3.894
+     - 3.481 to 4.063
+     - 0.917
+   * - delay chain balanced to the window over both levels instead of the means
+     - 3.544 to 4.213
+     - 3.481 to 4.063
+     - 0.734
+
+The top's own registers spread over 0.67 ns with the gated RTL against 0.40 ns in release 1.3. About 350 of its 3,773 registers, most of them free registers in the arbiters, the register block and the counters (``port_valid_q``, ``mask_q``, ``stale_q``, ``room``, ``event_bit``), and the reset synchronizer's last stages, come 0.3 to 0.5 ns after the rest. Excluding the leaf nets from the gates' moves, a load limit of 6 on the nets a gate may join, and moving late leaf buffers up the free tree as the gates are moved each left this tail as it was, so its cause was not found. The delay chain ahead of the spine tree now stops where one more buffer would widen the window over both levels' registers, which leaves the top's registers 0.25 ns earlier than the partitions' on average, at the cost of hold on the paths from the top into the partitions.

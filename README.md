@@ -8,6 +8,10 @@ The routed top of `make signoff` at ee9246c (runs/037-release-1-3.rst), release 
 
 ## Status
 
+**Release 1.4 (clock gating throughout) is in progress and not signed off.** Main is ahead of release 1.3 by an RTL change: every register group that holds its value in some cycles is clocked through a `swf_clock_gate` on its load condition, except the classes of the specification's Clock gating section, which the new check `make clock-gating` reads. At scan insertion 3,375 of a partition's 4,199 registers (80.4%, against 53.3% in release 1.3) and 3,354 of the top's 3,863 (86.8%, against 59.1%) are under one of 219 and 113 gates. The rule and its planned gates were reviewed before the RTL changed (runs/039-clock-gating-review.rst, design review rows R20 to R24). On the gated RTL the locked bench passes at both levels with the figures of release 1.3 (5.219 and 5.016 Gb/s, 13 cycles), coverage is 99.88% of lines and 99.28% of branches at the top and 100% of both in the partition, mutants are caught at 86.7% and 80.0% at the top and 90.0% and 95.0% in the partition (sign-off runs `--only lock,design,bench,mutants,coverage` at 53dd278), and `xcheck`, `workload-seeds`, `replay-seeds` and `stale-ack-negative` pass. runs/038-register-loads.rst measured the loads and clock power of release 1.3's registers and estimates the saving of gating at 4.97 mW a partition and 24.6 mW for the top with its partitions, before the data groups that the RTL now also gates.
+
+The flow has not yet closed the gated design. The trials of runs/040-clock-gating-trials.rst moved each gate's clock pin up the free tree, which took the partition's register spread at its clock tree stage from 0.760 to 0.533 ns at slow (0.395 ns in release 1.3), and made the trunk stage give every one of its 2,459 pins a via stack. At the top, the clock tree stage's estimate of the skew over both levels is 0.734 ns at slow against the limit of 0.7 ns (0.472 ns in release 1.3), because about 350 of the top's registers come 0.3 to 0.5 ns after the rest, for a reason not yet found. No whole run of the gated design has been made, so release 1.4 has no sign-off, no power figure, no flat timing and no hand-off views, and every figure below is still release 1.3's. New survivors of the mutant check on gate enables (`swf_maint.sv` line 126, `swf_egress_queue.sv` line 137, `swf_ingress_queues.sv` line 214) and one on a gated register without reset (`swf_egress.sv` line 380) are misses of the locked bench, listed in the specification. Release 1.3 stays buildable at ee9246c.
+
 **Release 1.3 is signed off.** `make signoff THREADS=11` at ee9246c, one invocation from a clean clone with an empty `build/` and an empty `HOME` (runs/037-release-1-3.rst), gave **SIGNOFF PASS swf_port** (29 passed) and **SIGNOFF PASS swf_top** (30 passed) with `--record`, and every script of the project passed: flat timing, the floorplan check, scan shift on both final databases, the trunk reports at both levels (486 and 289 trunks, none off the rule or under the rule's 0.42 um drawn spacing) and the bench's own checks. `signoff run --release` on the same databases gave SIGNOFF PASS on both levels (30 and 31 passed), and `make handoff` and `make trunk-doc` wrote the views and doc/clock_trunks.rst from them. `signoff/pending` is empty.
 
 Release 1.3 recovers area and power on the function, floorplan, constraints and limits of release 1.2, held to its locked bench. The four partitions and the top place **131,527 cells** against 147,934 (target at most 133,000), and the top with its four partitions draws **152.63 mW** at typical on the workload against 164.99 mW (target at most 156.7), a partition **33.09 mW** against 35.89 (target at most 34.1). runs/033-cells-and-power.rst measured where release 1.2's cells and power went, runs/034-scan-reorder.rst and runs/035-area-power-trials.rst hold the trials, and the specification gives the figures under Cell count and Power. The changes are in the flow only:
@@ -38,7 +42,7 @@ Figures below are from `make signoff` at ee9246c (runs/037-release-1-3.rst), rel
 | flat skew over every clock sink of both levels, SRAM clock pins included | at most 0.7 ns | 0.477 ns at slow, 0.203 ns at fast, over 20,588 sinks | `make flat-timing` |
 | slew, data and clock nets, every corner | at most 1.0 and 0.45 ns | worst 0.871 ns at ``u_crossbar.g_out[1].data_q[86]_reg/D`` against 1.000 ns at the top, SRAM inputs within their own limit in the partition (0.572 ns at ``ingress.array_low.memory/A_DIN[15]`` against 0.595 ns) | both sign-offs |
 | static IR drop, each level | at most 1.5%, 3% in sum | partition 0.117%, top 0.536%, 0.653% in sum | both sign-offs |
-| power, typical corner, workload activity | top with its partitions at most 156.7 mW, partition at most 34.1 mW (5% below release 1.2) | partition 33.09 mW, top 152.63 mW with its four partitions | both sign-offs |
+| power, typical corner, workload activity | top with its partitions at most 156.7 mW, partition at most 34.1 mW (5% below release 1.2) | partition 33.09 mW, top 152.63 mW with its four partitions; with the SRAM enables as the design drives them, an estimate from the SRAM Liberty's energies (`scripts/power_split.py`, runs/033) gives 42.70 and 191.07 mW | both sign-offs |
 | clock trunks on Metal4 and Metal5 at 0.40 um | none off the rule, none under 0.42 um drawn spacing | partition 0 of 486, top 0 of 289 off the rule and under the spacing | `make trunks`, `make trunk-doc`, doc/clock_trunks.rst |
 | DRC and LVS | no fault | none at either level | both sign-offs |
 | clock buffer fanout | at most 8 | at most 8 at both levels | both sign-offs |
@@ -100,6 +104,12 @@ The required tools are those of the machine image: Yosys with `read_slang`, Open
 | `make model` | the Murphi models of the egress ackID protocol (needs Debian's `rumur`; not run in CI) |
 | `make cells-and-power` | cells of every stage database by class and origin, power by class and unit from a sign-off run, and hold buffers by path, for a build folder given as `MEASURE_BUILD` (runs/033-cells-and-power.rst) |
 | `make cell-count` | placed cells of each level by class, at the stages in `CELL_STAGES` |
+| `make register-loads` | every RTL register group by clock and load condition, with its load and change rate on `test=workload`, from an instrumented copy of the RTL (runs/038) |
+| `make gating-estimate` | register power with data active and idle, and the saving of a gate for each ungated group, on a sign-off run's databases given as `MEASURE_BUILD` (runs/038) |
+| `make gate-slack` | worst enable setup and hold slack of every clock gate at slow and fast, with each gate's clock arrival against its registers' |
+| `make clock-gating`, `make clock-gating-negative` | every flip-flop of both final databases traced to a clock gate or the clock root against the specification's table of registers under no gate, and five damaged tables that must fail |
+| `make clock-gate-table` | doc/clock_gates.rst, every gate with its registers and enable rate, from one run named in `CLOCK_GATE_TABLE_RUN` |
+| `make worst-paths`, `make worst-paths-negative` | the three worst setup paths at slow and the worst hold path at fast of each level and of the flat timing, from a run's reports, and a damaged copy that must fail |
 
 `build/` may be a link to a cache folder. Every stage reruns when the content of its inputs changes.
 
