@@ -65,6 +65,10 @@ set ::SIGNOFF_ROLE $role
 if {$stage eq "6_final"} {
   read_sdc $build/signoff/$level/timing/func/$corner/effective.sdc
 } else {
+  # port budgets count from the tree once it is built
+  if {![string match {[1-5]_*} $stage]} {
+    set ::clock_tree_built 1
+  }
   read_sdc constraints/$level.func.sdc
 }
 set_propagated_clock [all_clocks]
