@@ -138,19 +138,19 @@ The last two columns name the test or run that covers each finding and its state
      - serious
      - Each new load condition is the valid at the register's input (the framer's ``transfer``, the egress's ``stage_valid`` and ``xbi_valid``, the request's ``port_req_valid``, ``cfg_rt_ack``, and the reserve write delayed by one cycle).
      - ``test=cut_through``, ``test=short``, ``test=registers``, ``test=shares`` and ``test=workload`` on the gated RTL
-     - open until the sign-off bench run of release 1.4
+     - passes: sign-off bench runs of both levels at 53dd278, and of the partition's sign-off at 46e88e2 (runs/041), with the figures of release 1.3
    * - R21
      - Clock gating, reset in the bench. The bench drives ``rst_n`` low from time zero, so Verilator sees no falling edge and resets a register only at a clock edge. A gated register whose gate stays closed through reset keeps its start value, which is zero. The reserves (reset to 6, 4 and 2), the arbiters' round-robin orders and quiet flags (reset to ones) then start wrong, and ``test=shares``, ``test=maint``, ``test=registers`` and ``test=apb_reset`` failed. Silicon resets them through the asynchronous reset in any case.
      - serious
      - A gated register resets to zero, stored inverted where its value at reset has ones (the orders as ``dest_after`` and ``src_after``, the quiet flag as ``recent``). The reserves and their copies, which must reset to non-zero values, open their gates while ``rst_n`` is low.
      - The locked bench on the gated RTL, and the sign-off gate-level simulation of both levels' final netlists
-     - open until the sign-off bench and gate-level runs of release 1.4
+     - passes at the partition: bench and gate-level simulation of its sign-off at 46e88e2 (runs/041); the top's final netlist has no sign-off yet
    * - R22
      - Clock gating, one gate for an indexed array. The plan gave the egress window's ring of 160 registers one gate on ``fetch_end``. Without its enable multiplexers every entry then loaded the new end slot, and ``test=replay`` delivered one packet where two were expected and sent packets 8 and 10 ahead of the retried packet 6. The same holds for every array that the plan listed under one enable (ingress ``next_slot``, egress queue ``link``, ``slot_prio``, the list heads and tails, the arbiters' orders and registered requests).
      - serious
      - Each entry of an indexed array is a group of its own, with a gate whose enable is the array's load condition and the entry's index.
      - ``test=replay`` and ``test=workload`` on the gated RTL
-     - open until the sign-off bench run of release 1.4
+     - passes: sign-off bench runs of both levels at 53dd278 and of the partition at 46e88e2
    * - R23
      - Clock gate enables in scan capture. ``test_mode`` stays high through capture and opens every gate, so a stuck-at fault on a gate's enable logic is not observed by any capture pattern. In release 1.3 the same enable drove a multiplexer that capture tests.
      - minor
@@ -162,4 +162,4 @@ The last two columns name the test or run that covers each finding and its state
      - minor
      - The Clock gating section and the generated table of gates name each gate and register by the netlist's instance, and the check reads those names.
      - ``make clock-gating`` and ``make clock-gate-table`` on the final databases
-     - open until the release 1.4 run
+     - the check passes on the partition's final database at 46e88e2 and on the top's scan database, with 0 offenders; the top's final database and the generated table are still open

@@ -500,6 +500,8 @@ The four partitions and the top place 131,527 cells in release 1.3, against 147,
 
 The port and repair buffers stay. The fanout limit of 8 alone forces 2,638 of a partition's repair buffers, and sign-off wants a buffer at every port that switches, also where a link port of the top runs straight to a partition pin.
 
+The clock gating of release 1.4 takes the gated partition to 25,457 placed cells (runs/041-gated-partition.rst): 13,145 logic cells against 15,116, because the gated registers need no enable logic, 219 clock gates against 57, 1,380 clock tree cells against 1,096 and 1,131 hold buffers against 1,026. The top of release 1.4 has not been placed to its end yet, so the count over the fabric is open.
+
 Clock tree
 ----------
 
@@ -675,6 +677,8 @@ Power is the sign-off command's figure at the typical corner, on the pin activit
      - 132.37
 
 Leakage is under 0.01 mW at each level. In a partition the registers, the SRAMs and the clock network draw most of the power. The clock trees are built to keep their own share small (see Clock tree): leaves of up to 8 registers on ``sg13g2_buf_4``, no dummy loads and merged leaves on the gated nets took a partition's clock network from 8.67 to 6.03 mW against release 1.2. The SRAMs are enabled only in cycles that read or write them, 0.57 of the cycles for an ingress array and 0.53 for an egress array in the workload run, so the RTL leaves no SRAM power to recover (runs/033-cells-and-power.rst).
+
+With the clock gating of the Clock gating section, the partition's sign-off at 46e88e2 (runs/041-gated-partition.rst) gave 27.09 mW: registers 8.18 mW, SRAMs 10.19 mW, clock network 5.32 mW, and 36.70 mW in the estimate below. The top with the gated partitions has no sign-off yet.
 
 The power command evaluates the SRAM Liberty's energies, which depend on the three enables together, as if the enables were independent. An estimate from the Liberty's energies and the measured enable rates puts each partition's SRAM power about 9.6 mW above the figure (runs/033-cells-and-power.rst). The figures of both releases rest on the same evaluation.
 

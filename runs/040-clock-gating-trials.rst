@@ -131,3 +131,27 @@ The top's clock tree
      - 0.734
 
 The top's own registers spread over 0.67 ns with the gated RTL against 0.40 ns in release 1.3. About 350 of its 3,773 registers, most of them free registers in the arbiters, the register block and the counters (``port_valid_q``, ``mask_q``, ``stale_q``, ``room``, ``event_bit``), and the reset synchronizer's last stages, come 0.3 to 0.5 ns after the rest. Excluding the leaf nets from the gates' moves, a load limit of 6 on the nets a gate may join, and moving late leaf buffers up the free tree as the gates are moved each left this tail as it was, so its cause was not found. The delay chain ahead of the spine tree now stops where one more buffer would widen the window over both levels' registers, which leaves the top's registers 0.25 ns earlier than the partitions' on average, at the cost of hold on the paths from the top into the partitions.
+
+The partition at global route
+-----------------------------
+
+With every change above, the partition's flow ran on from the clock tree stage of 46e88e2 in the working build at eight threads: the trunk stage in two passes (8 pins over the antenna rule left on Metal5 in the second, then none over it), and global route without overflow.
+
+.. list-table:: partition at global route
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (runs/037)
+     - gated RTL
+   * - worst setup and hold slack at the stage (flow report)
+     - +0.41, +0.07 ns
+     - +0.25, +0.04 ns
+   * - worst enable setup at slow and hold at fast at a gate (``make gate-slack GATE_STAGE=7_groute``)
+     - +0.438 and +0.350 ns (final database)
+     - +0.509 ns (``egress.window.g_ring[24]``) and +0.315 ns (``route.cfg_rdata_gate``)
+   * - placed cells (``scripts/cell_count.tcl``)
+     - 26,847 (logic 15,116, clock tree 1,096, hold 1,008)
+     - 25,426 (logic 13,132, clock tree 1,380, hold 1,119)
+   * - register spread at the clock tree stage, slow and fast
+     - 0.395 and 0.160 ns
+     - 0.534 and 0.242 ns

@@ -438,3 +438,39 @@ One row for each run that decided something. Setup and hold are at the slow long
      - 0
      - 0 (routing and layout DRC at both levels)
      - 131,527 placed cells; 152.63 mW
+   * - 038-register-loads
+     - swf_port and swf_top, release 1.3's RTL and final databases
+     - register groups with load rates on the workload, clock pin share of register power (72.5% and 88.4%), gating estimate 4.97 mW a partition
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 039-clock-gating-review
+     - swf_port and swf_top, rule and planned gates
+     - review before the RTL change, R20 to R24
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 040-clock-gating-trials
+     - swf_port to global route, swf_top to its clock tree, gated RTL
+     - gate moves took the partition's register spread from 0.760 to 0.533 ns; trunk stage clean; top skew estimate 0.734 ns over both levels, over the limit
+     - +0.25 (partition, global route)
+     - 0
+     - +0.04 (partition, global route)
+     - 0
+     - not routed
+     - 25,426 partition cells at global route
+   * - 041-gated-partition
+     - swf_port, make port-gds and make signoff-port at 46e88e2 in the working build
+     - partition SIGNOFF PASS (29 passed), 27.09 mW; the top's clock tree stage gave 0.889 ns of skew over both levels, so no top sign-off
+     - +0.527 (partition)
+     - 0
+     - +0.044 (partition)
+     - 0
+     - 0 routing violations, layout DRC clean
+     - 25,457 placed cells; 27.09 mW

@@ -2,18 +2,18 @@ name,figure,value
 swf_port,bench_cut_through_cycles,13
 swf_port,bench_min_port_gbps,5.219
 swf_port,bench_short_port_gbps,5.016
-swf_port,cell_area_um2,488493
-swf_port,core_area_um2,1.93999e+06
-swf_port,die_area_um2,1.96382e+06
+swf_port,cell_area_um2,485033
+swf_port,core_area_um2,1.92128e+06
+swf_port,die_area_um2,1.945e+06
 swf_port,excepted_endpoints,0
 swf_port,exceptions,4
-swf_port,hold_slack_ns,0.044781
+swf_port,hold_slack_ns,0.044465
 swf_port,period_ns,8.695
-swf_port,power_mw,33.0928
-swf_port,setup_slack_ns,0.438111
-swf_port,synth_cells,19340
-swf_port,timed_endpoints,21800
-swf_port,wire_length_um,1.97177e+06
+swf_port,power_mw,27.0857
+swf_port,setup_slack_ns,0.526849
+swf_port,synth_cells,17520
+swf_port,timed_endpoints,22124
+swf_port,wire_length_um,2.01293e+06
 swf_top,bench_cut_through_cycles,13
 swf_top,bench_min_port_gbps,5.219
 swf_top,bench_short_port_gbps,5.016

@@ -10,7 +10,7 @@ The routed top of `make signoff` at ee9246c (runs/037-release-1-3.rst), release 
 
 **Release 1.4 (clock gating throughout) is in progress and not signed off.** Main is ahead of release 1.3 by an RTL change: every register group that holds its value in some cycles is clocked through a `swf_clock_gate` on its load condition, except the classes of the specification's Clock gating section, which the new check `make clock-gating` reads. At scan insertion 3,375 of a partition's 4,199 registers (80.4%, against 53.3% in release 1.3) and 3,354 of the top's 3,863 (86.8%, against 59.1%) are under one of 219 and 113 gates. The rule and its planned gates were reviewed before the RTL changed (runs/039-clock-gating-review.rst, design review rows R20 to R24). On the gated RTL the locked bench passes at both levels with the figures of release 1.3 (5.219 and 5.016 Gb/s, 13 cycles), coverage is 99.88% of lines and 99.28% of branches at the top and 100% of both in the partition, mutants are caught at 86.7% and 80.0% at the top and 90.0% and 95.0% in the partition (sign-off runs `--only lock,design,bench,mutants,coverage` at 53dd278), and `xcheck`, `workload-seeds`, `replay-seeds` and `stale-ack-negative` pass. runs/038-register-loads.rst measured the loads and clock power of release 1.3's registers and estimates the saving of gating at 4.97 mW a partition and 24.6 mW for the top with its partitions, before the data groups that the RTL now also gates.
 
-The flow has not yet closed the gated design. The trials of runs/040-clock-gating-trials.rst moved each gate's clock pin up the free tree, which took the partition's register spread at its clock tree stage from 0.760 to 0.533 ns at slow (0.395 ns in release 1.3), and made the trunk stage give every one of its 2,459 pins a via stack. At the top, the clock tree stage's estimate of the skew over both levels is 0.734 ns at slow against the limit of 0.7 ns (0.472 ns in release 1.3), because about 350 of the top's registers come 0.3 to 0.5 ns after the rest, for a reason not yet found. No whole run of the gated design has been made, so release 1.4 has no sign-off, no power figure, no flat timing and no hand-off views, and every figure below is still release 1.3's. New survivors of the mutant check on gate enables (`swf_maint.sv` line 126, `swf_egress_queue.sv` line 137, `swf_ingress_queues.sv` line 214) and one on a gated register without reset (`swf_egress.sv` line 380) are misses of the locked bench, listed in the specification. Release 1.3 stays buildable at ee9246c.
+The gated partition is signed off, the top is not. The trials of runs/040-clock-gating-trials.rst moved each gate's clock pin up the free tree, which took the partition's register spread at its clock tree stage from 0.760 to 0.533 ns at slow (0.395 ns in release 1.3), and made the trunk stage give every one of its 2,459 pins a via stack. `make port-gds` and `make signoff-port` at 46e88e2 in the working build (runs/041-gated-partition.rst) gave **SIGNOFF PASS swf_port** (29 passed) at **27.09 mW** against 33.09 mW in release 1.3 (target at most 29.8 mW; 36.70 mW estimated with the SRAM enables as driven), setup +0.527 ns and hold +0.044 ns, 25,457 placed cells against 26,881, and 856 trunks none off the rule. At the top, the clock tree stage's estimate of the skew over both levels is 0.889 ns at slow on that partition's views against the limit of 0.7 ns (0.472 ns in release 1.3), because about 350 of the top's registers come 0.3 to 0.5 ns after the rest, for a reason not yet found after four attempts (runs/040). So release 1.4 has no top sign-off, no whole run from an empty `build/`, no flat timing, no release run and no hand-off views, and every figure in the tables below is still release 1.3's. New survivors of the mutant check on gate enables (`swf_maint.sv` line 126, `swf_egress_queue.sv` line 137, `swf_ingress_queues.sv` line 214) and one on a gated register without reset (`swf_egress.sv` line 380) are misses of the locked bench, listed in the specification. Release 1.3 stays buildable at ee9246c.
 
 **Release 1.3 is signed off.** `make signoff THREADS=11` at ee9246c, one invocation from a clean clone with an empty `build/` and an empty `HOME` (runs/037-release-1-3.rst), gave **SIGNOFF PASS swf_port** (29 passed) and **SIGNOFF PASS swf_top** (30 passed) with `--record`, and every script of the project passed: flat timing, the floorplan check, scan shift on both final databases, the trunk reports at both levels (486 and 289 trunks, none off the rule or under the rule's 0.42 um drawn spacing) and the bench's own checks. `signoff run --release` on the same databases gave SIGNOFF PASS on both levels (30 and 31 passed), and `make handoff` and `make trunk-doc` wrote the views and doc/clock_trunks.rst from them. `signoff/pending` is empty.
 
