@@ -55,3 +55,21 @@ The top and the whole run
 -------------------------
 
 The top's flow was started on this partition's views (``make top-gds top-abstract THREADS=6``). At its clock tree stage the skew over both levels came to 0.889 ns at slow against the limit of 0.7 ns (top registers 3.464 to 4.195 ns, the partitions' up to 4.252 ns), so the flat skew would fail (runs/040 gives the cause as far as it was found). No top sign-off, flat timing, whole ``make signoff`` from an empty ``build/``, release run or hand-off views of release 1.4 were made, and doc/clock_gates.rst was not generated.
+
+Worst paths
+-----------
+
+From ``make worst-paths WORST_PATHS_BUILD=build`` on this run, which fails because the top's reports and the flat timing are missing. The partition's part:
+
+::
+
+    swf_port sign-off, setup at slow
+      1. slack +0.527 ns, from ingress.array_high.memory to ingress.capture_data[68]_reg
+         7.159 ^ ingress.array_high.memory/A_DOUT[4] (RM_IHPSG13_1P_512x64_c2_bm_bist)
+      2. slack +0.527 ns, from egress.array_low.memory to egress.capture_data[14]_reg
+      3. slack +0.528 ns, from ingress.array_high.memory to ingress.capture_data[87]_reg
+    swf_port sign-off, hold at fast
+      1. slack +0.044 ns, from egress.array_low.write_data[31]_reg to egress.array_low.memory
+         0.251 ^ hold15120/X (sg13g2_dlygate4sd3_1), library hold time +0.369
+
+The three worst setup paths are SRAM reads into their capture registers, limited by the array's 7.16 ns from clock to output at slow, so the gate enables that set the worst path of release 1.3 now have 0.733 ns. The worst hold path is the SRAM's own hold time of 0.369 ns at its data input, met by a delay cell.
