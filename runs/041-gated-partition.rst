@@ -54,7 +54,7 @@ The margins given away against release 1.3 are the register spread at the clock 
 The top and the whole run
 -------------------------
 
-The top's flow was started on this partition's views (``make top-gds top-abstract THREADS=6``). At its clock tree stage the skew over both levels came to 0.889 ns at slow against the limit of 0.7 ns (top registers 3.464 to 4.195 ns, the partitions' up to 4.252 ns), so the flat skew would fail (runs/040 gives the cause as far as it was found). No top sign-off, flat timing, whole ``make signoff`` from an empty ``build/``, release run or hand-off views of release 1.4 were made, and doc/clock_gates.rst was not generated.
+The top's flow was started on this partition's views (``make top-gds top-abstract THREADS=6``, 07:39 UTC). It reached global route without overflow and detailed route with 0 violations (08:13 UTC), and was still in its ECO's routing when it was stopped for landing, so it has no final database. At its clock tree stage the skew over both levels came to 0.889 ns at slow against the limit of 0.7 ns (top registers 3.464 to 4.195 ns, the partitions' up to 4.252 ns), so the flat skew would fail (runs/040 gives the cause as far as it was found). No top sign-off, flat timing, whole ``make signoff`` from an empty ``build/``, release run or hand-off views of release 1.4 were made, and doc/clock_gates.rst was not generated.
 
 Worst paths
 -----------
