@@ -473,8 +473,10 @@ puts "$moved_off cells on trunks moved off [llength $bands] Metal4 straps"
 detailed_placement
 
 # Legalization puts some back under a strap, so each of those swaps places
-# and orientation with the nearest cell of its width within 20 um of its
-# row that stands clear of every band and is on no trunk.
+# and orientation with the nearest cell of its width within 20 um that
+# stands clear of every band and is on no trunk. Without the limit across
+# the rows, a clock buffer with no such cell close by went 340 um away and
+# its registers came 0.5 ns late.
 proc under_strap {box bands} {
   foreach band $bands {
     lassign $band low high
@@ -507,6 +509,7 @@ foreach name [lsort -unique $trunk_cells] {
   foreach other [dict get $rows $key] {
     set other_box [$other getBBox]
     if {abs([$other_box yMin] - [$box yMin]) > 20 * $units} continue
+    if {abs([$other_box xMin] - [$box xMin]) > 20 * $units} continue
     set distance [expr {abs([$other_box xMin] - [$box xMin]) + abs([$other_box yMin] - [$box yMin])}]
     if {$best eq "" || $distance < [lindex $best 1]} {
       set best [list $other $distance]
@@ -524,7 +527,14 @@ foreach name [lsort -unique $trunk_cells] {
   dict set rows $key [lsearch -all -inline -not -exact [dict get $rows $key] $other]
   incr swapped
 }
-puts "$swapped cells on trunks swapped out from under the straps"
+set left_under 0
+foreach name [lsort -unique $trunk_cells] {
+  set inst [$block findInst $name]
+  if {![$inst isFixed] && [under_strap [$inst getBBox] $bands]} {
+    incr left_under
+  }
+}
+puts "$swapped cells on trunks swapped out from under the straps, $left_under left under them"
 set_placement_padding -masters {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_slgcp_1} -left 0 -right 0
 check_placement
 
