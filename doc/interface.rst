@@ -66,30 +66,38 @@ A maintenance packet (ftype 8) continues in the same word.
    * - 50
      - wdptr (0 selects bytes 0 to 3 of the double word, 1 selects bytes 4 to 7)
      - 0
-   * - 49:0
+   * - 49:48
      - 0
      - 0
+   * - 47:0
+     - payload bytes 10 to 15 of a write request
+     - payload bytes 10 to 15 of a done read response, otherwise 0
 
-The register byte address of a maintenance access is ``{config_offset, wdptr, 2'b00}``. The payload double word of a write request and of a read response is in bits 127:64 of the second word, and the selected 32-bit register value is in bits 127:96 when wdptr is 0 and in bits 95:64 when wdptr is 1. A read response carries the value in both halves. The packet lengths are as follows.
+The register byte address of a maintenance access is ``{config_offset, wdptr, 2'b00}``. The header takes bytes 0 to 9, and the payload double word of a write request or of a done read response follows it at once in bytes 10 to 17 (bits 47:0 of the first word and bits 127:112 of the second), as in the RapidIO Interconnect Specification, Part 1: Input/Output Logical Specification. The 32-bit register value is in bytes 10 to 13 when wdptr is 0 and in bytes 14 to 17 when wdptr is 1. The other half of the double word is ignored in a write request and is 0 in a read response. The lengths below do not count the CRC.
 
 .. list-table:: Maintenance packet lengths
    :header-rows: 1
 
    * - packet
+     - bytes
      - words
      - ``mod`` of the last word
    * - read request
+     - 10
      - 1
-     - 12
+     - 10
    * - write request
+     - 18
      - 2
-     - 8
+     - 2
    * - read response, done
+     - 18
      - 2
-     - 8
+     - 2
    * - write response, and every error response
+     - 10
      - 1
-     - 8
+     - 10
 
 Link receive port
 -----------------

@@ -792,7 +792,7 @@ The mutant check draws 30 mutants over all modules and 20 in control logic at ea
    * - ``swf_top``, all
      - ``swf_crossbar.sv`` line 108
      - bit 3 of the responder's ``mod`` into every destination stuck at 1
-     - Stays. Every last word of a response carries ``mod`` 8, which has bit 3 set already, and ``txN_mod`` is defined only on the last word.
+     - Changes the ``txN_mod`` of a done read response from 2 to 10, which ``test=maint`` checks. The other responses end with ``mod`` 10, which has bit 3 set already.
    * - ``swf_top``, all
      - ``swf_regs.sv`` line 75
      - ``rt_ack_q`` never reset

@@ -128,9 +128,9 @@ Each destination has a credit count, the number of its free slots as seen by the
 Maintenance responder
 ---------------------
 
-The responder is destination 4 and source 4. It takes one request at a time, which matches its credit of 1. A request's first word gives the priority, srcID, ttype, size, srcTID and the register address ``{config_offset, wdptr, 2'b00}``, and the crossbar output register gives the port it came from. A write takes its data from the second word, from bits 127:96 when wdptr is 0 and bits 95:64 when it is 1. Further words are ignored. A request that ends with ``abort`` is discarded without a response, and its credit is returned.
+The responder is destination 4 and source 4. It takes one request at a time, which matches its credit of 1. A request's first word gives the priority, srcID, ttype, size, srcTID and the register address ``{config_offset, wdptr, 2'b00}``, and the crossbar output register gives the port it came from. A write takes its value from bytes 10 to 13 when wdptr is 0 (bits 47:16 of the first word) and from bytes 14 to 17 when it is 1 (bits 15:0 of the first word and bits 127:112 of the second). The upper half of the value is loaded with the first word, and the lower half with the first word or, for wdptr 1, again with the second. Words after the second are ignored. A request that ends with ``abort`` is discarded without a response, and its credit is returned.
 
-A request whose size is not 8, a write of one word, a ttype other than 0 or 1, or an address that maps no register gets an error response. Otherwise the responder reads or writes the register through the register block. The response goes to the port of the request at priority min(p+1, 3), with destID the request's srcID, srcID the device ID from ``BASE_DEVICE_ID``, ttype 2 for a read and 3 otherwise, status 0 or 7, the srcTID, hop count 255 and ``mod`` 8 on its last word. A read response that is done has two words with the value in bits 127:96 and 95:64 of the second word. Every other response has one word.
+A request whose size is not 8, a write of one word (whatever its wdptr), a ttype other than 0 or 1, or an address that maps no register gets an error response. Otherwise the responder reads or writes the register through the register block. The response goes to the port of the request at priority min(p+1, 3), with destID the request's srcID, srcID the device ID from ``BASE_DEVICE_ID``, ttype 2 for a read and 3 otherwise, status 0 or 7, the srcTID and hop count 255. A read response that is done has two words (18 bytes, ``mod`` 2 on the second) and carries the value in the half of the payload double word that the request's wdptr selects, with 0 in the other half. Every other response is the 10-byte header alone, one word with ``mod`` 10.
 
 The response waits in a buffer of its own, and the credit is returned when the request moves into it, so the next request can arrive while the response waits for its grant. The responder requests its destination with the cut bit clear and a word count of 1 or 2, drops the request at the edge after its grant, and drives word 0 into its crossbar input register at G+5.
 

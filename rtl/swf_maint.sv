@@ -53,6 +53,8 @@ module swf_maint
   logic [3:0]   ttype;
   logic [3:0]   size;
   logic [7:0]   tid;
+  logic [15:0]  write_high;
+  logic [15:0]  write_low;
   logic         has_data;
   logic         accepted;
   logic         discarded;
@@ -70,16 +72,19 @@ module swf_maint
   logic         resp_error;
   logic [7:0]   resp_tid;
   logic [31:0]  resp_data;
+  logic         resp_wdptr;
   logic         resp_two;
   logic [4:0]   send;
   logic         last_word;
+  logic [63:0]  payload;
   logic [127:0] header;
 
   logic         header_load;
   logic         write_data_load;
+  logic         write_low_load;
   logic         result_load;
   logic         header_clk;
-  logic         write_data_clk;
+  logic         write_low_clk;
   logic         result_clk;
   logic         response_clk;
   logic         request_valid_clk;
@@ -124,6 +129,7 @@ module swf_maint
 
   assign header_load = state == EMPTY && in_valid && in_sop;
   assign write_data_load = state == COLLECT && in_valid && !has_data;
+  assign write_low_load = header_load || (write_data_load && reg_addr[2]);
   assign result_load = state == ACCESS && (reg_req ? reg_done : !wellformed);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -175,6 +181,7 @@ module swf_maint
       tid <= '0;
       reg_addr <= '0;
       reg_write <= 1'b0;
+      write_high <= '0;
     end else begin
       port <= in_src[1:0];
       prio <= in_data[119:118];
@@ -184,24 +191,30 @@ module swf_maint
       tid <= in_data[87:80];
       reg_addr <= {in_data[71:50], 2'b00};
       reg_write <= in_data[95:92] == 4'd1;
+      write_high <= in_data[50] ? in_data[15:0] : in_data[47:32];
     end
   end
 
-  // the double word's upper half for wdptr 0, lower half for 1
-  swf_clock_gate write_data_gate (
+  // a wdptr 1 value is bytes 14 to 17 and straddles the two words, so its lower half is loaded
+  // again from word 1
+  swf_clock_gate write_low_gate (
     .clk         (clk),
-    .enable      (write_data_load),
+    .enable      (write_low_load),
     .test_enable (test_enable),
-    .gated_clk   (write_data_clk)
+    .gated_clk   (write_low_clk)
   );
 
-  always_ff @(posedge write_data_clk or negedge rst_n) begin
+  always_ff @(posedge write_low_clk or negedge rst_n) begin
     if (!rst_n) begin
-      reg_wdata <= '0;
+      write_low <= '0;
+    end else if (header_load) begin
+      write_low <= in_data[31:16];
     end else begin
-      reg_wdata <= reg_addr[2] ? in_data[95:64] : in_data[127:96];
+      write_low <= in_data[127:112];
     end
   end
+
+  assign reg_wdata = {write_high, write_low};
 
   // access result, failed without an access for a malformed request
   swf_clock_gate result_gate (
@@ -266,6 +279,7 @@ module swf_maint
       resp_error <= 1'b0;
       resp_tid <= '0;
       resp_data <= '0;
+      resp_wdptr <= 1'b0;
       resp_two <= 1'b0;
     end else begin
       resp_port <= port;
@@ -276,6 +290,7 @@ module swf_maint
       resp_error <= failed;
       resp_tid <= tid;
       resp_data <= read_data;
+      resp_wdptr <= reg_addr[2];
       resp_two <= ttype == 4'd0 && !failed;
       req_prio <= prio == 2'd3 ? 2'd3 : prio + 1'b1;
       req_words <= (ttype == 4'd0 && !failed) ? 5'd2 : 5'd1;
@@ -300,6 +315,14 @@ module swf_maint
     end
   end
 
+  // the unselected half of a read response's double word is 0
+  always_comb begin
+    payload = '0;
+    if (resp_two) begin
+      payload = resp_wdptr ? {32'd0, resp_data} : {resp_data, 32'd0};
+    end
+  end
+
   // word 0 reaches the crossbar input register at G+5, word 1 at G+6
   always_comb begin
     header = '0;
@@ -311,13 +334,14 @@ module swf_maint
     header[91:88] = resp_error ? 4'd7 : 4'd0;
     header[87:80] = resp_tid;
     header[79:72] = 8'hFF;
+    header[47:0] = payload[63:16];
   end
 
   assign out_valid = send[3] || (send[4] && resp_two);
   assign out_dest = {1'b0, resp_port};
   assign out_sop = send[3];
   assign out_eop = last_word;
-  assign out_mod = last_word ? 4'd8 : 4'd0;
-  assign out_data = send[3] ? header : {resp_data, resp_data, 64'd0};
+  assign out_mod = !last_word ? 4'd0 : resp_two ? 4'd2 : 4'd10;
+  assign out_data = send[3] ? header : {payload[15:0], 112'd0};
 
 endmodule
