@@ -364,7 +364,7 @@ Every register is 32 bits wide and lies in the core domain. APB and maintenance 
      - ``SWITCH_PORT_INFO``
      - RO
      - 0x0000_0400
-     - bits 15:8 give the number of ports
+     - bits 15:8 give the number of ports, and bits 7:0 the port on which a maintenance read arrived. An APB read gives 0 in bits 7:0.
    * - 0x0060
      - ``BASE_DEVICE_ID``
      - RW

@@ -30,6 +30,7 @@ module swf_maint
   output logic                  reg_write,
   output logic [23:0]           reg_addr,
   output logic [31:0]           reg_wdata,
+  output logic [1:0]            reg_port,
   input  logic                  reg_done,
   input  logic [31:0]           reg_rdata,
   input  logic                  reg_error,
@@ -215,6 +216,7 @@ module swf_maint
   end
 
   assign reg_wdata = {write_high, write_low};
+  assign reg_port = port;
 
   // access result, failed without an access for a malformed request
   swf_clock_gate result_gate (

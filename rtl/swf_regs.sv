@@ -17,6 +17,7 @@ module swf_regs
   input  logic                            maint_write,
   input  logic [23:0]                     maint_addr,
   input  logic [31:0]                     maint_wdata,
+  input  logic [1:0]                      maint_port,
   output logic                            maint_done,
 
   output logic [31:0]                     rdata,
@@ -48,6 +49,7 @@ module swf_regs
   logic                   write;
   logic [23:0]            address;
   logic [31:0]            wdata;
+  logic [1:0]             source_port;
 
   logic [PORTS-1:0]       rt_ack_q;
   logic [PORTS-1:0][15:0] rt_rdata_q;
@@ -130,7 +132,7 @@ module swf_regs
       read_value = 32'h1000_0000;
     end
     if (hit_port_info) begin
-      read_value = 32'h0000_0400;
+      read_value = {16'd0, 8'(PORTS), 6'd0, source_port};
     end
     if (hit_device_id) begin
       read_value = {8'd0, device_id, 16'd0};
@@ -210,18 +212,20 @@ module swf_regs
     .gated_clk   (access_clk)
   );
 
-  // an APB access goes first when both wait
+  // an APB access goes first when both wait, and reads port 0 in SWITCH_PORT_INFO
   always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
       from_maint <= 1'b0;
       write <= 1'b0;
       address <= '0;
       wdata <= '0;
+      source_port <= '0;
     end else begin
       from_maint <= !apb_req;
       write <= apb_req ? apb_write : maint_write;
       address <= apb_req ? {8'd0, apb_addr} : maint_addr;
       wdata <= apb_req ? apb_wdata : maint_wdata;
+      source_port <= apb_req ? 2'd0 : maint_port;
     end
   end
 

@@ -172,6 +172,7 @@ module swf_top
   logic                                        maint_reg_write;
   logic [23:0]                                 maint_reg_addr;
   logic [31:0]                                 maint_reg_wdata;
+  logic [1:0]                                  maint_reg_port;
   logic                                        maint_reg_done;
   logic [2:0]                                  maint_event;
   logic [7:0]                                  device_id;
@@ -548,6 +549,7 @@ module swf_top
     .reg_write    (maint_reg_write),
     .reg_addr     (maint_reg_addr),
     .reg_wdata    (maint_reg_wdata),
+    .reg_port     (maint_reg_port),
     .reg_done     (maint_reg_done),
     .reg_rdata    (reg_rdata),
     .reg_error    (reg_error),
@@ -582,6 +584,7 @@ module swf_top
     .maint_write    (maint_reg_write),
     .maint_addr     (maint_reg_addr),
     .maint_wdata    (maint_reg_wdata),
+    .maint_port     (maint_reg_port),
     .maint_done     (maint_reg_done),
     .rdata          (reg_rdata),
     .error          (reg_error),
