@@ -170,7 +170,7 @@ A retry inside the window becomes pending at once. The window then ends before t
 
 When the retry takes effect, the FIFO, the read stage and the capture register are emptied, the fetch engine stops, and the next ackID and the done pointer are set to the retried ackID. A requeue walk then puts the flushed packets back at the front of their lists: first the packet that was being fetched, then the ring from the newest ackID down to the retried one, one packet per cycle. Every list thus has its retried packets in their original order ahead of its waiting packets, and the fetch engine resumes with the highest-priority packet, which need not be the retried one. The walk takes one cycle per packet and one more to end. Each slot read by the walk, with its priority, is held for one cycle in the requeue register of ``swf_egress`` before it is pushed, so the 32-entry ring multiplexer is not in the path of the list update. The last push lands in the walk's final cycle, in which the fetch engine is still stopped, so the walk's length and everything seen at the ports are as without the register. A packet whose last word had been transferred before is counted as replayed when it is transferred again.
 
-A retry while the window is empty sets the next ackID to the named one. It goes through the same steps, with the ack and release pointers also set to the new ackID, which is why the effect waits until every acknowledged slot is freed. Fetched packets that have not started are requeued and get new ackIDs. A retry that names the ackID already next changes nothing and is not counted as ignored, because a packet with that ackID may already be on its way to the link partner.
+A retry while the window is empty sets the next ackID to the named one. It goes through the same steps, with the ack and release pointers also set to the new ackID, which is why the effect waits until every acknowledged slot is freed. Fetched packets that have not started are requeued and get new ackIDs. A retry that names the ackID already next changes nothing and is not counted as ignored, because a packet with that ackID may already be on its way to the link partner. A packet that is being sent when the retry arrives is finished, returned as well and sent again with the named ackID.
 
 From reset until the first ack inside the window, the egress is unsynchronised (``synced`` low in ``swf_egress_window``), because a link partner that kept its ackIDs across a core reset of the fabric alone may expect any ackID. In that state every retry is taken as one with nothing outstanding, whatever the window holds. All outstanding packets are requeued, the four pointers move to the named ackID, and the retry is not counted as ignored. The packets are then sent again with the ackIDs that the partner expects. An ack outside the window is still ignored and counted. While unsynchronised, the output register also loads no header while a packet is being sent or the window is not empty, so at most one packet is outstanding until the first ack. Otherwise a later packet whose ackID happened to be the one that the partner expects would be accepted ahead of the packets that the retry returns, and then sent again. A RapidIO partner accepts nothing after it has sent a retry until the resent stream begins, which also excludes the case, but the egress does not rely on it.
 
@@ -209,7 +209,7 @@ The egress relies on the crossbar and the link layer for the following.
 
 * The top delivers a header only when a slot is free, by its credit count.
 * Every packet ends with a word with ``in_eop``, and has at most 18 words. Words of one packet arrive in order and packets do not interleave.
-* After a core reset alone, the link layer discards every ack and retry from before the reset. One that reaches the egress before the route table sweep ends (256 cycles, before which no packet can reach an egress) does no harm. A stale ack that arrives later can free the one outstanding packet and synchronise the egress, and the egress cannot tell it from a new one. The link layer resynchronises by a retry naming the ackID it expects, on its own at any time or as its answer to the first packet with another ackID.
+* After a core reset alone, the link layer discards every ack and retry from before the reset. One that reaches the egress before the route table sweep ends (256 cycles, before which no packet can reach an egress) does no harm. A stale ack that arrives later can free the one outstanding packet and synchronise the egress, and the egress cannot tell it from a new one. The link layer resynchronises by a retry naming the ackID it expects, on its own or as its answer to the first packet with another ackID, never while a retry that it passed earlier has not yet been followed by a header on ``txN_``.
 * The link layer sends the ack of every packet it has accepted before any later retry, and discards what it has not delivered when it passes a retry to the egress (restart from retry).
 * The link layer sends an ack or retry only for a packet whose last word it has received.
 

@@ -154,6 +154,6 @@ Every pulse is registered once in ``swf_port`` before ``evt_pulse``.
      - when the read of the last word is issued
    * - 6 aborted
      - framer
-     - parse cycle of the word or ``sop`` that ends the packet as aborted
+     - parse cycle of the word with ``rx_abort`` or of the early ``sop`` that ends the packet
 
 A header with tt other than 0 is counted in the route lookup stage, two cycles after its parse, so that it never meets an unroutable drop in one cycle. A ``sop`` that ends an open packet and is itself a one-word aborted packet ends two packets at once. The second count is then delayed by one cycle.

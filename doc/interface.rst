@@ -8,7 +8,7 @@ This chapter gives what is seen at the ports and registers of ``swf_top``, and t
 Packets
 -------
 
-A packet is carried as 1 to 18 words of 128 bits. Bytes are numbered from the most significant end, so byte 0 of a word is ``data[127:120]``. The link layer removes the CRC on receive and appends it on transmit. The fabric rewrites the ackID of every packet on transmit and the hop count of a forwarded maintenance request.
+A packet is carried as 1 to 18 words of 128 bits. Every packet of 1 to 18 words is carried, whatever the ``mod`` of its last word. Bytes are numbered from the most significant end, so byte 0 of a word is ``data[127:120]``. The link layer removes the CRC on receive and appends it on transmit. The fabric rewrites the ackID of every packet on transmit and the hop count of a forwarded maintenance request.
 
 The first word of every packet starts with the physical and transport header.
 
@@ -23,7 +23,7 @@ The first word of every packet starts with the physical and transport header.
      - ignored on receive, assigned by the egress on transmit
    * - 122:120
      - reserved
-     - carried unchanged
+     - carried unchanged, 0 in a response of the responder
    * - 119:118
      - prio
      - priority 0 (lowest) to 3
@@ -163,7 +163,7 @@ A refused packet stops the port, because the link partner resends the refused pa
      - A word transferred with or after the pulse is taken as part of the resent stream.
    * - After a core reset of the fabric during a stop, the link layer itself discards the old stream until its partner's restart-from-retry, and passes only the resent stream.
      - The core reset ends the stop, so after the sweep the fabric takes every word as new.
-   * - After a retry, the link partner resends the packet of highest priority first, as RapidIO allows.
+   * - After a retry, the link partner sends first the packet of highest priority among all that it holds, resent or not yet sent, as RapidIO allows.
      - A packet behind a refused one is discarded by the stop, whatever its priority.
 
 The stop also discards every packet of higher priority behind the refused one. Such a packet enters only when the link partner resends it ahead of the refused one, as the fabric's own egress does (see Link transmit port). A partner that resends in the original order sends the refused packet first, and while the ingress has no room for its priority it is refused again on every round, and every packet behind it is discarded again. A refused priority-0 packet can then hold back a priority-1 packet for good. This happens when the ingress's priority-0 slots hold packets for an egress whose partner retries priority 0 until it has accepted a priority-1 packet, and the packet held back is the one that it waits for.
@@ -294,7 +294,7 @@ Clocks, resets and test
    * - ``pclk``
      - in
      - 1
-     - APB clock, 40 MHz, asynchronous to ``clk``
+     - APB clock, 40 MHz, asynchronous to ``clk``. It may stop, or start late, while no APB access is open.
    * - ``rst_n``
      - in
      - 1
@@ -389,12 +389,12 @@ Every register is 32 bits wide and lies in the core domain. APB and maintenance 
      - ``INGRESS_RESERVE``
      - RW
      - 0x0006_0402
-     - bits 4:0 slots kept for priority 3, bits 12:8 for priorities 2 and 3, bits 20:16 for priorities 1 to 3
+     - bits 4:0 slots kept for priority 3, bits 12:8 for priorities 2 and 3, bits 20:16 for priorities 1 to 3; other bits read 0
    * - 0x010C
      - ``EGRESS_RESERVE``
      - RW
      - 0x0006_0402
-     - the same, for the free slots of each egress as counted by the output arbiters
+     - the same, for the free slots of each egress as counted by the output arbiters; other bits read 0
    * - 0x0800 + 0x20 N + 4 k
      - ``COUNT_N_k``
      - RO
@@ -445,7 +445,7 @@ A route table access, from APB or from a maintenance request, is held until the 
      - packets transferred on ``txN_`` again after a retry, once for each resend
    * - 6
      - aborted
-     - packets that ended with ``rxN_abort``, or were ended by an early ``sop``
+     - packets that ended with ``rxN_abort``, or were ended by an early ``sop``. A packet cut at its 19th word counts as dropped there, and as aborted only if it then ends with ``rxN_abort`` or an early ``sop``.
    * - 7
      - ignored
      - ``txN_ack`` or ``txN_retry`` pulses outside the window (see below)
