@@ -122,7 +122,7 @@ module swf_ingress_queues
 
   assign discard_a = result_valid & ~result_drop & (result_cancel | ~routable);
   assign discard_a_slot = result_slot;
-  assign evt_dropped = result_valid & (result_drop | (~result_cancel & ~routable));
+  assign evt_dropped = result_valid & (result_drop | ~routable);
 
   // grant takes the head of its queue
   logic [LISTS-1:0]     pop;
