@@ -496,8 +496,8 @@ Where two requests can meet on one address or resource, the RTL fixes the outcom
      - The responder holds one request at a time. The next is chosen like any grant, highest priority first and round-robin among equals.
      - ``test=maint`` (requests from all four ports together, and three back to back from one port, all answered). The run does not check the order of the answers.
    * - A maintenance response and a packet from an ingress for one egress
-     - The responder is source 4 and competes like an ingress, with its response at the request's priority plus one.
-     - No run sets the two against each other in one cycle.
+     - The responder is source 4 and competes like an ingress, with its response at the request's priority plus one. Its request is eligible only while the egress has room for that priority and also had it three cycles before, which is the room from which an ingress raises its request. When a slot of a full egress is freed, a waiting response and a waiting ingress packet are therefore decided together, by priority and then round-robin.
+     - ``test=maint`` (at an egress held full by unacknowledged packets, with a response and an ingress packet waiting, the ingress packet leaves first once one slot is freed, by round-robin at equal priority and by priority when its own is higher).
    * - APB access and maintenance access waiting in one cycle, to any registers
      - The register block serves one access at a time and takes the APB access first. An APB write and a maintenance write to one register therefore leave the maintenance value. Between two APB accesses the bridge's handshake leaves the block idle for several cycles, in which a waiting maintenance request is taken, so APB traffic holds a maintenance request back for at most one access.
      - ``test=registers`` (an APB and a maintenance write to ``COMPONENT_TAG`` at 12 offsets). The run checks the final value only where the two accesses do not overlap and accepts either value where they do, so no run shows the order within one cycle.

@@ -633,6 +633,10 @@ The registers under no gate fall in four classes, each listed by netlist name in
      - every cycle
      - registered requests' valids, grants, credits, pacing and the grant and word flags that drive the arbiters' gates, computed in every cycle
    * - swf_top
+     - ``u_arbiter.ingress_room``
+     - every cycle
+     - the ports' room bits delayed by three cycles for the responder's request, loaded in every cycle
+   * - swf_top
      - ``u_crossbar.maint_src``, ``u_crossbar.src_abort``, ``u_crossbar.src_dest``, ``u_crossbar.src_mod``, ``u_crossbar.out_*``, ``u_counters.event_bit``, ``counter_clear``
      - every cycle
      - crossbar control and event registers, loaded in every cycle

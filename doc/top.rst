@@ -43,7 +43,7 @@ Requests and grants
 
 Each source presents one request per destination (slot, priority, word count and cut bit), which is loaded into the top's request registers. From these registers, the room of each destination and the state registers below, one cycle of logic forms the grants and loads the grant register, which is also the ``xbi_grant_`` output register. The decision has three steps.
 
-#. A request of source s for destination d is eligible when it is valid, d has room for its priority, s and d are free (neither was granted in the last cycle, nor is paced or held), the request is not stale, and, for a request with the cut bit set, d is idle. Every one of these terms comes from a register, so eligibility is a few gates deep.
+#. A request of source s for destination d is eligible when it is valid, d has room for its priority (for the responder, also three edges earlier, see Credits and room), s and d are free (neither was granted in the last cycle, nor is paced or held), the request is not stale, and, for a request with the cut bit set, d is idle. Every one of these terms comes from a register, so eligibility is a few gates deep.
 #. Each destination offers itself to the eligible request of highest priority. Among equal priorities the round-robin order of the destination decides.
 #. Each source accepts the offer of highest priority. Among equal priorities the round-robin order of the source decides. Offers that are not accepted lapse and their destinations stay free for the next cycle.
 
@@ -124,6 +124,8 @@ Credits and room
 ~~~~~~~~~~~~~~~~
 
 Each destination has a credit count, the number of its free slots as seen by the top. It starts at ``SLOTS`` for the ports and at 1 for the responder, which has room for one request. The count is taken at every grant, from the grant register, and given back on every ``xbo_credit`` pulse (or the responder's credit pulse). Priority p has room at a port while the count exceeds R(p+1) of ``EGRESS_RESERVE``, with R4 = 0, and at the responder while the count is above zero. The room bits are registered, and the same value is loaded into one ``xbi_room`` output register for each partition (bit 4d+p). A grant at G is counted in the room used by the decision at G+2, and d takes no decision at G+1.
+
+An ingress raises a request only for room that it has seen, and the room bits reach the top's request registers through three registers: the partition's ``xbi_room`` input register, its ``xbo_req_`` output register and the top's request register. The responder's request is therefore eligible only while its priority also had room at its destination three edges before the decision, which a three-stage copy of the ports' room bits (``ingress_room``) gives. After a credit, a waiting response and a waiting ingress packet become eligible at the same decision, and priority and round-robin order choose between them. The room of the decision itself still applies to both.
 
 Maintenance responder
 ---------------------

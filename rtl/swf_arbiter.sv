@@ -63,6 +63,8 @@ module swf_arbiter
 
   logic [DESTS-1:0][PRIOS-1:0]                 room;
   logic [DESTS-1:0][PRIOS-1:0]                 room_next;
+  logic [2:0][PORTS-1:0][PRIOS-1:0]            ingress_room;
+  logic [DESTS-1:0]                            maint_room;
   logic [DESTS-1:0]                            src_free;
   logic [DESTS-1:0]                            src_hold;
   logic [DESTS-1:0]                            dest_free;
@@ -143,9 +145,30 @@ module swf_arbiter
     end
   end
 
+  // room as an ingress request sees it
+  // an ingress request reaches the arbiter three registers after the room register (the partition's
+  // xbi_room input, xbo_req_ and the request input register), so the responder waits for the same
+  // delayed room, or it alone would be eligible at the first decision after a credit
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ingress_room <= '0;
+    end else begin
+      ingress_room[0] <= room[PORTS-1:0];
+      ingress_room[1] <= ingress_room[0];
+      ingress_room[2] <= ingress_room[1];
+    end
+  end
+
+  always_comb begin
+    maint_room = '0;
+    for (int d = 0; d < PORTS; d++) begin
+      maint_room[d] = ingress_room[2][d][maint_req_prio];
+    end
+  end
+
   // the responder's request comes from its own flip-flops
   always_comb begin
-    req_valid = {maint_req_valid & {1'b0, {PORTS{1'b1}}}, port_valid_q};
+    req_valid = {maint_req_valid & maint_room, port_valid_q};
     req_slot = {{DESTS*SLOT_BITS{1'b0}}, port_slot_q};
     req_prio = {{DESTS{maint_req_prio}}, port_prio_q};
     req_words = {{DESTS{maint_req_words}}, port_words_q};
