@@ -194,7 +194,7 @@ The slave runs on ``pclk`` and follows APB3 with wait states. An access starts i
 Resets in the bridge
 ~~~~~~~~~~~~~~~~~~~~
 
-``core_reset`` is a ``clk`` flip-flop that the core reset sets and the first edge after the reset clears. While its synchronized copy is high, a new access completes at once with ``apb_pslverr`` and read data 0, and an open access is completed the same way and its request withdrawn. The ``clk`` half resets its read data to 0 and its error flag to 1, so an ``ack`` that was already on its way when the core entered reset also gives that answer.
+``core_reset`` is a ``clk`` flip-flop that the core reset sets and the first edge after the reset clears. While its synchronized copy is high, a new access completes at once with ``apb_pslverr`` and read data 0, and an open access is completed the same way and its request withdrawn. The ``clk`` half's read data and error flag have no reset and load only when an access completes, so a core reset never changes them while the slave may load them. An access whose ``ack`` was already on its way when the core entered reset therefore completes either with its own result or with ``apb_pslverr`` and read data 0, depending on which synchronized signal the slave sees first.
 
 The core half acts on a request only after it has seen ``request_n`` high since its last access or its reset. The ``request_n`` synchronizer resets to 0, which reads as a request, so a request that was open when the core was reset is never carried out after the reset ends.
 

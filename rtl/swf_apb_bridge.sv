@@ -101,14 +101,11 @@ module swf_apb_bridge (
     .gated_clk   (result_clk)
   );
 
-  always_ff @(posedge result_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rdata <= '0;
-      error <= 1'b1;
-    end else begin
-      rdata <= reg_rdata;
-      error <= reg_error;
-    end
+  // no reset, since the pclk side may be loading the result when the core reset is asserted, and a
+  // core in reset is answered from the synchronized in_reset without it
+  always_ff @(posedge result_clk) begin
+    rdata <= reg_rdata;
+    error <= reg_error;
   end
 
 endmodule

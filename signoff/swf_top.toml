@@ -58,7 +58,7 @@ reason = "address, data and direction are held in pclk flip-flops while the requ
 [[crossing]]
 scheme = "qualified"
 from = ["core_rdata[*]_reg", "core_error_reg"]
-reason = "read data and error are held in clk flip-flops from before the acknowledge until the request falls, and the APB side loads them only when the synchronized acknowledge rises"
+reason = "read data and error are held in clk flip-flops from before the acknowledge until the request falls, also across a core reset since they have no reset and load only when an access completes, and the APB side loads them only when the synchronized acknowledge rises"
 
 [[crossing]]
 scheme = "reset"
