@@ -325,7 +325,7 @@ Clocks, resets and test
 Reset of the core alone
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-While ``rst_n`` is low the core is in reset, and it leaves reset at the fifth rising edge of ``clk`` after ``rst_n`` rises (two synchronizer stages and three pipeline stages). The sixth edge is the first at which core state changes. Every ``rxN_ready`` is low, every ``txN_valid`` and ``rxN_retry`` is low, and every packet held in the fabric is lost. Counters, reserves, ackIDs and registers return to their reset values. The route tables are not reset by the SRAMs themselves. A sweep then writes every entry as unroutable, during which ``rxN_ready`` stays low, so a packet offered in the first cycle after ``rst_n`` rises is taken after the sweep and dropped unless software has routed its destination by then. The APB side keeps running. An APB access completes with ``apb_pslverr`` and read data 0 while the core is in reset. An APB access open when the core enters reset also completes that way, except that one that the core had already completed may complete with its result. The link layer keeps its own ackIDs across a core reset of the fabric, while the egress starts again from ackID 0 and is unsynchronised. The link layer resynchronises by a ``txN_retry`` naming the ackID it expects next, sent on its own or as its answer to the first packet with another ackID, and the egress then sends every outstanding packet again from that ackID. The link layer must discard every ``txN_ack`` and ``txN_retry`` from before the reset instead of passing it to the fabric. One that still reaches the fabric before the sweep ends does no harm, because no packet is outstanding until then. One that reaches it later can name the ackID of the packet then outstanding, free it although the partner never accepted it, and mark the egress as synchronised. The fabric has no defence against this. No port marks a core reset of the fabric alone, and the link layer sees only ``rxN_ready`` and ``txN_valid`` low during the reset and the sweep, so it must learn of the reset from whatever drives ``rst_n``. Because a retry in the unsynchronised state returns every outstanding packet, the link layer must send the ack of every packet that it accepts before any later retry, and must discard what it has not delivered when it passes a retry to the fabric (restart from retry).
+While ``rst_n`` is low the core is in reset, and it leaves reset at the fifth rising edge of ``clk`` after ``rst_n`` rises (two synchronizer stages and three pipeline stages). The sixth edge is the first at which core state changes. Every ``rxN_ready`` is low, every ``txN_valid`` and ``rxN_retry`` is low, and every packet held in the fabric is lost. Counters, reserves, ackIDs and registers return to their reset values. The route tables are not reset by the SRAMs themselves. A sweep then writes every entry as unroutable, during which ``rxN_ready`` stays low, so a packet offered in the first cycle after ``rst_n`` rises is taken after the sweep and dropped unless software has routed its destination by then. The APB side keeps running. An APB access completes with ``apb_pslverr`` and read data 0 while the core is in reset, and may also complete that way, without being carried out, when its access phase begins within 6 cycles of ``clk`` and 3 cycles of ``pclk`` after ``rst_n`` rises. An APB access open when the core enters reset also completes that way, except that one that the core had already completed may complete with its result. The link layer keeps its own ackIDs across a core reset of the fabric, while the egress starts again from ackID 0 and is unsynchronised. The link layer resynchronises by a ``txN_retry`` naming the ackID it expects next, sent on its own or as its answer to the first packet with another ackID, never while a retry that it passed earlier has not yet been followed by a header on ``txN_``, and the egress then sends every outstanding packet again from that ackID. The link layer must discard every ``txN_ack`` and ``txN_retry`` from before the reset instead of passing it to the fabric. One that still reaches the fabric before the sweep ends does no harm, because no packet is outstanding until then. One that reaches it later can name the ackID of the packet then outstanding, free it although the partner never accepted it, and mark the egress as synchronised. The fabric has no defence against this. No port marks a core reset of the fabric alone, and the link layer sees only ``rxN_ready`` and ``txN_valid`` low during the reset and the sweep, so it must learn of the reset from whatever drives ``rst_n``. Because a retry in the unsynchronised state returns every outstanding packet, the link layer must send the ack of every packet that it accepts before any later retry, and must discard what it has not delivered when it passes a retry to the fabric (restart from retry).
 
 Reset of the APB side alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
