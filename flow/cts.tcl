@@ -472,11 +472,13 @@ set moved_off [move_off_straps [lsort -unique $trunk_cells] $bands]
 puts "$moved_off cells on trunks moved off [llength $bands] Metal4 straps"
 detailed_placement
 
-# Legalization puts some back under a strap, so each of those swaps places
-# and orientation with the nearest cell of its width within 20 um that
-# stands clear of every band and is on no trunk. Without the limit across
-# the rows, a clock buffer with no such cell close by went 340 um away and
-# its registers came 0.5 ns late.
+# Legalization puts some back under a strap, so each of those takes the
+# place and orientation of the nearest cell at least as wide, within 60 um
+# along the row and 20 um across it, that stands clear of every band and is
+# on no trunk. That cell goes where the trunk cell was, and is legalized
+# with every trunk cell held in place. Without the limit, a clock buffer
+# with no cell of its own width close by went 340 um away and its
+# registers came 0.5 ns late.
 proc under_strap {box bands} {
   foreach band $bands {
     lassign $band low high
@@ -490,29 +492,31 @@ set on_trunks [dict create]
 foreach name $trunk_cells {
   dict set on_trunks $name 1
 }
-set rows [dict create]
+set clear {}
 foreach inst [$block getInsts] {
   if {[$inst isFixed] || [[$inst getMaster] getType] ne "CORE" || [dict exists $on_trunks [$inst getName]]} continue
   set box [$inst getBBox]
   if {[under_strap $box $bands]} continue
-  dict lappend rows [$box getDX] $inst
+  lappend clear [list $inst [$box xMin] [$box yMin] [$box getDX]]
 }
 set swapped 0
+set taken [dict create]
 foreach name [lsort -unique $trunk_cells] {
   set inst [$block findInst $name]
   if {[$inst isFixed]} continue
   set box [$inst getBBox]
   if {![under_strap $box $bands]} continue
-  set key [$box getDX]
-  if {![dict exists $rows $key]} continue
   set best ""
-  foreach other [dict get $rows $key] {
-    set other_box [$other getBBox]
-    if {abs([$other_box yMin] - [$box yMin]) > 20 * $units} continue
-    if {abs([$other_box xMin] - [$box xMin]) > 20 * $units} continue
-    set distance [expr {abs([$other_box xMin] - [$box xMin]) + abs([$other_box yMin] - [$box yMin])}]
-    if {$best eq "" || $distance < [lindex $best 1]} {
-      set best [list $other $distance]
+  foreach entry $clear {
+    lassign $entry other x y width
+    if {$width < [$box getDX] || [dict exists $taken $other]} continue
+    set across [expr {abs($y - [$box yMin])}]
+    set along [expr {abs($x - [$box xMin])}]
+    if {$across > 20 * $units || $along > 60 * $units} continue
+    set cost [list [expr {$along + $across}] $width]
+    if {$best eq "" || [lindex $cost 0] < [lindex $best 1 0] ||
+        ([lindex $cost 0] == [lindex $best 1 0] && $width < [lindex $best 1 1])} {
+      set best [list $other $cost]
     }
   }
   if {$best eq ""} continue
@@ -524,8 +528,20 @@ foreach name [lsort -unique $trunk_cells] {
   $other setOrient $orient
   $inst setLocation {*}$there
   $other setLocation {*}$here
-  dict set rows $key [lsearch -all -inline -not -exact [dict get $rows $key] $other]
+  dict set taken $other 1
   incr swapped
+}
+set held {}
+foreach name [lsort -unique $trunk_cells] {
+  set inst [$block findInst $name]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
 }
 set left_under 0
 foreach name [lsort -unique $trunk_cells] {

@@ -85,6 +85,58 @@ foreach inst $partitions {
   add_buffer $centre sg13g2_buf_16 [list [expr {$pin_x + $into_spine}] $pin_y] clock_$name [get_pins $name/clk]
 }
 
+# The tree builder placed the delay buffers ahead of each root on the way
+# from the clock port at the south edge. Fed from the die centre, the first
+# of them ran 1 mm back south, and the free registers behind it came 0.34 ns
+# after the gated ones. Each run of single-load buffers from the centre is
+# therefore spread evenly on the line from the centre buffer to the first
+# buffer that branches.
+proc single_load {inst} {
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {
+    expr {[$iterm isOutputSignal] ? "" : $iterm}
+  }] ""]
+  if {[llength $loads] != 1} {
+    return ""
+  }
+  set load [[lindex $loads 0] getInst]
+  if {![string match sg13g2_buf_* [[$load getMaster] getName]]} {
+    return ""
+  }
+  return $load
+}
+set centre_driver ""
+foreach iterm [[$block findNet $centre] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set centre_driver [$iterm getInst]
+  }
+}
+lassign [$centre_driver getLocation] start_x start_y
+set respread 0
+foreach iterm [[$block findNet $centre] getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  set inst [$iterm getInst]
+  if {[string match clock_u_port* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+  set chain {}
+  while {[set next [single_load $inst]] ne ""} {
+    lappend chain $inst
+    set inst $next
+  }
+  if {![llength $chain]} continue
+  lassign [$inst getLocation] end_x end_y
+  set count [llength $chain]
+  for {set step 0} {$step < $count} {incr step} {
+    set fraction [expr {($step + 1.0) / ($count + 1)}]
+    [lindex $chain $step] setLocation [expr {int($start_x + ($end_x - $start_x) * $fraction)}] \
+      [expr {int($start_y + ($end_y - $start_y) * $fraction)}]
+    incr respread
+  }
+}
+puts "$respread buffers ahead of the spine roots placed between the centre and their trees"
+
 # The tree builder hangs a few registers on nets that also drive buffers,
 # one level above the other registers, so these registers get a buffer of
 # their own. A leaf net whose only other loads drive no net (the tree
