@@ -87,6 +87,31 @@ module swf_apb_slave (
     end
   end
 
+  // the core's result must hold still from the first pclk edge that samples its acknowledge until the request
+  // closes, because prdata and pslverr load it without a synchronizer
+  logic        ack_sampled;
+  logic [31:0] rdata_sampled;
+  logic        error_sampled;
+
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      ack_sampled <= 1'b0;
+      rdata_sampled <= '0;
+      error_sampled <= 1'b0;
+    end else begin
+      if (open && ack_sampled) begin
+        assert (core_rdata == rdata_sampled && core_error == error_sampled);
+      end
+      if (!open) begin
+        ack_sampled <= 1'b0;
+      end else if (core_ack && !ack_sampled) begin
+        ack_sampled <= 1'b1;
+        rdata_sampled <= core_rdata;
+        error_sampled <= core_error;
+      end
+    end
+  end
+
   // held for the core while the request is open
   assign hold_load = !open && psel && penable && !pready && !reset_seen && idle_seen && !ack_seen;
 
