@@ -531,8 +531,8 @@ Where two requests can meet on one address or resource, the RTL fixes the outcom
      - The returned packets go to the head of their queue in their original order, and an arriving packet joins the tail in whatever cycle it arrives, so packets of one priority from one ingress keep their order.
      - ``test=replay`` (a partner that retries priority 0 under traffic), whose model checks the order within each flow. No run makes a packet arrive in the cycle of a return on purpose.
    * - Core reset during an APB access, to any register
-     - The access completes with ``apb_pslverr`` and read data 0, and is never carried out later.
-     - ``test=core_reset`` (a read open when ``rst_n`` falls, and a write and a read while the core is in reset). No run holds a route table access across a reset.
+     - The access completes with ``apb_pslverr`` and read data 0, and is never carried out later. A read that the core had already completed may instead complete with its result.
+     - ``test=core_reset`` (a read open when ``rst_n`` falls, a write and a read while the core is in reset, and 24 reads with ``rst_n`` falling at steps of 4.7 ns across the acknowledge, each ending with its result or with ``apb_pslverr`` and 0, under the APB slave's assertion that the core's result holds still while it may be loaded). No run holds a route table access across a reset.
    * - Core reset during a maintenance access
      - The request and its response are lost with every other packet, and no response is sent.
      - No run. The traffic of ``test=core_reset`` holds no maintenance request.
