@@ -21,7 +21,11 @@ TOP_RTL := \
 TOP_SDC := constraints/swf_top.func.sdc
 TOP_FLOW := flow/longlife.tcl flow/stage.tcl flow/top_stage.tcl
 TOP_BACKEND_FLOW := $(TOP_FLOW) flow/top_backend.tcl
-TOP_PLACE_DENSITY ?= 0.60
+# At 0.60 the crossbar packed so tightly at the die centre that the global
+# router detoured 141 nets past 0.3 pF (3.98 m of wire against 2.87 m at 0.50)
+# and left overflow after repair, once the responder's payload bits 47:0 ran
+# through the crossbar.
+TOP_PLACE_DENSITY ?= 0.50
 
 # The partition's abstract is taken from its routed database, with the
 # parasitics that its final stage extracted. PORT_ABSTRACT_STAGE=6_cts gives
