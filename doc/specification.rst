@@ -767,7 +767,7 @@ The bench check allows twelve runs, so ``test=resend_order`` is not in the lists
 Mutant survivors
 ~~~~~~~~~~~~~~~~
 
-The mutant check draws 30 mutants over all modules and 20 in control logic at each level. At the partition level only ``dut.u_port0`` of the same bench is mutated. The table lists every survivor of the mutant runs of release 1.1 (runs/029-mutant-survivors.rst), with the run that now catches it or the reason that it stays. The gated RTL of release 1.4 draws anew. Its sign-off runs at 53dd278 (``--only lock,design,bench,mutants,coverage``) left 8 survivors at the top and 4 in the partition, of which the last four rows are new, three of them on a gate's enable. The others are the earlier rows, at the lines of the gated RTL. The new ones are misses of the locked bench, which does not change in release 1.4. The runs after the change to ``test=abort`` drew the same mutants. A survivor stays when it changes no output that Interface defines, or only in a state that no run reaches.
+The mutant check draws 30 mutants over all modules and 20 in control logic at each level. At the partition level only ``dut.u_port0`` of the same bench is mutated. The table lists every survivor of the mutant runs since release 1.1 (runs/029-mutant-survivors.rst), with the run that now catches it or the reason that it stays. The draw follows the text of each expression, so the RTL changes of release 1.4 moved some lines and drew some mutants anew. The sign-off runs of release 1.4 (runs/042-release-1-4.rst) leave 6 survivors at the top and 5 in the partition: at the top ``swf_reset_sync.sv`` line 29, ``swf_ingress_queues.sv`` line 67, ``swf_ingress.sv`` line 354, ``swf_egress_queue.sv`` line 137, ``swf_framer.sv`` line 74 and ``swf_egress.sv`` line 199, and in the partition ``swf_ingress_queues.sv`` lines 67 and 214, ``swf_sram_512x64.sv`` line 14, ``swf_egress.sv`` line 380 and ``swf_egress_free.sv`` line 42. Rows of earlier survivors that these runs did not draw stay with their verdicts. A survivor stays when it changes no output that Interface defines, or only in a state that no run reaches.
 
 .. list-table:: Survivors of the mutant check
    :header-rows: 1
@@ -778,7 +778,7 @@ The mutant check draws 30 mutants over all modules and 20 in control logic at ea
      - change
      - verdict
    * - ``swf_port``, all
-     - ``swf_ingress_queues.sv`` line 66
+     - ``swf_ingress_queues.sv`` line 67
      - bit 0 of ``done_a_slot`` stuck at 0 where a new queue head takes a completion of its cycle
      - Stays. The term counts only when a last word is written in the cycle after a grant has taken the head in front of it. The grant's read takes the array's one port in that cycle unless the granted packet has no word written yet, which would need the completing word, the granted packet and the header behind it all waiting in the two-word skid register for the whole request and grant. The pacing of the source gives the skid register write cycles before each grant, and no run reaches this.
    * - ``swf_port``, all
@@ -796,7 +796,7 @@ The mutant check draws 30 mutants over all modules and 20 in control logic at ea
    * - ``swf_top``, all
      - ``swf_crossbar.sv`` line 108
      - bit 3 of the responder's ``mod`` into every destination stuck at 1
-     - Changes the ``txN_mod`` of a done read response from 2 to 10, which ``test=maint`` checks. The other responses end with ``mod`` 10, which has bit 3 set already.
+     - Not drawn since the responses end with ``mod`` 2 or 10. It would change the ``txN_mod`` of a done read response from 2 to 10, which ``test=maint`` checks, and no run has shown it caught.
    * - ``swf_top``, all
      - ``swf_regs.sv`` line 75
      - ``rt_ack_q`` never reset
@@ -806,11 +806,11 @@ The mutant check draws 30 mutants over all modules and 20 in control logic at ea
      - the early reset pipeline stages never reset
      - Stays. The two edges that release the synchronizer load them with 0 while the last stage is still held clear, so the core still leaves reset at the fifth edge.
    * - ``swf_top``, all
-     - ``swf_ingress_queues.sv`` line 66 (``u_port3``)
+     - ``swf_ingress_queues.sv`` line 67 (``u_port3``)
      - bit 0 of ``refresh_slot`` inverted where a new queue head takes the end of a packet cut short in its cycle
-     - Stays, for the reason given for line 66 above. The end of a packet cut short is written like a last word.
+     - Stays, for the reason given for line 67 above. The end of a packet cut short is written like a last word.
    * - ``swf_top``, control
-     - ``swf_ingress.sv`` line 338 (``u_port1``)
+     - ``swf_ingress.sv`` line 354 (``u_port1``)
      - ``capture_valid`` never reset
      - Stays. It is loaded from ``issue_valid``, which is reset, at every edge of the partition's reset.
    * - ``swf_top``, control
@@ -822,7 +822,7 @@ The mutant check draws 30 mutants over all modules and 20 in control logic at ea
      - ``in_valid`` never reset
      - Stays. It is loaded from ``rxN_valid`` and ``rxN_ready``, and ``rxN_ready`` is low in reset.
    * - ``swf_top``, control
-     - ``swf_egress.sv`` line 190 (``u_port1``)
+     - ``swf_egress.sv`` line 199 (``u_port1``)
      - ``in_write`` stuck at 1 in the clock enable of a slot descriptor
      - Stays. The crossbar qualifies ``eop`` with a valid word, and every word it delivers belongs to a packet that it started with ``sop``, so ``in_eop`` never comes without a write.
    * - ``swf_top``, control
@@ -832,11 +832,11 @@ The mutant check draws 30 mutants over all modules and 20 in control logic at ea
    * - ``swf_top``, all
      - ``swf_maint.sv`` line 126
      - bit 1 of ``state`` stuck at 0 in the enable of the write data gate
-     - Stays, a miss. The enable then also holds in the hand-off state, and loads the write data there only when the request carried none. The access has already used the data by then, and the next request with data loads it again while it is collected, so no output changes.
+     - Survived the gated RTL's runs at 53dd278 and was not drawn in release 1.4's, whose responder loads its write data through other gates. The enable then also held in the hand-off state, and loaded the write data there only when the request carried none. The access had already used the data by then, so no output changed.
    * - ``swf_top``, control
      - ``swf_egress_queue.sv`` line 137 (``u_port3``)
      - the back write stuck at 0 in the enable of the link gate of slot 19
-     - Stays, a miss. The link of slot 19 is then written only from the front of a list, and the locked bench does not catch the missed back write. Which runs append behind slot 19 of that egress was not measured.
+     - Stays, a miss. The link of slot 19 is then written only from the front of a list, and no run catches the missed back write. Which runs append behind slot 19 of that egress was not measured.
    * - ``swf_port``, all
      - ``swf_egress.sv`` line 380
      - ``fetch_word`` never reset
@@ -844,4 +844,8 @@ The mutant check draws 30 mutants over all modules and 20 in control logic at ea
    * - ``swf_port``, control
      - ``swf_ingress_queues.sv`` line 214
      - the list match stuck at 1 in the refresh term of the head word count gates
-     - Stays, a miss, not analysed further. In a refresh cycle every list's head then takes the refreshed word count, and the locked bench does not see it.
+     - Stays, a miss, not analysed further. In a refresh cycle every list's head then takes the refreshed word count, and no run sees it.
+   * - ``swf_port``, all
+     - ``swf_egress_free.sv`` line 42
+     - ``group_any[0]`` inverted in the choice of the next free slot
+     - Stays. While slots 0 to 3 hold a free one, the egress then allocates the lowest free slot of the other groups, and it falls back to the lowest free slot of slots 0 to 3 once the others are full, so it never allocates a held slot. Which free slot a packet takes is not seen at any port.
