@@ -181,16 +181,19 @@ dict for {name net} $slow_nets {
 }
 puts "eco: [dict size $slow_nets] data nets over 0.9 ns on their extracted wires, $far_buffers buffered at their drivers"
 
-# Nets that a partition drives and that the top's detailed route left over
-# the antenna rule get a buffer at the partition's pin, whose output
-# diffusion then holds the long wire.
+# Nets that the top's detailed route left over the antenna rule. One that a
+# partition drives gets a buffer at the partition's pin, whose output
+# diffusion then holds the long wire. Any other gets a buffer beside each
+# pin over the rule, with the larger input gate of a sg13g2_buf_4 at the end
+# of the long wire.
 set antenna_buffers 0
 if {[file exists $build/8_droute.antenna_nets]} {
   set file [open $build/8_droute.antenna_nets]
-  set names [split [string trim [read $file]] \n]
+  set lines [split [string trim [read $file]] \n]
   close $file
-  foreach name $names {
-    if {$name eq ""} continue
+  foreach line $lines {
+    if {$line eq ""} continue
+    set pins [lassign $line name]
     set net [$block findNet $name]
     if {$net eq "NULL"} {
       error "8_droute.antenna_nets names $name, which is not a net"
@@ -201,20 +204,37 @@ if {[file exists $build/8_droute.antenna_nets]} {
         set driver $iterm
       }
     }
-    if {$driver eq {} || ![[[$driver getInst] getMaster] isBlock]} {
-      error "$name is not driven by a partition"
+    if {$driver eq {}} {
+      error "$name has no driver"
     }
-    lassign [$driver getAvgXY] found x y
-    set driver_pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
-    set timing_net [get_nets -of_objects $driver_pin]
-    insert_buffer -buffer_cell sg13g2_buf_4 -net $timing_net \
-      -load_pins [get_pins -of_objects $timing_net -filter "direction == input"] \
-      -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
-      -buffer_name eco_antenna -net_name eco_antenna_net
-    incr antenna_buffers
+    if {[[[$driver getInst] getMaster] isBlock]} {
+      lassign [$driver getAvgXY] found x y
+      set driver_pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+      set timing_net [get_nets -of_objects $driver_pin]
+      insert_buffer -buffer_cell sg13g2_buf_4 -net $timing_net \
+        -load_pins [get_pins -of_objects $timing_net -filter "direction == input"] \
+        -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+        -buffer_name eco_antenna -net_name eco_antenna_net
+      incr antenna_buffers
+      continue
+    }
+    if {![llength $pins]} {
+      error "8_droute.antenna_nets gives no pin over the rule for $name"
+    }
+    foreach pin_name $pins {
+      set sink_pin [get_pins -quiet $pin_name]
+      if {[llength $sink_pin] != 1 || [[sta::sta_to_db_pin $sink_pin] getNet] ne $net} {
+        error "8_droute.antenna_nets names $pin_name, which is no pin of $name"
+      }
+      lassign [[sta::sta_to_db_pin $sink_pin] getAvgXY] found x y
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $sink_pin] -load_pins $sink_pin \
+        -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+        -buffer_name eco_antenna -net_name eco_antenna_net
+      incr antenna_buffers
+    }
   }
 }
-puts "eco: $antenna_buffers nets over the antenna rule buffered at their partition pins"
+puts "eco: $antenna_buffers buffers on nets over the antenna rule"
 
 # Nets that the repair makes carry placement estimates until the extraction
 # at the end, so the slew and capacitance margins stay as at placement. The

@@ -83,32 +83,51 @@ while {[check_antennas] && $round < 3} {
 tee -file $reports/droute_antennas.rpt {check_antennas -verbose}
 set antennas [check_antennas]
 
-# A net that a partition drives and that still breaks the rule goes to the
-# ECO, which buffers it at the partition's pin. The top sees no diffusion
-# behind that pin, and a diode beside the gate does not help once the router
-# joins it above the layer that breaks the rule. In the whole run at 359908d
-# four diodes stood within 12 um of u_arbiter.port_valid_q[16]_reg/D after
-# three rounds, and its Metal2 ratio stayed at 238 against 200.
+# A net that still breaks the rule goes to the ECO. One that a partition
+# drives is buffered at the partition's pin, because the top sees no
+# diffusion behind that pin, and a diode beside the gate does not help once
+# the router joins it above the layer that breaks the rule. In the whole run
+# at 359908d four diodes stood within 12 um of u_arbiter.port_valid_q[16]_reg/D
+# after three rounds, and its Metal2 ratio stayed at 238 against 200. Any
+# other net gets a buffer beside each pin over the rule, whose larger input
+# gate takes the long wire. In the whole run at 4e93c83 the Metal2 ratio at
+# u_regs.ingress_reserve[3]_reg/D stayed at 305 after three rounds. Each line
+# of the list names a net and its pins over the rule.
 set antenna_nets {}
-foreach {match name} [regexp -all -inline -line {^Net: (\S+)$} [exec cat $reports/droute_antennas.rpt]] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    set net [$block findNet [string map {\\ {}} $name]]
-  }
-  if {$net eq "NULL"} {
-    error "the antenna report names $name, which is not a net"
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
-      lappend antenna_nets [$net getName]
+set net_name ""
+set pin_name ""
+foreach line [split [exec cat $reports/droute_antennas.rpt] \n] {
+  if {[regexp {^Net: (\S+)$} $line -> name]} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "the antenna report names $name, which is not a net"
+    }
+    set net_name [$net getName]
+    dict set antenna_nets $net_name {}
+  } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> name]} {
+    set pin_name [string map {\\ {}} $name]
+  } elseif {[string match "*(VIOLATED)*" $line]} {
+    if {$net_name eq "" || $pin_name eq ""} {
+      error "the antenna report has a violation before its net and pin: $line"
+    }
+    if {[lsearch -exact [dict get $antenna_nets $net_name] $pin_name] < 0} {
+      dict lappend antenna_nets $net_name $pin_name
     }
   }
 }
+if {[dict size $antenna_nets] != $antennas} {
+  error "the antenna report names [dict size $antenna_nets] nets, check_antennas counts $antennas"
+}
 set file [open $build/8_droute.antenna_nets w]
-puts -nonewline $file [join $antenna_nets \n]
+dict for {name pins} $antenna_nets {
+  puts $file [concat [list $name] $pins]
+}
 close $file
-if {$antennas > 0 && [llength $antenna_nets] == $antennas} {
-  puts "droute: [llength $antenna_nets] nets driven by a partition over the antenna rule, left to the ECO: $antenna_nets"
+if {$antennas > 0} {
+  puts "droute: [dict size $antenna_nets] nets over the antenna rule, left to the ECO: [dict keys $antenna_nets]"
   set antennas 0
 }
 
