@@ -144,7 +144,7 @@ The last two columns name the test or run that covers each finding and its state
      - serious
      - A gated register resets to zero, stored inverted where its value at reset has ones (the orders as ``dest_after`` and ``src_after``, the quiet flag as ``recent``). The reserves and their copies, which must reset to non-zero values, open their gates while ``rst_n`` is low.
      - The locked bench on the gated RTL, and the sign-off gate-level simulation of both levels' final netlists
-     - passes at the partition: bench and gate-level simulation of its sign-off at 46e88e2 (runs/041); the top's final netlist has no sign-off yet
+     - passes at the partition (runs/041, runs/042); at the top every gate-level run of the final netlist passes, and 11 of the 12 runs of the synthesized netlist fail from its second random start, which stays open in the pending list (runs/042)
    * - R22
      - Clock gating, one gate for an indexed array. The plan gave the egress window's ring of 160 registers one gate on ``fetch_end``. Without its enable multiplexers every entry then loaded the new end slot, and ``test=replay`` delivered one packet where two were expected and sent packets 8 and 10 ahead of the retried packet 6. The same holds for every array that the plan listed under one enable (ingress ``next_slot``, egress queue ``link``, ``slot_prio``, the list heads and tails, the arbiters' orders and registered requests).
      - serious

@@ -500,7 +500,7 @@ The four partitions and the top place 131,527 cells in release 1.3, against 147,
 
 The port and repair buffers stay. The fanout limit of 8 alone forces 2,638 of a partition's repair buffers, and sign-off wants a buffer at every port that switches, also where a link port of the top runs straight to a partition pin.
 
-The clock gating of release 1.4 takes the gated partition to 25,457 placed cells (runs/041-gated-partition.rst): 13,145 logic cells against 15,116, because the gated registers need no enable logic, 219 clock gates against 57, 1,380 clock tree cells against 1,096 and 1,131 hold buffers against 1,026. The top of release 1.4 has not been placed to its end yet, so the count over the fabric is open.
+Release 1.4 places 25,332 cells in a partition and 23,373 at the top, 124,701 in all (runs/042-release-1-4.rst, ``make cell-count CELL_STAGES=6_final``). In a partition, 13,126 logic cells against 15,126 in release 1.3, because the gated registers need no enable logic, 219 clock gates against 57, 1,382 clock tree cells against 1,096 and 989 hold buffers against 1,026. At the top, 12,557 logic cells, 3,978 flip-flops with the mends' registers, 113 clock gates, 913 clock tree cells and 94 hold buffers.
 
 Clock tree
 ----------
@@ -656,7 +656,7 @@ The registers under no gate fall in four classes, each listed by netlist name in
 Power
 -----
 
-Power is the sign-off command's figure at the typical corner, on the pin activity of the testbench's workload run and the extracted parasitics of the routed layout. The figures below are from the whole run of release 1.3 (runs/037-release-1-3.rst).
+Power is the sign-off command's figure at the typical corner, on the pin activity of the testbench's workload run and the extracted parasitics of the routed layout. The figures below are from the run of release 1.4 (runs/042-release-1-4.rst).
 
 .. list-table:: power at typical on the workload (mW)
    :header-rows: 1
@@ -668,21 +668,21 @@ Power is the sign-off command's figure at the typical corner, on the pin activit
      - logic and buffers
      - SRAMs or partitions
    * - ``swf_port``
-     - 33.09
-     - 6.03
-     - 12.71
-     - 3.75
-     - 10.60
+     - 26.95
+     - 5.29
+     - 8.16
+     - 3.32
+     - 10.19
    * - ``swf_top``, with its four partitions
-     - 152.63
-     - 6.65
-     - 10.42
-     - 3.19
-     - 132.37
+     - 122.68
+     - 5.67
+     - 6.18
+     - 3.01
+     - 107.82
 
 Leakage is under 0.01 mW at each level. In a partition the registers, the SRAMs and the clock network draw most of the power. The clock trees are built to keep their own share small (see Clock tree): leaves of up to 8 registers on ``sg13g2_buf_4``, no dummy loads and merged leaves on the gated nets took a partition's clock network from 8.67 to 6.03 mW against release 1.2. The SRAMs are enabled only in cycles that read or write them, 0.57 of the cycles for an ingress array and 0.53 for an egress array in the workload run, so the RTL leaves no SRAM power to recover (runs/033-cells-and-power.rst).
 
-With the clock gating of the Clock gating section, the partition's sign-off at 46e88e2 (runs/041-gated-partition.rst) gave 27.09 mW: registers 8.18 mW, SRAMs 10.19 mW, clock network 5.32 mW, and 36.70 mW in the estimate below. The top with the gated partitions has no sign-off yet.
+Release 1.3 drew 33.09 mW in a partition (registers 12.71 mW, clock network 6.03 mW) and 152.63 mW at the top with its partitions (runs/037-release-1-3.rst). The clock gating of the Clock gating section takes most of the difference from the registers, whose clock pins now toggle only in their load cycles. The gated partition's sign-off at 46e88e2 (runs/041-gated-partition.rst) gave 27.09 mW, and 36.70 mW in the estimate below, which was not made again for release 1.4.
 
 The power command evaluates the SRAM Liberty's energies, which depend on the three enables together, as if the enables were independent. An estimate from the Liberty's energies and the measured enable rates puts each partition's SRAM power about 9.6 mW above the figure (runs/033-cells-and-power.rst). The figures of both releases rest on the same evaluation.
 

@@ -474,3 +474,12 @@ One row for each run that decided something. Setup and hold are at the slow long
      - 0
      - 0 routing violations, layout DRC clean
      - 25,457 placed cells; 27.09 mW
+   * - 042-release-1-4
+     - both levels and flat, make signoff at 00a69ad in a clean clone, resumed from ec6430a and 4e93c83
+     - partition SIGNOFF PASS (29 passed); top SIGNOFF FAIL (29 passed, gatesim of the synthesized netlist from one random start, in signoff/pending); flat timing passed
+     - +0.310 (partition), +0.860 (top), +0.271 (flat)
+     - 0
+     - +0.009 (partition, fast), +0.104 (top), +0.003 (flat, fast)
+     - 0
+     - 0 routing violations, layout DRC clean
+     - 124,701 placed cells; 122.68 mW

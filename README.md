@@ -4,74 +4,75 @@ Sablefish-SWF is the Serial RapidIO switch fabric of a four-port base-station pa
 
 ![routed top](doc/images/swf_top_routed.png)
 
-The routed top of `make signoff` at ee9246c (runs/037-release-1-3.rst), release 1.3, 4,052 x 2,533 um: the four partitions, mirrored so that their crossbar edges face the spine, with the crossbar, arbiters and registers in the spine and the south strip. The picture is made by `make top-layout-image` (`flow/layout_image.py`), and `doc/images/swf_port_routed.png` is the same script at 825 x 590 on the partition's GDS of that run.
+The routed top of `make signoff` at 00a69ad (runs/042-release-1-4.rst), release 1.4, 3,992 x 2,495 um: the four partitions, mirrored so that their crossbar edges face the spine, with the crossbar, arbiters and registers in the spine and the south strip. The picture is made by `make top-layout-image` (`flow/layout_image.py`), and `doc/images/swf_port_routed.png` is the same script at 825 x 590 on the partition's GDS of that run.
 
 ## Status
 
-**Release 1.4 (clock gating throughout) is in progress and not signed off.** Main is ahead of release 1.3 by an RTL change: every register group that holds its value in some cycles is clocked through a `swf_clock_gate` on its load condition, except the classes of the specification's Clock gating section, which the new check `make clock-gating` reads. At scan insertion 3,375 of a partition's 4,199 registers (80.4%, against 53.3% in release 1.3) and 3,354 of the top's 3,863 (86.8%, against 59.1%) are under one of 219 and 113 gates. The rule and its planned gates were reviewed before the RTL changed (runs/039-clock-gating-review.rst, design review rows R20 to R24). On the gated RTL the locked bench passes at both levels with the figures of release 1.3 (5.219 and 5.016 Gb/s, 13 cycles), coverage is 99.88% of lines and 99.28% of branches at the top and 100% of both in the partition, mutants are caught at 86.7% and 80.0% at the top and 90.0% and 95.0% in the partition (sign-off runs `--only lock,design,bench,mutants,coverage` at 53dd278), and `xcheck`, `workload-seeds`, `replay-seeds` and `stale-ack-negative` pass. runs/038-register-loads.rst measured the loads and clock power of release 1.3's registers and estimates the saving of gating at 4.97 mW a partition and 24.6 mW for the top with its partitions, before the data groups that the RTL now also gates.
+**Release 1.4 is not signed off: the top's gate-level simulation of its synthesized netlist fails from one random start.** `make signoff THREADS=11` at 00a69ad in a clean clone with an empty `HOME` (runs/042-release-1-4.rst) gave **SIGNOFF PASS swf_port** (29 passed) and **SIGNOFF FAIL swf_top** (29 passed; failed: gatesim) with `--record`. In the top's gate-level check, 11 of the 12 runs on the synthesized netlist fail from the second random start (a forwarded count of 1 after reset in `test=registers`, a first packet with ackID 16 in `test=random`), while the first random start, all ones and every run on the final netlist pass. Its cause was not found, and it stands in `signoff/pending`. Every other check of both levels passed, and so did flat timing, the floorplan check, scan shift on both final databases, the trunk reports, `make clock-gating` and the bench's own checks. `make clock-gating-negative` failed in that run on a case table that still held release 1.3's rows, and passed on the same databases after that table was rebuilt from the specification (ab2ec6d). The partition's stages of that build were made from an empty `build/` at ec6430a, whose partition inputs have the same content, and were reused, so the release is not one invocation from an empty `build/`. `signoff run --release` was run on the partition alone (runs/042), since the top's open row fails it by definition. Release 1.3 stays signed off and buildable at ee9246c.
 
-The gated partition is signed off, the top is not. The trials of runs/040-clock-gating-trials.rst moved each gate's clock pin up the free tree, which took the partition's register spread at its clock tree stage from 0.760 to 0.533 ns at slow (0.395 ns in release 1.3), and made the trunk stage give every one of its 2,459 pins a via stack. `make port-gds` and `make signoff-port` at 46e88e2 in the working build (runs/041-gated-partition.rst) gave **SIGNOFF PASS swf_port** (29 passed) at **27.09 mW** against 33.09 mW in release 1.3 (target at most 29.8 mW; 36.70 mW estimated with the SRAM enables as driven), setup +0.527 ns and hold +0.044 ns, 25,457 placed cells against 26,881, and 856 trunks none off the rule. At the top, the clock tree stage's estimate of the skew over both levels is 0.889 ns at slow on that partition's views against the limit of 0.7 ns (0.472 ns in release 1.3), because about 350 of the top's registers come 0.3 to 0.5 ns after the rest, for a reason not yet found after four attempts (runs/040). So release 1.4 has no top sign-off, no whole run from an empty `build/`, no flat timing, no release run and no hand-off views, and every figure in the tables below is still release 1.3's. New survivors of the mutant check on gate enables (`swf_maint.sv` line 126, `swf_egress_queue.sv` line 137, `swf_ingress_queues.sv` line 214) and one on a gated register without reset (`swf_egress.sv` line 380) are misses of the locked bench, listed in the specification. Release 1.3 stays buildable at ee9246c.
+Release 1.4 gates the clocks throughout and mends five defects at the ports:
 
-**Release 1.3 is signed off.** `make signoff THREADS=11` at ee9246c, one invocation from a clean clone with an empty `build/` and an empty `HOME` (runs/037-release-1-3.rst), gave **SIGNOFF PASS swf_port** (29 passed) and **SIGNOFF PASS swf_top** (30 passed) with `--record`, and every script of the project passed: flat timing, the floorplan check, scan shift on both final databases, the trunk reports at both levels (486 and 289 trunks, none off the rule or under the rule's 0.42 um drawn spacing) and the bench's own checks. `signoff run --release` on the same databases gave SIGNOFF PASS on both levels (30 and 31 passed), and `make handoff` and `make trunk-doc` wrote the views and doc/clock_trunks.rst from them. `signoff/pending` is empty.
+- Every register group that holds its value in some cycles is clocked through a `swf_clock_gate` on its load condition, except the classes of the specification's Clock gating section. `make clock-gating` on the final databases finds 3,375 of a partition's 4,199 registers (80.4%, 53.3% in release 1.3) and 3,420 of the top's 3,978 (86.0%, 59.1%) under one of 219 and 113 gates, and no register outside the table's classes. The rule, its review and the trials are in runs/038 to runs/041.
+- An unroutable packet that ends aborted before its route result is counted as dropped. The responder's request competes for an egress only under the room that an ingress request sees, so a freed slot goes by priority and round-robin order. Maintenance packets are laid out as RapidIO lays them out, with the payload in bytes 10 to 17 and lengths of 10 and 18 bytes. `SWITCH_PORT_INFO` gives the port of a maintenance read in bits 7:0. The APB bridge's read result has no reset, so a core reset never changes it while the APB side may load it. Each mend has a test in the testbench that failed on the RTL before it (runs/042). The testbench is the project's own from this release on, and the limits stay locked.
+- The Interface and partition chapters state nine behaviours that a reader had to guess.
+- In the flow, a partition's trunk cells leave the Metal4 straps for a cell within 60 um, the top's buffers ahead of its spine roots sit between the die centre and their trees, the top is placed at a density of 0.50, and the ECO buffers a net that the top drives and that stays over the antenna rule beside its pin. These took the skew over both levels at the top's clock tree stage from 0.889 to 0.584 ns and let the mended top route without overflow (runs/042).
 
-Release 1.3 recovers area and power on the function, floorplan, constraints and limits of release 1.2, held to its locked bench. The four partitions and the top place **131,527 cells** against 147,934 (target at most 133,000), and the top with its four partitions draws **152.63 mW** at typical on the workload against 164.99 mW (target at most 156.7), a partition **33.09 mW** against 35.89 (target at most 34.1). runs/033-cells-and-power.rst measured where release 1.2's cells and power went, runs/034-scan-reorder.rst and runs/035-area-power-trials.rst hold the trials, and the specification gives the figures under Cell count and Power. The changes are in the flow only:
+The four partitions and the top place **124,701 cells** (target at most 133,000, 131,527 in release 1.3), and the top with its partitions draws **122.68 mW** at typical on the workload (target at most 137.4 mW, 152.63 mW in release 1.3), a partition **26.95 mW** (target at most 29.8 mW, 33.09 mW). The estimate with the SRAM enables as driven (runs/033) was not made for release 1.4. It gave 36.70 mW for the gated partition of runs/041.
 
-- Tie cells are shared once their loads are placed, at most 8 loads within 40 um each (`flow/ties.tcl`): 3,360 to 531 in a partition, 1,213 to 189 at the top.
-- The clock trees cluster the registers into leaves of up to 8 within 100 um and place no dummy loads. A partition's leaves and gated roots are `sg13g2_buf_4`, and sibling leaves of the gated nets are merged (`flow/clock_leaves.tcl`). A partition's clock network went from 8.67 to 6.03 mW and its tree from 1,524 to 1,096 cells; the top's tree from 1,111 to 739 cells.
-- Each scan chain is ordered again by clock leaf once the tree is final (`flow/scan_reorder.tcl`), which took most hold buffers off the shift paths: a partition's hold buffers went from 1,477 to 1,026.
-- The top's detailed route leaves a net that a partition drives and that stays over the antenna rule to the ECO, which buffers it at the partition's pin. In this run that was one net (`u_arbiter.port_req_valid[16]`).
+Margins given away against release 1.3: the partition's setup slack went from +0.438 to +0.310 ns and its hold from +0.045 to +0.009 ns at fast. Flat hold at fast went from +0.034 to +0.003 ns, and the flat skew from 0.477 to 0.534 ns at slow, while flat setup at slow rose from +0.150 to +0.271 ns. The flat insertion delay grew from 3.515 to 4.095 ns at slow (limit 5.1), because each gate adds a stage to its branch.
 
-Margins given away against release 1.2: the partition's register spread at slow grew from 0.327 to 0.395 ns at its clock tree stage, because the `sg13g2_buf_4` roots slow the gated branches, and the flat skew is 0.477 ns at slow against 0.395 ns. The scan chains are 39% longer. Flat setup at slow went from +0.210 to +0.150 ns and the top's setup from +0.559 to +0.403 ns, flat hold from +0.136 to +0.061 ns at slow and from +0.038 to +0.034 ns at fast, and the partition's hold from +0.047 to +0.045 ns, all still met.
+Open: the top's gate-level runs above. Of the mutants, the survivors of the specification's table stay, with one new one in the partition (`swf_egress_free.sv` line 42, a choice among free slots that no port shows). In the test of the first defect, the aborts behind a busy ingress did not reproduce the lost count on the old RTL (0 of 8 trials with an abort, 2 of 4 with an early `sop`). The sign-off power command still evaluates the SRAM Liberty's energies as if the three enables were independent (runs/033). The trunks have no coupling to signal wires at global route.
 
-Open: the sign-off power command evaluates the SRAM Liberty's energies, which depend on the three enables together, as if the enables were independent; an estimate from the Liberty's energies and the measured enable rates puts each partition's SRAM power about 9.6 mW above the sign-off figure (runs/033-cells-and-power.rst), in both releases alike. 1,959 of a partition's 4,199 registers are under no clock gate and draw 73% of its register power; gating them needs RTL changes, which this release does not make. Of the mutants, 12 survivors stay with the reasons given in the specification (Verification, Mutant survivors), three of them resting on probes that found no triggering cycle rather than on a proof, and the trunks have no coupling to signal wires at global route.
+The workload figure depends on the traffic seed and the measurement window. Over the 4,000 cycles of the sign-off run, 2 of 44 seeds of the bench's generator (`+seed=1` to `44` of `test=workload`) give under 5.0 Gb/s on the slowest port, because now and then a port's packets run out in all four ingress buffers while these hold packets for ports whose egress buffers are full. Over 400,000 cycles every one of the 44 seeds gives 5.023 Gb/s or more (release 1.0's RTL, runs/017-workload-seeds.rst), and `make workload-seeds` holds seeds 1 to 20 to 5.0 Gb/s over that window in every `make signoff`. A stale ack from before a core reset alone can still free a packet and synchronise an egress falsely (review row R19). This rests on the link layer, which must discard such acks, and `test=core_reset` shows both the rule kept and, with `+stale_ack_passed`, the packet lost (runs/023-replay-bound-stale-ack.rst). The link partner must resend its highest priority first after a retry (R18), and the bench's link model does so in every run.
 
-The workload figure depends on the traffic seed and the measurement window. Over the 4,000 cycles of the sign-off run, 2 of 44 seeds of the bench's generator (`+seed=1` to `44` of `test=workload`) give under 5.0 Gb/s on the slowest port, because now and then a port's packets run out in all four ingress buffers while these hold packets for ports whose egress buffers are full. Over 400,000 cycles every one of the 44 seeds gives 5.023 Gb/s or more, and `make workload-seeds` holds seeds 1 to 20 to 5.0 Gb/s over that window (runs/017-workload-seeds.rst). A stale ack from before a core reset alone can still free a packet and synchronise an egress falsely (review row R19). This rests on the link layer, which must discard such acks, and `test=core_reset` shows both the rule kept and, with `+stale_ack_passed`, the packet lost (runs/023-replay-bound-stale-ack.rst). The link partner must resend its highest priority first after a retry (R18), and the bench's link model does so in every run, with `test=resend_order` as its own test.
-
-Figures below are from `make signoff` at ee9246c (runs/037-release-1-3.rst), release 1.3, unless the row names another run.
+Figures below are from `make signoff` at 00a69ad (runs/042-release-1-4.rst), release 1.4, unless the row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | lowest egress rate, workload | at least 5.0 Gb/s | 5.219 Gb/s | sign-off bench run, `test=workload` |
-| lowest egress rate, workload, seeds 1 to 44 over 400,000 cycles | at least 5.0 Gb/s | 5.023 Gb/s (seed 30), mean 5.103; seeds 1 to 20 in `make signoff` at e3bad96: 5.032 Gb/s (seed 7) | runs/017-workload-seeds.rst; runs/022 |
-| lowest egress rate, 1- and 2-word packets | at least 5.0 Gb/s | 5.016 Gb/s; seeds 1 to 24 over 40,000 cycles at least 5.300 | sign-off bench run, `test=short`; runs/017-workload-seeds.rst |
+| lowest egress rate, workload, seeds 1 to 44 over 400,000 cycles | at least 5.0 Gb/s | 5.023 Gb/s (seed 30), mean 5.103, on release 1.0's RTL; seeds 1 to 20 pass in `make signoff` at 00a69ad | runs/017-workload-seeds.rst; `make workload-seeds` |
+| lowest egress rate, 1- and 2-word packets | at least 5.0 Gb/s | 5.016 Gb/s | sign-off bench run, `test=short` |
 | cut-through latency, idle fabric | at most 20 cycles | 13 cycles | sign-off bench run, `test=cut_through` |
-| partition setup and hold slack, every corner and mode, extracted | not negative | +0.438 ns setup at slow, +0.045 ns hold | partition sign-off |
-| top setup and hold slack, every corner and mode, extracted | not negative | +0.403 ns setup at slow, +0.102 ns hold, on the partition views (estimate at the partition boundary) | top sign-off |
-| flat setup and hold slack, both levels' netlists and extractions | not negative | setup +0.150 ns at slow; hold +0.061 ns at slow, +0.034 ns at fast | `make flat-timing` |
-| flat insertion delay from `clk` | at most 5.1 ns | 3.515 ns at slow, 1.473 ns at fast | `make flat-timing` |
-| flat skew over every clock sink of both levels, SRAM clock pins included | at most 0.7 ns | 0.477 ns at slow, 0.203 ns at fast, over 20,588 sinks | `make flat-timing` |
-| slew, data and clock nets, every corner | at most 1.0 and 0.45 ns | worst 0.871 ns at ``u_crossbar.g_out[1].data_q[86]_reg/D`` against 1.000 ns at the top, SRAM inputs within their own limit in the partition (0.572 ns at ``ingress.array_low.memory/A_DIN[15]`` against 0.595 ns) | both sign-offs |
-| static IR drop, each level | at most 1.5%, 3% in sum | partition 0.117%, top 0.536%, 0.653% in sum | both sign-offs |
-| power, typical corner, workload activity | top with its partitions at most 156.7 mW, partition at most 34.1 mW (5% below release 1.2) | partition 33.09 mW, top 152.63 mW with its four partitions; with the SRAM enables as the design drives them, an estimate from the SRAM Liberty's energies (`scripts/power_split.py`, runs/033) gives 42.70 and 191.07 mW | both sign-offs |
-| clock trunks on Metal4 and Metal5 at 0.40 um | none off the rule, none under 0.42 um drawn spacing | partition 0 of 486, top 0 of 289 off the rule and under the spacing | `make trunks`, `make trunk-doc`, doc/clock_trunks.rst |
+| partition setup and hold slack, every corner and mode, extracted | not negative | +0.310 ns setup at slow, +0.009 ns hold at fast | partition sign-off |
+| top setup and hold slack, every corner and mode, extracted | not negative | +0.860 ns setup, +0.104 ns hold, on the partition views (estimate at the partition boundary) | top sign-off |
+| flat setup and hold slack, both levels' netlists and extractions | not negative | setup +0.271 ns at slow; hold +0.115 ns at slow, +0.003 ns at fast | `make flat-timing` |
+| flat insertion delay from `clk` | at most 5.1 ns | 4.095 ns at slow, 1.671 ns at fast | `make flat-timing` |
+| flat skew over every clock sink of both levels, SRAM clock pins included | at most 0.7 ns | 0.534 ns at slow, 0.195 ns at fast, over 20,704 sinks | `make flat-timing` |
+| slew, data and clock nets, every corner | at most 1.0 and 0.45 ns | worst 0.871 ns at `place8993/A` against 1.000 ns at the top, SRAM inputs within their own limit in the partition (0.576 ns at `ingress.array_low.memory/A_DIN[48]` against 0.595 ns) | both sign-offs |
+| static IR drop, each level | at most 1.5%, 3% in sum | partition 0.122%, top 0.067%, 0.189% in sum | both sign-offs |
+| power, typical corner, workload activity | top with its partitions at most 137.4 mW, partition at most 29.8 mW (10% below release 1.3) | partition 26.95 mW, top 122.68 mW with its four partitions | both sign-offs |
+| registers under a clock gate | every register in a gate or a class of the specification's table | partition 3,375 of 4,199, top 3,420 of 3,978, 0 offenders | `make clock-gating` |
+| clock trunks on Metal4 and Metal5 at 0.40 um | none off the rule | partition 0 of 865, top 0 of 478 | `make trunks` |
 | DRC and LVS | no fault | none at either level | both sign-offs |
 | clock buffer fanout | at most 8 | at most 8 at both levels | both sign-offs |
-| partition cells at synthesis, 22 slots | about 14,000 planned | 19,340 | partition sign-off |
-| placed cells, four partitions and the top | at most 133,000 (about 145,000 in release 1.2, specification, Cell count) | 131,527: 26,881 a partition, 24,003 at the top, filler and antenna diodes aside | `make cell-count CELL_STAGES=6_final` |
-| partition utilization at the start of placement | 53% (+-1.5) | 54.23% (core 1,650.24 x 1,175.58 um) | `make check-floorplan` |
-| die | 1.6:1 | 4,052.16 x 2,532.60 um, 1.6000, spine 672 um | top floorplan |
-| mutants caught, all modules and control logic | at least 85% and 70% | top 86.7% and 75.0%; partition 93.3% and 95.0% (12 survivors, each with its reason in the specification) | both sign-offs; runs/029-mutant-survivors.rst |
-| coverage of lines and branches | at least 90% | top 99.87% and 99.20%; partition 100.0% and 100.0% | both sign-offs |
+| placed cells, four partitions and the top | at most 133,000 | 124,701: 25,332 a partition, 23,373 at the top, filler and antenna diodes aside | `make cell-count CELL_STAGES=6_final` on the run's databases |
+| partition utilization at the start of placement | 53% (+-1.5) | 54.19% (core 1,650.24 x 1,164.24 um) | `make check-floorplan` |
+| die | 1.6:1 | partition 1,659.84 x 1,171.80 um; top 3,991.68 x 2,494.80 um, 1.6000, spine 612 um | `make check-floorplan` |
+| mutants caught, all modules and control logic | at least 85% and 70% | top 93.3% and 80.0%; partition 86.7% and 95.0% (survivors in the specification) | both sign-offs |
+| coverage of lines and branches | at least 90% | top 99.88% and 99.30%; partition 100.0% and 100.0% | both sign-offs |
+| gate-level simulation, every run from three random starts and all ones | every run passes | partition every run; top every run on the final netlist, 11 of 12 runs of the synthesized netlist fail from the second random start | both sign-offs; `signoff/pending` |
 | no control output unknown after reset | none | none in 598 cycles | `make xcheck` |
 
-| figure | release 1.2 (runs/032, d979ec7) | release 1.3 (runs/037, ee9246c) |
+| figure | release 1.3 (runs/037, ee9246c) | release 1.4 (runs/042, 00a69ad) |
 |---|---|---|
-| placed cells, four partitions and the top | 147,934 | 131,527 |
-| placed cells, partition and top | 30,587 and 25,586 | 26,881 and 24,003 |
-| tie cells, partition and top | 3,360 and 1,213 | 531 and 189 |
-| clock tree cells, partition and top | 1,524 and 1,111 | 1,096 and 739 |
-| hold buffers, partition and top | 1,477 and 197 | 1,026 and 46 |
-| power of the top with its partitions (mW) | 164.99 | 152.63 |
-| power of a partition (mW); its clock network | 35.89; 8.67 | 33.09; 6.03 |
-| power of the top's own cells (mW); its clock network | 21.43; 7.73 | 20.26; 6.65 |
-| setup and hold slack, partition (ns) | +0.407, +0.047 | +0.438, +0.045 |
-| setup and hold slack, top (ns) | +0.559, +0.100 | +0.403, +0.102 |
-| flat skew at slow and fast (ns) | 0.395, 0.210 | 0.477, 0.203 |
-| flat insertion delay at slow (ns) | 3.405 | 3.515 |
-| flat setup at slow, hold at fast (ns) | +0.210, +0.038 | +0.150, +0.034 |
-| clock trunks, partition and top | 507 and 289 | 486 and 289 |
-| IR drop, partition and top | 0.122%, 0.530% | 0.117%, 0.536% |
-| partition utilization at the start of placement | 54.2% | 54.23% |
+| placed cells, four partitions and the top | 131,527 | 124,701 |
+| placed cells, partition and top | 26,881 and 24,003 | 25,332 and 23,373 |
+| registers under a gate, partition and top | 53.3% and 59.1% | 80.4% and 86.0% |
+| power of the top with its partitions (mW) | 152.63 | 122.68 |
+| power of a partition (mW); its clock network; its registers | 33.09; 6.03; 12.71 | 26.95; 5.29; 8.16 |
+| power of the top's own cells (mW) | 20.26 | 14.87 |
+| setup and hold slack, partition (ns) | +0.438, +0.045 | +0.310, +0.009 |
+| setup and hold slack, top (ns) | +0.403, +0.102 | +0.860, +0.104 |
+| flat skew at slow and fast (ns) | 0.477, 0.203 | 0.534, 0.195 |
+| flat insertion delay at slow (ns) | 3.515 | 4.095 |
+| flat setup at slow, hold at fast (ns) | +0.150, +0.034 | +0.271, +0.003 |
+| clock trunks, partition and top | 486 and 289 | 865 and 478 |
+| IR drop, partition and top | 0.117%, 0.536% | 0.122%, 0.067% |
+| die of the top (um) | 4,052.16 x 2,532.60 | 3,991.68 x 2,494.80 |
+
+## Release 1.4
+
+Release 1.4 is the RTL, testbench, constraints, flow and documents of this repository at 00a69ad, with the views that `make handoff` writes from the databases of `make signoff` at that commit (runs/042-release-1-4.rst, doc/integration.rst). It differs from release 1.3 in the RTL, which gates the clocks throughout (specification, Clock gating) and mends five defects at the ports, in the testbench, which tests each mend and is the project's own from this release on, in the Interface and partition chapters, and in the flow: the partition's trunk cells off the Metal4 straps within 60 um, the top's spine-root buffers between the die centre and their trees, a top placement density of 0.50, and the ECO's buffer beside the pin of a net that the top drives and that stays over the antenna rule. The partition gives SIGNOFF PASS. The top gives SIGNOFF FAIL on its gate-level runs from one random start of its synthesized netlist, which `signoff/pending` lists, and the Status section gives every other result. The figures at the partition boundary that rest on the partition's views are estimates; flat timing covers them.
 
 ## Release 1.3
 
