@@ -92,6 +92,9 @@ Results
 - ``make clock-gating-negative`` failed on its case without the core reset synchronizer, a copy of release 1.3's table whose rows for groups now gated gave 610 offenders at the top against the 5 expected. The case was rebuilt from the specification's table (ab2ec6d), and ``make clock-gating-negative`` then passed on the same databases, every case failing as expected.
 - ``check-floorplan`` passed (partition utilization 54.19%, top 3,991.68 x 2,494.80 um with a 612 um spine), ``scan-shift-final`` passed at both levels, and ``xcheck``, ``workload-seeds``, ``replay-seeds`` and ``stale-ack-negative`` passed.
 - Placed cells (``make cell-count CELL_STAGES=6_final``): 25,332 a partition and 23,373 at the top, 124,701 in all.
+- ``make gate-slack`` on the run's databases and SPEF: worst enable setup +0.797 ns at slow (``egress.window.g_ring[26]``) and hold +0.324 ns at fast (``ingress.slots.g_descriptor[10]``) in the partition, +2.399 ns and +0.329 ns at the top (``u_crossbar.g_out[2].output_data_gate``, ``u_regs.reserve_copy_gate``).
+- ``signoff run signoff/swf_port.toml --release --out build/release/swf_port`` on the same databases, from the clone at ab2ec6d, whose partition inputs are those of 00a69ad: SIGNOFF PASS swf_port, 30 passed.
+- ``make handoff``, ``make trunk-doc`` and ``make clock-gate-table`` wrote the views, doc/clock_trunks.rst and doc/clock_gates.rst from the run's databases.
 
 .. list-table:: release 1.3 against release 1.4
    :header-rows: 1
@@ -148,8 +151,7 @@ Stage times at 11 threads (the top's from detailed route on 7, beside the partit
 Not done
 --------
 
-- ``signoff run --release`` on the top, which cannot pass with an open row; on the partition it is given in Results when it ran.
+- ``signoff run --release`` on the top, which cannot pass with an open row.
 - The estimate of power with the SRAM enables as driven (runs/033), which gave 36.70 mW for the gated partition of runs/041.
 - The cause of the top's gate-level failures.
-- The margins given away: the partition's hold at fast (+0.009 ns) and the flat hold at fast (+0.003 ns) are the thinnest of any release.
-- The gate enable slacks (``make gate-slack``) of this run, when not given in Results.
+- Margin on hold: the partition's hold at fast (+0.009 ns) and the flat hold at fast (+0.003 ns) are thinner than in release 1.3 (+0.045 and +0.034 ns), and nothing was done to restore them.

@@ -8,7 +8,7 @@ The routed top of `make signoff` at 00a69ad (runs/042-release-1-4.rst), release 
 
 ## Status
 
-**Release 1.4 is not signed off: the top's gate-level simulation of its synthesized netlist fails from one random start.** `make signoff THREADS=11` at 00a69ad in a clean clone with an empty `HOME` (runs/042-release-1-4.rst) gave **SIGNOFF PASS swf_port** (29 passed) and **SIGNOFF FAIL swf_top** (29 passed; failed: gatesim) with `--record`. In the top's gate-level check, 11 of the 12 runs on the synthesized netlist fail from the second random start (a forwarded count of 1 after reset in `test=registers`, a first packet with ackID 16 in `test=random`), while the first random start, all ones and every run on the final netlist pass. Its cause was not found, and it stands in `signoff/pending`. Every other check of both levels passed, and so did flat timing, the floorplan check, scan shift on both final databases, the trunk reports, `make clock-gating` and the bench's own checks. `make clock-gating-negative` failed in that run on a case table that still held release 1.3's rows, and passed on the same databases after that table was rebuilt from the specification (ab2ec6d). The partition's stages of that build were made from an empty `build/` at ec6430a, whose partition inputs have the same content, and were reused, so the release is not one invocation from an empty `build/`. `signoff run --release` was run on the partition alone (runs/042), since the top's open row fails it by definition. Release 1.3 stays signed off and buildable at ee9246c.
+**Release 1.4 is not signed off: the top's gate-level simulation of its synthesized netlist fails from one random start.** `make signoff THREADS=11` at 00a69ad in a clean clone with an empty `HOME` (runs/042-release-1-4.rst) gave **SIGNOFF PASS swf_port** (29 passed) and **SIGNOFF FAIL swf_top** (29 passed; failed: gatesim) with `--record`. In the top's gate-level check, 11 of the 12 runs on the synthesized netlist fail from the second random start (a forwarded count of 1 after reset in `test=registers`, a first packet with ackID 16 in `test=random`), while the first random start, all ones and every run on the final netlist pass. Its cause was not found, and it stands in `signoff/pending`. Every other check of both levels passed, and so did flat timing, the floorplan check, scan shift on both final databases, the trunk reports, `make clock-gating` and the bench's own checks. `make clock-gating-negative` failed in that run on a case table that still held release 1.3's rows, and passed on the same databases after that table was rebuilt from the specification (ab2ec6d). The partition's stages of that build were made from an empty `build/` at ec6430a, whose partition inputs have the same content, and were reused, so the release is not one invocation from an empty `build/`. `signoff run --release` on the partition's databases gave SIGNOFF PASS (30 passed). It was not run on the top, whose open row fails it by definition. Release 1.3 stays signed off and buildable at ee9246c.
 
 Release 1.4 gates the clocks throughout and mends five defects at the ports:
 
@@ -72,7 +72,7 @@ Figures below are from `make signoff` at 00a69ad (runs/042-release-1-4.rst), rel
 
 ## Release 1.4
 
-Release 1.4 is the RTL, testbench, constraints, flow and documents of this repository at 00a69ad, with the views that `make handoff` writes from the databases of `make signoff` at that commit (runs/042-release-1-4.rst, doc/integration.rst). It differs from release 1.3 in the RTL, which gates the clocks throughout (specification, Clock gating) and mends five defects at the ports, in the testbench, which tests each mend and is the project's own from this release on, in the Interface and partition chapters, and in the flow: the partition's trunk cells off the Metal4 straps within 60 um, the top's spine-root buffers between the die centre and their trees, a top placement density of 0.50, and the ECO's buffer beside the pin of a net that the top drives and that stays over the antenna rule. The partition gives SIGNOFF PASS. The top gives SIGNOFF FAIL on its gate-level runs from one random start of its synthesized netlist, which `signoff/pending` lists, and the Status section gives every other result. The figures at the partition boundary that rest on the partition's views are estimates; flat timing covers them.
+Release 1.4 is the RTL, testbench, constraints, flow and documents of this repository at 00a69ad, with the views that `make handoff` writes from the databases of `make signoff` at that commit (runs/042-release-1-4.rst, doc/integration.rst). It differs from release 1.3 in the RTL, which gates the clocks throughout (specification, Clock gating) and mends five defects at the ports, in the testbench, which tests each mend and is the project's own from this release on, in the Interface and partition chapters, and in the flow: the partition's trunk cells off the Metal4 straps within 60 um, the top's spine-root buffers between the die centre and their trees, a top placement density of 0.50, and the ECO's buffer beside the pin of a net that the top drives and that stays over the antenna rule. The partition gives SIGNOFF PASS, also under `signoff run --release`. The top gives SIGNOFF FAIL on its gate-level runs from one random start of its synthesized netlist, which `signoff/pending` lists, and the Status section gives every other result. The figures at the partition boundary that rest on the partition's views are estimates; flat timing covers them.
 
 ## Release 1.3
 
