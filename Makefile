@@ -186,7 +186,8 @@ ci-early: $(PORT_BUILD)/5_dplace.odb $(TOP_BUILD)/1_synth.v
 	signoff run signoff/swf_port.toml --early $(PORT_BUILD)/5_dplace.odb --out build/ci/swf_port_early
 	signoff run signoff/swf_top.toml --early $(TOP_BUILD)/1_synth.v --out build/ci/swf_top_early
 
-ci-checks: check-floorplan check-floorplan-negative scan-shift-port scan-shift-negative xcheck xcheck-negative stitch-test
+ci-checks: check-floorplan check-floorplan-negative scan-shift-port scan-shift-negative xcheck xcheck-negative stitch-test \
+	antenna-gds-negative
 
 # scripts/stitch_spef.py on a small top and partition (tests/cases/stitch):
 # the joined nets and both copies must equal the expected files, and a
@@ -338,6 +339,48 @@ scan-shift-final:
 	PORT_DATABASE=$(PORT_BUILD)/6_final.odb TOP_DATABASE=$(TOP_BUILD)/6_final.odb \
 		SCAN_SHIFT_DIR=$(SCAN_SHIFT_DIR)/final THREADS=$(THREADS) scripts/scan_shift.sh port top
 
+# Antennas in each level's GDS, with the metal and the gates inside its SRAMs
+# and, at the top, its partitions (scripts/antenna_gds.sh). check_antennas in
+# the flow and in the sign-off command reads the macros' pins without them.
+# The two levels run side by side, and the target fails after both if either
+# does.
+.PHONY: antenna-gds antenna-gds-port antenna-gds-top antenna-gds-negative
+ANTENNA_DIR ?= build/antenna_gds
+ANTENNA_PORT_GDS ?= $(PORT_BUILD)/6_final.gds
+ANTENNA_TOP_GDS ?= $(TOP_BUILD)/6_final.gds
+
+antenna-gds-port:
+	@scripts/antenna_gds.sh $(ANTENNA_PORT_GDS) swf_port $(ANTENNA_DIR)/swf_port > $(ANTENNA_DIR).swf_port.log 2>&1; \
+		status=$$?; tail -1 $(ANTENNA_DIR).swf_port.log; exit $$status
+antenna-gds-top:
+	@scripts/antenna_gds.sh $(ANTENNA_TOP_GDS) swf_top $(ANTENNA_DIR)/swf_top > $(ANTENNA_DIR).swf_top.log 2>&1; \
+		status=$$?; tail -1 $(ANTENNA_DIR).swf_top.log; exit $$status
+antenna-gds:
+	@mkdir -p $(dir $(ANTENNA_DIR)); status=0; \
+	$(MAKE) antenna-gds-port & port=$$!; \
+	$(MAKE) antenna-gds-top || status=1; \
+	wait $$port || status=1; \
+	exit $$status
+
+# The strict deck on a small GDS (tests/cases/antenna_gds_damage.py) must
+# report the gate without a diode and the gate whose diode is joined only
+# through Metal3, and not the gate whose diode is joined on Metal2.
+antenna-gds-negative:
+	@rm -rf $(ANTENNA_DIR)/negative; mkdir -p $(ANTENNA_DIR)/negative
+	$(PYTHON_EXE) tests/cases/antenna_gds_damage.py $(ANTENNA_DIR)/negative/damage.gds
+	@if scripts/antenna_gds.sh $(ANTENNA_DIR)/negative/damage.gds antenna_damage $(ANTENNA_DIR)/negative/run \
+		> $(ANTENNA_DIR)/negative/report.log 2>&1; then \
+		cat $(ANTENNA_DIR)/negative/report.log; echo "antenna-gds passed a damaged GDS"; exit 1; \
+	fi
+	@while read -r expected; do \
+		grep -Eq "$$expected" $(ANTENNA_DIR)/negative/report.log \
+			|| { cat $(ANTENNA_DIR)/negative/report.log; echo "no line matches $$expected"; exit 1; }; \
+	done < tests/cases/antenna_gds_damage.expected
+	@if grep -q 'polygon: (0.935,20;' $(ANTENNA_DIR)/negative/report.log; then \
+		cat $(ANTENNA_DIR)/negative/report.log; echo "antenna-gds reported the gate whose diode is joined on Metal2"; exit 1; \
+	fi
+	@echo "antenna-gds fails on both damaged gates and passes the protected one"
+
 # Both levels' reports run, and the target fails after them if either does.
 trunks:
 	@status=0; \
@@ -393,20 +436,27 @@ trunk-doc:
 # follows, and then the scripts, with flat timing on the sign-off command's
 # extraction of each level at each corner's own RC. The bench's own runs
 # need no layout, so they go beside the whole flow on two threads of their
-# own. Every check runs even after one fails. The top's detailed route is the
-# longer of the two, so it gets two thirds of the threads.
+# own. The strict antenna check of each level's GDS (antenna-gds-port,
+# antenna-gds-top) starts once that GDS is written and runs beside the rest on
+# one thread. Every check runs even after one fails. The top's detailed route
+# is the longer of the two, so it gets two thirds of the threads.
 SIGNOFF_PORT_THREADS = $(shell echo $$(( ($(THREADS) + 2) / 3 )))
 SIGNOFF_TOP_THREADS = $(shell echo $$(( $(THREADS) - ($(THREADS) + 2) / 3 )))
 
 signoff:
-	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/failed $(SIGNOFF_OUT)/bench_failed $(SIGNOFF_OUT)/bench_done
+	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/failed $(SIGNOFF_OUT)/bench_failed $(SIGNOFF_OUT)/bench_done \
+		$(SIGNOFF_OUT)/antenna_failed $(SIGNOFF_OUT)/antenna-gds-*.done
 	@( for check in $(SIGNOFF_BENCH_CHECKS); do \
 		$(MAKE) $$check THREADS=$(SIGNOFF_BENCH_THREADS) > $(SIGNOFF_OUT)/$$check.log 2>&1 \
 			|| echo $$check >> $(SIGNOFF_OUT)/bench_failed; \
 	done; touch $(SIGNOFF_OUT)/bench_done ) &
 	$(MAKE) port-gds
+	@( $(MAKE) antenna-gds-port > $(SIGNOFF_OUT)/antenna-gds-port.log 2>&1 \
+		|| echo antenna-gds-port >> $(SIGNOFF_OUT)/antenna_failed; touch $(SIGNOFF_OUT)/antenna-gds-port.done ) &
 	@( $(MAKE) signoff-port THREADS=$(SIGNOFF_PORT_THREADS) || echo signoff-port >> $(SIGNOFF_OUT)/failed ) & \
 	$(MAKE) top-gds top-abstract THREADS=$(SIGNOFF_TOP_THREADS); status=$$?; wait; exit $$status
+	@( $(MAKE) antenna-gds-top > $(SIGNOFF_OUT)/antenna-gds-top.log 2>&1 \
+		|| echo antenna-gds-top >> $(SIGNOFF_OUT)/antenna_failed; touch $(SIGNOFF_OUT)/antenna-gds-top.done ) &
 	@failed="`cat $(SIGNOFF_OUT)/failed 2>/dev/null`"; for check in $(filter-out signoff-port,$(SIGNOFF_CHECKS)); do \
 		$(MAKE) $$check FLOORPLAN_LEVELS="swf_port swf_top" \
 			FLAT_PORT_SPEF=$(SIGNOFF_OUT)/swf_port/parasitics/%.spef \
@@ -415,6 +465,9 @@ signoff:
 	while [ ! -e $(SIGNOFF_OUT)/bench_done ]; do sleep 30; done; \
 	for check in $(SIGNOFF_BENCH_CHECKS); do tail -1 $(SIGNOFF_OUT)/$$check.log; done; \
 	failed="$$failed `cat $(SIGNOFF_OUT)/bench_failed 2>/dev/null`"; \
+	while [ ! -e $(SIGNOFF_OUT)/antenna-gds-port.done ] || [ ! -e $(SIGNOFF_OUT)/antenna-gds-top.done ]; do sleep 30; done; \
+	tail -1 $(SIGNOFF_OUT)/antenna-gds-port.log $(SIGNOFF_OUT)/antenna-gds-top.log; \
+	failed="$$failed `cat $(SIGNOFF_OUT)/antenna_failed 2>/dev/null`"; \
 	if [ -n "`echo $$failed`" ]; then echo "signoff: failed:" $$failed; exit 1; fi
 	@echo "signoff: every level and script passed"
 
