@@ -483,3 +483,12 @@ One row for each run that decided something. Setup and hold are at the slow long
      - 0
      - 0 routing violations, layout DRC clean
      - 124,701 placed cells; 122.68 mW
+   * - 043-antennas-in-the-gds
+     - swf_port
+     - release 1.4 rebuilt to GDS; a trial with diodes stopped in the ECO (GRT-0703)
+     - 
+     - 
+     - 
+     - 0 (trial global route)
+     - 3 nets over 220 in the strict antenna check of release 1.4's GDS
+     - 

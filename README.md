@@ -10,6 +10,8 @@ The routed top of `make signoff` at 00a69ad (runs/042-release-1-4.rst), release 
 
 **Release 1.4 is not signed off: the top's gate-level simulation of its synthesized netlist fails from one random start.** `make signoff THREADS=11` at 00a69ad in a clean clone with an empty `HOME` (runs/042-release-1-4.rst) gave **SIGNOFF PASS swf_port** (29 passed) and **SIGNOFF FAIL swf_top** (29 passed; failed: gatesim) with `--record`. In the top's gate-level check, 11 of the 12 runs on the synthesized netlist fail from the second random start (a forwarded count of 1 after reset in `test=registers`, a first packet with ackID 16 in `test=random`), while the first random start, all ones and every run on the final netlist pass. Its cause was not found, and it stands in `signoff/pending`. Every other check of both levels passed, and so did flat timing, the floorplan check, scan shift on both final databases, the trunk reports, `make clock-gating` and the bench's own checks. `make clock-gating-negative` failed in that run on a case table that still held release 1.3's rows, and passed on the same databases after that table was rebuilt from the specification (ab2ec6d). The partition's stages of that build were made from an empty `build/` at ec6430a, whose partition inputs have the same content, and were reused, so the release is not one invocation from an empty `build/`. `signoff run --release` on the partition's databases gave SIGNOFF PASS (30 passed). It was not run on the top, whose open row fails it by definition. Release 1.3 stays signed off and buildable at ee9246c.
 
+**Antennas in the GDS: release 1.4's partition breaks the rule on three nets that sign-off's antenna check does not see.** `make antenna-gds-port` (a strict copy of the kit's antenna deck, written at run time, which counts the metal and the gates inside the SRAMs and counts a layer's metal against a gate until a diode or driver joins the gate's wires on that layer or below) on the partition GDS of release 1.4, rebuilt from an empty `build/` at 78945d8 in runs/043-antennas-in-the-gds.rst, reports three nets into the route SRAM (`route.route_table.memory`) at 238.0, 229.9 and 222.7 on Metal2 against 200, and three more at 219.6 (Metal2), 204.1 (Metal3) and 201.7 (Metal4), which are over 200 and within the 220 that the strict count allows. `signoff run --only antenna` on the same database passes. A flow that gives each SRAM input, each partition input and each gate behind one a diode before the global route was tried in runs/043, and its ECO stopped before a GDS was made, so the flow of this repository still lays the partition out as release 1.4 does and the faults stand. The top's GDS has not been checked this way. Both stand in `signoff/pending` as rows whose reason starts with `tool:`, with `make antenna-gds` as the project's own check in their place.
+
 Release 1.4 gates the clocks throughout and mends five defects at the ports:
 
 - Every register group that holds its value in some cycles is clocked through a `swf_clock_gate` on its load condition, except the classes of the specification's Clock gating section. `make clock-gating` on the final databases finds 3,375 of a partition's 4,199 registers (80.4%, 53.3% in release 1.3) and 3,420 of the top's 3,978 (86.0%, 59.1%) under one of 219 and 113 gates, and no register outside the table's classes. The rule, its review and the trials are in runs/038 to runs/041.
@@ -44,6 +46,7 @@ Figures below are from `make signoff` at 00a69ad (runs/042-release-1-4.rst), rel
 | registers under a clock gate | every register in a gate or a class of the specification's table | partition 3,375 of 4,199, top 3,420 of 3,978, 0 offenders | `make clock-gating` |
 | clock trunks on Metal4 and Metal5 at 0.40 um | none off the rule | partition 0 of 865, top 0 of 478 | `make trunks` |
 | DRC and LVS | no fault | none at either level | both sign-offs |
+| antennas in the GDS, with the metal and gates inside the SRAMs and partitions | no ratio over 200 (up to 220 may stand in the strict count) | partition of release 1.4: 3 nets over 220 (238.0, 229.9, 222.7 on Metal2, route SRAM), 3 between 200 and 220; top not run | `make antenna-gds-port` on the partition rebuilt at 78945d8 (runs/043); `signoff/pending` |
 | clock buffer fanout | at most 8 | at most 8 at both levels | both sign-offs |
 | placed cells, four partitions and the top | at most 133,000 | 124,701: 25,332 a partition, 23,373 at the top, filler and antenna diodes aside | `make cell-count CELL_STAGES=6_final` on the run's databases |
 | partition utilization at the start of placement | 53% (+-1.5) | 54.19% (core 1,650.24 x 1,164.24 um) | `make check-floorplan` |
@@ -96,7 +99,7 @@ The required tools are those of the machine image: Yosys with `read_slang`, Open
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off checks of lock, design, bench, mutants and coverage; the partition flow through detailed placement; the top's synthesis; `signoff run --early` on both levels; the floorplan and scan check, the scan shift of the partition, the four-state run, each with its negative case, and the test of `scripts/stitch_spef.py` |
+| `make ci` | the test command: sign-off checks of lock, design, bench, mutants and coverage; the partition flow through detailed placement; the top's synthesis; `signoff run --early` on both levels; the floorplan and scan check, the scan shift of the partition, the four-state run, each with its negative case, the test of `scripts/stitch_spef.py`, and the strict antenna check's negative case |
 | `make port-gds` | the partition flow to GDS: clock tree, the clock trunks drawn on Metal4 and Metal5 (`flow/trunks.tcl`), global and detailed route with antenna repair, fill, final database with its SPEF (checkpoints in `build/swf_port/`) |
 | `make top-gds` | the top flow to GDS with the routed partition's abstracts and its GDS merged, its trunks drawn as in the partition (checkpoints in `build/swf_top/`) |
 | `make top-abstract` | the partition's LEF and its Liberty views at slow, typical and fast, each written in an openroad session of its own |
@@ -109,6 +112,7 @@ The required tools are those of the machine image: Yosys with `read_slang`, Open
 | `make gating-estimate` | register power with data active and idle, and the saving of a gate for each ungated group, on a sign-off run's databases given as `MEASURE_BUILD` (runs/038) |
 | `make gate-slack` | worst enable setup and hold slack of every clock gate at slow and fast, with each gate's clock arrival against its registers' |
 | `make clock-gating`, `make clock-gating-negative` | every flip-flop of both final databases traced to a clock gate or the clock root against the specification's table of registers under no gate, and five damaged tables that must fail |
+| `make antenna-gds`, `make antenna-gds-negative` | each level's GDS through the kit's antenna deck, rewritten at run time into `build/antenna_gds/` so that a layer's metal counts against a gate until a diode or driver joins it on that layer or below, with the metal and gates inside the SRAMs and partitions (`scripts/antenna_gds.sh`, `scripts/antenna_gds.py`); fails on a metal ratio over 220, any via ratio item and any other rule's item, and lists ratios between 200 and 220. It stands in for sign-off's antenna check, which does not count the metal inside macros (`signoff/pending`). `make signoff` runs it beside the other checks. The negative case builds a small GDS (`tests/cases/antenna_gds_damage.py`) with a bare gate, one whose diode joins on Metal2 and one whose diode joins only through Metal3, and must report the first and the third |
 | `make clock-gate-table` | doc/clock_gates.rst, every gate with its registers and enable rate, from one run named in `CLOCK_GATE_TABLE_RUN` |
 | `make worst-paths`, `make worst-paths-negative` | the three worst setup paths at slow and the worst hold path at fast of each level and of the flat timing, from a run's reports, and a damaged copy that must fail |
 
