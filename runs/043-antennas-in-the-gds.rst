@@ -61,11 +61,12 @@ Trial: diodes before the partition's global route
 
 On the partition's stages of the build above up to the trunk stage, ``flow/global_route.tcl`` placed an ``sg13g2_antennanp`` beside each input pin (369, as before), beside each gate that an input pin drives (369), and beside each signal input of each SRAM, tied ones included and ``A_CLK`` left to the tree (1,221), in the first row beyond the SRAM's 20 um halo straight across from the pin, and then legalised. The SRAM's LEF gives up to 72 of the 200 on Metal2 behind one input pin (``A_ADDR[3]``, partial metal over gate area), which no wire outside can take back. Global route: setup +0.39 ns and hold +0.06 ns after the repairs (+0.30 and +0.06 in the build of release 1.4), no overflow. Detailed route: no antenna violation by ``check_antennas``, 986 s (783 s).
 
-The ECO did not finish, three times:
+The ECO did not finish in five runs:
 
 #. The ECO's strong buffer for slow nets failed with RSZ-3006: one of the 15 data nets over 0.9 ns on their extracted wires (6 in release 1.4's build), a scan-enable branch at 1.13 ns, has a clock gate's ``SCE`` among its far loads, and that pin is held.
 #. With held loads left on the driver's net, and then with the driver of such a net sized up to ``sg13g2_buf_16`` in place, the setup repair stopped with GRT-0703 (no route segment at a pin) on its first move for ``egress.tx_gate.gate/SCE`` (setup -0.071 ns).
-#. With such a net left to ``repair_design`` and not touched, the setup repair stopped with GRT-0703 again at the same endpoint, so the first two edits were not its cause. In release 1.4's build the same repair resized two gates at ``ingress.capture_gate.gate/SCE`` and ``egress.tx_gate.gate/SCE`` and ended at +0.026 ns.
+#. With such a net left to ``repair_design`` and not touched, the setup repair stopped with GRT-0703 again at the same endpoint, so the first two edits were not its cause.
+#. With the incremental route ended and started again between those buffers and the repair, so that their nets were routed before it, the setup repair stopped the same way. In release 1.4's build the same repair resized two gates at ``ingress.capture_gate.gate/SCE`` and ``egress.tx_gate.gate/SCE`` and ended at +0.026 ns.
 
 The cause of GRT-0703 was not found, and no GDS of this flow was made, so ``make antenna-gds`` was not run on it. The trial's flow is not part of the repository's flow; the partition and the top are laid out as in release 1.4.
 

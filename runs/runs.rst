@@ -485,7 +485,7 @@ One row for each run that decided something. Setup and hold are at the slow long
      - 124,701 placed cells; 122.68 mW
    * - 043-antennas-in-the-gds
      - swf_port
-     - release 1.4 rebuilt to GDS; a trial with diodes stopped in the ECO (GRT-0703)
+     - release 1.4 rebuilt to GDS; a trial with diodes stopped in the ECO in five runs (GRT-0703, RSZ-3006)
      - 
      - 
      - 
