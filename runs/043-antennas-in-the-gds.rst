@@ -68,6 +68,8 @@ The ECO did not finish in five runs:
 #. With such a net left to ``repair_design`` and not touched, the setup repair stopped with GRT-0703 again at the same endpoint, so the first two edits were not its cause.
 #. With the incremental route ended and started again between those buffers and the repair, so that their nets were routed before it, the setup repair stopped the same way. In release 1.4's build the same repair resized two gates at ``ingress.capture_gate.gate/SCE`` and ``egress.tx_gate.gate/SCE`` and ended at +0.026 ns.
 
+A sixth trial left out the diodes beside the gates behind input pins, to see whether they led to the ECO's stop, and ran again from the global route: its detailed route stopped with the partition input net ``xbi_data[52]`` over the antenna rule after four rounds of repair (``check_antennas``), so it did not reach the ECO.
+
 The cause of GRT-0703 was not found, and no GDS of this flow was made, so ``make antenna-gds`` was not run on it. The trial's flow is not part of the repository's flow; the partition and the top are laid out as in release 1.4.
 
 Not done
