@@ -165,9 +165,13 @@ dict for {name net} $slow_nets {
   } else {
     continue
   }
+  # A held load, such as a clock gate's enable, stays on the driver's net,
+  # since insert_buffer stops on it (RSZ-3006); repair_design sees the net
+  # again below.
   set far {}
   foreach load $loads {
     lassign $load pin iterm
+    if {[[$iterm getInst] isDoNotTouch]} continue
     lassign [[$iterm getInst] getLocation] lx ly
     if {abs($lx - $x) + abs($ly - $y) > 60 * $micron} {
       lappend far $pin
@@ -243,7 +247,11 @@ puts "eco: $antenna_buffers buffers on nets over the antenna rule"
 # like every other new cell.
 set gates [longlife_free_trunk_gates $trunks]
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -hold -setup_margin 0.0 -hold_margin 0.02
+# Buffers are not removed here: with diodes at the partition's inputs, their
+# loads and the SRAM inputs, the setup repair stopped with GRT-0703 (no
+# segment of the routing at the pin position) at its first endpoint, and it
+# ran through with -skip_buffer_removal on the same routed database.
+repair_timing -setup -hold -setup_margin 0.0 -hold_margin 0.02 -skip_buffer_removal
 repair_design -slew_margin 10 -cap_margin 10
 
 

@@ -8,24 +8,68 @@ set block [ord::get_db_block]
 read_corner_wire_rc
 
 # The top's wires reach the gates behind the input pins, and the abstract
-# carries no antenna area, so every input gets a diode beside its pin. An
-# input on a drawn trunk got its diode in the trunk stage.
+# carries no antenna area, so every input gets a diode beside its pin and
+# one beside each gate that the pin drives: a new route moves a long wire
+# from one net to another, and a diode on each keeps it within the rule
+# whichever it is. An input on a drawn trunk got its diode in the trunk stage.
+#
+# Each signal input of an SRAM, tied ones included, gets a diode too, in the
+# first row beyond the macro's halo straight across from the pin. The SRAM's
+# own wire and gates are not in its LEF: behind one address pin they take up
+# to 72 of the 200 on Metal2 (partial metal area over gate area of the LEF's
+# A_ADDR[3]), which the antenna check of the routed database does not see,
+# and the wire outside took three of the route SRAM's address nets to 223 to
+# 238 in the GDS of release 1.4. A_CLK is left to the clock tree.
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set core [$block getCoreArea]
-set count 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND} || [$bterm getIoType] ne "INPUT"} continue
-  if {[[$bterm getNet] isDoNotTouch]} continue
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$diode getWidth])}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$diode getHeight])}]
-  set inst [odb::dbInst_create $block $diode input_diode_$count]
-  [$inst findITerm A] connect [$bterm getNet]
+set diode_count [dict create input 0 load 0 sram 0]
+proc place_diode {kind net x y} {
+  global block diode core diode_count
+  set x [expr {min(max(round($x), [$core xMin]), [$core xMax] - [$diode getWidth])}]
+  set y [expr {min(max(round($y), [$core yMin]), [$core yMax] - [$diode getHeight])}]
+  set inst [odb::dbInst_create $block $diode ${kind}_diode_[dict get $diode_count $kind]]
+  [$inst findITerm A] connect $net
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  incr count
+  dict incr diode_count $kind
 }
-puts "$count input diodes"
+set micron [$block getDbUnitsPerMicron]
+set sram_halo [expr {round(20.0 * $micron)}]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND} || [$bterm getIoType] ne "INPUT"} continue
+  set net [$bterm getNet]
+  if {[$net isDoNotTouch]} continue
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  place_diode input $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    if {[[[$load getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
+    set box [[$load getInst] getBBox]
+    place_diode load $net [$box xMax] [$box yMin]
+  }
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set macro [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getIoType] ne "INPUT"} continue
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [[$iterm getMTerm] getName] eq "A_CLK"} continue
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    # the macro's edge nearest the pin
+    set edges [list \
+      [list [expr {$y - [$macro yMin]}] $x [expr {[$macro yMin] - $sram_halo - [$diode getHeight]}]] \
+      [list [expr {[$macro yMax] - $y}] $x [expr {[$macro yMax] + $sram_halo}]] \
+      [list [expr {$x - [$macro xMin]}] [expr {[$macro xMin] - $sram_halo - [$diode getWidth]}] $y] \
+      [list [expr {[$macro xMax] - $x}] [expr {[$macro xMax] + $sram_halo}] $y]]
+    lassign [lindex [lsort -integer -index 0 $edges] 0] distance x y
+    place_diode sram $net $x $y
+  }
+}
+puts "diodes: [dict get $diode_count input] at input pins, [dict get $diode_count load] beside their loads,\
+  [dict get $diode_count sram] at SRAM inputs"
 global_connect
 detailed_placement
 check_placement
