@@ -19,10 +19,12 @@ read_corner_wire_rc
 # to 72 of the 200 on Metal2 (partial metal area over gate area of the LEF's
 # A_ADDR[3]), which the antenna check of the routed database does not see,
 # and the wire outside took three of the route SRAM's address nets to 223 to
-# 238 in the GDS of release 1.4. A_CLK is left to the clock tree.
+# 238 in the GDS of release 1.4. A_CLK is left to the clock tree. Each gate
+# that an SRAM drives gets one beside it, since the driver's diffusion counts
+# only from the metal that joins it inside the SRAM.
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set core [$block getCoreArea]
-set diode_count [dict create input 0 load 0 sram 0]
+set diode_count [dict create input 0 load 0 sram 0 sram_load 0]
 proc place_diode {kind net x y} {
   global block diode core diode_count
   set x [expr {min(max(round($x), [$core xMin]), [$core xMax] - [$diode getWidth])}]
@@ -53,8 +55,17 @@ foreach inst [$block getInsts] {
   set macro [$inst getBBox]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [[$iterm getMTerm] getIoType] ne "INPUT"} continue
-    if {[$net getSigType] in {POWER GROUND CLOCK} || [[$iterm getMTerm] getName] eq "A_CLK"} continue
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      foreach load [$net getITerms] {
+        set master [[$load getInst] getMaster]
+        if {![$load isInputSignal] || [$master isBlock] || [$master getName] eq "sg13g2_antennanp"} continue
+        set box [[$load getInst] getBBox]
+        place_diode sram_load $net [$box xMax] [$box yMin]
+      }
+      continue
+    }
+    if {[[$iterm getMTerm] getIoType] ne "INPUT" || [[$iterm getMTerm] getName] eq "A_CLK"} continue
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -69,7 +80,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "diodes: [dict get $diode_count input] at input pins, [dict get $diode_count load] beside their loads,\
-  [dict get $diode_count sram] at SRAM inputs"
+  [dict get $diode_count sram] at SRAM inputs, [dict get $diode_count sram_load] beside the gates that SRAMs drive"
 global_connect
 detailed_placement
 check_placement
