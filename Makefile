@@ -466,7 +466,7 @@ signoff:
 	for check in $(SIGNOFF_BENCH_CHECKS); do tail -1 $(SIGNOFF_OUT)/$$check.log; done; \
 	failed="$$failed `cat $(SIGNOFF_OUT)/bench_failed 2>/dev/null`"; \
 	while [ ! -e $(SIGNOFF_OUT)/antenna-gds-port.done ] || [ ! -e $(SIGNOFF_OUT)/antenna-gds-top.done ]; do sleep 30; done; \
-	tail -1 $(SIGNOFF_OUT)/antenna-gds-port.log $(SIGNOFF_OUT)/antenna-gds-top.log; \
+	grep -h '^antenna-gds:' $(SIGNOFF_OUT)/antenna-gds-port.log $(SIGNOFF_OUT)/antenna-gds-top.log; \
 	failed="$$failed `cat $(SIGNOFF_OUT)/antenna_failed 2>/dev/null`"; \
 	if [ -n "`echo $$failed`" ]; then echo "signoff: failed:" $$failed; exit 1; fi
 	@echo "signoff: every level and script passed"

@@ -70,7 +70,7 @@ The ECO did not finish in five runs:
 
 A sixth trial left out the diodes beside the gates behind input pins, to see whether they led to the ECO's stop, and ran again from the global route: its detailed route stopped with the partition input net ``xbi_data[52]`` over the antenna rule after four rounds of repair (``check_antennas``), so it did not reach the ECO.
 
-The cause of GRT-0703 was not found, and no GDS of this flow was made, so ``make antenna-gds`` was not run on it. The trial's flow is not part of the repository's flow; the partition and the top are laid out as in release 1.4.
+No GDS of this flow was made in this record's runs, so ``make antenna-gds`` was not run on it, and the repository's flow of that time laid the partition and the top out as release 1.4 does. runs/044-release-1-5.rst gives the causes of both ECO stops and the flow that followed.
 
 Not done
 --------

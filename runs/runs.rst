@@ -492,3 +492,12 @@ One row for each run that decided something. Setup and hold are at the slow long
      - 0 (trial global route)
      - 3 nets over 220 in the strict antenna check of release 1.4's GDS
      - 
+   * - 044-release-1-5
+     - both levels and flat, make signoff at 8ab0dfa in a clean clone from an empty build/
+     - partition SIGNOFF PASS (28 passed); top SIGNOFF OPEN (28 passed, gatesim of the synthesized netlist from one random start, in signoff/pending); flat timing passed; strict GDS antenna check: none over 220 at either level
+     - +0.171 (partition), +0.755 (top), +0.131 (flat)
+     - 0
+     - +0.063 (partition, fast), +0.101 (top), +0.047 (flat, fast)
+     - 0
+     - 0 routing violations, layout DRC clean
+     - 124,935 placed cells; 123.10 mW

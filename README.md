@@ -4,51 +4,52 @@ Sablefish-SWF is the Serial RapidIO switch fabric of a four-port base-station pa
 
 ![routed top](doc/images/swf_top_routed.png)
 
-The routed top of `make signoff` at 00a69ad (runs/042-release-1-4.rst), release 1.4, 3,992 x 2,495 um: the four partitions, mirrored so that their crossbar edges face the spine, with the crossbar, arbiters and registers in the spine and the south strip. The picture is made by `make top-layout-image` (`flow/layout_image.py`), and `doc/images/swf_port_routed.png` is the same script at 825 x 590 on the partition's GDS of that run.
+The routed top of `make signoff` at 8ab0dfa (runs/044-release-1-5.rst), release 1.5, 3,992 x 2,495 um: the four partitions, mirrored so that their crossbar edges face the spine, with the crossbar, arbiters and registers in the spine and the south strip. The picture is made by `make top-layout-image` (`flow/layout_image.py`), and `doc/images/swf_port_routed.png` is the same script at 825 x 590 on the partition's GDS of that run.
 
 ## Status
 
-**Release 1.4 is not signed off: the top's gate-level simulation of its synthesized netlist fails from one random start.** `make signoff THREADS=11` at 00a69ad in a clean clone with an empty `HOME` (runs/042-release-1-4.rst) gave **SIGNOFF PASS swf_port** (29 passed) and **SIGNOFF FAIL swf_top** (29 passed; failed: gatesim) with `--record`. In the top's gate-level check, 11 of the 12 runs on the synthesized netlist fail from the second random start (a forwarded count of 1 after reset in `test=registers`, a first packet with ackID 16 in `test=random`), while the first random start, all ones and every run on the final netlist pass. Its cause was not found, and it stands in `signoff/pending`. Every other check of both levels passed, and so did flat timing, the floorplan check, scan shift on both final databases, the trunk reports, `make clock-gating` and the bench's own checks. `make clock-gating-negative` failed in that run on a case table that still held release 1.3's rows, and passed on the same databases after that table was rebuilt from the specification (ab2ec6d). The partition's stages of that build were made from an empty `build/` at ec6430a, whose partition inputs have the same content, and were reused, so the release is not one invocation from an empty `build/`. `signoff run --release` on the partition's databases gave SIGNOFF PASS (30 passed). It was not run on the top, whose open row fails it by definition. Release 1.3 stays signed off and buildable at ee9246c.
+**Release 1.5 is not signed off: the top's gate-level simulation of its synthesized netlist fails from one random start, as in release 1.4.** `make signoff THREADS=11` at 8ab0dfa in one clean clone with an empty `build/` and an empty `HOME` (runs/044-release-1-5.rst) gave **SIGNOFF PASS swf_port** (28 passed) and **SIGNOFF OPEN swf_top** (28 passed; open: gatesim) with `--record`. In the top's gate-level check, 11 of the 12 runs on the synthesized netlist fail from the second random start (a forwarded count of 1 after reset in `test=registers`, a first packet with ackID 16 in `test=random`), while the first random start, all ones and every run on the final netlist pass. Its cause was not found, and it stands in `signoff/pending`. Every other check of both levels passed, and so did flat timing, the floorplan check, scan shift on both final databases, the trunk reports, `make clock-gating` with its negative case, the bench's own checks and the strict antenna check of both GDS files. In that clone, which lay outside the project's folder, the lock check had nothing to compare; `signoff run --release` on the partition's databases from a clone inside it is given in runs/044. Release 1.4 stays buildable at 00a69ad.
 
-**Antennas in the GDS: release 1.4's partition breaks the rule on three nets that sign-off's antenna check does not see.** `make antenna-gds-port` (a strict copy of the kit's antenna deck, written at run time, which counts the metal and the gates inside the SRAMs and counts a layer's metal against a gate until a diode or driver joins the gate's wires on that layer or below) on the partition GDS of release 1.4, rebuilt from an empty `build/` at 78945d8 in runs/043-antennas-in-the-gds.rst, reports three nets into the route SRAM (`route.route_table.memory`) at 238.0, 229.9 and 222.7 on Metal2 against 200, and three more at 219.6 (Metal2), 204.1 (Metal3) and 201.7 (Metal4), which are over 200 and within the 220 that the strict count allows. `signoff run --only antenna` on the same database passes. A flow that gives each SRAM input, each partition input and each gate behind one a diode before the global route was tried in runs/043, and its ECO stopped before a GDS was made, so the flow of this repository still lays the partition out as release 1.4 does and the faults stand. The top's GDS has not been checked this way. Both stand in `signoff/pending` as rows whose reason starts with `tool:`, with `make antenna-gds` as the project's own check in their place.
+**Antennas in the GDS.** `make antenna-gds` runs a strict copy of the kit's antenna deck, written at run time, which counts the metal and the gates inside the SRAMs and partitions and counts a layer's metal against a gate until a diode or driver joins the gate's wires on that layer or below. On release 1.4's partition, rebuilt from an empty `build/` at 78945d8 (runs/043-antennas-in-the-gds.rst) and again at 310cfa2 (runs/044), it reports three nets into the route SRAM at 238.0, 229.9 and 222.7 on Metal2 against 200, which `signoff run --only antenna` passes on the same database. Release 1.5's partition flow puts a diode beside each partition input, each gate behind one, each SRAM signal input and each gate that an SRAM drives before the global route, and its ECO removes no buffers. On release 1.5's GDS the check finds no ratio over 220 at either level; one partition gate stands at 200.0 on Metal2 and one at 214.8 on Metal3 in the top's count (a hold buffer's input on the partition input `xbi_data[36]`), both within the 220 that the strict count allows. Sign-off's antenna check cannot see these nets, so both levels keep a row in `signoff/pending` whose reason starts with `tool:`, with `make antenna-gds` as the project's own check in its place.
 
-Release 1.4 gates the clocks throughout and mends five defects at the ports:
+Release 1.5 keeps the RTL, testbench and constraints of release 1.4, which gates the clocks throughout and mends five defects at the ports:
 
 - Every register group that holds its value in some cycles is clocked through a `swf_clock_gate` on its load condition, except the classes of the specification's Clock gating section. `make clock-gating` on the final databases finds 3,375 of a partition's 4,199 registers (80.4%, 53.3% in release 1.3) and 3,420 of the top's 3,978 (86.0%, 59.1%) under one of 219 and 113 gates, and no register outside the table's classes. The rule, its review and the trials are in runs/038 to runs/041.
 - An unroutable packet that ends aborted before its route result is counted as dropped. The responder's request competes for an egress only under the room that an ingress request sees, so a freed slot goes by priority and round-robin order. Maintenance packets are laid out as RapidIO lays them out, with the payload in bytes 10 to 17 and lengths of 10 and 18 bytes. `SWITCH_PORT_INFO` gives the port of a maintenance read in bits 7:0. The APB bridge's read result has no reset, so a core reset never changes it while the APB side may load it. Each mend has a test in the testbench that failed on the RTL before it (runs/042). The testbench is the project's own from this release on, and the limits stay locked.
 - The Interface and partition chapters state nine behaviours that a reader had to guess.
-- In the flow, a partition's trunk cells leave the Metal4 straps for a cell within 60 um, the top's buffers ahead of its spine roots sit between the die centre and their trees, the top is placed at a density of 0.50, and the ECO buffers a net that the top drives and that stays over the antenna rule beside its pin. These took the skew over both levels at the top's clock tree stage from 0.889 to 0.584 ns and let the mended top route without overflow (runs/042).
+- In the flow of release 1.5, the partition's diodes at its inputs, at the gates behind them, at each SRAM signal input and at each gate that an SRAM drives (369, 369, 1,221 and 272), and an ECO that leaves a held load on a slow net's driver and removes no buffers (runs/044).
+- In the flow of release 1.4, a partition's trunk cells leave the Metal4 straps for a cell within 60 um, the top's buffers ahead of its spine roots sit between the die centre and their trees, the top is placed at a density of 0.50, and the ECO buffers a net that the top drives and that stays over the antenna rule beside its pin. These took the skew over both levels at the top's clock tree stage from 0.889 to 0.584 ns and let the mended top route without overflow (runs/042).
 
-The four partitions and the top place **124,701 cells** (target at most 133,000, 131,527 in release 1.3), and the top with its partitions draws **122.68 mW** at typical on the workload (target at most 137.4 mW, 152.63 mW in release 1.3), a partition **26.95 mW** (target at most 29.8 mW, 33.09 mW). The estimate with the SRAM enables as driven (runs/033) was not made for release 1.4. It gave 36.70 mW for the gated partition of runs/041.
+The four partitions and the top place **124,935 cells** (target at most 133,000; 124,701 in release 1.4, 131,527 in release 1.3), antenna diodes aside, and the top with its partitions draws **123.10 mW** at typical on the workload (target at most 137.4 mW; 122.68 mW in release 1.4), a partition **26.99 mW** (target at most 29.8 mW; 26.95 mW). The estimate with the SRAM enables as driven (runs/033) was not made for releases 1.4 and 1.5. It gave 36.70 mW for the gated partition of runs/041.
 
-Margins given away against release 1.3: the partition's setup slack went from +0.438 to +0.310 ns and its hold from +0.045 to +0.009 ns at fast. Flat hold at fast went from +0.034 to +0.003 ns, and the flat skew from 0.477 to 0.534 ns at slow, while flat setup at slow rose from +0.150 to +0.271 ns. The flat insertion delay grew from 3.515 to 4.095 ns at slow (limit 5.1), because each gate adds a stage to its branch.
+Margins given away against release 1.4: the partition's setup slack went from +0.310 to +0.171 ns, the flat setup at slow from +0.271 to +0.131 ns and the top's from +0.860 to +0.755 ns, and the partition's worst SRAM input slew from 0.576 to 0.5895 ns against its limit of 0.5952 ns. The partition's hold at fast went from +0.009 to +0.063 ns and the flat hold at fast from +0.003 to +0.047 ns. Against release 1.3, the flat insertion delay grew from 3.515 to 4.070 ns at slow (limit 5.1), because each clock gate adds a stage to its branch.
 
-Open: the top's gate-level runs above. Of the mutants, the survivors of the specification's table stay, with one new one in the partition (`swf_egress_free.sv` line 42, a choice among free slots that no port shows). In the test of the first defect, the aborts behind a busy ingress did not reproduce the lost count on the old RTL (0 of 8 trials with an abort, 2 of 4 with an early `sop`). The sign-off power command still evaluates the SRAM Liberty's energies as if the three enables were independent (runs/033). The trunks have no coupling to signal wires at global route.
+Open: the top's gate-level runs above; a hold buffer that the repair puts behind an input pin after the diodes are placed has no diode of its own at its input (the top's 214.8 above); the cause of the incremental router's stop on buffer removal (GRT-0703, runs/044). Of the mutants, the survivors of the specification's table stay, with one new one in the partition (`swf_egress_free.sv` line 42, a choice among free slots that no port shows). In the test of the first defect, the aborts behind a busy ingress did not reproduce the lost count on the old RTL (0 of 8 trials with an abort, 2 of 4 with an early `sop`). The sign-off power command still evaluates the SRAM Liberty's energies as if the three enables were independent (runs/033). The trunks have no coupling to signal wires at global route.
 
 The workload figure depends on the traffic seed and the measurement window. Over the 4,000 cycles of the sign-off run, 2 of 44 seeds of the bench's generator (`+seed=1` to `44` of `test=workload`) give under 5.0 Gb/s on the slowest port, because now and then a port's packets run out in all four ingress buffers while these hold packets for ports whose egress buffers are full. Over 400,000 cycles every one of the 44 seeds gives 5.023 Gb/s or more (release 1.0's RTL, runs/017-workload-seeds.rst), and `make workload-seeds` holds seeds 1 to 20 to 5.0 Gb/s over that window in every `make signoff`. A stale ack from before a core reset alone can still free a packet and synchronise an egress falsely (review row R19). This rests on the link layer, which must discard such acks, and `test=core_reset` shows both the rule kept and, with `+stale_ack_passed`, the packet lost (runs/023-replay-bound-stale-ack.rst). The link partner must resend its highest priority first after a retry (R18), and the bench's link model does so in every run.
 
-Figures below are from `make signoff` at 00a69ad (runs/042-release-1-4.rst), release 1.4, unless the row names another run.
+Figures below are from `make signoff` at 8ab0dfa (runs/044-release-1-5.rst), release 1.5, unless the row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | lowest egress rate, workload | at least 5.0 Gb/s | 5.219 Gb/s | sign-off bench run, `test=workload` |
-| lowest egress rate, workload, seeds 1 to 44 over 400,000 cycles | at least 5.0 Gb/s | 5.023 Gb/s (seed 30), mean 5.103, on release 1.0's RTL; seeds 1 to 20 pass in `make signoff` at 00a69ad | runs/017-workload-seeds.rst; `make workload-seeds` |
+| lowest egress rate, workload, seeds 1 to 44 over 400,000 cycles | at least 5.0 Gb/s | 5.023 Gb/s (seed 30), mean 5.103, on release 1.0's RTL; seeds 1 to 20 pass in `make signoff` at 8ab0dfa | runs/017-workload-seeds.rst; `make workload-seeds` |
 | lowest egress rate, 1- and 2-word packets | at least 5.0 Gb/s | 5.016 Gb/s | sign-off bench run, `test=short` |
 | cut-through latency, idle fabric | at most 20 cycles | 13 cycles | sign-off bench run, `test=cut_through` |
-| partition setup and hold slack, every corner and mode, extracted | not negative | +0.310 ns setup at slow, +0.009 ns hold at fast | partition sign-off |
-| top setup and hold slack, every corner and mode, extracted | not negative | +0.860 ns setup, +0.104 ns hold, on the partition views (estimate at the partition boundary) | top sign-off |
-| flat setup and hold slack, both levels' netlists and extractions | not negative | setup +0.271 ns at slow; hold +0.115 ns at slow, +0.003 ns at fast | `make flat-timing` |
-| flat insertion delay from `clk` | at most 5.1 ns | 4.095 ns at slow, 1.671 ns at fast | `make flat-timing` |
-| flat skew over every clock sink of both levels, SRAM clock pins included | at most 0.7 ns | 0.534 ns at slow, 0.195 ns at fast, over 20,704 sinks | `make flat-timing` |
-| slew, data and clock nets, every corner | at most 1.0 and 0.45 ns | worst 0.871 ns at `place8993/A` against 1.000 ns at the top, SRAM inputs within their own limit in the partition (0.576 ns at `ingress.array_low.memory/A_DIN[48]` against 0.595 ns) | both sign-offs |
-| static IR drop, each level | at most 1.5%, 3% in sum | partition 0.122%, top 0.067%, 0.189% in sum | both sign-offs |
-| power, typical corner, workload activity | top with its partitions at most 137.4 mW, partition at most 29.8 mW (10% below release 1.3) | partition 26.95 mW, top 122.68 mW with its four partitions | both sign-offs |
+| partition setup and hold slack, every corner and mode, extracted | not negative | +0.171 ns setup at slow, +0.063 ns hold at fast | partition sign-off |
+| top setup and hold slack, every corner and mode, extracted | not negative | +0.755 ns setup, +0.101 ns hold, on the partition views (estimate at the partition boundary) | top sign-off |
+| flat setup and hold slack, both levels' netlists and extractions | not negative | setup +0.131 ns at slow; hold +0.119 ns at slow, +0.047 ns at fast | `make flat-timing` |
+| flat insertion delay from `clk` | at most 5.1 ns | 4.070 ns at slow, 1.672 ns at fast | `make flat-timing` |
+| flat skew over every clock sink of both levels, SRAM clock pins included | at most 0.7 ns | 0.512 ns at slow, 0.200 ns at fast, over 20,704 sinks | `make flat-timing` |
+| slew, data and clock nets, every corner | at most 1.0 and 0.45 ns | worst 0.947 ns at `place9130/A` against 1.000 ns at the top, SRAM inputs within their own limit in the partition (0.5895 ns at `ingress.array_low.memory/A_ADDR[6]` against 0.5952 ns) | both sign-offs |
+| static IR drop, each level | at most 1.5%, 3% in sum | partition 0.117%, top 0.068%, 0.185% in sum | both sign-offs |
+| power, typical corner, workload activity | top with its partitions at most 137.4 mW, partition at most 29.8 mW (10% below release 1.3) | partition 26.99 mW, top 123.10 mW with its four partitions | both sign-offs |
 | registers under a clock gate | every register in a gate or a class of the specification's table | partition 3,375 of 4,199, top 3,420 of 3,978, 0 offenders | `make clock-gating` |
-| clock trunks on Metal4 and Metal5 at 0.40 um | none off the rule | partition 0 of 865, top 0 of 478 | `make trunks` |
+| clock trunks on Metal4 and Metal5 at 0.40 um | none off the rule | partition 0 of 865, top 0 of 486 | `make trunks` |
 | DRC and LVS | no fault | none at either level | both sign-offs |
-| antennas in the GDS, with the metal and gates inside the SRAMs and partitions | no ratio over 200 (up to 220 may stand in the strict count) | partition of release 1.4: 3 nets over 220 (238.0, 229.9, 222.7 on Metal2, route SRAM), 3 between 200 and 220; top not run | `make antenna-gds-port` on the partition rebuilt at 78945d8 (runs/043); `signoff/pending` |
+| antennas in the GDS, with the metal and gates inside the SRAMs and partitions | no ratio over 200 (up to 220 may stand in the strict count) | none over 220 at either level; partition one gate at 200.0 (Metal2), top one gate at 214.8 (Metal3); release 1.4's partition, rebuilt at 78945d8 and at 310cfa2: 3 nets over 220 (238.0, 229.9, 222.7 on Metal2, route SRAM) | `make antenna-gds` in the run (runs/044); runs/043; `signoff/pending` |
 | clock buffer fanout | at most 8 | at most 8 at both levels | both sign-offs |
-| placed cells, four partitions and the top | at most 133,000 | 124,701: 25,332 a partition, 23,373 at the top, filler and antenna diodes aside | `make cell-count CELL_STAGES=6_final` on the run's databases |
+| placed cells, four partitions and the top | at most 133,000 | 124,935: 25,343 a partition, 23,563 at the top, filler and antenna diodes aside | `make cell-count CELL_STAGES=6_final` on the run's databases |
 | partition utilization at the start of placement | 53% (+-1.5) | 54.19% (core 1,650.24 x 1,164.24 um) | `make check-floorplan` |
 | die | 1.6:1 | partition 1,659.84 x 1,171.80 um; top 3,991.68 x 2,494.80 um, 1.6000, spine 612 um | `make check-floorplan` |
 | mutants caught, all modules and control logic | at least 85% and 70% | top 93.3% and 80.0%; partition 86.7% and 95.0% (survivors in the specification) | both sign-offs |
@@ -56,22 +57,29 @@ Figures below are from `make signoff` at 00a69ad (runs/042-release-1-4.rst), rel
 | gate-level simulation, every run from three random starts and all ones | every run passes | partition every run; top every run on the final netlist, 11 of 12 runs of the synthesized netlist fail from the second random start | both sign-offs; `signoff/pending` |
 | no control output unknown after reset | none | none in 598 cycles | `make xcheck` |
 
-| figure | release 1.3 (runs/037, ee9246c) | release 1.4 (runs/042, 00a69ad) |
+| figure | release 1.4 (runs/042, 00a69ad) | release 1.5 (runs/044, 8ab0dfa) |
 |---|---|---|
-| placed cells, four partitions and the top | 131,527 | 124,701 |
-| placed cells, partition and top | 26,881 and 24,003 | 25,332 and 23,373 |
-| registers under a gate, partition and top | 53.3% and 59.1% | 80.4% and 86.0% |
-| power of the top with its partitions (mW) | 152.63 | 122.68 |
-| power of a partition (mW); its clock network; its registers | 33.09; 6.03; 12.71 | 26.95; 5.29; 8.16 |
-| power of the top's own cells (mW) | 20.26 | 14.87 |
-| setup and hold slack, partition (ns) | +0.438, +0.045 | +0.310, +0.009 |
-| setup and hold slack, top (ns) | +0.403, +0.102 | +0.860, +0.104 |
-| flat skew at slow and fast (ns) | 0.477, 0.203 | 0.534, 0.195 |
-| flat insertion delay at slow (ns) | 3.515 | 4.095 |
-| flat setup at slow, hold at fast (ns) | +0.150, +0.034 | +0.271, +0.003 |
-| clock trunks, partition and top | 486 and 289 | 865 and 478 |
-| IR drop, partition and top | 0.117%, 0.536% | 0.122%, 0.067% |
-| die of the top (um) | 4,052.16 x 2,532.60 | 3,991.68 x 2,494.80 |
+| GDS antennas over 220 in the strict count, partition and top | 3 (partition rebuilt, runs/043 and runs/044); top not run | 0 and 0 |
+| GDS antennas over 200 and within 220, partition and top | 3; top not run | 1 and 2 |
+| antenna diodes, partition and top | not counted | 2,380 and 3,274 |
+| placed cells, four partitions and the top | 124,701 | 124,935 |
+| placed cells, partition and top | 25,332 and 23,373 | 25,343 and 23,563 |
+| registers under a gate, partition and top | 80.4% and 86.0% | 80.4% and 86.0% |
+| power of the top with its partitions (mW) | 122.68 | 123.10 |
+| power of a partition (mW); its clock network; its registers | 26.95; 5.29; 8.16 | 26.99; 5.29; 8.16 |
+| power of the top's own cells (mW) | 14.87 | 15.13 |
+| setup and hold slack, partition (ns) | +0.310, +0.009 | +0.171, +0.063 |
+| setup and hold slack, top (ns) | +0.860, +0.104 | +0.755, +0.101 |
+| flat skew at slow and fast (ns) | 0.534, 0.195 | 0.512, 0.200 |
+| flat insertion delay at slow (ns) | 4.095 | 4.070 |
+| flat setup at slow, hold at fast (ns) | +0.271, +0.003 | +0.131, +0.047 |
+| worst SRAM input slew, partition (ns, at most 0.5952) | 0.576 | 0.5895 |
+| clock trunks, partition and top | 865 and 478 | 865 and 486 |
+| IR drop, partition and top | 0.122%, 0.067% | 0.117%, 0.068% |
+
+## Release 1.5
+
+Release 1.5 is the RTL, testbench, constraints, flow and documents of this repository at 8ab0dfa, with the views that `make handoff` writes from the databases of `make signoff` at that commit (runs/044-release-1-5.rst, doc/integration.rst). It differs from release 1.4 in the partition's flow only: diodes before the global route beside each partition input, each gate behind one, each SRAM signal input and each gate that an SRAM drives, and an ECO that leaves a held load on a slow net's driver and removes no buffers. Its GDS has no antenna ratio over 220 at either level in the strict count of `make antenna-gds`. The partition gives SIGNOFF PASS. The top gives SIGNOFF OPEN on its gate-level runs from one random start of its synthesized netlist, which `signoff/pending` lists with the `tool:` rows of the antenna check, and the Status section gives every other result. The figures at the partition boundary that rest on the partition's views are estimates; flat timing covers them.
 
 ## Release 1.4
 
