@@ -56,7 +56,7 @@ Results
 
 - **SIGNOFF PASS swf_port, 28 passed**: setup +0.171 ns at slow, hold +0.063 ns at fast; 26.99 mW at typical on the workload (clock network 5.29, registers 8.16, logic 3.33, SRAMs 10.21 mW); IR drop 0.117%; worst slew 0.5895 ns at ``ingress.array_low.memory/A_ADDR[6]`` against 0.5952 ns; mutants 86.7% and control 95.0%; lines and branches 100.0%. The lock check had nothing to compare in the clone, which lay outside the project's folder.
 - **SIGNOFF OPEN swf_top, 28 passed, open: gatesim**: setup +0.755 ns, hold +0.101 ns on the partition views; 123.10 mW with its four partitions; IR drop 0.068%; worst slew 0.947 ns at ``place9130/A`` against 1.0 ns; mutants 93.3% and control 80.0%; lines 99.88%, branches 99.30%. The gate-level runs of the synthesized netlist fail 11 of 12 from the second random start with the lines of release 1.4 (``apb read 0x080c (port 0 counter 3): 0x00000001, expected 0x00000000``, ``carries ackID 16, expected 0``); the RTL and the top's synthesis are unchanged, and the row stays in ``signoff/pending``.
-- ``signoff run signoff/swf_port.toml --release`` on the same databases from a clone of 8ab0dfa inside the project's folder: lock passed, and the record check failed on the cell area against release 1.4's figures (493,297 against 483,006 um2, within 9,660), since ``runs/signoff.csv`` of that commit held release 1.4's figures. It was run again once this run's figures were committed (see below).
+- ``signoff run signoff/swf_port.toml --release`` on the same databases from a clone of 8ab0dfa inside the project's folder: lock passed, and the record check failed on the cell area against release 1.4's figures (493,297 against 483,006 um2, within 9,660), since ``runs/signoff.csv`` of that commit held release 1.4's figures. Run again from a clone of 0314142, which holds this run's figures and whose partition inputs are those of 8ab0dfa, on the same databases: **SIGNOFF PASS swf_port, 30 passed** (lock and record among them).
 - ``make flat-timing`` over 20,704 sinks, slow: skew 0.512 ns, insertion 4.070 ns, setup +0.131 ns, hold +0.119 ns; fast: skew 0.200 ns, insertion 1.672 ns, hold +0.047 ns.
 - ``make trunks``: partition 865 trunks and top 486, none off the rule.
 - ``make clock-gating``: partition 3,375 of 4,199 registers under a gate, top 3,420 of 3,978, 0 offenders; ``make clock-gating-negative`` passed.

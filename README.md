@@ -8,7 +8,7 @@ The routed top of `make signoff` at 8ab0dfa (runs/044-release-1-5.rst), release 
 
 ## Status
 
-**Release 1.5 is not signed off: the top's gate-level simulation of its synthesized netlist fails from one random start, as in release 1.4.** `make signoff THREADS=11` at 8ab0dfa in one clean clone with an empty `build/` and an empty `HOME` (runs/044-release-1-5.rst) gave **SIGNOFF PASS swf_port** (28 passed) and **SIGNOFF OPEN swf_top** (28 passed; open: gatesim) with `--record`. In the top's gate-level check, 11 of the 12 runs on the synthesized netlist fail from the second random start (a forwarded count of 1 after reset in `test=registers`, a first packet with ackID 16 in `test=random`), while the first random start, all ones and every run on the final netlist pass. Its cause was not found, and it stands in `signoff/pending`. Every other check of both levels passed, and so did flat timing, the floorplan check, scan shift on both final databases, the trunk reports, `make clock-gating` with its negative case, the bench's own checks and the strict antenna check of both GDS files. In that clone, which lay outside the project's folder, the lock check had nothing to compare; `signoff run --release` on the partition's databases from a clone inside it is given in runs/044. Release 1.4 stays buildable at 00a69ad.
+**Release 1.5 is not signed off: the top's gate-level simulation of its synthesized netlist fails from one random start, as in release 1.4.** `make signoff THREADS=11` at 8ab0dfa in one clean clone with an empty `build/` and an empty `HOME` (runs/044-release-1-5.rst) gave **SIGNOFF PASS swf_port** (28 passed) and **SIGNOFF OPEN swf_top** (28 passed; open: gatesim) with `--record`. In the top's gate-level check, 11 of the 12 runs on the synthesized netlist fail from the second random start (a forwarded count of 1 after reset in `test=registers`, a first packet with ackID 16 in `test=random`), while the first random start, all ones and every run on the final netlist pass. Its cause was not found, and it stands in `signoff/pending`. Every other check of both levels passed, and so did flat timing, the floorplan check, scan shift on both final databases, the trunk reports, `make clock-gating` with its negative case, the bench's own checks and the strict antenna check of both GDS files. In that clone, which lay outside the project's folder, the lock check had nothing to compare; `signoff run --release` on the partition's databases, from a clone of 0314142 inside it whose partition inputs are those of 8ab0dfa, gave SIGNOFF PASS (30 passed, lock and record among them). It was not run on the top, whose open row fails it by definition. Release 1.4 stays buildable at 00a69ad.
 
 **Antennas in the GDS.** `make antenna-gds` runs a strict copy of the kit's antenna deck, written at run time, which counts the metal and the gates inside the SRAMs and partitions and counts a layer's metal against a gate until a diode or driver joins the gate's wires on that layer or below. On release 1.4's partition, rebuilt from an empty `build/` at 78945d8 (runs/043-antennas-in-the-gds.rst) and again at 310cfa2 (runs/044), it reports three nets into the route SRAM at 238.0, 229.9 and 222.7 on Metal2 against 200, which `signoff run --only antenna` passes on the same database. Release 1.5's partition flow puts a diode beside each partition input, each gate behind one, each SRAM signal input and each gate that an SRAM drives before the global route, and its ECO removes no buffers. On release 1.5's GDS the check finds no ratio over 220 at either level; one partition gate stands at 200.0 on Metal2 and one at 214.8 on Metal3 in the top's count (a hold buffer's input on the partition input `xbi_data[36]`), both within the 220 that the strict count allows. Sign-off's antenna check cannot see these nets, so both levels keep a row in `signoff/pending` whose reason starts with `tool:`, with `make antenna-gds` as the project's own check in its place.
 
@@ -79,7 +79,7 @@ Figures below are from `make signoff` at 8ab0dfa (runs/044-release-1-5.rst), rel
 
 ## Release 1.5
 
-Release 1.5 is the RTL, testbench, constraints, flow and documents of this repository at 8ab0dfa, with the views that `make handoff` writes from the databases of `make signoff` at that commit (runs/044-release-1-5.rst, doc/integration.rst). It differs from release 1.4 in the partition's flow only: diodes before the global route beside each partition input, each gate behind one, each SRAM signal input and each gate that an SRAM drives, and an ECO that leaves a held load on a slow net's driver and removes no buffers. Its GDS has no antenna ratio over 220 at either level in the strict count of `make antenna-gds`. The partition gives SIGNOFF PASS. The top gives SIGNOFF OPEN on its gate-level runs from one random start of its synthesized netlist, which `signoff/pending` lists with the `tool:` rows of the antenna check, and the Status section gives every other result. The figures at the partition boundary that rest on the partition's views are estimates; flat timing covers them.
+Release 1.5 is the RTL, testbench, constraints, flow and documents of this repository at 8ab0dfa, with the views that `make handoff` writes from the databases of `make signoff` at that commit (runs/044-release-1-5.rst, doc/integration.rst). It differs from release 1.4 in the partition's flow only: diodes before the global route beside each partition input, each gate behind one, each SRAM signal input and each gate that an SRAM drives, and an ECO that leaves a held load on a slow net's driver and removes no buffers. Its GDS has no antenna ratio over 220 at either level in the strict count of `make antenna-gds`. The partition gives SIGNOFF PASS, also under `signoff run --release`. The top gives SIGNOFF OPEN on its gate-level runs from one random start of its synthesized netlist, which `signoff/pending` lists with the `tool:` rows of the antenna check, and the Status section gives every other result. The figures at the partition boundary that rest on the partition's views are estimates; flat timing covers them.
 
 ## Release 1.4
 
